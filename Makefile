@@ -1,0 +1,51 @@
+# ============================================================================
+# Makefile  Build, test and sign-off targets of johnstone_iotlb
+# ============================================================================
+
+CONFIG      := signoff/johnstone_iotlb.toml
+NUM_THREADS ?= 8
+SIGNOFF     := signoff run $(CONFIG) -j $(NUM_THREADS)
+
+export NUM_THREADS
+export TMPDIR := /tmp
+
+.PHONY: ci bench mutants coverage place early floorplan-check model cases synth signoff clean
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+cases:
+	python3 model/make_cases.py
+
+model:
+	$(MAKE) -C model/murphi
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+synth place:
+	$(MAKE) -f flow/Makefile $@
+
+early: place
+	$(SIGNOFF) --early build/flow/placed.odb --out build/signoff/early
+
+floorplan-check: place
+	python3 flow/check_floorplan.py build/flow/placed.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	bash .ci/steps.sh
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,378 @@
+.. ============================================================================
+.. verification.rst  Testbench, reference model and directed cases
+.. ============================================================================
+
+============================
+johnstone_iotlb verification
+============================
+
+1 Testbench
+===========
+
+The testbench ``iotlb_tb`` (``tb/iotlb_tb.sv``) holds one instance of
+``johnstone_iotlb``, named ``dut``, with its default parameters. It plays the
+four DMA engines, the host interface controller and the software on the
+AXI4-Lite port, and it checks every transfer against the interface
+specification. It was written from the interface specification and the review
+findings, not from the RTL. It does not reach into the design, uses no DPI and
+writes no file. The only files it reads are the directed cases in
+``tests/cases/``.
+
+1.1 Clocks and sampling
+-----------------------
+
+``clk`` has the period given by the last ``+period_ns`` argument (0.889 ns at
+sign-off). ``clk_axi`` toggles on every rising edge of ``clk``, so it runs at
+half the frequency with its rising edges aligned to those of ``clk``. DMA and
+ATS inputs are driven, and outputs sampled, at each falling edge of ``clk``.
+AXI inputs are driven, and outputs sampled, at the falling edge of ``clk``
+that precedes each rising edge of ``clk_axi``. Clock numbers in the messages
+count rising edges of ``clk``. Cycle 0 of a request is the cycle at whose end
+valid and ready are both high, as in the interface specification, section 3.5.
+
+1.2 Host page table
+-------------------
+
+The host answers every translation request from a fixed function of function,
+page number and version, so the bench holds no table. The physical page is
+computed as follows, in 64-bit arithmetic.
+
+=========  ======================================================================
+Step       Value
+=========  ======================================================================
+word       ``vpn + function * 2^36 + version * 2^42``
+product    ``word * 0x9E3779B97F4A7C15`` modulo 2^64
+mix        ``product XOR (product >> 29)``
+ppn        ``mix[39:0]``
+=========  ======================================================================
+
+Every page has read and write permission, except where a directed case
+overrides an entry (``pte``). In the random runs the permissions vary by page.
+The variant is bits 43:40 of the mix of the page taken at version 0xFFFF, and
+it is given below.
+
+=======  ========================================
+Variant  Translation
+=======  ========================================
+0        error completion
+1        read only
+2        write only
+3        neither read nor write
+4 to 15  read and write
+=======  ========================================
+
+The host changes the translations of a range when it offers an invalidation,
+so every page of the range moves to its next version. A completion carries
+the version that was current when the host took the request. A response may
+use any version from the one in force at the last invalidation completion of
+its page up to the current one.
+
+The host answers after a set delay, with random extra delay and out of order
+in some runs. A directed case can hold the completions of a page and release
+them later, and can send completions for ids that have no request
+outstanding.
+
+2 Checks
+========
+
+The bench applies the checks below in every run. A failed check prints a line
+that starts with ``ERROR`` and its clock. The run then goes on, and it ends
+with ``BENCH FAIL`` and one ``$error``. A run with no failed check ends with
+``BENCH PASS``. The section column refers to the interface specification.
+
+=======================  ================================================================  ========
+Check                    Rule                                                              Section
+=======================  ================================================================  ========
+one response             Every response matches a request of its port and tag that is      3.3
+                         still unanswered. Each phase of a run ends with a drain in
+                         which every request must be answered.
+status and address       The status and pa follow from an allowed version of the host      3.2, 3.3
+                         translation. CROSS is required where the access crosses a
+                         4 KB boundary. DISABLED is accepted only if the enable bit
+                         may have been clear while the request was in flight. The
+                         reserved bits are zero.
+case outcome             In a directed case, tag, status and pa equal the model's.         3
+posted order             Posted responses of one {port, stream} leave in the order of      3.6
+                         acceptance.
+invalidation             No response after an invalidation completion uses an older        4.3, 4.4
+                         version of a page in its range. ``ats_inv_ready`` is low from
+                         acceptance to completion, the completion carries the itag,
+                         and no completion appears without an invalidation.
+request ids              Every ATS request has an id below ``TRACKER_ENTRIES`` (read       4.1
+                         from ``ID``) that is not outstanding, and zero reserved bits.
+one request per page     No second request for a {function, page} while one is             4.1
+                         outstanding, except within 4096 clocks of an invalidation of
+                         that page.
+cap                      A function never has more requests outstanding than its cap.      5.1
+                         While a row write is in flight the larger cap applies.
+tokens                   Over every window of W clocks since the last row write, a         5.1
+                         function sends at most ``burst + W / interval + 1`` requests.
+completion ready         ``ats_cpl_ready`` is high whenever the block is out of reset      4.2
+                         and initialized.
+handshakes               Every valid output and its data hold until the transfer. No       1
+                         ready output follows a valid input in the same cycle.
+resets                   No DMA or ATS ready or valid output is high from the first        6
+                         sample after ``rst_n`` falls until 256 clocks after it rises,
+                         and every DMA request port is ready by 264 clocks after it
+                         rises. The AXI ready outputs are low from 6 clocks after
+                         ``rst_n`` falls to the end of initialization. Every AXI
+                         output is low from 6 clocks after ``rst_axi_n`` falls until
+                         it rises, and the ready outputs for 3 clocks after that.
+AXI access and resets    An access in progress when ``rst_n`` falls ends in SLVERR         6
+                         with zero data, or in a normal answer that appears within 9
+                         clocks. An access cancelled by ``rst_axi_n`` gets no response,
+                         and no response appears without an access.
+registers                ``ID``, ``CLASS_MASK`` and ``FUNC_CFG`` read as written, with     5
+                         unlisted bits zero. ``FUNC_STAT`` fields lie within cap and
+                         burst. ``ATS_COUNT`` equals the requests seen, and
+                         ``HIT_COUNT`` + ``MISS_COUNT`` equals the lookups when the
+                         block is idle. Other addresses, and writes to read-only
+                         registers, give SLVERR with zero data.
+watchdog                 No transfer for 20000 clocks while work is outstanding fails
+                         the run. A directed case that waits more than 10000 clocks
+                         for an event is abandoned and the core is reset.
+=======================  ================================================================  ========
+
+The AXI checks allow 6 clocks (3 ``clk_axi`` cycles) after a reset pin falls
+for the two-flop synchronizer and the registered outputs of the AXI slave. The
+interface specification gives the synchronizer's latency only for the release
+of a reset, so this grace is the bench's reading. The DMA and ATS outputs get
+no grace, except 3 clocks at the start of a run, before any reset has acted.
+The 9 clocks for a register answer across a core reset add the hold of one
+``clk_axi`` period and the register on the AXI response channel.
+
+3 Reference model and directed cases
+====================================
+
+``model/iotlb_model.py`` is an architectural model of the outcomes at the
+ports. It holds the register map with its reset values, the cache by bank, set
+and way with the class masks, the tracker entries with merging, retained
+entries and stale marking, the stream lists of parked requests with the posted
+order rule, the host page table with its versions, and the governor's cap and
+token rules. It is not cycle accurate. Requests are looked up in the order of
+the case, completions take effect at the next wait or drain unless a case
+holds them, and an invalidation completes at once unless a held completion or
+a parked response keeps it waiting.
+
+Where the interface specification leaves an outcome free, the model marks the
+figure as open and the generator refuses to check it. This applies to the way
+that a fill replaces in a full set, to whether a miss merges onto a retained
+entry or allocates a new one (ATS counts become ranges), and to whether a
+lookup that races a fill hits. The model takes from the plan that successive
+fills of a bank with two allowed ways go to alternate ways.
+
+``model/make_cases.py`` writes the case files ``tests/cases/*.case`` and the
+run lists ``tests/cases/*.lst`` (``python3 model/make_cases.py``). Every file
+starts with a line that names its generator. A case file holds one command per
+line, as listed below. Numbers marked hex are written without a prefix.
+
+==========================================================  ===============================================
+Command                                                     Action
+==========================================================  ===============================================
+``case NAME``                                               names the case
+``reset core|axi|both``                                     holds the reset pins low for 8 clocks and waits
+                                                            for the block
+``host delay N``                                            completions follow requests after N clocks
+``pte F VPN VER PPN R W E``                                 overrides the host's translation (hex VPN, PPN)
+``hold F VPN``                                              holds completions of the page
+``release F VPN N``                                         answers the oldest held request of the page
+                                                            after N clocks and ends the hold
+``spurious old|ID``                                         sends completions for the ids outstanding at the
+                                                            last core reset, or for one id
+``req P TAG F S IOVA LEN POSTED STATUS PA``                 queues a request with its expected response
+                                                            (hex TAG, IOVA, LEN, PA; status 15 is not
+                                                            checked)
+``rsp P 0|1``                                               holds ``dmaP_rsp_ready`` low or lets it go
+``wait N``                                                  waits N clocks
+``drain``, ``drainport P``                                  waits until every request, or those of port P,
+                                                            are answered
+``waitats F VPN N``, ``ats F VPN MIN MAX``                  waits for, or checks, the number of ATS requests
+                                                            of a page
+``inv F VPN SIZE ITAG``, ``icpl ITAG``                      offers an invalidation and waits for its
+                                                            acceptance, or waits for its completion
+``axiw ADDR DATA RESP``, ``axir ADDR DATA MASK RESP``       AXI write or read, checked against the model
+==========================================================  ===============================================
+
+The cases are listed below with the run list that holds them. The directed run
+takes every case.
+
+==========================  ============  =====================================================
+Case                        List          Content
+==========================  ============  =====================================================
+``regmap_reset``            directed      every register after reset, SLVERR addresses and
+                                          read-only writes, writes with unused bits set, values
+                                          kept through an AXI reset and cleared by a core reset
+``hit``                     directed      hits on every bank from every port, posted and not
+``miss``                    directed      cold misses on every port, one ATS request each
+``merge``                   directed      one page from every port and stream, one ATS request,
+                                          and the same page number of another function
+``cross``                   directed      accesses ending on and crossing the 4 KB boundary, a
+                                          posted CROSS behind a held posted miss
+``perm_posted``             directed      read-only page, from a miss and from a hit
+``perm_nonposted``          directed      write-only page and a page without permissions
+``ats_error``               directed      error completion to merged requests, not cached
+``disabled``                directed      DISABLED on a miss, hits still answered, re-enable
+``class_mask``              directed      a class with one way in bank 2, fills replacing
+``class_mask_noway``        directed      a class with no way in bank 4, every lookup misses
+``inval_range``             directed      range of 8 pages, a range above 36, other function kept
+``posted_order``            order         posted hits and misses behind a held miss
+``r1_posted_stream``        order         R1: posted stream to one missing page, ten delays
+``merge_streams``           order         24 merged requests on 4 ports and 6 streams
+``cap_write``               governor      R15: cap 8 to 2 with seven entries waiting for tokens
+``cap_rate``                governor      cap 3 with a slow rate, interval 0 without refill
+``axi_during_misses``       governor      R5: register accesses during 32 misses
+``fill_during_sweep``       inval         R12: completion in each clock around the acceptance
+``inval_completed_waiter``  inval         R6: invalidation of a page whose waiter is parked
+``inval_stale_completion``  inval         old completion discarded, new request during the
+                                          invalidation
+``inval_other_function``    inval         the same pages of another function are kept
+``tracker_quota``           backpressure  R13: 32 entries held by ports 1 and 2, port 0 at quota
+``ninth_entry``             backpressure  R14: replay into the ninth output entry
+``response_stall``          backpressure  port 0 stalled, port 1 goes on
+``both_ways``               review        R2: both ways of one set filled back to back, then hit
+``stale_id_after_reset``    review        R7: completions for ids freed by a core reset
+``negative_wrong_pa``       negative      a wrong expected address, which must fail
+==========================  ============  =====================================================
+
+4 Runs
+======
+
+A run is chosen by ``+test=NAME`` (and ``+seed=N`` for the random run). The
+runs are listed below with the review findings that they cover. Findings R1 to
+R16 are those of the design review document. R10 and R11 are timing findings
+and are not covered by the bench.
+
+===================  ===========================================================  ==============  =====================================
+Run                  Content                                                      Findings        Figures
+===================  ===========================================================  ==============  =====================================
+``directed``         every case of ``tests/cases/directed.lst``                   all cases
+``random +seed=N``   random traffic on all ports with permission and error        R4, R8
+                     variants, response and ATS backpressure, completions
+                     delayed up to 124 clocks and out of order, random register
+                     traffic (caps, rates, enable, classes), invalidations
+``order``            order cases, posted streams behind parked misses, one page   R1, R3
+                     from all ports at once, a posted stream to a missing page
+                     for every completion delay from 2 to 40 clocks, and a cold
+                     start with posted streams that must reach 3000 hits per
+                     1000 clocks once warm
+``governor``         governor cases, a function with cap 2 and one token per      R4, R5, R15
+                     4095 clocks beside full-rate traffic (ports 1 to 3 must
+                     answer 2000 per 1000 clocks), a rate over a long window,
+                     register reads during 32 misses, a class without ways
+``inval``            invalidation cases, then random traffic with invalidations   R6, R12
+                     of 1 to 2^36 pages every 20 to 180 clocks
+``backpressure``     backpressure cases, each port stalled in turn, ATS request   R8, R13, R14
+                     backpressure, and engine 0 stalled for 4500 clocks under
+                     misses while ports 1 to 3 must answer 2000 per 1000 clocks
+``resets``           each reset alone and both in mid-traffic from random         R7, R9, R16
+                     points, at 8 and 13 clocks, completions for freed ids, each
+                     reset in each of 14 clocks of a register access followed by
+                     an access in the first cycle after the reset, a read behind
+                     allocation with a core reset, requests offered from the end
+                     of a core reset
+``workload``         2048 pages of 8 functions warmed, then all ports issue       R3              ``FIGURE hits_per_kcycle``
+                     every clock for 8000 clocks on random pages, half posted
+``latency``          one hit at a time on every bank from every port, posted and  R10 (latency)   ``FIGURE hit_latency_bank0`` to
+                     not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
+``review``           cases of ``tests/cases/review.lst``                          R2, R7
+===================  ===========================================================  ==============  =====================================
+
+The workload run is also the activity for power. Its figure counts the
+responses in the measured window less the misses counted by ``MISS_COUNT`` in
+it, per 1000 clocks. The run fails if any lookup misses in the window.
+
+5 Running the bench
+===================
+
+The bench is built with Verilator 5 from the RTL, the macro models and the
+kit's sequential cell models, in the order of ``design.json``.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module iotlb_tb -Wno-fatal \
+       -Mdir build/verif/obj -o iotlb_tb \
+       <RTL files of design.json> tb/macros/*.v tb/iotlb_tb.sv \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/verif/obj/iotlb_tb +test=directed +period_ns=0.889
+
+The runs are made from the project root because the case paths are relative
+to it. ``+list=FILE`` replaces the case list of the directed run, and
+``+verbose`` prints every ATS request and reset. The cases are rebuilt with
+``python3 model/make_cases.py``.
+
+6 Results
+=========
+
+The runs below were made on the RTL of ``rtl/`` with Verilator 5.046 on one
+thread, with ``+period_ns=0.889``. The wall times were taken on the shared
+15-core machine under a load of about 7, and they add up to 25.6 s.
+
+===================  =======  ========  ======  ==========================================
+Run                  Clocks   Wall (s)  Result  Figures and notes
+===================  =======  ========  ======  ==========================================
+``directed``         34795    3.2       pass    27 cases
+``random +seed=1``   17892    1.7       pass    8825 answered, 1740 ATS requests, 50
+                                                answers from a translation under
+                                                invalidation
+``random +seed=2``   16638    1.9       pass    7429 answered, 1413 ATS requests, 123
+                                                answers from a translation under
+                                                invalidation
+``order``            29067    3.3       pass    R3: warm 12919 clocks after a cold start,
+                                                then 3217 hits per 1000 clocks
+``governor``         23832    2.7       pass    R4: ports 1 to 3 answer 2623 per 1000
+                                                clocks, R5: longest read 46 clocks
+``inval``            25080    2.5       pass    477 answers from a translation under
+                                                invalidation
+``backpressure``     22148    2.1       pass    R8: ports 1 to 3 answer 2624 per 1000
+                                                clocks
+``resets``           40928    3.6       pass
+``workload``         48722    4.3       pass    ``FIGURE hits_per_kcycle 3269``
+``latency``          1132     0.1       pass    7 clocks on every bank,
+                                                ``FIGURE hit_latency_max 7``
+``review``           1375     0.1       pass    2 cases
+===================  =======  ========  ======  ==========================================
+
+The bench was seen to fail on bad input in two ways. The negative case
+(``+test=directed +list=tests/cases/negative.lst``) expects a wrong address
+and ends in ``BENCH FAIL``. In a throw-away copy of the bench, one check at a
+time was made stricter than the specification, and each such copy failed in
+the run given below.
+
+=====================================================  ==================  ======================
+Check made stricter                                    Run                 Result
+=====================================================  ==================  ======================
+cap lowered by one                                     ``governor``        fails, 15 errors
+token interval doubled                                 ``governor``        fails, 9 errors
+posted order against the newest request                ``order``           fails, 20 errors
+oldest allowed version raised to the current one       ``inval``           fails, 20 errors
+request ids limited to 8                               ``directed``        fails, 20 errors
+one request per page without the invalidation window   ``inval``           fails, 2 errors
+hit latency of 6 clocks expected                       ``latency``         fails, 20 errors
+response hold checked across its transfer              ``review``          fails, 12 errors
+quiet window 20 clocks past initialization             ``resets``          fails, 20 errors
+AXI outputs without the synchronizer grace             ``resets``          fails, 20 errors
+=====================================================  ==================  ======================
+
+The last row shows that the AXI outputs of this RTL follow ``rst_axi_n`` only
+through the slave's synchronizer, while the DMA and ATS outputs are low from
+the first sample after ``rst_n`` falls.
+
+7 Not covered
+=============
+
+The following are not checked by the bench.
+
+* Gate-level simulation and the four-state check after reset. The sign-off
+  tool runs the bench on the netlists.
+* Scan shift, and the timing findings R10 and R11.
+* The way that a fill replaces in a full set, which the interface
+  specification leaves free.
+* The bound of 3 clocks for a request waiting for its bank, and any response
+  time other than the hit latency without contention.
+* ``STATUS`` bits 13:8 beyond their range, and exact ``HIT_COUNT`` and
+  ``MISS_COUNT`` values outside the directed cases.
+* The one-request-per-page check for 4096 clocks after an invalidation of the
+  page, and token windows longer than the last 64 requests of a function.
+* Unaligned AXI addresses, whose answer the interface specification does not
+  state, and more than one read and one write in flight on the AXI port.
+* ``TRACKER_ENTRIES`` other than its default of 32.

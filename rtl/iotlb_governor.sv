@@ -1,0 +1,485 @@
+// ============================================================================
+// iotlb_governor.sv  Function configuration, token buckets and registers
+// ============================================================================
+
+module iotlb_governor
+  import iotlb_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     init_active,
+  input  logic [7:0]               init_count,
+
+  input  logic                     reg_req_valid,
+  input  logic                     reg_req_write,
+  input  logic [11:2]              reg_req_addr,
+  input  logic [31:0]              reg_req_wdata,
+  output logic                     reg_rsp_valid,
+  output logic [31:0]              reg_rsp_rdata,
+  output logic                     reg_rsp_error,
+
+  input  logic                     m1_read,
+  input  logic [5:0]               m1_function,
+  output function_config_t         m2_config,
+
+  input  logic [5:0]               token_function,
+  input  logic [4:0]               token_burst,
+  input  logic [11:0]              token_interval,
+  output logic                     token_ok,
+  input  logic                     consume_valid,
+  input  logic [5:0]               consume_function,
+  input  logic [11:0]              consume_interval,
+
+  output logic [CLASSES-1:0][15:0] class_mask,
+
+  output logic                     update_valid,
+  output logic [5:0]               update_function,
+  output entry_config_t            update_config,
+
+  output logic [5:0]               stat_function,
+  input  logic [5:0]               stat_issued,
+  input  logic [5:0]               stat_waiting,
+
+  input  logic                     inval_active,
+  input  logic [5:0]               in_use_count,
+  input  logic [PORTS-1:0]         hit_event,
+  input  logic [PORTS-1:0]         miss_event,
+  input  logic                     ats_sent
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4A4F_0000 + 32'(ENTRIES);
+
+  // ==========================================================================
+  // Register access sequencing
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    ACCESS_IDLE,
+    ACCESS_DECODE,
+    ACCESS_SRAM,
+    ACCESS_ROW,
+    ACCESS_UPDATE,
+    ACCESS_HOLD,
+    ACCESS_DIVIDE,
+    ACCESS_RESPOND
+  } access_state_t;
+
+  access_state_t access_state;
+  logic          access_write;
+  logic [11:2]   access_address;
+  logic [31:0]   access_wdata;
+  logic          queued_valid;
+  logic          queued_write;
+  logic [11:2]   queued_address;
+  logic [31:0]   queued_wdata;
+  logic [31:0]   response_data;
+  logic          response_error;
+  logic [2:0]    hold_count;
+
+  logic          is_id;
+  logic          is_status;
+  logic          is_hit;
+  logic          is_miss;
+  logic          is_ats;
+  logic          is_class;
+  logic          is_config;
+  logic          is_stat;
+  logic [5:0]    access_function;
+  logic [3:0]    access_class;
+
+  assign is_id           = access_address == 10'h000;
+  assign is_status       = access_address == 10'h001;
+  assign is_hit          = access_address == 10'h004;
+  assign is_miss         = access_address == 10'h005;
+  assign is_ats          = access_address == 10'h006;
+  assign is_class        = access_address[11:6] == 6'h01;
+  assign is_config       = access_address[11:8] == 4'h1;
+  assign is_stat         = access_address[11:8] == 4'h2;
+  assign access_function = access_address[7:2];
+  assign access_class    = access_address[5:2];
+
+  // ==========================================================================
+  // Configuration SRAM
+  // ==========================================================================
+
+  logic             sram_enable;
+  logic             sram_write;
+  logic [5:0]       sram_address;
+  function_config_t sram_wdata;
+  logic [27:0]      sram_rdata;
+  logic             access_sram;
+
+  // Allocation reads take the port first, register accesses the free clocks
+  assign access_sram = (access_state == ACCESS_SRAM) & ~m1_read & ~init_active;
+
+  always_comb begin
+    sram_enable  = 1'b0;
+    sram_write   = 1'b0;
+    sram_address = m1_function;
+    sram_wdata   = function_config_t'(access_wdata[27:0]);
+    if (init_active) begin
+      sram_enable  = init_count < 8'd64;
+      sram_write   = 1'b1;
+      sram_address = init_count[5:0];
+      sram_wdata   = CONFIG_RESET;
+    end else if (m1_read) begin
+      sram_enable  = 1'b1;
+    end else if (access_sram) begin
+      sram_enable  = 1'b1;
+      sram_write   = access_write;
+      sram_address = access_function;
+    end
+  end
+
+  iotlb_sram_64x28 config_sram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_enable),
+    .we      (sram_write),
+    .addr    (sram_address),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata)
+  );
+
+  // ==========================================================================
+  // Row decode
+  // ==========================================================================
+
+  function_config_t row;
+  function_config_t written;
+
+  assign row     = function_config_t'(sram_rdata);
+  assign written = function_config_t'(access_wdata[27:0]);
+
+  assign update_valid = access_state == ACCESS_UPDATE;
+  assign m2_config    = row;
+
+  assign update_function        = access_function;
+  assign update_config.cap      = written.cap;
+  assign update_config.burst    = written.burst;
+  assign update_config.interval = written.interval;
+  assign update_config.class_id = written.class_id;
+  assign update_config.enable   = written.enable;
+
+  // ==========================================================================
+  // Token buckets
+  // ==========================================================================
+
+  // A bucket holds the time at which it will be full again, or the tokens
+  // used for a function whose interval is 0. A token is available while the
+  // full time lies less than (burst - 1) intervals ahead. The sweep pulls
+  // idle times up to now, so the difference never wraps.
+  logic [TIME_BITS-1:0]                now;
+  logic [FUNCTIONS-1:0][TIME_BITS-1:0] bucket;
+  logic [FUNCTIONS-1:0]                no_refill;
+  logic [TIME_BITS-1:0]                check_bucket;
+  logic [TIME_BITS-1:0]                check_debt;
+  logic [16:0]                         check_limit;
+  logic [TIME_BITS-1:0]                consume_bucket;
+  logic [TIME_BITS-1:0]                consume_debt;
+  logic [TIME_BITS-1:0]                consume_value;
+  logic [5:0]                          sweep_function;
+  logic [TIME_BITS-1:0]                sweep_debt;
+  logic                                sweep_needed;
+  logic [TIME_BITS-1:0]                reset_value;
+
+  assign check_bucket = bucket[token_function];
+  assign check_debt   = check_bucket - now;
+  assign check_limit  = 17'(token_burst - 5'd1) * 17'(token_interval);
+
+  always_comb begin
+    if (no_refill[token_function]) begin
+      token_ok = check_bucket < TIME_BITS'(token_burst);
+    end else begin
+      token_ok = (token_burst != 5'd0) & (check_debt[TIME_BITS-1] | (check_debt <= TIME_BITS'(check_limit)));
+    end
+  end
+
+  // The commit follows its check by one clock, so the bucket read for the
+  // check is the one the commit updates
+  always_ff @(posedge clk) begin
+    consume_bucket <= check_bucket;
+  end
+
+  assign consume_debt = consume_bucket - now;
+
+  always_comb begin
+    if (no_refill[consume_function]) begin
+      consume_value = consume_bucket + TIME_BITS'(1);
+    end else if (consume_debt[TIME_BITS-1]) begin
+      consume_value = now + TIME_BITS'(consume_interval);
+    end else begin
+      consume_value = consume_bucket + TIME_BITS'(consume_interval);
+    end
+  end
+
+  // One bucket is written a clock. An issue takes its bucket first, a row
+  // write's reset waits for a clock without one, and the sweep takes the
+  // clocks left over, also pausing while a status read uses its multiplexer.
+  logic                 token_reset_pending;
+  logic                 token_reset_now;
+  logic                 sweep_now;
+  logic [5:0]           sweep_pointer;
+  logic [TIME_BITS-1:0] sweep_bucket;
+  logic [TIME_BITS-1:0] bucket_value;
+  logic [5:0]           write_function;
+
+  assign token_reset_now = token_reset_pending & ~consume_valid;
+  assign sweep_function  = (access_state == ACCESS_ROW) ? access_function : sweep_pointer;
+  assign sweep_bucket    = bucket[sweep_function];
+  assign sweep_debt      = sweep_bucket - now;
+  assign sweep_needed    = ~no_refill[sweep_function] & sweep_debt[TIME_BITS-1];
+  assign sweep_now       = (access_state != ACCESS_ROW) & ~consume_valid & ~token_reset_now;
+  assign reset_value     = (written.interval != 12'd0) ? now : '0;
+
+  always_comb begin
+    if (consume_valid) begin
+      bucket_value   = consume_value;
+      write_function = consume_function;
+    end else if (token_reset_now) begin
+      bucket_value   = reset_value;
+      write_function = access_function;
+    end else begin
+      bucket_value   = now;
+      write_function = sweep_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now                 <= '0;
+      sweep_pointer       <= '0;
+      token_reset_pending <= 1'b0;
+    end else begin
+      now <= now + TIME_BITS'(1);
+      if (sweep_now) begin
+        sweep_pointer <= sweep_pointer + 6'd1;
+      end
+      if (update_valid) begin
+        token_reset_pending <= 1'b1;
+      end else if (token_reset_now) begin
+        token_reset_pending <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar f = 0; f < FUNCTIONS; f++) begin : g_bucket
+    logic write_here;
+
+    assign write_here = (write_function == 6'(f))
+                      & (consume_valid | token_reset_now | (sweep_now & sweep_needed));
+
+    iotlb_gated_register #(
+      .WIDTH (TIME_BITS)
+    ) bucket_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (reset | write_here),
+      .d       (reset ? TIME_BITS'(0) : bucket_value),
+      .q       (bucket[f])
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        no_refill[f] <= 1'b0;
+      end else if (token_reset_now && access_function == 6'(f)) begin
+        no_refill[f] <= written.interval == 12'd0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Class masks and counters
+  // ==========================================================================
+
+  logic [31:0] hit_count;
+  logic [31:0] miss_count;
+  logic [31:0] ats_count;
+  logic        class_write;
+
+  assign class_write = (access_state == ACCESS_DECODE) & access_write & is_class;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      class_mask <= {CLASSES{16'hFFFF}};
+    end else if (class_write) begin
+      class_mask[access_class] <= access_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] hits;
+    logic [2:0] misses;
+    hits   = '0;
+    misses = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      hits   = hits + 3'(hit_event[p]);
+      misses = misses + 3'(miss_event[p]);
+    end
+    if (reset) begin
+      hit_count  <= '0;
+      miss_count <= '0;
+      ats_count  <= '0;
+    end else begin
+      hit_count  <= hit_count + 32'(hits);
+      miss_count <= miss_count + 32'(misses);
+      ats_count  <= ats_count + 32'(ats_sent);
+    end
+  end
+
+  // ==========================================================================
+  // Register access state machine
+  // ==========================================================================
+
+  logic                 start_access;
+  logic [4:0]           divide_tokens;
+  logic [TIME_BITS-1:0] divide_debt;
+  logic [11:0]          divide_interval;
+  logic [TIME_BITS-1:0] stat_debt;
+
+  assign stat_function = access_function;
+  assign stat_debt     = sweep_debt;
+  assign start_access  = (access_state == ACCESS_IDLE) & (reg_req_valid | queued_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_state   <= ACCESS_IDLE;
+      access_write   <= 1'b0;
+      access_address <= '0;
+      access_wdata   <= '0;
+      queued_valid   <= 1'b0;
+      queued_write   <= 1'b0;
+      queued_address <= '0;
+      queued_wdata   <= '0;
+      response_data  <= '0;
+      response_error <= 1'b0;
+      hold_count     <= '0;
+      divide_tokens  <= '0;
+      divide_debt    <= '0;
+      divide_interval <= '0;
+      reg_rsp_valid  <= 1'b0;
+      reg_rsp_rdata  <= '0;
+      reg_rsp_error  <= 1'b0;
+    end else begin
+      reg_rsp_valid <= 1'b0;
+
+      // A request that arrives while one is in progress waits here
+      if (reg_req_valid && !(access_state == ACCESS_IDLE && !queued_valid)) begin
+        queued_valid   <= 1'b1;
+        queued_write   <= reg_req_write;
+        queued_address <= reg_req_addr;
+        queued_wdata   <= reg_req_wdata;
+      end else if (start_access) begin
+        queued_valid <= 1'b0;
+      end
+
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (queued_valid) begin
+            access_state   <= ACCESS_DECODE;
+            access_write   <= queued_write;
+            access_address <= queued_address;
+            access_wdata   <= queued_wdata;
+          end else if (reg_req_valid) begin
+            access_state   <= ACCESS_DECODE;
+            access_write   <= reg_req_write;
+            access_address <= reg_req_addr;
+            access_wdata   <= reg_req_wdata;
+          end
+        end
+
+        ACCESS_DECODE: begin
+          response_error <= 1'b0;
+          response_data  <= '0;
+          access_state   <= ACCESS_RESPOND;
+          if (is_config || (is_stat && !access_write)) begin
+            access_state <= ACCESS_SRAM;
+          end else if (access_write && !is_class) begin
+            response_error <= 1'b1;
+          end else if (is_id) begin
+            response_data <= ID_VALUE;
+          end else if (is_status) begin
+            response_data <= {18'd0, in_use_count, 6'd0, inval_active, init_active};
+          end else if (is_hit) begin
+            response_data <= hit_count;
+          end else if (is_miss) begin
+            response_data <= miss_count;
+          end else if (is_ats) begin
+            response_data <= ats_count;
+          end else if (is_class) begin
+            response_data <= {16'd0, class_mask[access_class]};
+          end else begin
+            response_error <= 1'b1;
+          end
+        end
+
+        ACCESS_SRAM: begin
+          if (access_sram) begin
+            access_state <= access_write ? ACCESS_UPDATE : ACCESS_ROW;
+          end
+        end
+
+        ACCESS_ROW: begin
+          if (is_config) begin
+            response_data <= {4'd0, sram_rdata};
+            access_state  <= ACCESS_RESPOND;
+          end else begin
+            divide_interval <= row.interval;
+            divide_debt     <= stat_debt[TIME_BITS-1] ? '0 : stat_debt;
+            if (no_refill[access_function]) begin
+              divide_tokens <= (sweep_bucket < TIME_BITS'(row.burst))
+                             ? row.burst - 5'(sweep_bucket)
+                             : 5'd0;
+              divide_debt   <= '0;
+            end else begin
+              divide_tokens <= row.burst;
+            end
+            access_state <= ACCESS_DIVIDE;
+          end
+        end
+
+        // Tracker copies and tokens are set in this clock; the hold covers
+        // the checks already in the issue pipeline
+        ACCESS_UPDATE: begin
+          hold_count   <= 3'd4;
+          access_state <= ACCESS_HOLD;
+        end
+
+        ACCESS_HOLD: begin
+          if (hold_count != 3'd0) begin
+            hold_count <= hold_count - 3'd1;
+          end
+          if (hold_count == 3'd0 && !token_reset_pending) begin
+            access_state <= ACCESS_RESPOND;
+          end
+        end
+
+        // One token less for every interval of debt, rounded up
+        ACCESS_DIVIDE: begin
+          if (divide_debt == '0 || divide_tokens == 5'd0) begin
+            response_data <= {11'd0, divide_tokens, 2'd0, stat_waiting, 2'd0, stat_issued};
+            access_state  <= ACCESS_RESPOND;
+          end else begin
+            divide_tokens <= divide_tokens - 5'd1;
+            divide_debt   <= (divide_debt > TIME_BITS'(divide_interval)) ? divide_debt - TIME_BITS'(divide_interval) : '0;
+          end
+        end
+
+        ACCESS_RESPOND: begin
+          reg_rsp_valid <= 1'b1;
+          reg_rsp_rdata <= response_error ? 32'd0 : response_data;
+          reg_rsp_error <= response_error;
+          access_state  <= ACCESS_IDLE;
+        end
+
+        default: begin
+          access_state <= ACCESS_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

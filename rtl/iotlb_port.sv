@@ -1,0 +1,625 @@
+// ============================================================================
+// iotlb_port.sv  DMA port: queues, grant and in-order stage
+// ============================================================================
+
+module iotlb_port
+  import iotlb_pkg::*;
+#(
+  parameter int PORT_INDEX = 0
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        busy,
+  input  logic                        scan_en,
+
+  input  logic                        req_valid,
+  output logic                        req_ready,
+  input  logic [95:0]                 req_data,
+  output logic                        rsp_valid,
+  input  logic                        rsp_ready,
+  output logic [79:0]                 rsp_data,
+
+  output logic [BANKS-1:0]            head_vector,
+  output lookup_t                     head_lookup,
+  input  logic [PORTS-1:0][BANKS-1:0] all_vectors,
+  input  logic [BANKS-1:0]            slot_busy,
+
+  input  logic                        result_valid,
+  input  bank_result_t                result,
+
+  input  logic                        epoch,
+  output logic                        old_epoch_present,
+
+  output logic [1:0]                  park_valid,
+  output park_t [1:0]                 park_data,
+  input  logic                        park_taken,
+
+  input  logic                        replay_valid,
+  input  replay_t                     replay,
+  input  logic                        credit_want,
+  output logic                        credit_grant,
+  input  logic                        credit_return,
+
+  output logic                        hit_event,
+  output logic                        miss_event
+);
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic        posted;
+    logic [15:0] length;
+    logic [4:0]  stream;
+    logic [5:0]  function_id;
+    logic [47:0] iova;
+  } request_t;
+
+  typedef struct packed {
+    logic [4:0]  stream;
+    logic        posted;
+    logic [15:0] tag;
+    logic [11:0] offset;
+    logic [5:0]  function_id;
+    logic [35:0] vpn;
+    logic        crosses_page;
+    logic        epoch;
+  } pending_t;
+
+  // ==========================================================================
+  // Input queue: head register and three stored entries
+  // ==========================================================================
+
+  dma_request_t   incoming;
+  request_t       incoming_request;
+  logic           accept;
+  logic           room;
+  logic           pop;
+
+  logic           head_valid;
+  request_t       head;
+  logic [7:0]     head_bank;
+  request_t [2:0] store;
+  logic [2:0]     store_read;
+  logic [2:0]     store_write;
+  logic [1:0]     store_count;
+  logic [2:0]     held_count;
+  logic [2:0]     held_next;
+
+  request_t       next_head;
+  logic           next_head_valid;
+  logic           load_head;
+  logic           store_push;
+  logic           store_pop;
+
+  assign incoming = dma_request_t'(req_data);
+
+  assign incoming_request.tag         = incoming.tag;
+  assign incoming_request.posted      = incoming.posted;
+  assign incoming_request.length      = incoming.length;
+  assign incoming_request.stream      = incoming.stream;
+  assign incoming_request.function_id = incoming.function_id;
+  assign incoming_request.iova        = incoming.iova;
+
+  assign req_ready = room & ~busy;
+  assign accept    = req_valid & req_ready;
+
+  // Next head preselected before the grant is known
+  always_comb begin
+    next_head = incoming_request;
+    for (int i = 0; i < 3; i++) begin
+      if (store_read[i] && store_count != 2'd0) begin
+        next_head = store[i];
+      end
+    end
+  end
+
+  assign next_head_valid = (store_count != 2'd0) | accept;
+  assign load_head       = ~head_valid | pop;
+  assign store_pop       = load_head & (store_count != 2'd0);
+  assign store_push      = accept & ~(load_head & (store_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid  <= 1'b0;
+      store_read  <= 3'b001;
+      store_write <= 3'b001;
+      store_count <= '0;
+    end else begin
+      if (load_head) begin
+        head_valid <= next_head_valid;
+      end
+      if (store_pop) begin
+        store_read <= {store_read[1:0], store_read[2]};
+      end
+      if (store_push) begin
+        store_write <= {store_write[1:0], store_write[2]};
+      end
+      store_count <= store_count + 2'(store_push) - 2'(store_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      head      <= next_head;
+      head_bank <= 8'(1) << next_head.iova[14:12];
+    end
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_store
+    iotlb_gated_register #(
+      .WIDTH ($bits(request_t))
+    ) store_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (accept & store_write[i]),
+      .d       (incoming_request),
+      .q       (store[i])
+    );
+  end
+
+  assign held_count = 3'(head_valid) + 3'(store_count);
+  assign held_next  = held_count + 3'(accept) - 3'(pop);
+
+  // Ready depends on the held count only, never on req_valid
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= 1'b0;
+    end else begin
+      room <= held_next < 3'(INPUT_DEPTH);
+    end
+  end
+
+  // ==========================================================================
+  // Head broadcast and grant
+  // ==========================================================================
+
+  logic [1:0] priority_count;
+  logic       issue_ok;
+  logic       blocked;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      priority_count <= '0;
+    end else begin
+      priority_count <= priority_count + 2'd1;
+    end
+  end
+
+  assign head_vector = head_bank & {BANKS{head_valid & issue_ok}};
+
+  assign head_lookup.vpn_tag     = head.iova[47:23];
+  assign head_lookup.set         = head.iova[22:15];
+  assign head_lookup.function_id = head.function_id;
+  assign head_lookup.posted      = head.posted;
+
+  // Same rule as the banks apply one clock later to the registered copies
+  always_comb begin
+    logic [1:0] own_rank;
+    logic [1:0] other_rank;
+    own_rank = 2'(PORT_INDEX) - priority_count;
+    blocked  = |(head_vector & slot_busy);
+    for (int q = 0; q < PORTS; q++) begin
+      other_rank = 2'(q) - priority_count;
+      if (q != PORT_INDEX && other_rank < own_rank && |(all_vectors[q] & head_vector)) begin
+        blocked = 1'b1;
+      end
+    end
+  end
+
+  assign pop = |head_vector & ~blocked;
+
+  // ==========================================================================
+  // Result queue: written at issue, completed by the bank result
+  // ==========================================================================
+
+  pending_t [RESULT_DEPTH-1:0]     pending;
+  bank_result_t [RESULT_DEPTH-1:0] outcome;
+  logic [RESULT_DEPTH-1:0]         pending_valid;
+  logic [RESULT_DEPTH-1:0]         outcome_valid;
+  logic [RESULT_DEPTH-1:0]         issue_pointer;
+  logic [RESULT_DEPTH-1:0]         result_pointer;
+  logic [RESULT_DEPTH-1:0]         order_pointer;
+  pending_t                        issued;
+  logic [16:0]                     end_offset;
+  logic                            resolve;
+
+  assign end_offset = {5'd0, head.iova[11:0]} + {1'b0, head.length};
+
+  assign issued.stream      = head.stream;
+  assign issued.posted      = head.posted;
+  assign issued.tag         = head.tag;
+  assign issued.offset      = head.iova[11:0];
+  assign issued.function_id = head.function_id;
+  assign issued.vpn         = head.iova[47:12];
+  assign issued.crosses_page       = |end_offset[16:12];
+  assign issued.epoch       = epoch;
+
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_result
+    iotlb_gated_register #(
+      .WIDTH ($bits(pending_t))
+    ) pending_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (head_valid & issue_pointer[i] & ~pending_valid[i]),
+      .d       (issued),
+      .q       (pending[i])
+    );
+
+    iotlb_gated_register #(
+      .WIDTH ($bits(bank_result_t))
+    ) outcome_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (result_pointer[i] & pending_valid[i] & ~outcome_valid[i]),
+      .d       (result),
+      .q       (outcome[i])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid  <= '0;
+      outcome_valid  <= '0;
+      issue_pointer  <= RESULT_DEPTH'(1);
+      result_pointer <= RESULT_DEPTH'(1);
+      order_pointer  <= RESULT_DEPTH'(1);
+    end else begin
+      pending_valid <= (pending_valid & ~(order_pointer & {RESULT_DEPTH{resolve}}))
+                     | (issue_pointer & {RESULT_DEPTH{pop}});
+      outcome_valid <= (outcome_valid & ~(order_pointer & {RESULT_DEPTH{resolve}}))
+                     | (result_pointer & {RESULT_DEPTH{result_valid}});
+      if (pop) begin
+        issue_pointer <= {issue_pointer[RESULT_DEPTH-2:0], issue_pointer[RESULT_DEPTH-1]};
+      end
+      if (result_valid) begin
+        result_pointer <= {result_pointer[RESULT_DEPTH-2:0], result_pointer[RESULT_DEPTH-1]};
+      end
+      if (resolve) begin
+        order_pointer <= {order_pointer[RESULT_DEPTH-2:0], order_pointer[RESULT_DEPTH-1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // In-order stage
+  // ==========================================================================
+
+  pending_t              current;
+  bank_result_t          current_outcome;
+  logic                  current_ready;
+  logic                  current_miss;
+  logic [3:0]            current_status;
+  dma_response_t         current_response;
+
+  logic [STREAMS-1:0][5:0] parked_posted;
+  logic [STREAMS-1:0][5:0] parked_miss;
+  logic [STREAMS-1:0]      parked_posted_nonzero;
+  logic [STREAMS-1:0]      parked_miss_nonzero;
+  logic [5:0]              quota_count;
+  logic                    quota_room;
+
+  logic                    need_park;
+  logic                    order_hold;
+  logic                    park_room;
+  logic                    go_park;
+  logic                    go_direct;
+
+  logic [1:0]              park_slot_valid;
+  park_t [1:0]             park_slot;
+  logic                    park_write;
+  logic                    park_read;
+  park_t                   park_entry;
+
+  always_comb begin
+    current         = '0;
+    current_outcome = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (order_pointer[i]) begin
+        current         = current | pending[i];
+        current_outcome = current_outcome | outcome[i];
+      end
+    end
+  end
+
+  assign current_ready = |(order_pointer & outcome_valid);
+  assign current_miss  = ~current.crosses_page & ~current_outcome.hit;
+
+  always_comb begin
+    if (current.crosses_page) begin
+      current_status = STATUS_CROSS;
+    end else if (current_outcome.allowed) begin
+      current_status = STATUS_OK;
+    end else begin
+      current_status = STATUS_PERM;
+    end
+  end
+
+  assign current_response.reserved = '0;
+  assign current_response.status   = current_status;
+  assign current_response.tag      = current.tag;
+  assign current_response.pa       = (current_status == STATUS_OK) ? {current_outcome.ppn, current.offset} : 52'd0;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_nonzero
+    assign parked_posted_nonzero[s] = parked_posted[s] != 6'd0;
+    assign parked_miss_nonzero[s]   = parked_miss[s] != 6'd0;
+  end
+
+  // A posted result parks behind a parked posted miss of its stream, and
+  // waits while parked posted responses of its stream are still queued.
+  assign need_park  = current_miss | (current.posted & parked_miss_nonzero[current.stream]);
+  assign order_hold = current.posted & ~need_park & parked_posted_nonzero[current.stream];
+  assign park_room  = quota_room & ~park_slot_valid[park_write];
+  assign go_park    = current_ready & need_park & park_room;
+  assign go_direct  = current_ready & ~need_park & ~order_hold;
+  assign resolve    = go_park | go_direct;
+
+  // Parked counts per stream: one increment and one decrement a clock,
+  // each computed once and written back
+  logic       park_posted;
+  logic       park_posted_miss;
+  logic       replay_posted;
+  logic       replay_posted_miss;
+  logic       same_stream;
+  logic [5:0] posted_up;
+  logic [5:0] posted_down;
+  logic [5:0] miss_up;
+  logic [5:0] miss_down;
+
+  assign park_posted        = go_park & current.posted;
+  assign park_posted_miss   = park_posted & current_miss;
+  assign replay_posted      = replay_valid & replay.posted;
+  assign replay_posted_miss = replay_posted & replay.miss;
+  assign same_stream        = current.stream == replay.stream;
+
+  assign posted_up   = parked_posted[current.stream] + 6'd1 - 6'(replay_posted & same_stream);
+  assign posted_down = parked_posted[replay.stream] - 6'd1;
+  assign miss_up     = parked_miss[current.stream] + 6'd1 - 6'(replay_posted_miss & same_stream);
+  assign miss_down   = parked_miss[replay.stream] - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked_posted <= '0;
+      parked_miss   <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (park_posted && current.stream == 5'(s)) begin
+          parked_posted[s] <= posted_up;
+        end else if (replay_posted && replay.stream == 5'(s)) begin
+          parked_posted[s] <= posted_down;
+        end
+        if (park_posted_miss && current.stream == 5'(s)) begin
+          parked_miss[s] <= miss_up;
+        end else if (replay_posted_miss && replay.stream == 5'(s)) begin
+          parked_miss[s] <= miss_down;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quota_count <= '0;
+      quota_room  <= 1'b0;
+    end else begin
+      quota_count <= quota_count + 6'(go_park) - 6'(replay_valid);
+      quota_room  <= (quota_count + 6'(go_park) - 6'(replay_valid)) < 6'(PORT_QUOTA);
+    end
+  end
+
+  // ==========================================================================
+  // Park buffer toward the miss engine
+  // ==========================================================================
+
+  assign park_entry.miss    = current_miss;
+  assign park_entry.posted  = current.posted;
+  assign park_entry.stream  = current.stream;
+  assign park_entry.tag     = current.tag;
+  assign park_entry.offset  = current.offset;
+  assign park_entry.status  = current_status;
+  assign park_entry.epoch   = current.epoch;
+  assign park_entry.address = current_miss ? {current.function_id, current.vpn} : {2'b00, current_outcome.ppn};
+
+  // The miss engine reads the slots alternately and keeps its own pointer
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_slot_valid <= '0;
+      park_write      <= 1'b0;
+      park_read       <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (park_taken && park_read == 1'(i)) begin
+          park_slot_valid[i] <= 1'b0;
+        end
+        if (go_park && park_write == 1'(i)) begin
+          park_slot_valid[i] <= 1'b1;
+        end
+      end
+      if (go_park) begin
+        park_write <= ~park_write;
+      end
+      if (park_taken) begin
+        park_read <= ~park_read;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_park
+    iotlb_gated_register #(
+      .WIDTH ($bits(park_t))
+    ) park_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (current_ready & ~park_slot_valid[i] & (park_write == 1'(i))),
+      .d       (park_entry),
+      .q       (park_slot[i])
+    );
+  end
+
+  assign park_valid = park_slot_valid;
+  assign park_data  = park_slot;
+
+  // ==========================================================================
+  // Output FIFO: 8 lookup slots and one replay-only slot
+  // ==========================================================================
+
+  dma_response_t [OUTPUT_DEPTH-1:0] out_data;
+  logic [OUTPUT_DEPTH-1:0]          out_epoch;
+  logic [OUTPUT_DEPTH-1:0]          out_valid;
+  logic [OUTPUT_DEPTH-1:0]          out_write;
+  logic [OUTPUT_DEPTH-1:0]          out_read;
+  logic [OUTPUT_DEPTH-1:0]          replay_select;
+  logic [OUTPUT_DEPTH-1:0]          direct_select;
+  logic                             dma_pop;
+  dma_response_t                    head_response;
+
+  assign replay_select = out_write & {OUTPUT_DEPTH{replay_valid}};
+  assign direct_select = (replay_valid ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
+                       & {OUTPUT_DEPTH{go_direct}};
+
+  logic [OUTPUT_DEPTH-1:0] out_open;
+
+  // Free entries at the two write positions are clocked whenever a write
+  // may come, so the enables do not wait for the in-order decision
+  assign out_open = (out_write | {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]})
+                  & ~out_valid
+                  & {OUTPUT_DEPTH{replay_valid | current_ready}};
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_out
+    iotlb_gated_register #(
+      .WIDTH (81)
+    ) out_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (out_open[i]),
+      .d       (replay_select[i] ? {replay.epoch, replay.response} : {current.epoch, current_response}),
+      .q       ({out_epoch[i], out_data[i]})
+    );
+  end
+
+  always_comb begin
+    head_response = '0;
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      if (out_read[i]) begin
+        head_response = head_response | out_data[i];
+      end
+    end
+  end
+
+  assign rsp_valid = |(out_valid & out_read);
+  assign rsp_data  = head_response;
+  assign dma_pop   = rsp_valid & rsp_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= '0;
+      out_write <= OUTPUT_DEPTH'(1);
+      out_read  <= OUTPUT_DEPTH'(1);
+    end else begin
+      out_valid <= (out_valid & ~(out_read & {OUTPUT_DEPTH{dma_pop}})) | replay_select | direct_select;
+      if (replay_valid && go_direct) begin
+        out_write <= {out_write[OUTPUT_DEPTH-3:0], out_write[OUTPUT_DEPTH-1:OUTPUT_DEPTH-2]};
+      end else if (replay_valid || go_direct) begin
+        out_write <= {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]};
+      end
+      if (dma_pop) begin
+        out_read <= {out_read[OUTPUT_DEPTH-2:0], out_read[OUTPUT_DEPTH-1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output slot accounting
+  // ==========================================================================
+
+  // slots_used counts output entries held, lookups in flight and replay
+  // credits granted; lookups may take it to 8, replay credits to 9
+  logic [3:0] slots_used;
+  logic [3:0] slots_next;
+  logic [2:0] pending_count;
+  logic [2:0] pending_next;
+  logic [1:0] credits;
+  logic       grant_now;
+
+  assign grant_now  = credit_want & (credits < 2'(REPLAY_CREDITS)) & ((slots_used + 4'(pop)) <= 4'(OUTPUT_DEPTH - 1));
+  assign slots_next   = slots_used + 4'(pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
+  assign pending_next = pending_count + 3'(pop) - 3'(resolve);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slots_used    <= '0;
+      pending_count <= '0;
+      credits      <= '0;
+      credit_grant <= 1'b0;
+      issue_ok     <= 1'b0;
+    end else begin
+      slots_used    <= slots_next;
+      pending_count <= pending_next;
+      credits      <= credits + 2'(grant_now) - 2'(replay_valid) - 2'(credit_return);
+      credit_grant <= grant_now;
+      issue_ok     <= (slots_next < 4'(LOOKUP_SLOTS)) & (pending_next < 3'(RESULT_DEPTH));
+    end
+  end
+
+  // ==========================================================================
+  // Events and invalidation drain
+  // ==========================================================================
+
+  logic old_pending;
+  logic old_output;
+  logic old_park;
+
+  always_comb begin
+    old_pending = 1'b0;
+    old_output  = 1'b0;
+    old_park    = 1'b0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      old_pending = old_pending | (pending_valid[i] & (pending[i].epoch != epoch));
+    end
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      old_output = old_output | (out_valid[i] & (out_epoch[i] != epoch));
+    end
+    for (int i = 0; i < 2; i++) begin
+      old_park = old_park | (park_slot_valid[i] & (park_slot[i].epoch != epoch));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_event         <= 1'b0;
+      miss_event        <= 1'b0;
+      old_epoch_present <= 1'b0;
+    end else begin
+      hit_event         <= resolve & ~current.crosses_page & current_outcome.hit;
+      miss_event        <= resolve & current_miss;
+      old_epoch_present <= old_pending | old_output | old_park;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
+      assert (!(accept && held_count == 3'(INPUT_DEPTH)));
+      assert (!(pop && (pending_valid & issue_pointer) != '0));
+      assert (!(result_valid && (pending_valid & ~outcome_valid & result_pointer) == '0));
+      assert (slots_next <= 4'(OUTPUT_DEPTH));
+      assert (((replay_select | direct_select) & out_valid) == '0);
+      assert (!(replay_valid && credits == 2'd0));
+      assert (!(replay_valid && quota_count == 6'd0));
+      assert (!(go_park && quota_count == 6'(PORT_QUOTA)));
+      assert (!(park_taken && !park_slot_valid[park_read]));
+    end
+  end
+
+endmodule

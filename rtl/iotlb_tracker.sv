@@ -1,0 +1,801 @@
+// ============================================================================
+// iotlb_tracker.sv  Pending-translation tracker and ATS request issue
+// ============================================================================
+
+module iotlb_tracker
+  import iotlb_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         busy,
+  input  logic                         scan_en,
+
+  input  logic                         m1_valid,
+  input  logic [5:0]                   m1_function,
+  input  logic [35:0]                  m1_vpn,
+  input  logic [1:0]                   m1_port,
+
+  input  logic                         m2_valid,
+  input  logic                         m2_blocked,
+  input  logic [5:0]                   m2_function,
+  input  logic [35:0]                  m2_vpn,
+  input  logic [1:0]                   m2_port,
+  input  function_config_t             m2_config,
+  output logic [1:0]                   m2_kind,
+  output logic [5:0]                   m2_entry,
+
+  input  logic                         replay_release,
+  input  logic [5:0]                   replay_entry,
+  output logic [ENTRIES-1:0]           entry_done,
+  input  logic [5:0]                   info_entry,
+  output logic [39:0]                  info_ppn,
+  output logic                         info_read,
+  output logic                         info_write,
+  output logic                         info_error,
+  output logic                         info_disabled,
+
+  output logic                         ats_req_valid,
+  input  logic                         ats_req_ready,
+  output logic [63:0]                  ats_req_data,
+  input  logic                         ats_cpl_valid,
+  output logic                         ats_cpl_ready,
+  input  logic [95:0]                  ats_cpl_data,
+
+  output logic [5:0]                   token_function,
+  output logic [4:0]                   token_burst,
+  output logic [11:0]                  token_interval,
+  input  logic                         token_ok,
+  output logic                         consume_valid,
+  output logic [5:0]                   consume_function,
+  output logic [11:0]                  consume_interval,
+
+  input  logic [BANKS-1:0]             rmw_idle,
+  input  logic [CLASSES-1:0][15:0]     class_mask,
+  output logic                         fill_valid,
+  output logic [2:0]                   fill_bank,
+  output logic [7:0]                   fill_set,
+  output fill_t                        fill_data,
+  input  logic                         fill_accept,
+
+  input  logic                         mark_valid,
+  input  sweep_t                       mark,
+  output logic                         any_stale,
+
+  input  logic                         update_valid,
+  input  logic [5:0]                   update_function,
+  input  entry_config_t                update_config,
+
+  input  logic [5:0]                   stat_function,
+  output logic [5:0]                   stat_issued,
+  output logic [5:0]                   stat_waiting,
+  output logic [5:0]                   in_use_count,
+  output logic                         ats_sent
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  // ==========================================================================
+  // Entry storage
+  // ==========================================================================
+
+  logic [ENTRIES-1:0][1:0]   state;
+  logic [ENTRIES-1:0]        stale;
+  logic [ENTRIES-1:0]        fill_pending;
+  logic [ENTRIES-1:0]        error;
+  logic [ENTRIES-1:0]        disabled;
+  logic [ENTRIES-1:0][7:0]   waiters;
+  logic [ENTRIES-1:0][1:0]   owner;
+  logic [ENTRIES-1:0][5:0]   key_function;
+  logic [ENTRIES-1:0][35:0]  key_vpn;
+  entry_config_t [ENTRIES-1:0] copy;
+  logic [ENTRIES-1:0][39:0]  ppn;
+  logic [ENTRIES-1:0]        perm_read;
+  logic [ENTRIES-1:0]        perm_write;
+
+  logic [ENTRIES-1:0]        is_free;
+  logic [ENTRIES-1:0]        retained;
+  logic [ENTRIES-1:0]        in_use;
+  logic [ENTRIES-1:0]        mergeable;
+  logic [ENTRIES-1:0]        reclaimable;
+  logic [ENTRIES-1:0]        waiting;
+  logic [ENTRIES-1:0]        issued;
+  logic [ENTRIES-1:0]        wait_issue;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_class
+    assign is_free[i]     = state[i] == ENTRY_FREE;
+    assign retained[i]    = (state[i] == ENTRY_DONE) & (waiters[i] == 8'd0) & ~fill_pending[i] & ~error[i] & ~disabled[i];
+    assign in_use[i]      = ~is_free[i] & ~retained[i];
+    assign mergeable[i]   = ~is_free[i] & ~stale[i] & ~((state[i] == ENTRY_DONE) & (error[i] | disabled[i]));
+    assign reclaimable[i] = is_free[i] | retained[i];
+    assign waiting[i]     = (state[i] == ENTRY_WAIT_ISSUE) | (state[i] == ENTRY_WAIT_CPL);
+    assign issued[i]      = state[i] == ENTRY_WAIT_CPL;
+    assign wait_issue[i]  = state[i] == ENTRY_WAIT_ISSUE;
+    assign entry_done[i]  = state[i] == ENTRY_DONE;
+  end
+
+  assign any_stale = |stale;
+
+  // ==========================================================================
+  // Merge compare (M1), registered for the decision
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]    match_vector;
+  logic                  same_key;
+  logic                  same_function;
+  logic                  same_port;
+  logic [5:0]            waiting_count;
+  logic [5:0]            port_count;
+  logic [INDEX_BITS-1:0] candidate;
+  logic                  candidate_valid;
+  logic                  previous_alloc;
+  logic [INDEX_BITS-1:0] previous_entry;
+
+  logic [ENTRIES-1:0]    candidate_mask;
+  logic [ENTRIES-1:0]    free_choice;
+  logic [ENTRIES-1:0]    retained_choice;
+  logic [INDEX_BITS-1:0] next_candidate;
+  logic                  next_candidate_valid;
+
+  assign candidate_mask  = ~(ENTRIES'(candidate_valid) << candidate);
+  assign free_choice     = is_free & candidate_mask;
+  assign retained_choice = retained & candidate_mask;
+
+  // Free entries first, then a retained one is reclaimed
+  logic [ENTRIES-1:0]    free_grant;
+  logic [ENTRIES-1:0]    retained_grant;
+  logic [INDEX_BITS-1:0] free_index;
+  logic [INDEX_BITS-1:0] retained_index;
+  logic                  free_any;
+  logic                  retained_any;
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) free_priority (
+    .request (free_choice),
+    .grant   (free_grant),
+    .index   (free_index),
+    .any     (free_any)
+  );
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) retained_priority (
+    .request (retained_choice),
+    .grant   (retained_grant),
+    .index   (retained_index),
+    .any     (retained_any)
+  );
+
+  assign next_candidate       = free_any ? free_index : retained_index;
+  assign next_candidate_valid = free_any | retained_any;
+
+  // Counts for the allocation rule
+  logic [ENTRIES-1:0] waiting_match;
+  logic [ENTRIES-1:0] port_match;
+  logic [5:0]         waiting_sum;
+  logic [5:0]         port_sum;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_count_match
+    assign waiting_match[i] = waiting[i] & (key_function[i] == m1_function);
+    assign port_match[i]    = in_use[i] & (owner[i] == m1_port);
+  end
+
+  iotlb_popcount #(
+    .WIDTH      (ENTRIES),
+    .COUNT_BITS (6)
+  ) waiting_popcount (
+    .bits  (waiting_match),
+    .count (waiting_sum)
+  );
+
+  iotlb_popcount #(
+    .WIDTH      (ENTRIES),
+    .COUNT_BITS (6)
+  ) port_popcount (
+    .bits  (port_match),
+    .count (port_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      match_vector    <= '0;
+      same_key        <= 1'b0;
+      same_function   <= 1'b0;
+      same_port       <= 1'b0;
+      waiting_count   <= '0;
+      port_count      <= '0;
+      candidate       <= '0;
+      candidate_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        match_vector[i] <= m1_valid & mergeable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
+      end
+      same_key        <= m1_valid & m2_valid & (m1_function == m2_function) & (m1_vpn == m2_vpn);
+      same_function   <= m1_valid & m2_valid & (m1_function == m2_function);
+      same_port       <= m1_valid & m2_valid & (m1_port == m2_port);
+      waiting_count   <= waiting_sum;
+      port_count      <= port_sum;
+      candidate       <= next_candidate;
+      candidate_valid <= next_candidate_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Merge or allocation decision (M2)
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]    merge_vector;
+  logic                  merge_bypass;
+  logic                  merge_hit;
+  logic [INDEX_BITS-1:0] merge_index;
+  logic [6:0]            waiting_effective;
+  logic [6:0]            port_effective;
+  logic                  alloc_ok;
+  logic                  do_merge;
+  logic                  do_alloc;
+
+  assign merge_vector = match_vector & mergeable & ~(ENTRIES'(previous_alloc) << previous_entry);
+  assign merge_bypass = same_key & previous_alloc;
+  assign merge_hit    = merge_bypass | (|merge_vector);
+
+  logic [ENTRIES-1:0]    merge_grant;
+  logic [INDEX_BITS-1:0] merge_first;
+  logic                  merge_any;
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) merge_priority (
+    .request (merge_vector),
+    .grant   (merge_grant),
+    .index   (merge_first),
+    .any     (merge_any)
+  );
+
+  assign merge_index = merge_bypass ? previous_entry : merge_first;
+
+  assign waiting_effective = 7'(waiting_count) + 7'(same_function & previous_alloc);
+  assign port_effective    = 7'(port_count) + 7'(same_port & previous_alloc);
+  assign alloc_ok = candidate_valid
+                  & reclaimable[candidate]
+                  & (waiting_effective < 7'(m2_config.cap))
+                  & (port_effective < 7'(ENTRIES / 2));
+
+  always_comb begin
+    do_merge = 1'b0;
+    do_alloc = 1'b0;
+    m2_kind  = KIND_DEFERRED;
+    m2_entry = 6'(merge_index);
+    if (!m2_config.enable) begin
+      m2_kind = KIND_DISABLED;
+    end else if (m2_blocked) begin
+      m2_kind = KIND_DEFERRED;
+    end else if (merge_hit) begin
+      m2_kind  = KIND_WAITER;
+      do_merge = m2_valid;
+    end else if (alloc_ok) begin
+      m2_kind  = KIND_WAITER;
+      m2_entry = 6'(candidate);
+      do_alloc = m2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_alloc <= 1'b0;
+      previous_entry <= '0;
+    end else begin
+      previous_alloc <= do_alloc;
+      previous_entry <= candidate;
+    end
+  end
+
+  // ==========================================================================
+  // Completion intake
+  // ==========================================================================
+
+  logic            completion_valid;
+  ats_completion_t completion;
+
+  assign ats_cpl_ready = ~busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      completion_valid <= 1'b0;
+    end else begin
+      completion_valid <= ats_cpl_valid & ats_cpl_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ats_cpl_valid && ats_cpl_ready) begin
+      completion <= ats_completion_t'(ats_cpl_data);
+    end
+  end
+
+  // ==========================================================================
+  // ATS request issue: select, check, commit
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]    issue_grant;
+  logic [INDEX_BITS-1:0] issue_index;
+  logic                  issue_any;
+  logic [ENTRIES-1:0]    issue_request;
+  logic                  check_valid;
+  logic [INDEX_BITS-1:0] check_entry;
+  logic [5:0]            check_function;
+  entry_config_t         check_copy;
+  logic                  commit_valid;
+  logic [INDEX_BITS-1:0] commit_entry;
+  logic [5:0]            commit_function;
+  logic [11:0]           commit_interval;
+  logic                  commit_enable;
+  logic                  commit_pass;
+  logic                  last_issue;
+  logic [5:0]            last_function;
+  logic                  do_issue;
+  logic                  do_disable;
+  logic [5:0]            issued_count;
+  logic [1:0]            ats_count;
+
+  assign issue_request = wait_issue
+                       & ~(ENTRIES'(check_valid) << check_entry)
+                       & ~(ENTRIES'(commit_valid) << commit_entry);
+
+  iotlb_round_robin #(
+    .WIDTH (ENTRIES)
+  ) issue_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (issue_request),
+    .advance (1'b1),
+    .grant   (issue_grant),
+    .index   (issue_index),
+    .any     (issue_any)
+  );
+
+  logic [ENTRIES-1:0] issued_match;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_issued_match
+    assign issued_match[i] = issued[i] & (key_function[i] == check_function);
+  end
+
+  iotlb_popcount #(
+    .WIDTH      (ENTRIES),
+    .COUNT_BITS (6)
+  ) issued_popcount (
+    .bits  (issued_match),
+    .count (issued_count)
+  );
+
+  assign token_function = check_function;
+  assign token_burst    = check_copy.burst;
+  assign token_interval = check_copy.interval;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_valid  <= 1'b0;
+      commit_valid <= 1'b0;
+    end else begin
+      check_valid  <= issue_any;
+      commit_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_entry     <= issue_index;
+    check_function  <= key_function[issue_index];
+    check_copy      <= copy[issue_index];
+    commit_entry    <= check_entry;
+    commit_function <= check_function;
+    commit_interval <= check_copy.interval;
+    commit_enable   <= check_copy.enable;
+    commit_pass     <= token_ok & (issued_count < check_copy.cap);
+  end
+
+  // The check of a request that directly follows one of its own function
+  // saw counts from before that issue, so it is repeated instead.
+  always_comb begin
+    logic still_waiting;
+    logic repeat_check;
+    still_waiting = commit_valid & wait_issue[commit_entry];
+    repeat_check  = last_issue & (last_function == commit_function);
+    do_disable    = still_waiting & ~commit_enable;
+    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check & (ats_count != 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_issue    <= 1'b0;
+      last_function <= '0;
+    end else begin
+      last_issue    <= do_issue;
+      last_function <= commit_function;
+    end
+  end
+
+  assign consume_valid    = do_issue;
+  assign consume_function = commit_function;
+  assign consume_interval = commit_interval;
+
+  // Two-entry request queue, so the commit never waits on ats_req_ready
+  ats_request_t [1:0] ats_queue;
+  logic               ats_write;
+  logic               ats_read;
+  logic               ats_pop;
+  ats_request_t       ats_new;
+
+  assign ats_new.reserved    = '0;
+  assign ats_new.id          = 6'(commit_entry);
+  assign ats_new.function_id = commit_function;
+  assign ats_new.vpn         = key_vpn[commit_entry];
+
+  assign ats_req_valid = ats_count != 2'd0;
+  assign ats_req_data  = ats_queue[ats_read];
+  assign ats_pop       = ats_req_valid & ats_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ats_count <= '0;
+      ats_write <= 1'b0;
+      ats_read  <= 1'b0;
+      ats_sent  <= 1'b0;
+    end else begin
+      ats_count <= ats_count + 2'(do_issue) - 2'(ats_pop);
+      if (do_issue) begin
+        ats_write <= ~ats_write;
+      end
+      if (ats_pop) begin
+        ats_read <= ~ats_read;
+      end
+      ats_sent <= ats_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_issue) begin
+      ats_queue[ats_write] <= ats_new;
+    end
+  end
+
+  // ==========================================================================
+  // Fill selection
+  // ==========================================================================
+
+  logic [ENTRIES-1:0]    fill_request;
+  logic [ENTRIES-1:0]    fill_grant;
+  logic [INDEX_BITS-1:0] fill_index;
+  logic                  fill_any;
+  logic                  fill_stage_valid;
+  logic [INDEX_BITS-1:0] fill_entry;
+  logic [1:0]            fill_allowed;
+  logic                  fill_live;
+  logic                  fill_uncached;
+  logic                  fill_done;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_fill_request
+    assign fill_request[i] = fill_pending[i]
+                           & rmw_idle[key_vpn[i][2:0]]
+                           & ~(fill_stage_valid & (fill_entry == INDEX_BITS'(i)));
+  end
+
+  iotlb_round_robin #(
+    .WIDTH (ENTRIES)
+  ) fill_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .request (fill_request),
+    .advance (1'b1),
+    .grant   (fill_grant),
+    .index   (fill_index),
+    .any     (fill_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_stage_valid <= 1'b0;
+    end else begin
+      fill_stage_valid <= fill_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_entry <= fill_index;
+  end
+
+  assign fill_bank                = key_vpn[fill_entry][2:0];
+  assign fill_set                 = key_vpn[fill_entry][10:3];
+  assign fill_data.function_id    = key_function[fill_entry];
+  assign fill_data.vpn_tag        = key_vpn[fill_entry][35:11];
+  assign fill_data.ppn            = ppn[fill_entry];
+  assign fill_data.read           = perm_read[fill_entry];
+  assign fill_data.write          = perm_write[fill_entry];
+  assign fill_allowed             = class_mask[copy[fill_entry].class_id][2 * fill_bank +: 2];
+  assign fill_data.allowed        = fill_allowed;
+
+  // A class that allows no way in this bank leaves the page uncached
+  assign fill_live     = fill_stage_valid & fill_pending[fill_entry];
+  assign fill_uncached = fill_live & (fill_allowed == 2'b00);
+  assign fill_valid    = fill_live & (fill_allowed != 2'b00);
+  assign fill_done     = fill_uncached | (fill_valid & fill_accept);
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] mark_hit;
+  logic [ENTRIES-1:0] alloc_onehot;
+  logic [ENTRIES-1:0] merge_onehot;
+  logic [63:0]        release_onehot;
+  logic [63:0]        completion_onehot;
+  logic [ENTRIES-1:0] commit_onehot;
+  logic [ENTRIES-1:0] fill_onehot;
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) alloc_decoder (
+    .enable (do_alloc),
+    .index  (candidate),
+    .onehot (alloc_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) merge_decoder (
+    .enable (do_merge),
+    .index  (merge_index),
+    .onehot (merge_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (64)
+  ) release_decoder (
+    .enable (replay_release),
+    .index  (replay_entry),
+    .onehot (release_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (64)
+  ) completion_decoder (
+    .enable (completion_valid),
+    .index  (completion.id),
+    .onehot (completion_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) commit_decoder (
+    .enable (commit_valid),
+    .index  (commit_entry),
+    .onehot (commit_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) fill_decoder (
+    .enable (fill_done),
+    .index  (fill_entry),
+    .onehot (fill_onehot)
+  );
+
+  // Allocation and row updates never share a clock, so one bus feeds the
+  // copies of every entry
+  entry_config_t copy_source;
+
+  always_comb begin
+    copy_source = update_config;
+    if (do_alloc) begin
+      copy_source.cap      = m2_config.cap;
+      copy_source.burst    = m2_config.burst;
+      copy_source.interval = m2_config.interval;
+      copy_source.class_id = m2_config.class_id;
+      copy_source.enable   = m2_config.enable;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic       alloc_here;
+    logic       merge_here;
+    logic       release_here;
+    logic       cpl_here;
+    logic       issue_here;
+    logic       disable_here;
+    logic       fill_here;
+    logic       update_here;
+    logic [7:0] waiters_next;
+
+    assign alloc_here   = alloc_onehot[i];
+    assign merge_here   = merge_onehot[i];
+    assign release_here = release_onehot[i];
+    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL);
+    assign issue_here   = do_issue & commit_onehot[i];
+    assign disable_here = do_disable & commit_onehot[i];
+    assign fill_here    = fill_onehot[i];
+    assign update_here  = update_valid & (key_function[i] == update_function) & ~is_free[i];
+    assign mark_hit[i]  = mark_valid
+                        & ~is_free[i]
+                        & (key_function[i] == mark.function_id)
+                        & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
+    assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state[i]        <= ENTRY_FREE;
+        stale[i]        <= 1'b0;
+        fill_pending[i] <= 1'b0;
+        error[i]        <= 1'b0;
+        disabled[i]     <= 1'b0;
+        waiters[i]      <= '0;
+        owner[i]        <= '0;
+      end else if (alloc_here) begin
+        state[i]        <= ENTRY_WAIT_ISSUE;
+        stale[i]        <= 1'b0;
+        fill_pending[i] <= 1'b0;
+        error[i]        <= 1'b0;
+        disabled[i]     <= 1'b0;
+        waiters[i]      <= 8'd1;
+        owner[i]        <= m2_port;
+      end else begin
+        waiters[i] <= waiters_next;
+        case (state[i])
+          ENTRY_WAIT_ISSUE: begin
+            if (issue_here) begin
+              state[i] <= ENTRY_WAIT_CPL;
+            end else if (disable_here) begin
+              state[i]    <= ENTRY_DONE;
+              disabled[i] <= 1'b1;
+            end
+          end
+          ENTRY_WAIT_CPL: begin
+            // A completion that meets a stale mark is the old one
+            if (cpl_here && (stale[i] || mark_hit[i])) begin
+              state[i] <= (waiters_next != 8'd0) ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              stale[i] <= 1'b0;
+            end else if (cpl_here) begin
+              state[i]        <= ENTRY_DONE;
+              error[i]        <= completion.error;
+              fill_pending[i] <= ~completion.error;
+            end else if (mark_hit[i]) begin
+              stale[i] <= 1'b1;
+            end
+          end
+          ENTRY_DONE: begin
+            if (mark_hit[i]) begin
+              state[i]        <= (waiters_next != 8'd0) ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              fill_pending[i] <= 1'b0;
+              error[i]        <= 1'b0;
+              disabled[i]     <= 1'b0;
+            end else begin
+              if (waiters_next == 8'd0 && (error[i] || disabled[i])) begin
+                state[i]    <= ENTRY_FREE;
+                error[i]    <= 1'b0;
+                disabled[i] <= 1'b0;
+              end
+              if (fill_here) begin
+                fill_pending[i] <= 1'b0;
+              end
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    iotlb_gated_register #(
+      .WIDTH (42)
+    ) key_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (alloc_here),
+      .d       ({m2_function, m2_vpn}),
+      .q       ({key_function[i], key_vpn[i]})
+    );
+
+    iotlb_gated_register #(
+      .WIDTH ($bits(entry_config_t))
+    ) copy_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (alloc_here | update_here),
+      .d       (copy_source),
+      .q       (copy[i])
+    );
+
+    iotlb_gated_register #(
+      .WIDTH (42)
+    ) translation_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (cpl_here),
+      .d       ({completion.write, completion.read, completion.ppn}),
+      .q       ({perm_write[i], perm_read[i], ppn[i]})
+    );
+  end
+
+  // ==========================================================================
+  // Replay information and status
+  // ==========================================================================
+
+  assign info_ppn      = ppn[info_entry[INDEX_BITS-1:0]];
+  assign info_read     = perm_read[info_entry[INDEX_BITS-1:0]];
+  assign info_write    = perm_write[info_entry[INDEX_BITS-1:0]];
+  assign info_error    = error[info_entry[INDEX_BITS-1:0]];
+  assign info_disabled = disabled[info_entry[INDEX_BITS-1:0]];
+
+  logic [ENTRIES-1:0] stat_issued_match;
+  logic [ENTRIES-1:0] stat_waiting_match;
+  logic [5:0]         issued_sum;
+  logic [5:0]         stat_waiting_sum;
+  logic [5:0]         in_use_sum;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_stat_match
+    assign stat_issued_match[i]  = issued[i] & (key_function[i] == stat_function);
+    assign stat_waiting_match[i] = waiting[i] & (key_function[i] == stat_function);
+  end
+
+  iotlb_popcount #(
+    .WIDTH      (ENTRIES),
+    .COUNT_BITS (6)
+  ) stat_issued_popcount (
+    .bits  (stat_issued_match),
+    .count (issued_sum)
+  );
+
+  iotlb_popcount #(
+    .WIDTH      (ENTRIES),
+    .COUNT_BITS (6)
+  ) stat_waiting_popcount (
+    .bits  (stat_waiting_match),
+    .count (stat_waiting_sum)
+  );
+
+  iotlb_popcount #(
+    .WIDTH      (ENTRIES),
+    .COUNT_BITS (6)
+  ) in_use_popcount (
+    .bits  (in_use),
+    .count (in_use_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stat_issued  <= '0;
+      stat_waiting <= '0;
+      in_use_count <= '0;
+    end else begin
+      stat_issued  <= issued_sum;
+      stat_waiting <= stat_waiting_sum;
+      in_use_count <= in_use_sum;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
+      assert (!(ats_pop == 1'b0 && do_issue && ats_count == 2'd2));
+      assert (!(do_merge && waiters[merge_index] == 8'd128 && !(replay_release && replay_entry == 6'(merge_index))));
+      assert (!(replay_release && waiters[replay_entry[INDEX_BITS-1:0]] == 8'd0));
+      assert (!(replay_release && state[replay_entry[INDEX_BITS-1:0]] != ENTRY_DONE));
+      assert (!(do_alloc && !reclaimable[candidate]));
+      assert (!(do_merge && !merge_bypass && !mergeable[merge_index]));
+      assert (!(update_valid && do_alloc));
+    end
+  end
+
+endmodule
