@@ -197,7 +197,9 @@ Bits       Field      Meaning
 =========  =========  ==========================================================
 
 At most one request with a given id is outstanding at any time. The id is
-less than ``TRACKER_ENTRIES``.
+less than ``TRACKER_ENTRIES``. Two requests for one {function, page} can be
+outstanding together only when an invalidation has made the older one stale
+(section 4.3).
 
 4.2 Translation completion
 --------------------------

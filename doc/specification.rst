@@ -321,9 +321,10 @@ function, and its page agrees with the range above bit ``size``. For a size of
 ``2^size`` banks. Each set is a read-modify-write under the rule of section
 4.7, and the fill that was in progress at acceptance is swept with the rest.
 
-A stale entry takes no new merges. A stale entry in WAIT_CPL discards its old
-completion when it arrives and then requests the translation again if it still
-has waiters, or is freed. A stale entry in DONE withdraws the ready state of
+A stale entry takes no new merges until it is freed, also after it has sent
+its new request, so a later miss of the same page allocates an entry of its
+own. A stale entry in WAIT_CPL discards its old completion when it arrives and
+then requests the translation again if it still has waiters, or is freed. A stale entry in DONE withdraws the ready state of
 its waiters and returns to WAIT_ISSUE, or is freed when it has none. A stale
 RETAINED entry is freed.
 
@@ -332,9 +333,9 @@ The invalidation completion is sent when all of the conditions below hold:
 * the sweep is done in all banks,
 * the old completion of every stale entry has arrived, and
 * every response computed before the sweep ended has left the block. These
-  are the lookups in the pipeline, the output FIFO entries present when the
-  sweep ends, and the parked descriptors that carry a response computed before
-  the sweep ended.
+  are the lookups in the pipeline, the results held in the in-order stage, the
+  output FIFO entries present when the sweep ends, and the parked descriptors
+  that carry a response computed before the sweep ended.
 
 4.9 Disabled functions and faults
 ---------------------------------
