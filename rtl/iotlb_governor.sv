@@ -185,6 +185,8 @@ module iotlb_governor
   logic [TIME_BITS-1:0]                sweep_debt;
   logic                                sweep_needed;
   logic [TIME_BITS-1:0]                reset_value;
+  logic                                token_reset_pending;
+  logic                                token_reset_now;
 
   assign check_bucket = bucket[token_function];
   assign check_debt   = check_bucket - now;
@@ -199,9 +201,13 @@ module iotlb_governor
   end
 
   // The commit follows its check by one clock, so the bucket read for the
-  // check is the one the commit updates
+  // check is the one the commit updates, unless a row write reset it then
   always_ff @(posedge clk) begin
-    consume_bucket <= check_bucket;
+    if (token_reset_now && access_function == token_function) begin
+      consume_bucket <= reset_value;
+    end else begin
+      consume_bucket <= check_bucket;
+    end
   end
 
   assign consume_debt = consume_bucket - now;
@@ -219,8 +225,6 @@ module iotlb_governor
   // One bucket is written a clock. An issue takes its bucket first, a row
   // write's reset waits for a clock without one, and the sweep takes the
   // clocks left over, also pausing while a status read uses its multiplexer.
-  logic                 token_reset_pending;
-  logic                 token_reset_now;
   logic                 sweep_now;
   logic [5:0]           sweep_pointer;
   logic [TIME_BITS-1:0] sweep_bucket;

@@ -67,7 +67,7 @@ module iotlb_inval
   assign ats_icpl_valid = state == INVAL_COMPLETE;
   assign ats_icpl_data  = itag;
 
-  // Sets in range are contiguous: 2^(size-3) of them, at least one
+  // The sets in range are contiguous, 2^(size-3) of them and at least one
   assign first_set = sweep.base[10:3] & sweep.mask[10:3];
 
   always_comb begin

@@ -268,21 +268,31 @@ module iotlb_miss_queue
   // Replay select (R0) and retry select
   // ==========================================================================
 
-  // A ready list head is chosen one clock ahead of its read, and the choice
-  // is dropped if a stale mark took the translation away in between.
+  // A ready list head is chosen one clock ahead of its read, from readiness
+  // registered a clock earlier still, and the choice is dropped if a stale
+  // mark took the translation away in between.
+  logic [D-1:0]          resolved;
   logic [D-1:0]          head_ready;
+  logic [D-1:0]          ready_seen;
   logic [D-1:0]          head_deferred;
   logic [D-1:0]          chosen_onehot;
+  logic [D-1:0]          removed_onehot;
   logic [D-1:0]          replay_request;
   logic [D-1:0]          choice_grant;
   logic [6:0]            choice_index;
   logic                  choice_any;
+  logic [1:0]            choice_port;
   logic                  chosen_valid;
   logic [6:0]            chosen;
   logic [1:0]            chosen_port;
   logic                  chosen_ready;
   logic                  chosen_drop;
   logic                  choose;
+  logic [1:0]            chosen_kind;
+  logic [5:0]            chosen_entry;
+  logic [6:0]            chosen_next;
+  logic                  chosen_tail;
+  logic                  chosen_epoch;
   logic [6:0]            retry_pointer;
   logic [6:0]            retry_index;
   logic                  retry_any;
@@ -293,20 +303,19 @@ module iotlb_miss_queue
   logic [PORTS-1:0][1:0] credits;
   logic [PORTS-1:0]      credit_free;
   logic [PORTS-1:0]      port_ready;
-  logic [PORTS-1:0]      credit_use;
-  logic [6:0]            replay_index;
+  logic [PORTS-1:0]      credit_claim;
+  logic [PORTS-1:0]      credit_unclaim;
   logic [6:0]            removed_list;
   logic                  removed_tail;
 
   for (genvar d = 0; d < D; d++) begin : g_ready
-    logic resolved;
-    assign resolved = (kind[d] == KIND_RESPONSE)
-                    | (kind[d] == KIND_DISABLED)
-                    | ((kind[d] == KIND_WAITER) & entry_done[entry[d][$clog2(ENTRIES)-1:0]]);
-    assign head_ready[d]     = in_use[d] & is_head[d] & resolved;
+    assign resolved[d]       = (kind[d] == KIND_RESPONSE)
+                             | (kind[d] == KIND_DISABLED)
+                             | ((kind[d] == KIND_WAITER) & entry_done[entry[d][$clog2(ENTRIES)-1:0]]);
+    assign head_ready[d]     = in_use[d] & is_head[d] & resolved[d];
     assign deferred_kind[d]  = kind[d] == KIND_DEFERRED;
     assign head_deferred[d]  = in_use[d] & is_head[d] & deferred_kind[d];
-    assign replay_request[d] = head_ready[d]
+    assign replay_request[d] = ready_seen[d]
                              & credit_free[list_of[d][6:5]]
                              & ~chosen_onehot[d];
   end
@@ -317,16 +326,8 @@ module iotlb_miss_queue
       assign on_port[d] = list_of[d][6:5] == 2'(p);
     end
     assign port_ready[p]  = |(head_ready & on_port);
-    assign credit_free[p] = credits[p] > 2'(chosen_valid & (chosen_port == 2'(p)));
+    assign credit_free[p] = credits[p] != 2'd0;
   end
-
-  iotlb_decoder #(
-    .WIDTH (D)
-  ) chosen_decoder (
-    .enable (chosen_valid),
-    .index  (chosen),
-    .onehot (chosen_onehot)
-  );
 
   iotlb_round_robin #(
     .WIDTH (D)
@@ -340,12 +341,32 @@ module iotlb_miss_queue
     .any     (choice_any)
   );
 
+  // Fields of the chosen descriptor, selected by its one-hot vector
+  always_comb begin
+    choice_port  = '0;
+    chosen_kind  = '0;
+    chosen_entry = '0;
+    chosen_next  = '0;
+    removed_list = '0;
+    chosen_tail  = 1'b0;
+    chosen_epoch = 1'b0;
+    chosen_ready = 1'b0;
+    for (int d = 0; d < D; d++) begin
+      choice_port  = choice_port | (list_of[d][6:5] & {2{choice_grant[d]}});
+      chosen_kind  = chosen_kind | (kind[d] & {2{chosen_onehot[d]}});
+      chosen_entry = chosen_entry | (entry[d] & {6{chosen_onehot[d]}});
+      chosen_next  = chosen_next | (next[d] & {7{chosen_onehot[d]}});
+      removed_list = removed_list | (list_of[d] & {7{chosen_onehot[d]}});
+      chosen_tail  = chosen_tail | (is_tail[d] & chosen_onehot[d]);
+      chosen_epoch = chosen_epoch | (epoch_of[d] & chosen_onehot[d]);
+      chosen_ready = chosen_ready | (resolved[d] & chosen_onehot[d]);
+    end
+  end
+
   // Deferred heads are found by a pointer that steps past every descriptor
   // it does not retry, which is fair and needs no wide arbiter
   assign retry_index = retry_pointer;
   assign retry_any   = head_deferred[retry_pointer] & ~retry_inflight;
-
-  assign chosen_ready = (kind[chosen] != KIND_WAITER) | entry_done[entry[chosen][$clog2(ENTRIES)-1:0]];
 
   // Replays and retries share the read port and take turns when both wait
   assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn);
@@ -355,31 +376,37 @@ module iotlb_miss_queue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      chosen_valid <= 1'b0;
-    end else if (choose) begin
-      chosen_valid <= choice_any;
+      chosen_valid  <= 1'b0;
+      chosen_onehot <= '0;
+      ready_seen    <= '0;
+    end else begin
+      if (choose) begin
+        chosen_valid  <= choice_any;
+        chosen_onehot <= choice_grant;
+      end
+      ready_seen <= head_ready & ~removed_onehot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (choose) begin
       chosen      <= choice_index;
-      chosen_port <= list_of[choice_index][6:5];
+      chosen_port <= choice_port;
     end
   end
 
-  assign replay_index    = chosen;
   assign rf_read         = do_replay | do_retry;
-  assign rf_read_address = do_replay ? replay_index : retry_index;
+  assign rf_read_address = do_replay ? chosen : retry_index;
 
-  assign removed_list = list_of[replay_index];
-  assign removed_tail = do_replay & is_tail[replay_index];
+  assign removed_tail = do_replay & chosen_tail;
 
-  assign replay_release = do_replay & (kind[replay_index] == KIND_WAITER);
-  assign replay_entry   = entry[replay_index];
+  assign replay_release = do_replay & (chosen_kind == KIND_WAITER);
+  assign replay_entry   = chosen_entry;
 
+  // A choice claims its port's credit, and a dropped choice gives it back
   for (genvar p = 0; p < PORTS; p++) begin : g_credit
-    assign credit_use[p] = do_replay & (chosen_port == 2'(p));
+    assign credit_claim[p]   = choose & choice_any & (choice_port == 2'(p));
+    assign credit_unclaim[p] = chosen_drop & (chosen_port == 2'(p));
   end
 
   always_ff @(posedge clk) begin
@@ -406,11 +433,12 @@ module iotlb_miss_queue
     end
   end
 
-  // Credits are asked for while a port has a ready head, given back when not
+  // Credits are asked for while a port has a ready head, and those not
+  // claimed are given back when it has none
   logic [PORTS-1:0] give_back;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_give_back
-    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_use[p] & ~(chosen_valid & (chosen_port == 2'(p)));
+    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_claim[p];
   end
 
   always_ff @(posedge clk) begin
@@ -420,7 +448,7 @@ module iotlb_miss_queue
       credit_return <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        credits[p] <= credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
+        credits[p] <= credits[p] + 2'(credit_grant[p]) + 2'(credit_unclaim[p]) - 2'(credit_claim[p]) - 2'(give_back[p]);
       end
       credit_return <= give_back;
       credit_want   <= port_ready;
@@ -433,7 +461,6 @@ module iotlb_miss_queue
 
   logic [D-1:0] created_onehot;
   logic [D-1:0] resolved_onehot;
-  logic [D-1:0] removed_onehot;
   logic [D-1:0] promoted_onehot;
 
   iotlb_decoder #(
@@ -452,19 +479,13 @@ module iotlb_miss_queue
     .onehot (resolved_onehot)
   );
 
-  iotlb_decoder #(
-    .WIDTH (D)
-  ) removed_decoder (
-    .enable (do_replay),
-    .index  (replay_index),
-    .onehot (removed_onehot)
-  );
+  assign removed_onehot = chosen_onehot & {D{do_replay}};
 
   iotlb_decoder #(
     .WIDTH (D)
   ) promoted_decoder (
-    .enable (do_replay & ~is_tail[replay_index]),
-    .index  (next[replay_index]),
+    .enable (do_replay & ~chosen_tail),
+    .index  (chosen_next),
     .onehot (promoted_onehot)
   );
 
@@ -479,13 +500,13 @@ module iotlb_miss_queue
 
   assign free_choice = free_vector & ~(D'(free_next_valid) << free_next);
 
-  logic [D-1:0] free_grant;
 
   iotlb_priority #(
     .WIDTH (D)
   ) free_priority (
     .request (free_choice),
-    .grant   (free_grant),
+    .grant   (),
+    .covered (),
     .index   (free_first),
     .any     (free_any)
   );
@@ -595,13 +616,13 @@ module iotlb_miss_queue
   // The entry is read in the clock that releases the waiter, since the
   // release can free it. A replayed response keeps the epoch of its lookup;
   // a translation taken from the tracker takes the current epoch.
-  assign info_entry = entry[replay_index];
+  assign info_entry = chosen_entry;
 
   always_ff @(posedge clk) begin
     if (do_replay) begin
-      r1_kind      <= kind[replay_index];
-      r1_port      <= removed_list[6:5];
-      r1_epoch     <= (kind[replay_index] == KIND_RESPONSE) ? epoch_of[replay_index] : epoch;
+      r1_kind      <= chosen_kind;
+      r1_port      <= chosen_port;
+      r1_epoch     <= (chosen_kind == KIND_RESPONSE) ? chosen_epoch : epoch;
       r1_ppn_entry <= info_ppn;
       r1_read      <= info_read;
       r1_write     <= info_write;
@@ -706,9 +727,9 @@ module iotlb_miss_queue
     if (checks_on && !reset) begin
       assert (!(new_park && !free_next_valid));
       assert (!(new_park && !free_vector[free_next]));
-      assert (!(do_replay && !in_use[replay_index]));
+      assert (!(do_replay && (chosen_onehot & ~in_use) != '0));
       for (int p = 0; p < PORTS; p++) begin
-        assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p]));
+        assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_claim[p]));
       end
       assert (!(do_retry && retry_inflight));
     end

@@ -1,5 +1,5 @@
 // ============================================================================
-// iotlb_pkg.sv  Sizes, field layouts and shared types
+// iotlb_pkg.sv  Sizes, field layouts and common types
 // ============================================================================
 
 package iotlb_pkg;

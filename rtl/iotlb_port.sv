@@ -224,14 +224,14 @@ module iotlb_port
 
   assign end_offset = {5'd0, head.iova[11:0]} + {1'b0, head.length};
 
-  assign issued.stream      = head.stream;
-  assign issued.posted      = head.posted;
-  assign issued.tag         = head.tag;
-  assign issued.offset      = head.iova[11:0];
-  assign issued.function_id = head.function_id;
-  assign issued.vpn         = head.iova[47:12];
-  assign issued.crosses_page       = |end_offset[16:12];
-  assign issued.epoch       = epoch;
+  assign issued.stream       = head.stream;
+  assign issued.posted       = head.posted;
+  assign issued.tag          = head.tag;
+  assign issued.offset       = head.iova[11:0];
+  assign issued.function_id  = head.function_id;
+  assign issued.vpn          = head.iova[47:12];
+  assign issued.crosses_page = |end_offset[16:12];
+  assign issued.epoch        = epoch;
 
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_result
     iotlb_gated_register #(

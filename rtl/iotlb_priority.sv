@@ -9,6 +9,7 @@ module iotlb_priority #(
   input  logic [WIDTH-1:0]      request,
   output logic [WIDTH-1:0]      grant,
   output logic [INDEX_BITS-1:0] index,
+  output logic [WIDTH-1:0]      covered,
   output logic                  any
 );
 
@@ -22,8 +23,9 @@ module iotlb_priority #(
     end
   end
 
-  assign grant = request & ~(below << 1);
-  assign any   = |request;
+  assign grant   = request & ~(below << 1);
+  assign covered = below;
+  assign any     = below[WIDTH-1];
 
   always_comb begin
     index = '0;

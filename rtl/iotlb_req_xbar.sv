@@ -102,7 +102,7 @@ module iotlb_req_xbar
   assign fill_accept  = |start_fill;
   assign sweep_accept = start_sweep;
 
-  // Fill parameters are shared, since at most one fill starts a clock
+  // One fill register serves all banks, since at most one fill starts a clock
   always_ff @(posedge clk) begin
     if (fill_accept) begin
       slot_fill <= fill_data;

@@ -22,7 +22,8 @@ module iotlb_round_robin #(
   logic [INDEX_BITS-1:0] upper_index;
   logic [INDEX_BITS-1:0] lower_index;
   logic                  upper_any;
-  logic [WIDTH-1:0]      grant_and_below;
+  logic [WIDTH-1:0]      upper_covered;
+  logic [WIDTH-1:0]      lower_covered;
 
   iotlb_priority #(
     .WIDTH (WIDTH)
@@ -30,6 +31,7 @@ module iotlb_round_robin #(
     .request (request & upper_mask),
     .grant   (upper_grant),
     .index   (upper_index),
+    .covered (upper_covered),
     .any     (upper_any)
   );
 
@@ -39,25 +41,20 @@ module iotlb_round_robin #(
     .request (request),
     .grant   (lower_grant),
     .index   (lower_index),
+    .covered (lower_covered),
     .any     (any)
   );
 
   assign grant = upper_any ? upper_grant : lower_grant;
   assign index = upper_any ? upper_index : lower_index;
 
-  // Prefix OR of the one-hot grant toward bit 0
-  always_comb begin
-    grant_and_below = grant;
-    for (int step = 1; step < WIDTH; step = step * 2) begin
-      grant_and_below = grant_and_below | (grant_and_below >> step);
-    end
-  end
-
+  // The positions covered by the prefix OR from the grant upward, moved up
+  // by one, are those above the grant
   always_ff @(posedge clk) begin
     if (reset) begin
       upper_mask <= '1;
     end else if (advance && any) begin
-      upper_mask <= ~grant_and_below;
+      upper_mask <= (upper_any ? upper_covered : lower_covered) << 1;
     end
   end
 

@@ -143,8 +143,6 @@ module iotlb_tracker
   assign retained_choice = retained & candidate_mask;
 
   // Free entries first, then a retained one is reclaimed
-  logic [ENTRIES-1:0]    free_grant;
-  logic [ENTRIES-1:0]    retained_grant;
   logic [INDEX_BITS-1:0] free_index;
   logic [INDEX_BITS-1:0] retained_index;
   logic                  free_any;
@@ -154,7 +152,8 @@ module iotlb_tracker
     .WIDTH (ENTRIES)
   ) free_priority (
     .request (free_choice),
-    .grant   (free_grant),
+    .grant   (),
+    .covered (),
     .index   (free_index),
     .any     (free_any)
   );
@@ -163,7 +162,8 @@ module iotlb_tracker
     .WIDTH (ENTRIES)
   ) retained_priority (
     .request (retained_choice),
-    .grant   (retained_grant),
+    .grant   (),
+    .covered (),
     .index   (retained_index),
     .any     (retained_any)
   );
@@ -240,17 +240,16 @@ module iotlb_tracker
   assign merge_bypass = same_key & previous_alloc;
   assign merge_hit    = merge_bypass | (|merge_vector);
 
-  logic [ENTRIES-1:0]    merge_grant;
   logic [INDEX_BITS-1:0] merge_first;
-  logic                  merge_any;
 
   iotlb_priority #(
     .WIDTH (ENTRIES)
   ) merge_priority (
     .request (merge_vector),
-    .grant   (merge_grant),
+    .grant   (),
+    .covered (),
     .index   (merge_first),
-    .any     (merge_any)
+    .any     ()
   );
 
   assign merge_index = merge_bypass ? previous_entry : merge_first;
@@ -383,10 +382,23 @@ module iotlb_tracker
     end
   end
 
+  // The chosen entry's fields are selected by the one-hot grant
+  logic [5:0]    issue_function;
+  entry_config_t issue_copy;
+
+  always_comb begin
+    issue_function = '0;
+    issue_copy     = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      issue_function = issue_function | (key_function[i] & {6{issue_grant[i]}});
+      issue_copy     = issue_copy | (copy[i] & {$bits(entry_config_t){issue_grant[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     check_entry     <= issue_index;
-    check_function  <= key_function[issue_index];
-    check_copy      <= copy[issue_index];
+    check_function  <= issue_function;
+    check_copy      <= issue_copy;
     commit_entry    <= check_entry;
     commit_function <= check_function;
     commit_interval <= check_copy.interval;
@@ -464,7 +476,6 @@ module iotlb_tracker
   // ==========================================================================
 
   logic [ENTRIES-1:0]    fill_request;
-  logic [ENTRIES-1:0]    fill_grant;
   logic [INDEX_BITS-1:0] fill_index;
   logic                  fill_any;
   logic                  fill_stage_valid;
@@ -487,7 +498,7 @@ module iotlb_tracker
     .reset   (reset),
     .request (fill_request),
     .advance (1'b1),
-    .grant   (fill_grant),
+    .grant   (),
     .index   (fill_index),
     .any     (fill_any)
   );

@@ -1,0 +1,575 @@
+.. ============================================================================
+.. microarchitecture.rst  Core units, pipelines and protocol rules
+.. ============================================================================
+
+=====================================
+johnstone_iotlb microarchitecture
+=====================================
+
+1 Design
+========
+
+The core of johnstone_iotlb is a fixed-latency lookup pipeline wrapped
+around eight translation banks, and a miss engine at the centre of the block
+that holds everything that does not hit. Each DMA port queues its requests,
+broadcasts the head to every bank and every other port, and wins its bank by a
+rotating priority that every port and every bank computes from the same
+registered inputs. A lookup that wins returns to its port exactly four clocks
+later. The port then answers it, or parks it with the miss engine, which
+fetches the translation over ATS and replays the parked requests of each
+{port, stream} in order.
+
+The port names, field layouts, registers and ordering rules seen from outside
+are specified in doc/interface.rst. This document describes how the RTL meets
+them. Every unit is one module in rtl/, named below.
+
+2 Units
+=======
+
+The units and their contents are listed below.
+
+==========================  =====  ============================================
+Module                      Count  Contents
+==========================  =====  ============================================
+``iotlb_port``              4      input queue (head register and three
+                                   entries), grant logic, result queue (6),
+                                   in-order stage with per-stream parked
+                                   counts, park buffer (2), output FIFO (8 + 1)
+``iotlb_req_xbar``          1      head and bank-vector broadcast,
+                                   read-modify-write slot scheduler and slot
+                                   broadcast
+``iotlb_bank``              8      input registers, winner select, tag and data
+                                   SRAMs, compare and permission stage, fill
+                                   and sweep modify stage
+``iotlb_rsp_xbar``          1      bank results to ports, one-hot by port
+``iotlb_tracker``           1      ``TRACKER_ENTRIES`` entries, merge compare,
+                                   allocation, ATS request issue, completion
+                                   intake, fill selection, stale marking
+``iotlb_miss_queue``        1      128 descriptors in two register files,
+                                   stream lists, free list, replay and retry
+                                   engine, replay credits
+``iotlb_governor``          1      configuration SRAM, token buckets, class
+                                   masks, counters, register decode
+``iotlb_inval``             1      invalidation intake, sweep sequencing,
+                                   epoch, completion
+``iotlb_axi_regs``          1      AXI4-Lite slave and transfer into the core
+                                   clock
+``iotlb_gated_register``    many   data register behind an
+                                   ``iotlb_clock_gate``
+``iotlb_round_robin``       4      rotating-priority arbiter
+``iotlb_priority``          many   lowest set bit by parallel prefix
+``iotlb_popcount``          6      set bits counted by an adder tree
+``iotlb_decoder``           many   predecoded one-hot decoder
+==========================  =====  ============================================
+
+3 Interfaces between units
+==========================
+
+The signal groups that connect the units are given below. A group marked
+registered leaves its source from flip-flops, so every long wire of the block
+starts at a flop and, apart from the port-to-port broadcast, ends at one.
+
+======================================  ==========  ==================  ===========
+Group                                   From        To                  Registered
+======================================  ==========  ==================  ===========
+``head_vector``, ``head_lookup``        port        ports, banks        yes
+``slot_busy``, ``slot_*``               req_xbar    ports, banks        yes
+``result``                              bank        port                yes
+``park_valid``, ``park_data``           port        miss_queue          yes
+``park_taken``                          miss_queue  port                yes
+``replay``                              miss_queue  port                yes
+``credit_want``, ``credit_return``      miss_queue  port                yes
+``credit_grant``                        port        miss_queue          yes
+``m1_*``, ``m2_*``                      miss_queue  tracker, governor   yes
+``m2_kind``, ``m2_entry``               tracker     miss_queue          no
+``m2_config``                           governor    tracker             SRAM output
+``token_*``, ``consume_*``              tracker     governor            yes
+``fill_*``                              tracker     req_xbar            yes
+``sweep``, ``sweep_*``                  inval       req_xbar, banks     yes
+``mark``                                inval       tracker             yes
+``epoch``                               inval       ports, miss_queue   yes
+``reg_req``, ``reg_rsp``                axi_regs    governor            yes
+======================================  ==========  ==================  ===========
+
+4 Hit pipeline
+==============
+
+4.1 Stages
+----------
+
+The table below follows one request that hits. Cycle 0 is the cycle in which
+``dmaP_req_valid`` and ``dmaP_req_ready`` are both high.
+
+=====  =======================================================================
+Cycle  Action
+=====  =======================================================================
+0      request written into the head register, or into the queue behind it
+1      head broadcast, every port computes the grant, the winner pops its head
+       and writes its result queue entry, every bank registers every port's
+       request at its input
+2      bank selects the same winner from its registered copies, SRAM address,
+       chip enable and write enable sampled at the end of the cycle
+3      tag and data rows read, registered beside the macros
+4      way compare, function compare, permission check, result registered
+5      result crosses the return crossbar into the port's result queue entry
+6      in-order stage answers or parks, response written into the output FIFO
+7      ``dmaP_rsp_valid`` is high, driven from the output FIFO head
+=====  =======================================================================
+
+A lookup that loses its bank stays at the head and competes again in the next
+clock. No stage stalls once a lookup has won, so a result always arrives at its
+port four clocks after the grant, and at most one result reaches a port in any
+clock.
+
+4.2 Grant
+---------
+
+Each port keeps a free-running two-bit count (``priority_count``) and each bank
+keeps a copy that resets one step behind, so the bank's copy in cycle 2 equals
+the ports' count in cycle 1. Port ``p`` ranks ``(p - count) mod 4``, and the
+lowest rank among the ports that request a bank wins it. A slot of the
+read-modify-write scheduler takes the bank ahead of every port. A port
+requests only when its head is valid and ``issue_ok`` is set, and it drives
+its one-hot bank vector gated with that condition, so the vectors seen by the
+other ports and by the banks already exclude a port that may not issue.
+
+4.3 Crossing a 4 KB boundary
+----------------------------
+
+A request whose bytes cross a 4 KB boundary still takes a bank slot, so that
+its result returns in order with the others. The port computes the crossing
+when the request is issued and answers ``CROSS`` without using the lookup
+result.
+
+5 Port
+======
+
+5.1 Input queue
+---------------
+
+The head register holds the head request with its one-hot bank vector. The
+next head is preselected as the oldest stored entry, or the incoming request
+when the store is empty, so a pop only switches the head register's input.
+``dmaP_req_ready`` is a registered flag that is set while fewer than 4 requests
+are held, and it is low while the core is in reset or initializing.
+
+5.2 Output slots and replay credits
+-----------------------------------
+
+The port counts in ``slots_used`` the output FIFO entries that are occupied,
+the lookups issued and not yet resolved, and the replay credits it has granted.
+The rules below keep the FIFO from overflowing while a replay can always enter.
+
+=============================  =================================================
+Event                          Rule
+=============================  =================================================
+lookup issue                   allowed while ``slots_used`` is below 8 and
+                               fewer than 6 lookups are unresolved
+credit grant                   allowed while ``slots_used`` plus an issue in the
+                               same clock is at most 8, the miss queue asks for
+                               credit and fewer than 2 credits are out
+parked lookup                  gives its slot back
+direct answer                  moves its slot from in flight to occupied
+replay arrival                 moves a credit to occupied
+response transfer              frees an occupied slot
+credit return                  frees the slot held by an unused credit
+=============================  =================================================
+
+Lookups therefore hold at most 8 slots and a replay can always take the ninth.
+Six unresolved lookups cover the four clocks from grant to result and the
+in-order stage, so a port that is not held issues one lookup a clock.
+The miss queue asks for credit (``credit_want``) only while it has a ready
+list head for the port, and gives unused credits back when it has none, so
+credits hold no output slot in normal hit traffic.
+
+5.3 In-order stage
+------------------
+
+The in-order stage takes the oldest result queue entry once its bank result
+has arrived. For every stream it keeps ``parked_posted`` (posted requests
+parked and not yet replayed) and ``parked_miss`` (posted misses parked and not
+yet replayed). The stage acts on the entry as follows.
+
+=========================  ========================================  ==========
+Entry                      Condition                                 Action
+=========================  ========================================  ==========
+miss                       any                                       park
+posted hit or fault        ``parked_miss`` of its stream is nonzero  park with
+                                                                     its
+                                                                     response
+posted hit or fault        ``parked_miss`` is zero and               hold
+                           ``parked_posted`` is nonzero
+posted hit or fault        both counts are zero                      answer
+non-posted hit or fault    any                                       answer
+=========================  ========================================  ==========
+
+A park also needs a free park buffer slot and a port quota below 32
+descriptors (``quota_count``), and the entry is held until both are available.
+Held entries block the entries behind them in the result queue. Counts are
+raised when the park leaves the in-order stage and lowered when the replay
+reaches the output FIFO, so a direct posted answer always enters the FIFO
+after every replay of its stream.
+
+5.4 Park buffer
+---------------
+
+The park buffer has two slots written alternately. The miss queue reads them
+alternately too, keeps its own read pointer per port and returns a registered
+``park_taken`` pulse, so each slot is freed one clock after it is taken and
+the port needs no combinational acknowledge. A port can park one request a
+clock.
+
+6 Miss engine
+=============
+
+6.1 Pipeline
+------------
+
+The miss queue and the tracker form one pipeline that takes one park or one
+retry a clock. The stages are listed below.
+
+=====  =====================  ==================================================
+Stage  Unit                   Action
+=====  =====================  ==================================================
+M0     miss_queue             take one park slot (round robin over ports) or the
+                              descriptor read for a retry
+M1     tracker, governor      merge compare of {function, vpn} against every
+                              entry, waiting and port counts, allocation
+                              candidate, configuration row read
+M2     tracker, miss_queue    merge, allocate, defer or answer ``DISABLED``;
+                              descriptor written, list appended
+=====  =====================  ==================================================
+
+The merge compare ends in a register (``match_vector``), so it has a whole
+clock. The decision in M2 corrects for the operation one stage ahead of it:
+a miss with the same key as the previous one merges onto the entry that one
+allocated, an entry allocated in the previous clock is removed from the match,
+and the counts are raised by that allocation.
+
+6.2 Tracker entry states
+------------------------
+
+Each entry holds its key, the governor row copies (cap, burst, interval,
+class, enable), the translation and the number of waiting descriptors
+(``waiters``). The states and their transitions are given below.
+
+=============  ===========================================  ====================
+State          Leaves on                                    Next state
+=============  ===========================================  ====================
+FREE           allocation                                   WAIT_ISSUE
+WAIT_ISSUE     ATS request committed                        WAIT_CPL
+WAIT_ISSUE     enable copy clear                            DONE (disabled)
+WAIT_CPL       completion                                   DONE
+WAIT_CPL       completion while marked stale                WAIT_ISSUE, or FREE
+                                                            without waiters
+DONE           stale mark                                   WAIT_ISSUE, or FREE
+                                                            without waiters
+DONE           last waiter replayed after an error or a     FREE
+               disabled answer
+=============  ===========================================  ====================
+
+A DONE entry with a translation, no waiters and no fill pending is retained.
+It still matches in the merge compare, so a late miss to its page is ready at
+once, and it counts as free for allocation. Allocation takes a FREE entry
+first and reclaims a retained one otherwise. A stale mark on a WAIT_CPL entry
+sets ``stale``, which takes the entry out of the merge compare until its old
+completion arrives. A WAIT_ISSUE entry has sent nothing and is not marked.
+
+6.3 Allocation
+--------------
+
+A miss allocates when it finds no entry to merge onto and the three conditions
+below hold in M2.
+
+* A FREE or retained entry is available.
+* The function has fewer entries in WAIT_ISSUE or WAIT_CPL than the ``cap`` of
+  its configuration row.
+* The port owns fewer than ``TRACKER_ENTRIES / 2`` entries in use.
+
+Otherwise the miss is deferred. A miss of a stream that already has a
+deferred descriptor is deferred without trying, and a miss of a function whose
+``enable`` bit is clear is answered ``DISABLED`` without an entry.
+
+6.4 ATS request issue and tokens
+--------------------------------
+
+Issue is a three-stage pipeline. I0 picks a WAIT_ISSUE entry by round robin,
+I1 counts the function's WAIT_CPL entries against the cap copy and checks the
+token bucket, and I2 commits the request into a two-entry queue that drives
+``ats_req``. A check that directly follows an issue of the same function is
+repeated, because it saw the count and the bucket from before that issue.
+
+The governor keeps one bucket per function in flip-flops. For a function with
+a nonzero interval the bucket holds the time at which it will be full again.
+A token is available while that time lies at most ``(burst - 1) * interval``
+clocks ahead, and an issue moves it ``interval`` clocks later, starting from
+now when it lies in the past. This gives exactly the behaviour of a token count
+that starts at ``burst`` and gains one token every ``interval`` clocks while
+below ``burst``. A background sweep visits one function a clock and pulls a
+time that lies in the past up to now, so the 18-bit difference never wraps.
+For an interval of 0 the bucket counts the tokens used. One bucket is written
+a clock: an issue first, then the reset that follows a row write, then the
+sweep. ``FUNC_STAT`` computes the token count from the bucket by repeated
+subtraction.
+
+6.5 Completion intake
+---------------------
+
+``ats_cpl_ready`` is high whenever the core is out of reset and initialized.
+A completion is registered and then applied to the entry named by its id. Only
+an entry in WAIT_CPL accepts it, so a completion for any other id changes
+nothing. Issued and waiting counts are computed from the entry states, never
+kept as counters, so no count can wrap. A good completion sets the entry's
+``fill_pending``.
+
+6.6 Descriptors and lists
+-------------------------
+
+A descriptor holds the request fields in two register files of 64 bits (tag,
+offset, stream, port, posted, miss, status in the low half, and {function,
+vpn} or the carried ppn in the high half). Its kind, tracker entry, list,
+epoch, next pointer and head and tail flags are flip-flops. The kinds are
+listed below.
+
+==========  ===================================================================
+Kind        Ready for replay
+==========  ===================================================================
+RESPONSE    at once; carries the response of a parked hit or fault
+WAITER      when its tracker entry is DONE
+DEFERRED    never; retries its merge or allocation when it is the list head
+DISABLED    at once; answers ``DISABLED``
+==========  ===================================================================
+
+Each {port, stream} has one list. A list is found by comparing the list number
+of every descriptor with the one in M2, so there are no per-list registers.
+Every parked descriptor is appended at the tail, and only list heads are
+replayed, so a list replays strictly in its append order.
+
+6.7 Replay and retry
+--------------------
+
+The replay engine chooses one ready list head a clock by round robin among
+the heads whose port holds a replay credit, and reads it in the next clock.
+The choice works on readiness registered one clock earlier (``ready_seen``)
+and is held as a one-hot vector (``chosen_onehot``), so no index is decoded
+on the way. A choice claims one credit of its port. If the head's entry left
+DONE in between, the choice is dropped and the credit is returned to the
+port's pool. The read
+frees the descriptor, promotes its successor to head and releases the waiter
+from its tracker entry. The response is composed from the descriptor and the
+entry in the next clock and reaches the port's output FIFO one clock later.
+
+A deferred head retries by reading its descriptor into M1 in place of a park.
+One retry is in flight at a time, and replays and retries take turns on the
+register file read port when both wait. A retry that succeeds turns the
+descriptor into a WAITER or DISABLED descriptor in place.
+
+7 Read-modify-write slots
+=========================
+
+The SRAMs have no write mask, so fills and sweeps read the set, modify one way
+in the bank and write both ways back. The slot scheduler in ``iotlb_req_xbar``
+runs one read-modify-write per bank at a time and announces both slots on the
+slot broadcast, so no port wins the bank in those clocks. The sequence for a
+read slot registered in clock ``a`` is given below.
+
+=======  ======================================================================
+Clock    Action
+=======  ======================================================================
+a        read slot registered by the scheduler, ports lose bank ``b``
+a+1      bank reads the set
+a+2      rows registered beside the macros
+a+3      modified rows registered in the bank, write slot registered by the
+         scheduler
+a+4      rows written, or nothing when the fill found its page present or the
+         sweep found nothing to clear, next read slot may be registered
+=======  ======================================================================
+
+A fill writes an allowed way of the function's class mask, an empty allowed way
+first and otherwise the way named by the bank's round-robin bit. A sweep clears
+every way of the function whose page lies in the invalidation range. When a
+fill and a sweep both wait for a bank they take turns.
+
+8 Invalidation
+==============
+
+``iotlb_inval`` handles one invalidation at a time in the steps below.
+
+=========  ====================================================================
+Step       Action
+=========  ====================================================================
+accept     range registered as function, base vpn and mask; ``ats_inv_ready``
+           falls
+mark       every allocated tracker entry of the function in range is marked in
+           one clock, and a pending fill of a marked entry is cancelled
+sweep      every bank steps through the sets of the range, one read-modify-write
+           per set, alternating with fills
+settle     8 clocks, so the last sweep write has reached the SRAM
+epoch      the epoch bit is toggled
+drain      waits until no entry is stale and no response of the old epoch is
+           held anywhere, but at least 4 clocks
+complete   ``ats_icpl_valid`` is high until ``ats_icpl_ready``
+=========  ====================================================================
+
+Every response carries the epoch at which it was computed. A lookup takes the
+epoch when it is issued, a replayed response keeps the epoch of its lookup and
+a replay of a waiter takes the epoch when it is read. Result queue entries,
+park slots, output FIFO entries, descriptors carrying a response and the
+pipeline registers of the miss engine report whether they hold a response of
+the old epoch, so the completion waits exactly for the responses computed
+before the sweep ended. A fill in progress at acceptance holds its bank until
+its write is done, so the sweep of that bank starts after it and clears it.
+
+9 Governor and registers
+========================
+
+The configuration SRAM has one port. Initialization writes rows 0 to 63, M1
+reads the row of every miss in the clock it needs it, and register accesses
+use the other clocks. ``iotlb_governor`` takes one access from
+``iotlb_axi_regs`` at a time and keeps one more waiting. ``FUNC_CFG`` reads
+wait for a free SRAM clock. A ``FUNC_CFG`` write waits for a free clock,
+writes the row, then in the next clock updates the copies in every tracker
+entry of the function. It answers at least 5 clocks later, after any check
+already in the issue pipeline has passed and after the function's bucket has
+been reset. ``FUNC_STAT`` reads the row
+for burst and interval and takes up to 32 clocks to compute the tokens.
+``CLASS_MASK`` writes take effect in the clock of the write.
+
+10 Reset and initialization
+===========================
+
+``rst_n`` and ``rst_axi_n`` pass ``iotlb_reset_sync`` instances. Every other
+flip-flop that needs a reset value resets synchronously from the synchronized
+reset. Data registers behind a clock gate have no reset, since a valid bit held
+elsewhere qualifies them. After the core reset falls an initialization count
+runs for 256 clocks. In clock ``n`` every bank writes zero tag and data rows to
+set ``n``, and in clocks 0 to 63 the governor writes the reset row of function
+``n``. The DMA and ATS ready and valid outputs stay low until the count ends,
+and the ``rst_n`` pin also masks them directly, so they are low from the clock
+in which the pin falls.
+
+11 Clock gating and test
+========================
+
+Wide registers that hold their value are built as ``iotlb_gated_register``,
+whose ``iotlb_clock_gate`` takes ``scan_en`` as its test enable. They are the
+port's queue entries, result queue entries, park slots and output FIFO
+entries, the bank's read, row, result, fill and modify registers, the tracker
+entries' key, configuration and translation, the miss queue's descriptor
+fields and pipeline registers, and the governor's buckets. A gate opens on a
+signal that is known early in the clock. Where the final decision comes late,
+the gate opens for every free entry that may be written and the data is
+qualified by a valid bit, so the gate does not lengthen a critical path. The
+bank input registers load every clock without a gate, because their valid bits
+arrive at the end of the crossbar wires. ``scan_out`` is tied low and
+``scan_in`` is unused until the chains are stitched.
+
+12 Review items and design rules
+================================
+
+The table below states where each review item of doc/design_review.rst is
+handled in the RTL.
+
+=====  ========================================================================
+Item   Realisation
+=====  ========================================================================
+R1     A merge onto a DONE entry is ready at once, and a DONE entry is retained
+       with its translation after its last waiter, so a lookup that read the
+       bank before the fill merges without a second ATS request. A fill skips
+       a page already present (``iotlb_tracker`` ``retained``, ``iotlb_bank``
+       ``fill_present``).
+R2     Fills and sweeps are read-modify-writes over a read and a write slot,
+       one per bank at a time (``iotlb_req_xbar`` ``phase``, ``iotlb_bank``
+       ``modify_register``).
+R3     ``parked_miss`` and ``parked_posted`` per stream send a posted stream
+       back to the direct path once its parked misses are replayed; the port
+       quota is 32 (``iotlb_port``).
+R4     Allocation obeys the cap and the per-port entry limit, misses that cannot
+       allocate are deferred with every later miss of their stream, and a
+       deferred head retries (``iotlb_tracker`` ``alloc_ok``,
+       ``iotlb_miss_queue`` ``m2_blocked``).
+R5     M1 reads the configuration row in every clock that needs it, and the
+       buckets live in flip-flops with their full time (``iotlb_governor``).
+R6     Every allocated entry in range is marked, DONE entries included
+       (``iotlb_tracker`` ``mark_hit``).
+R7     A completion for an entry that is not in WAIT_CPL is dropped, and counts
+       are derived from entry states (``iotlb_tracker``). Resetting the host
+       side together with ``rst_n`` is an integration requirement.
+R8     Per-port quotas of 32 descriptors and ``TRACKER_ENTRIES / 2`` entries, a
+       parked lookup gives its output slot back, and replays need a credit of
+       their port (``iotlb_port``, ``iotlb_miss_queue``).
+R9     The AXI reset cancels the core-side access in ``iotlb_axi_regs``. The
+       governor keeps a request that arrives while it is busy.
+R10    One-hot bank vectors, a preselected next head and bank input registers
+       keep the long wires between flops; the hit latency is 7 for every bank
+       (``iotlb_port``, ``iotlb_bank``).
+R11    Clock tree item, handled in the implementation flow.
+=====  ========================================================================
+
+The design rules below were settled on top of those items. Each is stated with
+the logic that implements it.
+
+=================================  ============================================
+Rule                               Realisation
+=================================  ============================================
+entry life cycle and retention     section 6.2; no entry waits for a lookup to
+                                   reach the miss engine
+stale marking                      section 6.2 and ``mark_hit`` in
+                                   ``iotlb_tracker``
+one read-modify-write per bank     section 7
+ninth output entry for replays     section 5.2
+row write before its response      section 9, ``update_valid`` in
+                                   ``iotlb_governor``
+core reset during an AXI access    answered with SLVERR by ``iotlb_axi_regs``
+in-order counts                    section 5.3
+invalidation completion            section 8, epoch bits
+status codes and ``DISABLED``      ``iotlb_pkg`` status constants, section 6.3
+token buckets                      section 6.4
+reset and initialization           section 10
+=================================  ============================================
+
+13 Assertions
+=============
+
+The RTL contains immediate assertions, enabled one clock after reset falls,
+for the invariants below. Yosys reads them as ``$check`` cells, so synthesis
+reads the sources with ``--ignore-assertions``.
+
+==================  ============================================================
+Module              Invariant
+==================  ============================================================
+iotlb_port          no input queue, result queue or output FIFO overflow, no
+                    output slot count above 9, replays only with a credit, no
+                    quota wrap, ``park_taken`` only for a full slot
+iotlb_rsp_xbar      at most one bank result per port per clock
+iotlb_bank          one winner at most, no page in both ways, no slot during
+                    initialization
+iotlb_tracker       no ATS queue overflow, no waiter count wrap, releases only
+                    from DONE entries, allocation only of free or retained
+                    entries, no allocation in the clock of a row update
+iotlb_miss_queue    a free descriptor for every park, replays only of used
+                    descriptors, no credit overflow, one retry at a time
+==================  ============================================================
+
+14 Limits of the present RTL
+============================
+
+The points below are known and deliberate.
+
+* The allocation counts are taken in M1 and corrected only for the previous
+  allocation, so a stale mark in the same clock can let one more entry of a
+  function allocate than its cap. The cap on outstanding ATS requests is
+  exact, since it is checked at issue.
+* Deferred descriptors behind a deferred head retry one at a time, so a stream
+  that has deferred misses waits one ATS round trip for each of them.
+* A function sends at most one ATS request every other clock, because a check
+  directly behind an issue of the same function is repeated.
+* A miss of a function whose ``enable`` bit is clear is answered ``DISABLED``
+  even when an entry for its page exists, and entries of such a function that
+  have not yet sent their request answer ``DISABLED``.
+* The ``rst_n`` pin reaches the DMA and ATS handshake outputs through one gate,
+  which the constraints must treat as an asynchronous path.
+* The wide arbiters (``iotlb_priority``, ``iotlb_round_robin``) are written
+  as parallel-prefix networks of logarithmic depth. Technology mapping that
+  recovers area without a realistic delay model can fold them into long gate
+  chains, so synthesis must be delay driven for the 128-wide replay arbiter.
