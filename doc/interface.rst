@@ -363,12 +363,16 @@ interface must reset its ATS request and invalidation state for this block
 together with ``rst_n``, because completions for requests sent before the
 reset would otherwise reach new requests. A completion that arrives for an id
 with no outstanding request is dropped. An AXI access already accepted when
-``rst_n`` is asserted is answered with SLVERR. While the core is in reset or
-initializing, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
+``rst_n`` is asserted is answered with SLVERR. The AXI slave sees the core
+reset through the core's reset synchronizer, so ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low from the third rising edge of
+``clk_axi`` after ``rst_n`` falls until initialization ends. A transfer
+accepted before then is also answered with SLVERR.
 
 An AXI reset alone clears the AXI slave and cancels any access that is waiting
-on the core side, so its result is never returned. While ``rst_axi_n`` is low,
-every AXI output is low. After it rises the slave takes 2 ``clk_axi`` cycles
+on the core side, so its result is never returned. The slave is reset through
+its own two-flop synchronizer, so every AXI output is low from the second
+rising edge of ``clk_axi`` after ``rst_axi_n`` falls until the reset ends. After it rises the slave takes 2 ``clk_axi`` cycles
 to leave reset, and its ready outputs stay low until the core side is idle.
 The DMA and ATS ports are not disturbed by an AXI reset.
 
