@@ -106,7 +106,8 @@ one request per page     No second request for a {function, page} while one is  
 cap                      A function never has more requests outstanding than its cap.      5.1
                          While a row write is in flight the larger cap applies.
 tokens                   Over every window of W clocks since the last row write, a         5.1
-                         function sends at most ``burst + W / interval + 1`` requests.
+                         function sends at most ``burst + W / interval + 1`` requests,
+                         and at most ``burst`` requests with an interval of 0.
 completion ready         ``ats_cpl_ready`` is high whenever the block is out of reset      4.2
                          and initialized.
 handshakes               Every valid output and its data hold until the transfer. No       1
@@ -160,6 +161,12 @@ that a fill replaces in a full set, to whether a miss merges onto a retained
 entry or allocates a new one (ATS counts become ranges), and to whether a
 lookup that races a fill hits. The model takes from the plan that successive
 fills of a bank with two allowed ways go to alternate ways.
+
+The directed run keeps one host table for all its cases, so a case that an
+invalidation of an earlier case has reached sees later versions than its model.
+Cases therefore use functions of their own. ``refill_every_function`` needs
+every function, and its requests carry status 15, so their addresses are
+checked against the bench's host table only.
 
 ``model/make_cases.py`` writes the case files ``tests/cases/*.case`` and the
 run lists ``tests/cases/*.lst`` (``python3 model/make_cases.py``). Every file
@@ -218,9 +225,17 @@ Case                        List          Content
 ``posted_order``            order         posted hits and misses behind a held miss
 ``r1_posted_stream``        order         R1: posted stream to one missing page, ten delays
 ``merge_streams``           order         24 merged requests on 4 ports and 6 streams
+``posted_every_stream``     order         posted misses and hits on all 32 streams of every
+                                          port, with hits parked behind a held miss
 ``cap_write``               governor      R15: cap 8 to 2 with seven entries waiting for tokens
 ``cap_rate``                governor      cap 3 with a slow rate, interval 0 without refill
 ``axi_during_misses``       governor      R5: register accesses during 32 misses
+``refill_every_function``   governor      interval 0 in all 64 functions, a second miss waits
+                                          for the next row write
+``issue_rotation``          governor      3, 7 and 30 entries of a function without tokens, a
+                                          miss of another function still sends its request
+``row_write_copies``        governor      R15 in all 32 entries, a row write of another
+                                          function with enable clear changes none of them
 ``fill_during_sweep``       inval         R12: completion in each clock around the acceptance
 ``inval_completed_waiter``  inval         R6: invalidation of a page whose waiter is parked
 ``inval_stale_completion``  inval         old completion discarded, new request during the
@@ -229,6 +244,9 @@ Case                        List          Content
 ``tracker_quota``           backpressure  R13: 32 entries held by ports 1 and 2, port 0 at quota
 ``ninth_entry``             backpressure  R14: replay into the ninth output entry
 ``response_stall``          backpressure  port 0 stalled, port 1 goes on
+``port_quota_stall``        backpressure  port 0 stalled with 32 held misses holds exactly 16
+                                          entries and port 1 fetches 16 pages beside it, with
+                                          entries 0 to 15 and then 16 to 31 in port 0's hands
 ``both_ways``               review        R2: both ways of one set filled back to back, then hit
 ``stale_id_after_reset``    review        R7: completions for ids freed by a core reset
 ``negative_wrong_pa``       negative      a wrong expected address, which must fail
@@ -304,29 +322,30 @@ to it. ``+list=FILE`` replaces the case list of the directed run, and
 =========
 
 The runs below were made on the RTL of ``rtl/`` with Verilator 5.046 on one
-thread, with ``+period_ns=0.889``. The wall times were taken on the shared
-15-core machine under a load of about 7, and they add up to 25.6 s.
+thread each, with ``+period_ns=0.889``. Four runs were made at a time on the
+shared 15-core machine under a load of about 2, and their wall times add up to
+26.2 s.
 
 ===================  =======  ========  ======  ==========================================
 Run                  Clocks   Wall (s)  Result  Figures and notes
 ===================  =======  ========  ======  ==========================================
-``directed``         34795    3.2       pass    27 cases
-``random +seed=1``   17892    1.7       pass    8825 answered, 1740 ATS requests, 50
+``directed``         47599    4.4       pass    32 cases
+``random +seed=1``   17958    1.7       pass    5141 answered, 1153 ATS requests, 14
                                                 answers from a translation under
                                                 invalidation
-``random +seed=2``   16638    1.9       pass    7429 answered, 1413 ATS requests, 123
+``random +seed=2``   17458    1.6       pass    8945 answered, 1613 ATS requests, 73
                                                 answers from a translation under
                                                 invalidation
-``order``            29067    3.3       pass    R3: warm 12919 clocks after a cold start,
-                                                then 3217 hits per 1000 clocks
-``governor``         23832    2.7       pass    R4: ports 1 to 3 answer 2623 per 1000
-                                                clocks, R5: longest read 46 clocks
-``inval``            25080    2.5       pass    477 answers from a translation under
+``order``            31714    2.9       pass    R3: warm 14983 clocks after a cold start,
+                                                then 3258 hits per 1000 clocks
+``governor``         32490    3.0       pass    R4: ports 1 to 3 answer 2655 per 1000
+                                                clocks, R5: longest read 26 clocks
+``inval``            15428    1.4       pass    39 answers from a translation under
                                                 invalidation
-``backpressure``     22148    2.1       pass    R8: ports 1 to 3 answer 2624 per 1000
+``backpressure``     25741    2.4       pass    R8: ports 1 to 3 answer 2625 per 1000
                                                 clocks
-``resets``           40928    3.6       pass
-``workload``         48722    4.3       pass    ``FIGURE hits_per_kcycle 3269``
+``resets``           42754    4.1       pass
+``workload``         49226    4.6       pass    ``FIGURE hits_per_kcycle 3273``
 ``latency``          1132     0.1       pass    7 clocks on every bank,
                                                 ``FIGURE hit_latency_max 7``
 ``review``           1375     0.1       pass    2 cases
@@ -357,7 +376,89 @@ The last row shows that the AXI outputs of this RTL follow ``rst_axi_n`` only
 through the slave's synchronizer, while the DMA and ATS outputs are low from
 the first sample after ``rst_n`` falls.
 
-7 Not covered
+7 Mutant survivors
+==================
+
+The mutant check of the sign-off tool changes one bit of the RTL at a time and
+counts a mutant as caught when a run fails. Before the cases of this section
+were added, it caught 23 of the 30 mutants drawn over all modules and 17 of
+the 20 drawn in control logic. Each survivor was traced to the behaviour at
+the ports that it changes. Where that behaviour is specified, a case was added
+and was seen to fail on the check's mutated netlist (``+signoff_mutant=N``).
+
+The survivors below are caught by the cases added for them. Sections refer to
+the interface specification unless the specification is named.
+
+==========================================  ================================================  ==========================  =============
+Mutant                                      Behaviour at the ports                            Case                        Section
+==========================================  ================================================  ==========================  =============
+a row write leaves the no-refill flag of    with an interval of 0 the function keeps          ``refill_every_function``   5.1
+one function unchanged                      gaining tokens, so it sends a second request
+(``iotlb_governor.sv``)                     after a write with burst 1
+bit 3 of the tracker issue arbiter's        entry 3 is never granted while entries 0 to 2     ``issue_rotation``          4.1
+mask inverted (``iotlb_round_robin.sv``)    wait for tokens, so a miss of another function
+                                            sends no request
+bit 0 of the owner of one tracker entry     the entry counts against the other port, so a     ``port_quota_stall``        3.6,
+inverted (``iotlb_tracker.sv``)             stalled port takes a 17th entry and the next                                  specification
+                                            port fetches only 15 of its 16 pages                                          4.4
+function compare of the row update of       entry 27 takes the row of every other function    ``row_write_copies``,       5.1
+entry 27 inverted (``iotlb_tracker.sv``)    and answers DISABLED after a write with enable    ``issue_rotation``
+                                            clear, and misses the write of its own function
+the parked posted count of one stream of    posted responses of that stream wait for a        ``posted_every_stream``     3.3, 3.6
+port 3 written in every clock               count that never returns to zero and are never
+(``iotlb_port.sv``)                         answered
+==========================================  ================================================  ==========================  =============
+
+The arbiter mutant was drawn on an earlier form of ``iotlb_round_robin.sv``
+and was caught on that netlist by the ``governor`` and ``directed`` runs. The
+arbiter has been rewritten since, so the mutant is no longer drawn, and
+``issue_rotation`` keeps checking its rotation. With the first mutant of the
+table, the governor run reported ``f18 sends 2 requests in 100 clocks (burst
+1, interval 0)``, which shows the token check for an interval of 0 failing.
+
+The survivors below change no behaviour that the specifications fix, so they
+are not caught, and the bench is not tied to the implementation to catch them.
+
+==========================================  ======================================================================
+Mutant                                      Reason
+==========================================  ======================================================================
+bit 5 of a stream's parked posted count     A stream never has more posted requests parked than the port's quota
+less one stuck at 0 (``iotlb_port.sv``)     of 32 descriptors, so the value is below 32 whenever a replay uses it.
+bank 7 writes in every write slot           A sweep that matches nothing writes back the row that it read. A fill
+(``iotlb_bank.sv``)                         that finds its page present writes the page again into the way that
+                                            the replacement rule picks, which can evict the other page of the set.
+                                            The way that a fill uses is free, so only later hits and the ATS
+                                            requests that fetch the evicted page again change.
+read enable of the upper descriptor half    The register file also reads in clocks whose data nothing uses, which
+stuck at 1 (``iotlb_rf_128x64.sv``)         costs only power.
+``next_candidate_valid`` stuck at 1         An allocation can take an entry that became free one clock after the
+(``iotlb_tracker.sv``)                      candidate was chosen, where the RTL defers the miss and retries it.
+                                            Only the clock of the allocation and the order of ATS requests change,
+                                            and neither is specified.
+configuration SRAM enabled in every clock   The SRAM reads a row in idle clocks. Every user takes the data one
+after initialization                        clock after its own read, so only power changes.
+(``iotlb_governor.sv``)
+a held write always issued ahead of a       A new access is accepted only while none is active, so a read waits
+held read (``iotlb_axi_regs.sv``)           for one write at most. AXI4-Lite sets no order between its read and
+                                            write channels.
+the tracker's fill arbiter updates its      The mask clears and fills are granted by fixed priority. The order of
+mask only when idle                         fills is not specified. A fill that waits keeps its page uncached for
+(``iotlb_round_robin.sv``)                  longer, and lookups of the page merge onto the entry and take its
+                                            translation, so only hit counts change.
+==========================================  ======================================================================
+
+The check was repeated with the new cases on the RTL of ``rtl/``. Its draw
+follows the RTL, so the survivors of the two checks overlap but are not the
+same. The results are given below.
+
+=============  ==========  ==========  ==========
+Draw           Before      After       Required
+=============  ==========  ==========  ==========
+all modules    23 of 30    26 of 30    26 of 30
+control logic  17 of 20    17 of 20    14 of 20
+=============  ==========  ==========  ==========
+
+8 Not covered
 =============
 
 The following are not checked by the bench.

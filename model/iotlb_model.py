@@ -278,7 +278,7 @@ class Iotlb:
                     cfg = self.cfg[function]
                     spent = cfg['interval'] == 0 and \
                         self.requests_since_write[function] >= cfg['burst']
-                    if cfg['cap'] and not spent:
+                    if cfg['cap'] and cfg['burst'] and not spent:
                         fetch.blocked = False
                         self.count_ats(function, fetch.vpn)
             return RESP_OKAY
@@ -444,7 +444,7 @@ class Iotlb:
         cfg = self.cfg[function]
         spent = cfg['interval'] == 0 and \
             self.requests_since_write[function] >= cfg['burst']
-        if cfg['cap'] == 0 or spent:
+        if cfg['cap'] == 0 or cfg['burst'] == 0 or spent:
             # Waits for the next write of the function's row.
             fetch.blocked = True
         else:

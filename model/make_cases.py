@@ -38,6 +38,7 @@ class Case:
         self.requests = []
         self.next_tag = [0x0001, 0x1001, 0x2001, 0x3001]
         self.delay = 20
+        self.exact = True
         self.reset('core')
 
     def emit(self, *fields):
@@ -154,7 +155,7 @@ class Case:
     def text(self, corrupt=False):
         lines = list(self.lines)
         for index, request in self.requests:
-            if getattr(request, 'lost', False):
+            if getattr(request, 'lost', False) or not self.exact:
                 request.result = (UNCHECKED, 0)
             elif not request.answered:
                 raise RuntimeError("%s: tag %#x never answered"
@@ -556,6 +557,39 @@ def case_merge_streams():
     return case
 
 
+def case_posted_every_stream():
+    """Posted misses and hits on all 32 streams of every port."""
+    case = Case('posted_every_stream', 'order')
+    case.host_delay(30)
+    warm = [page(b, 0xB8, 0x7A) for b in range(8)]
+    for i, vpn in enumerate(warm):
+        case.req(i % 4, 51, vpn)
+    case.drain()
+
+    # Every list parks a miss and then a hit behind it
+    held = page(0, 0xB9, 0x7A)
+    case.hold(51, held)
+    for stream in range(32):
+        for port in range(4):
+            case.req(port, 51, held, offset=0x10 * port, posted=1,
+                     stream=stream)
+            case.req(port, 51, warm[(stream + port) % 8], offset=0x20,
+                     posted=1, stream=stream)
+    case.wait_ats(51, held)
+    case.wait(100)
+    case.release(51, held)
+    case.drain()
+
+    # Every list back on the direct path
+    for stream in range(32):
+        for port in range(4):
+            case.req(port, 51, warm[(stream + port) % 8], offset=0x30,
+                     posted=1, stream=stream)
+    case.drain()
+    case.ats(51, held)
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Governor
 # ----------------------------------------------------------------------------
@@ -621,6 +655,86 @@ def case_axi_during_misses():
     case.read(ADDR_CLASS_MASK + 4 * 7)
     case.read(ADDR_FUNC_CFG + 4 * 20)
     case.drain()
+    case.read(ADDR_ATS_COUNT)
+    return case
+
+
+def case_refill_every_function():
+    """Interval 0: a row write gives back exactly burst tokens, per function."""
+    case = Case('refill_every_function', 'governor')
+    # Earlier cases of the directed run invalidate pages of some of these
+    # functions, so the bench's host table gives them later versions. The
+    # bench checks each address against its own table instead.
+    case.exact = False
+    case.host_delay(20)
+    for first in range(0, 64, 16):
+        functions = range(first, first + 16)
+        for function in functions:
+            case.cfg(function, burst=1, interval=0)
+        for i, function in enumerate(functions):
+            case.req(i % 4, function, page(i % 8, 0x90 + i, 0x60),
+                     stream=i % 8)
+        case.wait(100)
+        for i, function in enumerate(functions):
+            case.req(i % 4, function, page(i % 8, 0x90 + i, 0x61),
+                     stream=8 + i % 8)
+        case.wait(300)
+        for i, function in enumerate(functions):
+            case.ats(function, page(i % 8, 0x90 + i, 0x60))
+            case.ats(function, page(i % 8, 0x90 + i, 0x61))
+        for function in functions:
+            case.cfg(function, burst=1, interval=0)
+        case.drain()
+        for i, function in enumerate(functions):
+            case.ats(function, page(i % 8, 0x90 + i, 0x61))
+            case.cfg(function)
+    return case
+
+
+def case_issue_rotation():
+    """Entries of a function without tokens never hold back another's."""
+    case = Case('issue_rotation', 'governor')
+    for waiting in (3, 7, 30):
+        if waiting != 3:
+            case.reset('core')
+        case.host_delay(20)
+        case.cfg(49, cap=40, burst=0, interval=0)
+        for i in range(waiting):
+            case.req(i % 4, 49, page(i % 8, 0x20 + i, 0x62 + waiting),
+                     stream=i // 4)
+        case.wait(60)
+        other = page(3, 0x60, 0x62 + waiting)
+        case.req(waiting % 4, 50, other, stream=9)
+        case.wait_ats(50, other)
+        case.wait(40)
+        case.ats(50, other)
+        for i in range(waiting):
+            case.ats(49, page(i % 8, 0x20 + i, 0x62 + waiting))
+        case.cfg(49, cap=40)
+        case.drain()
+        for i in range(waiting):
+            case.ats(49, page(i % 8, 0x20 + i, 0x62 + waiting))
+    return case
+
+
+def case_row_write_copies():
+    """R15 in every entry: a row write reaches its own function only."""
+    case = Case('row_write_copies', 'governor')
+    case.host_delay(20)
+    case.cfg(47, cap=40, burst=0, interval=1)
+    pages = [page(i % 8, 0x50 + i, 0x74) for i in range(32)]
+    for i, vpn in enumerate(pages):
+        case.req(i % 4, 47, vpn, posted=i & 1, stream=i // 4)
+    case.wait(100)
+    case.cfg(48, enable=0, klass=3, cap=1, burst=1, interval=4095)
+    case.wait(60)
+    for vpn in pages:
+        case.ats(47, vpn)
+    case.cfg(47, cap=40)
+    case.drain()
+    for vpn in pages:
+        case.ats(47, vpn)
+    case.cfg(48)
     case.read(ADDR_ATS_COUNT)
     return case
 
@@ -802,6 +916,42 @@ def case_response_stall():
     return case
 
 
+def case_port_quota_stall():
+    """A stalled port holds 16 entries, the next port the other 16."""
+    case = Case('port_quota_stall', 'backpressure')
+    case.host_delay(20)
+    for step in range(2):
+        high = 0x76 + step
+        if step:
+            # Entries 0 to 15 retained, so the stalled port takes 16 to 31
+            case.reset('core')
+            for i in range(16):
+                case.req(2, 54, page(i % 8, 0x30 + i, high), stream=i)
+            case.drain()
+        stalled = [(42 + i // 8, page(i % 8, 0x40 + i, high))
+                   for i in range(32)]
+        other = [(52 + i // 8, page(i % 8, 0x60 + i, high))
+                 for i in range(16)]
+        case.rsp(0, 0)
+        for i, (function, vpn) in enumerate(stalled):
+            case.hold(function, vpn)
+            case.req(0, function, vpn, posted=i & 1, stream=i)
+        case.emit('wait', 600)
+        case.read_raw(ADDR_STATUS, 16 << 8, 0x3F00)
+        for i, (function, vpn) in enumerate(other):
+            case.hold(function, vpn)
+            case.req(1, function, vpn, posted=i & 1, stream=i)
+        for function, vpn in other:
+            case.wait_ats(function, vpn)
+        case.read_raw(ADDR_STATUS, 32 << 8, 0x3F00)
+        for function, vpn in stalled + other:
+            case.release(function, vpn, 0)
+        case.emit('wait', 300)
+        case.rsp(0, 1)
+        case.drain()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Review items
 # ----------------------------------------------------------------------------
@@ -869,10 +1019,13 @@ BUILDERS = [
     case_perm_posted, case_perm_nonposted, case_ats_error, case_disabled,
     case_class_mask, case_class_mask_noway, case_inval_range,
     case_posted_order, case_r1_posted_stream, case_merge_streams,
+    case_posted_every_stream,
     case_cap_write, case_cap_rate, case_axi_during_misses,
+    case_refill_every_function, case_issue_rotation, case_row_write_copies,
     case_fill_during_sweep, case_inval_completed_waiter,
     case_inval_stale_completion, case_inval_other_function,
     case_tracker_quota, case_ninth_entry, case_response_stall,
+    case_port_quota_stall,
     case_both_ways, case_stale_id_after_reset,
 ]
 

@@ -754,7 +754,7 @@ module iotlb_tb;
       for (int i = token_history[func].size() - 1; i >= 0; i--) begin
         count++;
         window = cycle - token_history[func][i] + 1;
-        bound = burst + 1 + (interval != 0 ? int'(window / interval) : 0);
+        bound = interval != 0 ? burst + 1 + int'(window / interval) : burst;
         if (count > bound) begin
           fail($sformatf("f%0d sends %0d requests in %0d clocks (burst %0d, interval %0d)",
                          func, count, window, burst, interval));
