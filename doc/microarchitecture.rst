@@ -57,7 +57,7 @@ Module                      Count  Contents
 ``iotlb_gated_register``    many   data register behind an
                                    ``iotlb_clock_gate``
 ``iotlb_round_robin``       4      rotating-priority arbiter
-``iotlb_priority``          many   lowest set bit by parallel prefix
+``iotlb_priority``          many   lowest set bit by a two-level prefix
 ``iotlb_popcount``          6      set bits counted by an adder tree
 ``iotlb_decoder``           many   predecoded one-hot decoder
 ==========================  =====  ============================================
@@ -67,7 +67,10 @@ Module                      Count  Contents
 
 The signal groups that connect the units are given below. A group marked
 registered leaves its source from flip-flops, so every long wire of the block
-starts at a flop and, apart from the port-to-port broadcast, ends at one.
+starts at a flop and, apart from the port-to-port broadcast, ends at one. The
+replay and credit signals are registered again where they enter the port,
+because the miss engine sits at the centre of the block and the ports along
+its south edge.
 
 ======================================  ==========  ==================  ===========
 Group                                   From        To                  Registered
@@ -77,14 +80,16 @@ Group                                   From        To                  Register
 ``result``                              bank        port                yes
 ``park_valid``, ``park_data``           port        miss_queue          yes
 ``park_taken``                          miss_queue  port                yes
-``replay``                              miss_queue  port                yes
-``credit_want``, ``credit_return``      miss_queue  port                yes
+``replay``                              miss_queue  port                both ends
+``credit_want``, ``credit_return``      miss_queue  port                both ends
 ``credit_grant``                        port        miss_queue          yes
 ``m1_*``, ``m2_*``                      miss_queue  tracker, governor   yes
-``m2_kind``, ``m2_entry``               tracker     miss_queue          no
+``m2_blocked``                          miss_queue  tracker             yes
+``m2_kind``, ``m2_entry``               tracker     miss_queue          at M3
 ``m2_config``                           governor    tracker             SRAM output
 ``token_*``, ``consume_*``              tracker     governor            yes
 ``fill_*``                              tracker     req_xbar            yes
+``replay_release``, ``info_*``          miss_queue  tracker             R1
 ``sweep``, ``sweep_*``                  inval       req_xbar, banks     yes
 ``mark``                                inval       tracker             yes
 ``epoch``                               inval       ports, miss_queue   yes
@@ -180,7 +185,10 @@ Six unresolved lookups cover the four clocks from grant to result and the
 in-order stage, so a port that is not held issues one lookup a clock.
 The miss queue asks for credit (``credit_want``) only while it has a ready
 list head for the port, and gives unused credits back when it has none, so
-credits hold no output slot in normal hit traffic.
+credits hold no output slot in normal hit traffic. The port registers
+``credit_want``, ``credit_return`` and the replay on arrival. A returned credit
+therefore frees its slot one clock later, and a replay reaches the output FIFO
+and the parked counts one clock later, which only delays the port.
 
 5.3 In-order stage
 ------------------
@@ -237,11 +245,17 @@ M1     tracker, governor      merge compare of {function, vpn} against every
                               entry, waiting and port counts, allocation
                               candidate, configuration row read
 M2     tracker, miss_queue    merge, allocate, defer or answer ``DISABLED``;
-                              descriptor written, list appended
+                              descriptor created, list appended
+M3     miss_queue             kind and tracker entry of the descriptor written
 =====  =====================  ==================================================
 
 The merge compare ends in a register (``match_vector``), so it has a whole
-clock. The decision in M2 corrects for the operation one stage ahead of it:
+clock. The list compare of the operation is also made in M1 and registered
+(``same_list``, ``blocked_seen``), with the descriptor created in the same
+clock added by bypass. The decision of M2 reaches the 128 descriptors only
+through the M3 registers. Until its M3 write a new descriptor is not
+``settled``, so it is neither replayed nor retried, and a deferred decision
+still in M3 is added by bypass to the deferred check of the next miss. The decision in M2 corrects for the operation one stage ahead of it:
 a miss with the same key as the previous one merges onto the entry that one
 allocated, an entry allocated in the previous clock is removed from the match,
 and the counts are raised by that allocation.
@@ -290,14 +304,21 @@ Otherwise the miss is deferred. A miss of a stream that already has a
 deferred descriptor is deferred without trying, and a miss of a function whose
 ``enable`` bit is clear is answered ``DISABLED`` without an entry.
 
+The allocation candidate is searched in M1 among the FREE and retained entries
+other than the candidate already offered. When the search finds none, the
+offered candidate is kept until it is allocated, so the last free entry is
+offered in every clock and a retry cannot keep arriving in a clock without
+one.
+
 6.4 ATS request issue and tokens
 --------------------------------
 
-Issue is a three-stage pipeline. I0 picks a WAIT_ISSUE entry by round robin,
-I1 counts the function's WAIT_CPL entries against the cap copy and checks the
-token bucket, and I2 commits the request into a two-entry queue that drives
-``ats_req``. A check that directly follows an issue of the same function is
-repeated, because it saw the count and the bucket from before that issue.
+Issue is a four-stage pipeline. I0 picks a WAIT_ISSUE entry by round robin,
+I1 counts the function's WAIT_CPL entries and reads the token bucket, I2
+compares the count with the cap copy and the bucket with its limit, and I3
+commits the request into a two-entry queue that drives ``ats_req``. A check
+that follows an issue of the same function within two clocks is repeated,
+because it saw the count and the bucket from before that issue.
 
 The governor keeps one bucket per function in flip-flops. For a function with
 a nonzero interval the bucket holds the time at which it will be full again.
@@ -349,19 +370,24 @@ replayed, so a list replays strictly in its append order.
 --------------------
 
 The replay engine chooses one ready list head a clock by round robin among
-the heads whose port holds a replay credit, and reads it in the next clock.
-The choice works on readiness registered one clock earlier (``ready_seen``)
-and is held as a one-hot vector (``chosen_onehot``), so no index is decoded
-on the way. A choice claims one credit of its port. If the head's entry left
-DONE in between, the choice is dropped and the credit is returned to the
-port's pool. The read
-frees the descriptor, promotes its successor to head and releases the waiter
-from its tracker entry. The response is composed from the descriptor and the
-entry in the next clock and reaches the port's output FIFO one clock later.
+the heads whose port has a replay credit that no other choice holds, and
+reads it (R0) in the next clock. The choice works on readiness registered one
+clock earlier (``ready_seen``) and is held as a one-hot vector
+(``chosen_onehot``), so no index is decoded on the way. A choice holds one
+credit of its port, which the replay spends. An entry leaves DONE only by a
+stale mark, so a choice is dropped, and its credit is free again, while
+``mark_valid`` is high and in the clock after it. The read frees the
+descriptor and promotes its successor to head. In R1 the waiter is released
+from its tracker entry and the response is composed from the descriptor and
+the entry, which no mark can have changed since R0. The response reaches the
+port one clock later and its output FIFO one clock after that.
 
 A deferred head retries by reading its descriptor into M1 in place of a park.
-One retry is in flight at a time, and replays and retries take turns on the
-register file read port when both wait. A retry that succeeds turns the
+A pointer steps over the descriptors and registers whether the one under it
+is a deferred head (``retry_candidate``), and no candidate is taken while a
+retry is in flight. One retry is in flight at a time, from its read until its
+M3 write, and replays and retries take turns on the register file read port
+when both wait. A retry that succeeds turns the
 descriptor into a WAITER or DISABLED descriptor in place.
 
 7 Read-modify-write slots
@@ -385,8 +411,12 @@ a+4      rows written, or nothing when the fill found its page present or the
          sweep found nothing to clear, next read slot may be registered
 =======  ======================================================================
 
-A fill writes an allowed way of the function's class mask, an empty allowed way
-first and otherwise the way named by the bank's round-robin bit. A sweep clears
+The tracker picks a pending fill by round robin, reads its entry and class
+mask in the next clock and offers it to the scheduler from registers one
+clock later. The pending bit is checked again at the offer, so a stale mark
+in between cancels it. An offer that is not accepted is dropped and picked
+again. A fill writes an allowed way of the function's class mask, an empty
+allowed way first and otherwise the way named by the bank's round-robin bit. A sweep clears
 every way of the function whose page lies in the invalidation range. When a
 fill and a sweep both wait for a bank they take turns.
 
@@ -398,8 +428,8 @@ fill and a sweep both wait for a bank they take turns.
 =========  ====================================================================
 Step       Action
 =========  ====================================================================
-accept     range registered as function, base vpn and mask; ``ats_inv_ready``
-           falls
+accept     request registered; ``ats_inv_ready`` falls
+load       range registered as function, base vpn and mask
 mark       every allocated tracker entry of the function in range is marked in
            one clock, and a pending fill of a marked entry is cancelled
 sweep      every bank steps through the sets of the range, one read-modify-write
@@ -429,11 +459,14 @@ use the other clocks. ``iotlb_governor`` takes one access from
 ``iotlb_axi_regs`` at a time and keeps one more waiting. ``FUNC_CFG`` reads
 wait for a free SRAM clock. A ``FUNC_CFG`` write waits for a free clock,
 writes the row, then in the next clock updates the copies in every tracker
-entry of the function. It answers at least 5 clocks later, after any check
+entry of the function. It answers at least 6 clocks later, after any check
 already in the issue pipeline has passed and after the function's bucket has
 been reset. ``FUNC_STAT`` reads the row
 for burst and interval and takes up to 32 clocks to compute the tokens.
-``CLASS_MASK`` writes take effect in the clock of the write.
+``CLASS_MASK`` writes take effect in the clock of the write. The hit, miss
+and ATS counters register their events first and add them in two 16-bit
+halves, with the carry of the low half registered. A read adds a carry still
+in flight, so it returns the exact count of the events registered.
 
 10 Reset and initialization
 ===========================
@@ -562,14 +595,16 @@ The points below are known and deliberate.
   exact, since it is checked at issue.
 * Deferred descriptors behind a deferred head retry one at a time, so a stream
   that has deferred misses waits one ATS round trip for each of them.
-* A function sends at most one ATS request every other clock, because a check
-  directly behind an issue of the same function is repeated.
+* A function sends at most one ATS request every third clock, because a check
+  within two clocks behind an issue of the same function is repeated.
+* A miss directly behind a deferred retry of its stream, while that retry is
+  in M2 or M3, is deferred even if the retry succeeds.
 * A miss of a function whose ``enable`` bit is clear is answered ``DISABLED``
   even when an entry for its page exists, and entries of such a function that
   have not yet sent their request answer ``DISABLED``.
 * The ``rst_n`` pin reaches the DMA and ATS handshake outputs through one gate,
   which the constraints must treat as an asynchronous path.
 * The wide arbiters (``iotlb_priority``, ``iotlb_round_robin``) are written
-  as parallel-prefix networks of logarithmic depth. Technology mapping that
+  as two-level prefix networks of logarithmic depth. Technology mapping that
   recovers area without a realistic delay model can fold them into long gate
   chains, so synthesis must be delay driven for the 128-wide replay arbiter.

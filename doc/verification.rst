@@ -162,6 +162,16 @@ entry or allocates a new one (ATS counts become ranges), and to whether a
 lookup that races a fill hits. The model takes from the plan that successive
 fills of a bank with two allowed ways go to alternate ways.
 
+The model takes ``TRACKER_ENTRIES`` as 16, the size fixed after the first
+synthesis, so each port may hold 8 allocated entries and 32 descriptors. The
+identification value in ``regmap_reset`` and the entry counts of the quota
+cases follow from it, while the bench reads the size from ``ID``. The model
+grants tracker entries to open fetches in request order within both limits,
+and the generator refuses a case that waits for the ATS request of a page
+whose fetch would hold no entry. The RTL retries a deferred miss only at the
+head of its list, so this grant order is an estimate and serves only that
+check.
+
 The directed run keeps one host table for all its cases, so a case that an
 invalidation of an earlier case has reached sees later versions than its model.
 Cases therefore use functions of their own. ``refill_every_function`` needs
@@ -232,21 +242,23 @@ Case                        List          Content
 ``axi_during_misses``       governor      R5: register accesses during 32 misses
 ``refill_every_function``   governor      interval 0 in all 64 functions, a second miss waits
                                           for the next row write
-``issue_rotation``          governor      3, 7 and 30 entries of a function without tokens, a
+``issue_rotation``          governor      3, 7 and 15 entries of a function without tokens, a
                                           miss of another function still sends its request
-``row_write_copies``        governor      R15 in all 32 entries, a row write of another
+                                          from the last free entry
+``row_write_copies``        governor      R15 in all 16 entries, a row write of another
                                           function with enable clear changes none of them
 ``fill_during_sweep``       inval         R12: completion in each clock around the acceptance
 ``inval_completed_waiter``  inval         R6: invalidation of a page whose waiter is parked
 ``inval_stale_completion``  inval         old completion discarded, new request during the
                                           invalidation
 ``inval_other_function``    inval         the same pages of another function are kept
-``tracker_quota``           backpressure  R13: 32 entries held by ports 1 and 2, port 0 at quota
+``tracker_quota``           backpressure  R13: ports 1 and 2 hold 8 entries each, port 0 parks
+                                          32 misses deferred at its descriptor quota
 ``ninth_entry``             backpressure  R14: replay into the ninth output entry
 ``response_stall``          backpressure  port 0 stalled, port 1 goes on
-``port_quota_stall``        backpressure  port 0 stalled with 32 held misses holds exactly 16
-                                          entries and port 1 fetches 16 pages beside it, with
-                                          entries 0 to 15 and then 16 to 31 in port 0's hands
+``port_quota_stall``        backpressure  port 0 stalled with 32 held misses holds exactly 8
+                                          entries and port 1 fetches 8 pages beside it, with
+                                          entries 0 to 7 and then 8 to 15 in port 0's hands
 ``both_ways``               review        R2: both ways of one set filled back to back, then hit
 ``stale_id_after_reset``    review        R7: completions for ids freed by a core reset
 ``negative_wrong_pa``       negative      a wrong expected address, which must fail
@@ -476,4 +488,5 @@ The following are not checked by the bench.
   page, and token windows longer than the last 64 requests of a function.
 * Unaligned AXI addresses, whose answer the interface specification does not
   state, and more than one read and one write in flight on the AXI port.
-* ``TRACKER_ENTRIES`` other than its default of 32.
+* ``TRACKER_ENTRIES`` other than 16. The bench takes the size from ``ID``, but
+  the directed cases are generated for 16 entries.

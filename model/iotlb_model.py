@@ -22,11 +22,14 @@ UNCHECKED = 15
 RESP_OKAY = 0
 RESP_SLVERR = 2
 
+PORTS = 4
 FUNCTIONS = 64
 CLASSES = 16
 BANKS = 8
 WAYS = 2
-TRACKER_ENTRIES = 32
+TRACKER_ENTRIES = 16
+PORT_ENTRIES = TRACKER_ENTRIES // 2
+PORT_DESCRIPTORS = 32
 
 ADDR_ID = 0x000
 ADDR_STATUS = 0x004
@@ -163,7 +166,8 @@ class Request:
 class Fetch:
     """One tracker entry: an ATS request and the misses merged onto it."""
 
-    def __init__(self, function, vpn, version, held):
+    def __init__(self, port, function, vpn, version, held):
+        self.port = port
         self.function = function
         self.vpn = vpn
         self.version = version
@@ -410,7 +414,7 @@ class Iotlb:
 
         fetch = self.find_fetch(function, vpn)
         if fetch is None:
-            fetch = self.new_fetch(function, vpn)
+            fetch = self.new_fetch(request.port, function, vpn)
         elif fetch.done:
             # Merge onto an entry whose translation has arrived. It is ready
             # at once, unless the entry was reclaimed and fetches again.
@@ -437,8 +441,8 @@ class Iotlb:
                 return fetch
         return None
 
-    def new_fetch(self, function, vpn, certain=True):
-        fetch = Fetch(function, vpn, self.table.version(function, vpn),
+    def new_fetch(self, port, function, vpn, certain=True):
+        fetch = Fetch(port, function, vpn, self.table.version(function, vpn),
                       (function, vpn) in self.held_pages)
         self.fetches.append(fetch)
         cfg = self.cfg[function]
@@ -469,7 +473,7 @@ class Iotlb:
             waiters = [w for w in fetch.waiters if not w.answered]
             if waiters:
                 other = self.find_fetch(fetch.function, fetch.vpn)
-                refetch = self.new_fetch(fetch.function, fetch.vpn,
+                refetch = self.new_fetch(fetch.port, fetch.function, fetch.vpn,
                                          certain=other is None)
                 refetch.refetched = True
                 refetch.waiters = waiters
@@ -535,6 +539,31 @@ class Iotlb:
         raise ValueError("no held fetch for function %d page %#x"
                          % (function, vpn))
 
+    def allocated(self):
+        """Fetches that hold a tracker entry, taken in request order.
+
+        A retained entry counts toward neither limit. The RTL retries a
+        deferred miss when it reaches the head of its list, so this order is
+        an estimate. It serves to refuse a case that waits for a request that
+        the tracker can't send.
+        """
+        per_port = [0] * PORTS
+        granted = []
+        for fetch in self.fetches:
+            if fetch.done and all(w.answered for w in fetch.waiters):
+                continue
+            if (per_port[fetch.port] < PORT_ENTRIES
+                    and len(granted) < TRACKER_ENTRIES):
+                per_port[fetch.port] += 1
+                granted.append(fetch)
+        return granted
+
+    def entry_of(self, function, vpn):
+        """Whether the open fetch of a page holds a tracker entry."""
+        granted = self.allocated()
+        return any(f.function == function and f.vpn == vpn and not f.done
+                   for f in granted)
+
     def unanswered(self):
         return [r for l in self.lists.values() for r in l]
 
@@ -558,7 +587,7 @@ class Iotlb:
             self.fetches.remove(fetch)
             waiters = [w for w in fetch.waiters if not w.answered]
             if waiters:
-                refetch = self.new_fetch(function, fetch.vpn)
+                refetch = self.new_fetch(fetch.port, function, fetch.vpn)
                 refetch.refetched = True
                 refetch.waiters = waiters
                 for waiter in waiters:

@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from iotlb_model import (ADDR_ATS_COUNT, ADDR_CLASS_MASK, ADDR_FUNC_CFG,
                          ADDR_FUNC_STAT, ADDR_HIT_COUNT, ADDR_ID,
                          ADDR_MISS_COUNT, ADDR_STATUS, MASK32,
-                         RESP_OKAY, UNCHECKED, Iotlb, Request, pack_cfg,
+                         PORT_DESCRIPTORS, PORT_ENTRIES, RESP_OKAY,
+                         TRACKER_ENTRIES, UNCHECKED, Iotlb, Request, pack_cfg,
                          pack_stat)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -111,6 +112,10 @@ class Case:
 
     # ATS checks
     def wait_ats(self, function, vpn, count=1):
+        if not self.model.entry_of(function, vpn):
+            raise RuntimeError("%s: page %#x of function %d finds no tracker "
+                               "entry to send its request" %
+                               (self.name, vpn, function))
         self.emit('waitats', function, '%x' % vpn, count)
 
     def ats(self, function, vpn, low=None, high=None):
@@ -176,7 +181,7 @@ class Case:
 
 def case_regmap_reset():
     case = Case('regmap_reset', 'directed')
-    case.read_raw(ADDR_ID, 0x4A4F0020, MASK32)
+    case.read_raw(ADDR_ID, 0x4A4F0000 + TRACKER_ENTRIES, MASK32)
     case.read_raw(ADDR_STATUS, 0, MASK32)
     case.counts()
     for k in range(16):
@@ -694,7 +699,8 @@ def case_refill_every_function():
 def case_issue_rotation():
     """Entries of a function without tokens never hold back another's."""
     case = Case('issue_rotation', 'governor')
-    for waiting in (3, 7, 30):
+    # The largest count leaves the last entry for the other function
+    for waiting in (3, 7, TRACKER_ENTRIES - 1):
         if waiting != 3:
             case.reset('core')
         case.host_delay(20)
@@ -722,7 +728,7 @@ def case_row_write_copies():
     case = Case('row_write_copies', 'governor')
     case.host_delay(20)
     case.cfg(47, cap=40, burst=0, interval=1)
-    pages = [page(i % 8, 0x50 + i, 0x74) for i in range(32)]
+    pages = [page(i % 8, 0x50 + i, 0x74) for i in range(TRACKER_ENTRIES)]
     for i, vpn in enumerate(pages):
         case.req(i % 4, 47, vpn, posted=i & 1, stream=i // 4)
     case.wait(100)
@@ -852,14 +858,14 @@ def case_tracker_quota():
     held = []
     for port, functions in ((1, (25, 26)), (2, (27, 28))):
         for function in functions:
-            for i in range(8):
+            for i in range(PORT_ENTRIES // len(functions)):
                 vpn = page(0, 0x20 + i, function)
                 case.hold(function, vpn)
                 case.req(port, function, vpn, stream=i)
                 held.append((function, vpn))
     for function, vpn in held:
         case.wait_ats(function, vpn)
-    for i in range(32):
+    for i in range(PORT_DESCRIPTORS):
         case.req(0, 29 + i // 8, page(1 + i % 7, 0x30 + i, 0x40), stream=0)
     case.req(0, 29, page(0, 0x60, 0x41), stream=0)
     case.emit('wait', 300)
@@ -917,33 +923,34 @@ def case_response_stall():
 
 
 def case_port_quota_stall():
-    """A stalled port holds 16 entries, the next port the other 16."""
+    """A stalled port holds its quota of entries, the next port the rest."""
     case = Case('port_quota_stall', 'backpressure')
     case.host_delay(20)
     for step in range(2):
         high = 0x76 + step
         if step:
-            # Entries 0 to 15 retained, so the stalled port takes 16 to 31
+            # Retain the lower half of the entries, so that the stalled port
+            # takes the upper half
             case.reset('core')
-            for i in range(16):
+            for i in range(PORT_ENTRIES):
                 case.req(2, 54, page(i % 8, 0x30 + i, high), stream=i)
             case.drain()
         stalled = [(42 + i // 8, page(i % 8, 0x40 + i, high))
-                   for i in range(32)]
+                   for i in range(PORT_DESCRIPTORS)]
         other = [(52 + i // 8, page(i % 8, 0x60 + i, high))
-                 for i in range(16)]
+                 for i in range(TRACKER_ENTRIES - PORT_ENTRIES)]
         case.rsp(0, 0)
         for i, (function, vpn) in enumerate(stalled):
             case.hold(function, vpn)
             case.req(0, function, vpn, posted=i & 1, stream=i)
         case.emit('wait', 600)
-        case.read_raw(ADDR_STATUS, 16 << 8, 0x3F00)
+        case.read_raw(ADDR_STATUS, PORT_ENTRIES << 8, 0x3F00)
         for i, (function, vpn) in enumerate(other):
             case.hold(function, vpn)
             case.req(1, function, vpn, posted=i & 1, stream=i)
         for function, vpn in other:
             case.wait_ats(function, vpn)
-        case.read_raw(ADDR_STATUS, 32 << 8, 0x3F00)
+        case.read_raw(ADDR_STATUS, TRACKER_ENTRIES << 8, 0x3F00)
         for function, vpn in stalled + other:
             case.release(function, vpn, 0)
         case.emit('wait', 300)

@@ -5,7 +5,7 @@
 module iotlb_governor
   import iotlb_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 16
 ) (
   input  logic                     clk,
   input  logic                     reset,
@@ -188,25 +188,49 @@ module iotlb_governor
   logic                                token_reset_pending;
   logic                                token_reset_now;
 
+  // The check takes two clocks. The bucket is read and its debt taken
+  // against the time of the second clock, then the limit is compared.
+  logic                 verify_no_refill;
+  logic                 verify_small;
+  logic                 verify_empty;
+  logic [TIME_BITS-1:0] verify_debt;
+  logic [16:0]          verify_limit;
+  logic [TIME_BITS-1:0] verify_bucket;
+  logic [5:0]           verify_function;
+
   assign check_bucket = bucket[token_function];
-  assign check_debt   = check_bucket - now;
+  assign check_debt   = check_bucket - (now + TIME_BITS'(1));
   assign check_limit  = 17'(token_burst - 5'd1) * 17'(token_interval);
 
+  always_ff @(posedge clk) begin
+    verify_no_refill <= no_refill[token_function];
+    verify_small     <= check_bucket < TIME_BITS'(token_burst);
+    verify_empty     <= token_burst == 5'd0;
+    verify_debt      <= check_debt;
+    verify_limit     <= check_limit;
+    verify_function  <= token_function;
+  end
+
   always_comb begin
-    if (no_refill[token_function]) begin
-      token_ok = check_bucket < TIME_BITS'(token_burst);
+    if (verify_no_refill) begin
+      token_ok = verify_small;
     end else begin
-      token_ok = (token_burst != 5'd0) & (check_debt[TIME_BITS-1] | (check_debt <= TIME_BITS'(check_limit)));
+      token_ok = ~verify_empty & (verify_debt[TIME_BITS-1] | (verify_debt <= TIME_BITS'(verify_limit)));
     end
   end
 
-  // The commit follows its check by one clock, so the bucket read for the
-  // check is the one the commit updates, unless a row write reset it then
+  // The commit follows its check by two clocks, so the bucket read for the
+  // check is the one the commit updates, unless a row write reset it since
   always_ff @(posedge clk) begin
     if (token_reset_now && access_function == token_function) begin
+      verify_bucket <= reset_value;
+    end else begin
+      verify_bucket <= check_bucket;
+    end
+    if (token_reset_now && access_function == verify_function) begin
       consume_bucket <= reset_value;
     end else begin
-      consume_bucket <= check_bucket;
+      consume_bucket <= verify_bucket;
     end
   end
 
@@ -314,25 +338,52 @@ module iotlb_governor
     end
   end
 
+  // Each counter adds its events in two 16-bit halves, and the carry of
+  // the low half reaches the high half one clock later. A read adds a
+  // carry still in flight.
+  logic [2:0]  hits;
+  logic [2:0]  misses;
+  logic        ats_event;
+  logic [15:0] hit_low;
+  logic [15:0] hit_high;
+  logic        hit_carry;
+  logic [15:0] miss_low;
+  logic [15:0] miss_high;
+  logic        miss_carry;
+  logic [15:0] ats_low;
+  logic [15:0] ats_high;
+  logic        ats_carry;
+
   always_ff @(posedge clk) begin
-    logic [2:0] hits;
-    logic [2:0] misses;
-    hits   = '0;
-    misses = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      hits   = hits + 3'(hit_event[p]);
-      misses = misses + 3'(miss_event[p]);
-    end
     if (reset) begin
-      hit_count  <= '0;
-      miss_count <= '0;
-      ats_count  <= '0;
+      hits       <= '0;
+      misses     <= '0;
+      ats_event  <= 1'b0;
+      hit_low    <= '0;
+      hit_high   <= '0;
+      hit_carry  <= 1'b0;
+      miss_low   <= '0;
+      miss_high  <= '0;
+      miss_carry <= 1'b0;
+      ats_low    <= '0;
+      ats_high   <= '0;
+      ats_carry  <= 1'b0;
     end else begin
-      hit_count  <= hit_count + 32'(hits);
-      miss_count <= miss_count + 32'(misses);
-      ats_count  <= ats_count + 32'(ats_sent);
+      hits      <= 3'(hit_event[0]) + 3'(hit_event[1]) + 3'(hit_event[2]) + 3'(hit_event[3]);
+      misses    <= 3'(miss_event[0]) + 3'(miss_event[1]) + 3'(miss_event[2]) + 3'(miss_event[3]);
+      ats_event <= ats_sent;
+      {hit_carry, hit_low}   <= 17'(hit_low) + 17'(hits);
+      {miss_carry, miss_low} <= 17'(miss_low) + 17'(misses);
+      {ats_carry, ats_low}   <= 17'(ats_low) + 17'(ats_event);
+      hit_high  <= hit_high + 16'(hit_carry);
+      miss_high <= miss_high + 16'(miss_carry);
+      ats_high  <= ats_high + 16'(ats_carry);
     end
   end
+
+  assign hit_count  = {hit_high + 16'(hit_carry), hit_low};
+  assign miss_count = {miss_high + 16'(miss_carry), miss_low};
+  assign ats_count  = {ats_high + 16'(ats_carry), ats_low};
 
   // ==========================================================================
   // Register access state machine
@@ -448,7 +499,7 @@ module iotlb_governor
         // Tracker copies and tokens are set in this clock; the hold covers
         // the checks already in the issue pipeline
         ACCESS_UPDATE: begin
-          hold_count   <= 3'd4;
+          hold_count   <= 3'd5;
           access_state <= ACCESS_HOLD;
         end
 

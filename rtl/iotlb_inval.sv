@@ -38,6 +38,7 @@ module iotlb_inval
 
   typedef enum logic [2:0] {
     INVAL_IDLE,
+    INVAL_LOAD,
     INVAL_MARK,
     INVAL_SWEEP,
     INVAL_SETTLE,
@@ -47,6 +48,7 @@ module iotlb_inval
 
   inval_state_t            state;
   ats_invalidation_t       request;
+  ats_invalidation_t       held;
   logic [5:0]              size;
   logic [15:0]             itag;
   logic [3:0]              wait_count;
@@ -57,7 +59,7 @@ module iotlb_inval
   logic [BANKS-1:0]        bank_finishing;
 
   assign request = ats_invalidation_t'(ats_inv_data);
-  assign size    = (request.size > 6'd36) ? 6'd36 : request.size;
+  assign size    = (held.size > 6'd36) ? 6'd36 : held.size;
 
   assign ats_inv_ready = (state == INVAL_IDLE) & ~busy;
   assign accept        = ats_inv_valid & ats_inv_ready;
@@ -111,8 +113,12 @@ module iotlb_inval
         INVAL_IDLE: begin
           if (accept) begin
             itag  <= request.itag;
-            state <= INVAL_MARK;
+            state <= INVAL_LOAD;
           end
+        end
+
+        INVAL_LOAD: begin
+          state <= INVAL_MARK;
         end
 
         INVAL_MARK: begin
@@ -157,11 +163,15 @@ module iotlb_inval
     end
   end
 
-  // Range held for the marking and the bank compare
+  // The request is registered at the pin first, and the range for the
+  // marking and the bank compare is built from it in the next clock
   always_ff @(posedge clk) begin
     if (accept) begin
-      sweep.function_id <= request.function_id;
-      sweep.base        <= request.vpn;
+      held <= request;
+    end
+    if (state == INVAL_LOAD) begin
+      sweep.function_id <= held.function_id;
+      sweep.base        <= held.vpn;
       sweep.mask        <= ~((36'd1 << size) - 36'd1);
     end
   end

@@ -5,7 +5,7 @@
 module iotlb_miss_queue
   import iotlb_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 16
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -43,6 +43,7 @@ module iotlb_miss_queue
   input  logic                         info_error,
   input  logic                         info_disabled,
 
+  input  logic                         mark_valid,
   input  logic                         epoch,
   output logic                         old_epoch_present
 );
@@ -222,29 +223,80 @@ module iotlb_miss_queue
   assign m1_port     = op1.port;
 
   // ==========================================================================
+  // M1: list compare for the append and the deferred check
+  // ==========================================================================
+
+  // The list of the operation in M1 is compared with every descriptor, so
+  // that M2 starts from registered results. The descriptor created in this
+  // clock and the kind decided one stage ahead are added by bypass.
+  logic [6:0]   op1_list;
+  logic [6:0]   op2_list;
+  logic [D-1:0] created_onehot;
+  logic [D-1:0] removed_onehot;
+  logic [D-1:0] settled;
+  logic         m3_valid;
+  logic         m3_retry;
+  logic [6:0]   m3_list;
+  logic [6:0]   m3_descriptor;
+  logic [1:0]   m3_kind;
+  logic [5:0]   m3_entry;
+  logic         m3_epoch;
+  logic         m3_response;
+  logic         m3_deferred;
+  logic         blocked_seen;
+  logic         blocked_next;
+  logic         follows_list;
+  logic         follows_ahead;
+
+  assign op1_list = {op1.port, op1.park.stream};
+  assign op2_list = {op2.port, op2.park.stream};
+
+  for (genvar d = 0; d < D; d++) begin : g_deferred
+    assign deferred_kind[d] = kind[d] == KIND_DEFERRED;
+  end
+
+  always_comb begin
+    blocked_next = m3_deferred & (m3_list == op1_list);
+    for (int d = 0; d < D; d++) begin
+      blocked_next = blocked_next | (in_use[d] & settled[d] & deferred_kind[d] & (list_of[d] == op1_list));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      same_list    <= '0;
+      blocked_seen <= 1'b0;
+      follows_list  <= 1'b0;
+      follows_ahead <= 1'b0;
+    end else begin
+      for (int d = 0; d < D; d++) begin
+        same_list[d] <= (in_use[d] & ~removed_onehot[d] & (list_of[d] == op1_list))
+                      | (created_onehot[d] & follows_ahead);
+      end
+      blocked_seen <= blocked_next;
+      follows_list  <= follows_ahead;
+      follows_ahead <= {intake.port, intake.park.stream} == op1_list;
+    end
+  end
+
+  // ==========================================================================
   // M2: descriptor write and list append
   // ==========================================================================
 
-  logic [6:0]  op2_list;
   logic        new_park;
   logic        retry_done;
   logic [1:0]  new_kind;
   logic [6:0]  free_next;
   logic        free_next_valid;
+  logic [D-1:0] free_next_onehot;
   logic        append_linked;
 
-  // Lists are found by comparing every descriptor with the list in M2
-  for (genvar d = 0; d < D; d++) begin : g_same_list
-    assign same_list[d] = in_use[d] & (list_of[d] == op2_list);
-  end
-
   // A new miss behind a deferred one of its stream is deferred too
-  assign op2_list   = {op2.port, op2.park.stream};
-  assign m2_valid   = op2_valid & op2.park.miss;
-  assign m2_blocked = ~op2.retry & (|(same_list & deferred_kind));
+  assign m2_valid    = op2_valid & op2.park.miss;
+  assign m2_blocked  = ~op2.retry & (blocked_seen | (m3_deferred & follows_list));
   assign m2_function = op2.park.address[41:36];
-  assign m2_vpn     = op2.park.address[35:0];
-  assign m2_port    = op2.port;
+  assign m2_vpn      = op2.park.address[35:0];
+  assign m2_port     = op2.port;
 
   assign new_park   = op2_valid & ~op2.retry;
   assign retry_done = op2_valid & op2.retry;
@@ -265,18 +317,59 @@ module iotlb_miss_queue
   assign rf_high_wdata.address = op2.park.address;
 
   // ==========================================================================
+  // M3: kind and tracker entry written
+  // ==========================================================================
+
+  // The decision of M2 is registered before it reaches the descriptors. A
+  // descriptor is not settled until then and is neither replayed nor retried.
+  logic [D-1:0] settle_onehot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m3_valid    <= 1'b0;
+      m3_retry    <= 1'b0;
+      m3_deferred <= 1'b0;
+      m3_response <= 1'b0;
+    end else begin
+      m3_valid    <= op2_valid;
+      m3_retry    <= retry_done;
+      m3_deferred <= op2_valid & (new_kind == KIND_DEFERRED);
+      m3_response <= op2_valid & ~op2.park.miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op2_valid) begin
+      m3_list       <= op2_list;
+      m3_descriptor <= op2.retry ? op2.descriptor : free_next;
+      m3_kind       <= new_kind;
+      m3_entry      <= m2_entry;
+      m3_epoch      <= op2.park.epoch;
+    end
+  end
+
+  iotlb_decoder #(
+    .WIDTH (D)
+  ) settle_decoder (
+    .enable (m3_valid),
+    .index  (m3_descriptor),
+    .onehot (settle_onehot)
+  );
+
+  // ==========================================================================
   // Replay select (R0) and retry select
   // ==========================================================================
 
-  // A ready list head is chosen one clock ahead of its read, from readiness
-  // registered a clock earlier still, and the choice is dropped if a stale
-  // mark took the translation away in between.
+  // Readiness of every list head is registered (ready_seen) and the choice
+  // works from it. A choice is replayed one or more clocks later. An entry
+  // leaves DONE only by a stale mark, so a choice is dropped while a mark is
+  // in progress or has just been applied, and the translation read in R1 is
+  // still the one that made the head ready.
   logic [D-1:0]          resolved;
   logic [D-1:0]          head_ready;
   logic [D-1:0]          ready_seen;
   logic [D-1:0]          head_deferred;
   logic [D-1:0]          chosen_onehot;
-  logic [D-1:0]          removed_onehot;
   logic [D-1:0]          replay_request;
   logic [D-1:0]          choice_grant;
   logic [6:0]            choice_index;
@@ -293,40 +386,45 @@ module iotlb_miss_queue
   logic [6:0]            chosen_next;
   logic                  chosen_tail;
   logic                  chosen_epoch;
+  logic                  chosen_same_list;
+  logic                  mark_seen;
   logic [6:0]            retry_pointer;
   logic [6:0]            retry_index;
+  logic                  retry_candidate;
   logic                  retry_any;
   logic                  retry_inflight;
   logic                  retry_turn;
   logic                  do_replay;
   logic                  do_retry;
   logic [PORTS-1:0][1:0] credits;
+  logic [PORTS-1:0]      credit_held;
   logic [PORTS-1:0]      credit_free;
   logic [PORTS-1:0]      port_ready;
-  logic [PORTS-1:0]      credit_claim;
-  logic [PORTS-1:0]      credit_unclaim;
-  logic [6:0]            removed_list;
+  logic [PORTS-1:0]      credit_use;
   logic                  removed_tail;
 
   for (genvar d = 0; d < D; d++) begin : g_ready
     assign resolved[d]       = (kind[d] == KIND_RESPONSE)
                              | (kind[d] == KIND_DISABLED)
                              | ((kind[d] == KIND_WAITER) & entry_done[entry[d][$clog2(ENTRIES)-1:0]]);
-    assign head_ready[d]     = in_use[d] & is_head[d] & resolved[d];
-    assign deferred_kind[d]  = kind[d] == KIND_DEFERRED;
-    assign head_deferred[d]  = in_use[d] & is_head[d] & deferred_kind[d];
+    assign head_ready[d]     = in_use[d] & is_head[d] & settled[d] & resolved[d];
+    assign head_deferred[d]  = in_use[d] & is_head[d] & settled[d] & deferred_kind[d];
     assign replay_request[d] = ready_seen[d]
                              & credit_free[list_of[d][6:5]]
                              & ~chosen_onehot[d];
   end
 
+  // A credit is spent by the replay, and the choice waiting to be replayed
+  // holds one
   for (genvar p = 0; p < PORTS; p++) begin : g_port_ready
     logic [D-1:0] on_port;
     for (genvar d = 0; d < D; d++) begin : g_match
       assign on_port[d] = list_of[d][6:5] == 2'(p);
     end
-    assign port_ready[p]  = |(head_ready & on_port);
-    assign credit_free[p] = credits[p] != 2'd0;
+    assign credit_held[p] = chosen_valid & (chosen_port == 2'(p));
+    assign credit_free[p] = credits[p] > 2'(credit_held[p]);
+    assign credit_use[p]  = do_replay & (chosen_port == 2'(p));
+    assign port_ready[p]  = |(ready_seen & on_port);
   end
 
   iotlb_round_robin #(
@@ -343,30 +441,32 @@ module iotlb_miss_queue
 
   // Fields of the chosen descriptor, selected by its one-hot vector
   always_comb begin
-    choice_port  = '0;
-    chosen_kind  = '0;
-    chosen_entry = '0;
-    chosen_next  = '0;
-    removed_list = '0;
-    chosen_tail  = 1'b0;
-    chosen_epoch = 1'b0;
-    chosen_ready = 1'b0;
+    choice_port      = '0;
+    chosen_kind      = '0;
+    chosen_entry     = '0;
+    chosen_next      = '0;
+    chosen_tail      = 1'b0;
+    chosen_epoch     = 1'b0;
+    chosen_ready     = 1'b0;
+    chosen_same_list = 1'b0;
     for (int d = 0; d < D; d++) begin
-      choice_port  = choice_port | (list_of[d][6:5] & {2{choice_grant[d]}});
-      chosen_kind  = chosen_kind | (kind[d] & {2{chosen_onehot[d]}});
-      chosen_entry = chosen_entry | (entry[d] & {6{chosen_onehot[d]}});
-      chosen_next  = chosen_next | (next[d] & {7{chosen_onehot[d]}});
-      removed_list = removed_list | (list_of[d] & {7{chosen_onehot[d]}});
-      chosen_tail  = chosen_tail | (is_tail[d] & chosen_onehot[d]);
-      chosen_epoch = chosen_epoch | (epoch_of[d] & chosen_onehot[d]);
-      chosen_ready = chosen_ready | (resolved[d] & chosen_onehot[d]);
+      choice_port      = choice_port | (list_of[d][6:5] & {2{choice_grant[d]}});
+      chosen_kind      = chosen_kind | (kind[d] & {2{chosen_onehot[d]}});
+      chosen_entry     = chosen_entry | (entry[d] & {6{chosen_onehot[d]}});
+      chosen_next      = chosen_next | (next[d] & {7{chosen_onehot[d]}});
+      chosen_tail      = chosen_tail | (is_tail[d] & chosen_onehot[d]);
+      chosen_epoch     = chosen_epoch | (epoch_of[d] & chosen_onehot[d]);
+      chosen_ready     = chosen_ready | (ready_seen[d] & chosen_onehot[d]);
+      chosen_same_list = chosen_same_list | (same_list[d] & chosen_onehot[d]);
     end
+    chosen_ready = chosen_ready & ~mark_valid & ~mark_seen;
   end
 
   // Deferred heads are found by a pointer that steps past every descriptor
-  // it does not retry, which is fair and needs no wide arbiter
-  assign retry_index = retry_pointer;
-  assign retry_any   = head_deferred[retry_pointer] & ~retry_inflight;
+  // it does not retry, which is fair and needs no wide arbiter. The head
+  // under the pointer is registered first; no retry is in flight then, so
+  // its kind cannot change before it is used.
+  assign retry_any = retry_candidate & ~retry_inflight;
 
   // Replays and retries share the read port and take turns when both wait
   assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn);
@@ -379,12 +479,14 @@ module iotlb_miss_queue
       chosen_valid  <= 1'b0;
       chosen_onehot <= '0;
       ready_seen    <= '0;
+      mark_seen     <= 1'b0;
     end else begin
       if (choose) begin
         chosen_valid  <= choice_any;
         chosen_onehot <= choice_grant;
       end
       ready_seen <= head_ready & ~removed_onehot;
+      mark_seen  <= mark_valid;
     end
   end
 
@@ -400,30 +502,25 @@ module iotlb_miss_queue
 
   assign removed_tail = do_replay & chosen_tail;
 
-  assign replay_release = do_replay & (chosen_kind == KIND_WAITER);
-  assign replay_entry   = chosen_entry;
-
-  // A choice claims its port's credit, and a dropped choice gives it back
-  for (genvar p = 0; p < PORTS; p++) begin : g_credit
-    assign credit_claim[p]   = choose & choice_any & (choice_port == 2'(p));
-    assign credit_unclaim[p] = chosen_drop & (chosen_port == 2'(p));
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      retry_inflight   <= 1'b0;
-      retry_pointer    <= '0;
-      retry_turn       <= 1'b0;
-      retry_load       <= 1'b0;
+      retry_inflight  <= 1'b0;
+      retry_pointer   <= '0;
+      retry_index     <= '0;
+      retry_candidate <= 1'b0;
+      retry_turn      <= 1'b0;
+      retry_load      <= 1'b0;
       retry_descriptor <= '0;
     end else begin
       if (do_retry) begin
         retry_inflight <= 1'b1;
-      end else if (retry_done) begin
+      end else if (m3_valid && m3_retry) begin
         retry_inflight <= 1'b0;
       end
       if (!retry_any || do_retry) begin
-        retry_pointer <= retry_pointer + 7'd1;
+        retry_candidate <= head_deferred[retry_pointer] & ~retry_inflight & ~do_retry;
+        retry_index     <= retry_pointer;
+        retry_pointer   <= retry_pointer + 7'd1;
       end
       if (chosen_valid && chosen_ready && retry_any) begin
         retry_turn <= ~retry_turn;
@@ -434,11 +531,11 @@ module iotlb_miss_queue
   end
 
   // Credits are asked for while a port has a ready head, and those not
-  // claimed are given back when it has none
+  // held by a choice are given back when it has none
   logic [PORTS-1:0] give_back;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_give_back
-    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_claim[p];
+    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
   end
 
   always_ff @(posedge clk) begin
@@ -448,7 +545,7 @@ module iotlb_miss_queue
       credit_return <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        credits[p] <= credits[p] + 2'(credit_grant[p]) + 2'(credit_unclaim[p]) - 2'(credit_claim[p]) - 2'(give_back[p]);
+        credits[p] <= credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
       end
       credit_return <= give_back;
       credit_want   <= port_ready;
@@ -459,26 +556,9 @@ module iotlb_miss_queue
   // Descriptor decoders
   // ==========================================================================
 
-  logic [D-1:0] created_onehot;
-  logic [D-1:0] resolved_onehot;
   logic [D-1:0] promoted_onehot;
 
-  iotlb_decoder #(
-    .WIDTH (D)
-  ) created_decoder (
-    .enable (new_park),
-    .index  (free_next),
-    .onehot (created_onehot)
-  );
-
-  iotlb_decoder #(
-    .WIDTH (D)
-  ) resolved_decoder (
-    .enable (retry_done),
-    .index  (op2.descriptor),
-    .onehot (resolved_onehot)
-  );
-
+  assign created_onehot = free_next_onehot & {D{new_park}};
   assign removed_onehot = chosen_onehot & {D{do_replay}};
 
   iotlb_decoder #(
@@ -493,19 +573,21 @@ module iotlb_miss_queue
   // Free list
   // ==========================================================================
 
+  // The next free descriptor is held as an index and as a one-hot vector, so
+  // creating it needs no decoder
   logic [D-1:0] free_vector;
   logic [D-1:0] free_choice;
+  logic [D-1:0] free_grant;
   logic [6:0]   free_first;
   logic         free_any;
 
-  assign free_choice = free_vector & ~(D'(free_next_valid) << free_next);
-
+  assign free_choice = free_vector & ~free_next_onehot;
 
   iotlb_priority #(
     .WIDTH (D)
   ) free_priority (
     .request (free_choice),
-    .grant   (),
+    .grant   (free_grant),
     .covered (),
     .index   (free_first),
     .any     (free_any)
@@ -513,14 +595,16 @@ module iotlb_miss_queue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_vector     <= '1;
-      free_next       <= '0;
-      free_next_valid <= 1'b0;
+      free_vector      <= '1;
+      free_next        <= '0;
+      free_next_onehot <= '0;
+      free_next_valid  <= 1'b0;
     end else begin
       free_vector <= (free_vector & ~created_onehot) | removed_onehot;
       if (new_park || !free_next_valid) begin
-        free_next       <= free_first;
-        free_next_valid <= free_any;
+        free_next        <= free_first;
+        free_next_onehot <= free_grant;
+        free_next_valid  <= free_any;
       end
     end
   end
@@ -531,17 +615,15 @@ module iotlb_miss_queue
   // Descriptor and list updates
   // ==========================================================================
 
-  assign append_linked = |(same_list & is_tail) & ~(removed_tail & (removed_list == op2_list));
+  assign append_linked = |(same_list & is_tail) & ~(removed_tail & chosen_same_list);
 
   for (genvar d = 0; d < D; d++) begin : g_descriptor
     logic created;
-    logic resolved_here;
     logic removed;
     logic promoted;
     logic linked_behind;
 
     assign created       = created_onehot[d];
-    assign resolved_here = resolved_onehot[d];
     assign removed       = removed_onehot[d];
     assign promoted      = promoted_onehot[d];
     assign linked_behind = new_park & append_linked & same_list[d] & is_tail[d];
@@ -550,9 +632,11 @@ module iotlb_miss_queue
       if (reset) begin
         is_head[d] <= 1'b0;
         is_tail[d] <= 1'b0;
+        settled[d] <= 1'b0;
       end else begin
         is_head[d] <= (created & ~append_linked) | promoted | (is_head[d] & ~removed);
         is_tail[d] <= created | (is_tail[d] & ~removed & ~linked_behind);
+        settled[d] <= settle_onehot[d] | (settled[d] & ~created);
       end
     end
 
@@ -571,8 +655,8 @@ module iotlb_miss_queue
     ) kind_register (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (created | resolved_here),
-      .d       ({new_kind, m2_entry}),
+      .enable  (settle_onehot[d]),
+      .d       ({m3_kind, m3_entry}),
       .q       ({kind[d], entry[d]})
     );
 
@@ -591,13 +675,11 @@ module iotlb_miss_queue
   // R1: response from the descriptor or the tracker entry
   // ==========================================================================
 
+  // The waiter is released and its entry read in R1. A mark cannot have
+  // changed the entry since R0, because a replay waits for marks to settle.
   logic          r1_valid;
   logic [1:0]    r1_kind;
-  logic [39:0]   r1_ppn_entry;
-  logic          r1_read;
-  logic          r1_write;
-  logic          r1_error;
-  logic          r1_disabled;
+  logic [5:0]    r1_entry;
   logic [1:0]    r1_port;
   logic          r1_epoch;
   logic [3:0]    r1_status;
@@ -613,33 +695,30 @@ module iotlb_miss_queue
     end
   end
 
-  // The entry is read in the clock that releases the waiter, since the
-  // release can free it. A replayed response keeps the epoch of its lookup;
-  // a translation taken from the tracker takes the current epoch.
-  assign info_entry = chosen_entry;
-
+  // A replayed response keeps the epoch of its lookup; a translation taken
+  // from the tracker takes the current epoch
   always_ff @(posedge clk) begin
     if (do_replay) begin
-      r1_kind      <= chosen_kind;
-      r1_port      <= chosen_port;
-      r1_epoch     <= (chosen_kind == KIND_RESPONSE) ? chosen_epoch : epoch;
-      r1_ppn_entry <= info_ppn;
-      r1_read      <= info_read;
-      r1_write     <= info_write;
-      r1_error     <= info_error;
-      r1_disabled  <= info_disabled;
+      r1_kind  <= chosen_kind;
+      r1_entry <= chosen_entry;
+      r1_port  <= chosen_port;
+      r1_epoch <= (chosen_kind == KIND_RESPONSE) ? chosen_epoch : epoch;
     end
   end
 
-  assign r1_allowed = read_low.posted ? r1_write : r1_read;
+  assign replay_release = r1_valid & (r1_kind == KIND_WAITER);
+  assign replay_entry   = r1_entry;
+  assign info_entry     = r1_entry;
+
+  assign r1_allowed = read_low.posted ? info_write : info_read;
 
   always_comb begin
     case (r1_kind)
       KIND_RESPONSE: r1_status = read_low.status;
       KIND_WAITER: begin
-        if (r1_error) begin
+        if (info_error) begin
           r1_status = STATUS_ATS_FAULT;
-        end else if (r1_disabled) begin
+        end else if (info_disabled) begin
           r1_status = STATUS_DISABLED;
         end else if (r1_allowed) begin
           r1_status = STATUS_OK;
@@ -653,7 +732,7 @@ module iotlb_miss_queue
 
   always_comb begin
     logic [39:0] r1_ppn;
-    r1_ppn = (r1_kind == KIND_RESPONSE) ? read_high.address[39:0] : r1_ppn_entry;
+    r1_ppn = (r1_kind == KIND_RESPONSE) ? read_high.address[39:0] : info_ppn;
     r1_response.reserved = '0;
     r1_response.status   = r1_status;
     r1_response.tag      = read_low.tag;
@@ -691,7 +770,7 @@ module iotlb_miss_queue
   logic old_descriptor;
 
   always_comb begin
-    old_descriptor = 1'b0;
+    old_descriptor = m3_response & (m3_epoch != epoch);
     for (int d = 0; d < D; d++) begin
       old_descriptor = old_descriptor | (in_use[d] & (kind[d] == KIND_RESPONSE) & (epoch_of[d] != epoch));
     end
@@ -728,8 +807,10 @@ module iotlb_miss_queue
       assert (!(new_park && !free_next_valid));
       assert (!(new_park && !free_vector[free_next]));
       assert (!(do_replay && (chosen_onehot & ~in_use) != '0));
+      assert (!(do_replay && (chosen_onehot & ~settled) != '0));
       for (int p = 0; p < PORTS; p++) begin
-        assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_claim[p]));
+        assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
+        assert (!(credit_use[p] && credits[p] == 2'd0));
       end
       assert (!(do_retry && retry_inflight));
     end

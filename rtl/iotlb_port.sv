@@ -34,11 +34,11 @@ module iotlb_port
   output park_t [1:0]                 park_data,
   input  logic                        park_taken,
 
-  input  logic                        replay_valid,
-  input  replay_t                     replay,
-  input  logic                        credit_want,
+  input  logic                        replay_in_valid,
+  input  replay_t                     replay_in,
+  input  logic                        credit_want_in,
   output logic                        credit_grant,
-  input  logic                        credit_return,
+  input  logic                        credit_return_in,
 
   output logic                        hit_event,
   output logic                        miss_event
@@ -63,6 +63,39 @@ module iotlb_port
     logic        crosses_page;
     logic        epoch;
   } pending_t;
+
+  // ==========================================================================
+  // Miss engine inputs
+  // ==========================================================================
+
+  // Replays and credit signals come from the centre of the block and are
+  // registered on arrival, so the long wires end at flip-flops
+  logic    replay_valid;
+  replay_t replay;
+  logic    credit_want;
+  logic    credit_return;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_valid  <= 1'b0;
+      credit_want   <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      replay_valid  <= replay_in_valid;
+      credit_want   <= credit_want_in;
+      credit_return <= credit_return_in;
+    end
+  end
+
+  iotlb_gated_register #(
+    .WIDTH ($bits(replay_t))
+  ) replay_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (replay_in_valid),
+    .d       (replay_in),
+    .q       (replay)
+  );
 
   // ==========================================================================
   // Input queue: head register and three stored entries
@@ -569,7 +602,7 @@ module iotlb_port
 
   always_comb begin
     old_pending = 1'b0;
-    old_output  = 1'b0;
+    old_output  = replay_valid & (replay.epoch != epoch);
     old_park    = 1'b0;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
       old_pending = old_pending | (pending_valid[i] & (pending[i].epoch != epoch));

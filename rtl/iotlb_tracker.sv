@@ -5,7 +5,7 @@
 module iotlb_tracker
   import iotlb_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 16
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -132,6 +132,8 @@ module iotlb_tracker
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
 
+  logic                  do_alloc;
+
   logic [ENTRIES-1:0]    candidate_mask;
   logic [ENTRIES-1:0]    free_choice;
   logic [ENTRIES-1:0]    retained_choice;
@@ -142,7 +144,10 @@ module iotlb_tracker
   assign free_choice     = is_free & candidate_mask;
   assign retained_choice = retained & candidate_mask;
 
-  // Free entries first, then a retained one is reclaimed
+  // Free entries first, then a retained one is reclaimed. The candidate
+  // offered now is excluded from the search; when nothing else is found it is
+  // kept until it is allocated, so the last free entry is offered in every
+  // clock and a retry cannot keep missing it.
   logic [INDEX_BITS-1:0] free_index;
   logic [INDEX_BITS-1:0] retained_index;
   logic                  free_any;
@@ -217,8 +222,10 @@ module iotlb_tracker
       same_port       <= m1_valid & m2_valid & (m1_port == m2_port);
       waiting_count   <= waiting_sum;
       port_count      <= port_sum;
-      candidate       <= next_candidate;
-      candidate_valid <= next_candidate_valid;
+      if (next_candidate_valid) begin
+        candidate <= next_candidate;
+      end
+      candidate_valid <= next_candidate_valid | (candidate_valid & ~do_alloc);
     end
   end
 
@@ -234,22 +241,31 @@ module iotlb_tracker
   logic [6:0]            port_effective;
   logic                  alloc_ok;
   logic                  do_merge;
-  logic                  do_alloc;
 
   assign merge_vector = match_vector & mergeable & ~(ENTRIES'(previous_alloc) << previous_entry);
   assign merge_bypass = same_key & previous_alloc;
   assign merge_hit    = merge_bypass | (|merge_vector);
 
   logic [INDEX_BITS-1:0] merge_first;
+  logic [ENTRIES-1:0]    merge_grant;
+  logic [ENTRIES-1:0]    previous_onehot;
 
   iotlb_priority #(
     .WIDTH (ENTRIES)
   ) merge_priority (
     .request (merge_vector),
-    .grant   (),
+    .grant   (merge_grant),
     .covered (),
     .index   (merge_first),
     .any     ()
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) previous_decoder (
+    .enable (1'b1),
+    .index  (previous_entry),
+    .onehot (previous_onehot)
   );
 
   assign merge_index = merge_bypass ? previous_entry : merge_first;
@@ -325,6 +341,11 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] check_entry;
   logic [5:0]            check_function;
   entry_config_t         check_copy;
+  logic                  verify_valid;
+  logic [INDEX_BITS-1:0] verify_entry;
+  logic [5:0]            verify_function;
+  entry_config_t         verify_copy;
+  logic [5:0]            verify_issued;
   logic                  commit_valid;
   logic [INDEX_BITS-1:0] commit_entry;
   logic [5:0]            commit_function;
@@ -333,6 +354,8 @@ module iotlb_tracker
   logic                  commit_pass;
   logic                  last_issue;
   logic [5:0]            last_function;
+  logic                  earlier_issue;
+  logic [5:0]            earlier_function;
   logic                  do_issue;
   logic                  do_disable;
   logic [5:0]            issued_count;
@@ -340,6 +363,7 @@ module iotlb_tracker
 
   assign issue_request = wait_issue
                        & ~(ENTRIES'(check_valid) << check_entry)
+                       & ~(ENTRIES'(verify_valid) << verify_entry)
                        & ~(ENTRIES'(commit_valid) << commit_entry);
 
   iotlb_round_robin #(
@@ -378,7 +402,8 @@ module iotlb_tracker
       commit_valid <= 1'b0;
     end else begin
       check_valid  <= issue_any;
-      commit_valid <= check_valid;
+      verify_valid <= check_valid;
+      commit_valid <= verify_valid;
     end
   end
 
@@ -399,31 +424,41 @@ module iotlb_tracker
     check_entry     <= issue_index;
     check_function  <= issue_function;
     check_copy      <= issue_copy;
-    commit_entry    <= check_entry;
-    commit_function <= check_function;
-    commit_interval <= check_copy.interval;
-    commit_enable   <= check_copy.enable;
-    commit_pass     <= token_ok & (issued_count < check_copy.cap);
+    verify_entry    <= check_entry;
+    verify_function <= check_function;
+    verify_copy     <= check_copy;
+    verify_issued   <= issued_count;
+    commit_entry    <= verify_entry;
+    commit_function <= verify_function;
+    commit_interval <= verify_copy.interval;
+    commit_enable   <= verify_copy.enable;
+    commit_pass     <= token_ok & (verify_issued < verify_copy.cap);
   end
 
-  // The check of a request that directly follows one of its own function
-  // saw counts from before that issue, so it is repeated instead.
+  // The count and the bucket are read two clocks before the commit, so a
+  // check that follows an issue of its own function within two clocks saw
+  // them from before that issue and is repeated instead.
   always_comb begin
     logic still_waiting;
     logic repeat_check;
     still_waiting = commit_valid & wait_issue[commit_entry];
-    repeat_check  = last_issue & (last_function == commit_function);
+    repeat_check  = (last_issue & (last_function == commit_function))
+                  | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
     do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check & (ats_count != 2'd2);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_issue    <= 1'b0;
-      last_function <= '0;
+      last_issue       <= 1'b0;
+      last_function    <= '0;
+      earlier_issue    <= 1'b0;
+      earlier_function <= '0;
     end else begin
-      last_issue    <= do_issue;
-      last_function <= commit_function;
+      last_issue       <= do_issue;
+      last_function    <= commit_function;
+      earlier_issue    <= last_issue;
+      earlier_function <= last_function;
     end
   end
 
@@ -481,6 +516,10 @@ module iotlb_tracker
   logic                  fill_stage_valid;
   logic [INDEX_BITS-1:0] fill_entry;
   logic [1:0]            fill_allowed;
+  logic [2:0]            fill_stage_bank;
+  logic                  offer_valid;
+  logic [INDEX_BITS-1:0] offer_entry;
+  logic                  offer_uncached;
   logic                  fill_live;
   logic                  fill_uncached;
   logic                  fill_done;
@@ -488,7 +527,8 @@ module iotlb_tracker
   for (genvar i = 0; i < ENTRIES; i++) begin : g_fill_request
     assign fill_request[i] = fill_pending[i]
                            & rmw_idle[key_vpn[i][2:0]]
-                           & ~(fill_stage_valid & (fill_entry == INDEX_BITS'(i)));
+                           & ~(fill_stage_valid & (fill_entry == INDEX_BITS'(i)))
+                           & ~(offer_valid & (offer_entry == INDEX_BITS'(i)));
   end
 
   iotlb_round_robin #(
@@ -515,20 +555,38 @@ module iotlb_tracker
     fill_entry <= fill_index;
   end
 
-  assign fill_bank                = key_vpn[fill_entry][2:0];
-  assign fill_set                 = key_vpn[fill_entry][10:3];
-  assign fill_data.function_id    = key_function[fill_entry];
-  assign fill_data.vpn_tag        = key_vpn[fill_entry][35:11];
-  assign fill_data.ppn            = ppn[fill_entry];
-  assign fill_data.read           = perm_read[fill_entry];
-  assign fill_data.write          = perm_write[fill_entry];
-  assign fill_allowed             = class_mask[copy[fill_entry].class_id][2 * fill_bank +: 2];
-  assign fill_data.allowed        = fill_allowed;
+  // The fill is offered to the slot scheduler from registers. A stale mark
+  // can cancel it in between, so the pending bit is looked at again.
+  assign fill_stage_bank = key_vpn[fill_entry][2:0];
+  assign fill_allowed    = class_mask[copy[fill_entry].class_id][2 * fill_stage_bank +: 2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= fill_stage_valid & fill_pending[fill_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_stage_valid) begin
+      offer_entry            <= fill_entry;
+      offer_uncached         <= fill_allowed == 2'b00;
+      fill_bank              <= fill_stage_bank;
+      fill_set               <= key_vpn[fill_entry][10:3];
+      fill_data.function_id  <= key_function[fill_entry];
+      fill_data.vpn_tag      <= key_vpn[fill_entry][35:11];
+      fill_data.ppn          <= ppn[fill_entry];
+      fill_data.read         <= perm_read[fill_entry];
+      fill_data.write        <= perm_write[fill_entry];
+      fill_data.allowed      <= fill_allowed;
+    end
+  end
 
   // A class that allows no way in this bank leaves the page uncached
-  assign fill_live     = fill_stage_valid & fill_pending[fill_entry];
-  assign fill_uncached = fill_live & (fill_allowed == 2'b00);
-  assign fill_valid    = fill_live & (fill_allowed != 2'b00);
+  assign fill_live     = offer_valid & fill_pending[offer_entry];
+  assign fill_uncached = fill_live & offer_uncached;
+  assign fill_valid    = fill_live & ~offer_uncached;
   assign fill_done     = fill_uncached | (fill_valid & fill_accept);
 
   // ==========================================================================
@@ -551,13 +609,8 @@ module iotlb_tracker
     .onehot (alloc_onehot)
   );
 
-  iotlb_decoder #(
-    .WIDTH (ENTRIES)
-  ) merge_decoder (
-    .enable (do_merge),
-    .index  (merge_index),
-    .onehot (merge_onehot)
-  );
+  // The merge target is taken one-hot from the compare, not decoded
+  assign merge_onehot = (merge_bypass ? previous_onehot : merge_grant) & {ENTRIES{do_merge}};
 
   iotlb_decoder #(
     .WIDTH (64)
@@ -587,7 +640,7 @@ module iotlb_tracker
     .WIDTH (ENTRIES)
   ) fill_decoder (
     .enable (fill_done),
-    .index  (fill_entry),
+    .index  (offer_entry),
     .onehot (fill_onehot)
   );
 
@@ -616,6 +669,7 @@ module iotlb_tracker
     logic       fill_here;
     logic       update_here;
     logic [7:0] waiters_next;
+    logic       waiters_left;
 
     assign alloc_here   = alloc_onehot[i];
     assign merge_here   = merge_onehot[i];
@@ -630,6 +684,10 @@ module iotlb_tracker
                         & (key_function[i] == mark.function_id)
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
+
+    // Whether waiters remain, from the count and the two late strobes
+    assign waiters_left = ~(((waiters[i] == 8'd0) & (merge_here == release_here))
+                          | ((waiters[i] == 8'd1) & release_here & ~merge_here));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -662,7 +720,7 @@ module iotlb_tracker
           ENTRY_WAIT_CPL: begin
             // A completion that meets a stale mark is the old one
             if (cpl_here && (stale[i] || mark_hit[i])) begin
-              state[i] <= (waiters_next != 8'd0) ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              state[i] <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
               stale[i] <= 1'b0;
             end else if (cpl_here) begin
               state[i]        <= ENTRY_DONE;
@@ -674,12 +732,12 @@ module iotlb_tracker
           end
           ENTRY_DONE: begin
             if (mark_hit[i]) begin
-              state[i]        <= (waiters_next != 8'd0) ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              state[i]        <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
               fill_pending[i] <= 1'b0;
               error[i]        <= 1'b0;
               disabled[i]     <= 1'b0;
             end else begin
-              if (waiters_next == 8'd0 && (error[i] || disabled[i])) begin
+              if (!waiters_left && (error[i] || disabled[i])) begin
                 state[i]    <= ENTRY_FREE;
                 error[i]    <= 1'b0;
                 disabled[i] <= 1'b0;
@@ -742,9 +800,15 @@ module iotlb_tracker
   logic [5:0]         stat_waiting_sum;
   logic [5:0]         in_use_sum;
 
+  logic [5:0] stat_seen;
+
+  always_ff @(posedge clk) begin
+    stat_seen <= stat_function;
+  end
+
   for (genvar i = 0; i < ENTRIES; i++) begin : g_stat_match
-    assign stat_issued_match[i]  = issued[i] & (key_function[i] == stat_function);
-    assign stat_waiting_match[i] = waiting[i] & (key_function[i] == stat_function);
+    assign stat_issued_match[i]  = issued[i] & (key_function[i] == stat_seen);
+    assign stat_waiting_match[i] = waiting[i] & (key_function[i] == stat_seen);
   end
 
   iotlb_popcount #(

@@ -5,7 +5,7 @@
 module johnstone_iotlb
   import iotlb_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         clk_axi,
@@ -190,11 +190,11 @@ module johnstone_iotlb
       .park_valid        (park_valid[p]),
       .park_data         (park_data[p]),
       .park_taken        (park_taken[p]),
-      .replay_valid      (replay_valid[p]),
-      .replay            (replay),
-      .credit_want       (credit_want[p]),
+      .replay_in_valid   (replay_valid[p]),
+      .replay_in         (replay),
+      .credit_want_in    (credit_want[p]),
       .credit_grant      (credit_grant[p]),
-      .credit_return     (credit_return[p]),
+      .credit_return_in  (credit_return[p]),
       .hit_event         (hit_event[p]),
       .miss_event        (miss_event[p])
     );
@@ -431,6 +431,7 @@ module johnstone_iotlb
     .info_write        (info_write),
     .info_error        (info_error),
     .info_disabled     (info_disabled),
+    .mark_valid        (mark_valid),
     .epoch             (epoch),
     .old_epoch_present (queue_old_epoch)
   );

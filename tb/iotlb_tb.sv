@@ -360,7 +360,7 @@ module iotlb_tb;
   // Register shadow
   // ==========================================================================
 
-  int          tracker_entries = 32;
+  int          tracker_entries = 16;
   logic [31:0] cfg_shadow [FUNCTIONS];
   logic [15:0] mask_shadow [CLASSES];
   int          cfg_writes_pending [FUNCTIONS];
