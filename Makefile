@@ -36,10 +36,10 @@ synth place:
 	$(MAKE) -f flow/Makefile $@
 
 early: place
-	$(SIGNOFF) --early build/flow/placed.odb --out build/signoff/early
+	$(SIGNOFF) --early build/flow/place.odb --out build/signoff/early
 
 floorplan-check: place
-	python3 flow/check_floorplan.py build/flow/placed.odb
+	$(MAKE) -f flow/Makefile check
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,371 @@
+.. ============================================================================
+.. implementation.rst  Implementation flow, floorplan and constraints
+.. ============================================================================
+
+=========================================
+johnstone_iotlb implementation datasheet
+=========================================
+
+1 Flow
+======
+
+johnstone_iotlb is implemented flat in ASAP7 by the project's own scripts in
+``flow/``: Yosys for synthesis, Python on OpenDB for the floorplan and scan,
+and OpenROAD Tcl for the power grid and placement. The kit's platform files
+under ``$FLOW_HOME/platforms/asap7`` are read in place. Only a run-time copy
+of the slow-corner Liberty, unpacked for Yosys and ABC, is written under the
+build folder.
+
+The stages below are targets of ``flow/Makefile``. Each stage writes its
+database into ``build/flow/`` and its log and reports into
+``build/flow/reports/``.
+
+================  ===========================  ====================  ======================================================
+Target            Script                       Database              Reports
+================  ===========================  ====================  ======================================================
+``synth``         ``flow/synth.tcl``           ``synth.v``           ``synth_stat.txt``
+``floorplan``     ``flow/floorplan.py``        ``floorplan.odb``     ``floorplan.txt``
+``scan``          ``flow/scan.py swap``        ``scan.odb``          ``scan_swap.txt``
+``pdn``           ``flow/pdn.tcl``             ``pdn.odb``           ``pdn_vdd.rpt``, ``pdn_vss.rpt``
+``place_global``  ``flow/place_global.tcl``    ``place_global.odb``  ``place_global.log``
+``stitch``        ``flow/scan.py stitch``      ``stitched.odb``      ``scan_chains.txt``
+``place``         ``flow/place.tcl``           ``place.odb``         ``place_summary.txt``, ``place_paths.rpt``,
+                                                                     ``place_hold.rpt``, ``check_setup.rpt``, ``place.png``
+``check``         ``flow/check_floorplan.py``                        printed
+================  ===========================  ====================  ======================================================
+
+A stage runs again only when the content of one of its inputs changes. Its
+scripts, the constraints, the database of the stage before it and its make
+settings are hashed by ``flow/stamp.py`` into a stamp under
+``build/flow/stamps/``. File dates are not used. OpenROAD and Yosys run with
+``NUM_THREADS`` threads (8 unless set on the command line), so that repeated
+runs give the same result.
+
+The settings of the flow are given below.
+
+===================  ========  ====================================================
+Setting              Default   Use
+===================  ========  ====================================================
+``NUM_THREADS``      8         threads of Yosys (parsing) and OpenROAD
+``CLOCK_PERIOD``     889       ABC delay target in ps
+``TRACKER_ENTRIES``  (RTL)     parameter override for synthesis; empty keeps the RTL default
+``SYNTH_VTS``        L R       threshold voltages mapped by ABC; the first gives flops and ties
+``FLOW_VTS``         L R       threshold voltages read by OpenROAD
+``UTILIZATION``      47        starting utilization in percent
+``PLACE_DENSITY``    0.60      global placement target density
+``MAX_SLVT_PCT``     25        highest SLVT share of the logic cells
+===================  ========  ====================================================
+
+2 Synthesis
+===========
+
+The RTL files are those of ``design.json``, or ``rtl/*.sv`` where that file
+is missing. They are read by ``read_slang`` with ``johnstone_iotlb`` as top,
+flattened, and mapped at the slow corner (SS, 0.63 V, 100 C). The four macros
+and the ICG cell are black boxes from their Liberty. Assertions in the RTL are
+removed before mapping.
+
+Every flip-flop is mapped to a DFFHQN cell of the first threshold voltage in
+``SYNTH_VTS``, so that each one has a scan twin. DFFHQx4 and DFFLQx4 have none
+and are never used, and neither are the slim x1p and xp cells. Before mapping,
+each flop is named after the register bit that it holds
+(``rename -wire``), so netlist and RTL register names match. ABC maps the
+logic against LVT and RVT with a delay target of 889 ps. SLVT is not read by
+synthesis or placement, and ``place`` fails when SLVT exceeds 25% of the
+logic cells. The cell count printed by ``synth`` is the figure that sets
+``TRACKER_ENTRIES``.
+
+3 Floorplan
+===========
+
+3.1 Outline
+-----------
+
+The die is four times as wide as it is high. The core lies 2.16 um (eight
+rows, forty sites) inside the die on every side. Its area is the standard-cell
+area after synthesis plus the macro area, divided by the starting utilization
+of 47%. With a margin m and a core area A, the core height H follows from
+(4 (H + 2m) - 2m) H = A. H is rounded up to whole rows and the die width to
+whole sites.
+
+3.2 Slices
+----------
+
+The length east of a 21.6 um west end is divided into nine equal slices:
+banks 0 to 3, the miss engine, then banks 4 to 7. In each bank slice the tag
+macro lies at the west and the data macro at the east, both flush with the
+north core edge, with their pin edges facing each other across the bank
+channel. A 2 um gap separates neighbouring slices, where the non-pin edges of
+two macros meet. The sizes that follow from the core length are given below
+for the run of section 9.
+
+=========================  =============================================  ==========
+Size                       Derivation                                     Run 1
+=========================  =============================================  ==========
+core                       section 3.1                                    545.4 x 133.1 um
+die                        core plus 2 x 2.16 um                          549.7 x 137.4 um
+slice width                (core width - 21.6 um) / 9                     58.2 um
+bank channel               slice - gap - tag width - data width           22.7 um
+rows under a tag macro     core height - 42 um                            91.1 um
+south band under data      core height - 84 um                            49.1 um
+=========================  =============================================  ==========
+
+3.3 Macros
+----------
+
+The macros are found by master and by the bank index in their instance
+name. Every macro has its pins on the west edge of its R0 view, with the
+address pins near its top. The west macro of each pair is turned R180 and the
+east one mirrored MX, so both pin edges face the channel and the address pins
+come down toward the bank logic and the south band. The orientation of each
+macro is given below.
+
+====================  =====  ======================================  ===========
+Macro                 Count  Place                                   Orientation
+====================  =====  ======================================  ===========
+fakeram_256x64        8      bank slice, west, flush north           R180
+fakeram_256x128       8      bank slice, east, flush north           MX
+fakeregfile_128x64    2      miss-engine slice, west and east        R180, MX
+fakeram7_64x28        1      miss-engine slice, centre, flush north  MX
+====================  =====  ======================================  ===========
+
+Each macro is lowered from the core edge by the part of an M4 track that puts
+its signal pins on the M4 grid, at most 48 nm. Rows are cut 2 um around every
+macro, which is the keep-out for standard cells and leaves room for the pin
+escapes on M4.
+
+3.4 Pins
+--------
+
+The pins are placed by interface, in port-list order, on the tracks of the
+layer given below.
+
+=========  =====  ==========================================================
+Edge       Layer  Pins
+=========  =====  ==========================================================
+south      M5     DMA ports 0 to 3, port 0 westmost, each group centred on
+                  its quarter of the edge, request then response, bits
+                  ascending west to east
+north      M5     ATS request, completion, invalidation and invalidation
+                  completion, centred on the miss-engine slice
+west       M4     AXI4-Lite channels (north), clocks and resets (middle),
+                  scan enable and the scan chain pairs (south)
+east       none
+=========  =====  ==========================================================
+
+The pin pitch is the largest multiple of the track pitch that fits the
+group in 60% of its span (the quarter, the slice or the west edge), and 90%
+for the ATS group.
+
+3.5 Rows and taps
+-----------------
+
+Rows of the ``asap7sc7p5t`` site fill the core. Tap cells
+(TAPCELL_ASAP7_75t_L) are placed every 25 um in every row and at both ends
+of every row segment, including the short segments beside the macros, so no
+cell lies more than 25 um from a tap.
+
+4 Scan
+======
+
+After the floorplan, every DFFHQNxN is replaced by SDFHxN (and DFFLQNxN by
+SDFLxN) of the same threshold voltage, with its scan enable on ``scan_en``.
+The replacement keeps the instance name. After global placement the chains
+are stitched by location. The flops on ``clk`` are sorted by height and cut
+into 15 bands of equal count, chain 0 at the north to match the pin order. In
+each band the chain runs west to east through the upper half and back west
+through the lower half, so it starts and ends at the west edge, next to its
+scan pins. Chain 15 holds every flop on ``clk_axi`` in the same order. A
+clock is found by tracing each flop's clock pin back through buffers and ICG
+cells to a port.
+
+Falling-edge flops, where there are any, go to the end of their chain, so no
+lockup latch is needed. A chain never ends on the first stage of a reset
+synchronizer (a flop whose D input comes from ``rst_n`` or ``rst_axi_n``).
+The last flop drives its ``scan_out`` pin through a buffer, in place of the
+tie cell that held it low. SDFH has only a QN output, so a chain of n flops
+inverts n times. The chain lengths, ends and order are written to
+``scan_chains.txt``.
+
+5 Power grid
+============
+
+The grid is built by ``pdngen`` for the nets VDD and VSS. The block is fed
+from above on its M9 straps, which are its supply pins. The layers are given
+below.
+
+=====  ==========  =======  ========  =====================================
+Layer  Width (um)  Pitch    Offset    Use
+=====  ==========  =======  ========  =====================================
+M1     0.018       0.54     0         rails on the rows
+M2     0.018       0.54     0         rails on the rows
+M5     0.12        5.4      0.3       straps, also over the macros
+M6     0.288       5.4      0.513     straps
+M7     0.544       21.6     2.7       sparse straps
+M8     1.6         21.6     4.0       supply
+M9     1.6         21.6     8.0       supply, block pins
+=====  ==========  =======  ========  =====================================
+
+The M5 straps cross every macro, and a macro grid places vias from them onto
+the macro's M4 supply bars. The vias between M6 and M7 use a cut pitch of
+0.08 um and those between M8 and M9 one of 0.114 um, because the default via
+arrays break the cut spacing rules there. M8 and M9 get a sheet resistance of
+8.4 and 8.9 mohm before the grid checker runs, since the platform gives them
+none. Signals and clocks are routed on M1 to M7 only.
+
+6 Constraints
+=============
+
+The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``,
+which both source ``constraints/common.tcl``. Times are in ps and
+capacitances in fF.
+
+6.1 Clocks
+----------
+
+The clocks of each mode are given below.
+
+=====  ===========  ==================================================  ===========
+Mode   Clock        Definition                                          Period (ps)
+=====  ===========  ==================================================  ===========
+func   ``clk``      on its port                                         889
+func   ``clk_axi``  generated on its port, ``clk`` divided by two,      1778
+                    rising edges aligned
+shift  ``clk``      on its port                                         10000
+shift  ``clk_axi``  on its port                                         10000
+=====  ===========  ==================================================  ===========
+
+The uncertainty is 27 ps for setup and 10 ps for hold on every clock. Until
+the clock tree is built the clocks are ideal. Once it is, a stage sets
+``::clock_tree_built`` to 1 before it reads the SDC again, and the clocks are
+then propagated and the port budgets count from the mean register clock
+arrival.
+
+6.2 Port budgets
+----------------
+
+Every input is driven by BUFx2_ASAP7_75t_R and every output drives 4 fF. The
+delays outside the block, taken from the mean clock arrival at the registers
+(``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``), are given below.
+The minimum delay is 0 ps everywhere.
+
+=====================================  =======  ====  =====
+Ports                                  Clock    func  shift
+=====================================  =======  ====  =====
+``dmaP_req_*``, ``dmaP_rsp_*``         clk      311   311
+``ats_*``                              clk      445   445
+``axi_*``                              clk_axi  890   890
+``scan_in[0:14]``, ``scan_out[0:14]``  clk      445   4000
+``scan_in[15]``, ``scan_out[15]``      clk_axi  445   4000
+``rst_n``                              clk      0     0
+``rst_axi_n``                          clk_axi  0     0
+=====================================  =======  ====  =====
+
+The specification gives no budget for the scan ports. The flow keeps half a
+``clk`` period outside the block in ``func`` and 40% of the shift period in
+``shift``.
+
+6.3 Derates
+-----------
+
+Cell and net delays are derated by 5%, early and late. The four macros have a
+typical view only, so their cell delays carry 10%, set on their library cells.
+
+6.4 Case analysis and exceptions
+--------------------------------
+
+The constraints hold one case analysis and four exceptions, each with the
+reason below.
+
+================================================  ========================================================
+Constraint                                        Reason
+================================================  ========================================================
+``scan_en`` 0 (func), 1 (shift)                   the mode itself
+``set_max_delay 444 -ignore_clock_latency``       the reset pins are asynchronous; the bound keeps the
+from ``rst_n``, ``rst_axi_n``                     wire to the first synchronizer stage short
+``set_max_delay 1200`` from ``rst_n`` to the      ``rst_n`` gates these outputs low directly, so that they
+DMA ready and valid outputs                       fall with the pin; one ``clk`` period inside the block on
+                                                  top of the 311 ps budget
+``set_max_delay 1334`` from ``rst_n`` to the      as above, on top of the 445 ps budget
+ATS ready and valid outputs
+``set_false_path -hold`` from the reset pins      a reset edge comes anywhere in the cycle, and the first
+                                                  stage may take either value
+================================================  ========================================================
+
+6.5 Reading the constraints in the flow
+---------------------------------------
+
+Every stage reads the SDC through ``read_constraints`` of
+``flow/checks.tcl``. A timer warning raised while the SDC is read, such as a
+pattern that matches no port, pin, cell or clock, stops the stage. After the
+chains are stitched, ``place`` runs ``check_setup -verbose`` and stops on
+any finding: an unconstrained endpoint, a port without a delay, an unclocked
+register, a loop or a bad generated clock.
+
+The resizer leaves nets under case analysis alone, so ``place`` releases
+``scan_en`` while the design is repaired and holds it low again for the
+reports. The enable tree and the shift paths are buffered that way.
+
+In ``shift`` mode OpenSTA passes no clock edge through an ICG cell whose SE
+pin is held at 1, so the registers behind clock gates are untimed there in
+the flow's own timer. The flow checks ``func`` only.
+
+7 Placement
+===========
+
+``place_global`` gives every constant load its own tie cell, then runs
+timing-driven global placement in ``func`` with ideal clocks. ``stitch``
+connects the chains on that placement. ``place`` then repairs slew,
+capacitance and fanout (``repair_design``), legalizes the cells, connects the
+supply pins of the new buffers and writes the reports: worst and total setup
+slack at the slow corner with derates and uncertainty, the 20 worst paths of
+each group, hold, electrical violations, area, threshold voltage mix and a
+picture of the placement.
+
+The flow stops on any of the following:
+
+* a timer warning while the SDC is read (an object that matches nothing),
+* a finding of ``check_setup`` (an unconstrained endpoint),
+* a macro outside the core or over another macro (``floorplan``, ``check``),
+* a supply pin without a net, or a grid shape that does not reach the M9
+  pins (``check_power_grid`` in ``pdn``, the supply check in ``pdn`` and
+  ``place``),
+* an SLVT share over 25%.
+
+8 Floorplan check
+=================
+
+``make check`` runs ``flow/check_floorplan.py`` on ``place.odb``. It holds
+the database and the flow's settings to the targets below and exits with 1 on
+a miss.
+
+====================  =====================================================================
+Check                 Target
+====================  =====================================================================
+outline               die width over height within 1% of 4
+utilization           cells, taps and macros over the core between 45% and 57%
+starting utilization  ``floorplan.txt`` within 1 point of 47%
+macro legality        every macro inside the core, fixed, overlapping no other
+macro keep-out        no cell within 2 um of a macro
+macro orientation     tag and configuration macros as in section 3.3, flush north
+bank slices           banks 0 to 3 west of the miss engine, 4 to 7 east
+pin edges             DMA south, ATS north, all others west, none east, on M4 to M7
+DMA pin order         port 0 westmost, each port in its quarter, bits west to east
+scan chains           16 chains from ``scan_in`` to ``scan_out``, 15 on ``clk`` and
+                      chain 15 on ``clk_axi``, every scan flop on one chain, none
+                      without scan, SE on ``scan_en``, no chain ending on a
+                      synchronizer's first stage
+routing layers        the flow routes signals and clocks up to the limit's top layer
+                      (M7), the supply reaches M8 and M9, supply pins on M9
+====================  =====================================================================
+
+``--perturb`` spoils the database in memory before the check, to show that
+each check can fail. Each of its five cases was seen to fail on the run of
+section 9.
+
+9 Runs
+======
+
+Run 1 took the RTL of the checkout through ``place``. The flop and cell
+counts are the synthesis figures, and the timing is at the slow corner with
+placement parasitics and ideal clocks.

@@ -1,0 +1,104 @@
+# ============================================================================
+# Makefile  Implementation stages of johnstone_iotlb through placement
+# ============================================================================
+ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD       ?= build/flow
+BUILD_DIR   := $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD))
+REPORTS     := $(BUILD_DIR)/reports
+STAMPS      := $(BUILD_DIR)/stamps
+KIT_DIR     := $(BUILD_DIR)/kit
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE  ?= python3
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+NUM_THREADS     ?= 8
+CLOCK_PERIOD    ?= 889
+TRACKER_ENTRIES ?=
+SYNTH_VTS       ?= L R
+FLOW_VTS        ?= L R
+UTILIZATION     ?= 47
+PLACE_DENSITY   ?= 0.50
+MAX_SLVT_PCT    ?= 25
+
+RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
+    print(" ".join(json.load(open("design.json"))["files"]) if os.path.isfile("design.json") \
+    else " ".join(sorted(glob.glob("rtl/*.sv"))))')
+
+export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
+       UTILIZATION PLACE_DENSITY MAX_SLVT_PCT RTL_FILES
+export BUILD := $(BUILD_DIR)
+export REPORTS
+export TMPDIR := /tmp
+
+STAGE      = cd $(ROOT) && python3 flow/stamp.py --stage $@ --stamp $(STAMPS)/$@ --log $(REPORTS)/$@.log
+OPENROAD   = openroad -no_init -threads $(NUM_THREADS) -exit
+ODB_PYTHON = openroad -python -threads $(NUM_THREADS) -exit
+SDC_FILES  = constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+
+.PHONY: all kit synth floorplan scan pdn place_global stitch place check clean
+
+all: place check
+
+# ----------------------------------------------------------------------------
+# Run-time copy of the slow-corner Liberty, unpacked for Yosys and ABC
+# ----------------------------------------------------------------------------
+KIT_LIBS = $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*) \
+           $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x28,$(PLATFORM)/lib/NLDM/$(macro).lib)
+
+kit:
+	@$(STAGE) --inputs $(KIT_LIBS) --outputs $(KIT_DIR)/fakeram_256x64.lib -- \
+	    sh -c 'mkdir -p $(KIT_DIR) && for lib in $(KIT_LIBS); do \
+	        name=$$(basename $$lib .gz); \
+	        case $$lib in *.gz) gunzip -c $$lib > $(KIT_DIR)/$$name ;; *) cp $$lib $(KIT_DIR)/$$name ;; esac || exit 1; \
+	    done'
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth: kit
+	@$(STAGE) --inputs $(RTL_FILES) flow/synth.tcl $(KIT_DIR)/fakeram_256x64.lib \
+	    --settings "$(CLOCK_PERIOD) $(TRACKER_ENTRIES) $(SYNTH_VTS)" \
+	    --outputs $(BUILD_DIR)/synth.v -- yosys -c flow/synth.tcl
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(REPORTS)/synth_stat.txt | awk '{print "synth: " $$1 " cells"}'
+
+floorplan: synth
+	@$(STAGE) --inputs $(BUILD_DIR)/synth.v flow/floorplan.py flow/kit.tcl \
+	    --settings "$(UTILIZATION) $(FLOW_VTS)" \
+	    --outputs $(BUILD_DIR)/floorplan.odb -- $(ODB_PYTHON) flow/floorplan.py
+
+scan: floorplan
+	@$(STAGE) --inputs $(BUILD_DIR)/floorplan.odb flow/scan.py \
+	    --outputs $(BUILD_DIR)/scan.odb -- \
+	    $(ODB_PYTHON) flow/scan.py swap $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/scan.odb
+
+pdn: scan
+	@$(STAGE) --inputs $(BUILD_DIR)/scan.odb flow/pdn.tcl flow/kit.tcl flow/checks.tcl \
+	    --outputs $(BUILD_DIR)/pdn.odb -- $(OPENROAD) flow/pdn.tcl
+
+place_global: pdn
+	@$(STAGE) --inputs $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/kit.tcl flow/checks.tcl $(SDC_FILES) \
+	    --settings "$(PLACE_DENSITY) $(FLOW_VTS)" \
+	    --outputs $(BUILD_DIR)/place_global.odb -- $(OPENROAD) flow/place_global.tcl
+
+stitch: place_global
+	@$(STAGE) --inputs $(BUILD_DIR)/place_global.odb flow/scan.py \
+	    --outputs $(BUILD_DIR)/stitched.odb -- \
+	    $(ODB_PYTHON) flow/scan.py stitch $(BUILD_DIR)/place_global.odb $(BUILD_DIR)/stitched.odb
+
+place: stitch
+	@$(STAGE) --inputs $(BUILD_DIR)/stitched.odb flow/place.tcl flow/kit.tcl flow/checks.tcl flow/picture.py $(SDC_FILES) \
+	    --settings "$(FLOW_VTS) $(MAX_SLVT_PCT)" \
+	    --outputs $(BUILD_DIR)/place.odb -- \
+	    sh -c '$(OPENROAD) flow/place.tcl && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $(REPORTS)/place.png'
+	@sed -n '/^timing/,/^$$/p' $(REPORTS)/place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the placed database
+# ----------------------------------------------------------------------------
+check: place
+	cd $(ROOT) && $(ODB_PYTHON) flow/check_floorplan.py $(BUILD_DIR)/place.odb
+
+clean:
+	rm -rf $(BUILD_DIR)
