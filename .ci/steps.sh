@@ -27,6 +27,7 @@ step() {
 # Function
 step lock_design_bench make bench
 step mutants           make mutants
+step coverage          make coverage
 
 # Implementation through placement
 step place             make place

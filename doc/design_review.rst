@@ -25,12 +25,16 @@ architecture gets the same review, and its findings are added to this table.
 The findings, their fixes and the runs that cover them are listed below. The
 cover names a testbench run (``+test=NAME``), the protocol models
 (``make model``) or a flow stage. The status says what is known of the cover
-today. A row is planned while no passing run of its cover has been recorded.
+today. "passes" means that every bench run named in the cover passed in
+``make bench`` on the RTL with 16 tracker entries (15 of 15 items, commit
+db1f12a), and that ``make model`` passed where it is named. R10 and R11 are
+open: placed timing at SS still fails (runs/place-02.rst), and no clock tree
+has been built yet.
 
 ====  ========================================  ========  ======================================  ======================  =======
 Item  Failing case                              Severity  Fix                                     Cover                   Status
 ====  ========================================  ========  ======================================  ======================  =======
-R1    Posted writes stream through page P. A    serious   A merge onto an entry whose             ``+test=order``,        planned
+R1    Posted writes stream through page P. A    serious   A merge onto an entry whose             ``+test=order``,        passes
       lookup that reads the bank just before              translation has arrived is ready at     ``make model``
       the fill writes P misses and reaches the            once. The entry was first held until
       tracker after the entry's waiters were              every earlier lookup of the bank had
@@ -39,32 +43,32 @@ R1    Posted writes stream through page P. A    serious   A merge onto an entry 
       freed first, the late miss sends a
       second ATS request and fills P into the
       other way too.
-R2    The tag and data macros have no write     serious   A fill is a read-modify-write over two  ``+test=review``,       planned
+R2    The tag and data macros have no write     serious   A fill is a read-modify-write over two  ``+test=review``,       passes
       mask, so a fill of way 0 in one access              announced bank slots and skips the      ``+test=workload``
       overwrites way 1. Two fills of one set              write when the page is present. A bank
       in consecutive clocks lose the first.               has one fill in progress at a time.
                                                           Sweeps work the same way.
-R3    Four ports with one posted stream each    serious   A posted hit parks only while a posted  ``+test=order``,        planned
+R3    Four ports with one posted stream each    serious   A posted hit parks only while a posted  ``+test=order``,        passes
       read random pages from cold. After each             miss of its stream is parked.           ``+test=workload``
       stream's first miss every later posted              Otherwise the stream's next posted
       request parks through the single park               result is held until its parked
       path, replay drains one a clock, no list            requests have been replayed. Each port
       empties, and the block runs at about one            holds at most 32 descriptors.
       response a clock for good.
-R4    Function F with cap 2 and a low rate      serious   Allocation needs the function below     ``+test=governor``,     planned
+R4    Function F with cap 2 and a low rate      serious   Allocation needs the function below     ``+test=governor``,     passes
       touches 32 new pages. Allocation ignores            its cap of waiting and issued entries   ``make model``
       the cap, so F takes every tracker entry,            and the port below half the entries.
       and a miss of any other function holds              Otherwise the miss parks deferred and
       its port, which stops all ports for                 retries at the head of its list. A
       thousands of clocks. A rate of 0                    miss behind a deferred miss of its
       deadlocks the block.                                stream is deferred too.
-R5    A burst of 32 misses to new pages         minor     Allocation reads the row in every       ``+test=governor``      planned
+R5    A burst of 32 misses to new pages         minor     Allocation reads the row in every       ``+test=governor``      passes
       allocates only every other clock,                   clock that needs it. Tokens are
       because a token refill scan also uses               refilled from elapsed clocks with a
       the configuration SRAM port, and AXI                timestamp per function, so no scan
       accesses get no slot during the burst.              uses the port. AXI accesses take the
                                                           free clocks.
-R6    Miss M waits behind an unresolved miss    serious   Every allocated entry in range is       ``make model``,         planned
+R6    Miss M waits behind an unresolved miss    serious   Every allocated entry in range is       ``make model``,         passes
       of its stream while its entry E has                 marked stale, completed or not. A       ``+test=inval``
       completed. An invalidation of M's page              stale entry takes no merges, its
       arrives. E is not awaiting a completion,            waiters lose their ready state, and it
@@ -72,7 +76,7 @@ R6    Miss M waits behind an unresolved miss    serious   Every allocated entry 
       later merges onto E use the removed
       translation after the invalidation
       completion.
-R7    Function F has four ATS requests          serious   ``rst_n`` must also reset the           ``+test=resets``,       planned
+R7    Function F has four ATS requests          serious   ``rst_n`` must also reset the           ``+test=resets``,       passes
       outstanding when ``rst_n`` is asserted.             host-interface controller's ATS         ``+test=review``
       After initialization the old completions            request and invalidation state for
       still arrive, F sends four more against             this block. A completion for an entry
@@ -80,14 +84,14 @@ R7    Function F has four ATS requests          serious   ``rst_n`` must also re
       takes a completion meant for F, and                 and dropped, and no count wraps.
       counts decremented below zero block F
       for good.
-R8    Port 0 parks a long posted stream behind  serious   Each port may hold 32 descriptors and   ``+test=backpressure``  planned
+R8    Port 0 parks a long posted stream behind  serious   Each port may hold 32 descriptors and   ``+test=backpressure``  passes
       one miss and takes all 128 descriptors,             half the tracker entries. A parked
       so misses of ports 1 to 3 find none. In             request gives its output slot back.
       a second case engine 0 holds                        The replay engine skips heads whose
       ``rsp_ready`` low, replays to port 0                port has no free output slot.
       stop, entries with port 0 waiters never
       free, and the tracker fills.
-R9    A read of function 5's row waits for the  serious   The AXI reset cancels the access        ``+test=resets``        planned
+R9    A read of function 5's row waits for the  serious   The AXI reset cancels the access        ``+test=resets``        passes
       configuration SRAM when ``rst_axi_n``               pending on the core side, and the
       alone clears the slave. In the first                slave keeps its ready outputs low
       cycle after the reset a read of function            until the core side is idle. The core
@@ -95,20 +99,20 @@ R9    A read of function 5's row waits for the  serious   The AXI reset cancels 
       never rises. A one-cycle strobe on                  and holds replies for a whole
       ``clk_axi`` is also seen by two ``clk``             ``clk_axi`` period.
       edges.
-R10   With the kit's SS figures the             serious   One-hot bank vectors and a preselected  placement timing at     planned
+R10   With the kit's SS figures the             serious   One-hot bank vectors and a preselected  placement timing at     open
       port-to-port grant loop over 368 um                 next head shorten the loop. Each bank   SS, ``+test=latency``
       takes 630 to 820 ps, and the path from a            registers every port's request at its   on RTL and netlist
       port head to the far bank's SRAM address            input, which spends the spare clock,
       700 to 925 ps, against about 807 ps                 so the hit latency is 7 on every bank.
       usable. A grant learnt a clock late
       halves the issue rate.
-R11   ``clk`` is balanced from the centre       minor     The ``clk_axi`` tree is built to the    clock tree report,      planned
+R11   ``clk`` is balanced from the centre       minor     The ``clk_axi`` tree is built to the    clock tree report,      open
       (about 300 ps of insertion at SS) while             insertion delay of ``clk`` and checked  insertion and skew of
       ``clk_axi`` feeds only the AXI slave                at both corners.                        both clocks at SS and
       (about 90 ps). The difference costs hold                                                    FF
       buffers on every transfer bit at FF and
       about 230 ps of setup at SS.
-R12   Bank 2, set 9 holds page A in way 0 and   serious   One read-modify-write per bank at a     ``+test=inval``         planned
+R12   Bank 2, set 9 holds page A in way 0 and   serious   One read-modify-write per bank at a     ``+test=inval``         passes
       way 1 is empty. An invalidation of A is             time, fill or sweep. Neither issues
       accepted with no fill in progress, then             its read until the other's write is
       a completion for page B of the same set,            done. A fill in progress at acceptance
@@ -116,7 +120,7 @@ R12   Bank 2, set 9 holds page A in way 0 and   serious   One read-modify-write 
       reads the row before the sweep writes it            swept.
       and writes it back after, so A is valid
       again after the invalidation completion.
-R13   Ports 1 and 2 hold 16 tracker entries     serious   Retained entries. An entry whose        ``make model``,         planned
+R13   Ports 1 and 2 hold 16 tracker entries     serious   Retained entries. An entry whose        ``make model``,         passes
       each for pages of bank 0. Port 0 parks              waiters have all been replayed keeps    ``+test=backpressure``
       32 misses deferred and reaches its                  its translation and still matches
       quota, and its next lookup L misses in              merges, but is free for allocation, so
@@ -126,21 +130,21 @@ R13   Ports 1 and 2 hold 16 tracker entries     serious   Retained entries. An e
       L among them, to reach the miss engine,
       while L waits for a descriptor. The
       block hangs.
-R14   Port 0 is at its quota with a held miss,  serious   A ninth output entry that only replays  ``make model``,         planned
+R14   Port 0 is at its quota with a held miss,  serious   A ninth output entry that only replays  ``make model``,         passes
       and seven more lookups reserve the other            can use. The replay engine skips heads  ``+test=backpressure``
       output slots. The translations return,              whose port has no free replay slot.
       but every output slot is reserved by
       held lookups, so no replay can enter, no
       descriptor is freed, and the held miss
       never parks.
-R15   Function 5 has cap 8 and eight allocated  serious   A row write updates the cap, rate and   ``+test=governor``      planned
+R15   Function 5 has cap 8 and eight allocated  serious   A row write updates the cap, rate and   ``+test=governor``      passes
       entries, one issued and seven waiting               class copies in every tracker entry of
       for tokens. Software writes cap 2 and a             the function and refills its tokens to
       lower rate. The waiting entries keep                burst before the write response is
       their copies of the old cap and rate, so            sent.
       requests keep issuing up to eight
       outstanding after the write response.
-R16   An accepted AXI read waits on the core    serious   The slave answers every access it has   ``+test=resets``        planned
+R16   An accepted AXI read waits on the core    serious   The slave answers every access it has   ``+test=resets``        passes
       side when ``rst_n`` alone is asserted.              already accepted with SLVERR and read
       The core drops the access, and the AXI              data zero, and keeps its ready outputs
       master never gets a response.                       low while the core is in reset or

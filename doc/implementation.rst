@@ -52,7 +52,7 @@ Setting              Default   Use
 ``SYNTH_VTS``        L R       threshold voltages mapped by ABC; the first gives flops and ties
 ``FLOW_VTS``         L R       threshold voltages read by OpenROAD
 ``UTILIZATION``      47        starting utilization in percent
-``PLACE_DENSITY``    0.60      global placement target density
+``PLACE_DENSITY``    0.50      global placement target density
 ``MAX_SLVT_PCT``     25        highest SLVT share of the logic cells
 ===================  ========  ====================================================
 
@@ -69,7 +69,7 @@ Every flip-flop is mapped to a DFFHQN cell of the first threshold voltage in
 ``SYNTH_VTS``, so that each one has a scan twin. DFFHQx4 and DFFLQx4 have none
 and are never used, and neither are the slim x1p and xp cells. Before mapping,
 each flop is named after the register bit that it holds
-(``rename -wire``), so netlist and RTL register names match. ABC maps the
+(``rename -wire``), so every netlist flop carries its RTL register name. ABC maps the
 logic against LVT and RVT with a delay target of 889 ps. SLVT is not read by
 synthesis or placement, and ``place`` fails when SLVT exceeds 25% of the
 logic cells. The cell count printed by ``synth`` is the figure that sets
@@ -97,18 +97,18 @@ macro lies at the west and the data macro at the east, both flush with the
 north core edge, with their pin edges facing each other across the bank
 channel. A 2 um gap separates neighbouring slices, where the non-pin edges of
 two macros meet. The sizes that follow from the core length are given below
-for the run of section 9.
+for run 2 of section 9.
 
-=========================  =============================================  ==========
-Size                       Derivation                                     Run 1
-=========================  =============================================  ==========
-core                       section 3.1                                    545.4 x 133.1 um
-die                        core plus 2 x 2.16 um                          549.7 x 137.4 um
-slice width                (core width - 21.6 um) / 9                     58.2 um
-bank channel               slice - gap - tag width - data width           22.7 um
-rows under a tag macro     core height - 42 um                            91.1 um
-south band under data      core height - 84 um                            49.1 um
-=========================  =============================================  ==========
+======================  ==========================================  ==================
+Size                    Derivation                                  Run 2
+======================  ==========================================  ==================
+core                    section 3.1                                 531.36 x 129.60 um
+die                     core plus 2 x 2.16 um                       535.68 x 133.92 um
+slice width             (core width - 21.6 um) / 9                  56.59 um
+bank channel            slice - gap - tag width - data width        21.15 um
+rows under a tag macro  core height - 42 um                         87.60 um
+south band under data   core height - 84 um                         45.60 um
+======================  ==========================================  ==================
 
 3.3 Macros
 ----------
@@ -156,6 +156,12 @@ east       none
 The pin pitch is the largest multiple of the track pitch that fits the
 group in 60% of its span (the quarter, the slice or the west edge), and 90%
 for the ATS group.
+
+Both stages of each reset synchronizer (the flop whose D input comes from
+``rst_n`` or ``rst_axi_n``, and the flop behind it) are locked at the west
+end on the row of their reset pin, with room for the wider scan flop that
+replaces each of them. The asynchronous wire from the pin stays short, and
+the two stages sit side by side.
 
 3.5 Rows and taps
 -----------------
@@ -235,11 +241,12 @@ shift  ``clk``      on its port                                         10000
 shift  ``clk_axi``  on its port                                         10000
 =====  ===========  ==================================================  ===========
 
-The uncertainty is 27 ps for setup and 10 ps for hold on every clock. Until
-the clock tree is built the clocks are ideal. Once it is, a stage sets
-``::clock_tree_built`` to 1 before it reads the SDC again, and the clocks are
-then propagated and the port budgets count from the mean register clock
-arrival.
+The uncertainty is 27 ps for setup and 10 ps for hold on every clock. Every
+stage of this flow runs before the clock tree, so the clocks are ideal and
+the port delays count from the clock edge. Once a tree is built, the SDC is
+read again with ``::clock_tree_built`` set to 1, as sign-off reads it. The
+clocks are then propagated and the port delays count from the mean register
+clock arrival.
 
 6.2 Port budgets
 ----------------
@@ -281,11 +288,11 @@ reason below.
 Constraint                                        Reason
 ================================================  ========================================================
 ``scan_en`` 0 (func), 1 (shift)                   the mode itself
-``set_max_delay 444 -ignore_clock_latency``       the reset pins are asynchronous; the bound keeps the
-from ``rst_n``, ``rst_axi_n``                     wire to the first synchronizer stage short
+``set_max_delay 444 -ignore_clock_latency``       the reset pins are asynchronous, and the bound keeps
+from ``rst_n``, ``rst_axi_n``                     the wire to the first synchronizer stage short
 ``set_max_delay 1200`` from ``rst_n`` to the      ``rst_n`` gates these outputs low directly, so that they
-DMA ready and valid outputs                       fall with the pin; one ``clk`` period inside the block on
-                                                  top of the 311 ps budget
+DMA ready and valid outputs                       fall with the pin, and gets one ``clk`` period inside the
+                                                  block on top of the 311 ps budget
 ``set_max_delay 1334`` from ``rst_n`` to the      as above, on top of the 445 ps budget
 ATS ready and valid outputs
 ``set_false_path -hold`` from the reset pins      a reset edge comes anywhere in the cycle, and the first
@@ -314,8 +321,11 @@ the flow's own timer. The flow checks ``func`` only.
 ===========
 
 ``place_global`` gives every constant load its own tie cell, then runs
-timing-driven global placement in ``func`` with ideal clocks. ``stitch``
-connects the chains on that placement. ``place`` then repairs slew,
+timing-driven global placement in ``func`` with ideal clocks, at a target
+density of 0.50 and with one timing-driven round at 30% overflow. Each
+round repairs the whole netlist in the resizer, which took about 20 minutes
+at 100,000 cells (run 2), so one round is kept. ``stitch`` connects the
+chains on that placement. ``place`` then repairs slew,
 capacitance and fanout (``repair_design``), legalizes the cells, connects the
 supply pins of the new buffers and writes the reports: worst and total setup
 slack at the slow corner with derates and uncertainty, the 20 worst paths of
@@ -347,7 +357,7 @@ utilization           cells, taps and macros over the core between 45% and 57%
 starting utilization  ``floorplan.txt`` within 1 point of 47%
 macro legality        every macro inside the core, fixed, overlapping no other
 macro keep-out        no cell within 2 um of a macro
-macro orientation     tag and configuration macros as in section 3.3, flush north
+macro orientation     every macro as in section 3.3, flush north
 bank slices           banks 0 to 3 west of the miss engine, 4 to 7 east
 pin edges             DMA south, ATS north, all others west, none east, on M4 to M7
 DMA pin order         port 0 westmost, each port in its quarter, bits west to east
@@ -360,12 +370,115 @@ routing layers        the flow routes signals and clocks up to the limit's top l
 ====================  =====================================================================
 
 ``--perturb`` spoils the database in memory before the check, to show that
-each check can fail. Each of its five cases was seen to fail on the run of
-section 9.
+each check can fail. Each of its five cases was seen to fail on the database
+of run 2 (section 9.1).
 
 9 Runs
 ======
 
-Run 1 took the RTL of the checkout through ``place``. The flop and cell
-counts are the synthesis figures, and the timing is at the slow corner with
-placement parasitics and ideal clocks.
+Run 1 took the RTL of the checkout through ``place`` with
+``make -C flow place``, and run 2 through ``check`` with
+``make -C flow check``, both on 8 threads. The RTL changed between them, and
+so did the flow: run 1 placed at a density of 0.60 with two timing-driven rounds and
+left the reset synchronizers free, run 2 used the settings of this document.
+The timing is at the slow corner in ``func`` with placement parasitics, ideal
+clocks, derates and uncertainty. The results are given below.
+
+===============================  ===============  ===============
+Figure                           Run 1            Run 2
+===============================  ===============  ===============
+cells after synthesis            117,805          102,778
+flip-flops                       24,831           23,818
+clock gates                      691              647
+cell area after synthesis        16,504 um2       14,810 um2
+die                              549.7 x 137.4    535.7 x 133.9
+utilization after placement      52.1%            51.7%
+worst setup slack                -2578 ps         -807 ps
+total negative slack             -4,531 ns        -1,825 ns
+failing endpoints                8,442            8,218
+worst hold slack                 -1.3 ps          -1.4 ps
+SLVT share                       0%               0%
+floorplan check                  not run          all pass (see below)
+run time                         42 min           27 min
+===============================  ===============  ===============
+
+The floorplan check first failed on run 2 at the scan chains, because its
+trace from a scan enable pin back to ``scan_en`` stopped after 64 cells and
+the repaired enable net is a chain of 69 buffers. The trace limit was raised
+to 1000 cells, and the check then passed on the same database. A third
+``make -C flow check``, after that change and a change to the scan report,
+reran ``scan`` and ``stitch`` only. Both gave the same databases, so every
+other stage was kept by its stamp, and the check passed.
+
+Both runs are far above the specification's estimate of 50,000 cells and over
+the 100,000-cell size ceiling of the limits file, so ``TRACKER_ENTRIES`` is
+not yet set from them.
+
+The failing paths of run 2 (one for each failing endpoint), grouped by the
+registers where they start, are given below. None of them is a placement or constraint fault. Each has a
+logic depth or a reach across the block that one clock can't hold, and needs
+a change in the RTL.
+
+============================  =========  ==========  ====================================================
+Start, end                    Endpoints  Worst (ps)  Cause
+============================  =========  ==========  ====================================================
+ports, miss engine intake     81         -807        park slot to the miss-engine intake across the block
+core reset synchronizer, all  1,161      -606        one flop drives every synchronous reset
+ports, ports                  3,188      -569        grant and pop loop between the four ports
+governor timestamp, governor  746        -524        token refill from elapsed clocks in one cycle
+miss queue, miss queue        1,082      -517        replay selection over 128 descriptors
+banks, ports and outputs      253        -441        result and invalidation paths leaving the bank
+tracker, all                  1,531      -390        fill, error and issue selection
+============================  =========  ==========  ====================================================
+
+The reset paths to the outputs and to the synchronizers met their bounds in
+run 2 (slack 139 ps and more), after the synchronizers were locked at the
+west end. In run 1, with the synchronizers placed freely, the path from
+``rst_n`` to the first stage missed 444 ps by 12 ps.
+
+The east end of run 2 holds few cells. The logic of bank 7 and port 3 is
+drawn west toward the miss engine and the other ports, so bank 7's channel
+is nearly empty at a density of 0.50. Regions that kept each bank's
+registers in its slice were tried on a small test netlist, and global
+placement diverged (GPL-0304), so they are not used.
+
+The ``scan_en`` net is repaired as a chain of up to 69 buffers, which is
+slow but harmless at the 10 ns shift period.
+
+9.1 Checks seen to fail
+-----------------------
+
+Each stop of section 7 and each check of section 8 was seen to fail once,
+on the databases of run 2, as listed below.
+
+==========================================  ============================================================
+Spoiled input                               Result
+==========================================  ============================================================
+a ``set_load`` on port ``dma9_rsp_valid``   ``read_constraints``: STA-0366, port not found, stage stops
+ATS outputs without output delay            ``check_setup``: 65 ports missing an output delay, stage stops
+one VDD pin disconnected after placement    ``check_supply_pins``: 1 supply pin without a net, stage stops
+synchronizers placed in the wrong row       ``check_power_grid``: PSM-0069, unconnected instances
+orientation (``--perturb orient``)          macro legality and macro orientation fail
+halo (``--perturb halo``)                   macro keep-out fails
+east pin (``--perturb east_pin``)           pin edges and DMA pin order fail
+chain (``--perturb chain``)                 scan chains fails (chain 0 breaks, 1,142 flops on no chain)
+outline (``--perturb outline``)             outline and DMA pin order fail
+==========================================  ============================================================
+
+The SDC cases were read from a changed copy of ``constraints/`` outside the
+checkout, with the flow's own ``read_constraints``, ``check_constraints`` and
+``check_supply_pins``. The grid failure came from a flow version that lost
+the synchronizers' row orientation in the scan swap, on a small test
+netlist.
+
+``signoff run signoff/johnstone_iotlb.toml --early build/flow/place.odb`` on
+the database of run 2 passed lock, placement (taps), exceptions, constrained
+and sdc in both modes, with SIGNOFF PARTIAL as its verdict.
+
+9.2 Not covered
+---------------
+
+The flow ends at detailed placement. The clock tree, routing, hold repair,
+the fast corner and the ``shift`` mode are not checked by the flow itself.
+Every timing figure above rests on the typical-only macro views and is an
+estimate.

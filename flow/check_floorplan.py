@@ -264,7 +264,7 @@ def driver(net):
 
 
 def source_port(net, through_gates):
-    for _ in range(64):
+    for _ in range(1000):
         if net is None:
             return None
         found = driver(net)
