@@ -150,7 +150,8 @@ ports. It holds the register map with its reset values, the cache by bank, set
 and way with the class masks, the tracker entries with merging, retained
 entries and stale marking, the stream lists of parked requests with the posted
 order rule, the host page table with its versions, and the governor's cap and
-token rules. It is not cycle accurate. Requests are looked up in the order of
+token rules, and it answers DISABLED for entries still waiting to send when
+their function's enable bit is cleared. It is not cycle accurate. Requests are looked up in the order of
 the case, completions take effect at the next wait or drain unless a case
 holds them, and an invalidation completes at once unless a held completion or
 a parked response keeps it waiting.
@@ -247,6 +248,11 @@ Case                        List          Content
                                           from the last free entry
 ``row_write_copies``        governor      R15 in all 16 entries, a row write of another
                                           function with enable clear changes none of them
+``disable_waiting``         governor      16 entries waiting for tokens answer DISABLED when
+                                          enable is cleared, and a later miss fetches again
+``deferred_stream``         governor      a miss behind a deferred miss of its stream sends no
+                                          request, with the deferred misses at three depths
+                                          of the miss queue
 ``fill_during_sweep``       inval         R12: completion in each clock around the acceptance
 ``inval_completed_waiter``  inval         R6: invalidation of a page whose waiter is parked
 ``inval_stale_completion``  inval         old completion discarded, new request during the
@@ -333,34 +339,42 @@ to it. ``+list=FILE`` replaces the case list of the directed run, and
 6 Results
 =========
 
-The runs below were made on the RTL of ``rtl/`` with Verilator 5.046 on one
-thread each, with ``+period_ns=0.889``. Four runs were made at a time on the
-shared 15-core machine under a load of about 2, and their wall times add up to
-26.2 s.
+The runs below are those of the sign-off bench check ``bench_e16`` on the RTL
+of ``rtl/`` with ``TRACKER_ENTRIES`` at 16, made with the command below. The
+tool builds the bench with Verilator 5.046 and runs it once for each entry of
+``design.json`` with ``+period_ns=0.889``, four runs at a time. The wall times
+add up to 15.9 s.
+
+.. code-block:: sh
+
+   signoff run signoff/johnstone_iotlb.toml -j 4 --only lock,design,bench \
+       --out build/signoff/bench_e16
+
+Every run read ``ID`` as 0x4A4F0010 and took 16 tracker entries from it.
 
 ===================  =======  ========  ======  ==========================================
 Run                  Clocks   Wall (s)  Result  Figures and notes
 ===================  =======  ========  ======  ==========================================
-``directed``         47599    4.4       pass    32 cases
-``random +seed=1``   17958    1.7       pass    5141 answered, 1153 ATS requests, 14
+``directed``         65965    2.9       pass    34 cases
+``random +seed=1``   17802    0.9       pass    3892 answered, 1459 ATS requests, 25
                                                 answers from a translation under
                                                 invalidation
-``random +seed=2``   17458    1.6       pass    8945 answered, 1613 ATS requests, 73
+``random +seed=2``   19508    1.0       pass    6043 answered, 1280 ATS requests, 64
                                                 answers from a translation under
                                                 invalidation
-``order``            31714    2.9       pass    R3: warm 14983 clocks after a cold start,
+``order``            46126    2.1       pass    R3: warm 19627 clocks after a cold start,
                                                 then 3258 hits per 1000 clocks
-``governor``         32490    3.0       pass    R4: ports 1 to 3 answer 2655 per 1000
+``governor``         50160    2.2       pass    R4: ports 1 to 3 answer 2614 per 1000
                                                 clocks, R5: longest read 26 clocks
-``inval``            15428    1.4       pass    39 answers from a translation under
+``inval``            16586    0.7       pass    50 answers from a translation under
                                                 invalidation
-``backpressure``     25741    2.4       pass    R8: ports 1 to 3 answer 2625 per 1000
+``backpressure``     28065    1.3       pass    R8: ports 1 to 3 answer 2627 per 1000
                                                 clocks
-``resets``           42754    4.1       pass
-``workload``         49226    4.6       pass    ``FIGURE hits_per_kcycle 3273``
-``latency``          1132     0.1       pass    7 clocks on every bank,
+``resets``           48880    2.3       pass
+``workload``         52414    2.5       pass    ``FIGURE hits_per_kcycle 3266``
+``latency``          1171     0.1       pass    7 clocks on every bank,
                                                 ``FIGURE hit_latency_max 7``
-``review``           1375     0.1       pass    2 cases
+``review``           1397     0.1       pass    2 cases
 ===================  =======  ========  ======  ==========================================
 
 The bench was seen to fail on bad input in two ways. The negative case
@@ -376,7 +390,7 @@ cap lowered by one                                     ``governor``        fails
 token interval doubled                                 ``governor``        fails, 9 errors
 posted order against the newest request                ``order``           fails, 20 errors
 oldest allowed version raised to the current one       ``inval``           fails, 20 errors
-request ids limited to 8                               ``directed``        fails, 20 errors
+request ids limited to half of ``TRACKER_ENTRIES``     ``directed``        fails, 20 errors
 one request per page without the invalidation window   ``inval``           fails, 2 errors
 hit latency of 6 clocks expected                       ``latency``         fails, 20 errors
 response hold checked across its transfer              ``review``          fails, 12 errors
@@ -384,22 +398,32 @@ quiet window 20 clocks past initialization             ``resets``          fails
 AXI outputs without the synchronizer grace             ``resets``          fails, 20 errors
 =====================================================  ==================  ======================
 
-The last row shows that the AXI outputs of this RTL follow ``rst_axi_n`` only
-through the slave's synchronizer, while the DMA and ATS outputs are low from
-the first sample after ``rst_n`` falls.
+The tracker check of the generator was seen to refuse the 32-entry forms of
+``tracker_quota``, ``issue_rotation`` and ``port_quota_stall``, each on the
+page whose request the bench had waited for in vain.
+
+The request id row was made with 16 entries, so ids from 8 upward were
+refused. The other rows were made on the RTL with 32 entries and were not
+repeated with 16. The last row shows that the AXI outputs of this RTL follow
+``rst_axi_n`` only through the slave's synchronizer, while the DMA and ATS
+outputs are low from the first sample after ``rst_n`` falls.
 
 7 Mutant survivors
 ==================
 
 The mutant check of the sign-off tool changes one bit of the RTL at a time and
-counts a mutant as caught when a run fails. Before the cases of this section
-were added, it caught 23 of the 30 mutants drawn over all modules and 17 of
-the 20 drawn in control logic. Each survivor was traced to the behaviour at
-the ports that it changes. Where that behaviour is specified, a case was added
-and was seen to fail on the check's mutated netlist (``+signoff_mutant=N``).
+counts a mutant as caught when a run fails. On the RTL with 32 tracker
+entries, before the cases of this section were added, it caught 23 of the 30
+mutants drawn over all modules and 17 of the 20 drawn in control logic. Each
+survivor was traced to the behaviour at the ports that it changes. Where that
+behaviour is specified, a case was added and was seen to fail on the check's
+mutated netlist (``+signoff_mutant=N``).
 
-The survivors below are caught by the cases added for them. Sections refer to
-the interface specification unless the specification is named.
+The survivors below are caught by the cases added for them. The first five
+were drawn on the RTL with 32 entries, and their cases have since been sized
+for 16 entries (the stalled port now holds 8 entries, and ``row_write_copies``
+fills all 16). The last two were drawn with 16 entries. Sections refer to the
+interface specification unless the specification is named.
 
 ==========================================  ================================================  ==========================  =============
 Mutant                                      Behaviour at the ports                            Case                        Section
@@ -419,6 +443,13 @@ entry 27 inverted (``iotlb_tracker.sv``)    and answers DISABLED after a write w
 the parked posted count of one stream of    posted responses of that stream wait for a        ``posted_every_stream``     3.3, 3.6
 port 3 written in every clock               count that never returns to zero and are never
 (``iotlb_port.sv``)                         answered
+the disabled flag of one tracker entry      the entry answers its waiters from whatever       ``disable_waiting``         3.3, 5.1
+cleared in every clock in DONE              translation it holds instead of DISABLED, and is
+(``iotlb_tracker.sv``)                      then retained, so a later miss of the page
+                                            sends no request and takes a wrong address
+the deferred check of one descriptor        a miss behind a deferred miss of its stream       ``deferred_stream``         specification
+stuck at 0 (``iotlb_miss_queue.sv``)        allocates and sends its request while the                                     4.3
+                                            deferred miss waits for its function's cap
 ==========================================  ================================================  ==========================  =============
 
 The arbiter mutant was drawn on an earlier form of ``iotlb_round_robin.sv``
@@ -444,9 +475,10 @@ bank 7 writes in every write slot           A sweep that matches nothing writes 
 read enable of the upper descriptor half    The register file also reads in clocks whose data nothing uses, which
 stuck at 1 (``iotlb_rf_128x64.sv``)         costs only power.
 ``next_candidate_valid`` stuck at 1         An allocation can take an entry that became free one clock after the
-(``iotlb_tracker.sv``)                      candidate was chosen, where the RTL defers the miss and retries it.
+(``iotlb_tracker.sv``, 32 entries)          candidate was chosen, where the RTL defers the miss and retries it.
                                             Only the clock of the allocation and the order of ATS requests change,
-                                            and neither is specified.
+                                            and neither is specified. With 16 entries the RTL keeps offering its
+                                            last free entry, and the ``backpressure`` run catches the mutant.
 configuration SRAM enabled in every clock   The SRAM reads a row in idle clocks. Every user takes the data one
 after initialization                        clock after its own read, so only power changes.
 (``iotlb_governor.sv``)
@@ -459,16 +491,26 @@ mask only when idle                         fills is not specified. A fill that 
                                             translation, so only hit counts change.
 ==========================================  ======================================================================
 
-The check was repeated with the new cases on the RTL of ``rtl/``. Its draw
-follows the RTL, so the survivors of the two checks overlap but are not the
-same. The results are given below.
+The check was repeated with the new cases after each change of the RTL. Its
+draw follows the RTL, so the survivors of successive checks overlap but are
+not the same. On the RTL with 16 entries it was run as ``mutants_e16`` with
+the command below, first with the cases sized for 16 entries and then with
+``disable_waiting`` and ``deferred_stream`` added. The remaining survivors of
+the second check are the six of the table above that are not caught.
 
-=============  ==========  ==========  ==========
-Draw           Before      After       Required
-=============  ==========  ==========  ==========
-all modules    23 of 30    26 of 30    26 of 30
-control logic  17 of 20    17 of 20    14 of 20
-=============  ==========  ==========  ==========
+.. code-block:: sh
+
+   signoff run signoff/johnstone_iotlb.toml -j 4 --only mutants \
+       --out build/signoff/mutants_e16
+
+The results are given below.
+
+=============  ============  ============  ============  ============  ==========
+Draw           32, before    32, after     16, resized   16, added     Required
+=============  ============  ============  ============  ============  ==========
+all modules    23 of 30      26 of 30      27 of 30      27 of 30      26 of 30
+control logic  17 of 20      17 of 20      15 of 20      17 of 20      14 of 20
+=============  ============  ============  ============  ============  ==========
 
 8 Not covered
 =============

@@ -277,6 +277,17 @@ class Iotlb:
             self.cfg[function] = unpack_cfg(data)
             self.requests_since_write[function] = 0
             self.idle_clocks[function] = 0
+
+            # Entries that never sent their request answer DISABLED and free
+            if not self.cfg[function]['enable']:
+                for fetch in list(self.fetches):
+                    if fetch.function == function and fetch.blocked:
+                        self.fetches.remove(fetch)
+                        for waiter in fetch.waiters:
+                            waiter.result = (DISABLED, 0)
+                            waiter.fetch = None
+                return RESP_OKAY
+
             for fetch in self.fetches:
                 if fetch.function == function and fetch.blocked:
                     cfg = self.cfg[function]

@@ -745,6 +745,80 @@ def case_row_write_copies():
     return case
 
 
+def case_disable_waiting():
+    """Entries waiting for tokens answer DISABLED once enable is cleared."""
+    case = Case('disable_waiting', 'governor')
+    case.host_delay(20)
+    case.cfg(46, cap=40, burst=0, interval=0)
+    pages = [page(i % 8, 0x58 + i, 0x75) for i in range(TRACKER_ENTRIES)]
+    for i, vpn in enumerate(pages):
+        case.req(i % 4, 46, vpn, offset=0x10, posted=i & 1, stream=i)
+        case.req((i + 1) % 4, 46, vpn, offset=0x20, stream=16 + i)
+    case.wait(60)
+    case.cfg(46, enable=0, cap=40, burst=0, interval=0)
+    case.drain()
+    for vpn in pages:
+        case.ats(46, vpn)
+
+    # The disabled entries keep no translation for later misses
+    case.cfg(46)
+    for i, vpn in enumerate(pages):
+        case.req((i + 2) % 4, 46, vpn, offset=0x30, posted=i & 1, stream=i)
+    case.drain()
+    for vpn in pages:
+        case.ats(46, vpn)
+    case.read(ADDR_FUNC_STAT + 4 * 46)
+    return case
+
+
+def case_deferred_stream():
+    """A miss behind a deferred miss of its stream sends no request."""
+    case = Case('deferred_stream', 'governor')
+
+    # Parked waiters of a held page fill the lower descriptors, so the
+    # deferred misses of each round sit higher in the queue
+    for step, (filler, deferred) in enumerate(((0, 15), (15, 8), (23, 4))):
+        high = 0x7C + step
+        if step:
+            case.reset('core')
+        case.host_delay(20)
+        case.cfg(53, cap=1)
+        held = page(0, 0x60, high)
+        case.hold(53, held)
+        case.req(0, 53, held, stream=31)
+        case.wait_ats(53, held)
+        if filler:
+            parked = page(1, 0x60, high)
+            case.hold(46, parked)
+            for i in range(filler):
+                for port in range(4):
+                    case.req(port, 46, parked, offset=4 * port, stream=16 + i)
+            case.wait(60)
+
+        # Function 53 is at its cap, so every miss of it parks deferred
+        capped = [(port, i, page(i % 8, 0x61 + 4 * i + port, high))
+                  for i in range(deferred) for port in range(4)]
+        for port, i, vpn in capped:
+            case.req(port, 53, vpn, offset=0x10, stream=i)
+        case.wait(60)
+        for port, i, vpn in capped:
+            case.req(port, 10, vpn, offset=0x20, stream=i)
+        case.wait(100)
+        for port, i, vpn in capped:
+            case.ats(53, vpn, 0, 0)
+            case.ats(10, vpn, 0, 0)
+
+        case.release(53, held)
+        if filler:
+            case.release(46, parked)
+        case.drain()
+        for port, i, vpn in capped:
+            case.ats(53, vpn)
+            case.ats(10, vpn)
+        case.cfg(53)
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Invalidation
 # ----------------------------------------------------------------------------
@@ -1029,6 +1103,7 @@ BUILDERS = [
     case_posted_every_stream,
     case_cap_write, case_cap_rate, case_axi_during_misses,
     case_refill_every_function, case_issue_rotation, case_row_write_copies,
+    case_disable_waiting, case_deferred_stream,
     case_fill_during_sweep, case_inval_completed_waiter,
     case_inval_stale_completion, case_inval_other_function,
     case_tracker_quota, case_ninth_entry, case_response_stall,
