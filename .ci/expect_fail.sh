@@ -7,8 +7,12 @@ cd "$(dirname "$0")/.."
 
 status=0
 for fault in halo orient east_pin chain outline; do
-    if openroad -python -threads 4 -exit flow/check_floorplan.py build/flow/place.odb --perturb "$fault" > build/flow/reports/check_perturb_$fault.log 2>&1; then
+    log=build/flow/reports/check_perturb_$fault.log
+    if openroad -python -threads 4 -exit flow/check_floorplan.py build/flow/place.odb --perturb "$fault" > "$log" 2>&1; then
         echo "floorplan check passed a database spoiled by $fault"
+        status=1
+    elif ! grep -q '^FAIL ' "$log"; then
+        echo "floorplan check stopped on $fault without a failed item"
         status=1
     else
         echo "floorplan check failed on $fault, as it must"

@@ -84,6 +84,6 @@ for name, colour, filled in kinds:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-width = 2400
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 2400
 height = int(width * top.bbox().height() / top.bbox().width()) + 40
 view.save_image(picture, width, height)

@@ -67,8 +67,8 @@ cells, so clock gating does not explain the count.
 4 Follow-up
 ===========
 
-The miss-engine paths are cut by pipeline registers in the RTL: the ready
-state of each list head is kept in flops and updated from tracker events, the
-replay arbiter works from registered requests, and the fill and credit paths
-get a register stage. ``TRACKER_ENTRIES`` is set to 16, the value nearest to
-the 50,000-cell estimate.
+The miss-engine paths were cut in the RTL before the next run: two-level
+priority encoders, replay from registered readiness, a registered list
+compare stage in the miss queue, a four-stage ATS issue pipeline, registered
+fill offers and a split governor token check. ``TRACKER_ENTRIES`` was set to
+16, the value nearest the 50,000-cell estimate. Run place-02 shows the result.

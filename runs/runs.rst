@@ -1,0 +1,23 @@
+.. ============================================================================
+.. runs.rst  Table of implementation runs
+.. ============================================================================
+
+=====================
+johnstone_iotlb runs
+=====================
+
+Every implementation run that decided something is listed below, with the
+stage it reached. Slack is at the SS corner in mode ``func`` with placement
+parasitics and ideal clocks. Overflow and DRC count stay empty until routing
+is run. Each run has a record of its own in this folder.
+
+========  ========  ==========  ===========  =============  =========  ========  =====  ==============  =============
+Run       RTL       Stage       WNS (ps)     TNS (ps)       Hold (ps)  Overflow  DRC    Cells (synth)   Util. placed
+========  ========  ==========  ===========  =============  =========  ========  =====  ==============  =============
+place-01  771dbe9   placement   -2,578       -4,531,353     -1.3       n/a       n/a    117,805         52.1%
+place-02  db1f12a   placement   -807         -1,824,839     -1.4       n/a       n/a    102,778         51.7%
+========  ========  ==========  ===========  =============  =========  ========  =====  ==============  =============
+
+The run records are ``place-01.rst`` (first synthesis and placement, 32
+tracker entries) and ``place-02.rst`` (16 tracker entries and the first cuts
+of the miss-engine paths).
