@@ -43,8 +43,8 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | Routing layers | M1 to M7, M8 and M9 for power | grid on M1 to M9; no signal routing yet | place-02 |
 | Static IR drop | within 3% per rail | not run | none |
 | DRC and LVS | no error | not run | none |
-| Coverage | 90% lines and branches | 98.1% lines, 98.3% branches | make coverage, commit faa4d3c |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | make mutants, build/signoff/mutants_e16 |
+| Coverage | 90% lines and branches | 98.1% lines, 98.3% branches | make ci on a clean clone of a993eb1 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | make ci on a clean clone of a993eb1 |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
 ## Layout of the repository
@@ -83,6 +83,6 @@ package `rumur`.
 | `make model` | both Murphi models (outside CI, about 90 s) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-The test command is `make ci` (run by `.ci/run`). It takes about 40 minutes
-on 8 threads, 31 of them in placement, and ends with a line that counts the
+The test command is `make ci` (run by `.ci/run`). It took 40 to 56 minutes on
+8 threads in two runs on a clean clone, 31 to 44 of them in placement, and ends with a line that counts the
 passed and failed steps.
