@@ -118,7 +118,10 @@ module iotlb_miss_queue
   // ==========================================================================
 
   logic [PORTS-1:0]  take_pointer;
+  logic [PORTS-1:0]  next_pointer;
+  logic [PORTS-1:0]  slot_fresh;
   logic [PORTS-1:0]  park_available;
+  park_t [PORTS-1:0] park_held;
   logic [PORTS-1:0]  park_grant;
   logic [1:0]        park_port;
   logic              park_any;
@@ -127,8 +130,31 @@ module iotlb_miss_queue
   logic              take_park;
   operation_t        intake;
 
+  // The park slots are registered here, a port away from the engine, and the
+  // arbitration works from the copies. A slot taken at the last edge is still
+  // valid at the port in this clock, so its copy is not loaded as valid.
+  assign next_pointer = take_pointer ^ (park_grant & {PORTS{take_park}});
+
   for (genvar p = 0; p < PORTS; p++) begin : g_available
-    assign park_available[p] = park_valid[p][take_pointer[p]];
+    assign slot_fresh[p] = ~(park_taken[p] & (next_pointer[p] != take_pointer[p]));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        park_available[p] <= 1'b0;
+      end else begin
+        park_available[p] <= park_valid[p][next_pointer[p]] & slot_fresh[p];
+      end
+    end
+
+    iotlb_gated_register #(
+      .WIDTH ($bits(park_t))
+    ) park_held_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (park_valid[p][next_pointer[p]]),
+      .d       (park_data[p][next_pointer[p]]),
+      .q       (park_held[p])
+    );
   end
 
   iotlb_round_robin #(
@@ -164,7 +190,7 @@ module iotlb_miss_queue
       intake.retry      = 1'b0;
       intake.descriptor = '0;
       intake.port       = park_port;
-      intake.park       = park_data[park_port][take_pointer[park_port]];
+      intake.park       = park_held[park_port];
     end
   end
 
@@ -173,7 +199,7 @@ module iotlb_miss_queue
       take_pointer <= '0;
       park_taken   <= '0;
     end else begin
-      take_pointer <= take_pointer ^ (park_grant & {PORTS{take_park}});
+      take_pointer <= next_pointer;
       park_taken   <= park_grant & {PORTS{take_park}};
     end
   end

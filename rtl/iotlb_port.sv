@@ -572,9 +572,23 @@ module iotlb_port
   logic [1:0] credits;
   logic       grant_now;
 
-  assign grant_now  = credit_want & (credits < 2'(REPLAY_CREDITS)) & ((slots_used + 4'(pop)) <= 4'(OUTPUT_DEPTH - 1));
+  logic       may_pop;
+  logic [3:0] slots_bound;
+  logic [2:0] pending_bound;
+
+  // issue_ok is only set with slots_used below LOOKUP_SLOTS, so a lookup
+  // issued in this clock can never take the count past OUTPUT_DEPTH - 1.
+  // The grant therefore needs no pop, which is decided late in the clock
+  // from the heads of the other ports.
+  assign grant_now  = credit_want & (credits < 2'(REPLAY_CREDITS)) & (issue_ok | (slots_used <= 4'(OUTPUT_DEPTH - 1)));
   assign slots_next   = slots_used + 4'(pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
   assign pending_next = pending_count + 3'(pop) - 3'(resolve);
+
+  // The next issue_ok counts a lookup that may be issued now as issued. A
+  // lookup that loses its bank then costs one clock of issue near full.
+  assign may_pop       = issue_ok & head_valid;
+  assign slots_bound   = slots_used + 4'(may_pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
+  assign pending_bound = pending_count + 3'(may_pop) - 3'(resolve);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -588,7 +602,7 @@ module iotlb_port
       pending_count <= pending_next;
       credits      <= credits + 2'(grant_now) - 2'(replay_valid) - 2'(credit_return);
       credit_grant <= grant_now;
-      issue_ok     <= (slots_next < 4'(LOOKUP_SLOTS)) & (pending_next < 3'(RESULT_DEPTH));
+      issue_ok     <= (slots_bound < 4'(LOOKUP_SLOTS)) & (pending_bound < 3'(RESULT_DEPTH));
     end
   end
 

@@ -98,9 +98,65 @@ module johnstone_iotlb
     .reset         (axi_reset)
   );
 
+  // Every unit takes its own register of the synchronized reset, so that no
+  // flop drives the synchronous resets of the whole block across its length.
+  // The copies are kept apart through synthesis.
+  logic [PORTS-1:0] port_reset;
+  logic [BANKS-1:0] bank_reset;
+  logic             xbar_reset;
+  logic             tracker_reset;
+  logic             queue_reset;
+  logic             governor_reset;
+  logic             inval_reset;
+  logic             control_reset;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_reset[p] <= reset;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_reset[b] <= reset;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    xbar_reset <= reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tracker_reset <= reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    queue_reset <= reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    governor_reset <= reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    inval_reset <= reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    control_reset <= reset;
+  end
+
   // Tag rows and FUNC_CFG rows are written while the count runs
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (control_reset) begin
       init_active <= 1'b1;
       init_count  <= '0;
     end else if (init_active) begin
@@ -111,7 +167,7 @@ module johnstone_iotlb
     end
   end
 
-  assign busy = reset | init_active;
+  assign busy = control_reset | init_active;
 
   // Chains are stitched during implementation
   assign scan_out = '0;
@@ -131,8 +187,8 @@ module johnstone_iotlb
   assign req_data  = {dma3_req_data, dma2_req_data, dma1_req_data, dma0_req_data};
   assign rsp_ready = {dma3_rsp_ready, dma2_rsp_ready, dma1_rsp_ready, dma0_rsp_ready};
 
-  // The pin masks the handshake outputs at once, because the synchronized
-  // reset follows two clocks later and then clears whatever moved meanwhile.
+  // The pin masks the handshake outputs at once, because the unit resets
+  // follow three clocks later and then clear whatever moved meanwhile.
   assign dma0_req_ready = req_ready[0] & rst_n;
   assign dma1_req_ready = req_ready[1] & rst_n;
   assign dma2_req_ready = req_ready[2] & rst_n;
@@ -170,7 +226,7 @@ module johnstone_iotlb
       .PORT_INDEX (p)
     ) port (
       .clk               (clk),
-      .reset             (reset),
+      .reset             (port_reset[p]),
       .busy              (busy),
       .scan_en           (scan_en),
       .req_valid         (req_valid[p]),
@@ -226,7 +282,7 @@ module johnstone_iotlb
 
   iotlb_req_xbar req_xbar (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (xbar_reset),
     .head_vector  (head_vector),
     .head_lookup  (head_lookup),
     .all_vectors  (all_vectors),
@@ -253,7 +309,7 @@ module johnstone_iotlb
       .BANK_INDEX (b)
     ) bank (
       .clk          (clk),
-      .reset        (reset),
+      .reset        (bank_reset[b]),
       .scan_en      (scan_en),
       .init_active  (init_active),
       .init_set     (init_count),
@@ -273,7 +329,7 @@ module johnstone_iotlb
 
   iotlb_rsp_xbar rsp_xbar (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (xbar_reset),
     .bank_valid   (bank_result_valid),
     .bank_port    (bank_result_port),
     .bank_result  (bank_result),
@@ -340,7 +396,7 @@ module johnstone_iotlb
     .ENTRIES (TRACKER_ENTRIES)
   ) tracker (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (tracker_reset),
     .busy             (busy),
     .scan_en          (scan_en),
     .m1_valid         (m1_valid),
@@ -401,7 +457,7 @@ module johnstone_iotlb
     .ENTRIES (TRACKER_ENTRIES)
   ) miss_queue (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (queue_reset),
     .scan_en           (scan_en),
     .park_valid        (park_valid),
     .park_data         (park_data),
@@ -448,7 +504,7 @@ module johnstone_iotlb
     .ENTRIES (TRACKER_ENTRIES)
   ) governor (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (governor_reset),
     .scan_en          (scan_en),
     .init_active      (init_active),
     .init_count       (init_count),
@@ -485,7 +541,7 @@ module johnstone_iotlb
 
   iotlb_inval inval (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (inval_reset),
     .busy              (busy),
     .ats_inv_valid     (ats_inv_valid),
     .ats_inv_ready     (inval_ready),
@@ -512,7 +568,7 @@ module johnstone_iotlb
     .clk           (clk),
     .clk_axi       (clk_axi),
     .axi_reset     (axi_reset),
-    .core_reset    (reset),
+    .core_reset    (control_reset),
     .core_busy     (busy),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
