@@ -342,18 +342,60 @@ module iotlb_port
   logic                    park_read;
   park_t                   park_entry;
 
+  // The entry at the order pointer is kept in registers of its own. Both
+  // candidates for the next clock, the same entry and the one after it, are
+  // formed from the queue's next state, and resolve only picks one of them.
+  logic [RESULT_DEPTH-1:0] order_advanced;
+  logic [RESULT_DEPTH-1:0] pending_load;
+  logic [RESULT_DEPTH-1:0] outcome_load;
+  logic [RESULT_DEPTH-1:0] ready_next;
+  pending_t                stay_entry;
+  pending_t                advance_entry;
+  bank_result_t            stay_outcome;
+  bank_result_t            advance_outcome;
+  logic                    stay_ready;
+  logic                    advance_ready;
+
+  assign order_advanced = {order_pointer[RESULT_DEPTH-2:0], order_pointer[RESULT_DEPTH-1]};
+
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_load
+    assign pending_load[i] = head_valid & issue_pointer[i] & ~pending_valid[i];
+    assign outcome_load[i] = result_pointer[i] & pending_valid[i] & ~outcome_valid[i];
+    assign ready_next[i]   = outcome_valid[i] | (result_pointer[i] & result_valid);
+  end
+
   always_comb begin
-    current         = '0;
-    current_outcome = '0;
+    stay_entry      = '0;
+    advance_entry   = '0;
+    stay_outcome    = '0;
+    advance_outcome = '0;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
       if (order_pointer[i]) begin
-        current         = current | pending[i];
-        current_outcome = current_outcome | outcome[i];
+        stay_entry   = pending_load[i] ? issued : pending[i];
+        stay_outcome = outcome_load[i] ? result : outcome[i];
+      end
+      if (order_advanced[i]) begin
+        advance_entry   = pending_load[i] ? issued : pending[i];
+        advance_outcome = outcome_load[i] ? result : outcome[i];
       end
     end
   end
 
-  assign current_ready = |(order_pointer & outcome_valid);
+  assign stay_ready    = |(order_pointer & ready_next);
+  assign advance_ready = |(order_advanced & ready_next);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_ready <= 1'b0;
+    end else begin
+      current_ready <= resolve ? advance_ready : stay_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current         <= resolve ? advance_entry : stay_entry;
+    current_outcome <= resolve ? advance_outcome : stay_outcome;
+  end
   assign current_miss  = ~current.crosses_page & ~current_outcome.hit;
 
   always_comb begin
@@ -371,11 +413,6 @@ module iotlb_port
   assign current_response.tag      = current.tag;
   assign current_response.pa       = (current_status == STATUS_OK) ? {current_outcome.ppn, current.offset} : 52'd0;
 
-  for (genvar s = 0; s < STREAMS; s++) begin : g_nonzero
-    assign parked_posted_nonzero[s] = parked_posted[s] != 6'd0;
-    assign parked_miss_nonzero[s]   = parked_miss[s] != 6'd0;
-  end
-
   // A posted result parks behind a parked posted miss of its stream, and
   // waits while parked posted responses of its stream are still queued.
   assign need_park  = current_miss | (current.posted & parked_miss_nonzero[current.stream]);
@@ -386,7 +423,8 @@ module iotlb_port
   assign resolve    = go_park | go_direct;
 
   // Parked counts per stream: one increment and one decrement a clock,
-  // each computed once and written back
+  // each computed once and written back. A park never leaves a count at
+  // zero, since a replay of the same stream in that clock had one to take.
   logic       park_posted;
   logic       park_posted_miss;
   logic       replay_posted;
@@ -410,19 +448,25 @@ module iotlb_port
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      parked_posted <= '0;
-      parked_miss   <= '0;
+      parked_posted         <= '0;
+      parked_miss           <= '0;
+      parked_posted_nonzero <= '0;
+      parked_miss_nonzero   <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
         if (park_posted && current.stream == 5'(s)) begin
-          parked_posted[s] <= posted_up;
+          parked_posted[s]         <= posted_up;
+          parked_posted_nonzero[s] <= 1'b1;
         end else if (replay_posted && replay.stream == 5'(s)) begin
-          parked_posted[s] <= posted_down;
+          parked_posted[s]         <= posted_down;
+          parked_posted_nonzero[s] <= parked_posted[s] != 6'd1;
         end
         if (park_posted_miss && current.stream == 5'(s)) begin
-          parked_miss[s] <= miss_up;
+          parked_miss[s]         <= miss_up;
+          parked_miss_nonzero[s] <= 1'b1;
         end else if (replay_posted_miss && replay.stream == 5'(s)) begin
-          parked_miss[s] <= miss_down;
+          parked_miss[s]         <= miss_down;
+          parked_miss_nonzero[s] <= parked_miss[s] != 6'd1;
         end
       end
     end
