@@ -56,11 +56,12 @@ module iotlb_governor
   // Register access sequencing
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ACCESS_IDLE,
     ACCESS_DECODE,
     ACCESS_SRAM,
     ACCESS_ROW,
+    ACCESS_STAT,
     ACCESS_UPDATE,
     ACCESS_HOLD,
     ACCESS_DIVIDE,
@@ -176,7 +177,6 @@ module iotlb_governor
   logic [FUNCTIONS-1:0][TIME_BITS-1:0] bucket;
   logic [FUNCTIONS-1:0]                no_refill;
   logic [TIME_BITS-1:0]                check_bucket;
-  logic [TIME_BITS-1:0]                check_debt;
   logic [16:0]                         check_limit;
   logic [TIME_BITS-1:0]                consume_bucket;
   logic [TIME_BITS-1:0]                consume_debt;
@@ -188,28 +188,32 @@ module iotlb_governor
   logic                                token_reset_pending;
   logic                                token_reset_now;
 
-  // The check takes two clocks. The bucket is read and its debt taken
-  // against the time of the second clock, then the limit is compared.
+  // The check takes two clocks. The bucket is read in the first, and its
+  // debt is taken against the time of the second and compared there.
   logic                 verify_no_refill;
   logic                 verify_small;
   logic                 verify_empty;
+  logic [TIME_BITS-1:0] verify_read;
+  logic [4:0]           verify_burst;
   logic [TIME_BITS-1:0] verify_debt;
   logic [16:0]          verify_limit;
   logic [TIME_BITS-1:0] verify_bucket;
   logic [5:0]           verify_function;
 
   assign check_bucket = bucket[token_function];
-  assign check_debt   = check_bucket - (now + TIME_BITS'(1));
   assign check_limit  = 17'(token_burst - 5'd1) * 17'(token_interval);
 
   always_ff @(posedge clk) begin
     verify_no_refill <= no_refill[token_function];
-    verify_small     <= check_bucket < TIME_BITS'(token_burst);
+    verify_read      <= check_bucket;
+    verify_burst     <= token_burst;
     verify_empty     <= token_burst == 5'd0;
-    verify_debt      <= check_debt;
     verify_limit     <= check_limit;
     verify_function  <= token_function;
   end
+
+  assign verify_debt  = verify_read - now;
+  assign verify_small = verify_read < TIME_BITS'(verify_burst);
 
   always_comb begin
     if (verify_no_refill) begin
@@ -248,20 +252,44 @@ module iotlb_governor
 
   // One bucket is written a clock. An issue takes its bucket first, a row
   // write's reset waits for a clock without one, and the sweep takes the
-  // clocks left over, also pausing while a status read uses its multiplexer.
+  // clocks left over. The sweep reads a bucket in one clock and writes it in
+  // the next. Its read multiplexer also serves the status read, and a sweep
+  // write that finds no free clock is read again.
   logic                 sweep_now;
   logic [5:0]           sweep_pointer;
-  logic [TIME_BITS-1:0] sweep_bucket;
+  logic                 sweep_read_valid;
+  logic [5:0]           sweep_read_function;
+  logic [TIME_BITS-1:0] sweep_read_bucket;
+  logic                 sweep_read_no_refill;
+  logic                 sweep_overtaken;
+  logic                 sweep_blocked;
   logic [TIME_BITS-1:0] bucket_value;
   logic [5:0]           write_function;
+  logic                 bucket_written;
 
   assign token_reset_now = token_reset_pending & ~consume_valid;
   assign sweep_function  = (access_state == ACCESS_ROW) ? access_function : sweep_pointer;
-  assign sweep_bucket    = bucket[sweep_function];
-  assign sweep_debt      = sweep_bucket - now;
-  assign sweep_needed    = ~no_refill[sweep_function] & sweep_debt[TIME_BITS-1];
-  assign sweep_now       = (access_state != ACCESS_ROW) & ~consume_valid & ~token_reset_now;
   assign reset_value     = (written.interval != 12'd0) ? now : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_read_valid <= 1'b0;
+    end else begin
+      sweep_read_valid <= access_state != ACCESS_ROW;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_read_function  <= sweep_function;
+    sweep_read_bucket    <= bucket[sweep_function];
+    sweep_read_no_refill <= no_refill[sweep_function];
+    sweep_overtaken      <= bucket_written & (write_function == sweep_function);
+  end
+
+  assign sweep_debt    = sweep_read_bucket - now;
+  assign sweep_needed  = sweep_read_valid & ~sweep_read_no_refill & ~sweep_overtaken & sweep_debt[TIME_BITS-1];
+  assign sweep_now     = ~consume_valid & ~token_reset_now;
+  assign sweep_blocked = sweep_needed & ~sweep_now;
 
   always_comb begin
     if (consume_valid) begin
@@ -272,9 +300,11 @@ module iotlb_governor
       write_function = access_function;
     end else begin
       bucket_value   = now;
-      write_function = sweep_pointer;
+      write_function = sweep_read_function;
     end
   end
+
+  assign bucket_written = consume_valid | token_reset_now | (sweep_now & sweep_needed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -283,7 +313,9 @@ module iotlb_governor
       token_reset_pending <= 1'b0;
     end else begin
       now <= now + TIME_BITS'(1);
-      if (sweep_now) begin
+      if (sweep_blocked) begin
+        sweep_pointer <= sweep_read_function;
+      end else if (access_state != ACCESS_ROW) begin
         sweep_pointer <= sweep_pointer + 6'd1;
       end
       if (update_valid) begin
@@ -297,8 +329,7 @@ module iotlb_governor
   for (genvar f = 0; f < FUNCTIONS; f++) begin : g_bucket
     logic write_here;
 
-    assign write_here = (write_function == 6'(f))
-                      & (consume_valid | token_reset_now | (sweep_now & sweep_needed));
+    assign write_here = (write_function == 6'(f)) & bucket_written;
 
     iotlb_gated_register #(
       .WIDTH (TIME_BITS)
@@ -394,9 +425,12 @@ module iotlb_governor
   logic [TIME_BITS-1:0] divide_debt;
   logic [11:0]          divide_interval;
   logic [TIME_BITS-1:0] stat_debt;
+  logic [4:0]           stat_burst;
 
+  // The bucket read in ACCESS_ROW arrives a clock later, when the time has
+  // moved on by one
   assign stat_function = access_function;
-  assign stat_debt     = sweep_debt;
+  assign stat_debt     = sweep_debt + TIME_BITS'(1);
   assign start_access  = (access_state == ACCESS_IDLE) & (reg_req_valid | queued_valid);
 
   always_ff @(posedge clk) begin
@@ -415,6 +449,7 @@ module iotlb_governor
       divide_tokens  <= '0;
       divide_debt    <= '0;
       divide_interval <= '0;
+      stat_burst     <= '0;
       reg_rsp_valid  <= 1'b0;
       reg_rsp_rdata  <= '0;
       reg_rsp_error  <= 1'b0;
@@ -483,17 +518,22 @@ module iotlb_governor
             access_state  <= ACCESS_RESPOND;
           end else begin
             divide_interval <= row.interval;
-            divide_debt     <= stat_debt[TIME_BITS-1] ? '0 : stat_debt;
-            if (no_refill[access_function]) begin
-              divide_tokens <= (sweep_bucket < TIME_BITS'(row.burst))
-                             ? row.burst - 5'(sweep_bucket)
-                             : 5'd0;
-              divide_debt   <= '0;
-            end else begin
-              divide_tokens <= row.burst;
-            end
-            access_state <= ACCESS_DIVIDE;
+            stat_burst      <= row.burst;
+            access_state    <= ACCESS_STAT;
           end
+        end
+
+        ACCESS_STAT: begin
+          divide_debt <= stat_debt[TIME_BITS-1] ? '0 : stat_debt;
+          if (sweep_read_no_refill) begin
+            divide_tokens <= (sweep_read_bucket < TIME_BITS'(stat_burst))
+                           ? stat_burst - 5'(sweep_read_bucket)
+                           : 5'd0;
+            divide_debt   <= '0;
+          end else begin
+            divide_tokens <= stat_burst;
+          end
+          access_state <= ACCESS_DIVIDE;
         end
 
         // Tracker copies and tokens are set in this clock; the hold covers

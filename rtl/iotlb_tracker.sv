@@ -345,7 +345,6 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] verify_entry;
   logic [5:0]            verify_function;
   entry_config_t         verify_copy;
-  logic [5:0]            verify_issued;
   logic                  commit_valid;
   logic [INDEX_BITS-1:0] commit_entry;
   logic [5:0]            commit_function;
@@ -378,7 +377,10 @@ module iotlb_tracker
     .any     (issue_any)
   );
 
+  // The issued entries of the function are matched in the check clock and
+  // counted in the verify clock
   logic [ENTRIES-1:0] issued_match;
+  logic [ENTRIES-1:0] verify_match;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_issued_match
     assign issued_match[i] = issued[i] & (key_function[i] == check_function);
@@ -388,7 +390,7 @@ module iotlb_tracker
     .WIDTH      (ENTRIES),
     .COUNT_BITS (6)
   ) issued_popcount (
-    .bits  (issued_match),
+    .bits  (verify_match),
     .count (issued_count)
   );
 
@@ -427,12 +429,12 @@ module iotlb_tracker
     verify_entry    <= check_entry;
     verify_function <= check_function;
     verify_copy     <= check_copy;
-    verify_issued   <= issued_count;
+    verify_match    <= issued_match;
     commit_entry    <= verify_entry;
     commit_function <= verify_function;
     commit_interval <= verify_copy.interval;
     commit_enable   <= verify_copy.enable;
-    commit_pass     <= token_ok & (verify_issued < verify_copy.cap);
+    commit_pass     <= token_ok & (issued_count < verify_copy.cap);
   end
 
   // The count and the bucket are read two clocks before the commit, so a
