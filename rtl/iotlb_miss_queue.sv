@@ -482,11 +482,19 @@ module iotlb_miss_queue
       chosen_next      = chosen_next | (next[d] & {7{chosen_onehot[d]}});
       chosen_tail      = chosen_tail | (is_tail[d] & chosen_onehot[d]);
       chosen_epoch     = chosen_epoch | (epoch_of[d] & chosen_onehot[d]);
-      chosen_ready     = chosen_ready | (ready_seen[d] & chosen_onehot[d]);
       chosen_same_list = chosen_same_list | (same_list[d] & chosen_onehot[d]);
     end
-    chosen_ready = chosen_ready & ~mark_valid & ~mark_seen;
   end
+
+  // The readiness of the choice is kept in a flop of its own, loaded with
+  // what ready_seen of the chosen descriptor will hold in the next clock
+  logic chosen_ready_seen;
+  logic stay_ready_next;
+  logic choice_ready_next;
+
+  assign stay_ready_next   = |(chosen_onehot & head_ready);
+  assign choice_ready_next = |(choice_grant & head_ready);
+  assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen;
 
   // Deferred heads are found by a pointer that steps past every descriptor
   // it does not retry, which is fair and needs no wide arbiter. The head
@@ -502,14 +510,18 @@ module iotlb_miss_queue
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      chosen_valid  <= 1'b0;
-      chosen_onehot <= '0;
-      ready_seen    <= '0;
-      mark_seen     <= 1'b0;
+      chosen_valid      <= 1'b0;
+      chosen_onehot     <= '0;
+      chosen_ready_seen <= 1'b0;
+      ready_seen        <= '0;
+      mark_seen         <= 1'b0;
     end else begin
       if (choose) begin
-        chosen_valid  <= choice_any;
-        chosen_onehot <= choice_grant;
+        chosen_valid      <= choice_any;
+        chosen_onehot     <= choice_grant;
+        chosen_ready_seen <= choice_ready_next;
+      end else begin
+        chosen_ready_seen <= stay_ready_next;
       end
       ready_seen <= head_ready & ~removed_onehot;
       mark_seen  <= mark_valid;
