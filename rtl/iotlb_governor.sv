@@ -31,7 +31,6 @@ module iotlb_governor
   output logic                     token_ok,
   input  logic                     consume_valid,
   input  logic [5:0]               consume_function,
-  input  logic [11:0]              consume_interval,
 
   output logic [CLASSES-1:0][15:0] class_mask,
 
@@ -178,8 +177,6 @@ module iotlb_governor
   logic [FUNCTIONS-1:0]                no_refill;
   logic [TIME_BITS-1:0]                check_bucket;
   logic [16:0]                         check_limit;
-  logic [TIME_BITS-1:0]                consume_bucket;
-  logic [TIME_BITS-1:0]                consume_debt;
   logic [TIME_BITS-1:0]                consume_value;
   logic [5:0]                          sweep_function;
   logic [TIME_BITS-1:0]                sweep_debt;
@@ -195,6 +192,7 @@ module iotlb_governor
   logic                 verify_empty;
   logic [TIME_BITS-1:0] verify_read;
   logic [4:0]           verify_burst;
+  logic [11:0]          verify_interval;
   logic [TIME_BITS-1:0] verify_debt;
   logic [16:0]          verify_limit;
   logic [TIME_BITS-1:0] verify_bucket;
@@ -207,6 +205,7 @@ module iotlb_governor
     verify_no_refill <= no_refill[token_function];
     verify_read      <= check_bucket;
     verify_burst     <= token_burst;
+    verify_interval  <= token_interval;
     verify_empty     <= token_burst == 5'd0;
     verify_limit     <= check_limit;
     verify_function  <= token_function;
@@ -231,23 +230,35 @@ module iotlb_governor
     end else begin
       verify_bucket <= check_bucket;
     end
-    if (token_reset_now && access_function == verify_function) begin
-      consume_bucket <= reset_value;
+  end
+
+  // The value that a commit writes is formed in the clock before it, from
+  // the bucket of its check and the time of the commit clock
+  logic                 verify_overwritten;
+  logic [TIME_BITS-1:0] commit_bucket;
+  logic                 commit_no_refill;
+  logic [TIME_BITS-1:0] commit_now;
+  logic [TIME_BITS-1:0] commit_debt;
+  logic [TIME_BITS-1:0] commit_value;
+
+  assign verify_overwritten = token_reset_now & (access_function == verify_function);
+  assign commit_bucket      = verify_overwritten ? reset_value : verify_bucket;
+  assign commit_no_refill   = verify_overwritten ? (written.interval == 12'd0) : no_refill[verify_function];
+  assign commit_now         = now + TIME_BITS'(1);
+  assign commit_debt        = commit_bucket - commit_now;
+
+  always_comb begin
+    if (commit_no_refill) begin
+      commit_value = commit_bucket + TIME_BITS'(1);
+    end else if (commit_debt[TIME_BITS-1]) begin
+      commit_value = commit_now + TIME_BITS'(verify_interval);
     end else begin
-      consume_bucket <= verify_bucket;
+      commit_value = commit_bucket + TIME_BITS'(verify_interval);
     end
   end
 
-  assign consume_debt = consume_bucket - now;
-
-  always_comb begin
-    if (no_refill[consume_function]) begin
-      consume_value = consume_bucket + TIME_BITS'(1);
-    end else if (consume_debt[TIME_BITS-1]) begin
-      consume_value = now + TIME_BITS'(consume_interval);
-    end else begin
-      consume_value = consume_bucket + TIME_BITS'(consume_interval);
-    end
+  always_ff @(posedge clk) begin
+    consume_value <= commit_value;
   end
 
   // One bucket is written a clock. An issue takes its bucket first, a row

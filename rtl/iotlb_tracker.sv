@@ -49,7 +49,6 @@ module iotlb_tracker
   input  logic                         token_ok,
   output logic                         consume_valid,
   output logic [5:0]                   consume_function,
-  output logic [11:0]                  consume_interval,
 
   input  logic [BANKS-1:0]             rmw_idle,
   input  logic [CLASSES-1:0][15:0]     class_mask,
@@ -348,7 +347,6 @@ module iotlb_tracker
   logic                  commit_valid;
   logic [INDEX_BITS-1:0] commit_entry;
   logic [5:0]            commit_function;
-  logic [11:0]           commit_interval;
   logic                  commit_enable;
   logic                  commit_pass;
   logic                  last_issue;
@@ -432,7 +430,6 @@ module iotlb_tracker
     verify_match    <= issued_match;
     commit_entry    <= verify_entry;
     commit_function <= verify_function;
-    commit_interval <= verify_copy.interval;
     commit_enable   <= verify_copy.enable;
     commit_pass     <= token_ok & (issued_count < verify_copy.cap);
   end
@@ -466,7 +463,6 @@ module iotlb_tracker
 
   assign consume_valid    = do_issue;
   assign consume_function = commit_function;
-  assign consume_interval = commit_interval;
 
   // Two-entry request queue, so the commit never waits on ats_req_ready
   ats_request_t [1:0] ats_queue;

@@ -368,7 +368,6 @@ module johnstone_iotlb
   logic                            token_ok;
   logic                            consume_valid;
   logic [5:0]                      consume_function;
-  logic [11:0]                     consume_interval;
   logic [CLASSES-1:0][15:0]        class_mask;
   logic                            mark_valid;
   logic                            any_stale;
@@ -432,7 +431,6 @@ module johnstone_iotlb
     .token_ok         (token_ok),
     .consume_valid    (consume_valid),
     .consume_function (consume_function),
-    .consume_interval (consume_interval),
     .rmw_idle         (rmw_idle),
     .class_mask       (class_mask),
     .fill_valid       (fill_valid),
@@ -524,7 +522,6 @@ module johnstone_iotlb
     .token_ok         (token_ok),
     .consume_valid    (consume_valid),
     .consume_function (consume_function),
-    .consume_interval (consume_interval),
     .class_mask       (class_mask),
     .update_valid     (update_valid),
     .update_function  (update_function),
