@@ -173,6 +173,8 @@ module iotlb_governor
   // full time lies less than (burst - 1) intervals ahead. The sweep pulls
   // idle times up to now, so the difference never wraps.
   logic [TIME_BITS-1:0]                now;
+  logic [TIME_BITS-1:0]                now_ahead;
+  logic [TIME_BITS-1:0]                now_behind;
   logic [FUNCTIONS-1:0][TIME_BITS-1:0] bucket;
   logic [FUNCTIONS-1:0]                no_refill;
   logic [TIME_BITS-1:0]                check_bucket;
@@ -180,6 +182,7 @@ module iotlb_governor
   logic [TIME_BITS-1:0]                consume_value;
   logic [5:0]                          sweep_function;
   logic [TIME_BITS-1:0]                sweep_debt;
+  logic                                sweep_late;
   logic                                sweep_needed;
   logic [TIME_BITS-1:0]                reset_value;
   logic                                token_reset_pending;
@@ -234,28 +237,29 @@ module iotlb_governor
 
   // The value that a commit writes is formed in the clock before it, from
   // the bucket of its check and the time of the commit clock
+  // A row write that resets the bucket in this clock leaves it full at the
+  // commit, so its value then follows from the new interval alone.
   logic                 verify_overwritten;
-  logic [TIME_BITS-1:0] commit_bucket;
-  logic                 commit_no_refill;
-  logic [TIME_BITS-1:0] commit_now;
   logic [TIME_BITS-1:0] commit_debt;
+  logic [TIME_BITS-1:0] bucket_commit;
+  logic [TIME_BITS-1:0] reset_commit;
   logic [TIME_BITS-1:0] commit_value;
 
   assign verify_overwritten = token_reset_now & (access_function == verify_function);
-  assign commit_bucket      = verify_overwritten ? reset_value : verify_bucket;
-  assign commit_no_refill   = verify_overwritten ? (written.interval == 12'd0) : no_refill[verify_function];
-  assign commit_now         = now + TIME_BITS'(1);
-  assign commit_debt        = commit_bucket - commit_now;
+  assign commit_debt        = verify_bucket - now_ahead;
+  assign reset_commit       = (written.interval == 12'd0) ? TIME_BITS'(1) : now_ahead + TIME_BITS'(verify_interval);
 
   always_comb begin
-    if (commit_no_refill) begin
-      commit_value = commit_bucket + TIME_BITS'(1);
+    if (no_refill[verify_function]) begin
+      bucket_commit = verify_bucket + TIME_BITS'(1);
     end else if (commit_debt[TIME_BITS-1]) begin
-      commit_value = commit_now + TIME_BITS'(verify_interval);
+      bucket_commit = now_ahead + TIME_BITS'(verify_interval);
     end else begin
-      commit_value = commit_bucket + TIME_BITS'(verify_interval);
+      bucket_commit = verify_bucket + TIME_BITS'(verify_interval);
     end
   end
+
+  assign commit_value = verify_overwritten ? reset_commit : bucket_commit;
 
   always_ff @(posedge clk) begin
     consume_value <= commit_value;
@@ -272,6 +276,7 @@ module iotlb_governor
   logic [5:0]           sweep_read_function;
   logic [TIME_BITS-1:0] sweep_read_bucket;
   logic                 sweep_read_no_refill;
+  logic                 sweep_read_late;
   logic                 sweep_overtaken;
   logic                 sweep_blocked;
   logic [TIME_BITS-1:0] bucket_value;
@@ -280,6 +285,8 @@ module iotlb_governor
 
   assign token_reset_now = token_reset_pending & ~consume_valid;
   assign sweep_function  = (access_state == ACCESS_ROW) ? access_function : sweep_pointer;
+  assign sweep_debt      = bucket[sweep_function] - now_ahead;
+  assign sweep_late      = sweep_debt[TIME_BITS-1];
   assign reset_value     = (written.interval != 12'd0) ? now : '0;
 
   always_ff @(posedge clk) begin
@@ -294,11 +301,11 @@ module iotlb_governor
     sweep_read_function  <= sweep_function;
     sweep_read_bucket    <= bucket[sweep_function];
     sweep_read_no_refill <= no_refill[sweep_function];
+    sweep_read_late      <= sweep_late;
     sweep_overtaken      <= bucket_written & (write_function == sweep_function);
   end
 
-  assign sweep_debt    = sweep_read_bucket - now;
-  assign sweep_needed  = sweep_read_valid & ~sweep_read_no_refill & ~sweep_overtaken & sweep_debt[TIME_BITS-1];
+  assign sweep_needed  = sweep_read_valid & ~sweep_read_no_refill & ~sweep_overtaken & sweep_read_late;
   assign sweep_now     = ~consume_valid & ~token_reset_now;
   assign sweep_blocked = sweep_needed & ~sweep_now;
 
@@ -320,10 +327,14 @@ module iotlb_governor
   always_ff @(posedge clk) begin
     if (reset) begin
       now                 <= '0;
+      now_ahead           <= TIME_BITS'(1);
+      now_behind          <= '1;
       sweep_pointer       <= '0;
       token_reset_pending <= 1'b0;
     end else begin
-      now <= now + TIME_BITS'(1);
+      now        <= now + TIME_BITS'(1);
+      now_ahead  <= now_ahead + TIME_BITS'(1);
+      now_behind <= now;
       if (sweep_blocked) begin
         sweep_pointer <= sweep_read_function;
       end else if (access_state != ACCESS_ROW) begin
@@ -438,10 +449,10 @@ module iotlb_governor
   logic [TIME_BITS-1:0] stat_debt;
   logic [4:0]           stat_burst;
 
-  // The bucket read in ACCESS_ROW arrives a clock later, when the time has
-  // moved on by one
+  // The bucket read in ACCESS_ROW arrives a clock later, so its debt is
+  // taken against the time of that clock
   assign stat_function = access_function;
-  assign stat_debt     = sweep_debt + TIME_BITS'(1);
+  assign stat_debt     = sweep_read_bucket - now_behind;
   assign start_access  = (access_state == ACCESS_IDLE) & (reg_req_valid | queued_valid);
 
   always_ff @(posedge clk) begin

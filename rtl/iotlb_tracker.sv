@@ -358,10 +358,12 @@ module iotlb_tracker
   logic [5:0]            issued_count;
   logic [1:0]            ats_count;
 
-  assign issue_request = wait_issue
-                       & ~(ENTRIES'(check_valid) << check_entry)
-                       & ~(ENTRIES'(verify_valid) << verify_entry)
-                       & ~(ENTRIES'(commit_valid) << commit_entry);
+  // Entries in the check pipeline are masked by one-hot copies of the grant
+  logic [ENTRIES-1:0] check_held;
+  logic [ENTRIES-1:0] verify_held;
+  logic [ENTRIES-1:0] commit_held;
+
+  assign issue_request = wait_issue & ~check_held & ~verify_held & ~commit_held;
 
   iotlb_round_robin #(
     .WIDTH (ENTRIES)
@@ -398,12 +400,18 @@ module iotlb_tracker
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      check_valid  <= 1'b0;
-      commit_valid <= 1'b0;
+      check_valid   <= 1'b0;
+      commit_valid  <= 1'b0;
+      check_held    <= '0;
+      verify_held   <= '0;
+      commit_held   <= '0;
     end else begin
-      check_valid  <= issue_any;
-      verify_valid <= check_valid;
-      commit_valid <= verify_valid;
+      check_valid   <= issue_any;
+      verify_valid  <= check_valid;
+      commit_valid  <= verify_valid;
+      check_held    <= issue_grant;
+      verify_held   <= check_held;
+      commit_held   <= verify_held;
     end
   end
 
@@ -626,13 +634,7 @@ module iotlb_tracker
     .onehot (completion_onehot)
   );
 
-  iotlb_decoder #(
-    .WIDTH (ENTRIES)
-  ) commit_decoder (
-    .enable (commit_valid),
-    .index  (commit_entry),
-    .onehot (commit_onehot)
-  );
+  assign commit_onehot = commit_held;
 
   iotlb_decoder #(
     .WIDTH (ENTRIES)
