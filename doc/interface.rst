@@ -352,7 +352,7 @@ cycles of ``clk_axi``) with both clocks running.
 
 While ``rst_n`` is low and until initialization ends, every ``_ready`` and
 ``_valid`` output of the DMA and ATS ports is low. After ``rst_n`` rises, the
-core takes 2 clocks to leave reset and then clears all tag rows and writes the
+core takes 3 clocks to leave reset and then clears all tag rows and writes the
 reset value of every ``FUNC_CFG`` row, which takes 256 clocks. The first DMA
 request can be accepted in the next cycle, and ``STATUS`` bit 0 falls.
 

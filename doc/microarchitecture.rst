@@ -172,7 +172,9 @@ lookup issue                   allowed while ``slots_used`` is below 8 and
                                fewer than 6 lookups are unresolved
 credit grant                   allowed while ``slots_used`` plus an issue in the
                                same clock is at most 8, the miss queue asks for
-                               credit and fewer than 2 credits are out
+                               credit and fewer than 2 credits are out; since
+                               ``issue_ok`` implies fewer than 8 slots, this is
+                               decided without the issue of the same clock
 parked lookup                  gives its slot back
 direct answer                  moves its slot from in flight to occupied
 replay arrival                 moves a credit to occupied
@@ -181,6 +183,10 @@ credit return                  frees the slot held by an unused credit
 =============================  =================================================
 
 Lookups therefore hold at most 8 slots and a replay can always take the ninth.
+``issue_ok`` is registered and counts a lookup that may issue in the current
+clock as issued, because whether it issues depends on the heads of the other
+ports. A lookup that loses its bank then costs one clock of issue when the
+port is near full.
 Six unresolved lookups cover the four clocks from grant to result and the
 in-order stage, so a port that is not held issues one lookup a clock.
 The miss queue asks for credit (``credit_want``) only while it has a ready
@@ -213,7 +219,11 @@ non-posted hit or fault    any                                       answer
 
 A park also needs a free park buffer slot and a port quota below 32
 descriptors (``quota_count``), and the entry is held until both are available.
-Held entries block the entries behind them in the result queue. Counts are
+Held entries block the entries behind them in the result queue. The entry at
+the order pointer and its bank result are kept in registers of their own,
+loaded one clock ahead from the next state of the result queue, and the
+nonzero state of every count is a flop, so the decision starts from registers.
+Counts are
 raised when the park leaves the in-order stage and lowered when the replay
 reaches the output FIFO, so a direct posted answer always enters the FIFO
 after every replay of its stream.
@@ -224,8 +234,12 @@ after every replay of its stream.
 The park buffer has two slots written alternately. The miss queue reads them
 alternately too, keeps its own read pointer per port and returns a registered
 ``park_taken`` pulse, so each slot is freed one clock after it is taken and
-the port needs no combinational acknowledge. A port can park one request a
-clock.
+the port needs no combinational acknowledge. Because the ports lie up to half
+the block's length from the miss engine, the miss queue registers the slot
+under its read pointer before arbitration. A slot taken at the last edge is
+still valid at the port in the current clock, so its copy is not loaded as
+valid then. A port can park two requests in three clocks, and the miss engine
+takes one park or retry a clock over all ports.
 
 6 Miss engine
 =============
@@ -239,8 +253,8 @@ retry a clock. The stages are listed below.
 =====  =====================  ==================================================
 Stage  Unit                   Action
 =====  =====================  ==================================================
-M0     miss_queue             take one park slot (round robin over ports) or the
-                              descriptor read for a retry
+M0     miss_queue             take one registered park slot (round robin over
+                              ports) or the descriptor read for a retry
 M1     tracker, governor      merge compare of {function, vpn} against every
                               entry, waiting and port counts, allocation
                               candidate, configuration row read
@@ -314,8 +328,10 @@ one.
 --------------------------------
 
 Issue is a four-stage pipeline. I0 picks a WAIT_ISSUE entry by round robin,
-I1 counts the function's WAIT_CPL entries and reads the token bucket, I2
-compares the count with the cap copy and the bucket with its limit, and I3
+I1 matches the function against the WAIT_CPL entries and reads the token
+bucket, I2 counts the matches, takes the bucket's debt, compares the count
+with the cap copy and the debt with its limit and forms the value that the
+bucket will take, and I3
 commits the request into a two-entry queue that drives ``ats_req``. A check
 that follows an issue of the same function within two clocks is repeated,
 because it saw the count and the bucket from before that issue.
@@ -330,8 +346,11 @@ below ``burst``. A background sweep visits one function a clock and pulls a
 time that lies in the past up to now, so the 18-bit difference never wraps.
 For an interval of 0 the bucket counts the tokens used. One bucket is written
 a clock: an issue first, then the reset that follows a row write, then the
-sweep. ``FUNC_STAT`` computes the token count from the bucket by repeated
-subtraction.
+sweep. The sweep reads a bucket and decides in one clock and writes it in the
+next, and reads it again when that clock has an issue or a reset. The governor
+keeps the time one clock ahead and one clock behind in registers of their own,
+so no debt needs two adders in series. ``FUNC_STAT`` reads the bucket through
+the sweep's multiplexer and computes the token count by repeated subtraction.
 
 6.5 Completion intake
 ---------------------
@@ -473,7 +492,11 @@ in flight, so it returns the exact count of the events registered.
 
 ``rst_n`` and ``rst_axi_n`` pass ``iotlb_reset_sync`` instances. Every other
 flip-flop that needs a reset value resets synchronously from the synchronized
-reset. Data registers behind a clock gate have no reset, since a valid bit held
+reset. The synchronized core reset is registered once more for each port, each
+bank, the crossbars, the tracker, the miss queue, the governor, the
+invalidation unit and the control logic, and these copies are kept apart
+through synthesis, so no single flop drives the synchronous resets along the
+whole block. Data registers behind a clock gate have no reset, since a valid bit held
 elsewhere qualifies them. After the core reset falls an initialization count
 runs for 256 clocks. In clock ``n`` every bank writes zero tag and data rows to
 set ``n``, and in clocks 0 to 63 the governor writes the reset row of function
