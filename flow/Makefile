@@ -21,6 +21,7 @@ SYNTH_VTS       ?= L R
 FLOW_VTS        ?= L R
 UTILIZATION     ?= 47
 PLACE_DENSITY   ?= 0.50
+REPAIR_TNS      ?= 20
 MAX_SLVT_PCT    ?= 25
 
 RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
@@ -28,7 +29,7 @@ RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
     else " ".join(sorted(glob.glob("rtl/*.sv"))))')
 
 export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD ABC_DELAY TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
-       UTILIZATION PLACE_DENSITY MAX_SLVT_PCT RTL_FILES
+       UTILIZATION PLACE_DENSITY REPAIR_TNS MAX_SLVT_PCT RTL_FILES
 export BUILD := $(BUILD_DIR)
 export REPORTS
 export TMPDIR := /tmp
@@ -90,7 +91,7 @@ stitch: place_global
 
 place: stitch
 	@$(STAGE) --inputs $(BUILD_DIR)/stitched.odb flow/place.tcl flow/kit.tcl flow/checks.tcl flow/picture.py $(SDC_FILES) \
-	    --settings "$(FLOW_VTS) $(MAX_SLVT_PCT)" \
+	    --settings "$(FLOW_VTS) $(REPAIR_TNS) $(MAX_SLVT_PCT)" \
 	    --outputs $(BUILD_DIR)/place.odb -- \
 	    sh -c '$(OPENROAD) flow/place.tcl && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def $(REPORTS)/place.png'
 	@sed -n '/^timing/,/^$$/p' $(REPORTS)/place_summary.txt

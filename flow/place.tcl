@@ -33,6 +33,17 @@ set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Synthesis maps with unit loads, so gates that drive long wires are sized
+# here, on placement parasitics, before the clock tree is built.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 >> $reports/place_before_repair.rpt
+repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_utilization 70
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 
 # Repair buffers come without supply connections.
