@@ -23,6 +23,8 @@ UTILIZATION     ?= 47
 PLACE_DENSITY   ?= 0.50
 REPAIR_TNS      ?= 20
 MAX_SLVT_PCT    ?= 25
+SETUP_REPAIR_PASSES ?=
+HOLD_MARGIN     ?= 10
 
 RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
     print(" ".join(json.load(open("design.json"))["files"]) if os.path.isfile("design.json") \
@@ -104,3 +106,49 @@ check: place
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off
+# ----------------------------------------------------------------------------
+.PHONY: cts route finish gds views signoff-flow
+
+TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
+LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
+VIEWS_DIR = $(BUILD_DIR)/views
+
+cts: place
+	@$(STAGE) --inputs $(BUILD_DIR)/place.odb flow/cts.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN)" \
+	    --outputs $(BUILD_DIR)/cts.odb -- $(TIMED) $(OPENROAD) flow/cts.tcl
+	@sed -n '/^timing/,/^$$/p' $(REPORTS)/cts_summary.txt
+
+route: cts
+	@$(STAGE) --inputs $(BUILD_DIR)/cts.odb flow/route.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(SETUP_REPAIR_PASSES) $(HOLD_MARGIN)" \
+	    --outputs $(BUILD_DIR)/route.odb -- $(TIMED) $(OPENROAD) flow/route.tcl
+	@sed -n '/^routing/,$$p' $(REPORTS)/route_summary.txt
+
+finish: route
+	@$(STAGE) --inputs $(BUILD_DIR)/route.odb flow/finish.tcl $(LATE_TCL) \
+	    --outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+	        $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
+	    -- $(TIMED) $(OPENROAD) flow/finish.tcl
+	@sed -n '/^timing/,$$p' $(REPORTS)/final_summary.txt
+
+gds: finish
+	@$(STAGE) --inputs $(BUILD_DIR)/final.def flow/gds.py \
+	    --settings "$(FLOW_VTS)" \
+	    --outputs $(BUILD_DIR)/final.gds -- \
+	    $(TIMED) $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+
+# One OpenROAD session a corner, so that each timing model holds only its own
+# corner's delays.
+views: finish
+	@$(STAGE) --inputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
+	        flow/views.tcl $(LATE_TCL) \
+	    --outputs $(VIEWS_DIR)/johnstone_iotlb.lef $(VIEWS_DIR)/johnstone_iotlb_slow.lib \
+	        $(VIEWS_DIR)/johnstone_iotlb_fast.lib $(VIEWS_DIR)/johnstone_iotlb.v \
+	        $(VIEWS_DIR)/johnstone_iotlb_func.sdc -- \
+	    sh -c 'CORNER=slow $(TIMED) $(OPENROAD) flow/views.tcl && CORNER=fast $(TIMED) $(OPENROAD) flow/views.tcl'
+
+signoff-flow: gds views

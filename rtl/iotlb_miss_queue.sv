@@ -473,7 +473,6 @@ module iotlb_miss_queue
     chosen_next      = '0;
     chosen_tail      = 1'b0;
     chosen_epoch     = 1'b0;
-    chosen_ready     = 1'b0;
     chosen_same_list = 1'b0;
     for (int d = 0; d < D; d++) begin
       choice_port      = choice_port | (list_of[d][6:5] & {2{choice_grant[d]}});
