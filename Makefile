@@ -9,11 +9,19 @@ SIGNOFF     := signoff run $(CONFIG) -j $(NUM_THREADS)
 export NUM_THREADS
 export TMPDIR := /tmp
 
-.PHONY: ci bench mutants coverage place early floorplan-check model cases synth signoff clean
+.PHONY: ci lint bench mutants coverage place early floorplan-check model cases synth signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Unused bits of packed fields and unconnected arbiter outputs are by design.
+# Every other warning, a second driver among them, stops the build.
+lint:
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    --top-module johnstone_iotlb tb/lint/ICGx1_ASAP7_75t_R.sv tb/macros/*.v $(RTL_FILES)
+
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 

@@ -25,6 +25,7 @@ step() {
 }
 
 # Function
+step lint              make lint
 step lock_design_bench make bench
 step mutants           make mutants
 step coverage          make coverage

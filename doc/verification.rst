@@ -336,6 +336,15 @@ to it. ``+list=FILE`` replaces the case list of the directed run, and
 ``+verbose`` prints every ATS request and reset. The cases are rebuilt with
 ``python3 model/make_cases.py``.
 
+The bench is built with ``-Wno-fatal``, so a construct that Verilator and
+Yosys read differently can pass it. ``make lint`` therefore runs
+``verilator --lint-only -Wall`` over the RTL and stops on any warning except
+unused bits, unused parameters and unconnected arbiter outputs. It runs in CI.
+It was seen to fail on the miss queue of commit c5411fa, in which
+``chosen_ready`` had a second driver (four MULTIDRIVEN warnings). Verilator's
+simulation had taken the continuous assignment and Yosys the constant, so the
+replay never started in the mutation bench and synthesis removed it.
+
 6 Results
 =========
 
