@@ -453,21 +453,91 @@ module iotlb_miss_queue
     assign port_ready[p]  = |(ready_seen & on_port);
   end
 
+  // The choice is made in two levels. Every group of 16 descriptors keeps a
+  // registered pick, found by its own round robin among the other ready
+  // heads of the group, and the choice takes one of the eight picks that can
+  // still be replayed. A pick that was taken or is no longer ready is
+  // replaced in the next clock.
+  localparam int GROUP  = 16;
+  localparam int GROUPS = D / GROUP;
+
+  logic [GROUPS-1:0][GROUP-1:0] pick_onehot;
+  logic [GROUPS-1:0][3:0]       pick_index;
+  logic [GROUPS-1:0][1:0]       pick_port;
+  logic [GROUPS-1:0]            pick_valid;
+  logic [GROUPS-1:0]            pick_ok;
+  logic [GROUPS-1:0]            pick_load;
+  logic [GROUPS-1:0][GROUP-1:0] group_request;
+  logic [GROUPS-1:0][GROUP-1:0] next_grant;
+  logic [GROUPS-1:0][3:0]       next_index;
+  logic [GROUPS-1:0]            next_any;
+  logic [GROUPS-1:0][1:0]       next_port;
+  logic [GROUPS-1:0]            group_grant;
+  logic [2:0]                   group_index;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_pick
+    assign group_request[g] = replay_request[g * GROUP +: GROUP] & ~pick_onehot[g];
+    assign pick_ok[g]       = pick_valid[g] & |(pick_onehot[g] & replay_request[g * GROUP +: GROUP]);
+    assign pick_load[g]     = ~pick_ok[g] | (choose & group_grant[g]);
+
+    iotlb_round_robin #(
+      .WIDTH (GROUP)
+    ) pick_arbiter (
+      .clk     (clk),
+      .reset   (reset),
+      .request (group_request[g]),
+      .advance (pick_load[g]),
+      .grant   (next_grant[g]),
+      .index   (next_index[g]),
+      .any     (next_any[g])
+    );
+
+    always_comb begin
+      next_port[g] = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        next_port[g] = next_port[g] | (list_of[g * GROUP + i][6:5] & {2{next_grant[g][i]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pick_valid[g]  <= 1'b0;
+        pick_onehot[g] <= '0;
+      end else if (pick_load[g]) begin
+        pick_valid[g]  <= next_any[g];
+        pick_onehot[g] <= next_grant[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pick_load[g]) begin
+        pick_index[g] <= next_index[g];
+        pick_port[g]  <= next_port[g];
+      end
+    end
+  end
+
   iotlb_round_robin #(
-    .WIDTH (D)
-  ) replay_arbiter (
+    .WIDTH (GROUPS)
+  ) group_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (replay_request),
+    .request (pick_ok),
     .advance (choose),
-    .grant   (choice_grant),
-    .index   (choice_index),
+    .grant   (group_grant),
+    .index   (group_index),
     .any     (choice_any)
   );
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_choice
+    assign choice_grant[g * GROUP +: GROUP] = pick_onehot[g] & {GROUP{group_grant[g]}};
+  end
+
+  assign choice_index = {group_index, pick_index[group_index]};
+  assign choice_port  = pick_port[group_index];
+
   // Fields of the chosen descriptor, selected by its one-hot vector
   always_comb begin
-    choice_port      = '0;
     chosen_kind      = '0;
     chosen_entry     = '0;
     chosen_next      = '0;
@@ -475,7 +545,6 @@ module iotlb_miss_queue
     chosen_epoch     = 1'b0;
     chosen_same_list = 1'b0;
     for (int d = 0; d < D; d++) begin
-      choice_port      = choice_port | (list_of[d][6:5] & {2{choice_grant[d]}});
       chosen_kind      = chosen_kind | (kind[d] & {2{chosen_onehot[d]}});
       chosen_entry     = chosen_entry | (entry[d] & {6{chosen_onehot[d]}});
       chosen_next      = chosen_next | (next[d] & {7{chosen_onehot[d]}});

@@ -14,6 +14,59 @@ odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
+# Supply feed for static IR drop
+# ----------------------------------------------------------------------------
+# The chip feeds the block from a bump array above it, 43.2 um apart along the
+# length and 44.64 um across, VDD and VSS alternating, with 16 um pads. Bump
+# centres stand at x = 11.76 + 43.2 j and y = 22.32 + 44.64 r, VDD where j + r
+# is even. Each pad meets the M9 strap of its net under it at three points
+# 6 um apart.
+[power]
+sources.VDD = [
+    ["M9", 13.36, 16.32], ["M9", 13.36, 22.32], ["M9", 13.36, 28.32],
+    ["M9", 13.36, 105.60], ["M9", 13.36, 111.60], ["M9", 13.36, 117.60],
+    ["M9", 56.56, 60.96], ["M9", 56.56, 66.96], ["M9", 56.56, 72.96],
+    ["M9", 99.76, 16.32], ["M9", 99.76, 22.32], ["M9", 99.76, 28.32],
+    ["M9", 99.76, 105.60], ["M9", 99.76, 111.60], ["M9", 99.76, 117.60],
+    ["M9", 142.96, 60.96], ["M9", 142.96, 66.96], ["M9", 142.96, 72.96],
+    ["M9", 186.16, 16.32], ["M9", 186.16, 22.32], ["M9", 186.16, 28.32],
+    ["M9", 186.16, 105.60], ["M9", 186.16, 111.60], ["M9", 186.16, 117.60],
+    ["M9", 229.36, 60.96], ["M9", 229.36, 66.96], ["M9", 229.36, 72.96],
+    ["M9", 272.56, 16.32], ["M9", 272.56, 22.32], ["M9", 272.56, 28.32],
+    ["M9", 272.56, 105.60], ["M9", 272.56, 111.60], ["M9", 272.56, 117.60],
+    ["M9", 315.76, 60.96], ["M9", 315.76, 66.96], ["M9", 315.76, 72.96],
+    ["M9", 358.96, 16.32], ["M9", 358.96, 22.32], ["M9", 358.96, 28.32],
+    ["M9", 358.96, 105.60], ["M9", 358.96, 111.60], ["M9", 358.96, 117.60],
+    ["M9", 402.16, 60.96], ["M9", 402.16, 66.96], ["M9", 402.16, 72.96],
+    ["M9", 445.36, 16.32], ["M9", 445.36, 22.32], ["M9", 445.36, 28.32],
+    ["M9", 445.36, 105.60], ["M9", 445.36, 111.60], ["M9", 445.36, 117.60],
+    ["M9", 488.56, 60.96], ["M9", 488.56, 66.96], ["M9", 488.56, 72.96],
+    ["M9", 531.76, 16.32], ["M9", 531.76, 22.32], ["M9", 531.76, 28.32],
+    ["M9", 531.76, 105.60], ["M9", 531.76, 111.60], ["M9", 531.76, 117.60],
+]
+sources.VSS = [
+    ["M9", 10.16, 60.96], ["M9", 10.16, 66.96], ["M9", 10.16, 72.96],
+    ["M9", 53.36, 16.32], ["M9", 53.36, 22.32], ["M9", 53.36, 28.32],
+    ["M9", 53.36, 105.60], ["M9", 53.36, 111.60], ["M9", 53.36, 117.60],
+    ["M9", 96.56, 60.96], ["M9", 96.56, 66.96], ["M9", 96.56, 72.96],
+    ["M9", 139.76, 16.32], ["M9", 139.76, 22.32], ["M9", 139.76, 28.32],
+    ["M9", 139.76, 105.60], ["M9", 139.76, 111.60], ["M9", 139.76, 117.60],
+    ["M9", 182.96, 60.96], ["M9", 182.96, 66.96], ["M9", 182.96, 72.96],
+    ["M9", 226.16, 16.32], ["M9", 226.16, 22.32], ["M9", 226.16, 28.32],
+    ["M9", 226.16, 105.60], ["M9", 226.16, 111.60], ["M9", 226.16, 117.60],
+    ["M9", 269.36, 60.96], ["M9", 269.36, 66.96], ["M9", 269.36, 72.96],
+    ["M9", 312.56, 16.32], ["M9", 312.56, 22.32], ["M9", 312.56, 28.32],
+    ["M9", 312.56, 105.60], ["M9", 312.56, 111.60], ["M9", 312.56, 117.60],
+    ["M9", 355.76, 60.96], ["M9", 355.76, 66.96], ["M9", 355.76, 72.96],
+    ["M9", 398.96, 16.32], ["M9", 398.96, 22.32], ["M9", 398.96, 28.32],
+    ["M9", 398.96, 105.60], ["M9", 398.96, 111.60], ["M9", 398.96, 117.60],
+    ["M9", 442.16, 60.96], ["M9", 442.16, 66.96], ["M9", 442.16, 72.96],
+    ["M9", 485.36, 16.32], ["M9", 485.36, 22.32], ["M9", 485.36, 28.32],
+    ["M9", 485.36, 105.60], ["M9", 485.36, 111.60], ["M9", 485.36, 117.60],
+    ["M9", 528.56, 60.96], ["M9", 528.56, 66.96], ["M9", 528.56, 72.96],
+]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
