@@ -451,6 +451,18 @@ def case_class_mask_noway():
         case.drain()
     case.ats(11, uncached)
     case.ats(11, cached)
+
+    # A class that allows no way at all is never cached in any bank
+    case.write(ADDR_CLASS_MASK + 4 * 6, 0x0000)
+    case.cfg(14, klass=6)
+    spread = [page(bank, 0x22, 0x31) for bank in range(8)]
+    for step in range(3):
+        for bank, vpn in enumerate(spread):
+            case.req(bank % 4, 14, vpn, offset=0x40 + 0x10 * step, stream=8 + bank)
+        case.drain()
+    for vpn in spread:
+        case.ats(14, vpn)
+
     case.read(ADDR_HIT_COUNT)
     case.read(ADDR_MISS_COUNT)
     return case
