@@ -83,7 +83,7 @@ set liberty_args {}
 foreach lib $logic_libs {
     lappend liberty_args -liberty $lib
 }
-abc -D $::env(ABC_DELAY) -constr $constraints {*}$liberty_args {*}$dont_use
+abc -D $::env(CLOCK_PERIOD) -constr $constraints {*}$liberty_args {*}$dont_use
 
 opt_clean -purge
 setundef -zero
