@@ -345,6 +345,8 @@ module iotlb_port
   // The entry at the order pointer is kept in registers of its own. Both
   // candidates for the next clock, the same entry and the one after it, are
   // formed from the queue's next state, and resolve only picks one of them.
+  // The bank result and the issued lookup enter at the last multiplexer,
+  // because the result comes from the far end of the block.
   logic [RESULT_DEPTH-1:0] order_advanced;
   logic [RESULT_DEPTH-1:0] pending_load;
   logic [RESULT_DEPTH-1:0] outcome_load;
@@ -353,8 +355,14 @@ module iotlb_port
   pending_t                advance_entry;
   bank_result_t            stay_outcome;
   bank_result_t            advance_outcome;
+  logic                    stay_issued;
+  logic                    advance_issued;
+  logic                    stay_result;
+  logic                    advance_result;
   logic                    stay_ready;
   logic                    advance_ready;
+  logic                    take_issued;
+  logic                    take_result;
 
   assign order_advanced = {order_pointer[RESULT_DEPTH-2:0], order_pointer[RESULT_DEPTH-1]};
 
@@ -371,18 +379,24 @@ module iotlb_port
     advance_outcome = '0;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
       if (order_pointer[i]) begin
-        stay_entry   = pending_load[i] ? issued : pending[i];
-        stay_outcome = outcome_load[i] ? result : outcome[i];
+        stay_entry   = pending[i];
+        stay_outcome = outcome[i];
       end
       if (order_advanced[i]) begin
-        advance_entry   = pending_load[i] ? issued : pending[i];
-        advance_outcome = outcome_load[i] ? result : outcome[i];
+        advance_entry   = pending[i];
+        advance_outcome = outcome[i];
       end
     end
   end
 
-  assign stay_ready    = |(order_pointer & ready_next);
-  assign advance_ready = |(order_advanced & ready_next);
+  assign stay_issued    = |(order_pointer & pending_load);
+  assign advance_issued = |(order_advanced & pending_load);
+  assign stay_result    = |(order_pointer & outcome_load);
+  assign advance_result = |(order_advanced & outcome_load);
+  assign stay_ready     = |(order_pointer & ready_next);
+  assign advance_ready  = |(order_advanced & ready_next);
+  assign take_issued    = resolve ? advance_issued : stay_issued;
+  assign take_result    = resolve ? advance_result : stay_result;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -393,9 +407,18 @@ module iotlb_port
   end
 
   always_ff @(posedge clk) begin
-    current         <= resolve ? advance_entry : stay_entry;
-    current_outcome <= resolve ? advance_outcome : stay_outcome;
+    if (take_issued) begin
+      current <= issued;
+    end else begin
+      current <= resolve ? advance_entry : stay_entry;
+    end
+    if (take_result) begin
+      current_outcome <= result;
+    end else begin
+      current_outcome <= resolve ? advance_outcome : stay_outcome;
+    end
   end
+
   assign current_miss  = ~current.crosses_page & ~current_outcome.hit;
 
   always_comb begin

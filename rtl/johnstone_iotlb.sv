@@ -84,7 +84,6 @@ module johnstone_iotlb
   logic       axi_reset;
   logic       init_active;
   logic [7:0] init_count;
-  logic       busy;
 
   iotlb_reset_sync core_reset_sync (
     .clk           (clk),
@@ -167,7 +166,40 @@ module johnstone_iotlb
     end
   end
 
-  assign busy = control_reset | init_active;
+  // The core is busy while control_reset or init_active is set. The ports,
+  // the completion intake, the invalidation intake and the AXI slave each
+  // read a register of their own that holds this, loaded from its value for
+  // the next clock, so no ready output depends on a flop at the far end of
+  // the block.
+  logic             busy_ahead;
+  logic [PORTS-1:0] port_busy;
+  logic             tracker_busy;
+  logic             inval_busy;
+  logic             axi_busy;
+
+  assign busy_ahead = reset | control_reset | (init_active & (init_count != 8'(INIT_CLOCKS - 1)));
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_busy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_busy[p] <= busy_ahead;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tracker_busy <= busy_ahead;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    inval_busy <= busy_ahead;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    axi_busy <= busy_ahead;
+  end
 
   // Chains are stitched during implementation
   assign scan_out = '0;
@@ -227,7 +259,7 @@ module johnstone_iotlb
     ) port (
       .clk               (clk),
       .reset             (port_reset[p]),
-      .busy              (busy),
+      .busy              (port_busy[p]),
       .scan_en           (scan_en),
       .req_valid         (req_valid[p]),
       .req_ready         (req_ready[p]),
@@ -396,7 +428,7 @@ module johnstone_iotlb
   ) tracker (
     .clk              (clk),
     .reset            (tracker_reset),
-    .busy             (busy),
+    .busy             (tracker_busy),
     .scan_en          (scan_en),
     .m1_valid         (m1_valid),
     .m1_function      (m1_function),
@@ -539,7 +571,7 @@ module johnstone_iotlb
   iotlb_inval inval (
     .clk               (clk),
     .reset             (inval_reset),
-    .busy              (busy),
+    .busy              (inval_busy),
     .ats_inv_valid     (ats_inv_valid),
     .ats_inv_ready     (inval_ready),
     .ats_inv_data      (ats_inv_data),
@@ -566,7 +598,7 @@ module johnstone_iotlb
     .clk_axi       (clk_axi),
     .axi_reset     (axi_reset),
     .core_reset    (control_reset),
-    .core_busy     (busy),
+    .core_busy     (axi_busy),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
