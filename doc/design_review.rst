@@ -150,6 +150,19 @@ R16   An accepted AXI read waits on the core    serious   The slave answers ever
       master never gets a response.                       low while the core is in reset or
                                                           initializing. Each reset lasts at
                                                           least 8 ``clk`` cycles.
+R17   The miss queue drove ``chosen_ready``     serious   The second driver was removed.          ``make lint`` in CI     fixed
+      from a continuous assignment and from               ``verilator --lint-only -Wall`` stops
+      the constant of an ``always_comb``                  on every warning but unused bits.
+      block. Verilator simulated the first,
+      Yosys built the second, so the
+      synthesized block never replayed.
+R18   Placed at SS, single-cycle paths of       serious   Park slots registered at the miss       place-03, place-04      open
+      the first RTL crossed the block: a                  engine, a reset register per unit,
+      park slot 250 um to the miss engine                 ready outputs from local registers,
+      and its arbiter (-807 ps), the core                 a registered in-order head, the token
+      reset from one flop, ready outputs                  check spread over two clocks and a
+      from a merged init flop, and the                    two-level replay choice.
+      128-way replay choice.
 ====  ========================================  ========  ======================================  ======================  =======
 
 3 Checked and within budget

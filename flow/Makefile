@@ -15,7 +15,6 @@ PYTHON_EXE  ?= python3
 # ----------------------------------------------------------------------------
 NUM_THREADS     ?= 8
 CLOCK_PERIOD    ?= 889
-ABC_DELAY       ?= 600
 TRACKER_ENTRIES ?=
 SYNTH_VTS       ?= L R
 FLOW_VTS        ?= L R
@@ -30,8 +29,8 @@ RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
     print(" ".join(json.load(open("design.json"))["files"]) if os.path.isfile("design.json") \
     else " ".join(sorted(glob.glob("rtl/*.sv"))))')
 
-export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD ABC_DELAY TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
-       UTILIZATION PLACE_DENSITY REPAIR_TNS MAX_SLVT_PCT RTL_FILES
+export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
+       UTILIZATION PLACE_DENSITY REPAIR_TNS MAX_SLVT_PCT RTL_FILES SETUP_REPAIR_PASSES HOLD_MARGIN
 export BUILD := $(BUILD_DIR)
 export REPORTS
 export TMPDIR := /tmp
@@ -63,7 +62,7 @@ kit:
 # ----------------------------------------------------------------------------
 synth: kit
 	@$(STAGE) --inputs $(RTL_FILES) flow/synth.tcl $(KIT_DIR)/fakeram_256x64.lib \
-	    --settings "$(CLOCK_PERIOD) $(ABC_DELAY) $(TRACKER_ENTRIES) $(SYNTH_VTS)" \
+	    --settings "$(CLOCK_PERIOD) $(TRACKER_ENTRIES) $(SYNTH_VTS)" \
 	    --outputs $(BUILD_DIR)/synth.v -- yosys -c flow/synth.tcl
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(REPORTS)/synth_stat.txt | awk '{print "synth: " $$1 " cells"}'
 
