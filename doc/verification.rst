@@ -494,6 +494,9 @@ after initialization                        clock after its own read, so only po
 a held write always issued ahead of a       A new access is accepted only while none is active, so a read waits
 held read (``iotlb_axi_regs.sv``)           for one write at most. AXI4-Lite sets no order between its read and
                                             write channels.
+bit 4 of the reset value of the replay      The first choice after reset among the groups of 16 descriptors starts
+choice's group mask inverted                from another group. The order in which list heads of different streams
+(``iotlb_round_robin.sv``)                  are replayed is free.
 the tracker's fill arbiter updates its      The mask clears and fills are granted by fixed priority. The order of
 mask only when idle                         fills is not specified. A fill that waits keeps its page uncached for
 (``iotlb_round_robin.sv``)                  longer, and lookups of the page merge onto the entry and take its
@@ -512,14 +515,25 @@ the second check are the six of the table above that are not caught.
    signoff run signoff/johnstone_iotlb.toml -j 4 --only mutants \
        --out build/signoff/mutants_e16
 
+The timing cuts of place-03 and place-04 changed the RTL and so the draw.
+On commit 571870d the check (run as ``mutants_me3``) caught 25 of the 30
+mutants over all modules, one short of the requirement, and 16 of 20 in
+control logic. Its five survivors over all modules are rows of the table
+above: the parked count bit, the bank 7 write, the register-file read, the
+allocation candidate and the replay group mask. The bank 7 mutant was
+expected to fall to ``class_mask_noway``, which now requests a page of a class
+without ways in every bank, but the tracker leaves such a page uncached before
+it reaches the bank, so the mutant survives. The shortfall stands in
+``signoff/pending``.
+
 The results are given below.
 
-=============  ============  ============  ============  ============  ==========
-Draw           32, before    32, after     16, resized   16, added     Required
-=============  ============  ============  ============  ============  ==========
-all modules    23 of 30      26 of 30      27 of 30      27 of 30      26 of 30
-control logic  17 of 20      17 of 20      15 of 20      17 of 20      14 of 20
-=============  ============  ============  ============  ============  ==========
+=============  ============  ============  ============  ============  ============  ==========
+Draw           32, before    32, after     16, resized   16, added     571870d       Required
+=============  ============  ============  ============  ============  ============  ==========
+all modules    23 of 30      26 of 30      27 of 30      27 of 30      25 of 30      26 of 30
+control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20      14 of 20
+=============  ============  ============  ============  ============  ============  ==========
 
 8 Not covered
 =============
