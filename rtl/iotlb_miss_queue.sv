@@ -855,7 +855,7 @@ module iotlb_miss_queue
     if (reset) begin
       replay_valid <= '0;
     end else begin
-      replay_valid <= PORTS'(r1_valid) << r1_port;
+      replay_valid <= r1_valid ? PORTS'(1) << r1_port : '0;
     end
   end
 

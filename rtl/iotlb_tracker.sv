@@ -287,11 +287,17 @@ module iotlb_tracker
       m2_kind = KIND_DEFERRED;
     end else if (merge_hit) begin
       m2_kind  = KIND_WAITER;
-      do_merge = m2_valid;
+      do_merge = 1'b1;
     end else if (alloc_ok) begin
       m2_kind  = KIND_WAITER;
       m2_entry = 6'(candidate);
-      do_alloc = m2_valid;
+      do_alloc = 1'b1;
+    end
+
+    // The configuration row is unknown until the first read after reset
+    if (!m2_valid) begin
+      do_merge = 1'b0;
+      do_alloc = 1'b0;
     end
   end
 
@@ -401,6 +407,7 @@ module iotlb_tracker
   always_ff @(posedge clk) begin
     if (reset) begin
       check_valid   <= 1'b0;
+      verify_valid  <= 1'b0;
       commit_valid  <= 1'b0;
       check_held    <= '0;
       verify_held   <= '0;
@@ -448,7 +455,7 @@ module iotlb_tracker
   always_comb begin
     logic still_waiting;
     logic repeat_check;
-    still_waiting = commit_valid & wait_issue[commit_entry];
+    still_waiting = commit_valid & |(commit_held & wait_issue);
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
