@@ -203,12 +203,13 @@ def stitch():
         chain.sort(key=lambda inst: inst.getMaster().getName().startswith("SDFL"))
 
         # A synchronizer's first stage may go metastable, so it never drives
-        # a scan output.
+        # a scan output. The chain ends on a register with a synchronous
+        # reset (Yosys names those _SDFF*), so scan_out is known after reset.
         last = len(chain) - 1
-        while last >= 0 and chain[last].getName() in first_stages:
+        while last >= 0 and (chain[last].getName() in first_stages or "_SDFF" not in chain[last].getName()):
             last -= 1
         if last < 0:
-            fail(f"chain {index} holds only synchronizer first stages")
+            fail(f"chain {index} has no register with a reset to end on")
         chain.append(chain.pop(last))
 
         scan_in = port_net(f"scan_in[{index}]")
