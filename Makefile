@@ -9,7 +9,7 @@ SIGNOFF     := signoff run $(CONFIG) -j $(NUM_THREADS)
 export NUM_THREADS
 export TMPDIR := /tmp
 
-.PHONY: ci lint bench mutants coverage place early floorplan-check model cases synth signoff clean
+.PHONY: ci lint bench mutants coverage place early floorplan-check model cases synth gds views signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -48,6 +48,28 @@ early: place
 
 floorplan-check: place
 	$(MAKE) -f flow/Makefile check
+
+# ----------------------------------------------------------------------------
+# Clock tree to GDS, hand-off views and the whole sign-off
+# ----------------------------------------------------------------------------
+FINAL_SPEF_SLOW := build/flow/final_slow.spef
+FINAL_SPEF_FAST := build/flow/final_fast.spef
+
+include scripts/checks.mk
+
+gds views:
+	$(MAKE) -f flow/Makefile $@
+
+# Every result is rebuilt as needed, then signoff judges all of it and the
+# project's own scripts run on the RTL and the final netlist. A failing step
+# does not stop the others, and the target fails if any of them failed.
+signoff:
+	$(MAKE) -f flow/Makefile signoff-flow
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/johnstone_iotlb || status=1; \
+	$(MAKE) checks-rtl || status=1; \
+	$(MAKE) checks-netlist || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

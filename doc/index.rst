@@ -19,5 +19,6 @@ four DMA engines. Its documents are listed below.
    verification
    protocol_models
    implementation
+   own_checks
    design_review
    integration

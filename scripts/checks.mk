@@ -1,0 +1,64 @@
+# ============================================================================
+# checks.mk  Own checks of scan, reset, hit latency and implementation
+# ============================================================================
+CHECKS          := build/checks
+CHECKS_DEV      := build/checks_dev
+CHECKS_THREADS  ?= 3
+CHECKS_PYTHON   ?= python3
+
+FINAL_NETLIST   ?= build/flow/final.v
+FINAL_ODB       ?= build/flow/final.odb
+FINAL_SPEF      ?= build/flow/final.spef
+FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
+FINAL_SPEF_FAST ?= $(FINAL_SPEF)
+STITCH_REPORT   ?= build/flow/reports/scan_chains.txt
+PLACED_ODB      ?= build/flow/place.odb
+
+.PHONY: checks-rtl checks-netlist checks-placed checks-bad
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+checks-rtl:
+	@status=0; \
+	$(CHECKS_PYTHON) scripts/reset_unknown.py --design rtl \
+	    --work $(CHECKS)/reset_rtl --report $(CHECKS)/reset_unknown_rtl.txt || status=1; \
+	$(CHECKS_PYTHON) scripts/hit_latency.py --design rtl --threads $(CHECKS_THREADS) \
+	    --work $(CHECKS)/latency_rtl --report $(CHECKS)/hit_latency_rtl.txt || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Netlist and database
+# ----------------------------------------------------------------------------
+# Arguments: output folder, netlist, database, slow SPEF, fast SPEF
+define netlist_checks
+	@status=0; \
+	$(CHECKS_PYTHON) scripts/scan_flush.py --netlist $(2) --stitch-report $(STITCH_REPORT) \
+	    --work $(1)/flush --report $(1)/scan_flush.txt || status=1; \
+	$(CHECKS_PYTHON) scripts/reset_unknown.py --design netlist --netlist $(2) \
+	    --work $(1)/reset_netlist --report $(1)/reset_unknown_netlist.txt || status=1; \
+	$(CHECKS_PYTHON) scripts/hit_latency.py --design netlist --netlist $(2) --threads $(CHECKS_THREADS) \
+	    --work $(1)/latency_netlist --report $(1)/hit_latency_netlist.txt || status=1; \
+	$(CHECKS_PYTHON) scripts/implementation_report.py --odb $(3) --spef-slow $(4) --spef-fast $(5) \
+	    --parallel $(if $(filter 1,$(CHECKS_THREADS)),1,2) \
+	    --work $(1)/implementation --report $(1)/implementation.txt || status=1; \
+	exit $$status
+endef
+
+checks-netlist:
+	$(call netlist_checks,$(CHECKS),$(FINAL_NETLIST),$(FINAL_ODB),$(FINAL_SPEF_SLOW),$(FINAL_SPEF_FAST))
+
+# The placed database has no clock tree and no extraction, so its clock
+# figures are development figures with placement parasitics.
+checks-placed:
+	@mkdir -p $(CHECKS_DEV)
+	CHECKS_ODB=$(PLACED_ODB) CHECKS_NETLIST=$(CHECKS_DEV)/place.v \
+	    openroad -no_init -threads 1 -exit scripts/write_netlist.tcl > $(CHECKS_DEV)/write_netlist.log 2>&1
+	$(call netlist_checks,$(CHECKS_DEV),$(CHECKS_DEV)/place.v,$(PLACED_ODB),placement,placement)
+
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which must fail its script
+# ----------------------------------------------------------------------------
+checks-bad:
+	CHECKS_DEV=$(CHECKS_DEV) PLACED_ODB=$(PLACED_ODB) STITCH_REPORT=$(STITCH_REPORT) \
+	    CHECKS_PYTHON=$(CHECKS_PYTHON) bash scripts/bad_inputs.sh
