@@ -49,10 +49,11 @@ Setting              Default   Use
 ``NUM_THREADS``      8         threads of Yosys (parsing) and OpenROAD
 ``CLOCK_PERIOD``     889       ABC delay target in ps
 ``TRACKER_ENTRIES``  (RTL)     parameter override for synthesis; empty keeps the RTL default
-``SYNTH_VTS``        L R       threshold voltages mapped by ABC; the first gives flops and ties
-``FLOW_VTS``         L R       threshold voltages read by OpenROAD
+``SYNTH_VTS``        L         threshold voltages mapped by ABC; the first gives flops and ties
+``FLOW_VTS``         L R SL    threshold voltages read by OpenROAD
 ``UTILIZATION``      47        starting utilization in percent
 ``PLACE_DENSITY``    0.50      global placement target density
+``REPAIR_TNS``       20        percent of violating endpoints that placement repair works on
 ``MAX_SLVT_PCT``     25        highest SLVT share of the logic cells
 ===================  ========  ====================================================
 
@@ -70,9 +71,11 @@ Every flip-flop is mapped to a DFFHQN cell of the first threshold voltage in
 and are never used, and neither are the slim x1p and xp cells. Before mapping,
 each flop is named after the register bit that it holds
 (``rename -wire``), so every netlist flop carries its RTL register name. ABC maps the
-logic against LVT and RVT with a delay target of 889 ps. SLVT is not read by
-synthesis or placement, and ``place`` fails when SLVT exceeds 25% of the
-logic cells. The cell count printed by ``synth`` is the figure that sets
+logic to LVT with a delay target of 889 ps. Its mapping uses unit loads, and
+a mapping to LVT and RVT left the placed design 230 ps short (place-03
+against place-04). The placement stage may swap cells to RVT or SLVT while it
+repairs timing, and ``place`` fails when SLVT exceeds 25% of the logic
+cells. The cell count printed by ``synth`` is the figure that sets
 ``TRACKER_ENTRIES``.
 
 3 Floorplan
@@ -187,7 +190,9 @@ cells to a port.
 
 Falling-edge flops, where there are any, go to the end of their chain, so no
 lockup latch is needed. A chain never ends on the first stage of a reset
-synchronizer (a flop whose D input comes from ``rst_n`` or ``rst_axi_n``).
+synchronizer (a flop whose D input comes from ``rst_n`` or ``rst_axi_n``),
+and it ends on a register with a synchronous reset, so ``scan_out`` is known
+after reset in ``func``.
 The last flop drives its ``scan_out`` pin through a buffer, in place of the
 tie cell that held it low. SDFH has only a QN output, so a chain of n flops
 inverts n times. The chain lengths, ends and order are written to
@@ -326,8 +331,11 @@ density of 0.50 and with one timing-driven round at 30% overflow. Each
 round repairs the whole netlist in the resizer, which took about 20 minutes
 at 100,000 cells (run 2), so one round is kept. ``stitch`` connects the
 chains on that placement. ``place`` then repairs slew,
-capacitance and fanout (``repair_design``), legalizes the cells, connects the
-supply pins of the new buffers and writes the reports: worst and total setup
+capacitance and fanout (``repair_design``), legalizes the cells, repairs
+setup on placement parasitics (``repair_timing`` on the worst
+``REPAIR_TNS`` percent of the failing endpoints, with LVT to SLVT swaps),
+legalizes again, connects the supply pins of the new buffers and writes the
+reports: worst and total setup
 slack at the slow corner with derates and uncertainty, the 20 worst paths of
 each group, hold, electrical violations, area, threshold voltage mix and a
 picture of the placement.
@@ -444,6 +452,11 @@ placement diverged (GPL-0304), so they are not used.
 
 The ``scan_en`` net is repaired as a chain of up to 69 buffers, which is
 slow but harmless at the 10 ns shift period.
+
+Runs 3 and 4 are recorded in ``runs/place-03.rst`` and
+``runs/place-04.rst``. They took the RTL with the timing cuts through the
+same stages with setup repair in ``place``. Mapped to LVT and RVT, run 3
+reached -228 ps. Mapped to LVT, run 4 reached -0.4 ps with 0.4% SLVT.
 
 9.1 Checks seen to fail
 -----------------------

@@ -16,14 +16,14 @@ PYTHON_EXE  ?= python3
 NUM_THREADS     ?= 8
 CLOCK_PERIOD    ?= 889
 TRACKER_ENTRIES ?=
-SYNTH_VTS       ?= L R
-FLOW_VTS        ?= L R
+SYNTH_VTS       ?= L
+FLOW_VTS        ?= L R SL
 UTILIZATION     ?= 47
 PLACE_DENSITY   ?= 0.50
 REPAIR_TNS      ?= 20
 MAX_SLVT_PCT    ?= 25
 SETUP_REPAIR_PASSES ?=
-HOLD_MARGIN     ?= 10
+HOLD_MARGIN     ?= 5
 
 RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
     print(" ".join(json.load(open("design.json"))["files"]) if os.path.isfile("design.json") \
