@@ -13,15 +13,17 @@ at 1.125 GHz (889 ps).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows run place-02 (runs/place-02.rst) after detailed placement:
+The picture shows run place-04 (runs/place-04.rst) after detailed placement:
 the 16 bank macros along the north edge, the miss-queue register files and the
 governor SRAM at the centre, and the DMA ports along the south edge.
 
 ## Status
 
 The design is not signed off. The RTL, testbench, protocol models and the
-flow through placement exist. Clock tree, routing, GDS and the full sign-off
-run have not been run yet. Open items are listed in `signoff/pending`.
+flow through placement exist, and placement meets the core clock at the slow
+corner with ideal clocks. Clock-tree, routing, finishing and GDS scripts are
+being brought up on the placed database; no routed database, GDS or full
+sign-off run exists yet. Open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -30,21 +32,22 @@ Timing figures rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 889 ps, slack >= 0 | WNS -807 ps, TNS -1,825 ns after placement, ideal clocks (not met) | place-02 |
-| Hold at SS and FF | slack >= 0 | -1.4 ps at SS after placement, ideal clocks; FF not run | place-02 |
-| Port budgets | DMA 311 ps, ATS 445 ps, AXI 890 ps | in the SDC from the mean clock arrival; `sdc` passes in `signoff --early`, slack not judged yet | place-02 |
-| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | make bench, commit 6d0a27a |
-| Hit latency, netlist | at most 7 clocks, every bank | not run | none |
-| Sustained hits | at least 3 a clock | 3266 per 1000 clocks | make bench, commit 6d0a27a |
-| Cells | about 50,000 (estimate) | 102,778 after synthesis, `TRACKER_ENTRIES` = 16 | place-02 |
-| Utilization | 47% at the start | 46.9% after synthesis, 51.7% placed | place-02 |
-| Outline | 4:1 | 535.7 x 133.9 um, 4.000:1 | place-02 |
-| SLVT share | at most 25% of cells | 0.0% | place-02 |
-| Routing layers | M1 to M7, M8 and M9 for power | grid on M1 to M9; no signal routing yet | place-02 |
+| Core clock, setup at SS, func | 889 ps, slack >= 0 | WNS -0.4 ps, TNS -0.4 ps after placement, ideal clocks; no clock tree yet | place-04 |
+| Hold at SS and FF | slack >= 0 | -2.4 ps at SS after placement, ideal clocks; FF not run | place-04 |
+| Port budgets | DMA 311 ps, ATS 445 ps, AXI 890 ps | in the SDC from the mean clock arrival; `sdc` passes in `signoff --early`, slack at the ports not judged yet | place-02 |
+| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | make bench and `scripts/hit_latency.py`, commit 571870d and later |
+| Hit latency, netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on the placed netlist of place-02; final netlist not run | doc/own_checks.rst |
+| Sustained hits | at least 3 a clock | 3259 per 1000 clocks | make bench, commit 571870d and later |
+| Cells | about 50,000 (estimate) | 115,079 after synthesis, `TRACKER_ENTRIES` = 16 | place-04 |
+| Utilization | 47% at the start | 46.8% after synthesis, 51.0% placed | place-04 |
+| Outline | 4:1 | 547.6 x 136.9 um, 4.000:1 | place-04 |
+| SLVT share | at most 25% of cells | 0.4% (472 cells) | place-04 |
+| Routing layers | M1 to M7, M8 and M9 for power | grid on M1 to M9; no signal routing yet | place-04 |
 | Static IR drop | within 3% per rail | not run | none |
 | DRC and LVS | no error | not run | none |
-| Coverage | 90% lines and branches | 98.1% lines, 98.3% branches | make ci on a clean clone of a993eb1 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | make ci on a clean clone of a993eb1 |
+| Coverage | 90% lines and branches | 98.1% lines, 98.1% branches | CI rehearsal on a clean clone of 106e6fc |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, see `signoff/pending`), 16 of 20 | CI rehearsal on a clean clone of 106e6fc |
+| Unknown outputs after reset | none | none on the RTL; final netlist not run | `make checks-rtl` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
 ## Layout of the repository
@@ -56,7 +59,8 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | `model/` | Python reference model and case generator; Murphi protocol models in `model/murphi/` |
 | `tests/cases/` | directed cases written by `model/make_cases.py` |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | synthesis, floorplan, scan, power grid and placement scripts, and the floorplan check |
+| `flow/` | synthesis, floorplan, scan, power grid, placement, clock tree, routing, finishing and view scripts, and the floorplan check |
+| `scripts/` | the project's own checks: scan flush, four-state reset, hit latency and the implementation report |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, microarchitecture, verification, implementation, review table and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -75,12 +79,15 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: everything below that CI runs, with a tally line at the end |
+| `make lint` | Verilator lint of the RTL, stopping on every warning but unused bits |
 | `make bench` | `signoff run --only lock,design,bench`: design rules and all bench runs on the RTL |
 | `make mutants` | the sign-off mutant check |
 | `make place` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make model` | both Murphi models (outside CI, about 90 s) |
+| `make checks-rtl` | the four-state reset check and the hit latency report on the RTL |
+| `make signoff` | clock tree, routing, GDS and views, then `signoff run` and the project's own checks (outside CI, hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The test command is `make ci` (run by `.ci/run`). It took 40 to 56 minutes on
