@@ -18,10 +18,11 @@ place-01  771dbe9   placement   -2,578       -4,531,353     -1.3       n/a      
 place-02  db1f12a   placement   -807         -1,824,839     -1.4       n/a       n/a    102,778         51.7%
 place-03  286230c   placement   -228         -343,879       -2.1       n/a       n/a    120,080         51.4%
 place-04  571870d   placement   -0.4         -0.4           -2.4       n/a       n/a    115,079         51.0%
+place-05  106e6fc   placement   +0.2         0.0            -2.4       n/a       n/a    115,152         51.0%
 ========  ========  ==========  ===========  =============  =========  ========  =====  ==============  =============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
 tracker entries), ``place-02.rst`` (16 tracker entries and the first cuts
 of the miss-engine paths) ``place-03.rst`` (timing cuts across the
-units and setup repair in the place stage) and ``place-04.rst`` (LVT mapping
-with SLVT swaps in repair).
+units and setup repair in the place stage) ``place-04.rst`` (LVT mapping
+with SLVT swaps in repair) and ``place-05.rst`` (the CI run on a clean clone).

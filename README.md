@@ -13,7 +13,7 @@ at 1.125 GHz (889 ps).
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows run place-04 (runs/place-04.rst) after detailed placement:
+The picture shows run place-05 (runs/place-05.rst) after detailed placement:
 the 16 bank macros along the north edge, the miss-queue register files and the
 governor SRAM at the centre, and the DMA ports along the south edge.
 
@@ -32,17 +32,17 @@ Timing figures rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 889 ps, slack >= 0 | WNS -0.4 ps, TNS -0.4 ps after placement, ideal clocks; no clock tree yet | place-04 |
-| Hold at SS and FF | slack >= 0 | -2.4 ps at SS after placement, ideal clocks; FF not run | place-04 |
+| Core clock, setup at SS, func | 889 ps, slack >= 0 | WNS +0.2 ps, TNS 0 after placement, ideal clocks; no routed database yet | place-05 |
+| Hold at SS and FF | slack >= 0 | -2.4 ps at SS after placement, ideal clocks; FF not run | place-05 |
 | Port budgets | DMA 311 ps, ATS 445 ps, AXI 890 ps | in the SDC from the mean clock arrival; `sdc` passes in `signoff --early`, slack at the ports not judged yet | place-02 |
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | make bench and `scripts/hit_latency.py`, commit 571870d and later |
 | Hit latency, netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on the placed netlist of place-02; final netlist not run | doc/own_checks.rst |
 | Sustained hits | at least 3 a clock | 3259 per 1000 clocks | make bench, commit 571870d and later |
-| Cells | about 50,000 (estimate) | 115,079 after synthesis, `TRACKER_ENTRIES` = 16 | place-04 |
-| Utilization | 47% at the start | 46.8% after synthesis, 51.0% placed | place-04 |
-| Outline | 4:1 | 547.6 x 136.9 um, 4.000:1 | place-04 |
-| SLVT share | at most 25% of cells | 0.4% (472 cells) | place-04 |
-| Routing layers | M1 to M7, M8 and M9 for power | grid on M1 to M9; no signal routing yet | place-04 |
+| Cells | about 50,000 (estimate) | 115,152 after synthesis, `TRACKER_ENTRIES` = 16 | place-05 |
+| Utilization | 47% at the start | 46.8% after synthesis, 51.0% placed | place-05 |
+| Outline | 4:1 | 547.6 x 136.9 um, 4.000:1 | place-05 |
+| SLVT share | at most 25% of cells | 0.7% (872 cells) | place-05 |
+| Routing layers | M1 to M7, M8 and M9 for power | grid on M1 to M9; no signal routing yet | place-05 |
 | Static IR drop | within 3% per rail | not run | none |
 | DRC and LVS | no error | not run | none |
 | Coverage | 90% lines and branches | 98.1% lines, 98.1% branches | CI rehearsal on a clean clone of 106e6fc |
@@ -90,6 +90,7 @@ package `rumur`.
 | `make signoff` | clock tree, routing, GDS and views, then `signoff run` and the project's own checks (outside CI, hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-The test command is `make ci` (run by `.ci/run`). It took 40 to 56 minutes on
-8 threads in two runs on a clean clone, 31 to 44 of them in placement, and ends with a line that counts the
+The test command is `make ci` (run by `.ci/run`). On a clean clone of 106e6fc
+with 8 threads it took 64 minutes, 51 of them in placement, and ended with
+`ci: 8 passed, 0 failed` (run place-05). The last line of its output counts the
 passed and failed steps.
