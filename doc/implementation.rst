@@ -456,7 +456,8 @@ slow but harmless at the 10 ns shift period.
 Runs 3 and 4 are recorded in ``runs/place-03.rst`` and
 ``runs/place-04.rst``. They took the RTL with the timing cuts through the
 same stages with setup repair in ``place``. Mapped to LVT and RVT, run 3
-reached -228 ps. Mapped to LVT, run 4 reached -0.4 ps with 0.4% SLVT.
+reached -228 ps. Mapped to LVT, run 4 reached -0.4 ps with 0.4% SLVT, and run 5, the CI run
+on a clean clone (``runs/place-05.rst``), +0.2 ps with 0.7% SLVT.
 
 9.1 Checks seen to fail
 -----------------------
