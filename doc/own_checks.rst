@@ -308,8 +308,15 @@ the multiplexer that ``read_slang`` builds from the if-chain passes that
 unknown. The decision is now cleared while ``m2_valid`` is low. With these
 changes ``make -f scripts/checks.mk checks-rtl`` passes both checks on the
 RTL (33 of 33 outputs known). The scan stitch now ends every chain on a
-register with a synchronous reset; that has not yet been checked on a
-netlist.
+register with a synchronous reset.
+
+``make -f scripts/checks.mk checks-placed`` was then run on the placed
+database of run place-05 (RTL 106e6fc, CI on a clean clone) with
+``CHECKS_DEV=build/checks_p05``. The flush passed on all 16 chains (chains 0
+to 14 of 1,674 or 1,675 flops on ``clk``, chain 15 of 97 on ``clk_axi``), the
+reset check found all 33 control outputs known in every cycle, and the
+latency run gave 7 clocks on every bank. The implementation report failed on
+the clock figures, because that database has no clock tree.
 
 The implementation figures of the placed database show only that the script
 runs, since there is no clock tree. To try the tree figures and the

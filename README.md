@@ -36,7 +36,7 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | Hold at SS and FF | slack >= 0 | -2.4 ps at SS after placement, ideal clocks; FF not run | place-05 |
 | Port budgets | DMA 311 ps, ATS 445 ps, AXI 890 ps | in the SDC from the mean clock arrival; `sdc` passes in `signoff --early`, slack at the ports not judged yet | place-02 |
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | make bench and `scripts/hit_latency.py`, commit 571870d and later |
-| Hit latency, netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on the placed netlist of place-02; final netlist not run | doc/own_checks.rst |
+| Hit latency, netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on the placed netlist; final netlist not run | place-05, `make -f scripts/checks.mk checks-placed` |
 | Sustained hits | at least 3 a clock | 3259 per 1000 clocks | make bench, commit 571870d and later |
 | Cells | about 50,000 (estimate) | 115,152 after synthesis, `TRACKER_ENTRIES` = 16 | place-05 |
 | Utilization | 47% at the start | 46.8% after synthesis, 51.0% placed | place-05 |
@@ -47,7 +47,7 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | DRC and LVS | no error | not run | none |
 | Coverage | 90% lines and branches | 98.1% lines, 98.1% branches | CI rehearsal on a clean clone of 106e6fc |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, see `signoff/pending`), 16 of 20 | CI rehearsal on a clean clone of 106e6fc |
-| Unknown outputs after reset | none | none on the RTL; final netlist not run | `make checks-rtl` |
+| Unknown outputs after reset | none | none on the RTL and on the placed netlist; final netlist not run | `make checks-rtl`; place-05 with `checks-placed` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
 ## Layout of the repository
