@@ -1,0 +1,153 @@
+# ============================================================================
+# route.tcl  Global routing, repair, antennas and detailed routing
+# ============================================================================
+source flow/kit.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+read_db $::env(BUILD)/cts.odb
+read_corner_liberty
+set ::clock_tree_built 1
+read_constraints func
+
+set reports $::env(REPORTS)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Signals and clocks stay on M2 to M7. M1 holds the cell pins and the rails,
+# and M8 and M9 carry the supply. M2 shares its tracks with the row rails and
+# takes most pin escapes, so it keeps the most room for the detailed router.
+# Over the macros only M6 runs east to west, since the macros block M1 to M3
+# and their supply bars cover M4, so M6 keeps its full capacity: the traffic
+# between the western banks and the miss engine crosses there.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.20
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/route_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/route_before_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# scan_en is freed while the design is repaired, as in placement and the
+# tree, and held low again for the reports. The HB delay cells serve hold
+# repair alone, as in the tree stage.
+set setup_passes {}
+if {$::env(SETUP_REPAIR_PASSES) ne ""} {
+    set setup_passes [list -max_passes $::env(SETUP_REPAIR_PASSES)]
+}
+unset_case_analysis [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+if {$::env(SETUP_REPAIR_PASSES) ne "0"} {
+    repair_timing -setup -repair_tns 100 {*}$setup_passes
+}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use {HB*xp67_ASAP7_75t_*}
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# both checks must find nothing. repair_antennas runs only on a finding, and a
+# finding that it leaves stops the stage.
+set violations [check_antennas -report_file $reports/antenna_global.rpt]
+if {$violations} {
+    repair_antennas -iterations 5
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    set violations [check_antennas -report_file $reports/antenna_global.rpt]
+    if {$violations} {
+        error "route: $violations nets break antenna rules after global routing"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set global_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set global_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+set violations [check_antennas -report_file $reports/antenna_detailed.rpt]
+if {$violations} {
+    error "route: $violations nets break antenna rules after detailed routing"
+}
+if {![design_is_routed]} {
+    error "route: nets are left unrouted"
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(BUILD)/route.odb
+
+# ----------------------------------------------------------------------------
+# Reports with extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD)/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/route.spef
+}
+
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set handle [open $reports/route_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+}
+set handle [open $reports/congestion.rpt]
+set congested [regexp -all -line {\S} [read $handle]]
+close $handle
+
+set summary [open $reports/route_summary.txt w]
+puts $summary "# generated by flow/route.tcl"
+puts $summary "routing"
+puts $summary [format "  %-34s %10d" "congestion report lines" $congested]
+puts $summary [format "  %-34s %10d" "detailed route violations" $markers]
+puts $summary [format "  %-34s %10d" "antenna violations" $violations]
+puts $summary ""
+puts $summary "timing (func, propagated clocks)"
+puts $summary [format "  %-34s %10.1f ps" "setup slack, global route" $global_setup]
+puts $summary [format "  %-34s %10.1f ps" "hold slack, global route" $global_hold]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "  %-34s %10.1f ps" "setup slack, extracted, $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "  %-34s %10.1f ps" "hold slack, extracted, $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $summary [format "  %-34s %10.1f ps" "total negative slack, extracted" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/route_hold.rpt
