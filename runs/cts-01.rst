@@ -62,5 +62,29 @@ data inputs keep the worst hold slack, since the macros need 50 ps of hold.
 
 Clock gates must be placed and clocked near their registers, or their enables
 must be registered earlier. Scan stitching should order each chain by clock
-leaf so that neighbouring flops share a leaf. Routing of this database
-followed in the same back-end run.
+leaf so that neighbouring flops share a leaf, which removes most of the hold
+buffers.
+
+5 Routing attempt
+=================
+
+``flow/route.tcl`` then ran on ``cts.odb`` with 6 threads. Pin access took 7
+minutes. Global routing on M2 to M7 found overflow after its first pass and
+ran its 50 extra iterations in about 60 minutes without removing it, then
+began to drop the non-default rules of clock nets:
+
+.. code-block:: text
+
+    M2  Horizontal  2025320  966177  52.30%
+    M3  Vertical    2664009 1648702  38.11%
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net:
+        clknet_0_miss_queue.g_descriptor[107].next_register.clock_gate.gated_clk
+
+The run was stopped there, 79 minutes after it started, without a congestion
+report. No routed database, GDS or sign-off run exists. The 18,605 hold
+buffers added 4.9% of cell area and their nets on top of a placement at 51%
+utilization, and M2 keeps under half of its tracks. The next attempt must cut
+the hold buffers (chain order by clock leaf, SRAM hold from the tree) and
+read the congestion map at the first global-route pass, before any extra
+iterations.

@@ -19,10 +19,14 @@ place-02  db1f12a   placement   -807         -1,824,839     -1.4       n/a      
 place-03  286230c   placement   -228         -343,879       -2.1       n/a       n/a    120,080         51.4%
 place-04  571870d   placement   -0.4         -0.4           -2.4       n/a       n/a    115,079         51.0%
 place-05  106e6fc   placement   +0.2         0.0            -2.4       n/a       n/a    115,152         51.0%
+cts-01    571870d   clock tree  -231         -166,450       -67.1 FF   not done  n/a    115,079         n/a
 ========  ========  ==========  ===========  =============  =========  ========  =====  ==============  =============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
-tracker entries), ``place-02.rst`` (16 tracker entries and the first cuts
-of the miss-engine paths) ``place-03.rst`` (timing cuts across the
-units and setup repair in the place stage) ``place-04.rst`` (LVT mapping
-with SLVT swaps in repair) and ``place-05.rst`` (the CI run on a clean clone).
+tracker entries), ``place-02.rst`` (16 tracker entries and the first cuts of
+the miss-engine paths), ``place-03.rst`` (timing cuts across the units and
+setup repair in the place stage), ``place-04.rst`` (LVT mapping with SLVT
+swaps in repair), ``place-05.rst`` (the CI run on a clean clone) and
+``cts-01.rst`` (first clock tree on place-04, with propagated clocks and the
+hold slack of the fast corner, and a global routing attempt that did not
+converge).

@@ -21,8 +21,9 @@ governor SRAM at the centre, and the DMA ports along the south edge.
 
 The design is not signed off. The RTL, testbench, protocol models and the
 flow through placement exist, and placement meets the core clock at the slow
-corner with ideal clocks. Clock-tree, routing, finishing and GDS scripts are
-being brought up on the placed database; no routed database, GDS or full
+corner with ideal clocks. The first clock tree (run cts-01) left setup at
+-231 ps on clock-gate enables and needed 18,605 hold buffers, and global
+routing of that database did not converge. No routed database, GDS or full
 sign-off run exists yet. Open items are listed in `signoff/pending`.
 
 ## Targets and measured results
