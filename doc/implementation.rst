@@ -496,3 +496,224 @@ The flow ends at detailed placement. The clock tree, routing, hold repair,
 the fast corner and the ``shift`` mode are not checked by the flow itself.
 Every timing figure above rests on the typical-only macro views and is an
 estimate.
+
+10 Clock tree, routing and hand-off
+===================================
+
+The stages after placement are targets of ``flow/Makefile`` too. They read
+the slow and the fast corner in one OpenROAD session (``flow/corners.tcl``),
+the slow one from the run-time Liberty copies and the fast one from the
+kit's FF Liberty, with the macros' typical views at both. The stages are
+given below.
+
+==========  ======================  ==============================  ==========================================
+Target      Script                  Output                          Reports
+==========  ======================  ==============================  ==========================================
+``cts``     ``flow/cts.tcl``        ``cts.odb``                     ``cts_summary.txt``, ``cts_clocks.txt``,
+                                                                    ``cts_paths.rpt``, ``cts_hold.rpt``
+``route``   ``flow/route.tcl``      ``route.odb``                   ``route_summary.txt``, ``congestion.rpt``,
+                                                                    ``route_drc.rpt``, ``antenna_*.rpt``
+``finish``  ``flow/finish.tcl``     ``final.odb``, ``final.def``,   ``final_summary.txt``, ``final_clocks.txt``,
+                                    ``final.v``, ``final_slow``     ``final_paths.rpt``, ``final_hold.rpt``,
+                                    and ``final_fast.spef``         ``final_electrical.rpt``
+``gds``     ``flow/gds.py``         ``final.gds``                   ``gds.log``
+``views``   ``flow/views.tcl``      ``views/``                      ``views.log``
+==========  ======================  ==============================  ==========================================
+
+``make -f flow/Makefile signoff-flow`` builds everything through the GDS and
+the views. Each stage keeps its stamp as the earlier ones do, and its log
+ends with its run time and peak memory.
+
+10.1 Clock distribution
+-----------------------
+
+``clk`` enters on M4 at the west edge, 48 um above the die's south edge. A
+trunk of BUFx16f cells carries it east along the row just under the lowest
+macro keep-out, one cell every 90 um, and then north to the root buffer at
+the centre of the die (267.84, 66.96 um), in the miss-engine slice below the
+register files. On M5 a 90 um wire adds about 13 ps of its own delay at 19
+ohm/um and 0.17 fF/um, near the BUFx16f stage delay, which puts the spacing
+near the optimum of a repeated line. The trunk has four stages, the root
+included. The tree below the root is built by ``clock_tree_synthesis`` with
+BUFx12 cells, a BUFx16f at each root and sink clustering, and the clock
+wires are estimated on M5. Every clock gate gets a subtree of its own, and
+the tool's latency balancer delays the faster subtrees to the slowest.
+
+The SRAM clock pins are taken off ``clk`` before the tree, because the tool
+would give the macros a tree of their own, clocked ahead of the registers.
+Afterwards each pin is hung on the nearest leaf net that drives scan flops
+only and has no clock gate above it.
+
+The registers behind the ``dmaP_req_*`` inputs and ahead of the
+``dmaP_rsp_*`` outputs of all four ports, and the clock gates of those that
+are gated, hang on one branch buffer (``dma_clock_branch``) placed at their
+centroid. The tree tool builds the branch as one subtree across the south
+band. The branch is then delayed by a chain of BUFx2 cells until its mean
+arrival is nearest the mean of the other ``clk`` registers at both corners.
+
+The trims that follow work on the measured arrival at every register clock
+pin, at the slow and the fast corner, in the order below.
+
+======================  ================================================================
+Step                    Rule
+======================  ================================================================
+DMA branch delay        BUFx2 chain ahead of the branch buffer, sized from a measured
+                        8-stage probe, then corrected from a second measurement
+leaf delay              a BUFx12 stage between a leaf buffer and its registers where
+                        the leaf is more than 15 ps early at both corners, in up to
+                        three rounds
+port registers          a register at a port more than 30 ps from the mean at either
+                        corner moves to a leaf within 40 um, under the same gate, that
+                        arrives nearer the mean (at most four moves to one leaf, none
+                        to a leaf of 20 loads or more)
+``clk_axi`` delay       BUFx2 chain at the ``clk_axi`` root, sized as for the DMA
+                        branch against the mean of ``clk``
+======================  ================================================================
+
+A leaf's offset from the mean is nearly the same at both corners (a
+correlation of 0.91 over the 2,793 leaves of the development run), so one
+stage corrects both. The port skew limit is 5% of the period or 30 ps,
+whichever is larger, from the mean arrival of the clock's registers at every
+corner: 44.45 ps for ``clk`` and 88.9 ps for ``clk_axi``. The 30 ps target of
+the trims leaves 14 ps for the change from estimated to routed wires.
+
+``clk_axi`` has a tree of its own at the west end, 97 registers under about
+90 ps at the slow corner before its delay chain. A BUFx2 chain scales from
+the fast to the slow corner by 1.8, where the ``clk`` tree, with more of its
+delay in wire, scales by 1.6, so the chain is sized to split the difference
+between the corners.
+
+10.2 Repair after the tree
+--------------------------
+
+Once the tree is built, ``constraints/func.sdc`` is read again with
+``::clock_tree_built`` set to 1, so that the clocks are propagated and the
+port budgets count from the mean register arrival. ``scan_en`` is freed
+while timing is repaired, as in placement, so that the shift paths get hold
+buffers. Setup is repaired first at the slow corner, then hold at both
+corners with a margin of 5 ps (``HOLD_MARGIN``), for the 4 to 6 ps by which
+hold inside a block reads worse in flat timing of its parent. The HB delay
+cells, barred with the other slim cells, are freed for hold repair alone,
+where they give the most delay for their area. ``SETUP_REPAIR_PASSES``
+bounds setup repair by passes, and 0 skips it. It is empty by default, which
+is full repair, and is meant for development on a database far from
+closure.
+
+10.3 Routing
+------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 holds the cell pins and
+the rails, and M8 and M9 carry the supply. The global router's capacity is
+derated per layer as given below.
+
+=====  ==========  ===============================================================
+Layer  Derating    Reason
+=====  ==========  ===============================================================
+M2     0.35        shares its tracks with the row rails and takes most pin escapes
+M3     0.25        the remaining pin escapes
+M4     0.15        horizontal, blocked over the macros by their supply bars
+M5     0.20        vertical, M5 straps every 5.4 um
+M6     0.00        the only horizontal layer over the macros
+M7     0.20        vertical, sparse straps
+=====  ==========  ===============================================================
+
+The macros block M1 to M3 and their supply bars cover M4, so the east to
+west traffic between the western banks and the miss engine can cross over
+the bank macros on M6 alone. With 0.2 on every layer above M3, global
+routing of the development database left 80 overflows at the lower east
+corner of bank 3's data macro after ten rip-up rounds. With M6 at full
+capacity it converged with none.
+
+After global routing, slew, capacitance and fanout are repaired, then setup
+and hold as in 10.2, each followed by legalization and incremental global
+routing. The ASAP7 technology LEF has no antenna rules and the library no
+diode cell, so ``check_antennas`` must find nothing after global and after
+detailed routing. ``repair_antennas`` runs only on a finding, and a finding
+that remains stops the stage, as does any overflow, since ``global_route``
+runs without ``-allow_congestion``. Detailed routing runs on ``NUM_THREADS``
+threads. The database is written before extraction, which drops the
+router's patches. The report then reads the setup and hold slack on the
+extracted parasitics at both corners.
+
+10.4 Fill, final database and parasitics
+----------------------------------------
+
+``finish`` fills every gap in the rows with FILLER_ASAP7_75t_R and
+FILLERxp5_ASAP7_75t_R. Decap cells are not used after routing, since they
+can break the spacing to routed wires. The stage then checks the placement,
+the supply pins, that the rows hold no empty site, that every net is routed,
+and the grid of VDD and VSS (with the M8 and M9 resistance of section 5).
+It writes ``final.odb`` and ``final.def`` before extraction, and
+``final.v`` without the fill and tap cells. The kit has one set of
+extraction rules (``rcx_patterns.rules``), so ``final_slow.spef`` and
+``final_fast.spef`` hold the same parasitics.
+
+10.5 GDS
+--------
+
+``flow/gds.py`` streams ``final.def`` with KLayout through the platform's
+technology file and its LEF/DEF layer map. The LEF files are named with
+absolute paths, because the technology file counts its own from the DEF's
+folder and a via lost that way is only a warning. The cells built from LEF
+are emptied and filled from the kit's cell GDS of each threshold voltage in
+``FLOW_VTS``. The kit ships no layout for its SRAM and register file
+abstracts, so those four cells stay empty, as black boxes. Any other cell
+without a layout, an orphan cell or a layout without a via stops the stage.
+The database unit is 0.25 nm, that of the kit's cell GDS.
+
+10.6 Hand-off views
+-------------------
+
+``make -f flow/Makefile views`` writes the files below into
+``build/flow/views/``, each timing view in an OpenROAD session of its own
+corner, so that neither corner's delays leak into the other's model.
+
+==========================  ======================================================
+File                        Content
+==========================  ======================================================
+``johnstone_iotlb.lef``     abstract, occupied layers blocked in full
+``johnstone_iotlb_slow.lib``  timing model at SS, 0.63 V, 100 C
+``johnstone_iotlb_fast.lib``  timing model at FF
+``johnstone_iotlb.v``       final netlist, fill and taps aside
+``johnstone_iotlb_*.spef``  extracted parasitics of each corner
+``johnstone_iotlb_func.sdc``  ``func`` constraints as read after the tree
+==========================  ======================================================
+
+The timing models and the SDC are written from ``constraints/func.sdc`` read
+with ``set_driving_cell`` turned off, because a driving cell on the clock
+port is counted into every arc of a timing model. The ``shift`` mode is
+handed off as ``constraints/shift.sdc``.
+
+10.7 Supply feed
+----------------
+
+The block is fed from a bump array above it, for the static IR drop check of
+sign-off (``[power]`` of ``signoff/johnstone_iotlb.toml``). The array is
+given below.
+
+====================  ==========================================================
+Item                  Value
+====================  ==========================================================
+pitch along length    43.2 um (two M9 strap pitches)
+pitch across          44.64 um (a third of the die height)
+bump sites            13 columns by 3 rows, VDD and VSS alternating, 20 VDD
+                      and 19 VSS
+bump centres          x = 11.76 + 43.2 j, y = 22.32 + 44.64 r, VDD where j + r
+                      is even
+pad                   16 um, on the M9 strap of its own net under it
+source points         three a pad on that strap, 6 um apart
+====================  ==========================================================
+
+The M9 straps run north to south in VSS and VDD pairs every 21.6 um, so
+each pad lands on one strap of its net, and the straps between are fed
+through M8.
+
+
+10.8 State of the stages
+------------------------
+
+``cts`` has run once on the final flow settings (``runs/cts-01.rst``) with
+setup repair skipped. ``route`` has run only up to global routing on that
+database, which kept overflow and was stopped, so ``finish``, ``gds`` and
+``views`` have not produced a result on the design yet, and the figures of
+sections 10.3 to 10.6 are not measured on it.
