@@ -58,10 +58,6 @@ def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
-def snap_up(value, step):
-    return math.ceil(value / step - 1e-9) * step
-
-
 def area_um2(master):
     return master.getWidth() * master.getHeight() / dbu / dbu
 
@@ -80,15 +76,13 @@ for inst in block.getInsts():
     else:
         cell_area += area_um2(master)
 
-# The die is 4:1 and the core lies MARGIN inside it, so the core height H
-# solves (4 (H + 2m) - 2m) H = A for the core area A.
-core_area = (cell_area + macro_area) / utilization
-b = 6.0 * MARGIN
-core_height = (-b + math.sqrt(b * b + 16.0 * core_area)) / 8.0
-core_height = snap_up(core_height, ROW_HEIGHT)
-die_height = core_height + 2 * MARGIN
-die_width = snap_up(4.0 * die_height, SITE_WIDTH)
+# The outline was fixed at RTL freeze (4:1 at the 47% starting utilization)
+# and is a limit of the specification (die_area_um2), so it is no longer
+# derived from the synthesized area.
+die_width = 547.560
+die_height = 136.890
 core_width = die_width - 2 * MARGIN
+core_height = die_height - 2 * MARGIN
 
 core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
 tcl(

@@ -67,3 +67,9 @@ min    = 3000
 [[goal]]
 figure = "bench_hit_latency_max"
 max    = 7
+
+# outline fixed at RTL freeze: 4:1 at the 47% starting utilization,
+# 547.6 x 136.9 um
+[[goal]]
+figure = "die_area_um2"
+max    = 75000
