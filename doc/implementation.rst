@@ -621,12 +621,23 @@ built. It walks the tree depth first from ``clk``, children west to east,
 and lists the scan flops as the walk reaches them, so that neighbours share
 a leaf or the nearest branch point. The clk flops of chains 0 to 14 are cut
 into fifteen runs of equal length in that order, and the flops of one leaf
-are visited in a nearest-neighbour tour. Each chain ends, as before, on a
-register with a synchronous reset that is not a synchronizer's first stage:
-the register of that kind nearest the run's end in tree order. Chain 15 keeps the
-``clk_axi`` flops. The chains keep their ports, and a buffer left without a
-load goes. ``scan_restitch.txt`` counts the links between different leaves
-and the chain length before and after.
+are visited in a nearest-neighbour tour. Chain 15 keeps the ``clk_axi``
+flops. The chains keep their ports, and a buffer left without a load goes.
+
+The last flop of a chain drives ``scan_out``, so it is the flop nearest the
+end of its run in tree order whose next state is fixed by the synchronized
+reset alone. With the reset pin and ``scan_en`` low, the Liberty functions of
+its data cone must give a constant while every input, macro and register is
+unknown but the reset registers of its own clock (the synchronizer's output
+and the registers it feeds through buffers and inverters), within 8 ``clk``
+or 4 ``clk_axi`` edges, with any clock gate in its path held open and with
+no reset pin, synchronizer first stage or register of the other clock in the
+cone. The Yosys name of a synchronous clear is not used, because Yosys also
+gives it to clears that come from data. The flops other than the ends are
+cut into the runs, so chain lengths differ by one flop at most.
+``scan_restitch.txt`` lists each end with its reset registers and clearing
+edge, and counts the links between different leaves and the chain length
+before and after.
 
 ``cts.tcl`` first runs ``repair_design`` for the new scan nets, some of
 them long. Once the tree is built, ``constraints/func.sdc`` is read again with

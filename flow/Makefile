@@ -125,7 +125,7 @@ tree: place
 	@sed -n '/^clock structure/,$$p' $(REPORTS)/tree_summary.txt
 
 restitch: tree
-	@$(STAGE) --inputs $(BUILD_DIR)/tree.odb flow/restitch.py \
+	@$(STAGE) --inputs $(BUILD_DIR)/tree.odb flow/restitch.py $(wildcard $(KIT_DIR)/asap7sc7p5t_*.lib) \
 	    --outputs $(BUILD_DIR)/restitched.odb -- \
 	    $(ODB_PYTHON) flow/restitch.py $(BUILD_DIR)/tree.odb $(BUILD_DIR)/restitched.odb
 	@cat $(REPORTS)/scan_restitch.txt

@@ -4,7 +4,7 @@
 # Reads the database after flow/tree.tcl and writes it with each chain in a
 # new order. The fifteen clk chains share all clk flops anew in the order of
 # the tree, in runs of equal length; the clk_axi chain keeps its flops. Each
-# chain keeps its ports and the end rule of flow/scan.py stitch.
+# chain keeps its ports.
 #
 # Stitched by location alone, neighbouring flops of a chain often hang on
 # different leaves of the tree, and each such link from one flop's QN to the
@@ -13,7 +13,14 @@
 # depth-first walk of the clock tree reaches them, so that neighbours share a
 # leaf or the nearest branch point, and the flops of one leaf in a
 # nearest-neighbour tour from where the chain enters it.
+#
+# The last flop of a chain drives scan_out, so it must hold a known value
+# after reset. Its name says nothing of that: Yosys names a register _SDFF*
+# for any constant clear, also one that comes from data. The end is judged
+# on the cells instead, from the Liberty functions of the kit.
+import glob
 import os
+import re
 import sys
 
 import odb
@@ -31,6 +38,12 @@ dbu = block.getDbUnitsPerMicron()
 
 CORE_CHAINS = 15
 ASYNC_PORTS = ("rst_n", "rst_axi_n")
+CLOCK_PORTS = {"rst_n": "clk", "rst_axi_n": "clk_axi"}
+FUNCTIONAL_PORTS = {"scan_en": 0}
+
+# Shortest reset of each domain, in its own clock edges (interface
+# specification, section 6)
+RESET_EDGES = {"clk": 8, "clk_axi": 4}
 
 
 def fail(message):
@@ -208,6 +221,368 @@ def wire(chain):
     return sum(abs(location(a)[0] - location(b)[0]) + abs(location(a)[1] - location(b)[1]) for a, b in zip(chain, chain[1:]))
 
 
+# ----------------------------------------------------------------------------
+# Cell functions of the kit
+# ----------------------------------------------------------------------------
+def parse_function(text):
+    """A Liberty function as nested tuples: ("pin", name), ("value", v),
+    ("not", a), ("and", a, b), ("xor", a, b), ("or", a, b)."""
+    tokens = re.findall(r"\w+|\S", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "!":
+            node = ("not", primary())
+        elif token == "(":
+            node = either()
+            if peek() != ")":
+                raise ValueError(text)
+            take()
+        elif token in ("0", "1"):
+            node = ("value", int(token))
+        elif token is not None and re.fullmatch(r"[A-Za-z_]\w*", token):
+            node = ("pin", token)
+        else:
+            raise ValueError(text)
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    # A space between two terms is an AND in Liberty.
+    def product():
+        node = exclusive()
+        while peek() is not None and (peek() in ("*", "&", "(", "!") or re.fullmatch(r"\w+", peek())):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def either():
+        node = product()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, product())
+        return node
+
+    tree = either()
+    if peek() is not None:
+        raise ValueError(text)
+    return tree
+
+
+def pins(tree):
+    if tree[0] == "pin":
+        return {tree[1]}
+    if tree[0] == "value":
+        return set()
+    return set().union(*(pins(node) for node in tree[1:]))
+
+
+def evaluate(tree, values):
+    """Three-valued result: 0, 1, or None for unknown."""
+    kind = tree[0]
+    if kind == "pin":
+        return values.get(tree[1])
+    if kind == "value":
+        return tree[1]
+    if kind == "not":
+        value = evaluate(tree[1], values)
+        return None if value is None else 1 - value
+    left = evaluate(tree[1], values)
+    right = evaluate(tree[2], values)
+    if kind == "and":
+        if left == 0 or right == 0:
+            return 0
+        return 1 if left == 1 and right == 1 else None
+    if kind == "or":
+        if left == 1 or right == 1:
+            return 1
+        return 0 if left == 0 and right == 0 else None
+    return None if left is None or right is None else left ^ right
+
+
+def read_liberty():
+    kit = os.environ.get("KIT_DIR", "")
+    paths = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*.lib")))
+    if not paths:
+        fail(f"no kit Liberty in KIT_DIR ({kit or 'not set'})")
+    cells = {}
+    for path in paths:
+        cell = name = pin = None
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(r'\s*(cell|pin|ff|latch)\s*\(\s*"?(\w+)', line)
+                if found:
+                    kind, label = found.groups()
+                    if kind == "cell":
+                        name = label
+                        cell = cells.setdefault(name, {"functions": {}, "state": None, "next_state": None, "gate": False})
+                    elif kind == "pin":
+                        pin = label
+                    elif cell is not None:
+                        cell["state"] = label
+                    continue
+                if cell is None:
+                    continue
+                found = re.match(r'\s*(function|next_state)\s*:\s*"([^"]*)"', line)
+                if found:
+                    kind, expression = found.groups()
+                    try:
+                        tree = parse_function(expression)
+                    except ValueError:
+                        fail(f"{os.path.basename(path)}: {name} {kind} \"{expression}\" not read")
+                    if kind == "function":
+                        cell["functions"][pin] = tree
+                    else:
+                        cell["next_state"] = tree
+                elif "clock_gating_integrated_cell" in line:
+                    cell["gate"] = True
+    return cells
+
+
+cells = read_liberty()
+
+
+def is_register(inst):
+    cell = cells.get(inst.getMaster().getName())
+    return cell is not None and cell["next_state"] is not None
+
+
+def is_gate(inst):
+    cell = cells.get(inst.getMaster().getName())
+    return cell is not None and cell["gate"]
+
+
+def logic_function(iterm):
+    """The function of a combinational output pin, or None."""
+    cell = cells.get(iterm.getInst().getMaster().getName())
+    if cell is None or cell["state"] is not None or cell["gate"]:
+        return None
+    return cell["functions"].get(iterm.getMTerm().getName())
+
+
+class Values:
+    """Three-valued net values with some nets held. Every other input port,
+    register output and macro output is unknown."""
+
+    def __init__(self, held):
+        self.held = held
+        self.known = {}
+
+    def of(self, net):
+        if net is None:
+            return None
+        stack = [net]
+        started = set()
+        while stack:
+            top = stack[-1]
+            key = top.getId()
+            if key in self.known:
+                stack.pop()
+                continue
+            if key in self.held:
+                self.known[key] = self.held[key]
+                stack.pop()
+                continue
+            found = driver(top)
+            function = logic_function(found) if isinstance(found, odb.dbITerm) else None
+            if function is None:
+                self.known[key] = None
+                stack.pop()
+                continue
+            inst = found.getInst()
+            inputs = {}
+            waiting = []
+            for name in pins(function):
+                iterm = inst.findITerm(name)
+                source = iterm.getNet() if iterm is not None else None
+                if source is None:
+                    inputs[name] = None
+                elif source.getId() in self.known:
+                    inputs[name] = self.known[source.getId()]
+                else:
+                    waiting.append(source)
+            if waiting:
+                # A net met again before its inputs are known closes a
+                # combinational loop, which is taken as unknown.
+                if key in started:
+                    self.known[key] = None
+                    stack.pop()
+                    continue
+                started.add(key)
+                stack.extend(waiting)
+                continue
+            self.known[key] = evaluate(function, inputs)
+            stack.pop()
+        return self.known[net.getId()]
+
+
+def register_outputs(inst, values, data=None):
+    """Output net values of a register after a clock edge, from its pins' values."""
+    cell = cells[inst.getMaster().getName()]
+    inputs = {name: values.of(inst.findITerm(name).getNet()) for name in pins(cell["next_state"])}
+    if data is not None:
+        inputs["D"] = data
+    state = evaluate(cell["next_state"], inputs)
+    outputs = {}
+    for name, function in cell["functions"].items():
+        iterm = inst.findITerm(name)
+        if iterm is not None and iterm.getNet() is not None:
+            outputs[iterm.getNet()] = evaluate(function, {cell["state"]: state})
+    return outputs
+
+
+clock_roots = {}
+
+
+def clock_root(inst):
+    """The clock port behind a register's clock pin and the clock gates on
+    the way; no port if any other cell stands in the path."""
+    start = inst.findITerm("CLK").getNet()
+    if start is None:
+        return None, []
+    if start.getId() in clock_roots:
+        return clock_roots[start.getId()]
+    net = start
+    gates = []
+    root = None
+    for _ in range(1000):
+        found = driver(net) if net is not None else None
+        if found is None:
+            break
+        if isinstance(found, odb.dbBTerm):
+            root = found.getName()
+            break
+        cell = found.getInst()
+        if is_gate(cell):
+            gates.append(cell)
+            net = cell.findITerm("CLK").getNet()
+            continue
+        passing = single_input(cell)
+        if passing is None:
+            break
+        net = passing.getNet()
+    clock_roots[start.getId()] = (root, gates)
+    return root, gates
+
+
+def reset_tree(functional):
+    """Registers that carry a synchronized reset while its pin is held low:
+    the synchronizer and every register of the same clock fed from it
+    through buffers and inverters alone, with depth and output values."""
+    tree = {}
+    frontier = [(port_net(port), 0, CLOCK_PORTS[port], 0) for port in ASYNC_PORTS]
+    seen = set()
+    while frontier:
+        net, value, clock, depth = frontier.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if is_register(inst):
+                if pin != "D" or inst.getName() in tree or clock_root(inst)[0] != clock:
+                    continue
+                outputs = register_outputs(inst, functional, data=value)
+                if None in outputs.values():
+                    continue
+                tree[inst.getName()] = (clock, depth + 1, {output.getId(): level for output, level in outputs.items()})
+                frontier.extend((output, level, clock, depth + 1) for output, level in outputs.items())
+            else:
+                function = logic_function(inst.getFirstOutput()) if inst.getFirstOutput() is not None else None
+                if function is None or pins(function) != {pin} or inst.getFirstOutput().getNet() is None:
+                    continue
+                frontier.append((inst.getFirstOutput().getNet(), evaluate(function, {pin: value}), clock, depth))
+    return tree
+
+
+def cone(net, values, clock, tree, first_stages):
+    """Reset registers whose held values reach a net through known nets, and
+    whether its logic cone reads a raw reset pin, a synchronizer's first stage
+    or a register of another clock."""
+    sources = set()
+    foreign = False
+    stack = [(net, True)]
+    seen = set()
+    while stack:
+        net, known = stack.pop()
+        if net is None or (net.getId(), known) in seen:
+            continue
+        seen.add((net.getId(), known))
+        known = known and values.of(net) is not None
+        found = driver(net)
+        if found is None:
+            continue
+        if isinstance(found, odb.dbBTerm):
+            foreign |= found.getName() in ASYNC_PORTS
+            continue
+        inst = found.getInst()
+        if is_register(inst):
+            name = inst.getName()
+            foreign |= name in first_stages or clock_root(inst)[0] != clock
+            if known and name in tree:
+                sources.add(name)
+            continue
+        function = logic_function(found)
+        if function is None:
+            continue
+        stack.extend((inst.findITerm(pin).getNet(), known) for pin in pins(function))
+    return sources, foreign
+
+
+def judge(inst, clock, tree, first_stages, reset, functional):
+    """Why a register may end a chain, or None. With its reset pin held low,
+    the register must be cleared by logic that reads only its own clock's
+    reset registers and constants, within the shortest reset, and every clock
+    gate on its clock path must be open."""
+    name = inst.getName()
+    if name in first_stages or name in tree or not is_register(inst):
+        return None
+    root, gates = clock_root(inst)
+    if root != clock:
+        return None
+    for gate in gates:
+        if reset.of(gate.findITerm("ENA").getNet()) != 1 and reset.of(gate.findITerm("SE").getNet()) != 1:
+            return None
+    outputs = register_outputs(inst, reset)
+    if None in outputs.values():
+        return None
+    if any(value is not None for value in register_outputs(inst, functional).values()):
+        return None
+    sources, foreign = cone(inst.findITerm("D").getNet(), reset, clock, tree, first_stages)
+    if foreign or not sources:
+        return None
+    edge = max(tree[source][1] for source in sources) + 1
+    if edge > RESET_EDGES[clock]:
+        return None
+    return {
+        "value": "".join(str(value) for value in outputs.values()),
+        "sources": sorted(plain(source) for source in sources),
+        "edge": edge,
+        "gates": len(gates),
+    }
+
+
 def restitch():
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
     first_stages = {
@@ -223,40 +598,57 @@ def restitch():
     links_before = sum(leaf(a) != leaf(b) for _, chain, _ in traced for a, b in zip(chain, chain[1:]))
     wire_before = sum(wire(chain) for _, chain, _ in traced)
 
-    # The clk chains share their flops anew: all of them in tree order, cut
-    # into fifteen runs of equal length. The clk_axi chain keeps its flops.
+    # The clk chains share their flops anew: all of them in tree order. The
+    # clk_axi chain keeps its flops.
     core = sorted((inst for _, chain, _ in traced[:CORE_CHAINS] for inst in chain),
                   key=lambda inst: (inst.getMaster().getName().startswith("SDFL"), order[inst.getName()]))
-    runs = [core[i * len(core) // CORE_CHAINS:(i + 1) * len(core) // CORE_CHAINS] for i in range(CORE_CHAINS)]
     axi = sorted(traced[CORE_CHAINS][1], key=lambda inst: order[inst.getName()])
-    runs.append(axi)
 
-    # A synchronizer's first stage may go metastable, so it never drives a
-    # scan output; each chain ends on a register with a synchronous reset
-    # (Yosys names those _SDFF*), so scan_out is known after reset. Each
-    # chain's end is the free such register nearest its run's end in tree
-    # order, wherever it lies.
-    def can_end(inst):
-        return inst.getName() not in first_stages and "_SDFF" in inst.getName()
+    # Values while each reset pin is held low in func
+    scan_enable = {port_net(port).getId(): value for port, value in FUNCTIONAL_PORTS.items()}
+    functional = Values(scan_enable)
+    tree = reset_tree(functional)
+    reset = {}
+    for clock in CLOCK_PORTS.values():
+        held = dict(scan_enable)
+        for member_clock, depth, outputs in tree.values():
+            if member_clock == clock and depth > 1:
+                held.update(outputs)
+        reset[clock] = Values(held)
 
+    # Each chain ends on the register nearest its run's end in tree order
+    # that its own domain's synchronized reset clears (see judge).
     ends = []
-    end_names = set()
-    for index, run in enumerate(runs):
-        pool = [inst for inst in (core if index < CORE_CHAINS else axi) if can_end(inst) and inst.getName() not in end_names]
-        if not pool:
-            fail(f"chain {index} has no register with a reset to end on")
-        reference = order[run[-1].getName()]
-        end = min(pool, key=lambda inst: (abs(order[inst.getName()] - reference), order[inst.getName()]))
+    chosen = set()
+    for index in range(CORE_CHAINS + 1):
+        pool, clock = (core, "clk") if index < CORE_CHAINS else (axi, "clk_axi")
+        target = (index + 1) * len(core) // CORE_CHAINS - 1 if index < CORE_CHAINS else len(axi) - 1
+        end = None
+        for position in sorted(range(len(pool)), key=lambda position: (abs(position - target), position)):
+            inst = pool[position]
+            if inst.getName() in chosen:
+                continue
+            reason = judge(inst, clock, tree, first_stages, reset[clock], functional)
+            if reason is not None:
+                end = (inst, reason, position - target)
+                break
+        if end is None:
+            fail(f"chain {index} has no register cleared by the {clock} reset to end on")
         ends.append(end)
-        end_names.add(end.getName())
+        chosen.add(end[0].getName())
+
+    # The rest is cut into fifteen runs of equal length, so that no chain is
+    # more than one flop longer than another.
+    rest = [inst for inst in core if inst.getName() not in chosen]
+    runs = [rest[i * len(rest) // CORE_CHAINS:(i + 1) * len(rest) // CORE_CHAINS] for i in range(CORE_CHAINS)]
+    runs.append([inst for inst in axi if inst.getName() not in chosen])
 
     chains = []
     links_after = 0
     wire_after = 0.0
-    for index, run in enumerate(runs):
+    for index, body in enumerate(runs):
         head_net, old_chain, tail = traced[index]
-        end = ends[index]
-        body = [inst for inst in run if inst.getName() not in end_names]
+        end = ends[index][0]
 
         # The flops of one leaf in a nearest-neighbour tour
         ordered = []
@@ -301,6 +693,19 @@ def restitch():
         report.write(f"links between different clock leaves, restitched     {links_after:10d}\n")
         report.write(f"chain length, placed order (um, Manhattan)           {wire_before:10.0f}\n")
         report.write(f"chain length, restitched (um, Manhattan)             {wire_after:10.0f}\n")
+        report.write("\nLast register of each chain, with rst_n and rst_axi_n held low and scan_en low.\n")
+        report.write("Its clear is traced through the cells to the reset registers listed, which\n")
+        report.write("carry the synchronized reset of its own clock through buffers and inverters\n")
+        report.write("alone. The clear needs no other input. Edge counts the clock edges after the\n")
+        report.write(f"reset pin falls (at most {RESET_EDGES['clk']} on clk and {RESET_EDGES['clk_axi']} on clk_axi), "
+                     "gates the clock gates\nin its clock path, each held open by the reset. Offset is its distance in\n")
+        report.write("tree order from the end of its run.\n\n")
+        width = max(len(plain(inst.getName())) for inst, _, _ in ends) + 2
+        report.write(f"{'chain':<7}{'clock':<9}{'length':>7}{'offset':>8}{'scan_out':>10}{'edge':>6}{'gates':>7}  "
+                     f"{'last register':<{width}}reset registers\n")
+        for index, ((clock, chain), (inst, reason, offset)) in enumerate(zip(chains, ends)):
+            report.write(f"{index:<7}{clock:<9}{len(chain):>7}{offset:>+8d}{reason['value']:>10}{reason['edge']:>6}"
+                         f"{reason['gates']:>7}  {plain(inst.getName()):<{width}}{' '.join(reason['sources'])}\n")
     print(f"restitch: {len(chains)} chains, leaf changes {links_before} to {links_after}, "
           f"chain length {wire_before:.0f} to {wire_after:.0f} um")
 

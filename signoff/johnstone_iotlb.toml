@@ -162,3 +162,83 @@ from   = ["rst_axi_n"]
 to     = ["axi_reset_sync.stage1"]
 modes  = ["func"]
 reason = "two-flop synchronizer on clk_axi; rst_axi_n enters its data input, so assertion and release reach the AXI slave two clk_axi edges later"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs of the final netlist
+# ----------------------------------------------------------------------------
+# axi_awaddr[1:0] and axi_araddr[1:0] are unread as well and are not listed:
+# the interface specification (section 5) answers any address outside the
+# register map with SLVERR and does not say that the low address bits are
+# ignored.
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "ats_req_data[48]", "ats_req_data[49]", "ats_req_data[50]", "ats_req_data[51]",
+    "ats_req_data[52]", "ats_req_data[53]", "ats_req_data[54]", "ats_req_data[55]",
+    "ats_req_data[56]", "ats_req_data[57]", "ats_req_data[58]", "ats_req_data[59]",
+    "ats_req_data[60]", "ats_req_data[61]", "ats_req_data[62]", "ats_req_data[63]",
+]
+reason = "reserved bits 63:48 of the ATS translation request, which are zero (johnstone_iotlb interface specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ats_req_data[46]", "ats_req_data[47]"]
+reason = "bits 5:4 of the request id (bits 47:42), which is less than TRACKER_ENTRIES = 16 and so never sets them (johnstone_iotlb interface specification, section 4.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "dma0_rsp_data[72]", "dma0_rsp_data[73]", "dma0_rsp_data[74]", "dma0_rsp_data[75]",
+    "dma0_rsp_data[76]", "dma0_rsp_data[77]", "dma0_rsp_data[78]", "dma0_rsp_data[79]",
+    "dma1_rsp_data[72]", "dma1_rsp_data[73]", "dma1_rsp_data[74]", "dma1_rsp_data[75]",
+    "dma1_rsp_data[76]", "dma1_rsp_data[77]", "dma1_rsp_data[78]", "dma1_rsp_data[79]",
+    "dma2_rsp_data[72]", "dma2_rsp_data[73]", "dma2_rsp_data[74]", "dma2_rsp_data[75]",
+    "dma2_rsp_data[76]", "dma2_rsp_data[77]", "dma2_rsp_data[78]", "dma2_rsp_data[79]",
+    "dma3_rsp_data[72]", "dma3_rsp_data[73]", "dma3_rsp_data[74]", "dma3_rsp_data[75]",
+    "dma3_rsp_data[76]", "dma3_rsp_data[77]", "dma3_rsp_data[78]", "dma3_rsp_data[79]",
+]
+reason = "reserved bits 79:72 of the DMA response, which are zero (johnstone_iotlb interface specification, section 3.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "every access is answered with OKAY or SLVERR, both with bit 0 clear; an address outside the register map also gets SLVERR, and an AXI4-Lite slave has no exclusive access (johnstone_iotlb interface specification, sections 5 and 6)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "ats_cpl_data[49]", "ats_cpl_data[50]", "ats_cpl_data[51]", "ats_cpl_data[52]",
+    "ats_cpl_data[53]", "ats_cpl_data[54]", "ats_cpl_data[55]", "ats_cpl_data[56]",
+    "ats_cpl_data[57]", "ats_cpl_data[58]", "ats_cpl_data[59]", "ats_cpl_data[60]",
+    "ats_cpl_data[61]", "ats_cpl_data[62]", "ats_cpl_data[63]", "ats_cpl_data[64]",
+    "ats_cpl_data[65]", "ats_cpl_data[66]", "ats_cpl_data[67]", "ats_cpl_data[68]",
+    "ats_cpl_data[69]", "ats_cpl_data[70]", "ats_cpl_data[71]", "ats_cpl_data[72]",
+    "ats_cpl_data[73]", "ats_cpl_data[74]", "ats_cpl_data[75]", "ats_cpl_data[76]",
+    "ats_cpl_data[77]", "ats_cpl_data[78]", "ats_cpl_data[79]", "ats_cpl_data[80]",
+    "ats_cpl_data[81]", "ats_cpl_data[82]", "ats_cpl_data[83]", "ats_cpl_data[84]",
+    "ats_cpl_data[85]", "ats_cpl_data[86]", "ats_cpl_data[87]", "ats_cpl_data[88]",
+    "ats_cpl_data[89]", "ats_cpl_data[90]", "ats_cpl_data[91]", "ats_cpl_data[92]",
+    "ats_cpl_data[93]", "ats_cpl_data[94]", "ats_cpl_data[95]",
+]
+reason = "reserved bits 95:49 of the ATS translation completion, which are ignored (johnstone_iotlb interface specification, section 4.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "dma0_req_data[92]", "dma0_req_data[93]", "dma0_req_data[94]", "dma0_req_data[95]",
+    "dma1_req_data[92]", "dma1_req_data[93]", "dma1_req_data[94]", "dma1_req_data[95]",
+    "dma2_req_data[92]", "dma2_req_data[93]", "dma2_req_data[94]", "dma2_req_data[95]",
+    "dma3_req_data[92]", "dma3_req_data[93]", "dma3_req_data[94]", "dma3_req_data[95]",
+]
+reason = "reserved bits 95:92 of the DMA request, which are ignored (johnstone_iotlb interface specification, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wstrb"]
+reason = "byte strobes are ignored and every write writes the whole register (johnstone_iotlb interface specification, section 5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register has a field above bit 27, the top of the FUNC_CFG interval field, and bits not listed read as zero (johnstone_iotlb interface specification, sections 5.1 and 5.2)"
