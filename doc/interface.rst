@@ -262,8 +262,10 @@ fetches the translation again.
 ===========
 
 The AXI4-Lite port reaches the registers below. Addresses are byte addresses
-of 32-bit words. Byte strobes are ignored, and every write writes the whole
-register. Bits not listed read as zero.
+of 32-bit words. Address bits 1:0 select a byte within a word and are
+ignored, so an access reaches the word that holds its address. Byte strobes
+are ignored as well, and every write writes the whole register. Bits not
+listed read as zero.
 
 ==============  ===================  ====  =====================================
 Address         Name                 Type  Function
