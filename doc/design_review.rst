@@ -187,3 +187,13 @@ skew at the port registers   not shown either way        clock tree report and
                                                          sign-off timing
 static IR drop               not shown either way        sign-off drop check
 ===========================  ==========================  ==========================
+
+The cell area row rests on the plan's estimate of about 50,000 cells from
+19,000 flops. Synthesis in run signoff-01 gave 115,133 cells from 25,221
+flops (specification, section 10.4). The ASAP7 mapping gives 4.57 cells a
+flop against the plan's 2.63, and the RTL holds 33% more flops than the plan
+assumed, some of them from the timing cuts of item R18. The outline was then
+derived from the synthesized area at the 47% starting utilization, a core of
+543.24 x 132.57 um against the plan's 490 x 122 um (specification, section
+8.1). The placed utilization of signoff-01 is 53.0%, fill aside, within the
+45% to 57% of the floorplan check.

@@ -20,9 +20,9 @@ translation requests and the request rate of each of the 64 functions, and each
 function's tenant class decides which bank-ways it may fill.
 
 The block is one flat level, ``johnstone_iotlb``, in ASAP7. It contains 19
-SRAM macros and about 50,000 standard cells (estimate). The ports, field
-layouts, registers, resets and ordering rules are specified in the interface
-specification, which is binding. This document gives the design behind them.
+SRAM macros and about 115,000 standard cells after synthesis (section 10.4).
+The ports, field layouts, registers, resets and ordering rules are specified
+in the interface specification, which is binding. This document gives the design behind them.
 
 1.1 Targets
 -----------
@@ -447,10 +447,10 @@ slave keeps its ready outputs low until the core side is idle.
 
 The block has full scan. Every flop is a scan flop of the kit, and the chains
 are stitched by placement after global placement. There are 16 chains: chains 0
-to 14 on ``clk`` and chain 15 on ``clk_axi``. With about 19,000 flops
-(estimate), a ``clk`` chain holds about 1,270 flops and one load takes about
-13 us at 100 MHz. The measured chain lengths are recorded by the scan stage of
-the flow and given in the implementation document.
+to 14 on ``clk`` and chain 15 on ``clk_axi``. Synthesis gives 25,221 flops
+(section 10.4), 97 of them on ``clk_axi``, so a ``clk`` chain holds about
+1,675 flops and one load takes about 16.8 us at 100 MHz. The chain lengths of
+each layout are recorded by the scan stage of the flow.
 
 The sign-off modes are given below.
 
@@ -471,8 +471,11 @@ disabled, so a shift never writes an SRAM. The macros are not covered by scan.
 -----------
 
 The outline is the channel that the chip floorplan leaves between the
-host-interface controller and the DMA engines. Its size follows from the area
-estimate below, at 4:1 and 47% utilization.
+host-interface controller and the DMA engines. Its size follows from the
+macro area and the cell area after synthesis (run signoff-01), at 4:1 and 47%
+starting utilization, as derived below. The core lies 2.16 um (m) inside the
+die on every side, and the die is four times as wide as it is high. The
+outline was fixed at these figures at RTL freeze.
 
 ===============================  ==============  ==============================
 Quantity                         Value           Derivation
@@ -482,19 +485,21 @@ data macros                      11,236 um2      8 x 16.72 x 84.0
 register files                   562 um2         2 x 8.36 x 33.6
 configuration SRAM               88 um2          14.63 x 6.0
 macros                           17,503 um2      sum of the above
-standard cells                   about 10,600    50,000 cells after scan, tree
-                                 um2             and repair (estimate)
-core area                        about 59,800    (17,503 + 10,600) / 0.47
-                                 um2
-core height                      about 122 um    square root of area / 4, 452
-                                                 rows of 0.27 um
-core width                       about 490 um    4 x height
+standard cells                   16,219 um2      115,133 cells after synthesis
+                                                 (section 10.4)
+core area needed                 71,749 um2      (17,503 + 16,219) / 0.47
+core height                      132.57 um       (4 (H + 2m) - 2m) H = area,
+                                                 H = 132.32 um, rounded up to
+                                                 491 rows of 0.27 um
+die                              547.56 x        height H + 2m, width 4 x
+                                 136.89 um       height
+core                             543.24 x        die less 2m on every side,
+                                 132.57 um       72,017 um2
 ===============================  ==============  ==============================
 
-The rows left outside the macros hold about 42,300 um2, of which the cells
-fill about one quarter before halos. The first synthesis replaces the cell
-area, and the implementation document gives the outline that the flow builds
-from it.
+The rows left outside the macros hold about 54,500 um2. The synthesized cells
+fill about 30% of them before halos, and the placed cells of run signoff-01
+(20,638 um2 after scan, tree and repair) about 38%.
 
 8.2 Bank slices
 ---------------
@@ -502,16 +507,17 @@ from it.
 The 16 bank macros sit flush with the north core edge in eight bank slices,
 banks 0 to 3 west of the centre and banks 4 to 7 east of it. In each slice the
 tag macro is on the west and the data macro on the east, with their pin edges
-facing each other across a channel of about 12 um that holds the bank
+facing each other across a channel of 22.5 um that holds the bank
 pipeline. The tag macro is rotated by 180 degrees (R180) and the data macro is
 mirrored about the horizontal axis (MX), so both have their pins on the
-channel side and their address ends toward the south. A slice is about 45.4 um
-wide (16.72 + 12 + 16.72), so the eight slices take about 364 um of the
-length.
+channel side and their address ends toward the south. The eight bank slices
+and the miss-engine slice share the core length east of the 21.6 um west end
+equally, 57.94 um each. A slice holds the two macros, the channel and a 2 um
+gap to its neighbour (16.72 + 22.5 + 16.72 + 2).
 
-The data macro (84 um) leaves a south band of about 38 um under it. The tag
-macro (42 um) leaves about 80 um of rows under it, which hold the rest of the
-bank logic.
+The data macro (84 um) leaves a south band of 48.6 um under it. The tag macro
+(42 um) leaves 90.6 um of rows under it, which hold the rest of the bank
+logic.
 
 8.3 South band
 --------------
@@ -528,8 +534,8 @@ The miss engine takes a slice at the centre of the length, between banks 3 and
 register files, the governor with its SRAM, and the invalidation unit, so the
 misses and completions of every port converge there over equal distances. The
 AXI slave, the clock entry, the reset synchronizers and the scan ports sit at
-the west end. The miss-engine slice, the west end and the halos share the
-126 um of length that the bank slices leave.
+the west end. The miss-engine slice is as wide as a bank slice, and the west
+end takes 21.6 um of the length.
 
 8.5 Pins
 --------
@@ -542,16 +548,16 @@ and M4 (west), both at a pitch of 48 nm.
 ======  =========================================  =====  ===========
 Edge    Pins                                       Count  Track share
 ======  =========================================  =====  ===========
-south   ``dma0`` to ``dma3`` request and response  720    7.1%
-north   ``ats_req``, ``ats_cpl``, ``ats_inv``,     248    2.4%
+south   ``dma0`` to ``dma3`` request and response  720    6.3%
+north   ``ats_req``, ``ats_cpl``, ``ats_inv``,     248    2.2%
         ``ats_icpl``
-west    ``axi_*``, clocks, resets, ``scan_*``      143    5.6%
+west    ``axi_*``, clocks, resets, ``scan_*``      143    5.0%
 east    none                                       0      0%
 ======  =========================================  =====  ===========
 
 The DMA ports follow the DMA engines' pin order, port 0 westmost. The 180 pins
 of each port (request and response) form one group centred on its quarter of
-the south edge, at about 61, 184, 306 and 429 um from the west corner, with
+the south edge, at 68.4, 205.3, 342.2 and 479.1 um from the west corner, with
 bits ascending from west to east. The ATS pins are centred over the
 miss-engine slice.
 
@@ -666,15 +672,55 @@ workload run (``+test=workload``) measures the figure, and runs/ holds it.
 10.4 Cell count and tracker size
 --------------------------------
 
-The estimate made before synthesis is about 19,000 flops, most of them in the
-port queues, the bank input and pipeline registers, the tracker and the miss
-queue links, and about 50,000 cells in all. ``TRACKER_ENTRIES`` is a parameter
-of ``johnstone_iotlb`` and ``iotlb_tracker`` with a default of 32 and an
-accepted range of 16 to 48. It is set after the first synthesis to the value
-that brings the cell count nearest 50,000, and then fixed. Both figures here
-are estimates from before synthesis. The measured cell count and the chosen
-value are given in the implementation document and in runs/. At most 25% of the
-cells may be SLVT.
+The block holds about 115,000 standard cells. Synthesis of the frozen RTL in
+run signoff-01 gives 25,221 flops and 115,133 cells, with the 19 macros
+counted apart. The plan had estimated about 19,000 flops and 50,000 cells, or
+2.63 cells a flop. The cells after synthesis are given below, per flop.
+
+=======================================  =======  ========
+Cells                                    Count    Per flop
+=======================================  =======  ========
+flip-flops (DFFHQNx1)                    25,221   1.00
+logic gates                              69,227   2.74
+inverters                                8,500    0.34
+buffers                                  11,532   0.46
+clock gates (ICGx1)                      651      0.03
+tie cells                                2        0.00
+total                                    115,133  4.57
+=======================================  =======  ========
+
+The macro wrappers add only the gating of each macro enable with
+``scan_en``, which is mapped with the logic gates. The reset synchronizers
+are counted with the flops.
+
+The count is higher than the plan for two reasons. First, the mapping gives
+3.6 cells besides each flop, against the 1.6 that the estimate allowed. The
+kit's DFFHQN flop has neither an enable nor a reset, so every register bit
+that holds its value or clears synchronously takes gates in front of its D
+input, and ABC buffers the fanout under unit loads (implementation
+document, section 2). Second, the RTL holds 33% more flops than the plan
+assumed, 10,580 of them in the four ports. The timing cuts that followed the
+first placements (runs place-02 to place-04) kept each port's in-order head
+in registers, split the replay choice into two levels with a registered
+pick, registered the park slots at the miss engine and gave each unit its
+own reset register. Between run place-02 and the frozen RTL they added 1,403
+flops and about 12,000 cells. The size of the block follows from these
+figures as below.
+
+=======================================  =======  ===================================
+Step                                     Cells    Derivation
+=======================================  =======  ===================================
+plan                                     50,000   19,000 flops x 2.63
+measured flops at the plan's ratio       66,371   25,221 flops x 2.63
+measured mapping                         115,133  25,221 flops x 4.57
+=======================================  =======  ===================================
+
+``TRACKER_ENTRIES`` is a parameter of ``johnstone_iotlb``, passed to
+``iotlb_tracker`` as ``ENTRIES``, with an accepted range of 16 to 48. It was
+set to 16, the value that brings the cell count nearest the plan, after the
+first synthesis (run place-01, 32 entries, 117,805 cells), and is fixed. The
+size check of sign-off holds the synthesized count to 1.5 times the 100,000
+cells of the limits. At most 25% of the cells may be SLVT.
 
 11 Sizes and margins
 ====================
@@ -684,6 +730,8 @@ The main sizes of the design and the reasons for them are summarized below.
 ===========================  ============  ====================================
 Quantity                     Value         Derivation
 ===========================  ============  ====================================
+standard cells               115,133       25,221 flops x 4.57 cells a flop
+                                           after synthesis (section 10.4)
 cached pages                 4,096         8 banks x 256 sets x 2 ways, 16 MB
                                            of 4 KB pages
 tag entry                    32 bits       valid, function[5:0], vpn[35:11],
@@ -693,8 +741,8 @@ data way                     64 bits       ppn[39:0], two permissions, 22
 descriptor                   128 bits      one 64-bit half in each register
                                            file
 miss queue                   128           4 ports x quota of 32
-tracker entries per port     16            ``TRACKER_ENTRIES`` / 2 at the
-                                           default of 32
+tracker entries per port     8             ``TRACKER_ENTRIES`` / 2 at the
+                                           fixed value of 16
 ATS request id               6 bits        holds every entry up to 48
 output FIFO                  8 + 1         a slot is held from issue in cycle
                                            1 to cycle 7, so 7 sustain one
