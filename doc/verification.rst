@@ -212,7 +212,7 @@ Command                                                     Action
 ==========================================================  ===============================================
 
 The cases are listed below with the run list that holds them. The directed run
-takes every case.
+takes every case except those of the long list, which no sign-off run takes.
 
 ==========================  ============  =====================================================
 Case                        List          Content
@@ -245,7 +245,8 @@ Case                        List          Content
                                           for the next row write
 ``issue_rotation``          governor      3, 7 and 15 entries of a function without tokens, a
                                           miss of another function still sends its request
-                                          from the last free entry
+                                          from the last free entry, with 15 entries also one
+                                          clock later
 ``row_write_copies``        governor      R15 in all 16 entries, a row write of another
                                           function with enable clear changes none of them
 ``disable_waiting``         governor      16 entries waiting for tokens answer DISABLED when
@@ -267,6 +268,11 @@ Case                        List          Content
                                           entries 0 to 7 and then 8 to 15 in port 0's hands
 ``both_ways``               review        R2: both ways of one set filled back to back, then hit
 ``stale_id_after_reset``    review        R7: completions for ids freed by a core reset
+``fill_present``            review        R1: a fill that finds its page present, with the
+                                          class allowing only the other way of the set, leaves
+                                          the other page cached
+``token_sweep``             long          misses of two functions idle for 2^17 clocks after
+                                          a core reset still send their requests
 ``negative_wrong_pa``       negative      a wrong expected address, which must fail
 ==========================  ============  =====================================================
 
@@ -310,7 +316,7 @@ Run                  Content                                                    
                      every clock for 8000 clocks on random pages, half posted
 ``latency``          one hit at a time on every bank from every port, posted and  R10 (latency)   ``FIGURE hit_latency_bank0`` to
                      not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
-``review``           cases of ``tests/cases/review.lst``                          R2, R7
+``review``           cases of ``tests/cases/review.lst``                          R1, R2, R7
 ===================  ===========================================================  ==============  =====================================
 
 The workload run is also the activity for power. Its figure counts the
@@ -431,12 +437,13 @@ mutated netlist (``+signoff_mutant=N``).
 The survivors below are caught by the cases added for them. The first five
 were drawn on the RTL with 32 entries, and their cases have since been sized
 for 16 entries (the stalled port now holds 8 entries, and ``row_write_copies``
-fills all 16). The last two were drawn with 16 entries. Sections refer to the
-interface specification unless the specification is named.
+fills all 16). The next two were drawn with 16 entries, and the last two on the
+frozen RTL. Sections refer to the interface specification unless another
+document is named.
 
-==========================================  ================================================  ==========================  =============
+==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section
-==========================================  ================================================  ==========================  =============
+==========================================  ================================================  ==========================  ================
 a row write leaves the no-refill flag of    with an interval of 0 the function keeps          ``refill_every_function``   5.1
 one function unchanged                      gaining tokens, so it sends a second request
 (``iotlb_governor.sv``)                     after a write with burst 1
@@ -459,7 +466,17 @@ cleared in every clock in DONE              translation it holds instead of DISA
 the deferred check of one descriptor        a miss behind a deferred miss of its stream       ``deferred_stream``         specification
 stuck at 0 (``iotlb_miss_queue.sv``)        allocates and sends its request while the                                     4.3
                                             deferred miss waits for its function's cap
-==========================================  ================================================  ==========================  =============
+``next_candidate_valid`` stuck at 1         with one entry left, the offer alternates         ``issue_rotation``          4.1,
+(``iotlb_tracker.sv``, number 1)            between that entry and entry 0 every clock; a                                 microarchitecture
+                                            miss that meets entry 0 is deferred, its retries                              6.3
+                                            come 128 clocks apart and meet entry 0 again,
+                                            and its request is never sent
+bank 7 writes in every write slot           a fill that finds its page present writes it      ``fill_present``            5,
+(``iotlb_bank.sv``, number 11)              again into the way that its class allows, over                                specification
+                                            the other page of the set, so a later lookup of                               4.7,
+                                            that page misses                                                              microarchitecture
+                                                                                                                          7
+==========================================  ================================================  ==========================  ================
 
 The arbiter mutant was drawn on an earlier form of ``iotlb_round_robin.sv``
 and was caught on that netlist by the ``governor`` and ``directed`` runs. The
@@ -468,47 +485,90 @@ arbiter has been rewritten since, so the mutant is no longer drawn, and
 table, the governor run reported ``f18 sends 2 requests in 100 clocks (burst
 1, interval 0)``, which shows the token check for an interval of 0 failing.
 
-The survivors below change no behaviour that the specifications fix, so they
-are not caught, and the bench is not tied to the implementation to catch them.
+The last two mutants survived the first check on the frozen RTL. On the
+unmutated netlist the miss of the third round of ``issue_rotation`` found the
+last free entry, and the allocation mutant sent its request in the same clock.
+The same miss one clock later is deferred on the mutant and never sent, and
+the run reports ``no ATS request 1 for f50 page 000048b03``. The
+microarchitecture document (section 6.3) offers the last free entry in every
+clock, so the fourth round sends the miss in the other clock. The way that a
+fill takes is free at the ports, but the specification (section 4.7) and the
+microarchitecture document (section 7) state that a fill which finds its page
+present writes nothing. ``fill_present`` fetches one page of bank 7 with two
+tracker entries across an invalidation, so that the second completion finds
+the page that the first one filled, and before that second fill it narrows the
+class to the way that holds the other page of the set. The model expects
+``MISS_COUNT`` to read 3, and the bank 7 mutant reads 4. Both cases were seen
+to fail on the mutated netlist of the check (``+signoff_mutant=1`` in the
+``governor`` and ``directed`` runs, ``+signoff_mutant=11`` in the ``review``
+and ``directed`` runs) and to pass on the RTL.
+
+The survivors below change no behaviour that the specifications fix, or none
+that a run within the sign-off budget reaches, so they are not caught. A copy
+of the bench that prints every response and ATS request with its clock was run
+on the mutated netlist of the check. The first six mutants of the table gave
+the same transfers in the same clocks as the unmutated netlist in all 11 runs.
+The fill arbiter mutant changed only the ids of some requests and the clocks
+of some responses, in the ``directed``, ``random +seed=2``, ``backpressure``
+and ``resets`` runs.
 
 ==========================================  ======================================================================
 Mutant                                      Reason
 ==========================================  ======================================================================
-bit 5 of a stream's parked posted count     A stream never has more posted requests parked than the port's quota
-less one stuck at 0 (``iotlb_port.sv``)     of 32 descriptors, so the value is below 32 whenever a replay uses it.
-bank 7 writes in every write slot           A sweep that matches nothing writes back the row that it read. A fill
-(``iotlb_bank.sv``)                         that finds its page present writes the page again into the way that
-                                            the replacement rule picks, which can evict the other page of the set.
-                                            The way that a fill uses is free, so only later hits and the ATS
-                                            requests that fetch the evicted page again change.
+bit 5 of a stream's parked posted count     Every request that a stream's parked posted count holds is also held
+less one stuck at 0 (``iotlb_port.sv``,     by the port's descriptor count, which never passes the quota of 32.
+number 3)                                   The count is at least 1 whenever a posted replay of its stream
+                                            arrives, so the value less one lies between 0 and 31.
 read enable of the upper descriptor half    The register file also reads in clocks whose data nothing uses, which
-stuck at 1 (``iotlb_rf_128x64.sv``)         costs only power.
-``next_candidate_valid`` stuck at 1         An allocation can take an entry that became free one clock after the
-(``iotlb_tracker.sv``, 32 entries)          candidate was chosen, where the RTL defers the miss and retries it.
-                                            Only the clock of the allocation and the order of ATS requests change,
-                                            and neither is specified. With 16 entries the RTL keeps offering its
-                                            last free entry, and the ``backpressure`` run catches the mutant.
+stuck at 1 (``iotlb_rf_128x64.sv``,         costs only power. Both users of the data, the retry intake and the
+number 19)                                  replay's R1 stage, take it in the clock after their own read.
 configuration SRAM enabled in every clock   The SRAM reads a row in idle clocks. Every user takes the data one
 after initialization                        clock after its own read, so only power changes.
-(``iotlb_governor.sv``)
+(``iotlb_governor.sv``, number 98)
 a held write always issued ahead of a       A new access is accepted only while none is active, so a read waits
-held read (``iotlb_axi_regs.sv``)           for one write at most. AXI4-Lite sets no order between its read and
-                                            write channels.
+held read (``iotlb_axi_regs.sv``,           for one write at most. AXI4-Lite sets no order between its read and
+number 103)                                 write channels, and the microarchitecture document sets none either.
 bit 4 of the reset value of the replay      The first choice after reset among the groups of 16 descriptors starts
 choice's group mask inverted                from another group. The order in which list heads of different streams
-(``iotlb_round_robin.sv``)                  are replayed is free.
+(``iotlb_round_robin.sv``, number 10)       are replayed is free. A check would need the numbering of descriptors
+                                            and the start of the round robin, which no document fixes.
+the background sweep of the token           A bucket is pulled up to the present time only to keep its 18-bit
+buckets never writes                        difference from wrapping. Without it, a function that has sent nothing
+(``iotlb_governor.sv``, number 93)          for 2^17 clocks finds its bucket in the future and sends nothing for up
+                                            to 2^17 clocks more. ``token_sweep``, run by hand from the long
+                                            list, fails on the mutant with no transfer for 20000 clocks. Its
+                                            131,692 clocks take 7.8 s in the bench build of the sign-off tool,
+                                            where the 11 runs of ``bench_h1`` take 20.3 s together, and about
+                                            110 s in each of the eight gate-level simulations of a run (1.1 us
+                                            of simulated time a second in the gatesim check of signoff-01). No
+                                            sign-off run takes it.
 the tracker's fill arbiter updates its      The mask clears and fills are granted by fixed priority. The order of
 mask only when idle                         fills is not specified. A fill that waits keeps its page uncached for
-(``iotlb_round_robin.sv``)                  longer, and lookups of the page merge onto the entry and take its
-                                            translation, so only hit counts change.
+(``iotlb_round_robin.sv``, number 100)      longer, and lookups of the page merge onto the entry and take its
+                                            translation, so only hit counts and the ids of later requests change.
+                                            The microarchitecture document (section 7) picks fills by round robin,
+                                            but a check of that order would need the entry that the tracker gives
+                                            each page, which no document fixes.
+==========================================  ======================================================================
+
+The tool replaces a mutant that it proves to change no output. Two mutants of
+the draw over all modules were replaced so, and the reasons are given below.
+
+==========================================  ======================================================================
+Mutant                                      Reason
+==========================================  ======================================================================
+``reg_req_write`` loaded in every clock     The governor reads ``reg_req_write`` only in a clock in which
+instead of on ``request_accept``            ``reg_req_valid`` is high, and that clock follows the edge at which
+(``iotlb_axi_regs.sv``, number 4)           both forms load it from ``request_write``.
+arm ``2'd3`` of the slot phase never        The default arm then advances the two-bit phase from 3, which gives 0,
+taken (``iotlb_req_xbar.sv``, number 5)     the value of the arm. The slot outputs of that arm are not changed.
 ==========================================  ======================================================================
 
 The check was repeated with the new cases after each change of the RTL. Its
 draw follows the RTL, so the survivors of successive checks overlap but are
 not the same. On the RTL with 16 entries it was run as ``mutants_e16`` with
 the command below, first with the cases sized for 16 entries and then with
-``disable_waiting`` and ``deferred_stream`` added. The remaining survivors of
-the second check are the six of the table above that are not caught.
+``disable_waiting`` and ``deferred_stream`` added.
 
 .. code-block:: sh
 
@@ -518,22 +578,25 @@ the second check are the six of the table above that are not caught.
 The timing cuts of place-03 and place-04 changed the RTL and so the draw.
 On commit 571870d the check (run as ``mutants_me3``) caught 25 of the 30
 mutants over all modules, one short of the requirement, and 16 of 20 in
-control logic. Its five survivors over all modules are rows of the table
-above: the parked count bit, the bank 7 write, the register-file read, the
-allocation candidate and the replay group mask. The bank 7 mutant was
-expected to fall to ``class_mask_noway``, which now requests a page of a class
-without ways in every bank, but the tracker leaves such a page uncached before
-it reaches the bank, so the mutant survives. The shortfall stands in
-``signoff/pending``.
+control logic. The release run on the frozen RTL (``runs/signoff-01.rst``)
+drew the same mutants and left the same survivors. The bank 7 mutant had been expected to fall to
+``class_mask_noway``, but the tracker leaves a page of a class without ways
+uncached before it reaches the bank, which led to ``fill_present``. With
+``fill_present``, the fourth round of ``issue_rotation`` and the bench of this
+section, the check was run as ``mutants_h1`` on the frozen RTL. It drew the
+same mutants and caught 27 of the 30 over all modules and 16 of 20 in control
+logic. Its survivors are the seven of the table above. The bench check with
+the same bench and cases (run as ``bench_h1``, ``--only lock,design,bench``)
+passed all 11 runs on the RTL, in 20.3 s of wall time together.
 
 The results are given below.
 
-=============  ============  ============  ============  ============  ============  ==========
-Draw           32, before    32, after     16, resized   16, added     571870d       Required
-=============  ============  ============  ============  ============  ============  ==========
-all modules    23 of 30      26 of 30      27 of 30      27 of 30      25 of 30      26 of 30
-control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20      14 of 20
-=============  ============  ============  ============  ============  ============  ==========
+=============  ============  ============  ============  ============  ============  ============  ==========
+Draw           32, before    32, after     16, resized   16, added     571870d       mutants_h1    Required
+=============  ============  ============  ============  ============  ============  ============  ==========
+all modules    23 of 30      26 of 30      27 of 30      27 of 30      25 of 30      27 of 30      26 of 30
+control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20      16 of 20      14 of 20
+=============  ============  ============  ============  ============  ============  ============  ==========
 
 8 Not covered
 =============

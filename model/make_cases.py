@@ -711,27 +711,31 @@ def case_refill_every_function():
 def case_issue_rotation():
     """Entries of a function without tokens never hold back another's."""
     case = Case('issue_rotation', 'governor')
-    # The largest count leaves the last entry for the other function
-    for waiting in (3, 7, TRACKER_ENTRIES - 1):
+    # The largest count leaves the last entry for the other function. It
+    # must be offered in every clock, so that count is run twice, with the
+    # other miss one clock later the second time.
+    rounds = [(3, 0), (7, 0), (TRACKER_ENTRIES - 1, 0),
+              (TRACKER_ENTRIES - 1, 1)]
+    for waiting, late in rounds:
+        high = 0x62 + waiting + 0x20 * late
         if waiting != 3:
             case.reset('core')
         case.host_delay(20)
         case.cfg(49, cap=40, burst=0, interval=0)
         for i in range(waiting):
-            case.req(i % 4, 49, page(i % 8, 0x20 + i, 0x62 + waiting),
-                     stream=i // 4)
-        case.wait(60)
-        other = page(3, 0x60, 0x62 + waiting)
+            case.req(i % 4, 49, page(i % 8, 0x20 + i, high), stream=i // 4)
+        case.wait(60 + late)
+        other = page(3, 0x60, high)
         case.req(waiting % 4, 50, other, stream=9)
         case.wait_ats(50, other)
         case.wait(40)
         case.ats(50, other)
         for i in range(waiting):
-            case.ats(49, page(i % 8, 0x20 + i, 0x62 + waiting))
+            case.ats(49, page(i % 8, 0x20 + i, high))
         case.cfg(49, cap=40)
         case.drain()
         for i in range(waiting):
-            case.ats(49, page(i % 8, 0x20 + i, 0x62 + waiting))
+            case.ats(49, page(i % 8, 0x20 + i, high))
     return case
 
 
@@ -1103,6 +1107,58 @@ def case_stale_id_after_reset():
     return case
 
 
+def case_fill_present():
+    """R1: a fill that finds its page present writes nothing."""
+    case = Case('fill_present', 'review')
+    kept = page(7, 0x3A, 0x61)
+    refilled = page(7, 0x3A, 0x62)
+    case.cfg(48, klass=7)
+    case.req(0, 48, kept)
+    case.drain()
+
+    # Two entries fetch one page across an invalidation, and the second
+    # completion finds the page that the first one filled
+    case.hold(48, refilled)
+    case.req(1, 48, refilled)
+    case.wait_ats(48, refilled)
+    case.inv(48, refilled, 0, 0x0A0A)
+    case.req(2, 48, refilled, offset=0x20, stream=1)
+    case.wait_ats(48, refilled, 2)
+    case.release(48, refilled, 0)
+    case.wait_ats(48, refilled, 3)
+    case.wait(100)
+    case.icpl(0x0A0A)
+
+    # The class now allows only the way that holds the other page
+    case.write(ADDR_CLASS_MASK + 4 * 7, 0xFFFF & ~(1 << 15))
+    case.release(48, refilled, 0)
+    case.drain()
+    case.req(3, 48, kept, offset=0x30)
+    case.req(0, 48, refilled, offset=0x40, posted=1)
+    case.drain()
+    case.ats(48, kept)
+    case.ats(48, refilled)
+    case.read(ADDR_MISS_COUNT)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Long runs, outside the sign-off bench
+# ----------------------------------------------------------------------------
+
+def case_token_sweep():
+    """Buckets of idle functions stay full past the wrap of the time."""
+    case = Case('token_sweep', 'long')
+    idle = page(5, 0x44, 0x63)
+    case.wait(1 << 17)
+    case.req(0, 20, idle)
+    case.req(1, 21, idle, posted=1)
+    case.drain()
+    case.ats(20, idle)
+    case.ats(21, idle)
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -1120,7 +1176,8 @@ BUILDERS = [
     case_inval_stale_completion, case_inval_other_function,
     case_tracker_quota, case_ninth_entry, case_response_stall,
     case_port_quota_stall,
-    case_both_ways, case_stale_id_after_reset,
+    case_both_ways, case_stale_id_after_reset, case_fill_present,
+    case_token_sweep,
 ]
 
 
@@ -1133,7 +1190,8 @@ def main():
         with open(path, 'w') as out:
             out.write(case.text())
         runs.setdefault(case.run, []).append(case.name)
-        runs.setdefault('all', []).append(case.name)
+        if case.run != 'long':
+            runs.setdefault('all', []).append(case.name)
 
     # A hit whose expected address is wrong: the bench must fail on it
     bad = case_hit()

@@ -1172,7 +1172,9 @@ module iotlb_tb;
     end
   endfunction
 
+  // An idle wait is no hang, so the count starts again with the next work
   always @(posedge clk) begin
+    if (!work_outstanding()) last_progress = cycle;
     if (core_running() && work_outstanding() && cycle - last_progress > WATCHDOG) begin
       fail($sformatf("no transfer for %0d clocks with work outstanding", WATCHDOG));
       dump_state();
