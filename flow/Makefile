@@ -24,8 +24,9 @@ REPAIR_TNS      ?= 20
 MAX_SLVT_PCT    ?= 25
 SETUP_REPAIR_PASSES ?=
 HOLD_MARGIN     ?= 5
-DRT_THREADS     ?= 4
-DRT_ROUNDS      ?= -1
+DRT_THREADS     ?= 8
+DRT_ROUNDS      ?= 63
+DRT_GCELL       ?= 1140
 
 RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
     print(" ".join(json.load(open("design.json"))["files"]) if os.path.isfile("design.json") \
@@ -33,7 +34,7 @@ RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
 
 export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
        UTILIZATION PLACE_DENSITY REPAIR_TNS MAX_SLVT_PCT RTL_FILES SETUP_REPAIR_PASSES HOLD_MARGIN \
-       DRT_THREADS DRT_ROUNDS
+       DRT_THREADS DRT_ROUNDS DRT_GCELL
 export BUILD := $(BUILD_DIR)
 export REPORTS
 export TMPDIR := /tmp
@@ -144,7 +145,7 @@ route: cts
 
 droute: route
 	@$(STAGE) --inputs $(BUILD_DIR)/groute.odb flow/droute.tcl $(LATE_TCL) \
-	    --settings "$(DRT_THREADS) $(DRT_ROUNDS)" \
+	    --settings "$(DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL)" \
 	    --outputs $(BUILD_DIR)/route.odb -- $(TIMED) $(OPENROAD) flow/droute.tcl
 	@sed -n '/^routing/,$$p' $(REPORTS)/route_summary.txt
 

@@ -11,17 +11,30 @@ set reports $::env(REPORTS)
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The router's memory does not fit this machine (47 GB, no swap) on the full
-# design. On the database of the release run, with 4 threads, its first
-# round (round 0) took 42 minutes and left 50,657 violations, with the
-# process at 47.3 GB of the machine's 47.2 GB usable and 1.3 GB free; the
-# second round then grew further and was stopped. With 8 threads, the first
-# round was killed by the machine at 46.5 GB (runs/route-01.rst). The
-# router's last round is DRT_ROUNDS (-droute_end_iter counts from round 0,
-# so 1 runs two rounds); a negative DRT_ROUNDS leaves detailed routing out,
-# and the database keeps its global routes as guides only. That is the
-# default until the router fits, and sign-off's routing, parasitics, DRC
-# and LVS checks then judge a design without signal wires.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The router keeps the workers of a batch in memory until the batch ends,
+# however many threads run, and each worker's memory follows its box: 7
+# gcells and a margin of a few um on each side. At the global router's
+# 0.57 um gcells the margin is most of the box, and the first round took the
+# machine's whole 47 GB (runs/route-02.rst). The grid is therefore coarsened
+# to DRT_GCELL before routing. The guides keep their global-route boxes.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set gcell $::env(DRT_GCELL)
+set grid [$block getGCellGrid]
+$grid resetGrid
+$grid addGridPatternX 0 [expr {[$die xMax] / $gcell}] $gcell
+$grid addGridPatternY 0 [expr {[$die yMax] / $gcell}] $gcell
+
+# The router writes the database after every round into the folder droute,
+# so that a stopped run can go on from its last round (detailed_route takes
+# the wires that it finds as its first routing).
+set snapshots $::env(BUILD)/droute
+file mkdir $snapshots
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $snapshots
+
 set routed 0
 if {$::env(DRT_ROUNDS) >= 0} {
     set_thread_count $::env(DRT_THREADS)
