@@ -444,8 +444,10 @@ GDS               ``johnstone_iotlb.gds``              all         all          
                                                                                 layouts, fill), copied by ``flow/views.tcl``
 LEF               ``johnstone_iotlb.lef``              all         all          ``write_abstract_lef``, obstructions replaced
                                                                                 by ``flow/views.tcl``
-Liberty           ``johnstone_iotlb_slow.lib``,        SS, FF      ``func``     ``write_timing_model``, one OpenROAD session
+Liberty, late     ``johnstone_iotlb_slow.lib``,        SS, FF      ``func``     ``write_timing_model``, one OpenROAD session
                   ``johnstone_iotlb_fast.lib``                                  a corner, in ``flow/views.tcl``
+Liberty, early    ``johnstone_iotlb_slow_early.lib``,  SS, FF      ``func``     the late model with each output moved to the
+                  ``johnstone_iotlb_fast_early.lib``                            early arrival, in ``flow/views.tcl``
 netlist           ``johnstone_iotlb.v``                all         all          every instance, with supply pins
 netlist           ``johnstone_iotlb_logic.v``          all         all          without fill, taps and decaps
 SPEF              ``johnstone_iotlb_slow.spef``,       SS, FF      all          extraction in ``flow/finish.tcl``, copied
@@ -490,31 +492,34 @@ its own. The model holds the following arcs.
 Arc                          Content
 ===========================  ========================================================
 setup, hold                  every input that reaches a register, against ``clk`` or
-                             ``clk_axi``;
-                             ``rst_n`` and ``rst_axi_n`` have setup only
+                             ``clk_axi``; ``rst_n`` and ``rst_axi_n`` have setup only
 clock-to-output              every output driven from a register, from ``clk`` or
-                             ``clk_axi``,
-                             as a table over the load
+                             ``clk_axi``, as a table over the load
 combinational                ``rst_n`` to the DMA and ATS ready and valid outputs
-pin capacitance              every input, the wire inside the block included
+pin capacitance              every input with the wire inside the block, and every
+                             output that is also read inside the block
 ===========================  ========================================================
 
-Three limits of the writer must be known at chip level. The clock-to-output
-is the late arrival only, so hold at an output is optimistic by the spread
-between the earliest and latest paths to that output. The setup arcs of
-``rst_n`` and ``rst_axi_n`` are ordinary setup margins, not the bound of
-section 3. Outputs rebuilt from the port driver come out late, never early.
-Until the chip timing covers output hold from the flat block (netlist, SPEF
-and SDC), the spread must be added as a margin. On the development views of
-run signoff-01 (placement estimates) it was up to 296 ps at SS
-(``axi_rdata[1]``), and the routed values replace that figure.
+The writer gives each output the late arrival alone, which would hide hold
+at the chip's registers behind the block. The early model holds the same
+arcs, with each output table moved to the flat block's early arrival at the
+port's load in the constraints (4 fF) plus the pin's own capacitance, and
+keeps the driver's slope over the load. The chip reads the late model with ``read_liberty -max`` and the early
+one with ``read_liberty -min``. On development views from the final database
+of run signoff-01 (placement estimates) the early tables lay up to 326.1 ps
+below the late ones at SS (``axi_bvalid``) and 179.5 ps at FF
+(``ats_req_data[14]``).
+
+The setup arcs of ``rst_n`` and ``rst_axi_n`` are ordinary setup margins,
+not the bound of section 3. The late output delays come out late, never
+early, because the writer evaluates the port driver again at a lumped load.
 
 7.3 Model check
 ---------------
 
-Each model is read back in OpenSTA with a one-instance wrapper and compared
-port by port with the flat block at the same corner (``scripts/model_check.py``,
-run by ``make views``). Both sides read the ``func`` constraints with
+The late and early models are read back in OpenSTA with a one-instance
+wrapper and compared port by port with the flat block at the same corner
+(``scripts/model_check.py``, run by ``make views``). Both sides read the ``func`` constraints with
 budgets against the clock pins and with the drivers, derates and reset
 bounds held back, as the writer sees them. A port with a path on one side
 and no arc on the other fails. The limits on the model's slack less the flat
@@ -526,17 +531,20 @@ Ports               Limit           Reason
 input setup, hold   -1 to +1 ps     each value is the flat margin itself, so only rounding differs
 output setup        -40 to +1 ps    the port driver is evaluated again at a lumped load, while the
                                     flat block sees the wire's resistance, which makes the model
-                                    late only (32.6 ps on the development views); ``rst_n``, which
-                                    reaches outputs, is held to this limit too
-output hold         not judged      late clock-to-output only; the spread is printed
+                                    late only (32.6 ps on the development views)
+output hold         -1 to +1 ps     the early tables are set to the flat arrival at the load that
+                                    the check uses, so only rounding differs
 ==================  ==============  ===============================================================
 
+``rst_n``, which reaches outputs, is held to the output limits. Because the
+early tables are set at the constraints' load, the output hold check confirms
+how they were built, and the late tables carry the independent comparison.
 The check also prints how much the drivers, derates and reset bounds of the
 signed-off constraints add to the flat block, which the chip covers with its
-own. ``make checks-model-bad`` spoils a model with
+own. ``make checks-model-bad`` spoils the slow model with
 ``tests/cases/views_spoiled_model.py`` (25 ps on the ``axi_awaddr`` setup
 values, 40 ps early on ``dma0_rsp_valid``) and passes only if the check
-fails on it.
+fails on both.
 
 7.4 Constraints
 ---------------

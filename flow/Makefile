@@ -162,14 +162,43 @@ gds: finish
 	    --outputs $(BUILD_DIR)/final.gds -- \
 	    $(TIMED) $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 
-# One OpenROAD session a corner, so that each timing model holds only its own
-# corner's delays.
-views: finish
-	@$(STAGE) --inputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef \
-	        flow/views.tcl $(LATE_TCL) \
-	    --outputs $(VIEWS_DIR)/johnstone_iotlb.lef $(VIEWS_DIR)/johnstone_iotlb_slow.lib \
-	        $(VIEWS_DIR)/johnstone_iotlb_fast.lib $(VIEWS_DIR)/johnstone_iotlb.v \
-	        $(VIEWS_DIR)/johnstone_iotlb_func.sdc -- \
-	    sh -c 'CORNER=slow $(TIMED) $(OPENROAD) flow/views.tcl && CORNER=fast $(TIMED) $(OPENROAD) flow/views.tcl'
+# The constraints of each mode are resolved first, with both corners loaded as
+# in the finish stage. Then one OpenROAD session a corner writes the views, so
+# that each timing model holds only its own corner's delays, and each model is
+# compared with the flat block at its corner. VIEWS_PARASITICS = placement
+# builds development views from a database without signal wires; every view
+# then says so.
+VIEWS_PARASITICS ?= spef
+VIEWS_THREADS    ?= 4
+VIEWS_SPEF        = $(if $(filter spef,$(VIEWS_PARASITICS)),$(BUILD_DIR)/final_slow.spef $(BUILD_DIR)/final_fast.spef)
+VIEWS_OPENROAD    = openroad -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_CHECK       = python3 scripts/model_check.py --odb $(BUILD_DIR)/final.odb \
+                    --netlist $(VIEWS_DIR)/johnstone_iotlb_logic.v --threads $(VIEWS_THREADS)
+
+views: export VIEWS_PARASITICS := $(VIEWS_PARASITICS)
+views: export VIEWS_RUN := $(BUILD_DIR) at commit $(shell cd $(ROOT) && git describe --always --dirty)
+views: finish gds
+	@$(STAGE) --inputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(VIEWS_SPEF) \
+	        flow/views.tcl scripts/hand_off_sdc.tcl scripts/model_check.py scripts/model_check.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(VIEWS_PARASITICS)" \
+	    --outputs $(VIEWS_DIR)/johnstone_iotlb.gds $(VIEWS_DIR)/johnstone_iotlb.lef \
+	        $(VIEWS_DIR)/johnstone_iotlb_slow.lib $(VIEWS_DIR)/johnstone_iotlb_fast.lib \
+	        $(VIEWS_DIR)/johnstone_iotlb_slow_early.lib $(VIEWS_DIR)/johnstone_iotlb_fast_early.lib \
+	        $(VIEWS_DIR)/johnstone_iotlb.v $(VIEWS_DIR)/johnstone_iotlb_logic.v \
+	        $(VIEWS_DIR)/johnstone_iotlb_func.sdc $(VIEWS_DIR)/johnstone_iotlb_shift.sdc \
+	        $(if $(VIEWS_SPEF),$(VIEWS_DIR)/johnstone_iotlb_slow.spef $(VIEWS_DIR)/johnstone_iotlb_fast.spef) -- \
+	    sh -c 'set -e; rm -rf $(VIEWS_DIR); mkdir -p $(VIEWS_DIR); \
+	        for mode in func shift; do \
+	            MODE=$$mode HAND_OFF_SDC=$(VIEWS_DIR)/johnstone_iotlb_$$mode.sdc \
+	                $(TIMED) $(VIEWS_OPENROAD) scripts/hand_off_sdc.tcl; \
+	        done; \
+	        for corner in slow fast; do CORNER=$$corner $(TIMED) $(VIEWS_OPENROAD) flow/views.tcl; done; \
+	        for corner in slow fast; do \
+	            $(VIEWS_CHECK) --corner $$corner --model $(VIEWS_DIR)/johnstone_iotlb_$$corner.lib \
+	                --early $(VIEWS_DIR)/johnstone_iotlb_$${corner}_early.lib \
+	                --spef $(if $(VIEWS_SPEF),$(BUILD_DIR)/final_$$corner.spef,placement) \
+	                --work $(BUILD_DIR)/views_check/$$corner --report $(REPORTS)/views_model_$$corner.txt; \
+	        done'
+	@for corner in slow fast; do sed -n '/^ports/,/^[0-9]* port checks/p' $(REPORTS)/views_model_$$corner.txt; done
 
 signoff-flow: gds views

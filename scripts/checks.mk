@@ -13,8 +13,9 @@ FINAL_SPEF_SLOW ?= $(FINAL_SPEF)
 FINAL_SPEF_FAST ?= $(FINAL_SPEF)
 STITCH_REPORT   ?= build/flow/reports/scan_chains.txt
 PLACED_ODB      ?= build/flow/place.odb
+CHECKS_RUN      ?= commit $(shell git rev-parse --short HEAD 2>/dev/null), build $(abspath build/flow)
 
-.PHONY: checks-rtl checks-netlist checks-placed checks-bad
+.PHONY: checks-rtl checks-netlist checks-placed checks-bad checks-model-bad
 
 # ----------------------------------------------------------------------------
 # RTL
@@ -23,7 +24,7 @@ checks-rtl:
 	@status=0; \
 	$(CHECKS_PYTHON) scripts/reset_unknown.py --design rtl \
 	    --work $(CHECKS)/reset_rtl --report $(CHECKS)/reset_unknown_rtl.txt || status=1; \
-	$(CHECKS_PYTHON) scripts/hit_latency.py --design rtl --threads $(CHECKS_THREADS) \
+	$(CHECKS_PYTHON) scripts/hit_latency.py --design rtl --threads $(CHECKS_THREADS) --run "$(CHECKS_RUN)" \
 	    --work $(CHECKS)/latency_rtl --report $(CHECKS)/hit_latency_rtl.txt || status=1; \
 	exit $$status
 
@@ -37,7 +38,7 @@ define netlist_checks
 	    --work $(1)/flush --report $(1)/scan_flush.txt || status=1; \
 	$(CHECKS_PYTHON) scripts/reset_unknown.py --design netlist --netlist $(2) \
 	    --work $(1)/reset_netlist --report $(1)/reset_unknown_netlist.txt || status=1; \
-	$(CHECKS_PYTHON) scripts/hit_latency.py --design netlist --netlist $(2) --threads $(CHECKS_THREADS) \
+	$(CHECKS_PYTHON) scripts/hit_latency.py --design netlist --netlist $(2) --threads $(CHECKS_THREADS) --run "$(CHECKS_RUN)" \
 	    --work $(1)/latency_netlist --report $(1)/hit_latency_netlist.txt || status=1; \
 	$(CHECKS_PYTHON) scripts/implementation_report.py --odb $(3) --spef-slow $(4) --spef-fast $(5) \
 	    --parallel $(if $(filter 1,$(CHECKS_THREADS)),1,2) \
@@ -62,3 +63,29 @@ checks-placed:
 checks-bad:
 	CHECKS_DEV=$(CHECKS_DEV) PLACED_ODB=$(PLACED_ODB) STITCH_REPORT=$(STITCH_REPORT) \
 	    CHECKS_PYTHON=$(CHECKS_PYTHON) bash scripts/bad_inputs.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off timing model
+# ----------------------------------------------------------------------------
+# A spoiled copy of the slow model must fail the comparison with the flat
+# block, on both of its faults.
+MODEL_BUILD ?= build/flow
+MODEL_VTS   ?= L R SL
+MODEL_SPEF  := $(if $(wildcard $(MODEL_BUILD)/final_slow.spef),$(MODEL_BUILD)/final_slow.spef,placement)
+
+checks-model-bad:
+	@mkdir -p $(CHECKS_DEV)
+	$(CHECKS_PYTHON) tests/cases/views_spoiled_model.py $(MODEL_BUILD)/views/johnstone_iotlb_slow.lib \
+	    $(CHECKS_DEV)/spoiled_slow.lib
+	@if KIT_DIR=$(MODEL_BUILD)/kit FLOW_VTS="$(MODEL_VTS)" \
+	        $(CHECKS_PYTHON) scripts/model_check.py --corner slow --odb $(MODEL_BUILD)/final.odb \
+	        --spef $(MODEL_SPEF) --model $(CHECKS_DEV)/spoiled_slow.lib \
+	        --early $(MODEL_BUILD)/views/johnstone_iotlb_slow_early.lib \
+	        --netlist $(MODEL_BUILD)/views/johnstone_iotlb_logic.v --threads $(CHECKS_THREADS) \
+	        --work $(CHECKS_DEV)/bad_model --report $(CHECKS_DEV)/bad_model.txt > $(CHECKS_DEV)/bad_model.log 2>&1; then \
+	    echo "model check: passed a spoiled model"; exit 1; \
+	fi; \
+	for pattern in '^axi_awaddr\[2\] +input +setup .* FAIL$$' '^dma0_rsp_valid +output +setup .* FAIL$$'; do \
+	    grep -Eq "$$pattern" $(CHECKS_DEV)/bad_model.txt || { echo "model check: no line /$$pattern/, see $(CHECKS_DEV)/bad_model.txt"; exit 1; }; \
+	    echo "model check: failed, as it must: $$(grep -Em1 "$$pattern" $(CHECKS_DEV)/bad_model.txt)"; \
+	done

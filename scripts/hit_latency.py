@@ -23,6 +23,7 @@ parser.add_argument("--report", required=True)
 parser.add_argument("--log", help="judge this bench log instead of building and running the bench")
 parser.add_argument("--period-ns", default="0.889")
 parser.add_argument("--threads", default="3")
+parser.add_argument("--run", default="not named", help="run that produced the design, for the report")
 arguments = parser.parse_args()
 
 record = Record(f"HIT LATENCY {arguments.design.upper()}", "scripts/hit_latency.py", arguments.report)
@@ -52,6 +53,7 @@ else:
                                   "asap7sc7p5t_SEQ_RVT_TT_220101.v")
         sources = design["files"] + [kit_models]
         say("design   RTL of design.json")
+        say(f"run      {arguments.run}")
     else:
         if not arguments.netlist or not os.path.isfile(arguments.netlist):
             say(f"netlist {arguments.netlist} does not exist")
@@ -61,6 +63,7 @@ else:
                    os.path.join(arguments.work, "cell_models.log"), BUILD_LIMIT_S)
         sources = [arguments.netlist, cells]
         say(f"design   netlist {arguments.netlist}")
+        say(f"run      {arguments.run}")
 
     objects = os.path.join(arguments.work, "obj")
     command = ["verilator", "--binary", "--timing", "-j", arguments.threads, "--top-module", bench["top"],
