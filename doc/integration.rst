@@ -39,7 +39,9 @@ supply voltage              one supply, 0.63 V (SS), 0.7 V (TT), 0.77 V (FF)
 ==========================  ==================================================
 
 The block routes its signals on M2 to M7 and uses M8 and M9 for its own grid
-over the whole outline, so no chip signal can be routed across it.
+over the whole outline. The abstract obstructs M1 to M7 and the M8 straps, so
+a chip signal can cross the block only on M8 between the straps and on M9
+between the supply pins.
 
 1.2 Pins
 --------
