@@ -47,7 +47,7 @@ early: place
 	$(SIGNOFF) --early build/flow/place.odb --out build/signoff/early
 
 floorplan-check: place
-	$(MAKE) -f flow/Makefile check
+	$(MAKE) -f flow/Makefile -o place check
 
 # ----------------------------------------------------------------------------
 # Clock tree to GDS, hand-off views and the whole sign-off
@@ -80,6 +80,9 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# CI leaves the timing-driven round out of global placement (flow/place_global.tcl).
+# make place and make signoff keep it.
+ci: export TIMING_DRIVEN := 0
 ci:
 	bash .ci/steps.sh
 

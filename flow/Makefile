@@ -20,6 +20,7 @@ SYNTH_VTS       ?= L
 FLOW_VTS        ?= L R SL
 UTILIZATION     ?= 47
 PLACE_DENSITY   ?= 0.50
+TIMING_DRIVEN   ?= 1
 REPAIR_TNS      ?= 20
 MAX_SLVT_PCT    ?= 25
 SETUP_REPAIR_PASSES ?=
@@ -33,7 +34,7 @@ RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
     else " ".join(sorted(glob.glob("rtl/*.sv"))))')
 
 export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
-       UTILIZATION PLACE_DENSITY REPAIR_TNS MAX_SLVT_PCT RTL_FILES SETUP_REPAIR_PASSES HOLD_MARGIN \
+       UTILIZATION PLACE_DENSITY TIMING_DRIVEN REPAIR_TNS MAX_SLVT_PCT RTL_FILES SETUP_REPAIR_PASSES HOLD_MARGIN \
        DRT_THREADS DRT_ROUNDS DRT_GCELL
 export BUILD := $(BUILD_DIR)
 export REPORTS
@@ -86,7 +87,7 @@ pdn: scan
 
 place_global: pdn
 	@$(STAGE) --inputs $(BUILD_DIR)/pdn.odb flow/place_global.tcl flow/kit.tcl flow/checks.tcl $(SDC_FILES) \
-	    --settings "$(PLACE_DENSITY) $(FLOW_VTS)" \
+	    --settings "$(PLACE_DENSITY) $(FLOW_VTS) $(TIMING_DRIVEN)" \
 	    --outputs $(BUILD_DIR)/place_global.odb -- $(OPENROAD) flow/place_global.tcl
 
 stitch: place_global

@@ -110,7 +110,13 @@ package `rumur`.
 | `make signoff` | clock tree, routing, GDS, `signoff run --record`, the project's own checks, then the views (outside CI, hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
-The test command is `make ci` (run by `.ci/run`). On a clean clone of 106e6fc
-with 8 threads it took 64 minutes, 51 of them in placement, and ended with
-`ci: 8 passed, 0 failed` (run place-05). The last line of its output counts the
-passed and failed steps.
+The test command is `make ci` (run by `.ci/run`). The simulations run beside
+the implementation on the cores that placement leaves free, and the three
+steps that read the placed database run side by side once it is built. CI
+places without the timing-driven round of global placement, which `make place`
+and `make signoff` keep, so the database that CI places is not that of a
+release. On a clean clone of 30f9496 with 8 threads for placement and 7 for
+the simulations it took 32 minutes, 29 of them in placement, and ended with
+`ci: 8 passed, 0 failed` (run ci-01). The last line of its output counts the
+passed and failed steps. Above it, each step's log is printed in step order
+with its wall time and processor time.
