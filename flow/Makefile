@@ -114,7 +114,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute finish gds views signoff-flow
+.PHONY: tree restitch cts route droute eco finish gds views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -149,6 +149,15 @@ droute: route
 	    --settings "$(DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL)" \
 	    --outputs $(BUILD_DIR)/route.odb -- $(TIMED) $(OPENROAD) flow/droute.tcl
 	@sed -n '/^routing/,$$p' $(REPORTS)/route_summary.txt
+
+# Timing repair on the extracted wires, the changed nets rerouted. The stage
+# is run by hand on a routed database (route.odb to route_eco.odb) and is not
+# yet in the chain that finish reads (runs/eco-01.rst).
+eco:
+	@$(STAGE) --inputs $(BUILD_DIR)/route.odb flow/eco.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(HOLD_MARGIN) $(REPAIR_TNS) $(DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL)" \
+	    --outputs $(BUILD_DIR)/route_eco.odb -- $(TIMED) $(OPENROAD) flow/eco.tcl
+	@cat $(REPORTS)/eco_summary.txt
 
 finish: droute
 	@$(STAGE) --inputs $(BUILD_DIR)/route.odb flow/finish.tcl $(LATE_TCL) \

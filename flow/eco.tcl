@@ -29,7 +29,7 @@ proc eco_timing {label} {
             [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
             [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }
-    append line [format "  tns %9.1f ps" [sta::time_sta_ui [total_negative_slack -max]]]
+    append line [format "  tns %9.1f ps" [total_negative_slack -max]]
     return $line
 }
 
@@ -119,9 +119,11 @@ set grid [$block getGCellGrid]
 $grid resetGrid
 $grid addGridPatternX 0 [expr {[$die xMax] / $gcell}] $gcell
 $grid addGridPatternY 0 [expr {[$die yMax] / $gcell}] $gcell
-set_thread_count $::env(DRT_THREADS)
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_ROUNDS)
-set_thread_count $::env(NUM_THREADS)
+if {$::env(DRT_ROUNDS) >= 0} {
+    set_thread_count $::env(DRT_THREADS)
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DRT_ROUNDS)
+    set_thread_count $::env(NUM_THREADS)
+}
 write_db $::env(BUILD)/route_eco.odb
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
