@@ -41,6 +41,15 @@ are not final.
 3 Open
 ======
 
+A second run of the stage on the final ``route.odb`` of signoff-02, with its
+routing, was stopped in its first round to leave the machine's memory to
+the sign-off run. Its repair started from the same figures to the last
+digit (hold -153.293 ps, 2,070 endpoints), while ``finish`` read -9.1 ps of
+hold at SS on that database from the SPEF of each corner. The stage's
+parasitics (one in-session extraction for both corners) therefore do not
+agree with those that finish and sign-off read, and its figures are not
+trusted until that is found.
+
 The stage's own detailed routing of the changed nets has not run, and no
 sign-off check has read its result. The stage is therefore a target of its
 own (``make -f flow/Makefile eco``) and not in the chain that ``finish``
