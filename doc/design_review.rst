@@ -165,6 +165,16 @@ R18   Placed at SS, single-cycle paths of       serious   Park slots registered 
       128-way replay choice.
 ====  ========================================  ========  ======================================  ======================  =======
 
+The open items stood as follows after the routed run signoff-02. R10: the
+hit latency is 7 on every bank on the RTL and on the routed netlist, but
+setup at SS misses by 65.9 ps on 471 endpoints with extracted parasitics,
+so the item stays open. R11: the mean ``clk_axi`` insertion is 3.9 ps from
+that of ``clk`` at SS but 45.8 ps early at FF, so it stays open; the tree of
+run cts-03 (variant D, not yet in the flow) brings it within 4.1 ps at both
+corners on placement estimates. R18: the worst setup path of signoff-02
+runs from ``epoch`` to ``miss_queue.old_epoch_present``, and the item stays
+open with R10.
+
 3 Checked and within budget
 ===========================
 

@@ -26,6 +26,7 @@ signoff-01  5be6880  GDS         -22.1 GR  n/a         -6.1 GR    0         50,6
 route-02    5be6880  DR probes   n/a       n/a         n/a        0         0 at 20%    115,133        n/a
 cts-03      2d4b84a  clock tree  -81.2     -1,930      +1.2 FF    n/a       n/a         115,152        n/a
 ci-01       30f9496  placement   -189      n/a         n/a        n/a       n/a         115,152        n/a
+signoff-02  5be6880  GDS         -65.9 SO  -8,829      -9.2 SO    0         0 DR        115,152        53.0%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -42,7 +43,10 @@ full pass to GDS from a clean clone and the first whole sign-off run),
 ``route-02.rst`` (memory of the detailed router's first round, measured by
 probes on the database of signoff-01) and ``cts-03.rst`` (a tree from a
 trunk and H-tree to 16 taps, kept off main) and ``ci-01.rst`` (CI in two
-lanes, without the timing-driven round of global placement).
+lanes, without the timing-driven round of global placement) and
+``signoff-02.rst`` (the first routed GDS and its whole sign-off run).
+SO marks slack read by sign-off with extracted parasitics, and DR the
+violations left by detailed routing.
 Rows from cts-02 on give slack with propagated clocks; GR marks slack at
 global-route parasitics after repair, and DR0 the violations after the
 router's round 0, whose database was not kept. The RTL of 571870d,

@@ -11,64 +11,66 @@ holds every function to its outstanding-request cap, its token rate and its
 tenant class. The block is one flat level in ASAP7 with 19 SRAM macros, timed
 at 1.125 GHz (889 ps).
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows run place-05 (runs/place-05.rst) after detailed placement:
-the 16 bank macros along the north edge, the miss-queue register files and the
-governor SRAM at the centre, and the DMA ports along the south edge.
+The picture shows the final GDS of run signoff-02 (`runs/signoff-02.rst`),
+its routing layers M2 to M7 drawn by `flow/gds_picture.py`: the 16 bank
+macros along the north edge, the miss-queue register files and the governor
+SRAM at the centre, and the DMA ports along the south edge. M6 (purple)
+carries most of the traffic across the macros, M7 (black) the clock trunk.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at 5be6880
-(doc/verification.rst section 9). Every flow stage has run on the design,
-and `make signoff` has run once from a clean clone with an empty build, to a
-GDS and a whole sign-off run (run signoff-01, `runs/signoff-01.rst`), with
-verdict `SIGNOFF FAIL`. Faults found on the way were fixed by commits that
-the run then went on with in the same clone, each stage kept by content
-stamp; section 1 of the record names the commit of every stage. The GDS has no signal wires: the detailed router's first
-round needs the machine's whole 47 GB (round 0 took 42 minutes on 4 threads
-and left 50,657 violations), so `DRT_ROUNDS = -1` leaves detailed routing out
-until it fits, and every check that needs extracted parasitics (timing,
-power, IR) or wires (routing, LVS) stays open. The bench on both netlists,
-equivalence, the RTL comparison, placement, macros, grid, antennas and DRC
-pass, and so do the project's scan flush and hit latency checks on the
-final netlist. Open items are listed in `signoff/pending`.
+(doc/verification.rst section 9). `make signoff` ran from a clean clone
+with an empty build to a routed GDS and a whole sign-off run (run
+signoff-02). Detailed routing now fits the machine: with the gcell grid
+coarsened to 1.14 um for the router (runs/route-02.rst) it finished in 8
+rounds without a violation, in 92 minutes on 8 threads and at most 28.5 GB.
+Sign-off's verdict was `SIGNOFF FAIL`. Routing, DRC, LVS, the grid,
+equivalence, the bench on both netlists, crossings, structure, power and the
+RTL comparison pass, and so do the project's scan flush, reset and hit
+latency checks on the routed netlist. Timing is not met: setup misses by
+65.9 ps at SS and hold by 9.2 ps, 554 pins break the slew limit, and static
+IR drop is 8.85% against 3%. The clock tree misses the implementation
+report's insertion and skew targets, and the timing model of the hand-off
+views fails its comparison with the flat block. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
-Each figure names the run that produced it. Runs are recorded in `runs/`.
+Each figure names the run that produced it; runs are recorded in `runs/`.
 Timing figures rest on the macros' typical-only views and are estimates.
-Sign-off's own timing checks have not run on this design, since the final
-layout has no signal wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 889 ps, slack >= 0 | -22.1 ps after repair at global-route parasitics; -50.3 ps after the tree, placement estimates; sign-off not run (no wires) | signoff-01 |
-| Setup at FF | slack >= 0 | +26.0 ps after the tree, placement estimates | signoff-01 (cts stage) |
-| Hold at SS and FF | slack >= 0 | -6.1 ps after repair at global-route parasitics; +5.1 ps SS and +1.5 ps FF after the tree | signoff-01 |
-| Port budgets | DMA 311 ps, ATS 445 ps, AXI 890 ps | 13 port registers beyond the 44.5 ps skew limit at SS (worst 63.3 ps early) after the tree; sign-off's clocks check not run | signoff-01 (cts stage) |
-| Clock insertion and skew | clk_axi to clk's insertion (R11) | clk 587 ps at SS, 373 ps at FF, skew 126 and 72 ps; clk_axi 622 and 345 ps | signoff-01 (cts stage) |
-| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-01 (bench), `make checks-rtl` |
-| Hit latency, netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on the final netlist | signoff-01, `make checks-netlist` |
-| Sustained hits | at least 3 a clock | 3259 per 1000 clocks | signoff-01 (bench) |
-| Cells | about 50,000 (estimate) | 115,133 after synthesis; 127,083 placed, fill and taps aside | signoff-01 |
-| Utilization | 47% at the start | 53.0% final, fill aside | signoff-01 |
-| Outline | 4:1 | 547.6 x 136.9 um, 4.000:1 | signoff-01 |
-| SLVT share | at most 25% of cells | 3.3% of logic cells in the final database | signoff-01, implementation report |
-| Routing layers | M1 to M7, M8 and M9 for power | global routing on M2 to M7 without overflow; no signal wires in the final layout | signoff-01 |
-| Static IR drop | within 3% per rail | not run: sign-off's power run needs extracted parasitics | signoff-01 |
-| DRC | no error | no violation in 154 of 770 windows of a layout without signal wires | signoff-01 |
-| LVS | no error | 129,297 of 129,419 nets open (no signal wires) | signoff-01 |
-| Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-01 |
-| Gate-level bench | passes on both netlists | passes | signoff-01 |
-| Coverage | 90% lines and branches | 98.1% lines, 98.1% branches | signoff-01 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, see `signoff/pending`), 16 of 20 | signoff-01 |
-| Unknown outputs after reset | none | none on the RTL; on the final netlist `scan_out[0]` stays unknown (the restitched chain 0 ends on a register cleared by data, not by reset) | signoff-01, `make checks-rtl`, `make checks-netlist` |
-| Scan shift | every chain shifts | 16 of 16 chains flush on the final netlist | signoff-01, `make checks-netlist` |
+| Core clock, setup at SS, func | 889 ps, slack >= 0 | -65.9 ps, 471 of 54,530 endpoints | signoff-02 (sign-off, extracted, 5% OCV) |
+| Setup at FF | slack >= 0 | +130.5 ps | signoff-02 (finish) |
+| Hold at SS, TT and FF | slack >= 0 | -9.2 ps SS, -1.8 ps TT, -8.2 ps FF | signoff-02 (sign-off) |
+| Clock insertion and skew | 300 ps and 30 ps (implementation report) | clk latest pin 664.6 ps, skew 159.8 ps at SS; 409.9 and 81.6 ps at FF | signoff-02, `make checks-netlist` |
+| Port-register skew | within 44.5 ps of the mean at SS | 10 registers beyond, worst 64.1 ps early | signoff-02 (finish) |
+| clk_axi against clk (R11) | within 30 ps | +3.9 ps at SS, -45.8 ps at FF | signoff-02, implementation report |
+| Slew, capacitance | within Liberty and SDC limits | 554 pins over 320 ps at SS (worst 423.6 ps), one pin over its capacitance | signoff-02 (sign-off) |
+| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-02, `make checks-rtl` |
+| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-02, `make checks-netlist` |
+| Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-01 (bench) |
+| Cells | about 115,000 (specification section 10.4) | 115,152 after synthesis; 127,061 placed, fill and taps aside | signoff-02 |
+| Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-02 |
+| Utilization | 47% at the start | 53.3% final, fill aside | signoff-02, implementation report |
+| SLVT share | at most 25% of cells | 3.3% of logic cells | signoff-02, implementation report |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds | signoff-02 |
+| Power | from the workload | 167 mW at the sign-off corner (macros at their stated power) | signoff-02 (sign-off ir) |
+| Static IR drop | within 3% per rail | 8.85% worst on VDD | signoff-02 (sign-off) |
+| DRC | no class beyond a stock block's | pass, 154 of 770 windows | signoff-02 (sign-off) |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-02 (sign-off) |
+| Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-02 (sign-off) |
+| Gate-level bench | passes on both netlists | passes | signoff-02 (sign-off) |
+| Coverage | 90% lines and branches | pass | signoff-02 (sign-off) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-02 (sign-off) |
+| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-02, `make checks-rtl`, `make checks-netlist` |
+| Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-02, `make checks-netlist` |
+| Hand-off views | built by `make views`, model matches the flat block | all built; the SS model fails 545 port checks (output hold 6 to 11 ps pessimistic) | signoff-02, `make views` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
-
-The layout picture above is of place-05, after detailed placement: the
-final layout has no signal wires to show.
 
 ## Layout of the repository
 
@@ -109,6 +111,8 @@ package `rumur`.
 | `make checks-rtl` | the four-state reset check and the hit latency report on the RTL |
 | `make signoff` | clock tree, routing, GDS, `signoff run --record`, the project's own checks, then the views (outside CI, hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make views` | hand-off views from the final routed database, with the timing model compared against the flat block |
+| `make -f flow/Makefile eco` | timing repair and rerouting on the routed database (`route_eco.odb`; not yet read by `finish`) |
 
 The test command is `make ci` (run by `.ci/run`). The simulations run beside
 the implementation on the cores that placement leaves free, and the three
@@ -117,6 +121,7 @@ places without the timing-driven round of global placement, which `make place`
 and `make signoff` keep, so the database that CI places is not that of a
 release. On a clean clone of 30f9496 with 8 threads for placement and 7 for
 the simulations it took 32 minutes, 29 of them in placement, and ended with
-`ci: 8 passed, 0 failed` (run ci-01). The last line of its output counts the
+`ci: 8 passed, 0 failed` (run ci-01). A rehearsal of `.ci/run` with an empty
+`HOME` on a clean clone of 0c7b419 took 24 minutes and ended the same way. The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
