@@ -22,3 +22,4 @@ four DMA engines. Its documents are listed below.
    own_checks
    design_review
    integration
+   releases

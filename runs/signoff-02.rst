@@ -86,7 +86,47 @@ limit (``DRT_ROUNDS + 1``), not the rounds run.
 4 Sign-off
 ==========
 
-SIGNOFF_VERDICT_PLACEHOLDER
+``signoff run signoff/johnstone_iotlb.toml -j 8 --record`` started at
+19:02. The checks that had reported by 20:25 are below; most fail only on
+their pending rows, which were written before a routed layout existed and
+are now removed. The timing audit behind ``sdc``, ``exceptions``,
+``constrained`` and ``clocks`` (one OpenROAD session on ``func`` at SS) had
+run for 47 minutes by then, and ``routing``, ``macros`` and ``ir`` had not
+reported, so the verdict line and the record in ``runs/signoff.csv`` are not
+part of this record.
+
+============  ======  =========================================================
+Check         Status  Finding
+============  ======  =========================================================
+size          pass    2 of 2
+structure     pass    7 of 7, 52 constant outputs and 75 unread inputs listed
+bench         pass    15 of 15
+design        pass    14 of 14
+coverage      pass    3 of 3
+equiv         pass    6 of 6
+placement     pass    4 of 4
+gatesim       pass    22 of 22
+crossings     pass    4 of 4
+lvs           fail    only its pending row; metal traced to the cells' pins,
+                      the kit has no LVS deck
+grid          pass    7 of 7
+drc           pass    3 of 3 in 154 of 770 windows; 76,216 markers in 16 rules
+                      that stock blocks break too
+mutants       pass    27 of 30 over all modules, 16 of 20 in control logic
+rtl           pass    7 of 7; 3 of 82,107 compare points rest on 20,000
+                      random cycles
+power         fail    only its pending row; activity from the workload run
+parasitics    fail    only its pending row
+corners       fail    only its pending row; one set of RC rules for SS and FF
+slack         open    setup -65.9 ps at SS in func (471 of 54,530 endpoints,
+                      8.83 ns in all); hold -9.2 ps SS, -1.8 ps TT, -8.2 ps
+                      FF, the same in shift
+electrical    open    554 pins over the 320 ps slew limit at SS, one pin over
+                      its capacitance limit
+============  ======  =========================================================
+
+The log of the drop run reads 167 mW and a worst static drop of 8.85% on
+VDD (61.9 mV), against the limit of 3%.
 
 5 Own checks and views
 ======================

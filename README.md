@@ -27,10 +27,13 @@ with an empty build to a routed GDS and a whole sign-off run (run
 signoff-02). Detailed routing now fits the machine: with the gcell grid
 coarsened to 1.14 um for the router (runs/route-02.rst) it finished in 8
 rounds without a violation, in 92 minutes on 8 threads and at most 28.5 GB.
-Sign-off's verdict was `SIGNOFF FAIL`. Routing, DRC, LVS, the grid,
-equivalence, the bench on both netlists, crossings, structure, power and the
-RTL comparison pass, and so do the project's scan flush, reset and hit
-latency checks on the routed netlist. Timing is not met: setup misses by
+DRC, LVS, the grid, equivalence, the bench on both netlists, crossings,
+structure, power, mutants and the RTL comparison pass in sign-off, and so
+do the project's scan flush, reset and hit latency checks on the routed
+netlist. Sign-off's timing audit (behind its sdc, exceptions, constrained
+and clocks checks) was still running after 90 minutes when this was
+written, so the run's verdict line, its routing, macros and IR items and
+its record in `runs/signoff.csv` are not yet known. Timing is not met: setup misses by
 65.9 ps at SS and hold by 9.2 ps, 554 pins break the slew limit, and static
 IR drop is 8.85% against 3%. The clock tree misses the implementation
 report's insertion and skew targets, and the timing model of the hand-off
@@ -58,9 +61,9 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-02 |
 | Utilization | 47% at the start | 53.3% final, fill aside | signoff-02, implementation report |
 | SLVT share | at most 25% of cells | 3.3% of logic cells | signoff-02, implementation report |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds | signoff-02 |
-| Power | from the workload | 167 mW at the sign-off corner (macros at their stated power) | signoff-02 (sign-off ir) |
-| Static IR drop | within 3% per rail | 8.85% worst on VDD | signoff-02 (sign-off) |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds of the router; sign-off's routing check not yet reported | signoff-02 |
+| Power | from the workload | 167 mW in sign-off's drop run (macros at their stated power) | signoff-02 |
+| Static IR drop | within 3% per rail | 8.85% worst on VDD, from the log of sign-off's drop run (its verdict not yet reported) | signoff-02 |
 | DRC | no class beyond a stock block's | pass, 154 of 770 windows | signoff-02 (sign-off) |
 | LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-02 (sign-off) |
 | Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-02 (sign-off) |
@@ -71,6 +74,20 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-02, `make checks-netlist` |
 | Hand-off views | built by `make views`, model matches the flat block | all built; the SS model fails 545 port checks (output hold 6 to 11 ps pessimistic) | signoff-02, `make views` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
+
+## Release 1.0
+
+Release 1.0 is the routed layout of run signoff-02 (RTL 5be6880, flow
+commits in `runs/signoff-02.rst`). It goes out as not signed off: sign-off
+finds setup, hold and slew misses, and every item of `signoff/pending` is
+open (setup and hold, slew, IR drop, the clock tree's insertion and skew,
+and the views' timing model). `signoff run signoff/johnstone_iotlb.toml
+--release` was started on the same build and had not ended when this was
+written.
+`make signoff` rebuilds it from a clean checkout, and `make views` builds
+the hand-off views (GDS, LEF, Liberty at SS and FF, SPEF, netlists, SDC per
+mode) into `build/flow/views`. `doc/releases.rst` gives the figures against
+the targets.
 
 ## Layout of the repository
 
