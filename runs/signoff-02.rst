@@ -87,12 +87,11 @@ limit (``DRT_ROUNDS + 1``), not the rounds run.
 ==========
 
 ``signoff run signoff/johnstone_iotlb.toml -j 8 --record`` started at
-19:02. The checks that had reported by 20:25 are below; most fail only on
-their pending rows, which were written before a routed layout existed and
-are now removed. The timing audit behind ``sdc``, ``exceptions``,
-``constrained`` and ``clocks`` (one OpenROAD session on ``func`` at SS) had
-run for 47 minutes by then, and ``routing``, ``macros`` and ``ir`` had not
-reported, so the verdict line and the record in ``runs/signoff.csv`` are not
+19:02. The checks that had reported by 20:31 are below; several fail only
+on their pending rows, which were written before a routed layout existed
+and are now removed. The timing audit behind ``sdc``, ``exceptions``,
+``constrained`` and ``clocks`` took 80 minutes. ``routing`` had not reported
+by then, so the verdict line and the record in ``runs/signoff.csv`` are not
 part of this record.
 
 ============  ======  =========================================================
@@ -123,10 +122,19 @@ slack         open    setup -65.9 ps at SS in func (471 of 54,530 endpoints,
                       FF, the same in shift
 electrical    open    554 pins over the 320 ps slew limit at SS, one pin over
                       its capacitance limit
+sdc,
+exceptions,
+constrained   fail    only their pending rows; rst_n and rst_axi_n are timed
+                      by set_max_delay alone
+clocks        open    8 of 4,460 port registers beyond 44.45 ps at SS (worst
+                      58.6 ps); 4,502 clock pins over the 60 ps clock slew
+                      limit at TT (worst 143.2 ps)
+ir            open    8.85% on VDD, 10.3% on VSS, against 3%
+macros        pass    19 of 19
 ============  ======  =========================================================
 
-The log of the drop run reads 167 mW and a worst static drop of 8.85% on
-VDD (61.9 mV), against the limit of 3%.
+The log of the drop run reads 167 mW; both worst drops lie at
+``governor.config_sram``.
 
 5 Own checks and views
 ======================

@@ -30,12 +30,14 @@ rounds without a violation, in 92 minutes on 8 threads and at most 28.5 GB.
 DRC, LVS, the grid, equivalence, the bench on both netlists, crossings,
 structure, power, mutants and the RTL comparison pass in sign-off, and so
 do the project's scan flush, reset and hit latency checks on the routed
-netlist. Sign-off's timing audit (behind its sdc, exceptions, constrained
-and clocks checks) was still running after 90 minutes when this was
-written, so the run's verdict line, its routing, macros and IR items and
-its record in `runs/signoff.csv` are not yet known. Timing is not met: setup misses by
-65.9 ps at SS and hold by 9.2 ps, 554 pins break the slew limit, and static
-IR drop is 8.85% against 3%. The clock tree misses the implementation
+netlist, and so do the SDC checks (sdc, exceptions, constrained) and the
+macros. Sign-off's routing check had not reported when this was written, so
+the run's verdict line and its record in `runs/signoff.csv` are not yet
+known. Timing is not met: setup misses by
+65.9 ps at SS and hold by 9.2 ps, 554 pins break the slew limit, 8 port
+registers lie beyond the port skew limit, 4,502 clock pins break the clock
+slew limit at TT, and static IR drop is 8.85% on VDD and 10.3% on VSS
+against 3%. The clock tree misses the implementation
 report's insertion and skew targets, and the timing model of the hand-off
 views fails its comparison with the flat block. Every open item stands in
 `signoff/pending` with its figure and cause.
@@ -51,7 +53,7 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | Setup at FF | slack >= 0 | +130.5 ps | signoff-02 (finish) |
 | Hold at SS, TT and FF | slack >= 0 | -9.2 ps SS, -1.8 ps TT, -8.2 ps FF | signoff-02 (sign-off) |
 | Clock insertion and skew | 300 ps and 30 ps (implementation report) | clk latest pin 664.6 ps, skew 159.8 ps at SS; 409.9 and 81.6 ps at FF | signoff-02, `make checks-netlist` |
-| Port-register skew | within 44.5 ps of the mean at SS | 10 registers beyond, worst 64.1 ps early | signoff-02 (finish) |
+| Port-register skew | within 44.45 ps of the mean at SS | 8 of 4,460 beyond, worst 58.6 ps | signoff-02 (sign-off clocks) |
 | clk_axi against clk (R11) | within 30 ps | +3.9 ps at SS, -45.8 ps at FF | signoff-02, implementation report |
 | Slew, capacitance | within Liberty and SDC limits | 554 pins over 320 ps at SS (worst 423.6 ps), one pin over its capacitance | signoff-02 (sign-off) |
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-02, `make checks-rtl` |
@@ -63,7 +65,7 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | SLVT share | at most 25% of cells | 3.3% of logic cells | signoff-02, implementation report |
 | Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds of the router; sign-off's routing check not yet reported | signoff-02 |
 | Power | from the workload | 167 mW in sign-off's drop run (macros at their stated power) | signoff-02 |
-| Static IR drop | within 3% per rail | 8.85% worst on VDD, from the log of sign-off's drop run (its verdict not yet reported) | signoff-02 |
+| Static IR drop | within 3% per rail | 8.85% on VDD, 10.3% on VSS | signoff-02 (sign-off) |
 | DRC | no class beyond a stock block's | pass, 154 of 770 windows | signoff-02 (sign-off) |
 | LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-02 (sign-off) |
 | Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-02 (sign-off) |
