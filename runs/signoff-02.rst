@@ -87,12 +87,18 @@ limit (``DRT_ROUNDS + 1``), not the rounds run.
 ==========
 
 ``signoff run signoff/johnstone_iotlb.toml -j 8 --record`` started at
-19:02. The checks that had reported by 20:31 are below; several fail only
-on their pending rows, which were written before a routed layout existed
-and are now removed. The timing audit behind ``sdc``, ``exceptions``,
-``constrained`` and ``clocks`` took 80 minutes. ``routing`` had not reported
-by then, so the verdict line and the record in ``runs/signoff.csv`` are not
-part of this record.
+19:02. It ended after 90 minutes; the timing audit behind ``sdc``,
+``exceptions``, ``constrained`` and ``clocks`` took 80 of them. Several
+checks fail only on their pending rows, which were written before a routed
+layout existed and are now removed. The run wrote 23 figures to
+``runs/signoff.csv``. The verdict line:
+
+.. code-block:: text
+
+    SIGNOFF FAIL johnstone_iotlb (not signed off): 15 passed; failed: routing,
+    power, lvs, corners, parasitics, sdc, constrained, exceptions; open: ir,
+    slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
 
 ============  ======  =========================================================
 Check         Status  Finding
@@ -131,6 +137,8 @@ clocks        open    8 of 4,460 port registers beyond 44.45 ps at SS (worst
                       limit at TT (worst 143.2 ps)
 ir            open    8.85% on VDD, 10.3% on VSS, against 3%
 macros        pass    19 of 19
+routing       fail    only its pending row; nets with a non-default rule held
+                      to the LEF's spacing
 ============  ======  =========================================================
 
 The log of the drop run reads 167 mW; both worst drops lie at

@@ -30,10 +30,10 @@ rounds without a violation, in 92 minutes on 8 threads and at most 28.5 GB.
 DRC, LVS, the grid, equivalence, the bench on both netlists, crossings,
 structure, power, mutants and the RTL comparison pass in sign-off, and so
 do the project's scan flush, reset and hit latency checks on the routed
-netlist, and so do the SDC checks (sdc, exceptions, constrained) and the
-macros. Sign-off's routing check had not reported when this was written, so
-the run's verdict line and its record in `runs/signoff.csv` are not yet
-known. Timing is not met: setup misses by
+netlist, and so do routing, the SDC checks (sdc, exceptions, constrained)
+and the macros. The verdict was `SIGNOFF FAIL`, open on slack, clocks,
+electrical and IR, and failed on pending rows written before a routed
+layout existed, which are now removed. Timing is not met: setup misses by
 65.9 ps at SS and hold by 9.2 ps, 554 pins break the slew limit, 8 port
 registers lie beyond the port skew limit, 4,502 clock pins break the clock
 slew limit at TT, and static IR drop is 8.85% on VDD and 10.3% on VSS
@@ -63,7 +63,7 @@ Timing figures rest on the macros' typical-only views and are estimates.
 | Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-02 |
 | Utilization | 47% at the start | 53.3% final, fill aside | signoff-02, implementation report |
 | SLVT share | at most 25% of cells | 3.3% of logic cells | signoff-02, implementation report |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds of the router; sign-off's routing check not yet reported | signoff-02 |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds; sign-off's routing check passes | signoff-02 |
 | Power | from the workload | 167 mW in sign-off's drop run (macros at their stated power) | signoff-02 |
 | Static IR drop | within 3% per rail | 8.85% on VDD, 10.3% on VSS | signoff-02 (sign-off) |
 | DRC | no class beyond a stock block's | pass, 154 of 770 windows | signoff-02 (sign-off) |
