@@ -26,7 +26,12 @@ MAX_SLVT_PCT    ?= 25
 SETUP_REPAIR_PASSES ?=
 HOLD_MARGIN     ?= 5
 ROUTE_SETUP_MARGIN ?= 20
-ROUTE_HOLD_MARGIN ?= 15
+# Hold margin at global route: 15 ps (the SS hold loss of corr-01) gave
+# 5,494 endpoints, and repair_timing -hold had not finished one iteration
+# after 53 minutes in signoff-03. 8 ps covers the FF hold loss of signoff-02
+# from route to finish (-8.2 ps); the rest is repaired on extracted wires
+# in the eco stage.
+ROUTE_HOLD_MARGIN ?= 8
 SLEW_MARGIN     ?= 10
 CAP_MARGIN      ?= 10
 ECO_SETUP_MARGIN ?= 5
