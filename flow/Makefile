@@ -38,6 +38,10 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 3
 DRT_THREADS     ?= 8
 DRT_ROUNDS      ?= 63
+# Router calls after the first in the eco_route stage, each on the nets that
+# the previous call's markers name (flow/eco_route.tcl).
+ECO_RIPUP_ROUNDS ?= 3
+ECO_DRT_THREADS ?= 12
 DRT_GCELL       ?= 1140
 
 RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
@@ -46,7 +50,7 @@ RTL_FILES ?= $(shell cd $(ROOT) && python3 -c 'import json, os, glob; \
 
 export FLOW_HOME KIT_DIR NUM_THREADS CLOCK_PERIOD TRACKER_ENTRIES SYNTH_VTS FLOW_VTS \
        UTILIZATION PLACE_DENSITY TIMING_DRIVEN REPAIR_TNS MAX_SLVT_PCT RTL_FILES SETUP_REPAIR_PASSES HOLD_MARGIN \
-       ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN DRT_THREADS DRT_ROUNDS DRT_GCELL
+       ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN DRT_THREADS DRT_ROUNDS DRT_GCELL ECO_RIPUP_ROUNDS ECO_DRT_THREADS
 export BUILD := $(BUILD_DIR)
 export REPORTS
 export TMPDIR := /tmp
@@ -172,7 +176,7 @@ eco: droute
 
 eco_route: eco
 	@$(STAGE) --inputs $(BUILD_DIR)/route_repaired.odb flow/eco_route.tcl flow/kit.tcl flow/checks.tcl flow/corners.tcl \
-	    --settings "$(DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL)" \
+	    --settings "$(ECO_DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL) $(ECO_RIPUP_ROUNDS)" \
 	    --outputs $(BUILD_DIR)/route_eco.odb -- $(TIMED) $(OPENROAD) flow/eco_route.tcl
 	@cat $(REPORTS)/eco_summary.txt
 
