@@ -859,14 +859,18 @@ Check                       Loss at extraction   Margin                  Variabl
 ==========================  ===================  ======================  =========
 setup, SS                   33.4 ps              20 ps, the rest in the  ``ROUTE_SETUP_MARGIN``
                                                  ECO stage (10.4)
-hold, SS                    13.2 ps              15 ps                   ``ROUTE_HOLD_MARGIN``
-hold, FF                    11.8 ps              15 ps                   ``ROUTE_HOLD_MARGIN``
+hold, SS                    13.2 ps              8 ps, the rest in the   ``ROUTE_HOLD_MARGIN``
+                                                 ECO stage (10.4)
+hold, FF                    11.8 ps              8 ps                    ``ROUTE_HOLD_MARGIN``
 ==========================  ===================  ======================  =========
 
 A setup margin of 35 ps would cover the whole loss, but on signoff-02 setup
 repair at this stage stopped after 219 of 1,096 endpoints (RSZ-0062) at a
 margin of 0, so the stage asks for part of it and the ECO stage repairs the
-rest on extracted wires. The ASAP7 technology LEF has no antenna rules and
+rest on extracted wires. A hold margin of 15 ps put 5,494 endpoints into
+hold repair in signoff-03, which had not finished its first iteration after
+53 minutes, so the stage holds 8 ps, the FF hold loss of signoff-02 from
+this stage to ``finish``. The ASAP7 technology LEF has no antenna rules and
 the library no diode cell, so ``check_antennas`` must find nothing after
 global and after detailed routing. ``repair_antennas`` runs only on a
 finding, and a finding that remains stops the stage.
@@ -917,12 +921,22 @@ incremental global routing gives those nets new guides. The stage writes
 
 ``eco_route`` (``flow/eco_route.tcl``) routes the changed nets in the
 detailed router's grid, in a session of its own, since the router on top of
-the repair session's parasitics took 36 GB. The router takes the wires that
-it finds as its first routing. When it stops with DRT-1231 on a pin that has
-no access point, the pin's net loses its wires and the router starts again,
-up to three times. The stage writes ``route_eco.odb``, which ``finish``
-reads, and adds its rounds, violations and restarted nets to
-``eco_summary.txt``.
+the repair session's parasitics took 36 GB. The router takes every net that
+still has wires as its initial routing and routes only the others in its
+first three rounds. On signoff-02 it then rerouted 246 of the 128,166 kept
+nets, left 1,940 shorts between changed and kept nets, and skipped every
+worker from its fifth round on while 3,835 markers stood. A new router call
+on the written database found 20 of them (``runs/eco-03.rst``). Each router
+call is therefore followed, while markers remain, by a round in which every
+net that a marker names loses its wires, so that both sides of each
+conflict are routed again together, and the router is called again, up to
+three times (``ECO_RIPUP_ROUNDS``). When the router stops with DRT-1231 on a
+pin that has no access point, the pin's net loses its wires and the router
+starts again, up to three times. The router runs with 12 threads
+(``ECO_DRT_THREADS``). The stage writes ``route_eco.odb``, which ``finish``
+reads, and adds its rounds, violations and ripped-up nets to
+``eco_summary.txt``. A violation that remains after the last call, or a net
+left unrouted, fails the stage.
 
 10.5 Fill, final database and parasitics
 ----------------------------------------
