@@ -129,7 +129,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute eco eco_route finish gds views signoff-flow
+.PHONY: tree restitch cts route droute eco eco_route finish gds picture views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -192,6 +192,10 @@ gds: finish
 	    --settings "$(FLOW_VTS)" \
 	    --outputs $(BUILD_DIR)/final.gds -- \
 	    $(TIMED) $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+
+# Routed picture for the README: macros, cells, and the clock wires above M4
+picture: finish
+	$(PYTHON_EXE) flow/routed_picture.py $(BUILD_DIR)/final.def $(REPORTS)/routed.png
 
 # The constraints of each mode are resolved first, with both corners loaded as
 # in the finish stage. Then one OpenROAD session a corner writes the views, so
