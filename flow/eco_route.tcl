@@ -30,17 +30,16 @@ $grid resetGrid
 $grid addGridPatternX 0 [expr {[$die xMax] / $gcell}] $gcell
 $grid addGridPatternY 0 [expr {[$die yMax] / $gcell}] $gcell
 
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose wires block every access point. That net loses its wires and
-# the router starts again, up to three times.
-#
 # The router takes every net that still has wires as its initial routing,
 # routes only the others in its first three rounds, and reroutes few kept
 # nets after that. On signoff-02 it changed 246 of 128,166 kept nets, and
-# from its fifth round on it skipped every worker while 3,835 markers stood;
-# a new call on the written database found 20 (runs/eco-03.rst). So after
-# each call every net that a marker names loses its wires, and the router is
-# called again, up to ECO_RIPUP_ROUNDS times.
+# from its fifth round on it skipped every worker while 3,835 markers stood.
+# A call on the written database that had nothing left to route found 20
+# (runs/eco-03.rst), so a call's own marker count is not taken as the
+# result. After a routing call that leaves markers, a call of one round
+# checks the database again. The nets that its markers name then lose their
+# wires, so that both sides of each conflict are routed again together, and
+# the router is called again, up to ECO_RIPUP_ROUNDS times.
 proc marker_nets {report} {
     set nets {}
     set handle [open $report]
@@ -74,47 +73,60 @@ proc destroy_wires {block names why} {
     return $count
 }
 
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, whose wires block every access point. That net loses its wires and
+# the router starts again, up to three times in the stage.
+proc run_router {last_round what} {
+    global block reports restarts rounds calls
+    while 1 {
+        incr calls
+        set failed [catch {tee -variable ::router_log [list detailed_route -output_drc $reports/eco_drc.rpt \
+            -verbose 1 -droute_end_iter $last_round]} message]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::router_log]
+        if {$message ne "DRT-1231" || [llength $restarts] >= 3 || ![llength $pins]} {
+            error "eco_route: detailed routing stopped with $message"
+        }
+        foreach {match name} $pins {
+            set slash [string last / $name]
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco_route: no instance for the pin $name of DRT-1231"
+            }
+            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+            destroy_wires $block [list [$net getName]] "$name has no access point"
+            lappend restarts [$net getName]
+        }
+    }
+    incr rounds [regexp -all {DRT-0195} $::router_log]
+    set handle [open $reports/eco_drc.rpt]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    puts "eco_route: router call $calls ($what) ends with $count violations"
+    return $count
+}
+
 set rounds 0
+set calls 0
 set restarts {}
 set ripped {}
+set checks {}
 set markers 0
 if {$::env(DRT_ROUNDS) >= 0} {
     set_thread_count $::env(ECO_DRT_THREADS)
-    set calls 0
-    set ripups 0
-    while 1 {
-        incr calls
-        set failed [catch {tee -variable router_log [list detailed_route -output_drc $reports/eco_drc.rpt \
-            -verbose 1 -droute_end_iter $::env(DRT_ROUNDS)]} message]
-        if {$failed} {
-            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log]
-            if {$message ne "DRT-1231" || [llength $restarts] >= 3 || ![llength $pins]} {
-                error "eco_route: detailed routing stopped with $message"
-            }
-            foreach {match name} $pins {
-                set slash [string last / $name]
-                set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-                if {$inst eq "NULL"} {
-                    error "eco_route: no instance for the pin $name of DRT-1231"
-                }
-                set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-                destroy_wires $block [list [$net getName]] "$name has no access point"
-                lappend restarts [$net getName]
-            }
-            continue
-        }
-        incr rounds [regexp -all {DRT-0195} $router_log]
-        set handle [open $reports/eco_drc.rpt]
-        set markers [regexp -all -line {^violation type:} [read $handle]]
-        close $handle
-        puts "eco_route: router call $calls ends with $markers violations"
-        if {$markers == 0 || $ripups >= $::env(ECO_RIPUP_ROUNDS)} {
+    set markers [run_router $::env(DRT_ROUNDS) "changed nets"]
+    while {$markers > 0} {
+        set markers [run_router 0 "check"]
+        lappend checks $markers
+        if {$markers == 0 || [llength $ripped] >= $::env(ECO_RIPUP_ROUNDS)} {
             break
         }
-        incr ripups
         set names [marker_nets $reports/eco_drc.rpt]
         lappend ripped [llength $names]
-        destroy_wires $block $names "named in the $markers markers of call $calls"
+        destroy_wires $block $names "named in the $markers markers of the check"
+        set markers [run_router $::env(DRT_ROUNDS) "ripped-up nets"]
     }
     set_thread_count $::env(NUM_THREADS)
 }
@@ -125,7 +137,8 @@ write_db $::env(BUILD)/route_eco.odb
 set handle [open $reports/eco_summary.txt a]
 puts $handle [format "detailed routing rounds: %d, violations: %d, every net routed: %s" \
     $rounds $markers [expr {$routed ? "yes" : "no"}]]
-puts $handle "nets ripped up for the markers of each router call: [expr {[llength $ripped] ? $ripped : {none}}]"
+puts $handle "router calls: $calls; violations found by each check: [expr {[llength $checks] ? $checks : {none}}]"
+puts $handle "nets ripped up after each check: [expr {[llength $ripped] ? $ripped : {none}}]"
 puts $handle "nets rerouted for want of an access point: [llength $restarts] [lsort -unique $restarts]"
 close $handle
 
