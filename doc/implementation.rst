@@ -926,17 +926,19 @@ still has wires as its initial routing and routes only the others in its
 first three rounds. On signoff-02 it then rerouted 246 of the 128,166 kept
 nets, left 1,940 shorts between changed and kept nets, and skipped every
 worker from its fifth round on while 3,835 markers stood. A new router call
-on the written database found 20 of them (``runs/eco-03.rst``). Each router
-call is therefore followed, while markers remain, by a round in which every
-net that a marker names loses its wires, so that both sides of each
-conflict are routed again together, and the router is called again, up to
-three times (``ECO_RIPUP_ROUNDS``). When the router stops with DRT-1231 on a
+on the written database, with nothing left to route, found 20 of them
+(``runs/eco-03.rst``). A routing call's own marker count is therefore not
+taken as the result. After a call that leaves markers, a call of one round
+checks the database again, every net that the check's markers name loses
+its wires, so that both sides of each conflict are routed again together,
+and the router is called again, up to three times (``ECO_RIPUP_ROUNDS``).
+When the router stops with DRT-1231 on a
 pin that has no access point, the pin's net loses its wires and the router
 starts again, up to three times. The router runs with 12 threads
 (``ECO_DRT_THREADS``). The stage writes ``route_eco.odb``, which ``finish``
 reads, and adds its rounds, violations and ripped-up nets to
-``eco_summary.txt``. A violation that remains after the last call, or a net
-left unrouted, fails the stage.
+``eco_summary.txt``. A violation that the last check finds, or a net left
+unrouted, fails the stage.
 
 10.5 Fill, final database and parasitics
 ----------------------------------------
