@@ -65,9 +65,23 @@ foreach inst [$block getInsts] {
 
 puts "eco: [protect_clock_network] more clock network cells kept out of repair"
 unset_case_analysis [get_ports scan_en]
+
+# Wire estimate of the changed nets
+# A net that repair creates or changes has no extracted parasitics until it
+# is routed again. With the placement source set, the resizer gives each net
+# that it touches a Steiner estimate at once, and the SPEF of the other nets
+# stays. The wire RC is fitted to the extraction of the changed nets that
+# eco-02 rerouted (runs/eco-02.rst): capacitance per um of Steiner length
+# over the nets of 25 um and longer, resistance per um of the nets of 2 to 4
+# pins and 50 to 100 um, which carry most of the wire delay.
+set_wire_rc -signal -resistance 2.7e-02 -capacitance 2.2e-01
+est::set_parasitics_src placement
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+# Setup repair removes no buffers. With the changed nets estimated, the
+# removal of a buffer stopped incremental global routing with GRT-0703 when
+# it joined the routes of the two nets.
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use {HB*xp67_ASAP7_75t_*}
@@ -98,18 +112,22 @@ foreach net [$block getNets] {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+        est::estimate_parasitic_net [sta::find_net $name]
         incr changed
     }
 }
 puts "eco: $changed nets with changed pins lose their wires"
-# Only the changed nets get new guides. With placement estimates for the
-# changed nets, incremental global routing stopped repair with GRT-0703
-# (runs/eco-02.rst), so a net that repair changes has no wire load until it
-# is routed again.
+
+# Legalization moved new and resized cells after the resizer's last
+# estimate, so each changed net is estimated again above and the timer
+# recomputes its delays. estimate_parasitic_net needs the estimator that the
+# repair commands set up, and crashed when called before them. Only the
+# changed nets get new guides.
+sta::delays_invalid
 global_route -end_incremental -critical_nets_percentage 0 -allow_congestion \
     -congestion_report_file $reports/congestion_eco.rpt
 set_case_analysis 0 [get_ports scan_en]
-lappend summary [stage_timing repaired]
+lappend summary "timing (func, extracted parasitics, changed nets estimated)" [stage_timing repaired]
 
 write_db $::env(BUILD)/route_repaired.odb
 lappend summary [format "nets rerouted: %d" $changed]
