@@ -911,9 +911,16 @@ the SPEF back for each corner, as ``finish`` does, whose figures equal
 sign-off's. With ``scan_en`` free, slew and capacitance are repaired with
 the margins of 10.3, then setup on every violating endpoint with a margin of
 5 ps (``ECO_SETUP_MARGIN``), then hold at both corners with a margin of 3 ps
-(``ECO_HOLD_MARGIN``). A net that repair changes has no wire load until it
-is routed again, because placement estimates for the changed nets stopped
-incremental global routing with GRT-0703 (``runs/eco-02.rst``). The cells
+(``ECO_HOLD_MARGIN``). A net that repair creates or changes has no
+extracted parasitics until it is routed again, so the resizer gives it a
+Steiner estimate with a resistance and capacitance per um fitted to the
+extraction of the nets that eco-02 rerouted (27 ohm and 0.22 fF per um),
+while every other net keeps its SPEF. On eco-02's repaired netlist this
+estimate read setup at -29.8 ps and FF hold at -8.7 ps where ``finish``
+read -24.4 and -7.7 ps after rerouting, against +5.3 and -23.5 ps with no
+wire load; per endpoint the setup error was 9.1 ps on average. Setup repair
+removes no buffers, because a removal with estimated nets stopped
+incremental global routing with GRT-0703. The cells
 that were not changed are locked while the new and resized cells are
 legalized, every net whose pins changed or moved loses its wires, and
 incremental global routing gives those nets new guides. The stage writes
