@@ -179,10 +179,10 @@ open with R10.
 -----------------------------------------------
 
 The tree of run cts-04 and the grid of run ir-01 change the clocking plan
-and the floorplan, so they were reviewed once more in the same way, by a
-reviewer given only the requirements and implementation document sections
-5, 10.1, 10.3, 10.4 and 10.8. The reviewer worked each case by hand or with
-a resistive model of one supply net, and ran no tool. The findings are
+and the floorplan, so they were reviewed once more in the same way. The
+review took as its input only the requirements and implementation document
+sections 5, 10.1, 10.3, 10.4 and 10.8, and worked each case by hand or with
+a resistive model of one supply net, without running a tool. The findings are
 listed below. "open" marks a case that the next sign-off run decides.
 
 ====  ========================================  ========  ======================================  ======================  =======
@@ -194,7 +194,7 @@ R19   Only one M6 strap of each net crosses     serious   Not made. OpenROAD's a
       eleven two-cut V5 vias: at least 6.1 mV             reads 15.2 mV in all. If sign-off
       in M5 and V5 against 1.0 mV budgeted,               agrees with the hand model, M6 straps
       and 20.9 / 21.7 mV in all in the                    join the macro grid over the macro.
-      reviewer's model, at the 21 mV limit.
+      review's model, at the 21 mV limit.
 R20   Section 10.8 gave M9 pairs every 21.6     minor     Section 10.8 follows section 5.         this document           fixed
       um after the grid moved to 7.2 um.
 R21   The floor of section 10.1.1 is that of    minor     The floor of the chosen topology is     cts-04                  fixed
@@ -211,10 +211,10 @@ R23   Clock pins that the estimate put at 44    serious   Not made. The tree tar
       to 50 ps read up to 70 ps at SS once                SS, and sign-off's limit is 60 ps at    and the implementation
       extracted in signoff-02, so a 48 ps                 TT.                                     report on the next
       target may miss 60 ps at SS.                                                                routed layout
-R24   The ECO stage times a changed net         minor     Not made. The stage protects the        ``finish`` against the  open
-      without wire load until it is routed; a             clock network from repair, so no        ECO's last report
-      rerouted leaf clock net would look                  clock net should be rerouted.
-      about 8 ps early against a 3 ps margin.
+R24   The ECO stage times a changed net         minor     Every changed net gets a Steiner        eco-02's netlist        fixed
+      without wire load until it is routed; a             estimate fitted to eco-02's extraction  against ``finish``
+      rerouted leaf clock net would look                  (implementation section 10.4); the      (section 10.4)
+      about 8 ps early against a 3 ps margin.             clock network stays out of repair.
 ====  ========================================  ========  ======================================  ======================  =======
 
 The review found the M4 bars (3.45 mV against 3.5 mV), the cells far from
