@@ -997,6 +997,126 @@ with ``set_driving_cell`` turned off, because a driving cell on the clock
 port is counted into every arc of a timing model. The ``shift`` mode is
 handed off as ``constraints/shift.sdc``.
 
+10.7.1 Timing model against the flat block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views stage ends by comparing each corner's late and early model with the
+flat block (``scripts/model_check.py`` and ``scripts/model_check.tcl``). The
+flat block is timed by OpenROAD on the final database and the corner's SPEF,
+the model by OpenSTA on a wrapper with the block's ports. Both read
+``constraints/func.sdc`` without drivers, derates and reset bounds, as the
+model writer sets them aside, and the setup and hold slack of every port is
+compared at the points below. The stage fails when either corner fails.
+
+============  ==========================================  ===============  ==============
+Point         Output loads                                Input slews      Checks compared
+============  ==========================================  ===============  ==============
+sdc           as in the SDC (4 fF)                        ideal            all
+load_below    table index point below the SDC load        ideal            outputs
+load_above    table index point above the SDC load        ideal            outputs
+load_double   twice the SDC load (8 fF)                   ideal            outputs
+slew_5        as in the SDC                               5 ps             inputs
+slew_15       as in the SDC                               15 ps            inputs
+slew_30       as in the SDC                               30 ps            inputs
+============  ==========================================  ===============  ==============
+
+A table's load is the port's load plus the pin's own capacitance, so an index
+point is reached by setting the port load to the point less that capacitance.
+An output whose capacitance lies above the point below, or whose table ends
+below the point above, keeps the SDC load at that point. The flat block's
+SPEF is read again after every change of the loads, because OpenSTA keeps the
+reduced wires of a net across ``set_load``. At SS the slew at the internal
+load of ``axi_awready`` read 27.8 ps at 4 fF after a first timing at 0 fF,
+against 52.3 ps in a fresh session.
+
+The model is built to hold at these points. Each delay table of an output
+holds the flat block's arrival at every index point from the pin's
+capacitance upward and at the SDC load, which is added to the index. Each
+setup and hold check of an input other than the resets is a table over input
+slews of 0, 5, 10, 20, 40 and 80 ps. Its value at each slew is the writer's
+value moved by the change of the flat block's slack of that port and
+transition, from the writer's conditions (no port loads, ideal input) to the
+SDC loads at that slew. The limits are derived as follows.
+
+* At the SDC point and at every index point each table value is the flat
+  block's own figure, so only rounding may differ, and the limit is 1 ps
+  either way.
+* Between index points OpenSTA interpolates linearly, and a curve whose
+  second derivative stays below f'' lies within h\ :sup:`2` f''/8 of its
+  chord over an interval h. The limit widens by that amount, with f'' taken
+  as the larger second difference of the table over the two triples of index
+  points around the interval. The triples leave out the index points below
+  the pin's capacitance, and the SDC load where it lies within a tenth of an
+  index point, because the rounding of two close values would pass for a
+  bend.
+* A load or slew outside a table, or an index out of order, has no bound and
+  fails.
+* Inputs are not checked at the load points, nor outputs at the slew points.
+  An input whose path passes a gate that also reads an output's net changes
+  with that output's load, which no input arc can express, and the output
+  arcs do not depend on the data inputs' slews. Both are reported.
+
+The comparison on the final database of run signoff-02, with the views
+rebuilt in the build folder ``h_views``, is summarized below as the model
+slack less the flat slack over the checks that each point compares. Both
+corners passed with no check outside its limits.
+
+===========  ============  ============
+Point        SS, ps        FF, ps
+===========  ============  ============
+sdc          -0.0 to +0.0  -0.0 to +0.0
+load_below   -0.0 to +0.0  -0.0 to +0.0
+load_above   -0.0 to +0.0  -0.0 to +0.0
+load_double  -0.7 to +0.7  -0.4 to +0.4
+slew_5       -0.0 to +0.0  -0.0 to +0.0
+slew_15      -0.3 to +0.2  -0.2 to +0.1
+slew_30      -0.5 to +0.4  -0.3 to +0.2
+===========  ============  ============
+
+The interpolation bound widened the limits by at most 2.1 ps at SS
+(``dma1_rsp_data[14]`` at ``load_double``) and 1.0 ps at FF. At the load points the input setup slacks of
+``axi_awvalid`` and ``axi_wvalid`` moved by up to 1.1 ps at SS and 0.6 ps at
+FF, unchecked for the reason above. The previous models, which held the
+writer's driver slope and single input values, failed 351 checks at SS when
+compared at these points with a 1 ps limit throughout, the worst at
+``load_above``,
+where ``scan_out[14]`` came out 45.1 ps optimistic because its port wire
+adds about 2.4 ps/fF that the writer's lumped load leaves out. Their single
+input values would also be 6.0 ps optimistic on ``axi_awvalid`` at a 20 ps
+slew.
+
+A copy of the SS model with four faults (``tests/cases/views_spoiled_model.py``,
+target ``checks-model-bad`` of ``scripts/checks.mk``) fails as it must. The
+two faults at one table point each fail only at the point that reads them,
+``axi_rvalid`` 15 ps late at ``load_above`` and ``axi_wdata[3]`` 15 ps
+short at ``slew_5``, while both ports pass at the SDC point.
+
+The previous models also missed input setup at the SDC point at SS, by
+1.3 ps on ``axi_awvalid`` and 1.5 ps on ``axi_wvalid``. Both misses came from
+the writer, which sets the port loads aside while it times the inputs. ``axi_awvalid`` passes
+the NAND2 ``_170911_``, whose other input is the ``axi_awready`` net, and the
+NAND2's output slew comes from that input. Without the 4 fF on
+``axi_awready`` the buffer ``place8710`` behind the NAND2 (21 loads) came out
+1.26 ps faster, so the writer's setup value was -368.42 ps where the flat
+block gives -367.16 ps. ``axi_wvalid`` meets ``axi_wready`` in the same way.
+The moved input tables now carry these 1.3 and 1.5 ps.
+
+The comparison does not cover the slew at the clock pins, which the model
+ignores, so the clocks stay ideal at every point. Input slews above 80 ps and
+loads above a table's last index point are extrapolated by the chip's timer
+and are not compared either. The resets keep the
+writer's single values, and index points below a pin's capacitance keep the
+writer's values moved by the difference at the SDC load, although no load
+can reach them. The second difference that sets the interpolation bound is
+taken from the table under test, so a bend between two index points is not
+seen, and a wrong value widens the limits next to it. The spoiled
+``axi_rvalid`` was 7.9 ps off at ``load_double`` and passed there within
+19.4 ps for that reason, and it was caught at its index point. Loads between
+the pin's capacitance and the next index point interpolate against a value
+that the writer gave and the flat block never confirmed. Building the tables takes the views stage from about 2 to
+about 11.5 minutes a corner, mostly in eleven SPEF reads, and the comparison
+from about 1 to about 6 minutes a corner.
+
 10.8 Supply feed
 ----------------
 

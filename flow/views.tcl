@@ -56,7 +56,8 @@ read_parasitics
 # timing model, so the SDC is read with set_driving_cell turned off. Input
 # delays are left out too: the model writer sets them aside, and the early
 # arrivals below must come from the registers alone. Reading the hand-off
-# SDC, not the project's, proves that it stands alone.
+# SDC, not the project's, proves that it stands alone. The input delays are
+# kept aside for the input constraint tables.
 set ::sdc_warnings {}
 rename ::sta::sta_warn ::sta::views_sta_warn
 proc ::sta::sta_warn {id message} {
@@ -65,7 +66,11 @@ proc ::sta::sta_warn {id message} {
 }
 foreach command {set_driving_cell set_input_delay} {
     rename $command views_$command
-    proc $command {args} {}
+}
+proc set_driving_cell {args} {}
+set input_delays {}
+proc set_input_delay {args} {
+    lappend ::input_delays $args
 }
 source $sdc
 foreach command {set_driving_cell set_input_delay} {
@@ -108,17 +113,19 @@ file delete $model.raw
 # The writer evaluates each port driver again at a lumped load, so its output
 # tables miss the wire's resistance to the pin under the port's load, and they
 # give the late arrival alone, which would hide hold at the chip's registers
-# behind the block. Every output table of the late model is therefore moved to
-# the flat block's late arrival, and a copy of it to the early arrival, both at
-# the port's load in the SDC. The driver's slope over the load is kept. Where
-# the SDC makes hold false from an input (the resets), its combinational arc
-# has no early path and keeps its late table.
+# behind the block. Every delay table of the late model is therefore replaced
+# by the flat block's late arrivals, and a copy of it by the early arrivals, at
+# each index point of the table and at the port's load in the SDC, which is
+# added to the index. The chip adds the pin's own capacitance to the load on
+# its net, so an index point below that capacitance cannot be reached. It
+# keeps the writer's value there, moved by the difference at the SDC's load.
+# Where the SDC makes hold false from an input (the resets), its
+# combinational arc has no early path and keeps its late table.
 #
 # The writer sets the port loads aside while it runs, and the wire reductions
 # it makes then stay cached once the loads are back, so that every output
-# driver would be timed without its load. The parasitics are read again to
-# drop them before the flat arrivals are taken.
-read_parasitics
+# driver would be timed without its load. The same holds for any set_load, so
+# the parasitics are read again after every change of the loads.
 unset_timing_derate
 
 proc flat_arrivals {port clock min_max} {
@@ -158,21 +165,143 @@ proc interpolate {axis values load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# Moves the delay tables of one timing group to the arrivals at the load and
-# returns the group with the shift of each table moved.
-proc move_tables {timing arrivals load} {
-    set shifts {}
-    foreach {table rf} {cell_rise rise cell_fall fall} {
-        set pattern [format {%s\([^)]*\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)} $table]
-        if {![regexp -indices $pattern $timing -> axis_at values_at] || ![dict exists $arrivals $rf]} {
+proc table_pattern {table} {
+    return [format {%s\(([^)]*)\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\)} $table]
+}
+
+proc numbers {text} {
+    return [split [string map {" " ""} $text] ,]
+}
+
+proc join_numbers {values} {
+    return [join [lmap value $values { format %.5f $value }] ", "]
+}
+
+# Output groups: port, related pin, clock ("" for a combinational arc), the
+# pin's capacitance, the SDC's load and the index of the group's tables.
+set output_groups {}
+foreach pin [regexp -all -inline {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text] {
+    regexp {pin\("([^"]+)"\)} $pin -> name
+    if {![regexp {direction : output;} $pin]} {
+        continue
+    }
+    regexp {capacitance : ([\d.]+);} $pin -> capacitance
+    set sdc_load [expr {[sta::port_ext_pin_cap [get_ports $name] max] * 1e15}]
+    foreach group [regexp -all -inline {\n      timing\(\) \{.*?\n      \}} $pin] {
+        regexp {related_pin : "([^"]+)";} $group -> related
+        if {[regexp {timing_type : rising_edge;} $group]} {
+            set clock $related
+        } elseif {[regexp {timing_type : combinational;} $group]} {
+            set clock ""
+        } else {
             continue
         }
-        set axis [split [string map {" " ""} [string range $timing {*}$axis_at]] ,]
-        set values [split [string range $timing {*}$values_at] ,]
-        set shift [expr {[dict get $arrivals $rf] - [interpolate $axis $values $load]}]
-        set timing [string replace $timing {*}$values_at \
-            [join [lmap value $values { format %.5f [expr {$value + $shift}] }] ,]]
-        dict set shifts $rf $shift
+        if {![regexp [table_pattern cell_(?:rise|fall)] $group -> template axis]} {
+            error "views: no delay table at $name from $related"
+        }
+        lappend output_groups [list $name $related $clock $capacitance $sdc_load [numbers $axis]]
+    }
+}
+
+# Flat arrivals of every output group at one set of port loads, keyed by
+# port, related pin, side and transition.
+proc output_arrivals {loads} {
+    foreach port [dict keys $loads] {
+        set_load [dict get $loads $port] [get_ports $port]
+    }
+    read_parasitics
+    set arrivals {}
+    foreach group $::output_groups {
+        lassign $group name related clock
+        if {$clock eq ""} {
+            set_input_delay 0 [get_ports $related]
+        }
+        foreach {side min_max} {late max early min} {
+            dict set arrivals "$name $related" $side [flat_arrivals [get_ports $name] $clock $min_max]
+        }
+        if {$clock eq ""} {
+            unset_input_delay [get_ports $related]
+        }
+    }
+    return $arrivals
+}
+
+# One state at the SDC's loads and one at each index point, the Nth point of
+# each port's own index.
+set sdc_loads {}
+set point_count 0
+foreach group $output_groups {
+    lassign $group name related clock capacitance sdc_load axis
+    dict set sdc_loads $name $sdc_load
+    set point_count [expr {max($point_count, [llength $axis])}]
+}
+set measured [dict create sdc [output_arrivals $sdc_loads]]
+set point_loads {}
+for {set point 0} {$point < $point_count} {incr point} {
+    set loads $sdc_loads
+    foreach group $output_groups {
+        lassign $group name related clock capacitance sdc_load axis
+        if {$point < [llength $axis] && [lindex $axis $point] >= $capacitance} {
+            dict set loads $name [expr {[lindex $axis $point] - $capacitance}]
+        }
+    }
+    dict set measured $point [output_arrivals $loads]
+    dict set point_loads $point $loads
+}
+foreach port [dict keys $sdc_loads] {
+    set_load [dict get $sdc_loads $port] [get_ports $port]
+}
+read_parasitics
+
+proc measured_point {port load} {
+    dict for {point loads} $::point_loads {
+        if {abs([dict get $loads $port] - $load) < 1e-4} {
+            return $point
+        }
+    }
+    return ""
+}
+
+# Replaces the tables of one group by the arrivals of one side, and returns
+# the group with the shift at the SDC's load of each delay table.
+proc measured_tables {timing side group} {
+    lassign $group name related clock capacitance sdc_load axis
+    set load [expr {$sdc_load + $capacitance}]
+    set shifts {}
+    foreach {table rf} {cell_rise rise cell_fall fall rise_transition rise fall_transition fall} {
+        if {![regexp -indices [table_pattern $table] $timing -> template_at axis_at values_at]} {
+            continue
+        }
+        set values [numbers [string range $timing {*}$values_at]]
+        set table_axis [numbers [string range $timing {*}$axis_at]]
+        set new_axis $table_axis
+        if {1 ni [lmap x $table_axis { expr {abs($x - $load) < 1e-4} }]} {
+            set new_axis [lsort -real [list {*}$table_axis $load]]
+        }
+        if {[string match *_transition $table]} {
+            set new_values [lmap x $new_axis { interpolate $table_axis $values $x }]
+        } else {
+            set arrivals [dict get $::measured sdc "$name $related" $side]
+            if {![dict exists $arrivals $rf]} {
+                continue
+            }
+            set shift [expr {[dict get $arrivals $rf] - [interpolate $table_axis $values $load]}]
+            dict set shifts $rf $shift
+            set new_values {}
+            foreach x $new_axis {
+                set point [measured_point $name [expr {$x - $capacitance}]]
+                if {abs($x - $load) < 1e-4} {
+                    lappend new_values [dict get $arrivals $rf]
+                } elseif {$point ne "" && [dict exists $::measured $point "$name $related" $side $rf]} {
+                    lappend new_values [dict get $::measured $point "$name $related" $side $rf]
+                } else {
+                    lappend new_values [expr {[lindex $values [lsearch -exact -real $table_axis $x]] + $shift}]
+                }
+            }
+        }
+        lassign $axis_at first
+        set timing [string replace $timing $first [lindex $values_at 1] \
+            "[join_numbers $new_axis]\");\n          values(\"[join_numbers $new_values]"]
     }
     return [list $timing $shifts]
 }
@@ -187,25 +316,17 @@ foreach pin [lreverse [regexp -all -inline -indices {\n    pin\("[^"]+?"\) \{.*?
     if {![regexp {direction : output;} $block]} {
         continue
     }
-
-    # The chip adds the pin's own capacitance to the load on its net.
-    set port [get_ports $name]
-    regexp {capacitance : ([\d.]+);} $block -> capacitance
-    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15 + $capacitance}]
     set blocks [dict create late $block early $block]
-    foreach group [lreverse [regexp -all -inline -indices {\n      timing\(\) \{.*?\n      \}} $block]] {
-        set timing [string range $block {*}$group]
+    foreach group_at [lreverse [regexp -all -inline -indices {\n      timing\(\) \{.*?\n      \}} $block]] {
+        set timing [string range $block {*}$group_at]
         regexp {related_pin : "([^"]+)";} $timing -> related
-        if {[regexp {timing_type : rising_edge;} $timing]} {
-            set clock $related
-        } elseif {[regexp {timing_type : combinational;} $timing]} {
-            set clock ""
-            set_input_delay 0 [get_ports $related]
-        } else {
+        set group [lsearch -inline -exact -index 0 [lsearch -inline -all -exact -index 1 $output_groups $related] $name]
+        if {$group eq ""} {
             continue
         }
-        foreach {side min_max} {late max early min} {
-            set arrivals [flat_arrivals $port $clock $min_max]
+        set clock [lindex $group 2]
+        foreach side {late early} {
+            set arrivals [dict get $measured sdc "$name $related" $side]
             foreach rf {rise fall} {
                 if {![regexp "cell_$rf\\(" $timing] || [dict exists $arrivals $rf]} {
                     continue
@@ -215,15 +336,12 @@ foreach pin [lreverse [regexp -all -inline -indices {\n    pin\("[^"]+?"\) \{.*?
                 }
                 incr kept
             }
-            lassign [move_tables $timing $arrivals $load] moved_timing table_shifts
+            lassign [measured_tables $timing $side $group] moved_timing table_shifts
             dict for {rf shift} $table_shifts {
                 dict lappend shifts $side [list $shift $name]
             }
-            dict set blocks $side [string replace [dict get $blocks $side] {*}$group $moved_timing]
+            dict set blocks $side [string replace [dict get $blocks $side] {*}$group_at $moved_timing]
             set timing $moved_timing
-        }
-        if {$clock eq ""} {
-            unset_input_delay [get_ports $related]
         }
     }
     set late [string replace $late {*}$pin [dict get $blocks late]]
@@ -232,17 +350,118 @@ foreach pin [lreverse [regexp -all -inline -indices {\n    pin\("[^"]+?"\) \{.*?
 if {![llength [dict get $shifts late]] || ![llength [dict get $shifts early]]} {
     error "views: no output table in the model"
 }
-set early [regsub "library \\(${top}_$corner\\)" $early "library (${top}_${corner}_early)"]
+foreach side {late early} {
+    set sorted [lsort -real -index 0 [dict get $shifts $side]]
+    puts [format "views: %s model, %d output tables moved at the SDC's load by %+.1f ps (%s) to %+.1f ps (%s)" \
+        $side [llength $sorted] {*}[lindex $sorted 0] {*}[lindex $sorted end]]
+}
+puts "views: output tables taken at the SDC's load and $point_count index points,\
+      $kept early output tables kept at the late arrival"
 
+# ----------------------------------------------------------------------------
+# Input constraint tables over the input slew
+# ----------------------------------------------------------------------------
+# The writer gives each setup and hold check of an input as one value, taken
+# with an ideal input and without the port loads. Where an input's path passes
+# a gate that also reads an output's net (axi_awvalid with axi_awready), the
+# missing load left the value up to 1.5 ps short at SS. Each check becomes a
+# table over the input slew, moved by the change of the flat block's slack of
+# that port and transition from the writer's conditions to the SDC's loads at
+# each slew of the index. The resets, whose hold the SDC makes false, keep
+# their single values.
+set input_slews {0 5 10 20 40 80}
+set constrained_inputs {}
+foreach pin [regexp -all -inline {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text] {
+    regexp {pin\("([^"]+)"\)} $pin -> name
+    if {[regexp {direction : input;} $pin] && [regexp {timing_type : setup_} $pin] &&
+            [regexp {timing_type : hold_} $pin]} {
+        lappend constrained_inputs $name
+    }
+}
+if {![llength $constrained_inputs]} {
+    error "views: no input with setup and hold checks in the model"
+}
+set input_ports [get_ports $constrained_inputs]
+
+proc input_slacks {} {
+    set slacks {}
+    foreach port $::input_ports {
+        foreach {check min_max} {setup max hold min} {
+            foreach rf {rise fall} {
+                dict set slacks [get_full_name $port] $check $rf [get_property $port slack_${min_max}_$rf]
+            }
+        }
+    }
+    return $slacks
+}
+
+foreach arguments $input_delays {
+    set_input_delay {*}$arguments
+}
+set slew_slacks {}
+foreach slew $input_slews {
+    set_input_transition $slew $input_ports
+    dict set slew_slacks $slew [input_slacks]
+}
+set_input_transition 0 $input_ports
+set_load 0 [all_outputs]
+read_parasitics
+set writer_slacks [input_slacks]
+
+proc constraint_tables {text} {
+    set moves {}
+    foreach pin [lreverse [regexp -all -inline -indices {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text]] {
+        set block [string range $text {*}$pin]
+        regexp {pin\("([^"]+)"\)} $block -> name
+        if {$name ni $::constrained_inputs} {
+            continue
+        }
+        foreach group_at [lreverse [regexp -all -inline -indices {\n      timing\(\) \{.*?\n      \}} $block]] {
+            set group [string range $block {*}$group_at]
+            if {![regexp {timing_type : (setup|hold)_} $group -> check]} {
+                continue
+            }
+            foreach rf {rise fall} {
+                set pattern [format {%s_constraint\(scalar\) \{\s*values\("([^"]*)"\);} $rf]
+                if {![regexp -indices $pattern $group table_at value_at]} {
+                    continue
+                }
+                set value [string range $group {*}$value_at]
+                set reference [dict get $::writer_slacks $name $check $rf]
+                set values {}
+                foreach slew $::input_slews {
+                    set slack [dict get $::slew_slacks $slew $name $check $rf]
+                    if {abs($slack) > 1e20 || abs($reference) > 1e20} {
+                        lappend values $value
+                    } else {
+                        lappend values [expr {$value + $reference - $slack}]
+                    }
+                }
+                lappend moves [list [expr {[lindex $values 0] - $value}] $name]
+                set group [string replace $group {*}$table_at \
+                    "${rf}_constraint(input_slew) \{\n          index_1(\"[join_numbers $::input_slews]\");\n          values(\"[join_numbers $values]\");"]
+            }
+            set block [string replace $block {*}$group_at $group]
+        }
+        set text [string replace $text {*}$pin $block]
+    }
+    set template "  lu_table_template(input_slew) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"[join_numbers $::input_slews]\");\n  }\n"
+    if {![regsub {\n(  lu_table_template\()} $text "\n$template\\1" text]} {
+        error "views: no table template in the model"
+    }
+    return [list $text $moves]
+}
+
+lassign [constraint_tables $late] late moves
+lassign [constraint_tables $early] early
+set moves [lsort -real -index 0 $moves]
+puts [format "views: %d input constraint tables over %d slews, moved at the ideal input by %+.1f ps (%s) to %+.1f ps (%s)" \
+    [llength $moves] [llength $input_slews] {*}[lindex $moves 0] {*}[lindex $moves end]]
+
+set early [regsub "library \\(${top}_$corner\\)" $early "library (${top}_${corner}_early)"]
 write_liberty $model "$top timing model, corner $corner ($library Liberty), mode func, $origin" $late
 write_liberty $views/${top}_${corner}_early.lib \
     "$top early timing model, corner $corner ($library Liberty), mode func, $origin" $early
-foreach side {late early} {
-    set sorted [lsort -real -index 0 [dict get $shifts $side]]
-    puts [format "views: %s model, %d output tables moved by %+.1f ps (%s) to %+.1f ps (%s)" \
-        $side [llength $sorted] {*}[lindex $sorted 0] {*}[lindex $sorted end]]
-}
-puts "views: $kept early output tables kept at the late arrival"
 
 # ----------------------------------------------------------------------------
 # Parasitics

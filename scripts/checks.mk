@@ -68,10 +68,14 @@ checks-bad:
 # Hand-off timing model
 # ----------------------------------------------------------------------------
 # A spoiled copy of the slow model must fail the comparison with the flat
-# block, on both of its faults.
+# block on each of its faults, and the two faults at one table point each
+# only at the point of comparison that reads them.
 MODEL_BUILD ?= build/flow
 MODEL_VTS   ?= L R SL
 MODEL_SPEF  := $(if $(wildcard $(MODEL_BUILD)/final_slow.spef),$(MODEL_BUILD)/final_slow.spef,placement)
+MODEL_FAILS := '^axi_awaddr\[2\] +input +setup +sdc .* FAIL$$' '^dma0_rsp_valid +output +setup +sdc .* FAIL$$' \
+               '^axi_rvalid +output +setup +load_above .* FAIL$$' '^axi_wdata\[3\] +input +setup +slew_5 .* FAIL$$'
+MODEL_PASSES := '^axi_rvalid +output +setup +sdc .* ok$$' '^axi_wdata\[3\] +input +setup +sdc .* ok$$'
 
 checks-model-bad:
 	@mkdir -p $(CHECKS_DEV)
@@ -85,7 +89,7 @@ checks-model-bad:
 	        --work $(CHECKS_DEV)/bad_model --report $(CHECKS_DEV)/bad_model.txt > $(CHECKS_DEV)/bad_model.log 2>&1; then \
 	    echo "model check: passed a spoiled model"; exit 1; \
 	fi; \
-	for pattern in '^axi_awaddr\[2\] +input +setup .* FAIL$$' '^dma0_rsp_valid +output +setup .* FAIL$$'; do \
+	for pattern in $(MODEL_FAILS) $(MODEL_PASSES); do \
 	    grep -Eq "$$pattern" $(CHECKS_DEV)/bad_model.txt || { echo "model check: no line /$$pattern/, see $(CHECKS_DEV)/bad_model.txt"; exit 1; }; \
-	    echo "model check: failed, as it must: $$(grep -Em1 "$$pattern" $(CHECKS_DEV)/bad_model.txt)"; \
+	    echo "model check: as it must: $$(grep -Em1 "$$pattern" $(CHECKS_DEV)/bad_model.txt)"; \
 	done

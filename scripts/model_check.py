@@ -13,16 +13,17 @@ TIME_LIMIT_S = 1800
 # ----------------------------------------------------------------------------
 # Tolerances, model slack less flat slack, in ps
 # ----------------------------------------------------------------------------
-# Each setup and hold value of an input is the flat margin itself, so only
-# rounding may differ. The writer sets the output loads aside, though, so an
-# input path through a gate that also reads an output's net comes out early in
-# the model and fails here. The late and early output tables are set to the flat
-# late and early arrivals at the SDC's load, which this check also uses, so
-# only rounding may differ there too. An input with a path straight to an
+# At the constraints' loads and slews every table value was taken from the
+# flat block, so only rounding may differ. An input with a path straight to an
 # output (rst_n) is held to the output limits.
 INPUT_PS = (-1.0, 1.0)
 OUTPUT_SETUP_PS = (-1.0, 1.0)
 OUTPUT_HOLD_PS = (-1.0, 1.0)
+ROUNDING_PS = 1.0
+
+# Input slews of the points off the constraints' own. 5 ps is the index point
+# next to the ideal input, 15 and 30 ps lie between index points.
+SLEW_POINTS_PS = (5.0, 15.0, 30.0)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--corner", required=True, choices=["slow", "fast"])
@@ -79,6 +80,79 @@ with open(wrapper, "w") as handle:
     handle.write("endmodule\n")
 
 # ----------------------------------------------------------------------------
+# Tables of the model
+# ----------------------------------------------------------------------------
+def numbers(text):
+    return [float(value) for value in text.replace(" ", "").split(",")]
+
+
+def read_pins(path):
+    """Pin capacitance and tables by timing type of every pin of a model."""
+    with open(path) as handle:
+        text = handle.read()
+    found = {}
+    for name, body in re.findall(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+        capacitance = re.search(r"capacitance : ([\d.]+);", body)
+        tables = {}
+        for group in re.findall(r"\n      timing\(\) \{(.*?)\n      \}", body, re.S):
+            kind = re.search(r"timing_type : (\w+);", group).group(1)
+            for table, axis, values in re.findall(
+                    r'(\w+)\(\w+\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\);', group):
+                tables.setdefault(kind, []).append((table, numbers(axis) if axis else [], numbers(values)))
+        found[name] = (float(capacitance.group(1)) if capacitance else 0.0, tables)
+    if not found:
+        say(f"no pins read from {path}")
+        record.finish(False)
+    return text, found
+
+
+liberty, pins = read_pins(arguments.model)
+_, early_pins = read_pins(arguments.early)
+through = set(re.findall(r'related_pin\s*:\s*"([^"]+)";\s*timing_sense\s*:\s*\w+;\s*timing_type\s*:\s*combinational;',
+                         liberty))
+
+
+def constraint_tables(name, check):
+    kinds = ("setup_rising", "setup_falling") if check == "setup" else ("hold_rising", "hold_falling")
+    return [table for kind in kinds for table in pins.get(name, (0, {}))[1].get(kind, [])]
+
+
+def delay_tables(name, check):
+    source = pins if check == "setup" else early_pins
+    return [table for group in source.get(name, (0, {}))[1].values() for table in group
+            if table[0].startswith("cell_")]
+
+
+def interpolation_bound(axis, values, x, added=None, floor=0.0):
+    """Largest error of linear interpolation at x, h^2/8 times the largest second derivative of the table
+    on the two triples of index points around x. The triples leave out the points below the pin's
+    capacitance, which keep the writer's values, and the SDC load added to an output's index where it lies
+    within a tenth of an index point, as its rounding over so short an interval would pass for a bend.
+    Without a triple there is no bound."""
+    if any(abs(x - point) < 1e-4 for point in axis):
+        return 0.0
+    if not axis[0] < x < axis[-1] or any(second <= first for first, second in zip(axis, axis[1:])):
+        return math.inf
+    segment = next(index for index in range(len(axis) - 1) if axis[index] < x < axis[index + 1])
+    width = axis[segment + 1] - axis[segment]
+    crowded = added is not None and any(1e-4 <= abs(point - added) < 0.1 * point for point in axis)
+    kept = [(point, value) for point, value in zip(axis, values)
+            if point >= floor - 1e-4 and not (crowded and abs(point - added) < 1e-4)]
+    if len(kept) < 3 or not kept[0][0] < x < kept[-1][0]:
+        return math.inf
+    axis, values = [point for point, _ in kept], [value for _, value in kept]
+    segment = next(index for index in range(len(axis) - 1) if axis[index] < x < axis[index + 1])
+    curvature = 0.0
+    for first in (segment - 1, segment):
+        if first < 0 or first + 2 >= len(axis):
+            continue
+        x0, x1, x2 = axis[first:first + 3]
+        y0, y1, y2 = values[first:first + 3]
+        curvature = max(curvature, abs(2 * ((y2 - y1) / (x2 - x1) - (y1 - y0) / (x1 - x0)) / (x2 - x0)))
+    return width * width / 8 * curvature
+
+
+# ----------------------------------------------------------------------------
 # Port slacks, flat and from the model
 # ----------------------------------------------------------------------------
 environment = dict(os.environ, CORNER=arguments.corner,
@@ -87,30 +161,102 @@ environment = dict(os.environ, CORNER=arguments.corner,
                    MODEL_CHECK_MODEL=os.path.abspath(arguments.model),
                    MODEL_CHECK_EARLY=os.path.abspath(arguments.early),
                    MODEL_CHECK_WRAPPER=os.path.abspath(wrapper))
-results = {}
-for side, tool in (("flat", ["openroad", "-no_init", "-threads", str(arguments.threads)]),
-                   ("model", ["sta", "-no_init", "-threads", str(arguments.threads)])):
-    out = os.path.abspath(os.path.join(arguments.work, side))
-    for suffix in (".bare", ".signoff"):
-        if os.path.exists(out + suffix):
-            os.remove(out + suffix)
-    record.run(tool + ["-exit", "scripts/model_check.tcl"], os.path.join(arguments.work, f"{side}.log"),
-               TIME_LIMIT_S, environment=dict(environment, MODEL_CHECK_SIDE=side, MODEL_CHECK_OUT=out))
-    for suffix in (".bare", ".signoff") if side == "flat" else (".bare",):
-        table = {}
-        with open(out + suffix) as handle:
-            for line in handle:
-                fields = line.split()
-                if len(fields) != 4:
-                    say(f"unreadable line in {out + suffix}: {line.strip()}")
-                    record.finish(False)
-                table[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
-        if not table:
-            say(f"{out + suffix} lists no port")
-            record.finish(False)
-        results[side + suffix] = table
+tools = {"flat": ["openroad", "-no_init", "-threads", str(arguments.threads)],
+         "model": ["sta", "-no_init", "-threads", str(arguments.threads)]}
 
-flat, model, signoff = results["flat.bare"], results["model.bare"], results["flat.signoff"]
+
+def read_table(path, fields):
+    table = {}
+    if not os.path.isfile(path):
+        say(f"{path} was not written")
+        record.finish(False)
+    with open(path) as handle:
+        for line in handle:
+            row = line.split()
+            if len(row) != fields:
+                say(f"unreadable line in {path}: {line.strip()}")
+                record.finish(False)
+            table[row[0]] = row[1:]
+    if not table:
+        say(f"{path} lists no port")
+        record.finish(False)
+    return table
+
+
+def run(side, label, extra=None):
+    out = os.path.abspath(os.path.join(arguments.work, side))
+    for name in os.listdir(arguments.work):
+        if name.startswith(side + "."):
+            os.remove(os.path.join(arguments.work, name))
+    record.run(tools[side] + ["-exit", "scripts/model_check.tcl"], os.path.join(arguments.work, f"{label}.log"),
+               TIME_LIMIT_S, environment=dict(environment, MODEL_CHECK_SIDE=side, MODEL_CHECK_OUT=out, **(extra or {})))
+    return out
+
+
+def slacks(path):
+    return {name: (row[0], float(row[1]), float(row[2])) for name, row in read_table(path, 4).items()}
+
+
+# The constraints' own loads come from the model's session, and set the loads
+# of the points below.
+run("model", "model_loads")
+sdc_loads = {name: float(row[0]) for name, row in read_table(
+    os.path.join(arguments.work, "model.loads"), 2).items()}
+
+# ----------------------------------------------------------------------------
+# Points of comparison
+# ----------------------------------------------------------------------------
+# Outputs: every output at the index point of its table below and above its
+# load at the constraints, then at twice the constraints' load. Inputs: every
+# input with constraint tables over the slew at each slew of SLEW_POINTS_PS.
+# The model's load is its pin capacitance plus the port's load, so the port
+# load of an index point is the point less the pin capacitance.
+def output_axis(name):
+    tables = [table for kind, group in pins[name][1].items() for table in group if table[0].startswith("cell_")]
+    return tables[0][1] if tables else []
+
+
+points = [("sdc", "loads and slews of the constraints", {}, 0.0, [])]
+skipped = {"below": 0, "above": 0}
+for label, pick in (("below", lambda axis, load: [x for x in axis if x < load - 1e-4][-1:]),
+                    ("above", lambda axis, load: [x for x in axis if x > load + 1e-4][:1])):
+    loads = {}
+    for name, load in sdc_loads.items():
+        if name not in pins:
+            continue
+        capacitance = pins[name][0]
+        chosen = pick(output_axis(name), load + capacitance)
+        if chosen and chosen[0] - capacitance >= 0:
+            loads[name] = chosen[0] - capacitance
+        else:
+            skipped[label] += 1
+    points.append((f"load_{label}", f"each output at its table's index point {label} its load", loads, 0.0, []))
+points.append(("load_double", "each output at twice its load in the constraints",
+               {name: 2 * load for name, load in sdc_loads.items()}, 0.0, []))
+slew_ports = sorted(name for name, (_, tables) in pins.items()
+                    if any(axis for group in tables.values() for table, axis, _ in group if table.endswith("_constraint")))
+scalar_inputs = sorted(name for name, (_, tables) in pins.items()
+                       if any(table.endswith("_constraint") and not axis for group in tables.values()
+                              for table, axis, _ in group))
+for slew in SLEW_POINTS_PS:
+    points.append((f"slew_{slew:g}", f"inputs with slew tables at {slew:g} ps", {}, slew, slew_ports))
+
+points_file = os.path.join(arguments.work, "points.tcl")
+with open(points_file, "w") as handle:
+    handle.write("# generated by scripts/model_check.py\nset points {}\n")
+    for name, _, loads, slew, ports in points[1:]:
+        handle.write(f"lappend points [list {name} {{" +
+                     " ".join(f"{{{port}}} {load:.4f}" for port, load in sorted(loads.items())) +
+                     f"}} {slew:g} {{" + " ".join(f"{{{port}}}" for port in ports) + "}]\n")
+
+results = {}
+for side in ("flat", "model"):
+    out = run(side, side, {"MODEL_CHECK_POINTS": os.path.abspath(points_file)})
+    for name, *_ in points:
+        results[(side, name)] = slacks(out + (".bare" if name == "sdc" else f".{name}"))
+    if side == "flat":
+        signoff = slacks(out + ".signoff")
+flat, model = results[("flat", "sdc")], results[("model", "sdc")]
 
 # ----------------------------------------------------------------------------
 # Comparison
@@ -125,66 +271,117 @@ missing = sorted(set(flat) ^ set(model))
 if missing:
     say(f"{len(missing)} ports in only one of flat and model, first {missing[0]}")
     passed = False
-
-with open(arguments.model) as handle:
-    through = set(re.findall(r'related_pin\s*:\s*"([^"]+)";\s*timing_sense\s*:\s*\w+;\s*timing_type\s*:\s*combinational;',
-                             handle.read()))
 say(f"inputs with a path straight to an output: {', '.join(sorted(through)) or 'none'}")
+say(f"inputs with constraint tables over the slew: {len(slew_ports)}, with single values: {len(scalar_inputs)} "
+    f"({', '.join(scalar_inputs[:4]) or 'none'}{', ...' if len(scalar_inputs) > 4 else ''})")
+say(f"outputs without a port load at the index point below: {skipped['below']}, above: {skipped['above']}")
 
 limits = {("input", "setup"): INPUT_PS, ("input", "hold"): INPUT_PS,
           ("output", "setup"): OUTPUT_SETUP_PS, ("output", "hold"): OUTPUT_HOLD_PS}
-rows = []
-largest = {}
-for name in sorted(set(flat) & set(model)):
-    direction = flat[name][0]
-    for index, check in ((1, "setup"), (2, "hold")):
-        key = (direction, check)
-        limit = limits[key]
-        if direction == "input" and name in through:
-            limit = limits[("output", check)]
-        flat_slack, model_slack, signoff_slack = flat[name][index], model[name][index], signoff[name][index]
-        if not constrained(flat_slack) and not constrained(model_slack):
-            continue
-        if constrained(flat_slack) != constrained(model_slack):
-            rows.append(f"{name:26} {direction:6} {check:5} "
-                        f"{f'{flat_slack:.1f}' if constrained(flat_slack) else 'no path':>9} "
-                        f"{f'{model_slack:.1f}' if constrained(model_slack) else 'no arc':>9}  FAIL")
-            passed = False
-            continue
-        difference = model_slack - flat_slack
-        verdict = "ok" if limit[0] <= difference <= limit[1] else "FAIL"
-        passed = passed and verdict == "ok"
-        count, low_seen, high_seen, left_out = largest.get(key, (0, (0.0, ""), (0.0, ""), (0.0, "")))
-        low_seen = min(low_seen, (difference, name))
-        high_seen = max(high_seen, (difference, name))
-        if constrained(signoff_slack):
-            left_out = max(left_out, (model_slack - signoff_slack, name))
-        largest[key] = (count + 1, low_seen, high_seen, left_out)
-        rows.append(f"{name:26} {direction:6} {check:5} {flat_slack:9.1f} {model_slack:9.1f} "
-                    f"{difference:7.1f} {signoff_slack:9.1f}  {verdict}")
+point_loads = {point: loads for point, _, loads, _, _ in points}
 
-say(f"{'ports':14} {'compared':>8} {'limits, ps':>14} {'model less flat, ps':>34}")
-for key in limits:
-    count, low_seen, high_seen, _ = largest.get(key, (0, (0.0, ""), (0.0, ""), (0.0, "")))
-    bounds = f"{limits[key][0]:+.0f} to {limits[key][1]:+.0f}"
-    say(f"{key[0] + ' ' + key[1]:14} {count:8} {bounds:>14}   {low_seen[0]:+7.1f} ({low_seen[1] or '-'}) "
-        f"to {high_seen[0]:+7.1f} ({high_seen[1] or '-'})")
-for key in limits:
-    _, _, _, left_out = largest.get(key, (0, (0.0, ""), (0.0, ""), (0.0, "")))
-    say(f"{key[0] + ' ' + key[1]:14} drivers, derates and reset bounds of the signed-off constraints "
-        f"take up to {left_out[0]:.1f} ps more ({left_out[1] or '-'})")
-failures = [row for row in rows if row.endswith("FAIL")]
-say(f"{len(failures)} port checks outside their limits")
-for key in limits:
-    if key not in largest:
-        say(f"no {key[0]} {key[1]} compared")
+
+def limit_at(point, slew, name, direction, check):
+    """Limits of one check at one point, and whether the point checks it at all. Off the index points the
+    limits widen by the interpolation bound of the port's tables."""
+    if point == "sdc" and direction == "input" and name in through:
+        low, high = limits[("output", check)]
+    elif point == "sdc":
+        low, high = limits[(direction, check)]
+    else:
+        low, high = -ROUNDING_PS, ROUNDING_PS
+    if direction == "output":
+        if not (point == "sdc" or point.startswith("load_")):
+            return (low, high), False
+        capacitance = pins.get(name, (0.0, {}))[0]
+        load = point_loads[point].get(name, sdc_loads.get(name, 0.0)) + capacitance
+        added = sdc_loads.get(name, 0.0) + capacitance
+        bound = max([interpolation_bound(axis, values, load, added, capacitance)
+                     for _, axis, values in delay_tables(name, check)
+                     if axis] or [0.0])
+        return (low - bound, high + bound), True
+    if point == "sdc":
+        return (low, high), True
+    if point.startswith("load_") or name not in slew_ports:
+        return (low, high), False
+    bound = max([interpolation_bound(axis, values, slew) for _, axis, values in constraint_tables(name, check)
+                 if axis] or [0.0])
+    return (low - bound, high + bound), True
+
+
+rows = []
+summary = []
+for point, about, _, slew, _ in points:
+    point_flat, point_model = results[("flat", point)], results[("model", point)]
+    seen = {}
+    for name in sorted(set(point_flat) & set(point_model)):
+        direction = point_flat[name][0]
+        for index, check in ((1, "setup"), (2, "hold")):
+            limit, checked = limit_at(point, slew, name, direction, check)
+            flat_slack, model_slack = point_flat[name][index], point_model[name][index]
+            if not constrained(flat_slack) and not constrained(model_slack):
+                continue
+            key = (direction, check)
+            count, low_seen, high_seen, failed = seen.get(key, (0, (0.0, ""), (0.0, ""), 0))
+            if constrained(flat_slack) != constrained(model_slack):
+                verdict = "FAIL" if checked else "info"
+                rows.append(f"{name:26} {direction:6} {check:5} {point:11} "
+                            f"{f'{flat_slack:.1f}' if constrained(flat_slack) else 'no path':>9} "
+                            f"{f'{model_slack:.1f}' if constrained(model_slack) else 'no arc':>9}  {verdict}")
+                seen[key] = (count, low_seen, high_seen, failed + checked)
+                continue
+            difference = model_slack - flat_slack
+            # A load or slew off the table's ends, or an index out of order, has no bound and fails.
+            within = math.isfinite(limit[0]) and limit[0] <= difference <= limit[1]
+            verdict = ("ok" if within else "FAIL") if checked else "info"
+            rows.append(f"{name:26} {direction:6} {check:5} {point:11} {flat_slack:9.1f} {model_slack:9.1f} "
+                        f"{difference:7.1f} {limit[0]:+6.1f} {limit[1]:+5.1f}  {verdict}")
+            seen[key] = (count + 1, min(low_seen, (difference, name)), max(high_seen, (difference, name)),
+                         failed + (verdict == "FAIL"))
+    for key in limits:
+        if key not in seen:
+            continue
+        count, low_seen, high_seen, failed = seen[key]
+        checked = point == "sdc" or (key[0] == "output") == point.startswith("load_")
+        summary.append((point, key, count, low_seen, high_seen, failed, checked))
+    if not any(entry[0] == point and entry[6] for entry in summary):
+        say(f"point {point} compared no check")
         passed = False
+
+say("")
+say(f"{'ports':14} {'point':11} {'compared':>8}   {'model less flat, ps':52} failed")
+for point, key, count, low_seen, high_seen, failed, checked in summary:
+    span = f"{low_seen[0]:+7.1f} ({low_seen[1] or '-'}) to {high_seen[0]:+7.1f} ({high_seen[1] or '-'})"
+    say(f"{key[0] + ' ' + key[1]:14} {point:11} {count:8}   {span:52} {failed if checked else 'not checked'}")
+say("")
+for point, about, loads, slew, ports in points:
+    say(f"{point:11} {about}")
+
+left_out = {}
+for name in sorted(set(flat) & set(model) & set(signoff)):
+    for index, check in ((1, "setup"), (2, "hold")):
+        if constrained(signoff[name][index]) and constrained(model[name][index]):
+            key = (flat[name][0], check)
+            left_out[key] = max(left_out.get(key, (0.0, "")), (model[name][index] - signoff[name][index], name))
+say("")
+for key in limits:
+    value, name = left_out.get(key, (0.0, ""))
+    say(f"{key[0] + ' ' + key[1]:14} drivers, derates and reset bounds of the signed-off constraints "
+        f"take up to {value:.1f} ps more ({name or '-'})")
+for key in limits:
+    if not any(entry[0] == "sdc" and entry[1] == key for entry in summary):
+        say(f"no {key[0]} {key[1]} compared at the constraints' point")
+        passed = False
+
+failures = [row for row in rows if row.endswith("FAIL")]
+passed = passed and not failures
+say(f"{len(failures)} port checks outside their limits")
 for row in failures[:20]:
     say(row)
 if len(failures) > 20:
     say(f"... {len(failures) - 20} further failures")
 
 say("")
-say(f"{'port':26} {'dir':6} {'check':5} {'flat':>9} {'model':>9} {'diff':>7} {'signoff':>9}  verdict")
+say(f"{'port':26} {'dir':6} {'check':5} {'point':11} {'flat':>9} {'model':>9} {'diff':>7} {'limits':>12}  verdict")
 record.lines.extend(rows)
 record.finish(passed)

@@ -11,14 +11,18 @@ set side   $::env(MODEL_CHECK_SIDE)
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-if {$side eq "flat"} {
-    read_db $::env(MODEL_CHECK_ODB)
-    read_single_corner $corner
+proc read_flat_parasitics {} {
     if {$::env(MODEL_CHECK_SPEF) eq "placement"} {
         estimate_parasitics -placement
     } else {
         read_spef $::env(MODEL_CHECK_SPEF)
     }
+}
+
+if {$side eq "flat"} {
+    read_db $::env(MODEL_CHECK_ODB)
+    read_single_corner $corner
+    read_flat_parasitics
 } else {
     read_liberty -max $::env(MODEL_CHECK_MODEL)
     read_liberty -min $::env(MODEL_CHECK_EARLY)
@@ -77,6 +81,59 @@ proc write_slacks {path} {
 
 set out $::env(MODEL_CHECK_OUT)
 write_slacks $out.bare
+
+set sdc_loads [dict create]
+set handle [open $out.loads w]
+foreach port [get_ports *] {
+    if {[get_property $port direction] eq "output"} {
+        set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+        dict set sdc_loads [get_full_name $port] $load
+        puts $handle "[get_full_name $port] [format %.4f $load]"
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Port slacks away from the constraints' loads and slews
+# ----------------------------------------------------------------------------
+# Each point sets every output load, the constraints' own where it names none,
+# and one slew on the inputs that it lists. OpenSTA keeps its wire reductions
+# of a net across set_load, so the flat block would time a new load on stale
+# wires: its parasitics are read again whenever a load has changed.
+proc set_loads {loads} {
+    set changed 0
+    dict for {port load} $::sdc_loads {
+        if {[dict exists $loads $port]} {
+            set load [dict get $loads $port]
+        }
+        set object [get_ports $port]
+        if {abs($load - [sta::port_ext_pin_cap $object max] * 1e15) > 1e-6} {
+            set_load $load $object
+            set changed 1
+        }
+    }
+    if {$changed && $::side eq "flat"} {
+        read_flat_parasitics
+    }
+}
+
+set points {}
+if {[info exists ::env(MODEL_CHECK_POINTS)]} {
+    source $::env(MODEL_CHECK_POINTS)
+}
+foreach point $points {
+    lassign $point name loads slew slew_ports
+    set_loads $loads
+    if {[llength $slew_ports]} {
+        set_input_transition $slew [get_ports $slew_ports]
+    }
+    write_slacks $out.$name
+    if {[llength $slew_ports]} {
+        set_input_transition 0 [get_ports $slew_ports]
+    }
+}
+set_loads {}
+
 if {$side eq "flat"} {
     foreach command $held {
         {*}$command
