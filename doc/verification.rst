@@ -720,19 +720,121 @@ change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, named in its commit message and in this section. The changes made
 since the freeze are listed below.
 
-==================  =====================================================  =======================
-Unit                Change                                                 Reason
-==================  =====================================================  =======================
-``iotlb_req_xbar``  While a sweep holds a bank, ``rmw_idle`` is raised in  ``fill_sweep_same_bank``
-                    phase 2 when the turn is the fill's, so that the       fails on the frozen RTL
-                    offer arrives in phase 0, and ``sweep_turn`` passes    (section 3.1)
-                    to the fill after every sweep slot. Without a sweep
-                    the bank behaves as before.
-==================  =====================================================  =======================
+====================  =====================================================  =======================
+Unit                  Change                                                 Reason
+====================  =====================================================  =======================
+``iotlb_req_xbar``    While a sweep holds a bank, ``rmw_idle`` is raised in  ``fill_sweep_same_bank``
+                      phase 2 when the turn is the fill's, so that the       fails on the frozen RTL
+                      offer arrives in phase 0, and ``sweep_turn`` passes    (section 3.1)
+                      to the fill after every sweep slot. Without a sweep
+                      the bank behaves as before.
+``iotlb_miss_queue``  The readiness of each registered pick and of the       Setup at
+                      choice is taken from fields selected by its one-hot    ``chosen_ready_seen``
+                      vector, and the credit and ``entry_done`` are looked   in run signoff-03
+                      up after that select. The outputs are unchanged in     (section 9.1)
+                      every clock.
+====================  =====================================================  =======================
 
-After the change the bench passes all 15 runs, coverage passes, and the four
-cases of section 3.1 pass (``signoff run --only lock,design,bench,coverage``
+After the ``iotlb_req_xbar`` change the bench passes all 15 runs, coverage
+passes, and the four cases of section 3.1 pass (``signoff run --only lock,design,bench,coverage``
 on the changed RTL). Equivalence and the gate-level bench need a new
 synthesis and are judged by the next run from synthesis. The mutant check
 (``signoff run --only mutants``) on the changed RTL kills 27 of 30 mutants
 over all modules and 16 of 20 in control logic, as on the frozen RTL.
+
+9.1 Readiness of the replay choice
+----------------------------------
+
+In run signoff-03 the extracted timing at the finish stage (SS corner,
+889 ps clock) missed setup at one endpoint, ``miss_queue.chosen_ready_seen``,
+by 71.5 ps from ``tracker.state[31]``. After the ECO repair, timed with the
+ECO's estimate for changed nets, every other endpoint had zero slack or
+better and this one had -52.6 ps. At global-route parasitics the same
+endpoint read -51.0 ps from ``miss_queue.chosen_port[1]`` through 25 cells.
+The lines below are taken from the finish path report and the ECO summary
+of that run.
+
+.. code-block:: text
+
+   Startpoint: tracker.state[31]$_SDFFE_PP0P_
+   Endpoint: miss_queue.chosen_ready_seen$_SDFF_PP0_
+                                -71.5   slack (VIOLATED)
+   repaired  slow setup   -52.6 ps hold    23.3 ps  ...  tns     -52.6 ps
+
+The flop holds the readiness that ``ready_seen`` of the chosen descriptor
+will have in the next clock, so that the replay decision does not carry a
+128-wide reduction. Its input did, and both paths ran through it. The
+tracker state was selected for every descriptor by its ``entry``, masked
+by the one-hot choice and reduced over 128 descriptors. The credit check
+reached the same reduction through ``pick_ok`` and the group arbiter.
+
+The readiness of a list head is now split into a part that needs no tracker
+entry (a RESPONSE or DISABLED head) and a WAITER part. Every group of 16
+selects, with the one-hot vector of its registered pick, these two bits,
+the port of the pick's list and its entry number, all from registers. The
+credit of that port and ``entry_done`` of that entry are then looked up by
+a 4:1 and a 16:1 select, and ``chosen_ready_seen`` takes the readiness of
+the granted group through an 8-wide reduction. A choice that is kept uses
+``chosen_entry`` in the same way. A pick and the choice have one bit set or
+none, so every new term equals the reduction that it replaces. No register
+was added, and ``do_replay`` and the register file read are as before.
+
+The change was checked by the runs below. The run folders are named after
+the build folder of the change (``h_rtl``).
+
+=========================================  ===============================================  ============
+Check                                      Result                                           Run
+=========================================  ===============================================  ============
+``make lint``                              passes                                           none
+Bench (``--only lock,design,bench``)       15 of 15 pass, and the 11 run logs equal         h_rtl/bench
+                                           signoff-03's but for paths and run times
+Coverage (``--only coverage``)             98.1% of lines (1322 of 1347) and 98.1% of       h_rtl/cov
+                                           branches (507 of 517), miss queue fully covered
+Mutants (``--only mutants``)               27 of 30 over all modules and 16 of 20 in        h_rtl/mut
+                                           control logic caught, as before
+Outputs and next state, frozen against     equal, SAT proof without a counterexample        h_rtl/equiv
+changed, under the one-hot facts
+One-hot facts kept by every load           proved                                           h_rtl/equiv
+Miter without the one-hot facts, and with  counterexample found, as expected                h_rtl/equiv
+the choice left unmasked in ``pick_seen``
+=========================================  ===============================================  ============
+
+The equivalence was proved in Yosys on the module alone, with
+``ENTRIES = 16``. Every flop of both versions is cut into a shared input
+(its value) and an output (its next value), and the miter compares all
+outputs and all next values for any state and input in which every
+``pick_onehot`` group and ``chosen_onehot`` have at most one bit set. A
+second proof shows that every grant that can be loaded into these registers
+then has at most one bit set, and both are cleared by reset. Together the
+two proofs give equal outputs in every clock after reset, with no bound on
+depth. The clock gates of the data registers are modelled as enable flops,
+and the register file by flops that capture its inputs and a free read
+word, the same in both versions. The proof scripts are kept with the run
+and are not part of the repository.
+
+The depth of the ``chosen_ready_seen`` cone was estimated before and after
+the change as below. Levels are counted on a two-input gate mapping of the
+module alone. Cells and arrival times come from the whole block mapped by
+``flow/synth.tcl`` to the slow ASAP7 LVT cells, timed with an ideal clock
+and no wires.
+
+=====================================================  ===========  ===========  ============
+Estimate                                               Before       After        Run
+=====================================================  ===========  ===========  ============
+Two-input gate levels, worst start                     34           23           h_rtl/levels
+Two-input gate levels from ``entry_done``              22           17           h_rtl/levels
+Two-input gate levels from ``chosen_port``             34           22           h_rtl/levels
+Mapped cells, worst path                               24           20           h_rtl/synth
+Mapped cells from ``tracker.state``                    17           14           h_rtl/synth
+Arrival at the flop, worst path                        892.0 ps     661.0 ps     h_rtl/synth
+Arrival at the flop from ``tracker.state``             685.0 ps     396.4 ps     h_rtl/synth
+Cells after synthesis, whole block                     114,776      116,696      h_rtl/synth
+=====================================================  ===========  ===========  ============
+
+The worst path starts at ``chosen_port`` before the change and at
+``credits`` after it. The two-input depth of the cone fell by 32%, and by
+23% from ``entry_done``. The mapped cell count on the worst path fell by
+less (17%), because the remaining levels are the credit check and the group
+arbiter, which the change keeps. Equivalence of the netlist,
+the gate-level bench and the routed timing of the changed block need a run
+from synthesis and are judged there.

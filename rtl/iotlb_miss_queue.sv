@@ -391,7 +391,11 @@ module iotlb_miss_queue
   // leaves DONE only by a stale mark, so a choice is dropped while a mark is
   // in progress or has just been applied, and the translation read in R1 is
   // still the one that made the head ready.
-  logic [D-1:0]          resolved;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+
+  logic [D-1:0]          head_settled;
+  logic [D-1:0]          head_static;
+  logic [D-1:0]          head_waiter;
   logic [D-1:0]          head_ready;
   logic [D-1:0]          ready_seen;
   logic [D-1:0]          head_deferred;
@@ -430,10 +434,10 @@ module iotlb_miss_queue
   logic                  removed_tail;
 
   for (genvar d = 0; d < D; d++) begin : g_ready
-    assign resolved[d]       = (kind[d] == KIND_RESPONSE)
-                             | (kind[d] == KIND_DISABLED)
-                             | ((kind[d] == KIND_WAITER) & entry_done[entry[d][$clog2(ENTRIES)-1:0]]);
-    assign head_ready[d]     = in_use[d] & is_head[d] & settled[d] & resolved[d];
+    assign head_settled[d]   = in_use[d] & is_head[d] & settled[d];
+    assign head_static[d]    = head_settled[d] & ((kind[d] == KIND_RESPONSE) | (kind[d] == KIND_DISABLED));
+    assign head_waiter[d]    = head_settled[d] & (kind[d] == KIND_WAITER);
+    assign head_ready[d]     = head_static[d] | (head_waiter[d] & entry_done[entry[d][ENTRY_BITS-1:0]]);
     assign head_deferred[d]  = in_use[d] & is_head[d] & settled[d] & deferred_kind[d];
     assign replay_request[d] = ready_seen[d]
                              & credit_free[list_of[d][6:5]]
@@ -475,9 +479,37 @@ module iotlb_miss_queue
   logic [GROUPS-1:0]            group_grant;
   logic [2:0]                   group_index;
 
+  // Fields of every pick
+  logic [GROUPS-1:0]                 pick_seen;
+  logic [GROUPS-1:0][1:0]            pick_list_port;
+  logic [GROUPS-1:0]                 pick_static;
+  logic [GROUPS-1:0]                 pick_waiter;
+  logic [GROUPS-1:0][ENTRY_BITS-1:0] pick_entry;
+  logic [GROUPS-1:0]                 pick_ready;
+
+  // The credit and the tracker entry of a pick are looked up after its own
+  // fields are selected from registers, which keeps the 128-wide reductions
+  // off the paths from credits and entry_done to the choice. The results
+  // equal those reductions because a pick has one bit set or none.
   for (genvar g = 0; g < GROUPS; g++) begin : g_pick
+    assign pick_seen[g]   = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
+                              & ~chosen_onehot[g * GROUP +: GROUP]);
+    assign pick_static[g] = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
+    assign pick_waiter[g] = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
+
+    always_comb begin
+      pick_list_port[g] = '0;
+      pick_entry[g]     = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        pick_list_port[g] = pick_list_port[g] | (list_of[g * GROUP + i][6:5] & {2{pick_onehot[g][i]}});
+        pick_entry[g]     = pick_entry[g]
+                          | (entry[g * GROUP + i][ENTRY_BITS-1:0] & {ENTRY_BITS{pick_onehot[g][i]}});
+      end
+    end
+
+    assign pick_ready[g]    = pick_static[g] | (pick_waiter[g] & entry_done[pick_entry[g]]);
     assign group_request[g] = replay_request[g * GROUP +: GROUP] & ~pick_onehot[g];
-    assign pick_ok[g]       = pick_valid[g] & |(pick_onehot[g] & replay_request[g * GROUP +: GROUP]);
+    assign pick_ok[g]       = pick_valid[g] & pick_seen[g] & credit_free[pick_list_port[g]];
     assign pick_load[g]     = ~pick_ok[g] | (choose & group_grant[g]);
 
     iotlb_round_robin #(
@@ -555,13 +587,18 @@ module iotlb_miss_queue
   end
 
   // The readiness of the choice is kept in a flop of its own, loaded with
-  // what ready_seen of the chosen descriptor will hold in the next clock
+  // what ready_seen of the chosen descriptor will hold in the next clock.
+  // The tracker entry is selected after the descriptor, as for the picks.
   logic chosen_ready_seen;
+  logic chosen_static;
+  logic chosen_waiter;
   logic stay_ready_next;
   logic choice_ready_next;
 
-  assign stay_ready_next   = |(chosen_onehot & head_ready);
-  assign choice_ready_next = |(choice_grant & head_ready);
+  assign chosen_static     = |(chosen_onehot & head_static);
+  assign chosen_waiter     = |(chosen_onehot & head_waiter);
+  assign stay_ready_next   = chosen_static | (chosen_waiter & entry_done[chosen_entry[ENTRY_BITS-1:0]]);
+  assign choice_ready_next = |(group_grant & pick_ready);
   assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen;
 
   // Deferred heads are found by a pointer that steps past every descriptor
