@@ -9,7 +9,7 @@ SIGNOFF     := signoff run $(CONFIG) -j $(NUM_THREADS)
 export NUM_THREADS
 export TMPDIR := /tmp
 
-.PHONY: ci lint bench mutants coverage place early floorplan-check model cases synth gds views signoff clean
+.PHONY: ci lint bench mutants coverage place early floorplan-check model cases equiv-miss-queue synth gds views signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -36,6 +36,10 @@ cases:
 
 model:
 	$(MAKE) -C model/murphi
+
+# Miss queue change b7fb303, proofs and controls
+equiv-miss-queue:
+	python3 tests/cases/miss_queue_equiv/run.py --work build/checks/miss_queue_equiv
 
 # ----------------------------------------------------------------------------
 # Implementation

@@ -809,8 +809,18 @@ then has at most one bit set, and both are cleared by reset. Together the
 two proofs give equal outputs in every clock after reset, with no bound on
 depth. The clock gates of the data registers are modelled as enable flops,
 and the register file by flops that capture its inputs and a free read
-word, the same in both versions. The proof scripts are kept with the run
-and are not part of the repository.
+word, the same in both versions.
+
+``make equiv-miss-queue`` repeats the proofs with the scripts, formal
+stand-ins and runner kept in ``tests/cases/miss_queue_equiv``. The runner
+takes the old module from commit b7fb303~1 and the new one from ``rtl/``,
+and inserts the one-hot facts after the run-time assertion block of each. It
+fails if that block is not found. The second proof is run on both versions.
+Three controls must end in a counterexample: the miter without the facts,
+the miter against ``iotlb_miss_queue_bad.sv`` (the choice left unmasked in
+``pick_seen``), and the second proof without the fact on ``pick_onehot``.
+Any other outcome fails the target, a missing tool or a time-out among them.
+In run ``build/checks/miss_queue_equiv`` all six ended as required.
 
 The depth of the ``chosen_ready_seen`` cone was estimated before and after
 the change as below. Levels are counted on a two-input gate mapping of the
