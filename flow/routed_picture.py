@@ -31,15 +31,17 @@ top = layout.top_cell()
 # ----------------------------------------------------------------------------
 # Shapes by kind
 # ----------------------------------------------------------------------------
-# Clock nets are the tree's own (clock_*, clk*net*) and the two clock ports.
-clock_net = re.compile(r"^(clk|clk_axi|clock_\S+|clknet_\S+|clkbuf_\S+|\S*clock_tap\S*)$")
+# The trunk and H-tree are told from the tap trees below them by net name.
+trunk_net = re.compile(r"^(clk|clk_axi|clock_trunk\S*|clock_htree\S*)$")
+clock_net = re.compile(r"^(clock_\S+|clknet_\S+|clkbuf_\S+|\S*clock_tap\S*)$")
 # Signal wires are stippled, so that the cells and macros show through them.
 kinds = [
     ("die", "#000000", 1),
     ("cells", "#cfe0c3", 0),
     ("macros", "#3f6e9e", 0),
     ("signal wires", "#b4b4b4", 12),
-    ("clock wires", "#e0301e", 0),
+    ("clock wires", "#f08c3c", 0),
+    ("clock trunk", "#b0001e", 0),
 ]
 drawing = db.Layout()
 drawing.dbu = layout.dbu
@@ -47,7 +49,7 @@ sheet = drawing.create_cell("picture")
 layers = {name: drawing.layer(index, 0) for index, (name, _, _) in enumerate(kinds)}
 
 sheet.shapes(layers["die"]).insert(top.bbox())
-counts = {"cells": 0, "macros": 0, "clock wires": 0}
+counts = {"cells": 0, "macros": 0, "clock wires": 0, "clock trunk": 0}
 for inst in top.each_inst():
     name = inst.cell.name
     if name.startswith(("VIA", "TAPCELL", "FILLER", "DECAP")):
@@ -62,7 +64,10 @@ for info in layout.layer_infos():
     for shape in top.shapes(layout.layer(info)).each():
         properties = dict(layout.properties(shape.prop_id)) if shape.prop_id else {}
         net = properties.get("net", "")
-        if net and clock_net.match(net):
+        if net and trunk_net.match(net):
+            sheet.shapes(layers["clock trunk"]).insert(shape.bbox().enlarged(400, 400))
+            counts["clock trunk"] += 1
+        elif net and clock_net.match(net):
             sheet.shapes(layers["clock wires"]).insert(shape.bbox().enlarged(150, 150))
             counts["clock wires"] += 1
         elif net and net not in ("VDD", "VSS"):
@@ -73,7 +78,7 @@ for kind, count in counts.items():
     if count == 0:
         sys.exit(f"routed_picture: no {kind} in {definition}")
 print(f"routed_picture: {counts['cells']} cells, {counts['macros']} macros, "
-      f"{counts['clock wires']} clock wire shapes on M5 to M7")
+      f"{counts['clock trunk']} trunk and {counts['clock wires']} other clock wire shapes on M5 to M7")
 
 # ----------------------------------------------------------------------------
 # Render
