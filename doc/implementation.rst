@@ -886,6 +886,29 @@ overflow that remains goes on to the detailed router, whose violation count
 and sign-off's routing check decide. The stage writes ``groute.odb`` with
 the slack at global-route parasitics (``route_global.txt``).
 
+The clock nets are routed with the signals, not ahead of them. The
+detailed router has no per-net selection: a net that already has wires is
+its initial routing, which it reroutes only in its search-and-repair rounds
+(``runs/eco-03.rst``), and a net whose wires are marked fixed turns every
+full round of the router into an incremental one. Routing the clock in a
+session of its own would therefore add a second full detailed routing of
+about 90 minutes without holding the clock wires in place. The tree moved
+as follows from the tree stage (placement estimates) to extraction in
+signoff-03 (``cts_clocks.txt`` against ``final_clocks.txt``).
+
+==========================  ===============  =============  ===============
+``clk``                     Tree stage       Extracted      Change
+==========================  ===============  =============  ===============
+mean insertion, SS / FF     460.2 / 312.6    434.3 / 299.1  -25.9 / -13.5
+skew, SS / FF               47.5 / 32.8      57.7 / 41.5    +10.2 / +8.7
+worst port register, SS     +20.7            +25.9          +5.2
+worst port register, FF     +15.0            +19.4          +4.4
+==========================  ===============  =============  ===============
+
+All figures are in ps. The estimate of the clock wires is pessimistic on
+the insertion and optimistic on the skew by about 10 ps, which the port
+limit of 44.45 ps still covers.
+
 Detailed routing is a stage of its own (``droute``, ``flow/droute.tcl``), so
 that it restarts from ``groute.odb``. The router keeps the workers of a
 batch in memory until the batch ends, and each worker's memory follows its
