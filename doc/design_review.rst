@@ -188,13 +188,13 @@ listed below. "open" marks a case that the next sign-off run decides.
 ====  ========================================  ========  ======================================  ======================  =======
 Item  Failing case                              Severity  Fix                                     Cover                   Status
 ====  ========================================  ========  ======================================  ======================  =======
-R19   Only one M6 strap of each net crosses     serious   Not made. OpenROAD's analysis of the    sign-off ``ir`` on the  open
-      ``governor.config_sram`` (6.0 um tall,              rebuilt grid (ir-01), which matched     next routed layout
-      M6 every 5.4 um), so its 6.0 mA climbs              sign-off within 0.3 mV on signoff-02,
-      eleven two-cut V5 vias: at least 6.1 mV             reads 15.2 mV in all. If sign-off
-      in M5 and V5 against 1.0 mV budgeted,               agrees with the hand model, M6 straps
-      and 20.9 / 21.7 mV in all in the                    join the macro grid over the macro.
-      review's model, at the 21 mV limit.
+R19   Only one M6 strap of each net crosses     serious   Not needed. Sign-off reads the worst    sign-off ``ir`` of      closed
+      ``governor.config_sram`` (6.0 um tall,              drop at ``governor.config_sram``,       signoff-03
+      M6 every 5.4 um), so its 6.0 mA climbs              14.5 mV on VDD (2.08%) and 15.0 mV
+      eleven two-cut V5 vias: at least 6.1 mV             on VSS (2.14%), against 21 mV, as
+      in M5 and V5 against 1.0 mV budgeted,               OpenROAD's 15.2 mV of ir-01 had
+      and 20.9 / 21.7 mV in all in the                    predicted; the hand model was 6 mV
+      review's model, at the 21 mV limit.                 high.
 R20   Section 10.8 gave M9 pairs every 21.6     minor     Section 10.8 follows section 5.         this document           fixed
       um after the grid moved to 7.2 um.
 R21   The floor of section 10.1.1 is that of    minor     The floor of the chosen topology is     cts-04                  fixed

@@ -1170,10 +1170,12 @@ the macros draw 124 of the 167 mW.
 10.9 State of the stages
 ------------------------
 
-Every stage has run on the design in the release run
-(``runs/signoff-01.rst``), from a clean clone through placement, the tree,
-global routing, fill and GDS. Detailed routing is left out by default
-(section 10.3), so the final database and the GDS have no signal wires,
-``finish`` reports on placement estimates and writes no SPEF, and the views
-stage stops for want of that SPEF. The records give the figures
-(``runs/cts-02.rst``, ``runs/route-01.rst``, ``runs/signoff-01.rst``).
+Every stage has run on the design from an empty build in run signoff-03
+(``runs/signoff-03.rst``): synthesis to placement, the tree, global and
+detailed routing (6 rounds to no violation), the ECO stage with its router
+(one call to no violation), fill, extraction, GDS, sign-off, the own
+checks and the views. The stage that decides the run's length is detailed
+routing, 141 minutes at 32.3 GB with 8 threads beside other runs, and the
+sign-off takes about 100 minutes more. The RTL change of b7fb303 and the
+check calls of ``eco_route`` have not yet run on a layout.
+

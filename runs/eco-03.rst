@@ -92,3 +92,47 @@ check's markers name then lose their wires, so that both sides of each
 conflict are routed again together, and the router is called again. Up to
 three such rounds run (``ECO_RIPUP_ROUNDS``), and a violation that the last
 check finds fails the stage.
+
+5 On the routed layout of signoff-03
+====================================
+
+The ECO stage of signoff-03 ran with the check calls above and with the
+wire estimate of design review R24 (implementation section 10.4), at
+commit fc7573c. Repair inserted 75 buffers and 3 hold buffers and resized
+117 instances, and 537 nets lost their wires. The router's first call
+ended at no violation, so no check call and no rip-up round ran:
+
+.. code-block:: text
+
+    round 0    3,253 violations
+    round 1      260
+    round 2      202
+    round 3        4
+    round 4        0
+    detailed routing rounds: 5, violations: 0, every net routed: yes
+    router calls: 1; violations found by each check: none
+
+The stage took 43.5 minutes at 35.2 GB with 12 router threads. The
+figures of the repair session before rerouting, and those of ``finish``
+after it, are given below.
+
+=====================  ===============  ========================  ===================
+Figure                 Before the ECO   ECO, changed nets         ``finish`` after
+                                        estimated                 rerouting
+=====================  ===============  ========================  ===================
+setup, SS              -71.5 ps         -52.6 ps                  -62.9 ps
+total negative slack   -760.9 ps        -52.6 ps                  -83.4 ps
+hold, SS               +23.3 ps         +23.3 ps                  +23.3 ps
+hold, FF               -0.9 ps          +3.1 ps                   +1.2 ps
+slew or capacitance    323 pins         not reported              0 pins
+=====================  ===============  ========================  ===================
+
+The estimate read setup 10.3 ps better and FF hold 1.9 ps better than the
+rerouted wires. Every endpoint that still misses after rerouting lies in
+the cone from ``miss_queue.chosen_port`` to ``chosen_ready_seen`` and
+``chosen``, which the ECO cannot mend (doc/verification.rst section 9).
+
+The check call and the rip-up rounds have not yet run on a database that
+needed them, and ``eco_route`` has not yet been seen to fail on the result
+of eco-02: that run needs 26 GB beside the closure run and was left for a
+free machine.

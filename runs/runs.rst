@@ -32,7 +32,8 @@ cts-04      5be6880  clock tree  -59.0     -817        +4.5 FF    n/a       n/a 
 corr-01     5be6880  analysis    n/a       n/a         n/a        n/a       n/a         115,152        n/a
 ir-01       5be6880  analysis    n/a       n/a         n/a        0 GR      n/a         115,152        n/a
 eco-02      5be6880  ECO         -24.4 FI  -277        -19.4 SS   n/a       3,835 DR    115,152        53.0%
-signoff-03  a300ae4  route       -41.0     -417        +4.8 FF    n/a       n/a         114,776        n/a
+signoff-03  a300ae4  sign-off    -62.9 SO  -83.4       +1.2 FI    0         0 DR        114,776        52.4%
+eco-03      a300ae4  ECO         -62.9 FI  -83.4       +1.2 FI    n/a       0 DR        114,776        52.4%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -57,9 +58,10 @@ for the clock pin slew), ``corr-01.rst`` (global-route against extracted
 timing on signoff-02), ``ir-01.rst`` (the grid derived from the current)
 and ``eco-02.rst`` (repair on the extracted wires of signoff-02). FI marks
 slack that ``finish`` read on its own extraction.
-signoff-03, the run of ``make signoff`` with the changed RTL, tree, grid and
-repair stages, had reached the route stage when this was written; its row
-gives the tree stage's figures on placement estimates.
+``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
+the changed RTL, tree, grid and repair stages, and its sign-off) and
+``eco-03.rst`` (the ECO router's stall traced to its marker list, and the
+ECO of signoff-03 routed to no violation).
 SO marks slack read by sign-off with extracted parasitics, and DR the
 violations left by detailed routing.
 Rows from cts-02 on give slack with propagated clocks; GR marks slack at

@@ -13,86 +13,95 @@ at 1.125 GHz (889 ps).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final GDS of run signoff-02 (`runs/signoff-02.rst`),
-its routing layers M2 to M7 drawn by `flow/gds_picture.py`: the 16 bank
-macros along the north edge, the miss-queue register files and the governor
-SRAM at the centre, and the DMA ports along the south edge. M6 (purple)
-carries most of the traffic across the macros, M7 (black) the clock trunk.
+The picture shows the routed layout of run signoff-03 (`runs/signoff-03.rst`),
+drawn by `flow/routed_picture.py` from its final DEF: the 16 bank macros
+along the north edge, the miss-queue register files and the governor SRAM
+at the centre (blue), the standard-cell area (green), the clock trunk and
+H-tree across the middle on M5 to M7 (dark red), the tap trees that leave
+them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
 The design is not signed off. The last routed layout is that of run
-signoff-02 (pre-release 0.9), whose sign-off verdict was `SIGNOFF FAIL`,
-open on slack, clocks, electrical and IR: setup misses by 65.9 ps at SS and
-hold by 9.2 ps, 554 pins break the slew limit, 8 port registers lie beyond
-the port skew limit, 4,502 clock pins break the clock slew limit at TT, and
-static IR drop is 8.85% on VDD and 10.3% on VSS against 3%. DRC, LVS, the
-grid, equivalence, the bench on both netlists, crossings, structure, power,
-mutants, routing, the SDC checks and the macros passed there.
+signoff-03 (`runs/signoff-03.rst`), a run of `make signoff` from an empty
+build in a clean clone at commits a7ecd7e to fc7573c, with the changed RTL,
+the clock tree of cts-04, the grid of ir-01 and the ECO stage. From the
+routed database the run went on in two branches, with and without the ECO
+stage. The branch without it was signed off to its end first, and the
+sign-off of signoff-03 itself had judged 20 of its classes when this was
+written. Three classes are open:
 
-Since then each of those misses has a fix in the flow, judged on the saved
-databases of signoff-02 but not yet on a routed layout of its own:
+* **slack:** setup misses by 62.9 ps at SS on 5 of 54,348 endpoints (83.4
+  ps in all), every one in the miss queue's cone from `chosen_port` to
+  `chosen_ready_seen` and `chosen`, 25 to 29 cells deep and captured about
+  55 ps early. Hold passes at every corner after the ECO.
+* **electrical:** slew and capacitance pass after the ECO, but 362 ports
+  meet logic with no buffer, because the flow inserts no port buffers.
+* **clocks** (branch without ECO): port registers are within the 44.45 ps
+  limit (worst 25.9 ps at SS), but 3 of 25,221 clock pins exceed the 60 ps
+  clock slew limit at TT (worst 78.2 ps).
 
-* The RTL changed once after the freeze, for a failing directed case: a
-  fill now takes its turn during an invalidation sweep of its bank
-  (doc/verification.rst sections 3.1 and 9). The bench, coverage and
-  mutants pass on it.
-* The clock tree of cts-04 (trunk, H-tree, 16 tap trees, SLVT clock cells
-  sized for 48 ps) gives 52 ps of skew, no clock pin over 60 ps and port
-  registers within 23.3 ps at SS on placement estimates
-  (runs/cts-04.rst).
-* The power grid of ir-01 is predicted at 2.17% and 2.21% drop
-  (runs/ir-01.rst), and global routing keeps zero overflow.
-* Route-stage margins come from the correlation of corr-01, and a repair
-  stage on the extracted wires joins the chain ahead of `finish`
-  (runs/corr-01.rst, runs/eco-02.rst).
-* Scan chains start and end at their pins (runs/place-06.rst), and the
-  hand-off timing models match the flat block at FF and within 1.5 ps at
-  SS.
+Static IR drop now passes in the branch without ECO (2.08% on VDD, 2.14% on
+VSS against 3%), as do the SDC checks and the macros there. DRC, LVS,
+equivalence, the bench on both netlists, coverage, mutants, crossings, the
+grid and the power run pass in both. The project's own checks pass on the
+routed netlist (scan flush of 16 chains, reset, hit latency of 7 clocks on
+every bank), while the implementation report misses its tree targets (skew
+67.2 ps and latest pin 439.2 ps at SS against 30 and 300 ps, clock pin slew
+111.1 ps at SS), and the views' model comparison fails 6 checks at SS and 7
+at FF.
 
-A run of `make signoff` from synthesis with all of these (signoff-03)
-started at a7ecd7e in a clean clone with an empty build, and went on from
-placement at fa1fa23, whose changes lie in later stages only. Its tree
-stage gave 460 ps of mean insertion and 47.5 ps of skew at SS, port
-registers within 20.7 ps, `clk_axi` within 3.2 ps of `clk` at both corners,
-no clock pin over 60 ps, and setup of -41.0 ps at SS after repair, on
-placement estimates (`cts_summary.txt`, `cts_clocks.txt`). It had not
-reached sign-off when this was written. Every open item stands in `signoff/pending` with its
-figure and cause.
+Since that run, main holds two changes that no layout has yet:
+
+* The RTL of the miss queue looks up a pick's credit and tracker entry
+  after selecting its registered fields (b7fb303), so the 128-wide
+  reductions leave the failing cone. The outputs and next states of the
+  old and new module are proved equal (`make equiv-miss-queue`), the bench,
+  coverage and mutants pass, and synthesis alone puts the cone at +218.6 ps
+  with an ideal clock (doc/verification.rst section 9).
+* The ECO's router is judged by a check call and rips up the nets that a
+  check names (runs/eco-03.rst). On signoff-03 the first call already
+  ended at no violation.
+
+Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and measured results
 
 Each figure names the run that produced it; runs are recorded in `runs/`.
-Timing figures rest on the macros' typical-only views and are estimates.
+SO marks sign-off's own figure and FI that of `finish`, which equals
+sign-off's on the same extraction. Timing figures rest on the macros'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 889 ps, slack >= 0 | -65.9 ps, 471 of 54,530 endpoints | signoff-02 (sign-off, extracted, 5% OCV) |
-| Setup at FF | slack >= 0 | +130.5 ps | signoff-02 (finish) |
-| Hold at SS, TT and FF | slack >= 0 | -9.2 ps SS, -1.8 ps TT, -8.2 ps FF | signoff-02 (sign-off) |
-| Clock insertion and skew | 300 ps and 30 ps (implementation report) | clk latest pin 664.6 ps, skew 159.8 ps at SS; 409.9 and 81.6 ps at FF | signoff-02, `make checks-netlist` |
-| Port-register skew | within 44.45 ps of the mean at SS | 8 of 4,460 beyond, worst 58.6 ps | signoff-02 (sign-off clocks) |
-| clk_axi against clk (R11) | within 30 ps | +3.9 ps at SS, -45.8 ps at FF | signoff-02, implementation report |
-| Slew, capacitance | within Liberty and SDC limits | 554 pins over 320 ps at SS (worst 423.6 ps), one pin over its capacitance | signoff-02 (sign-off) |
-| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-02, `make checks-rtl` |
-| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-02, `make checks-netlist` |
-| Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-01 (bench) |
-| Cells | about 115,000 (specification section 10.4) | 115,152 after synthesis; 127,061 placed, fill and taps aside | signoff-02 |
-| Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-02 |
-| Utilization | 47% at the start | 53.3% final, fill aside | signoff-02, implementation report |
-| SLVT share | at most 25% of cells | 3.3% of logic cells | signoff-02, implementation report |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations after 8 rounds; sign-off's routing check passes | signoff-02 |
-| Power | from the workload | 167 mW in sign-off's drop run (macros at their stated power) | signoff-02 |
-| Static IR drop | within 3% per rail | 8.85% on VDD, 10.3% on VSS | signoff-02 (sign-off) |
-| DRC | no class beyond a stock block's | pass, 154 of 770 windows | signoff-02 (sign-off) |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-02 (sign-off) |
-| Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-02 (sign-off) |
-| Gate-level bench | passes on both netlists | passes | signoff-02 (sign-off) |
-| Coverage | 90% lines and branches | pass | signoff-02 (sign-off) |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-02 (sign-off) |
-| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-02, `make checks-rtl`, `make checks-netlist` |
-| Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-02, `make checks-netlist` |
-| Hand-off views | built by `make views`, model matches the flat block | all built; on the database of signoff-02 with the scripts of 610b757 the FF model passes and the SS model fails 2 input setup checks by 1.3 and 1.5 ps (`axi_awvalid`, `axi_wvalid`) against the 1 ps limit | signoff-02 database, `make views` of 610b757 (doc/integration.rst section 7) |
+| Core clock, setup at SS, func | 889 ps, slack >= 0 | -62.9 ps, 5 of 54,348 endpoints, 83.4 ps in all | signoff-03 (SO, extracted, 5% OCV) |
+| Setup at FF | slack >= 0 | +181.9 ps | signoff-03 (FI) |
+| Hold at SS, TT and FF | slack >= 0 | pass; +23.3 ps SS, +1.2 ps FF | signoff-03 (SO; FI for the figures) |
+| Clock insertion and skew | 300 ps and 30 ps (implementation report) | latest clk pin 439.2 ps, skew 67.2 ps at SS; 303.3 and 43.9 ps at FF | signoff-03, `make checks-netlist` |
+| Port-register skew | within 44.45 ps of the mean at SS | pass, worst 25.9 ps | signoff-03 (SO clocks; FI for the figure) |
+| Clock pin slew | at most 60 ps at TT | 3 of 25,221 pins over, worst 78.2 ps | signoff-03 (SO clocks) |
+| clk_axi against clk (R11) | within 30 ps | +8.5 ps at SS, +6.5 ps at FF | signoff-03, implementation report |
+| Slew, capacitance | within Liberty and SDC limits | pass at SS, TT and FF | signoff-03 (SO electrical) |
+| Port buffers | a buffer or pad at every digital port | 362 ports without | signoff-03 (SO electrical) |
+| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-03, `make checks-rtl` |
+| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-03, `make checks-netlist` |
+| Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-03 (bench) |
+| Cells | about 115,000 (specification section 10.4) | 114,776 after synthesis; 124,834 placed, fill and taps aside | signoff-03 |
+| Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-03 |
+| Utilization | 47% at the start | 52.8% final, fill aside | signoff-03, implementation report |
+| SLVT share | at most 25% of cells | 5.0% of logic cells | signoff-03, implementation report |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals; 0 violations after 6 rounds, and after the ECO's 5 | signoff-03 |
+| Power | from the workload | 160 mW in sign-off's drop run (macros at their stated power) | signoff-03 without ECO (SO ir) |
+| Static IR drop | within 3% per rail | 2.08% on VDD (14.5 mV), 2.14% on VSS (15.0 mV), both at `governor.config_sram` | signoff-03 without ECO (SO) |
+| DRC | no class beyond a stock block's | pass | signoff-03 (SO) |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-03 (SO) |
+| Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-03 (SO) |
+| Gate-level bench | passes on both netlists | passes | signoff-03 (SO) |
+| Coverage | 90% lines and branches | pass | signoff-03 (SO) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-03 (SO) |
+| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-03, `make checks-rtl`, `make checks-netlist` |
+| Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-03, `make checks-netlist` |
+| Hand-off views | built by `make views`, model matches the flat block | all built; the comparison fails 6 checks at SS and 7 at FF (3 outputs at twice the SDC load without an interpolation bound, one FF input hold 1.5 ps against 1.4 ps) | signoff-03, `make -f flow/Makefile views` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
 ## Pre-release 0.9
@@ -150,6 +159,8 @@ package `rumur`.
 | `make signoff` | clock tree, routing, repair on extracted wires, GDS, `signoff run --record`, the project's own checks, then the views (outside CI, hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make views` | hand-off views from the final routed database, with the timing model compared against the flat block |
+| `make equiv-miss-queue` | the proof that the miss-queue change of b7fb303 keeps every output and next state, with controls that must fail |
+| `make -f flow/Makefile picture` | the routed layout picture (`build/flow/reports/routed.png`) |
 | `make -f flow/Makefile eco_route` | timing and electrical repair on the extracted wires of the routed database, then detailed routing of the changed nets (`route_eco.odb`, which `finish` reads) |
 
 The test command is `make ci` (run by `.ci/run`). The simulations run beside
