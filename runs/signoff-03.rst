@@ -124,11 +124,20 @@ clocks        running                         open: 3 of 25,221 clock pins
 ir            running                         pass, 2.08% VDD, 2.14% VSS;
                                               fails on its pending row alone
 macros        running                         pass
-routing       running                         running
+routing       running                         pass
 ============  ==============================  ==============================
 
-Mutants were caught 27 of 30 over all modules and 16 of 20 in control
-logic. The drop run read 160 mW. Both worst drops lie at
+The branch without the ECO ended at 7,231 s with:
+
+.. code-block:: text
+
+    SIGNOFF FAIL johnstone_iotlb (not signed off): 23 passed; failed: ir;
+    open: slack, clocks, electrical; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+``ir`` failed only on its pending row, which sign-off asks to remove since
+nothing fails under it, and which is now removed. Mutants were caught 27
+of 30 over all modules and 16 of 20 in control logic. The drop run read 160 mW. Both worst drops lie at
 ``governor.config_sram``.
 
 5 Worst paths

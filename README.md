@@ -42,7 +42,10 @@ written. Three classes are open:
   clock slew limit at TT (worst 78.2 ps).
 
 Static IR drop now passes in the branch without ECO (2.08% on VDD, 2.14% on
-VSS against 3%), as do the SDC checks and the macros there. DRC, LVS,
+VSS against 3%), as do the SDC checks, the macros and the routing check
+there; that branch ended `SIGNOFF FAIL` with 23 classes passed, open on
+slack, clocks and electrical, and failed on IR only for its pending row,
+now removed. DRC, LVS,
 equivalence, the bench on both netlists, coverage, mutants, crossings, the
 grid and the power run pass in both. The project's own checks pass on the
 routed netlist (scan flush of 16 chains, reset, hit latency of 7 clocks on
