@@ -135,7 +135,8 @@ The branch without the ECO ended at 7,231 s with:
     open: slack, clocks, electrical; not applicable: lock, frozen, antenna,
     rebuilt, levels, faults, record
 
-``ir`` failed only on its pending row, which sign-off asks to remove since
+Its ``--record`` figures are those of ``runs/signoff.csv`` (setup -71.5 ps,
+hold -0.9 ps, 160.5 mW, 1,416,630 um of wire). ``ir`` failed only on its pending row, which sign-off asks to remove since
 nothing fails under it, and which is now removed. Mutants were caught 27
 of 30 over all modules and 16 of 20 in control logic. The drop run read 160 mW. Both worst drops lie at
 ``governor.config_sram``.
