@@ -61,7 +61,8 @@ sign-off verdict would exist if the ECO's router did not converge:
   --record``, ``make checks-netlist`` and ``make -f flow/Makefile views``
   in the clone (this is signoff-03);
 * without it: ``flow/finish.tcl`` and ``flow/gds.py`` run by hand on a
-  copy of ``route.odb`` in a second clone, then ``signoff run ... -j 6``
+  copy of ``route.odb`` in a second clone, then ``signoff run ... -j 6
+  --record``
   (called signoff-03 without ECO below).
 
 ``make checks-rtl`` ran once, in the second clone, on the same RTL. The
