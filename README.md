@@ -93,7 +93,7 @@ typical-only views and are estimates.
 | Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-03 |
 | Utilization | 47% at the start | 52.8% final, fill aside | signoff-03, implementation report |
 | SLVT share | at most 25% of cells | 5.0% of logic cells | signoff-03, implementation report |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals; 0 violations after 6 rounds, and after the ECO's 5 | signoff-03 |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals; 0 violations after 6 rounds, and after the ECO's 5; sign-off's routing check passes | signoff-03 (routing check: branch without ECO) |
 | Power | from the workload | 160 mW in sign-off's drop run (macros at their stated power) | signoff-03 without ECO (SO ir) |
 | Static IR drop | within 3% per rail | 2.08% on VDD (14.5 mV), 2.14% on VSS (15.0 mV), both at `governor.config_sram` | signoff-03 without ECO (SO) |
 | DRC | no class beyond a stock block's | pass | signoff-03 (SO) |
