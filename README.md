@@ -174,6 +174,8 @@ and `make signoff` keep, so the database that CI places is not that of a
 release. On a clean clone of 30f9496 with 8 threads for placement and 7 for
 the simulations it took 32 minutes, 29 of them in placement, and ended with
 `ci: 8 passed, 0 failed` (run ci-01). A rehearsal of `.ci/run` with an empty
-`HOME` on a clean clone of 0c7b419 took 24 minutes and ended the same way. The last line of its output counts the
+`HOME` on a clean clone of 0c7b419 took 24 minutes and ended the same way. A run of `make ci` on a clean clone of 5180590, whose RTL and scripts are
+those of this commit, ended `ci: 8 passed, 0 failed` in about 27 minutes,
+on a machine shared with two sign-off runs (placement 1,495 s). The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
