@@ -88,8 +88,8 @@ rerouted in one router call to no violation.
 ==========
 
 Sign-off of the branch without the ECO ran first and to its end; that of
-signoff-03 started 61 minutes later, at 07:54, and had not ended when this
-record was written. The classes are given below for both, as each log
+signoff-03 started 51 minutes later, at 07:54, and had judged all but
+``ir``, ``macros`` and ``routing`` at 5,928 s, when this record was written. The classes are given below for both, as each log
 stands (``signoff.log`` of each clone). "running" marks a class that the
 run had not yet judged.
 
@@ -117,11 +117,11 @@ slack         open: setup -62.9 ps at SS on   open: setup -71.5 ps at SS on
 electrical    open: 362 ports without a       open: the same, and 319 pins
               buffer; slew and capacitance    over the slew limit at SS
               pass
-sdc,          running                         pass
+sdc,          pass                            pass
 exceptions,
 constrained
-clocks        running                         open: 3 of 25,221 clock pins
-                                              over 60 ps at TT (78.2 ps)
+clocks        open: 3 of 25,221 clock pins    open: 3 of 25,221 clock pins
+              over 60 ps at TT (81.4 ps)      over 60 ps at TT (78.2 ps)
 ir            running                         pass, 2.08% VDD, 2.14% VSS;
                                               fails on its pending row alone
 macros        running                         pass
@@ -246,7 +246,7 @@ The run answers the items of design review section 2.1 that waited for it.
   about 55 ps of adverse skew, not by the derate. Left open until the RTL
   change of b7fb303 is laid out.
 * **R23** (48 ps targeted, up to 70 ps feared): sign-off reads 3 of 25,221
-  clock pins over 60 ps at TT, worst 78.2 ps, and the implementation report
+  clock pins over 60 ps at TT, worst 81.4 ps (78.2 ps without the ECO), and the implementation report
   reads 111.1 ps at SS. The fear was right for a few leaf nets, the worst
   on the flop whose scan-enable pin had no access point in eco-02. Open.
 

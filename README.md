@@ -28,8 +28,8 @@ build in a clean clone at commits a7ecd7e to fc7573c, with the changed RTL,
 the clock tree of cts-04, the grid of ir-01 and the ECO stage. From the
 routed database the run went on in two branches, with and without the ECO
 stage. The branch without it was signed off to its end first, and the
-sign-off of signoff-03 itself had judged 20 of its classes when this was
-written. Three classes are open:
+sign-off of signoff-03 itself had judged all its classes but IR, macros and
+routing when this was written. Three classes are open:
 
 * **slack:** setup misses by 62.9 ps at SS on 5 of 54,348 endpoints (83.4
   ps in all), every one in the miss queue's cone from `chosen_port` to
@@ -37,17 +37,16 @@ written. Three classes are open:
   55 ps early. Hold passes at every corner after the ECO.
 * **electrical:** slew and capacitance pass after the ECO, but 362 ports
   meet logic with no buffer, because the flow inserts no port buffers.
-* **clocks** (branch without ECO): port registers are within the 44.45 ps
-  limit (worst 25.9 ps at SS), but 3 of 25,221 clock pins exceed the 60 ps
-  clock slew limit at TT (worst 78.2 ps).
+* **clocks:** port registers are within the 44.45 ps limit (worst 25.9 ps
+  at SS), but 3 of 25,221 clock pins exceed the 60 ps clock slew limit at
+  TT (worst 81.4 ps, 78.2 ps without the ECO).
 
 Static IR drop now passes in the branch without ECO (2.08% on VDD, 2.14% on
-VSS against 3%), as do the SDC checks, the macros and the routing check
-there; that branch ended `SIGNOFF FAIL` with 23 classes passed, open on
+VSS against 3%), as do the macros and the routing check there; that branch ended `SIGNOFF FAIL` with 23 classes passed, open on
 slack, clocks and electrical, and failed on IR only for its pending row,
 now removed. DRC, LVS,
-equivalence, the bench on both netlists, coverage, mutants, crossings, the
-grid and the power run pass in both. The project's own checks pass on the
+the SDC checks, equivalence, the bench on both netlists, coverage, mutants,
+crossings, the grid and the power run pass in both. The project's own checks pass on the
 routed netlist (scan flush of 16 chains, reset, hit latency of 7 clocks on
 every bank), while the implementation report misses its tree targets (skew
 67.2 ps and latest pin 439.2 ps at SS against 30 and 300 ps, clock pin slew
@@ -82,7 +81,7 @@ typical-only views and are estimates.
 | Hold at SS, TT and FF | slack >= 0 | pass; +23.3 ps SS, +1.2 ps FF | signoff-03 (SO; FI for the figures) |
 | Clock insertion and skew | 300 ps and 30 ps (implementation report) | latest clk pin 439.2 ps, skew 67.2 ps at SS; 303.3 and 43.9 ps at FF | signoff-03, `make checks-netlist` |
 | Port-register skew | within 44.45 ps of the mean at SS | pass, worst 25.9 ps | signoff-03 (SO clocks; FI for the figure) |
-| Clock pin slew | at most 60 ps at TT | 3 of 25,221 pins over, worst 78.2 ps | signoff-03 (SO clocks) |
+| Clock pin slew | at most 60 ps at TT | 3 of 25,221 pins over, worst 81.4 ps (78.2 ps without the ECO) | signoff-03 (SO clocks) |
 | clk_axi against clk (R11) | within 30 ps | +8.5 ps at SS, +6.5 ps at FF | signoff-03, implementation report |
 | Slew, capacitance | within Liberty and SDC limits | pass at SS, TT and FF | signoff-03 (SO electrical) |
 | Port buffers | a buffer or pad at every digital port | 362 ports without | signoff-03 (SO electrical) |
