@@ -26,19 +26,19 @@ nets lost their wires (1,432 for changed pins and two for DRT-1231). Every
 marker of the report is classified below by what it joins. A changed net is
 one whose wires the ECO destroyed or which the ECO created.
 
-=========================  ===============  =====
-Marker                     Joins            Count
-=========================  ===============  =====
-Short                      changed / kept   1,940
-End-of-line keep-out       changed / kept   1,058
+=========================  =================  =====
+Marker                     Joins              Count
+=========================  =================  =====
+Short                      changed / kept     1,940
+End-of-line keep-out       changed / kept     1,058
 End-of-line spacing        changed / kept     112
-End-of-line keep-out       changed / changed   99
-Metal spacing              changed / kept      89
-Cut spacing                changed / kept      87
-Metal spacing              changed / supply    76
-Short                      changed / supply    65
+End-of-line keep-out       changed / changed  99
+Metal spacing              changed / kept     89
+Cut spacing                changed / kept     87
+Metal spacing              changed / supply   76
+Short                      changed / supply   65
 every other class                             309
-=========================  ===============  =====
+=========================  =================  =====
 
 The 2,031 shorts lie on M4 (634), M2 (514), M3 (386), M6 (384) and M5
 (112). 30 of them, every 67th, were read one by one: each joins a changed

@@ -93,10 +93,10 @@ signoff-03 started 51 minutes later, at 07:54, and had judged all but
 stands (``signoff.log`` of each clone). "running" marks a class that the
 run had not yet judged.
 
-============  ==============================  ==============================
-Class         signoff-03 (ECO)                Without ECO
-============  ==============================  ==============================
-size, design, pass                            pass
+==============  ==============================  ==============================
+Class           signoff-03 (ECO)                Without ECO
+==============  ==============================  ==============================
+size, design,   pass                            pass
 structure,
 bench,
 coverage,
@@ -109,24 +109,24 @@ rtl, grid,
 power,
 parasitics,
 corners
-lvs           pass                            pass
-drc           pass                            pass
-slack         open: setup -62.9 ps at SS on   open: setup -71.5 ps at SS on
-              5 endpoints; hold passes        80 endpoints; hold -0.9 ps at
-                                              FF on one endpoint
-electrical    open: 362 ports without a       open: the same, and 319 pins
-              buffer; slew and capacitance    over the slew limit at SS
-              pass
-sdc,          pass                            pass
+lvs             pass                            pass
+drc             pass                            pass
+slack           open: setup -62.9 ps at SS on   open: setup -71.5 ps at SS on
+                5 endpoints; hold passes        80 endpoints; hold -0.9 ps at
+                                                FF on one endpoint
+electrical      open: 362 ports without a       open: the same, and 319 pins
+                buffer; slew and capacitance    over the slew limit at SS
+                pass
+sdc,            pass                            pass
 exceptions,
 constrained
-clocks        open: 3 of 25,221 clock pins    open: 3 of 25,221 clock pins
-              over 60 ps at TT (81.4 ps)      over 60 ps at TT (78.2 ps)
-ir            running                         pass, 2.08% VDD, 2.14% VSS;
-                                              fails on its pending row alone
-macros        running                         pass
-routing       running                         pass
-============  ==============================  ==============================
+clocks          open: 3 of 25,221 clock pins    open: 3 of 25,221 clock pins
+                over 60 ps at TT (81.4 ps)      over 60 ps at TT (78.2 ps)
+ir              running                         pass, 2.08% VDD, 2.14% VSS;
+                                                fails on its pending row alone
+macros          running                         pass
+routing         running                         pass
+==============  ==============================  ==============================
 
 The branch without the ECO ended at 7,231 s with:
 
