@@ -973,9 +973,11 @@ proc split_clock_driver {inst name} {
 # at the largest size is split, in rounds until none is over. The trunk, the
 # H-tree, the taps and the clk_axi replica are neither split nor counted
 # here, so that their stages stay alike. Returns the number of drivers
-# resized, the number split and the drivers left over the target.
+# resized, the number split and the drivers left over the target. On a
+# routed database (routed 1) the extracted wires stay, so a driver is only
+# resized, never split.
 set clock_slew_splits 0
-proc size_clock_drivers {target rounds} {
+proc size_clock_drivers {target rounds {routed 0}} {
     global driver_families
     set scene [sta::find_scene slow]
     set db [ord::get_db]
@@ -1012,6 +1014,10 @@ proc size_clock_drivers {target rounds} {
                 incr changed
                 continue
             }
+            if {$routed} {
+                lappend left $name
+                continue
+            }
             regexp {^(clkbuf|clock_leaf)?} $name -> prefix
             set number [incr ::clock_slew_splits]
             set copy_name [expr {$prefix ne "" ? "${prefix}_slew_$number" : "${name}_slew_$number"}]
@@ -1026,7 +1032,9 @@ proc size_clock_drivers {target rounds} {
         if {!$changed} {
             break
         }
-        estimate_parasitics -placement
+        if {!$routed} {
+            estimate_parasitics -placement
+        }
     }
     return [list [dict size $resized] $split $left]
 }

@@ -63,6 +63,16 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock drivers on the extracted wires
+# Sign-off holds each clock pin to 60 ps at TT, and the tree is sized on the
+# placement estimate. A driver whose loads read over 75 ps at SS
+# on the extracted wires takes the next size of its family, and its nets
+# are rerouted below with the rest.
+set clock_slew_target 75.0
+lassign [size_clock_drivers $clock_slew_target 3 1] clock_resized clock_split clock_left
+lappend summary [format "clock drivers resized on extracted wires: %d, left over %.0f ps at SS: %s" \
+    $clock_resized $clock_slew_target [expr {[llength $clock_left] ? [join $clock_left] : "none"}]]
+
 puts "eco: [protect_clock_network] more clock network cells kept out of repair"
 unset_case_analysis [get_ports scan_en]
 

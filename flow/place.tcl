@@ -28,6 +28,25 @@ report_tns -digits 1 >> $reports/place_before_repair.rpt
 # the design is repaired, so that its tree and the scan paths get buffers,
 # and held low again for the reports.
 unset_case_analysis [get_ports scan_en]
+
+# Port buffers
+# Every switching port gets a buffer of its own at its pin, which the
+# integrator's timing then sees in place of an inner cone. The buffers are
+# kept out of repair so that no later stage removes or merges them.
+set cells_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells_before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend port_buffers $inst
+    }
+}
+puts "place: [llength $port_buffers] port buffers"
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
@@ -102,6 +121,8 @@ foreach vt {L R SL} {
     puts $summary [format "  %-22s %10d" "${vt}VT" [dict get $by_vt $vt]]
 }
 puts $summary [format "  %-22s %10.1f %%" "SLVT share" $slvt_pct]
+puts $summary ""
+puts $summary [format "  %-22s %10d" "port buffers" [llength $port_buffers]]
 close $summary
 
 if {$slvt_pct > $::env(MAX_SLVT_PCT)} {
