@@ -51,6 +51,7 @@ function_steps() {
     step lock_design_bench make bench
     step mutants           make mutants
     step coverage          make coverage
+    step eco_route_bad     make eco-route-bad
 }
 
 # The place step has built or failed the placed database, so the steps that
@@ -73,7 +74,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in lint lock_design_bench mutants coverage place early floorplan_check floorplan_fault; do
+for name in lint lock_design_bench mutants coverage eco_route_bad place early floorplan_check floorplan_fault; do
     echo "==== $name: $(cat "$logs/$name.command" 2>/dev/null)"
     cat "$logs/$name.log" 2>/dev/null
     verdict=missing

@@ -957,18 +957,25 @@ first three rounds. On signoff-02 it then rerouted 246 of the 128,166 kept
 nets, left 1,940 shorts between changed and kept nets, and skipped every
 worker from its fifth round on while 3,835 markers stood. A new router call
 on the written database, with nothing left to route, found 20 of them
-(``runs/eco-03.rst``). A routing call's own marker count is therefore not
-taken as the result. After a call that leaves markers, a call of one round
-checks the database again, every net that the check's markers name loses
-its wires, so that both sides of each conflict are routed again together,
-and the router is called again, up to three times (``ECO_RIPUP_ROUNDS``).
-When the router stops with DRT-1231 on a
-pin that has no access point, the pin's net loses its wires and the router
-starts again, up to three times. The router runs with 12 threads
+(``runs/eco-03.rst``). The router also reads the database once in a
+session and does not see wires deleted after that, so a rip-up and a new
+call in the same session report the markers of wires already gone
+(``tests/cases/eco_route_fail``). Each router call therefore runs in an
+OpenROAD session of its own, which a top session without a design starts.
+A session that ends with markers writes its database and the nets that
+the markers name. The next session rips up those nets, so that both sides
+of each conflict are routed again together, and routes the database again,
+up to three times (``ECO_RIPUP_ROUNDS``). When the router stops with
+DRT-1231 on a pin that has no access point, the pin's net is ripped up in
+the next session in the same way. The router runs with 12 threads
 (``ECO_DRT_THREADS``). The stage writes ``route_eco.odb``, which ``finish``
-reads, and adds its rounds, violations and ripped-up nets to
-``eco_summary.txt``. A violation that the last check finds, or a net left
-unrouted, fails the stage.
+reads, and adds a line for each session to ``eco_summary.txt``. A
+violation or an unrouted net left after the last session fails the stage.
+
+``make eco-route-bad`` routes a chain of 14 cells on the stage, clean, with a
+short drawn between two of its nets, and with the same short and one
+rip-up round. The stage must pass the first, fail the second with the
+markers of the short, and pass the third in its second session.
 
 10.5 Fill, final database and parasitics
 ----------------------------------------

@@ -4,14 +4,44 @@
 source flow/kit.tcl
 source flow/checks.tcl
 source flow/corners.tcl
-# ECO_ROUTE_INPUT names another database to start from (a stalled result,
-# to route it on); by default the repaired database of the eco stage.
-if {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne ""} {
-    read_db $::env(ECO_ROUTE_INPUT)
-} else {
-    read_db $::env(BUILD)/route_repaired.odb
+
+# ----------------------------------------------------------------------------
+# Router sessions
+# ----------------------------------------------------------------------------
+# The router reads the database once a session and does not see wires that
+# are deleted after that: on the case of tests/cases/eco_route_fail, every
+# call after a rip-up in the same session reported the markers of the wires
+# already gone. Each routing call therefore runs in an OpenROAD session of
+# its own. This top session loads no design and starts them in turn: the
+# first on the ECO's database (or ECO_ROUTE_INPUT, a stalled result to route
+# on), each later one on the database that the one before wrote, with the
+# nets that its markers name ripped up, up to ECO_RIPUP_ROUNDS times.
+set nets_file $::env(BUILD)/eco_route_nets.txt
+if {![info exists ::env(ECO_ROUTE_SESSION)]} {
+    if {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne ""} {
+        set input $::env(ECO_ROUTE_INPUT)
+    } else {
+        set input $::env(BUILD)/route_repaired.odb
+    }
+    file delete -force $nets_file
+    for {set session 0} {1} {incr session} {
+        set ::env(ECO_ROUTE_SESSION) $session
+        set ::env(ECO_ROUTE_SESSION_INPUT) $input
+        set failed [catch {exec openroad -no_init -threads $::env(NUM_THREADS) -exit [info script] \
+            >@ stdout 2>@ stderr} message]
+        if {!$failed} {
+            break
+        }
+        if {![file exists $nets_file] || $session >= $::env(ECO_RIPUP_ROUNDS)} {
+            error "eco_route: router session $session failed after $session rip-up rounds: $message"
+        }
+        set input $::env(BUILD)/route_eco.odb
+    }
+    exit 0
 }
 
+set session $::env(ECO_ROUTE_SESSION)
+read_db $::env(ECO_ROUTE_SESSION_INPUT)
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -34,12 +64,9 @@ $grid addGridPatternY 0 [expr {[$die yMax] / $gcell}] $gcell
 # routes only the others in its first three rounds, and reroutes few kept
 # nets after that. On signoff-02 it changed 246 of 128,166 kept nets, and
 # from its fifth round on it skipped every worker while 3,835 markers stood.
-# A call on the written database that had nothing left to route found 20
-# (runs/eco-03.rst), so a call's own marker count is not taken as the
-# result. After a routing call that leaves markers, a call of one round
-# checks the database again. The nets that its markers name then lose their
-# wires, so that both sides of each conflict are routed again together, and
-# the router is called again, up to ECO_RIPUP_ROUNDS times.
+# The nets that a session's markers name therefore lose their wires in the
+# next session, so that both sides of each conflict are routed again
+# together.
 proc marker_nets {report} {
     set nets {}
     set handle [open $report]
@@ -56,95 +83,82 @@ proc marker_nets {report} {
     return [dict keys $nets]
 }
 
-proc destroy_wires {block names why} {
-    set count 0
+proc write_nets {file names} {
+    set handle [open $file w]
+    puts $handle [join $names "\n"]
+    close $handle
+}
+
+# Nets of the session before
+set ripped 0
+if {[file exists $nets_file]} {
+    set handle [open $nets_file]
+    set names [regexp -all -inline {\S+} [read $handle]]
+    close $handle
+    file delete $nets_file
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "eco_route: the marker names $name, which is not a net"
+            error "eco_route: $name of $nets_file is not a net"
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr count
+            incr ripped
         }
     }
-    puts "eco_route: $count nets lose their wires ($why)"
-    return $count
 }
+puts "eco_route: session $session, $ripped nets lose their wires"
 
+# Routing
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, whose wires block every access point. That net loses its wires and
-# the router starts again, up to three times in the stage.
-proc run_router {last_round what} {
-    global block reports restarts rounds calls
-    while 1 {
-        incr calls
-        set failed [catch {tee -variable ::router_log [list detailed_route -output_drc $reports/eco_drc.rpt \
-            -verbose 1 -droute_end_iter $last_round]} message]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $::router_log]
-        if {$message ne "DRT-1231" || [llength $restarts] >= 3 || ![llength $pins]} {
-            error "eco_route: detailed routing stopped with $message"
-        }
-        foreach {match name} $pins {
-            set slash [string last / $name]
-            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco_route: no instance for the pin $name of DRT-1231"
-            }
-            set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-            destroy_wires $block [list [$net getName]] "$name has no access point"
-            lappend restarts [$net getName]
-        }
+# touch, whose wires block every access point. That net loses its wires in
+# the next session.
+set_thread_count $::env(ECO_DRT_THREADS)
+set failed [catch {tee -variable router_log [list detailed_route -output_drc $reports/eco_drc.rpt \
+    -verbose 1 -droute_end_iter $::env(DRT_ROUNDS)]} message]
+set_thread_count $::env(NUM_THREADS)
+if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log]
+    if {$message ne "DRT-1231" || ![llength $pins]} {
+        error "eco_route: detailed routing stopped with $message"
     }
-    incr rounds [regexp -all {DRT-0195} $::router_log]
-    set handle [open $reports/eco_drc.rpt]
-    set count [regexp -all -line {^violation type:} [read $handle]]
+    set names {}
+    foreach {match name} $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_route: no instance for the pin $name of DRT-1231"
+        }
+        lappend names [[[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet] getName]
+    }
+    write_db $::env(BUILD)/route_eco.odb
+    write_nets $nets_file [lsort -unique $names]
+    set handle [open $reports/eco_summary.txt a]
+    puts $handle "session $session: $ripped nets ripped up, stopped by DRT-1231 on [llength $pins] pins"
     close $handle
-    puts "eco_route: router call $calls ($what) ends with $count violations"
-    return $count
+    error "eco_route: DRT-1231 on [llength $pins] pins, whose nets lose their wires in the next session"
 }
-
-set rounds 0
-set calls 0
-set restarts {}
-set ripped {}
-set checks {}
-set markers 0
-if {$::env(DRT_ROUNDS) >= 0} {
-    set_thread_count $::env(ECO_DRT_THREADS)
-    set markers [run_router $::env(DRT_ROUNDS) "changed nets"]
-    while {$markers > 0} {
-        set markers [run_router 0 "check"]
-        lappend checks $markers
-        if {$markers == 0 || [llength $ripped] >= $::env(ECO_RIPUP_ROUNDS)} {
-            break
-        }
-        set names [marker_nets $reports/eco_drc.rpt]
-        lappend ripped [llength $names]
-        destroy_wires $block $names "named in the $markers markers of the check"
-        set markers [run_router $::env(DRT_ROUNDS) "ripped-up nets"]
-    }
-    set_thread_count $::env(NUM_THREADS)
-}
+set rounds [regexp -all {DRT-0195} $router_log]
+set handle [open $reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
 set routed [design_is_routed]
 write_db $::env(BUILD)/route_eco.odb
 
 # Timing on the new wires is reported by flow/finish.tcl.
 set handle [open $reports/eco_summary.txt a]
-puts $handle [format "detailed routing rounds: %d, violations: %d, every net routed: %s" \
-    $rounds $markers [expr {$routed ? "yes" : "no"}]]
-puts $handle "router calls: $calls; violations found by each check: [expr {[llength $checks] ? $checks : {none}}]"
-puts $handle "nets ripped up after each check: [expr {[llength $ripped] ? $ripped : {none}}]"
-puts $handle "nets rerouted for want of an access point: [llength $restarts] [lsort -unique $restarts]"
+puts $handle [format "session %d: %d nets ripped up, detailed routing rounds: %d, violations: %d, every net routed: %s" \
+    $session $ripped $rounds $markers [expr {$routed ? "yes" : "no"}]]
 close $handle
 
-# A routed database with violations is no result: the stage fails, and the
-# database stays for diagnosis.
+# A routed database with violations is no result: the session fails and
+# names the nets of its markers for the next one. The database stays for
+# diagnosis.
+if {$markers > 0} {
+    write_nets $nets_file [marker_nets $reports/eco_drc.rpt]
+}
 if {$markers > 0 || !$routed} {
-    error "eco_route: $markers routing violations remain after [llength $ripped] rip-up rounds\
+    error "eco_route: $markers routing violations remain in session $session\
         (every net routed: [expr {$routed ? "yes" : "no"}]); see $reports/eco_drc.rpt"
 }

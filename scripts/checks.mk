@@ -93,3 +93,11 @@ checks-model-bad:
 	    grep -Eq "$$pattern" $(CHECKS_DEV)/bad_model.txt || { echo "model check: no line /$$pattern/, see $(CHECKS_DEV)/bad_model.txt"; exit 1; }; \
 	    echo "model check: as it must: $$(grep -Em1 "$$pattern" $(CHECKS_DEV)/bad_model.txt)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# ECO routing stage on a routed chain with a short
+# ----------------------------------------------------------------------------
+.PHONY: eco-route-bad
+
+eco-route-bad:
+	bash tests/cases/eco_route_fail/run.sh $(CHECKS_DEV)/eco_route_fail

@@ -161,6 +161,7 @@ package `rumur`.
 | `make signoff` | clock tree, routing, repair on extracted wires, GDS, `signoff run --record`, the project's own checks, then the views (outside CI, hours) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make views` | hand-off views from the final routed database, with the timing model compared against the flat block |
+| `make eco-route-bad` | the ECO routing stage on a 14-cell routed chain: clean, with a short (must fail), and with the short and one rip-up round |
 | `make equiv-miss-queue` | the proof that the miss-queue change of b7fb303 keeps every output and next state, with controls that must fail |
 | `make -f flow/Makefile picture` | the routed layout picture (`build/flow/reports/routed.png`) |
 | `make -f flow/Makefile eco_route` | timing and electrical repair on the extracted wires of the routed database, then detailed routing of the changed nets (`route_eco.odb`, which `finish` reads) |
