@@ -975,9 +975,10 @@ proc split_clock_driver {inst name} {
 # here, so that their stages stay alike. Returns the number of drivers
 # resized, the number split and the drivers left over the target. On a
 # routed database (routed 1) the extracted wires stay, so a driver is only
-# resized, never split.
+# resized, never split. A driver of at most three loads can be held to a
+# lower small_target (see tree.tcl).
 set clock_slew_splits 0
-proc size_clock_drivers {target rounds {routed 0}} {
+proc size_clock_drivers {target rounds {routed 0} {small_target ""}} {
     global driver_families
     set scene [sta::find_scene slow]
     set db [ord::get_db]
@@ -995,7 +996,11 @@ proc size_clock_drivers {target rounds {routed 0}} {
             foreach pin $loads {
                 set worst [expr {max($worst, [pin_slew $pin $scene])}]
             }
-            if {$worst <= $target} {
+            set limit $target
+            if {$small_target ne "" && [llength $loads] <= 3} {
+                set limit $small_target
+            }
+            if {$worst <= $limit} {
                 continue
             }
             set inst [sta::sta_to_db_inst $driver]

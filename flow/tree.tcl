@@ -324,8 +324,15 @@ estimate_parasitics -placement
 # wires, whose resistance the estimate on M6 and M7 puts at about a third
 # of its routed value. The tool's tap trees leave some nets of about 40 fF
 # whose wire alone takes their pins past 60 ps, which splitting mends.
+#
+# Leaf drivers of two or three loads are held to 40 ps. Their weak gates and
+# buffers see mostly wire, and the router's detours hit them hardest: on
+# signoff-03 the routed slew at SS was 1.02 times the estimate at the median
+# for such nets, 1.43 at the 99th percentile and 2.31 at worst, against 1.27
+# at the 99th percentile for all leaf nets (runs/signoff-04.rst).
 set slew_target 48.0
-lassign [size_clock_drivers $slew_target 12] slew_resized slew_split slew_left
+set small_slew_target 40.0
+lassign [size_clock_drivers $slew_target 12 0 $small_slew_target] slew_resized slew_split slew_left
 detailed_placement
 estimate_parasitics -placement
 
@@ -362,7 +369,7 @@ set axi_stages [balance_branch [[$block findInst clock_axi_replica_0] findITerm 
 puts "tree: $tap_stages tap stages, $resized leaf drivers resized, $axi_stages stages ahead of the clk_axi replica"
 
 estimate_parasitics -placement
-lassign [size_clock_drivers $slew_target 6] slew_final slew_split_final slew_left
+lassign [size_clock_drivers $slew_target 6 0 $small_slew_target] slew_final slew_split_final slew_left
 detailed_placement
 estimate_parasitics -placement
 
