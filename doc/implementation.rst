@@ -1061,12 +1061,25 @@ against 52.3 ps in a fresh session.
 
 The model is built to hold at these points. Each delay table of an output
 holds the flat block's arrival at every index point from the pin's
-capacitance upward and at the SDC load, which is added to the index. Each
-setup and hold check of an input other than the resets is a table over input
-slews of 0, 5, 10, 20, 40 and 80 ps. Its value at each slew is the writer's
-value moved by the change of the flat block's slack of that port and
-transition, from the writer's conditions (no port loads, ideal input) to the
-SDC loads at that slew. The limits are derived as follows.
+capacitance upward and at the SDC load, which is added to the index. The
+writer's index doubles from point to point, so a pin of 11.5 to 23 fF on a
+table that ends at 46.08 fF reaches only its 23.04 and 46.08 fF points. Wherever only two index points lie at or
+above the pin's capacitance, their midpoint is measured and added as well
+(36 timing groups at signoff-03), so that every output has three measured
+points within its reach.
+
+Each setup and hold check of an input other than the resets is a table over
+input slews of 0, 5, 10, 20, 40 and 80 ps. Its value at each slew is the
+writer's value moved by the change of the flat block's slack of that port
+and transition, from the writer's conditions (no port loads, ideal input) to
+the SDC loads at that slew. A port's slack is the least over its paths, so it
+bends wherever the worst path changes, and such a bend can fall between two
+index points. The flat slack is therefore also taken every 4 ps from 0 to
+80 ps, and the sweep point that a table misses most is added to it until the
+table holds every sweep point within 0.2 ps. At signoff-03 this added points
+to 370 of the 2,248 input tables at SS and 569 at FF, and no table has more
+than nine points. The comparison's 15 and 30 ps lie off the sweep, so no
+added point falls on them. The limits are derived as follows.
 
 * At the SDC point and at every index point each table value is the flat
   block's own figure, so only rounding may differ, and the limit is 1 ps
@@ -1079,17 +1092,25 @@ SDC loads at that slew. The limits are derived as follows.
   the pin's capacitance, and the SDC load where it lies within a tenth of an
   index point, because the rounding of two close values would pass for a
   bend.
-* A load or slew outside a table, or an index out of order, has no bound and
-  fails.
+* A bend where the worst path changes has no second derivative to bound.
+  The writer holds each input table within 0.2 ps of the flat block at every
+  sweep point, and between two sweep points 4 ps apart a change of slope s
+  moves the flat slack off the chord by at most s times 1 ps. The largest
+  change of slope within 4 ps, in a sweep every 0.5 ps on the database of
+  signoff-03, was 0.41 ps/ps at SS, so the two together stay inside the
+  1 ps limit.
+* A load or slew outside a table, an index out of order, or fewer than three
+  measured index points around the point has no bound. The report shows
+  ``no bound`` and the check fails.
 * Inputs are not checked at the load points, nor outputs at the slew points.
   An input whose path passes a gate that also reads an output's net changes
   with that output's load, which no input arc can express, and the output
   arcs do not depend on the data inputs' slews. Both are reported.
 
-The comparison on the final database of run signoff-02, with the views
-rebuilt in the build folder ``h_views``, is summarized below as the model
-slack less the flat slack over the checks that each point compares. Both
-corners passed with no check outside its limits.
+The comparison on the final database of run signoff-03, with the views
+built by the present writer, is summarized below as the model slack less the
+flat slack over the checks that each point compares. Both corners passed, with
+7,836 checks compared at each and none outside its limits.
 
 ===========  ============  ============
 Point        SS, ps        FF, ps
@@ -1097,16 +1118,39 @@ Point        SS, ps        FF, ps
 sdc          -0.0 to +0.0  -0.0 to +0.0
 load_below   -0.0 to +0.0  -0.0 to +0.0
 load_above   -0.0 to +0.0  -0.0 to +0.0
-load_double  -0.7 to +0.7  -0.4 to +0.4
+load_double  -0.3 to +0.5  -0.4 to +0.2
 slew_5       -0.0 to +0.0  -0.0 to +0.0
-slew_15      -0.3 to +0.2  -0.2 to +0.1
-slew_30      -0.5 to +0.4  -0.3 to +0.2
+slew_15      -0.2 to +0.2  -0.2 to +0.1
+slew_30      -0.2 to +0.2  -0.2 to +0.1
 ===========  ============  ============
 
 The interpolation bound widened the limits by at most 2.1 ps at SS
-(``dma1_rsp_data[14]`` at ``load_double``) and 1.0 ps at FF. At the load points the input setup slacks of
-``axi_awvalid`` and ``axi_wvalid`` moved by up to 1.1 ps at SS and 0.6 ps at
-FF, unchecked for the reason above. The previous models, which held the
+(``dma1_rsp_data[9]`` at ``load_double``) and 1.1 ps at FF
+(``dma3_req_data[38]`` at ``slew_30``). At the load points the input setup
+slack of ``axi_awvalid`` moved by up to 0.5 ps at SS and 0.4 ps at FF,
+unchecked for the reason above.
+
+The first views of signoff-03, built without the midpoints and the sweep,
+failed at both corners. At ``load_double`` the outputs
+``dma1_rsp_data[37]``, ``[55]`` and ``[58]`` differed by at most 0.3 ps but
+had no bound. Their pins of 17.4, 19.1 and 17.2 fF reach only the 23.04 and
+46.08 fF index points, and their SDC load (21.4, 23.1 and 21.2 fF with the
+pin) lies within a tenth of 23.04 fF and is left out of the triples, so no
+three measured points surrounded twice the SDC load. At FF the input hold of
+``dma3_req_data[14]`` at 30 ps came out 1.5 ps below the flat slack, on the
+safe side, against a 1.4 ps limit. Its worst hold path changes at 30.5 ps
+from the store entry register ``q[14]``, behind two hold buffers whose delay
+grows by 0.33 ps per ps of input slew, to ``head_bank[0]`` through a NAND2
+whose delay hardly moves. The flat slack thus bends halfway between the 20
+and 40 ps index points and lies 1.5 ps above the chord, while the second
+differences of the table gave a bound of 0.4 ps. The sweep every 0.5 ps on
+the same database, made outside the flow, found such bends at many inputs.
+Per transition, the six-point tables were up to 3.7 ps pessimistic
+(``dma2_req_data[58]`` setup at 60 ps, SS) and up to 0.8 ps optimistic
+(``dma2_req_data[53]`` setup near 70 ps, FF). The present tables stay within
+0.35 ps of every sample of that sweep at both corners.
+
+The previous models of signoff-02, which held the
 writer's driver slope and single input values, failed 351 checks at SS when
 compared at these points with a 1 ps limit throughout, the worst at
 ``load_above``,
@@ -1115,11 +1159,15 @@ adds about 2.4 ps/fF that the writer's lumped load leaves out. Their single
 input values would also be 6.0 ps optimistic on ``axi_awvalid`` at a 20 ps
 slew.
 
-A copy of the SS model with four faults (``tests/cases/views_spoiled_model.py``,
-target ``checks-model-bad`` of ``scripts/checks.mk``) fails as it must. The
-two faults at one table point each fail only at the point that reads them,
-``axi_rvalid`` 15 ps late at ``load_above`` and ``axi_wdata[3]`` 15 ps
-short at ``slew_5``, while both ports pass at the SDC point.
+A copy of the SS model with five faults (``tests/cases/views_spoiled_model.py``
+and ``tests/cases/model_check_no_bound.py``, target ``checks-model-bad`` of
+``scripts/checks.mk``) fails as it must. The two faults at one table point
+each fail only at the point that reads them, ``axi_rvalid`` 15 ps late at
+``load_above`` and ``axi_wdata[3]`` 15 ps short at ``slew_5``, while both
+ports pass at the SDC point. The fifth takes the 34.56 fF midpoint out of the
+late tables of ``dma1_rsp_data[55]``, whose setup at ``load_double`` then
+fails with no bound although it differs by 0.3 ps, while the port passes at
+``load_above``.
 
 The previous models also missed input setup at the SDC point at SS, by
 1.3 ps on ``axi_awvalid`` and 1.5 ps on ``axi_wvalid``. Both misses came from
@@ -1139,13 +1187,16 @@ writer's single values, and index points below a pin's capacitance keep the
 writer's values moved by the difference at the SDC load, although no load
 can reach them. The second difference that sets the interpolation bound is
 taken from the table under test, so a bend between two index points is not
-seen, and a wrong value widens the limits next to it. The spoiled
-``axi_rvalid`` was 7.9 ps off at ``load_double`` and passed there within
-19.4 ps for that reason, and it was caught at its index point. Loads between
-the pin's capacitance and the next index point interpolate against a value
-that the writer gave and the flat block never confirmed. Building the tables takes the views stage from about 2 to
-about 11.5 minutes a corner, mostly in eleven SPEF reads, and the comparison
-from about 1 to about 6 minutes a corner.
+seen, and a wrong value widens the limits next to it. For the inputs the
+sweep bounds such a bend as derived above. The outputs have no sweep, because
+every load needs its own SPEF read, so a bend between two of their measured
+points is neither seen nor bounded. The spoiled ``axi_rvalid`` was 7.9 ps off
+at ``load_double`` and passed there within 19.5 ps at signoff-03 for that
+reason, and it was caught at its index point. Loads between the pin's
+capacitance and the next index point interpolate against a value that the
+writer gave and the flat block never confirmed. At signoff-03 the views stage
+took about 14 minutes a corner with two threads, mostly in twelve SPEF reads,
+and the comparison about 6 minutes a corner.
 
 10.8 Supply feed
 ----------------

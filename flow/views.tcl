@@ -119,6 +119,9 @@ file delete $model.raw
 # added to the index. The chip adds the pin's own capacitance to the load on
 # its net, so an index point below that capacitance cannot be reached. It
 # keeps the writer's value there, moved by the difference at the SDC's load.
+# A pin of 11.5 to 23 fF reaches only 23.04 and 46.08 fF of an index that
+# ends there, so no bend over its last 23 fF could be seen. The midpoint is
+# measured as well wherever only two index points are left in reach.
 # Where the SDC makes hold false from an input (the resets), its
 # combinational arc has no early path and keeps its late table.
 #
@@ -178,8 +181,10 @@ proc join_numbers {values} {
 }
 
 # Output groups: port, related pin, clock ("" for a combinational arc), the
-# pin's capacitance, the SDC's load and the index of the group's tables.
+# pin's capacitance, the SDC's load and the index of the group's tables with
+# any added midpoints.
 set output_groups {}
+set midpoints 0
 foreach pin [regexp -all -inline {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text] {
     regexp {pin\("([^"]+)"\)} $pin -> name
     if {![regexp {direction : output;} $pin]} {
@@ -199,7 +204,16 @@ foreach pin [regexp -all -inline {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text] {
         if {![regexp [table_pattern cell_(?:rise|fall)] $group -> template axis]} {
             error "views: no delay table at $name from $related"
         }
-        lappend output_groups [list $name $related $clock $capacitance $sdc_load [numbers $axis]]
+        set axis [numbers $axis]
+        set reachable [lmap x $axis { if {$x >= $capacitance} { set x } else { continue } }]
+        if {[llength $reachable] < 2} {
+            error "views: fewer than two index points above the capacitance of $name ($capacitance fF)"
+        }
+        if {[llength $reachable] == 2} {
+            set axis [lsort -real [list {*}$axis [expr {([lindex $reachable 0] + [lindex $reachable 1]) / 2.0}]]]
+            incr midpoints
+        }
+        lappend output_groups [list $name $related $clock $capacitance $sdc_load $axis]
     }
 }
 
@@ -275,9 +289,12 @@ proc measured_tables {timing side group} {
         set values [numbers [string range $timing {*}$values_at]]
         set table_axis [numbers [string range $timing {*}$axis_at]]
         set new_axis $table_axis
-        if {1 ni [lmap x $table_axis { expr {abs($x - $load) < 1e-4} }]} {
-            set new_axis [lsort -real [list {*}$table_axis $load]]
+        foreach added [list {*}$axis $load] {
+            if {1 ni [lmap x $new_axis { expr {abs($x - $added) < 1e-4} }]} {
+                lappend new_axis $added
+            }
         }
+        set new_axis [lsort -real $new_axis]
         if {[string match *_transition $table]} {
             set new_values [lmap x $new_axis { interpolate $table_axis $values $x }]
         } else {
@@ -295,7 +312,7 @@ proc measured_tables {timing side group} {
                 } elseif {$point ne "" && [dict exists $::measured $point "$name $related" $side $rf]} {
                     lappend new_values [dict get $::measured $point "$name $related" $side $rf]
                 } else {
-                    lappend new_values [expr {[lindex $values [lsearch -exact -real $table_axis $x]] + $shift}]
+                    lappend new_values [expr {[interpolate $table_axis $values $x] + $shift}]
                 }
             }
         }
@@ -356,7 +373,7 @@ foreach side {late early} {
         $side [llength $sorted] {*}[lindex $sorted 0] {*}[lindex $sorted end]]
 }
 puts "views: output tables taken at the SDC's load and $point_count index points,\
-      $kept early output tables kept at the late arrival"
+      $midpoints timing groups with added midpoints, $kept early output tables kept at the late arrival"
 
 # ----------------------------------------------------------------------------
 # Input constraint tables over the input slew
@@ -369,7 +386,20 @@ puts "views: output tables taken at the SDC's load and $point_count index points
 # that port and transition from the writer's conditions to the SDC's loads at
 # each slew of the index. The resets, whose hold the SDC makes false, keep
 # their single values.
+#
+# A port's slack is the least over its paths, so it bends wherever the worst
+# path changes, and that can fall between two index points. At FF the hold of
+# dma3_req_data[14] moves to another register at 30.5 ps and lies 1.5 ps off
+# the chord from 20 to 40 ps. The slack is therefore also taken every 4 ps,
+# and the sweep point that a table misses most is added to it until every
+# sweep point lies within 0.2 ps.
 set input_slews {0 5 10 20 40 80}
+set sweep_slews $input_slews
+for {set slew 0} {$slew <= 80} {incr slew 4} {
+    lappend sweep_slews $slew
+}
+set sweep_slews [lsort -integer -unique $sweep_slews]
+set fit_tolerance 0.2
 set constrained_inputs {}
 foreach pin [regexp -all -inline {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text] {
     regexp {pin\("([^"]+)"\)} $pin -> name
@@ -399,7 +429,7 @@ foreach arguments $input_delays {
     set_input_delay {*}$arguments
 }
 set slew_slacks {}
-foreach slew $input_slews {
+foreach slew $sweep_slews {
     set_input_transition $slew $input_ports
     dict set slew_slacks $slew [input_slacks]
 }
@@ -408,8 +438,30 @@ set_load 0 [all_outputs]
 read_parasitics
 set writer_slacks [input_slacks]
 
+proc fitted_index {values} {
+    set kept $::input_slews
+    while {1} {
+        set axis [lsort -integer $kept]
+        set axis_values [lmap slew $axis { dict get $values $slew }]
+        set worst $::fit_tolerance
+        set chosen ""
+        foreach slew $::sweep_slews {
+            set miss [expr {abs([interpolate $axis $axis_values $slew] - [dict get $values $slew])}]
+            if {$miss > $worst} {
+                set worst $miss
+                set chosen $slew
+            }
+        }
+        if {$chosen eq ""} {
+            return $axis
+        }
+        lappend kept $chosen
+    }
+}
+
 proc constraint_tables {text} {
     set moves {}
+    set sizes {}
     foreach pin [lreverse [regexp -all -inline -indices {\n    pin\("[^"]+?"\) \{.*?\n    \}} $text]] {
         set block [string range $text {*}$pin]
         regexp {pin\("([^"]+)"\)} $block -> name
@@ -428,18 +480,21 @@ proc constraint_tables {text} {
                 }
                 set value [string range $group {*}$value_at]
                 set reference [dict get $::writer_slacks $name $check $rf]
-                set values {}
-                foreach slew $::input_slews {
+                set swept {}
+                foreach slew $::sweep_slews {
                     set slack [dict get $::slew_slacks $slew $name $check $rf]
                     if {abs($slack) > 1e20 || abs($reference) > 1e20} {
-                        lappend values $value
+                        dict set swept $slew $value
                     } else {
-                        lappend values [expr {$value + $reference - $slack}]
+                        dict set swept $slew [expr {$value + $reference - $slack}]
                     }
                 }
+                set axis [fitted_index $swept]
+                set values [lmap slew $axis { dict get $swept $slew }]
                 lappend moves [list [expr {[lindex $values 0] - $value}] $name]
+                lappend sizes [llength $axis]
                 set group [string replace $group {*}$table_at \
-                    "${rf}_constraint(input_slew) \{\n          index_1(\"[join_numbers $::input_slews]\");\n          values(\"[join_numbers $values]\");"]
+                    "${rf}_constraint(input_slew) \{\n          index_1(\"[join_numbers $axis]\");\n          values(\"[join_numbers $values]\");"]
             }
             set block [string replace $block {*}$group_at $group]
         }
@@ -449,14 +504,18 @@ proc constraint_tables {text} {
     if {![regsub {\n(  lu_table_template\()} $text "\n$template\\1" text]} {
         error "views: no table template in the model"
     }
-    return [list $text $moves]
+    return [list $text $moves $sizes]
 }
 
-lassign [constraint_tables $late] late moves
+lassign [constraint_tables $late] late moves sizes
 lassign [constraint_tables $early] early
 set moves [lsort -real -index 0 $moves]
-puts [format "views: %d input constraint tables over %d slews, moved at the ideal input by %+.1f ps (%s) to %+.1f ps (%s)" \
-    [llength $moves] [llength $input_slews] {*}[lindex $moves 0] {*}[lindex $moves end]]
+set sizes [lsort -integer $sizes]
+set grown [llength [lsearch -all -integer -exact -not $sizes [llength $input_slews]]]
+puts [format "views: %d input constraint tables over %d to %d slews, %d with points of the %d-slew sweep,\
+    moved at the ideal input by %+.1f ps (%s) to %+.1f ps (%s)" \
+    [llength $moves] [lindex $sizes 0] [lindex $sizes end] $grown [llength $sweep_slews] \
+    {*}[lindex $moves 0] {*}[lindex $moves end]]
 
 set early [regsub "library \\(${top}_$corner\\)" $early "library (${top}_${corner}_early)"]
 write_liberty $model "$top timing model, corner $corner ($library Liberty), mode func, $origin" $late

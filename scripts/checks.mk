@@ -69,18 +69,22 @@ checks-bad:
 # ----------------------------------------------------------------------------
 # A spoiled copy of the slow model must fail the comparison with the flat
 # block on each of its faults, and the two faults at one table point each
-# only at the point of comparison that reads them.
+# only at the point of comparison that reads them. The fifth fault leaves one
+# output without a bound at twice its load, and that point must fail too.
 MODEL_BUILD ?= build/flow
 MODEL_VTS   ?= L R SL
 MODEL_SPEF  := $(if $(wildcard $(MODEL_BUILD)/final_slow.spef),$(MODEL_BUILD)/final_slow.spef,placement)
 MODEL_FAILS := '^axi_awaddr\[2\] +input +setup +sdc .* FAIL$$' '^dma0_rsp_valid +output +setup +sdc .* FAIL$$' \
-               '^axi_rvalid +output +setup +load_above .* FAIL$$' '^axi_wdata\[3\] +input +setup +slew_5 .* FAIL$$'
-MODEL_PASSES := '^axi_rvalid +output +setup +sdc .* ok$$' '^axi_wdata\[3\] +input +setup +sdc .* ok$$'
+               '^axi_rvalid +output +setup +load_above .* FAIL$$' '^axi_wdata\[3\] +input +setup +slew_5 .* FAIL$$' \
+               '^dma1_rsp_data\[55\] +output +setup +load_double .* no bound +FAIL$$'
+MODEL_PASSES := '^axi_rvalid +output +setup +sdc .* ok$$' '^axi_wdata\[3\] +input +setup +sdc .* ok$$' \
+                '^dma1_rsp_data\[55\] +output +setup +load_above .* ok$$'
 
 checks-model-bad:
 	@mkdir -p $(CHECKS_DEV)
 	$(CHECKS_PYTHON) tests/cases/views_spoiled_model.py $(MODEL_BUILD)/views/johnstone_iotlb_slow.lib \
-	    $(CHECKS_DEV)/spoiled_slow.lib
+	    $(CHECKS_DEV)/spoiled_four.lib
+	$(CHECKS_PYTHON) tests/cases/model_check_no_bound.py $(CHECKS_DEV)/spoiled_four.lib $(CHECKS_DEV)/spoiled_slow.lib
 	@if KIT_DIR=$(MODEL_BUILD)/kit FLOW_VTS="$(MODEL_VTS)" \
 	        $(CHECKS_PYTHON) scripts/model_check.py --corner slow --odb $(MODEL_BUILD)/final.odb \
 	        --spef $(MODEL_SPEF) --model $(CHECKS_DEV)/spoiled_slow.lib \

@@ -19,10 +19,16 @@ TIME_LIMIT_S = 1800
 INPUT_PS = (-1.0, 1.0)
 OUTPUT_SETUP_PS = (-1.0, 1.0)
 OUTPUT_HOLD_PS = (-1.0, 1.0)
+
+# Off the index points the same 1 ps also holds the writer's fit of the input
+# tables, within 0.2 ps of its sweep every 4 ps, and a bend between two sweep
+# points. A change of slope s there moves the flat slack off the chord by at
+# most s times a quarter of the 4 ps, and s reached 0.41 ps/ps in signoff-03.
 ROUNDING_PS = 1.0
 
 # Input slews of the points off the constraints' own. 5 ps is the index point
-# next to the ideal input, 15 and 30 ps lie between index points.
+# next to the ideal input. 15 and 30 ps lie between index points and off the
+# writer's 4 ps sweep, so no index point that the writer adds falls on them.
 SLEW_POINTS_PS = (5.0, 15.0, 30.0)
 
 parser = argparse.ArgumentParser()
@@ -331,11 +337,14 @@ for point, about, _, slew, _ in points:
                 seen[key] = (count, low_seen, high_seen, failed + checked)
                 continue
             difference = model_slack - flat_slack
-            # A load or slew off the table's ends, or an index out of order, has no bound and fails.
-            within = math.isfinite(limit[0]) and limit[0] <= difference <= limit[1]
+            # A load or slew off the table's ends, an index out of order, or fewer than three measured index
+            # points around it has no bound and fails.
+            bounded = math.isfinite(limit[0]) and math.isfinite(limit[1])
+            within = bounded and limit[0] <= difference <= limit[1]
             verdict = ("ok" if within else "FAIL") if checked else "info"
+            shown = f"{limit[0]:+6.1f} {limit[1]:+5.1f}" if bounded else f"{'no bound':>12}"
             rows.append(f"{name:26} {direction:6} {check:5} {point:11} {flat_slack:9.1f} {model_slack:9.1f} "
-                        f"{difference:7.1f} {limit[0]:+6.1f} {limit[1]:+5.1f}  {verdict}")
+                        f"{difference:7.1f} {shown}  {verdict}")
             seen[key] = (count + 1, min(low_seen, (difference, name)), max(high_seen, (difference, name)),
                          failed + (verdict == "FAIL"))
     for key in limits:
