@@ -38,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set cells_before [$inst getName] 1
 }
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+
+# Supply pins are connected before the buffers are marked, since
+# global_connect skips a cell marked do-not-touch (ODB-0383).
+global_connect
 set port_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
