@@ -442,7 +442,14 @@ registers onto the pin cost it 39 ps at placement (place-06), so the placer
 keeps their positions.
 
 ``stitch`` connects the chains on that placement (section 4). ``place``
-then repairs slew, capacitance and fanout (``repair_design``), legalizes the
+then gives every switching port a BUFx4f buffer of its own at its pin
+(``buffer_ports``), so that the integrator's timing sees one known cell at
+each port. The clock ports keep their tree roots. The buffers are marked
+do-not-touch once their supply pins are connected, so that no repair of a
+later stage removes, merges or resizes them. On the placement of signoff-03
+this added 980 buffers, the farthest 12.9 um from its pin after
+legalization, and the floorplan check still passed. The stage then repairs
+slew, capacitance and fanout (``repair_design``), legalizes the
 cells, repairs setup on placement parasitics (``repair_timing`` on the worst
 ``REPAIR_TNS`` percent of the failing endpoints, with LVT to SLVT swaps),
 legalizes again, connects the supply pins of the new buffers and writes the
@@ -762,6 +769,21 @@ signoff-02, routed on M4 and M5, read 57 ps at SS where the M6 and M7
 estimate gives 39 ps, so these nets must be routed on M6 and M7 for the
 estimate to hold.
 
+On the routed database of signoff-03 the routed slew at SS was 1.03 times
+the estimated one at the median over the 3,348 clock nets, 1.27 at the 99th
+percentile and 2.31 at worst. The worst nets are those of two or three
+loads, whose weak drivers see mostly wire: for them the 99th percentile was
+1.43. The three clock pins over 60 ps at TT hung on two such nets, split
+clock gates (ICGx2) of the tracker's key registers. One of them reached its
+two registers, 42 um of Steiner length apart, over 78 um of M4 to M7, and
+its pins read 111 ps at SS. The tree therefore holds the drivers of two or
+three loads to 40 ps at SS on the estimate, which resized 38 drivers of the
+signoff-03 tree. A detour like the one above still takes such a net past
+the limit, so the ECO stage (section 10.4) sizes up every clock driver
+whose loads read over 75 ps at SS on the extracted wires, where 60 ps at TT
+corresponds to about 82 ps at SS (81.4 ps at TT against 111.1 ps at SS on
+the worst pin of signoff-03).
+
 10.2 Scan chains and repair after the tree
 ------------------------------------------
 
@@ -915,8 +937,10 @@ batch in memory until the batch ends, and each worker's memory follows its
 box of 7 gcells and a margin. At the global router's 0.57 um gcells the
 first round took the machine's whole 47 GB (``runs/route-02.rst``), so the
 grid is coarsened to 1.14 um for the router (``DRT_GCELL``), and the guides
-keep their global-route boxes. With 8 threads (``DRT_THREADS``) signoff-02
-routed in 8 rounds to no violation in 92.5 minutes at 28.5 GB. The router
+keep their global-route boxes. With 8 threads signoff-02 routed in 8
+rounds to no violation in 92.5 minutes at 28.5 GB. The router now runs
+with 12 threads (``DRT_THREADS``), as in ``eco_route``, where signoff-03
+took 35.2 GB, so nothing else may run beside it on the 47 GB machine. The router
 writes the database after every round into ``build/flow/droute``, and its
 summary counts the rounds that ran. ``DRT_ROUNDS`` is the router's last
 round (``-droute_end_iter`` counts from round 0), and a negative value
@@ -931,7 +955,9 @@ its own extracted parasitics. ``flow/extract.tcl`` extracts the wires with
 the kit's rules in a session of its own, because extraction drops the
 router's patches from the database in memory, and the repair session reads
 the SPEF back for each corner, as ``finish`` does, whose figures equal
-sign-off's. With ``scan_en`` free, slew and capacitance are repaired with
+sign-off's. Every clock driver whose loads read over 75 ps at SS is first
+given the next size of its family, in up to three rounds, on the extracted
+wires (section 10.1.2). With ``scan_en`` free, slew and capacitance are repaired with
 the margins of 10.3, then setup on every violating endpoint with a margin of
 5 ps (``ECO_SETUP_MARGIN``), then hold at both corners with a margin of 3 ps
 (``ECO_HOLD_MARGIN``). A net that repair creates or changes has no

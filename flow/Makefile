@@ -36,10 +36,12 @@ SLEW_MARGIN     ?= 10
 CAP_MARGIN      ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 3
-DRT_THREADS     ?= 8
+# The router runs alone on the machine: 12 threads took 35.2 GB in the
+# eco_route stage of signoff-03, against 32.3 GB at 8 threads in droute.
+DRT_THREADS     ?= 12
 DRT_ROUNDS      ?= 63
-# Router calls after the first in the eco_route stage, each on the nets that
-# the previous call's markers name (flow/eco_route.tcl).
+# Router sessions after the first in the eco_route stage, each on the nets
+# that the previous session's markers name (flow/eco_route.tcl).
 ECO_RIPUP_ROUNDS ?= 3
 ECO_DRT_THREADS ?= 12
 DRT_GCELL       ?= 1140
