@@ -166,8 +166,17 @@ def trace_chain(index):
             flops.append(inst)
             net = inst.findITerm("SI").getNet()
         elif master.startswith(("BUF", "HB")):
+            # The scan_in port buffer stays, and the chain starts at its output.
+            upstream = single_input(inst).getNet()
+            source = driver(upstream) if upstream is not None else None
+            if inst.isDoNotTouch() and isinstance(source, odb.dbBTerm):
+                if source.getName() != f"scan_in[{index}]":
+                    fail(f"chain {index} starts at port {source.getName()}")
+                if not flops:
+                    fail(f"chain {index} has no flop")
+                return net, flops[::-1], tail
             reader = single_input(inst)
-            net = reader.getNet()
+            net = upstream
         else:
             fail(f"chain {index} passes {master} {plain(inst.getName())}")
         if net is None:
@@ -195,7 +204,7 @@ def remove_unloaded_buffer(net):
         if found is None or isinstance(found, odb.dbBTerm):
             return
         inst = found.getInst()
-        if not inst.getMaster().getName().startswith(("BUF", "HB")):
+        if not inst.getMaster().getName().startswith(("BUF", "HB")) or inst.isDoNotTouch():
             return
         upstream = single_input(inst).getNet()
         odb.dbInst_destroy(inst)
@@ -710,8 +719,9 @@ def restitch():
         tail.disconnect()
         tail.connect(tail_net)
 
-        # The scan_out buffer follows the new end; cts legalizes it.
-        if isinstance(tail, odb.dbITerm):
+        # The scan_out buffer follows the new end; cts legalizes it. The port
+        # buffer stays at its pin.
+        if isinstance(tail, odb.dbITerm) and not tail.getInst().isDoNotTouch():
             x, y = location(end)
             tail.getInst().setLocation(int(x * dbu), int(y * dbu))
 
