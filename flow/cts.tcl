@@ -56,6 +56,26 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Port nets
+# The net between a port and its buffer is kept out of repair as the buffer
+# is (place.tcl). Hold repair otherwise picks an input port as the driver to
+# buffer, finds the marked buffer its only load, and stops with RSZ-3009.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            $net setDoNotTouch 1
+            incr port_nets
+            break
+        }
+    }
+}
+puts "cts: $port_nets port nets kept out of repair"
+
 # The restitched chains have new scan nets, some of them long, which
 # repair_design buffers before timing is judged. The clock network is kept
 # out of every repair (protect_clock_network in clocks.tcl). Slew and
