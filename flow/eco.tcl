@@ -63,6 +63,23 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The clock buffers come marked do-not-touch from the earlier stages
+# (protect_clock_network), and a marked cell cannot change its master
+# (ODB-0368). They are freed for the two sizing steps below and marked again
+# before repair.
+set freed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && [[$driver getInst] isDoNotTouch]} {
+        [$driver getInst] setDoNotTouch 0
+        incr freed
+    }
+}
+
 # Clock drivers on the extracted wires
 # Sign-off holds each clock pin to 60 ps at TT, and the tree is sized on the
 # placement estimate. A driver whose loads read over 75 ps at SS
@@ -72,6 +89,70 @@ set clock_slew_target 75.0
 lassign [size_clock_drivers $clock_slew_target 3 1] clock_resized clock_split clock_left
 lappend summary [format "clock drivers resized on extracted wires: %d, left over %.0f ps at SS: %s" \
     $clock_resized $clock_slew_target [expr {[llength $clock_left] ? [join $clock_left] : "none"}]]
+
+# Port register leaves on the extracted wires
+# Sign-off holds every port register within 44.45 ps of the clock's mean at
+# each corner. In signoff-04 the tree left the leaves of g_port[2]'s output
+# registers about 40 ps late on the estimate, behind one tap-tree buffer.
+# While a port leaf is later than 25 ps at either corner, the buffer of the
+# tap tree that drives it takes the next size of its family. A round that
+# leaves the latest port leaf no earlier is undone, and the repair stops.
+proc late_port_drivers {offsets leaves limit} {
+    set drivers [dict create]
+    foreach inst $leaves {
+        if {[tcl::mathfunc::max {*}[dict values [dict get $offsets $inst]]] <= $limit} {
+            continue
+        }
+        set driver [[[leaf_input $inst] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+            dict set drivers [$driver getInst] 1
+        }
+    }
+    return [dict keys $drivers]
+}
+
+proc latest_port_leaf {offsets leaves} {
+    set latest -1.0
+    foreach inst $leaves {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}[dict values [dict get $offsets $inst]]])}]
+    }
+    return $latest
+}
+
+set port_leaf_limit 25e-12
+set port_leaves [port_leaves clk]
+set offsets [leaf_driver_offsets clk]
+set latest [latest_port_leaf $offsets $port_leaves]
+set port_latest_before $latest
+set port_resized 0
+for {set round 0} {$round < 4} {incr round} {
+    set swapped {}
+    foreach inst [late_port_drivers $offsets $port_leaves $port_leaf_limit] {
+        regexp {^BUF(\w*?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt
+        set family [dict get $driver_families BUF]
+        set index [lsearch -exact $family BUF$size]
+        if {$index >= 0 && $index < [llength $family] - 1} {
+            lappend swapped $inst [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $family [expr {$index + 1}]]_ASAP7_75t_$vt]
+        }
+    }
+    if {![llength $swapped]} {
+        break
+    }
+    set measured [leaf_driver_offsets clk]
+    set now [latest_port_leaf $measured $port_leaves]
+    if {$now >= $latest} {
+        foreach {inst master} $swapped {
+            $inst swapMaster $master
+        }
+        break
+    }
+    incr port_resized [expr {[llength $swapped] / 2}]
+    set offsets $measured
+    set latest $now
+}
+lappend summary [format "port leaves: latest %+.1f ps before, %+.1f ps after %d tap-tree buffers resized" \
+    [expr {$port_latest_before * 1e12}] [expr {$latest * 1e12}] $port_resized]
 
 puts "eco: [protect_clock_network] more clock network cells kept out of repair"
 unset_case_analysis [get_ports scan_en]
