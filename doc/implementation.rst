@@ -957,7 +957,14 @@ router's patches from the database in memory, and the repair session reads
 the SPEF back for each corner, as ``finish`` does, whose figures equal
 sign-off's. Every clock driver whose loads read over 75 ps at SS is first
 given the next size of its family, in up to three rounds, on the extracted
-wires (section 10.1.2). With ``scan_en`` free, slew and capacitance are repaired with
+wires (section 10.1.2). Then, while a leaf of port registers is later than
+25 ps from the clock's mean at either corner, the tap-tree buffer that
+drives it takes the next size, in up to four rounds, and a round that
+leaves the latest port leaf no earlier is undone. The clock buffers come
+marked do-not-touch from the earlier stages and are freed for these two
+steps only. On the routed database of signoff-03, with a threshold of
+12 ps for the trial, the latest port leaf moved from +23.4 to +20.0 ps with
+12 buffers resized. With ``scan_en`` free, slew and capacitance are repaired with
 the margins of 10.3, then setup on every violating endpoint with a margin of
 5 ps (``ECO_SETUP_MARGIN``), then hold at both corners with a margin of 3 ps
 (``ECO_HOLD_MARGIN``). A net that repair creates or changes has no
