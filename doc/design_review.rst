@@ -202,15 +202,19 @@ R21   The floor of section 10.1.1 is that of    minor     The floor of the chose
       BUFx16f stages to every tap, four of
       them driving two branches, so its
       floor is about 384 ps at SS.
-R22   With the insertion of cts-04 (442 ps      serious   Not made.                               sign-off ``slack`` on   open
-      at SS), 5% OCV on the part of the tree              the next routed layout
-      below the root costs about 30 ps of
-      every path, against the 25 ps that the
-      specification's setup budget books.
-R23   Clock pins that the estimate put at 44    serious   Not made. The tree targets 48 ps at     sign-off ``clocks``     open
-      to 50 ps read up to 70 ps at SS once                SS, and sign-off's limit is 60 ps at    and the implementation
-      extracted in signoff-02, so a 48 ps                 TT.                                     report on the next
-      target may miss 60 ps at SS.                                                                routed layout
+R22   With the insertion of cts-04 (442 ps      serious   Not made. On signoff-03's extraction    sign-off ``slack`` on   open
+      at SS), 5% OCV on the part of the tree              the clock derate cost 18.1 ps at the    signoff-04
+      below the root costs about 30 ps of                 median of the 414 worst endpoints and
+      every path, against the 25 ps that the              41.5 ps at most (implementation
+      specification's setup budget books.                 10.1.1).
+R23   Clock pins that the estimate put at 44    serious   On signoff-03 the routed slew was 1.27  sign-off ``clocks``     open
+      to 50 ps read up to 70 ps at SS once                times the estimate at the 99th          and the implementation
+      extracted in signoff-02, so a 48 ps                 percentile, 2.31 at worst on a split    report on signoff-04
+      target may miss 60 ps at SS.                        gate's detoured net. Drivers of two or
+                                                          three loads are held to 40 ps, and the
+                                                          ECO sizes every clock driver over 75
+                                                          ps at SS on the extracted wires
+                                                          (implementation 10.1.2 and 10.4).
 R24   The ECO stage times a changed net         minor     Every changed net gets a Steiner        eco-02's netlist        fixed
       without wire load until it is routed; a             estimate fitted to eco-02's extraction  against ``finish``
       rerouted leaf clock net would look                  (implementation section 10.4); the      (section 10.4)

@@ -753,6 +753,18 @@ estimate. A clock pin at the middle of the south or north edge would shorten
 the farthest distance to about 405 um, for a floor of about 200 ps at SS
 with SLVT.
 
+The implementation report's targets of 300 ps for the latest ``clk`` pin
+and 30 ps of skew at SS therefore stay listed misses for this floorplan.
+The insertion costs setup only through the derate on the part of the
+launch and capture clock paths that two registers do not share, since
+reconvergence pessimism removal credits the shared part. On the extraction
+of signoff-03, setting the clock paths' derate to 1.0 and keeping that of
+the data paths (``scripts/clock_derate_cost.tcl``) raised the worst setup
+slack at SS from -62.9 to -47.6 ps,
+15.4 ps, and over the 414 worst endpoints the clock derate cost 18.1 ps at
+the median and 41.5 ps at most. The specification's setup budget books
+25 ps for it (design review, R22).
+
 10.1.2 Clock pin slew
 ~~~~~~~~~~~~~~~~~~~~~
 
