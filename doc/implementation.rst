@@ -1279,6 +1279,14 @@ detailed routing (6 rounds to no violation), the ECO stage with its router
 (one call to no violation), fill, extraction, GDS, sign-off, the own
 checks and the views. The stage that decides the run's length is detailed
 routing, 141 minutes at 32.3 GB with 8 threads beside other runs, and the
-sign-off takes about 100 minutes more. The RTL change of b7fb303 and the
-check calls of ``eco_route`` have not yet run on a layout.
+sign-off takes about 100 minutes more.
+
+Run signoff-04 (``runs/signoff-04.rst``) lays out the RTL change of b7fb303
+with the port buffers and the leaf targets of section 10.1.2, from an empty
+build. Its stages through ``finish`` and the GDS have run on the flow
+inputs of this commit, and its ECO ran the port leaf step and the router
+sessions for the first time. It misses setup by 40.4 ps at SS, FF hold by
+19.1 ps and the port skew limit by 4.3 ps, all from the skew of its tree
+(106.5 ps at SS), so the tree is to be mended and the stages from it run
+again.
 

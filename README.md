@@ -22,48 +22,52 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The design is not signed off. The last routed layout is that of run
-signoff-03 (`runs/signoff-03.rst`), a run of `make signoff` from an empty
-build in a clean clone at commits a7ecd7e to fc7573c, with the changed RTL,
-the clock tree of cts-04, the grid of ir-01 and the ECO stage. From the
-routed database the run went on in two branches, with and without the ECO
-stage. The branch without it was signed off to its end first, and the
-sign-off of signoff-03 itself had judged all its classes but IR, macros and
-routing when this was written. Three classes are open:
+The design is not signed off. Run signoff-04 (`runs/signoff-04.rst`) is
+`make signoff` from an empty build in a clean clone, the third pass at
+closure. It lays out the miss-queue change of b7fb303 for the first time,
+with a buffer at every switching port and the clock leaf targets of design
+review R23, and its stages ran on the flow inputs that main holds. It
+reached `finish` and the GDS. Its sign-off started and was cut by the end
+of the session, so it has no verdict.
 
-* **slack:** setup misses by 62.9 ps at SS on 5 of 54,348 endpoints (83.4
-  ps in all), every one in the miss queue's cone from `chosen_port` to
-  `chosen_ready_seen` and `chosen`, 25 to 29 cells deep and captured about
-  55 ps early. Hold passes at every corner after the ECO.
-* **electrical:** slew and capacitance pass after the ECO, but 362 ports
-  meet logic with no buffer, because the flow inserts no port buffers.
-* **clocks:** port registers are within the 44.45 ps limit (worst 25.9 ps
-  at SS), but 3 of 25,221 clock pins exceed the 60 ps clock slew limit at
-  TT (worst 81.4 ps, 78.2 ps without the ECO).
+The miss-queue change closed the cone that held signoff-03 back: setup
+passed after the tree (+0.2 ps at SS, placement parasitics) and held
++19.4 ps at global route. The tree, however, has twice the skew of
+signoff-03's. At `finish` (extracted, 5% OCV) setup misses by 40.4 ps at
+SS, FF hold by 19.1 ps, and the port registers of `g_port[2]` sit +48.7 ps
+from the clock's mean against the 44.45 ps limit (clk skew 106.5 ps at SS).
+Each miss goes back to the tree: tap 10 ends 9.8 ps late after balancing,
+the port leaves of tap 10 hang below one late buffer, and the earliest
+leaves are single-load gates below the buffers that splitting added for
+the slew. The tree is to be mended there and the stages from it run again
+(`runs/signoff-04.rst` section 5).
 
-Static IR drop now passes in the branch without ECO (2.08% on VDD, 2.14% on
-VSS against 3%), as do the macros and the routing check there; that branch ended `SIGNOFF FAIL` with 23 classes passed, open on
-slack, clocks and electrical, and failed on IR only for its pending row,
-now removed. DRC, LVS,
-the SDC checks, equivalence, the bench on both netlists, coverage, mutants,
-crossings, the grid and the power run pass in both. The project's own checks pass on the
-routed netlist (scan flush of 16 chains, reset, hit latency of 7 clocks on
-every bank), while the implementation report misses its tree targets (skew
-67.2 ps and latest pin 439.2 ps at SS against 30 and 300 ps, clock pin slew
-111.1 ps at SS), and the views' model comparison fails 6 checks at SS and 7
-at FF.
+The last complete sign-off is that of signoff-03 (`runs/signoff-03.rst`),
+which ended open on three classes:
 
-Since that run, main holds two changes that no layout has yet:
+* **slack:** setup missed by 62.9 ps at SS on 5 endpoints, all in the miss
+  queue's cone from `chosen_port` to `chosen_ready_seen` and `chosen`,
+  which b7fb303 removes. Hold passed at every corner.
+* **electrical:** 362 ports met logic with no buffer. The place stage now
+  gives every switching port a BUFx4f at its pin (981 in signoff-04).
+* **clocks:** 3 of 25,221 clock pins read over 60 ps at TT (worst 81.4 ps),
+  on two split clock gates whose nets detoured (78 um routed against 42 um
+  of Steiner length). Drivers of two or three loads are now held to 40 ps
+  in the tree, and the ECO stage sizes every clock driver whose loads read
+  over 75 ps at SS on the extracted wires.
 
-* The RTL of the miss queue looks up a pick's credit and tracker entry
-  after selecting its registered fields (b7fb303), so the 128-wide
-  reductions leave the failing cone. The outputs and next states of the
-  old and new module are proved equal (`make equiv-miss-queue`), the bench,
-  coverage and mutants pass, and synthesis alone puts the cone at +218.6 ps
-  with an ideal clock (doc/verification.rst section 9).
-* The ECO's router is judged by a check call and rips up the nets that a
-  check names (runs/eco-03.rst). On signoff-03 the first call already
-  ended at no violation.
+Static IR drop, DRC, LVS, the SDC checks, equivalence, the bench on both
+netlists, coverage, mutants, crossings, the grid and the power run passed
+in signoff-03. The project's own checks passed on its routed netlist (scan
+flush of 16 chains, reset, hit latency of 7 clocks on every bank), while
+the implementation report misses its tree targets (skew 67.2 ps and latest
+pin 439.2 ps at SS against 30 and 300 ps, clock pin slew 111.1 ps at SS).
+The views' model comparison, which failed 6 checks at SS and 7 at FF on
+signoff-03, passes all 7,836 checks at each corner on the same database
+with the model writer's midpoint index and slew fit (implementation section
+10.7.1). The ECO's router now runs each rip-up round in a session of its
+own, and `make eco-route-bad` shows it failing on a drawn short and clearing
+the short in a second session.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -84,7 +88,7 @@ typical-only views and are estimates.
 | Clock pin slew | at most 60 ps at TT | 3 of 25,221 pins over, worst 81.4 ps (78.2 ps without the ECO) | signoff-03 (SO clocks) |
 | clk_axi against clk (R11) | within 30 ps | +8.5 ps at SS, +6.5 ps at FF | signoff-03, implementation report |
 | Slew, capacitance | within Liberty and SDC limits | pass at SS, TT and FF | signoff-03 (SO electrical) |
-| Port buffers | a buffer or pad at every digital port | 362 ports without | signoff-03 (SO electrical) |
+| Port buffers | a buffer or pad at every digital port | 362 ports without; 981 buffers placed in signoff-04, not yet judged | signoff-03 (SO electrical), signoff-04 (place) |
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-03, `make checks-rtl` |
 | Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-03, `make checks-netlist` |
 | Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-03 (bench) |
@@ -103,7 +107,7 @@ typical-only views and are estimates.
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-03 (SO) |
 | Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-03, `make checks-rtl`, `make checks-netlist` |
 | Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-03, `make checks-netlist` |
-| Hand-off views | built by `make views`, model matches the flat block | all built; the comparison fails 6 checks at SS and 7 at FF (3 outputs at twice the SDC load without an interpolation bound, one FF input hold 1.5 ps against 1.4 ps) | signoff-03, `make -f flow/Makefile views` |
+| Hand-off views | built by `make views`, model matches the flat block | all built; the comparison failed 6 checks at SS and 7 at FF, and with the writer's midpoint index and slew fit it passes all 7,836 at each corner on the same database | signoff-03, `make -f flow/Makefile views`; the fix on views rebuilt by hand |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
 ## Pre-release 0.9
@@ -174,8 +178,12 @@ and `make signoff` keep, so the database that CI places is not that of a
 release. On a clean clone of 30f9496 with 8 threads for placement and 7 for
 the simulations it took 32 minutes, 29 of them in placement, and ended with
 `ci: 8 passed, 0 failed` (run ci-01). A rehearsal of `.ci/run` with an empty
-`HOME` on a clean clone of 0c7b419 took 24 minutes and ended the same way. A run of `make ci` on a clean clone of 5180590, whose RTL and scripts are
-those of this commit, ended `ci: 8 passed, 0 failed` in about 27 minutes,
-on a machine shared with two sign-off runs (placement 1,495 s). The last line of its output counts the
+`HOME` on a clean clone of 0c7b419 took 24 minutes and ended the same way. A run of `make ci` on a clean clone of 5180590
+ended `ci: 8 passed, 0 failed` in about 27 minutes,
+on a machine shared with two sign-off runs (placement 1,495 s). A rehearsal
+of `.ci/run` with an empty `HOME` and `NUM_THREADS = 4` on a clean clone of
+ecb9c9f, whose CI inputs are those of this commit, ended `ci: 9 passed, 0
+failed` in about 27 minutes beside the tree stage of signoff-04 (placement
+1,441 s). The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
