@@ -34,7 +34,7 @@ ir-01       5be6880  analysis    n/a       n/a         n/a        0 GR      n/a 
 eco-02      5be6880  ECO         -24.4 FI  -277        -19.4 SS   n/a       3,835 DR    115,152        53.0%
 signoff-03  a300ae4  sign-off    -62.9 SO  -83.4       +1.2 FI    0         0 DR        114,776        52.4%
 eco-03      a300ae4  ECO         -62.9 FI  -83.4       +1.2 FI    n/a       0 DR        114,776        52.4%
-signoff-04  b7fb303  ECO         -44.1 EX  -1,470      -1.3 EX    0         0 DR        116,696        50.9%
+signoff-04  b7fb303  finish      -40.4 FI  -1,176      -19.1 FI   0         0 DR        116,696        52.3%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -58,9 +58,7 @@ lanes, without the timing-driven round of global placement) and
 for the clock pin slew), ``corr-01.rst`` (global-route against extracted
 timing on signoff-02), ``ir-01.rst`` (the grid derived from the current)
 and ``eco-02.rst`` (repair on the extracted wires of signoff-02). FI marks
-slack that ``finish`` read on its own extraction, and EX that of the ECO
-stage on the extraction of the routed database before its repair.
-``signoff-04.rst`` is the third closure pass, with the miss-queue change,
+slack that ``finish`` read on its own extraction. ``signoff-04.rst`` is the third closure pass, with the miss-queue change,
 port buffers and new clock leaf targets, carried across sessions.
 ``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
 the changed RTL, tree, grid and repair stages, and its sign-off) and
