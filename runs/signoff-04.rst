@@ -194,8 +194,9 @@ the tree on run again.
 6 State at this record
 ======================
 
-Sign-off of this layout started at 15:25 and was cut by the end of the
-session, so it has no verdict. The own checks on the routed netlist and
+Sign-off of this layout started at 15:25 and was stopped at 15:27,
+because it could not end within the session and ``finish`` already shows
+the misses above, so it has no verdict. The own checks on the routed netlist and
 the views have not run on it. The stage databases stay in the clone.
 
 7 Attempts and next

@@ -27,8 +27,9 @@ The design is not signed off. Run signoff-04 (`runs/signoff-04.rst`) is
 closure. It lays out the miss-queue change of b7fb303 for the first time,
 with a buffer at every switching port and the clock leaf targets of design
 review R23, and its stages ran on the flow inputs that main holds. It
-reached `finish` and the GDS. Its sign-off started and was cut by the end
-of the session, so it has no verdict.
+reached `finish` and the GDS. Its sign-off was started and stopped after
+two minutes, because it could not end within the session and `finish`
+already shows the misses below, so it has no verdict.
 
 The miss-queue change closed the cone that held signoff-03 back: setup
 passed after the tree (+0.2 ps at SS, placement parasitics) and held
