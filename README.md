@@ -182,9 +182,8 @@ the simulations it took 32 minutes, 29 of them in placement, and ended with
 `HOME` on a clean clone of 0c7b419 took 24 minutes and ended the same way. A run of `make ci` on a clean clone of 5180590
 ended `ci: 8 passed, 0 failed` in about 27 minutes,
 on a machine shared with two sign-off runs (placement 1,495 s). A rehearsal
-of `.ci/run` with an empty `HOME` and `NUM_THREADS = 4` on a clean clone of
-ecb9c9f, whose CI inputs are those of this commit, ended `ci: 9 passed, 0
-failed` in about 27 minutes beside the tree stage of signoff-04 (placement
-1,441 s). The last line of its output counts the
+of `.ci/run` with an empty `HOME` and `NUM_THREADS = 8` on a clean clone of
+d1acae0, whose CI inputs are those of this commit, ended `ci: 9 passed, 0
+failed` in 21 minutes on an otherwise idle machine (placement 1,133 s). The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
