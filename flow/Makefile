@@ -131,7 +131,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute eco eco_route finish gds picture views signoff-flow
+.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 finish gds picture views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -168,7 +168,9 @@ droute: route
 	@sed -n '/^routing/,$$p' $(REPORTS)/route_summary.txt
 
 # Timing and electrical repair on the extracted wires, then detailed routing
-# of the changed nets in a session of its own; finish reads the result.
+# of the changed nets in a session of its own. A second round repairs what
+# the first left on its own new wires, which the first could only estimate
+# (runs/signoff-05.rst); finish reads its result.
 eco: droute
 	@$(STAGE) --inputs $(BUILD_DIR)/route.odb flow/eco.tcl flow/extract.tcl $(LATE_TCL) \
 	    --settings "$(FLOW_VTS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" \
@@ -182,8 +184,24 @@ eco_route: eco
 	    --outputs $(BUILD_DIR)/route_eco.odb -- $(TIMED) $(OPENROAD) flow/eco_route.tcl
 	@cat $(REPORTS)/eco_summary.txt
 
-finish: eco_route
-	@$(STAGE) --inputs $(BUILD_DIR)/route_eco.odb flow/finish.tcl $(LATE_TCL) \
+eco2: eco_route
+	@$(STAGE) --inputs $(BUILD_DIR)/route_eco.odb flow/eco.tcl flow/extract.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" \
+	    --outputs $(BUILD_DIR)/route_repaired2.odb -- \
+	    sh -c 'EXTRACT_ODB=$(BUILD_DIR)/route_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/route_eco.spef $(OPENROAD) flow/extract.tcl && \
+	        ECO_NAME=eco2 ECO_INPUT=$(BUILD_DIR)/route_eco.odb ECO_SPEF=$(BUILD_DIR)/route_eco.spef \
+	        ECO_OUTPUT=$(BUILD_DIR)/route_repaired2.odb $(TIMED) $(OPENROAD) flow/eco.tcl'
+
+eco_route2: eco2
+	@$(STAGE) --inputs $(BUILD_DIR)/route_repaired2.odb flow/eco_route.tcl flow/kit.tcl flow/checks.tcl flow/corners.tcl \
+	    --settings "$(ECO_DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL) $(ECO_RIPUP_ROUNDS)" \
+	    --outputs $(BUILD_DIR)/route_eco2.odb -- \
+	    sh -c 'ECO_NAME=eco2 ECO_ROUTE_INPUT=$(BUILD_DIR)/route_repaired2.odb \
+	        ECO_ROUTE_OUTPUT=$(BUILD_DIR)/route_eco2.odb $(TIMED) $(OPENROAD) flow/eco_route.tcl'
+	@cat $(REPORTS)/eco2_summary.txt
+
+finish: eco_route2
+	@$(STAGE) --inputs $(BUILD_DIR)/route_eco2.odb flow/finish.tcl $(LATE_TCL) \
 	    --settings "$(FLOW_VTS)" \
 	    --outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
 	    -- $(TIMED) $(OPENROAD) flow/finish.tcl

@@ -16,7 +16,10 @@ source flow/corners.tcl
 # first on the ECO's database (or ECO_ROUTE_INPUT, a stalled result to route
 # on), each later one on the database that the one before wrote, with the
 # nets that its markers name ripped up, up to ECO_RIPUP_ROUNDS times.
-set nets_file $::env(BUILD)/eco_route_nets.txt
+# A later ECO round names its own files (ECO_NAME, ECO_ROUTE_OUTPUT).
+set round_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+set output [expr {[info exists ::env(ECO_ROUTE_OUTPUT)] ? $::env(ECO_ROUTE_OUTPUT) : "$::env(BUILD)/route_eco.odb"}]
+set nets_file [file rootname $output]_nets.txt
 if {![info exists ::env(ECO_ROUTE_SESSION)]} {
     if {[info exists ::env(ECO_ROUTE_INPUT)] && $::env(ECO_ROUTE_INPUT) ne ""} {
         set input $::env(ECO_ROUTE_INPUT)
@@ -35,7 +38,7 @@ if {![info exists ::env(ECO_ROUTE_SESSION)]} {
         if {![file exists $nets_file] || $session >= $::env(ECO_RIPUP_ROUNDS)} {
             error "eco_route: router session $session failed after $session rip-up rounds: $message"
         }
-        set input $::env(BUILD)/route_eco.odb
+        set input $output
     }
     exit 0
 }
@@ -115,7 +118,7 @@ puts "eco_route: session $session, $ripped nets lose their wires"
 # touch, whose wires block every access point. That net loses its wires in
 # the next session.
 set_thread_count $::env(ECO_DRT_THREADS)
-set failed [catch {tee -variable router_log [list detailed_route -output_drc $reports/eco_drc.rpt \
+set failed [catch {tee -variable router_log [list detailed_route -output_drc $reports/${round_name}_drc.rpt \
     -verbose 1 -droute_end_iter $::env(DRT_ROUNDS)]} message]
 set_thread_count $::env(NUM_THREADS)
 if {$failed} {
@@ -132,22 +135,22 @@ if {$failed} {
         }
         lappend names [[[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet] getName]
     }
-    write_db $::env(BUILD)/route_eco.odb
+    write_db $output
     write_nets $nets_file [lsort -unique $names]
-    set handle [open $reports/eco_summary.txt a]
+    set handle [open $reports/${round_name}_summary.txt a]
     puts $handle "session $session: $ripped nets ripped up, stopped by DRT-1231 on [expr {[llength $pins] / 2}] pins"
     close $handle
     error "eco_route: DRT-1231 on [expr {[llength $pins] / 2}] pins, whose nets lose their wires in the next session"
 }
 set rounds [regexp -all {DRT-0195} $router_log]
-set handle [open $reports/eco_drc.rpt]
+set handle [open $reports/${round_name}_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 set routed [design_is_routed]
-write_db $::env(BUILD)/route_eco.odb
+write_db $output
 
 # Timing on the new wires is reported by flow/finish.tcl.
-set handle [open $reports/eco_summary.txt a]
+set handle [open $reports/${round_name}_summary.txt a]
 puts $handle [format "session %d: %d nets ripped up, detailed routing rounds: %d, violations: %d, every net routed: %s" \
     $session $ripped $rounds $markers [expr {$routed ? "yes" : "no"}]]
 close $handle
@@ -156,9 +159,9 @@ close $handle
 # names the nets of its markers for the next one. The database stays for
 # diagnosis.
 if {$markers > 0} {
-    write_nets $nets_file [marker_nets $reports/eco_drc.rpt]
+    write_nets $nets_file [marker_nets $reports/${round_name}_drc.rpt]
 }
 if {$markers > 0 || !$routed} {
     error "eco_route: $markers routing violations remain in session $session\
-        (every net routed: [expr {$routed ? "yes" : "no"}]); see $reports/eco_drc.rpt"
+        (every net routed: [expr {$routed ? "yes" : "no"}]); see $reports/${round_name}_drc.rpt"
 }
