@@ -1010,7 +1010,11 @@ first, the SPEF is read again, so that only nets that are new or whose
 pins were added, removed or moved keep an estimate, and the passes stop
 once setup at SS and hold at FF pass on that view. The stage reports the
 same view after legalization, with its worst paths in
-``eco_paths_after.rpt`` and ``eco_hold_after.rpt``. The cells
+``eco_paths_after.rpt`` and ``eco_hold_after.rpt``. Setup repair swaps
+no pins. A swapped input moves its net to a pin that the SPEF does not
+name, so that net keeps the estimate in every pass. In signoff-05 a swap
+on a 51-load net left it on the estimate, and that net was on 38 of the 67
+endpoints that failed at ``finish`` (``runs/signoff-05.rst``). The cells
 that were not changed are locked while the new and resized cells are
 legalized, every net whose pins changed or moved loses its wires, and
 incremental global routing gives those nets new guides. The stage writes
@@ -1035,9 +1039,20 @@ of each conflict are routed again together, and routes the database again,
 up to three times (``ECO_RIPUP_ROUNDS``). When the router stops with
 DRT-1231 on a pin that has no access point, the pin's net is ripped up in
 the next session in the same way. The router runs with 12 threads
-(``ECO_DRT_THREADS``). The stage writes ``route_eco.odb``, which ``finish``
-reads, and adds a line for each session to ``eco_summary.txt``. A
-violation or an unrouted net left after the last session fails the stage.
+(``ECO_DRT_THREADS``). The stage writes ``route_eco.odb`` and adds a line
+for each session to ``eco_summary.txt``. A violation or an unrouted net
+left after the last session fails the stage.
+
+Every failing endpoint of signoff-05's ``finish`` ran through a net that
+its ECO had made or changed, whose wire delay the estimate had put at about
+half of the extraction. The nets that repair makes are therefore judged
+on their own wires in a second round. ``eco2`` extracts ``route_eco.odb``
+and runs the same repair on it, with the files of the round named
+``eco2`` (``ECO_NAME``, ``ECO_INPUT``, ``ECO_SPEF``, ``ECO_OUTPUT``), and
+``eco_route2`` routes its changes into ``route_eco2.odb``, which
+``finish`` reads. On a copy of signoff-05's routed result, the second
+round's repair changed 31 nets and kept the estimate on 18, against 334
+and 236 in the first round.
 
 ``make eco-route-bad`` routes a chain of 14 cells on the stage, clean, with a
 short drawn between two of its nets, and with the same short and one

@@ -153,9 +153,62 @@ before the ECO, from ``miss_queue.chosen_onehot`` to the ICGx8DC copies of
 kept view (+4.6 ps) was about 41 ps optimistic there. Those paths are the
 next cause to fix.
 
-6 State at this record
-======================
+6 Cause of the setup miss
+=========================
 
-The GDS was written at 21:54 and sign-off started; it will not end
-within the session and has no verdict. The own checks on this netlist and
-the views have not run. The stage databases stay in the clone.
+The 67 endpoints that fail at ``finish`` were read with their worst path
+on ``final.odb`` and its SPEF, in an OpenROAD session outside the flow,
+and every net of each path was compared with ``route.odb``. Each of them
+runs through a net that the ECO changed, and no failing path is made of
+unchanged nets only. The probe scripts are not in the repository.
+
+===================================================  =========  ============================
+Net changed by the ECO                               Endpoints  Worst wire delay at finish
+===================================================  =========  ============================
+``net6321``, 51 loads, inputs swapped                38         58.4 ps, to ``_183867_``
+``net20270``, new, 65 loads                          14         71 ps
+``net20278``, new, 18 loads                          7          84 ps
+``net20281`` and ``net20280``, new, 43 and 32 loads  6          21 ps each
+``net20284``, new, 36 loads                          2          35 ps
+===================================================  =========  ============================
+
+The swap is the worst case. The resizer moved ``net6321`` from pin A to pin
+B of ``_183867_`` (OR3x2), a pin that ``route.spef`` does not name, so the
+net kept the estimate through every pass. At ``finish`` its wire to
+``_183867_`` took 58.4 ps and arrived with a slew of 176.4 ps, and the
+OR3x2 then took 80.8 ps. The other nets are buffers' new nets with many
+loads, on which the estimate reads under half of the extracted wire delay
+(``runs/eco-04.rst``).
+
+The same repair, run once more on a copy of the routed result and its
+extraction, read -36.8 ps at SS before repair and +5.0 ps after three
+passes, with 31 nets changed and 18 left on the estimate. It swapped the
+inputs of ``_183867_`` again. Two changes follow (ce52830): setup repair
+swaps no pins, and a second ECO round repairs on the extraction of the
+first round's routing before ``finish``. They run in signoff-06.
+
+7 Sign-off, stopped
+===================
+
+Sign-off started on this layout at 22:28 with 8 jobs and was stopped at
+23:05, to free the machine for the stages of signoff-06. The checks that had ended by then passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  design       14 of 14 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  bench        15 of 15 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 171 s
+   PASS  gatesim      22 of 22 items passed, 914 s
+   PASS  mutants      2 of 2 items passed, 1636 s
+   PASS  lvs          7 of 7 items passed, 1814 s
+   PASS  placement    4 of 4 items passed, 1829 s
+   PASS  crossings    4 of 4 items passed, 1884 s
+   PASS  rtl          7 of 7 items passed, 2154 s
+
+Timing, DRC, power and the other layout checks had not ended, so this
+layout has no verdict. The own checks on its netlist and the views have
+not run.
