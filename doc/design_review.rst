@@ -219,14 +219,18 @@ R24   The ECO stage times a changed net         minor     Every changed net gets
       without wire load until it is routed; a             estimate fitted to eco-02's extraction  against ``finish``
       rerouted leaf clock net would look                  (implementation section 10.4); the      (section 10.4)
       about 8 ps early against a 3 ps margin.             clock network stays out of repair.
-R25   The ECO's Steiner estimate gives a        serious   Partly made. Repair runs in passes,     ``finish`` of           open
-      changed net 0.55 of its extracted wire              with the SPEF read again between        signoff-05
-      delay, and a resized driver's nets lose             them, so that only new and rewired
-      their extraction. The ECO of signoff-04             nets keep an estimate (b82f33e,
-      read +3.9 ps where ``finish`` read                  ``runs/eco-04.rst``). Each pass still
-      -40.4 ps.                                           trusts the estimate of the nets that
-                                                          it touches, and only ``finish`` judges
-                                                          an ECO.
+R25   The ECO's Steiner estimate gives a        serious   Partly made. Repair runs in passes,     ``finish`` and          open
+      changed net 0.55 of its extracted wire              with the SPEF read again between them   sign-off of signoff-06
+      delay, and a resized driver's nets lose             (b82f33e, ``runs/eco-04.rst``), swaps
+      their extraction. The ECO of signoff-04             no pins, and runs in rounds, each on
+      read +3.9 ps where ``finish`` read                  the extraction of the round before
+      -40.4 ps.                                           (ce52830). Setup at SS read -0.6 ps
+                                                          after two rounds, against -36.8 ps
+                                                          after one in signoff-05. Slew repair
+                                                          still judges on the estimate, and a
+                                                          scan enable net that it made in the
+                                                          first round reads 330 ps extracted,
+                                                          against 320 ps.
 ====  ========================================  ========  ======================================  ======================  =======
 
 The review found the M4 bars (3.45 mV against 3.5 mV), the cells far from

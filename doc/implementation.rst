@@ -1049,10 +1049,12 @@ half of the extraction. The nets that repair makes are therefore judged
 on their own wires in a second round. ``eco2`` extracts ``route_eco.odb``
 and runs the same repair on it, with the files of the round named
 ``eco2`` (``ECO_NAME``, ``ECO_INPUT``, ``ECO_SPEF``, ``ECO_OUTPUT``), and
-``eco_route2`` routes its changes into ``route_eco2.odb``, which
-``finish`` reads. On a copy of signoff-05's routed result, the second
-round's repair changed 31 nets and kept the estimate on 18, against 334
-and 236 in the first round.
+``eco_route2`` routes its changes into ``route_eco2.odb``. In signoff-06
+the first round took setup at SS from -38.7 to -25.3 ps on the routed
+wires, and the second to -0.6 ps with 76 nets changed, most of what was
+left being the cost of its legalization after the last pass. A third
+round (``eco3``, ``eco_route3``) takes that rest, and ``finish`` reads
+``route_eco3.odb``.
 
 ``make eco-route-bad`` routes a chain of 14 cells on the stage, clean, with a
 short drawn between two of its nets, and with the same short and one

@@ -131,7 +131,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 finish gds picture views signoff-flow
+.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 finish gds picture views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -200,11 +200,29 @@ eco_route2: eco2
 	        ECO_ROUTE_OUTPUT=$(BUILD_DIR)/route_eco2.odb $(TIMED) $(OPENROAD) flow/eco_route.tcl'
 	@cat $(REPORTS)/eco2_summary.txt
 
-finish: eco_route2
-	@$(STAGE) --inputs $(BUILD_DIR)/route_eco2.odb flow/finish.tcl $(LATE_TCL) \
+# A third round takes the last few picoseconds, which the second round's
+# legalization cost after its last pass (runs/signoff-06.rst).
+eco3: eco_route2
+	@$(STAGE) --inputs $(BUILD_DIR)/route_eco2.odb flow/eco.tcl flow/extract.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" \
+	    --outputs $(BUILD_DIR)/route_repaired3.odb -- \
+	    sh -c 'EXTRACT_ODB=$(BUILD_DIR)/route_eco2.odb EXTRACT_SPEF=$(BUILD_DIR)/route_eco2.spef $(OPENROAD) flow/extract.tcl && \
+	        ECO_NAME=eco3 ECO_INPUT=$(BUILD_DIR)/route_eco2.odb ECO_SPEF=$(BUILD_DIR)/route_eco2.spef \
+	        ECO_OUTPUT=$(BUILD_DIR)/route_repaired3.odb $(TIMED) $(OPENROAD) flow/eco.tcl'
+
+eco_route3: eco3
+	@$(STAGE) --inputs $(BUILD_DIR)/route_repaired3.odb flow/eco_route.tcl flow/kit.tcl flow/checks.tcl flow/corners.tcl \
+	    --settings "$(ECO_DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL) $(ECO_RIPUP_ROUNDS)" \
+	    --outputs $(BUILD_DIR)/route_eco3.odb -- \
+	    sh -c 'ECO_NAME=eco3 ECO_ROUTE_INPUT=$(BUILD_DIR)/route_repaired3.odb \
+	        ECO_ROUTE_OUTPUT=$(BUILD_DIR)/route_eco3.odb $(TIMED) $(OPENROAD) flow/eco_route.tcl'
+	@cat $(REPORTS)/eco3_summary.txt
+
+finish: eco_route3
+	@$(STAGE) --inputs $(BUILD_DIR)/route_eco3.odb flow/finish.tcl $(LATE_TCL) \
 	    --settings "$(FLOW_VTS)" \
 	    --outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
-	    -- $(TIMED) $(OPENROAD) flow/finish.tcl
+	    -- sh -c 'FINISH_INPUT=$(BUILD_DIR)/route_eco3.odb $(TIMED) $(OPENROAD) flow/finish.tcl'
 	@sed -n '/^every net/,$$p' $(REPORTS)/final_summary.txt
 
 gds: finish

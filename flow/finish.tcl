@@ -5,7 +5,7 @@ source flow/kit.tcl
 source flow/checks.tcl
 source flow/corners.tcl
 source flow/clocks.tcl
-read_db $::env(BUILD)/route_eco2.odb
+read_db $::env(FINISH_INPUT)
 read_corner_liberty
 set ::clock_tree_built 1
 read_constraints func

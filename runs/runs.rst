@@ -37,6 +37,7 @@ eco-03      a300ae4  ECO         -62.9 FI  -83.4       +1.2 FI    n/a       0 DR
 signoff-04  b7fb303  finish      -40.4 FI  -1,176      -19.1 FI   0         0 DR        116,696        52.3%
 eco-04      b7fb303  analysis    n/a       n/a         n/a        n/a       n/a         116,696        n/a
 signoff-05  b7fb303  finish      -36.8 FI  -781        0.0 FI     0         0 DR        116,696        52.3%
+signoff-06  b7fb303  sign-off    -0.6 SO   -0.6        -0.2 SO    0         0 DR        116,696        52.3%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -65,6 +66,8 @@ port buffers and new clock leaf targets, carried across sessions.
 ``eco-04.rst`` compares the ECO's estimate of changed nets with the
 extraction of signoff-04, and ``signoff-05.rst`` is the same pass with the
 tree's leaves trimmed and its taps sized.
+``signoff-06.rst`` is the same layout repaired in two ECO rounds, each on
+the extraction of the round before.
 ``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
 the changed RTL, tree, grid and repair stages, and its sign-off) and
 ``eco-03.rst`` (the ECO router's stall traced to its marker list, and the
