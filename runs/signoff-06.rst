@@ -110,8 +110,15 @@ from ``g_bank[0].bank.fill_new_way[7]``. Its setup slack at SS is
 ==========
 
 ``make signoff`` started the sign-off (``--record``, 8 jobs) at 01:50 on
-this layout. Its failing items are all of two classes, and both stand in
-``signoff/pending``:
+this layout, and it ended at 03:50:
+
+.. code-block:: text
+
+    SIGNOFF FAIL johnstone_iotlb (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks class failed only on its pending row: every clock item passed,
+so the row had to go, and it is removed from this record on. The open
+items are all of two classes, both in ``signoff/pending``:
 
 .. code-block:: text
 
@@ -127,6 +134,25 @@ enable pins of the split clock gates on ``net20268``, 40 loads over about
 slew repair. That repair judges each net on its own Steiner estimate, and
 on a copy of the routed result it left the 5 pins over even when run with
 the extraction loaded.
+
+The main figures of the run are below. ``runs/signoff.csv`` holds the
+record that ``--record`` wrote.
+
+===============================================  ==================================
+Figure                                           signoff-06 (sign-off)
+===============================================  ==================================
+setup at SS / TT / FF, func                      -0.6 / +132.9 / +185.0 ps
+hold at SS / TT / FF, func                       +24.2 / +12.8 / -0.2 ps
+clock pin slew at TT                             57.68 ps, 0 of 25,221 over 60 ps
+port registers from the mean, SS / TT / FF       23.2 / 19.5 / 19.7 ps (44.45 ps)
+clk skew, mean clk arrival at SS                 49.9 ps, 407.0 ps
+pins over a slew limit, SS / TT / FF             5 / 4 / 5 (scan enable, 332.3 ps)
+ports without a buffer                           0
+DRC, LVS, routing                                pass (0 violations, 0 opens)
+equivalence with the synthesized netlist         453 outputs, 25,221 registers proved
+static IR drop, power                            2.14% (14.98 mV), 162.3 mW
+mutants killed (controls), lines covered         90% (80%), 98.1%
+===============================================  ==================================
 
 6 Views
 =======

@@ -22,22 +22,28 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The design is not signed off. Run signoff-05 (`runs/signoff-05.rst`) is
-the third pass at closure in the clone of signoff-04, whose synthesis and
-placement it keeps. The tree stage now trims every clock leaf toward the
-clock's mean, sizes each tap buffer as a fine tap delay and refreshes the
-slews between sizing rounds, and the ECO repairs in passes with the
-extraction read again between them. It reached `finish` and the GDS;
-its sign-off has not run to a verdict.
+The design is not signed off. Run signoff-06 (`runs/signoff-06.rst`) is
+the layout of signoff-05 with its ECO run again in two rounds, each on the
+extraction of the round before, and without pin swaps. Its sign-off ended
+with SIGNOFF FAIL: the clocks class passed every item and failed only on a
+pending row that it no longer needed (removed since), and two classes are
+open, both within a picosecond or a few of their limits:
 
-The mended tree halved the skew. At `finish` (extracted, 5% OCV) `clk`
-skew is 53.2 ps at SS (106.5 ps in signoff-04), the port registers lie
-at most +25.5 ps from the mean against 44.45 ps, and FF hold passes at
-0.0 ps. Setup misses by 36.8 ps at SS (TNS -780.7 ps, against -1,175.8 ps
-in signoff-04), on paths from `miss_queue.chosen_onehot` to the enables of
-the descriptors' clock gates, whose ICGx8DC cells take 85.5 ps of setup at
-SS. The ECO's view with the extraction kept for unmoved nets read +4.6 ps
-there, about 41 ps optimistic.
+- setup at SS misses by 0.6 ps on one endpoint and FF hold by 0.2 ps at an
+  SRAM data input (`signoff/pending`);
+- five scan enable pins of split clock gates read up to 332.3 ps against
+  a 320 ps slew limit, on a net that the first round's slew repair made.
+
+Every clock pin is within 60 ps at TT (worst 57.68 ps), the port registers
+lie within 23.2 ps of the mean at SS, and every port has its buffer.
+DRC, LVS, routing, equivalence, the benches and IR drop pass. A third ECO
+round is on main for the setup miss. The hold miss and the slews need the
+ECO's hold and slew repair to judge on the extraction (section 7 of the
+run record).
+
+Run signoff-05 (`runs/signoff-05.rst`) mended the tree (skew 53.2 ps at
+SS, against 106.5 ps) and reached `finish` with setup -36.8 ps at SS, all
+of it on nets that its single ECO round had judged on the estimate.
 
 Run signoff-04 (`runs/signoff-04.rst`) reached `finish` with setup -40.4 ps
 at SS, FF hold -19.1 ps and the port registers of `g_port[2]` at +48.7 ps,
@@ -82,15 +88,15 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 889 ps, slack >= 0 | -62.9 ps, 5 of 54,348 endpoints, 83.4 ps in all; -36.8 ps, TNS -780.7 ps in signoff-05 | signoff-03 (SO, extracted, 5% OCV); signoff-05 (FI) |
-| Setup at FF | slack >= 0 | +181.9 ps | signoff-03 (FI) |
-| Hold at SS, TT and FF | slack >= 0 | pass; +23.3 ps SS, +1.2 ps FF | signoff-03 (SO; FI for the figures) |
+| Core clock, setup at SS, func | 889 ps, slack >= 0 | -0.6 ps, 1 of 54,604 endpoints | signoff-06 (SO, extracted, 5% OCV) |
+| Setup at FF | slack >= 0 | +185.0 ps | signoff-06 (SO) |
+| Hold at SS, TT and FF | slack >= 0 | +24.2 ps SS, +12.8 ps TT, -0.2 ps FF (one SRAM data input) | signoff-06 (SO) |
 | Clock insertion and skew | 300 ps and 30 ps (implementation report) | latest clk pin 439.2 ps, skew 67.2 ps at SS; 303.3 and 43.9 ps at FF; after the tree of signoff-05 latest 477.4 ps, skew 41.5 ps at SS (placement estimate) | signoff-03, `make checks-netlist`; signoff-05 (cts) |
-| Port-register skew | within 44.45 ps of the mean at SS | pass, worst 25.9 ps; +25.5 ps at SS, +21.6 ps at FF in signoff-05 | signoff-03 (SO clocks; FI for the figure); signoff-05 (FI) |
-| Clock pin slew | at most 60 ps at TT | 3 of 25,221 pins over, worst 81.4 ps (78.2 ps without the ECO) | signoff-03 (SO clocks) |
+| Port-register skew | within 44.45 ps of the mean at SS | pass, worst 23.2 ps at SS, 19.7 ps at FF | signoff-06 (SO clocks) |
+| Clock pin slew | at most 60 ps at TT | pass, worst 57.68 ps, 0 of 25,221 pins over | signoff-06 (SO clocks) |
 | clk_axi against clk (R11) | within 30 ps | +8.5 ps at SS, +6.5 ps at FF | signoff-03, implementation report |
-| Slew, capacitance | within Liberty and SDC limits | pass at SS, TT and FF | signoff-03 (SO electrical) |
-| Port buffers | a buffer or pad at every digital port | 362 ports without; 981 buffers placed in signoff-04, not yet judged | signoff-03 (SO electrical), signoff-04 (place) |
+| Slew, capacitance | within Liberty and SDC limits | capacitance passes; 5 scan enable pins over the 320 ps slew limit at SS and FF (4 at TT), worst 332.3 ps | signoff-06 (SO electrical) |
+| Port buffers | a buffer or pad at every digital port | pass, 0 ports without | signoff-06 (SO electrical) |
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-03, `make checks-rtl` |
 | Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-03, `make checks-netlist` |
 | Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-03 (bench) |
