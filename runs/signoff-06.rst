@@ -154,12 +154,21 @@ static IR drop, power                            2.14% (14.98 mV), 162.3 mW
 mutants killed (controls), lines covered         90% (80%), 98.1%
 ===============================================  ==================================
 
-6 Views
-=======
+6 Views and own checks
+=====================
 
 ``make -f flow/Makefile views`` ran on this layout beside the sign-off.
 The model comparison found 0 port checks outside their limits at SS and
 at FF.
+
+The own checks then ran on ``final.v`` and ``final.odb`` (``make
+checks-rtl checks-netlist``, commit ce52830): the four-state reset check
+passes on the RTL and on the netlist, the scan flush passes, and the hit
+latency is 7 clocks on every bank on both. The implementation report
+misses its tree targets, as listed in ``signoff/pending``: ``clk`` setup
+skew 65.5 ps at SS against 30 ps, latest ``clk`` pin 441.9 ps at SS and
+308.0 ps at FF against 300 ps, and 75.0 ps at the worst clock tree pin at
+SS against 60 ps.
 
 7 Trials for the next run
 =========================

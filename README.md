@@ -91,14 +91,14 @@ typical-only views and are estimates.
 | Core clock, setup at SS, func | 889 ps, slack >= 0 | -0.6 ps, 1 of 54,604 endpoints | signoff-06 (SO, extracted, 5% OCV) |
 | Setup at FF | slack >= 0 | +185.0 ps | signoff-06 (SO) |
 | Hold at SS, TT and FF | slack >= 0 | +24.2 ps SS, +12.8 ps TT, -0.2 ps FF (one SRAM data input) | signoff-06 (SO) |
-| Clock insertion and skew | 300 ps and 30 ps (implementation report) | latest clk pin 439.2 ps, skew 67.2 ps at SS; 303.3 and 43.9 ps at FF; after the tree of signoff-05 latest 477.4 ps, skew 41.5 ps at SS (placement estimate) | signoff-03, `make checks-netlist`; signoff-05 (cts) |
+| Clock insertion and skew | 300 ps and 30 ps (implementation report) | latest clk pin 441.9 ps, setup skew 65.5 ps at SS; 308.0 and 43.0 ps at FF | signoff-06, `make checks-netlist` |
 | Port-register skew | within 44.45 ps of the mean at SS | pass, worst 23.2 ps at SS, 19.7 ps at FF | signoff-06 (SO clocks) |
 | Clock pin slew | at most 60 ps at TT | pass, worst 57.68 ps, 0 of 25,221 pins over | signoff-06 (SO clocks) |
 | clk_axi against clk (R11) | within 30 ps | +8.5 ps at SS, +6.5 ps at FF | signoff-03, implementation report |
 | Slew, capacitance | within Liberty and SDC limits | capacitance passes; 5 scan enable pins over the 320 ps slew limit at SS and FF (4 at TT), worst 332.3 ps | signoff-06 (SO electrical) |
 | Port buffers | a buffer or pad at every digital port | pass, 0 ports without | signoff-06 (SO electrical) |
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-03, `make checks-rtl` |
-| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-03, `make checks-netlist` |
+| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-06, `make checks-netlist` |
 | Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-03 (bench) |
 | Cells | about 115,000 (specification section 10.4) | 114,776 after synthesis; 124,834 placed, fill and taps aside | signoff-03 |
 | Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-03 |
@@ -113,7 +113,7 @@ typical-only views and are estimates.
 | Gate-level bench | passes on both netlists | passes | signoff-03 (SO) |
 | Coverage | 90% lines and branches | pass | signoff-03 (SO) |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-03 (SO) |
-| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-03, `make checks-rtl`, `make checks-netlist` |
+| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-06, `make checks-rtl`, `make checks-netlist` |
 | Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-03, `make checks-netlist` |
 | Hand-off views | built by `make views`, model matches the flat block | all built; the comparison failed 6 checks at SS and 7 at FF, and with the writer's midpoint index and slew fit it passes all 7,836 at each corner on the same database | signoff-03, `make -f flow/Makefile views`; the fix on views rebuilt by hand |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
