@@ -155,7 +155,7 @@ mutants killed (controls), lines covered         90% (80%), 98.1%
 ===============================================  ==================================
 
 6 Views and own checks
-=====================
+======================
 
 ``make -f flow/Makefile views`` ran on this layout beside the sign-off.
 The model comparison found 0 port checks outside their limits at SS and
