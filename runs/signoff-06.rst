@@ -194,7 +194,7 @@ own estimate of the nets that it examined, not a repair, cleared the
 miss, and the view with the extraction read again at the end showed it
 back. In the fresh session the same command inserted one hold buffer. The
 hold repair of the ECO therefore has to judge on the extraction, which is
-the next change to the stage. The third round (``eco3``,
+the next change to the stage. Setting the parasitics source to detailed routing before that repair changed nothing in a further trial. The third round (``eco3``,
 ``eco_route3``) is on main from this record on, with the ECO script
 unchanged, so that the stamps keep the first two rounds; it takes the
 setup miss but not yet the hold miss. The probe and trial scripts are not
