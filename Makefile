@@ -72,10 +72,12 @@ gds views:
 # does not stop the others, and the target fails if any of them failed.
 # The GDS is needed by sign-off; the hand-off views are built after it, so
 # that a fault in them does not keep sign-off from running.
+# RELEASE=1 applies the release bars, under which an open item fails.
+RELEASE ?=
 signoff:
 	$(MAKE) -f flow/Makefile gds
 	@status=0; \
-	$(SIGNOFF) --record --out build/signoff/johnstone_iotlb || status=1; \
+	$(SIGNOFF) --record $(if $(RELEASE),--release) --out build/signoff/johnstone_iotlb || status=1; \
 	$(MAKE) checks-rtl || status=1; \
 	$(MAKE) checks-netlist || status=1; \
 	$(MAKE) -f flow/Makefile views || status=1; \

@@ -131,7 +131,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 finish gds picture views signoff-flow
+.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 eco_fix eco_route_fix finish gds picture views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -218,11 +218,32 @@ eco_route3: eco3
 	        ECO_ROUTE_OUTPUT=$(BUILD_DIR)/route_eco3.odb $(TIMED) $(OPENROAD) flow/eco_route.tcl'
 	@cat $(REPORTS)/eco3_summary.txt
 
-finish: eco_route3
-	@$(STAGE) --inputs $(BUILD_DIR)/route_eco3.odb flow/finish.tcl $(LATE_TCL) \
+# Last repairs judged on the extraction alone: the resizer judges slew and
+# hold on its own estimate, which left five scan-enable slews and one FF
+# hold miss in signoff-06 (flow/eco_fix.tcl). Its changed nets are routed
+# as in the rounds before.
+eco_fix: eco_route3
+	@$(STAGE) --inputs $(BUILD_DIR)/route_eco3.odb flow/eco_fix.tcl flow/extract.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)" \
+	    --outputs $(BUILD_DIR)/route_repaired_fix.odb -- \
+	    sh -c 'EXTRACT_ODB=$(BUILD_DIR)/route_eco3.odb EXTRACT_SPEF=$(BUILD_DIR)/route_eco3.spef $(OPENROAD) flow/extract.tcl && \
+	        ECO_NAME=eco_fix ECO_INPUT=$(BUILD_DIR)/route_eco3.odb ECO_SPEF=$(BUILD_DIR)/route_eco3.spef \
+	        ECO_OUTPUT=$(BUILD_DIR)/route_repaired_fix.odb $(TIMED) $(OPENROAD) flow/eco_fix.tcl'
+	@cat $(REPORTS)/eco_fix_summary.txt
+
+eco_route_fix: eco_fix
+	@$(STAGE) --inputs $(BUILD_DIR)/route_repaired_fix.odb flow/eco_route.tcl flow/kit.tcl flow/checks.tcl flow/corners.tcl \
+	    --settings "$(ECO_DRT_THREADS) $(DRT_ROUNDS) $(DRT_GCELL) $(ECO_RIPUP_ROUNDS)" \
+	    --outputs $(BUILD_DIR)/route_eco_fix.odb -- \
+	    sh -c 'ECO_NAME=eco_fix ECO_ROUTE_INPUT=$(BUILD_DIR)/route_repaired_fix.odb \
+	        ECO_ROUTE_OUTPUT=$(BUILD_DIR)/route_eco_fix.odb $(TIMED) $(OPENROAD) flow/eco_route.tcl'
+	@tail -n 1 $(REPORTS)/eco_fix_summary.txt
+
+finish: eco_route_fix
+	@$(STAGE) --inputs $(BUILD_DIR)/route_eco_fix.odb flow/finish.tcl $(LATE_TCL) \
 	    --settings "$(FLOW_VTS)" \
 	    --outputs $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
-	    -- sh -c 'FINISH_INPUT=$(BUILD_DIR)/route_eco3.odb $(TIMED) $(OPENROAD) flow/finish.tcl'
+	    -- sh -c 'FINISH_INPUT=$(BUILD_DIR)/route_eco_fix.odb $(TIMED) $(OPENROAD) flow/finish.tcl'
 	@sed -n '/^every net/,$$p' $(REPORTS)/final_summary.txt
 
 gds: finish
