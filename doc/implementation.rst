@@ -1053,8 +1053,36 @@ and runs the same repair on it, with the files of the round named
 the first round took setup at SS from -38.7 to -25.3 ps on the routed
 wires, and the second to -0.6 ps with 76 nets changed, most of what was
 left being the cost of its legalization after the last pass. A third
-round (``eco3``, ``eco_route3``) takes that rest, and ``finish`` reads
-``route_eco3.odb``.
+round (``eco3``, ``eco_route3``) takes that rest.
+
+The resizer gives every net that it examines its own Steiner estimate, even
+with the extraction loaded, so its slew and hold repair judge on the
+estimate. In signoff-06 it left five scan-enable pins at up to 332.3 ps
+against the 320 ps limit, on a net that its own slew repair had made, and a
+hold miss of 0.2 ps at FF, which it found and cleared on its estimate
+without a change (``runs/signoff-06.rst``, section 7). The last stage before
+``finish`` (``eco_fix``, ``flow/eco_fix.tcl``) therefore mends slew and
+hold by explicit edits, judged on the extraction of ``route_eco3.odb`` for
+every net that they do not touch:
+
+- a net with load pins over their slew or capacitance limit gets a buffer
+  at the centre of its far loads, which move to the buffer's output. The
+  far loads are those nearer to the centre of the failing pins than to the
+  driver; where the driver's own pin fails, the half of the loads farthest
+  from it;
+- an endpoint under the hold margin (``ECO_HOLD_MARGIN``, 3 ps) at either
+  corner, with the scan enable free, gets a delay cell in front of it, the
+  smallest of HB1xp67 to HB4xp67 that clears the margin while its setup
+  slack keeps ``ECO_SETUP_MARGIN``.
+
+Only the new cells move in legalization. ``eco_route_fix`` routes the
+changed nets into ``route_eco_fix.odb``, which ``finish`` reads. On the
+routed database of signoff-06's second round (a trial outside the chain,
+with that round's extraction), the stage split ``net20268`` (27 of its 40
+loads to a BUFx10) and put an HB1xp67 in front of 5 endpoints, three
+SRAM data inputs and two flop inputs, at -0.2 ps (``wd_in[7]`` of bank 0)
+to +2.9 ps before: 0 pins over a limit and FF hold +3.0 ps on the kept
+extraction, with the new nets estimated.
 
 ``make eco-route-bad`` routes a chain of 14 cells on the stage, clean, with a
 short drawn between two of its nets, and with the same short and one

@@ -176,7 +176,8 @@ package `rumur`.
 | `make eco-route-bad` | the ECO routing stage on a 14-cell routed chain: clean, with a short (must fail), and with the short and one rip-up round |
 | `make equiv-miss-queue` | the proof that the miss-queue change of b7fb303 keeps every output and next state, with controls that must fail |
 | `make -f flow/Makefile picture` | the routed layout picture (`build/flow/reports/routed.png`) |
-| `make -f flow/Makefile eco_route3` | timing and electrical repair on the extracted wires of the routed database, then detailed routing of the changed nets (`route_eco.odb`), in three rounds, each on the extraction of the round before (`route_eco3.odb`, which `finish` reads) |
+| `make -f flow/Makefile eco_route3` | timing and electrical repair on the extracted wires of the routed database, then detailed routing of the changed nets (`route_eco.odb`), in three rounds, each on the extraction of the round before (`route_eco3.odb`) |
+| `make -f flow/Makefile eco_route_fix` | slew and hold mended by explicit edits judged on the extraction of `route_eco3.odb` (`flow/eco_fix.tcl`), then detailed routing of the changed nets (`route_eco_fix.odb`, which `finish` reads) |
 
 The test command is `make ci` (run by `.ci/run`). The simulations run beside
 the implementation on the cores that placement leaves free, and the three
