@@ -2,9 +2,9 @@
 .. signoff-07.rst  Third closure pass, third ECO round and explicit repairs
 .. ============================================================================
 
-=====================================================================
-Run signoff-07: a third ECO round and slew and hold mended on the extraction
-=====================================================================
+=============================================================================
+Run signoff-07: a third ECO round, and slew and hold mended on the extraction
+=============================================================================
 
 1 Setup
 =======
@@ -62,3 +62,80 @@ shows, by explicit edits (implementation section 10.4):
 The "before" line is the routed third round on its own extraction: setup
 at SS +6.3 ps, 0.2 ps under the round's estimate. The stage took 478 s at
 5.7 GB.
+
+``eco_route_fix`` routed the 10 changed nets in one session, to no
+violation in 6 rounds (2,116 s, 35.8 GB).
+
+4 Finish
+========
+
+``finish`` on ``route_eco_fix.odb``, with its own extraction
+(``final_summary.txt``, ``final_clocks.txt``):
+
+===============================================  ==================  ==================
+Figure (extracted, 5% OCV)                       signoff-06          signoff-07
+===============================================  ==================  ==================
+setup at SS / FF                                 -0.6 / +190.4 ps    +6.4 / +190.4 ps
+setup TNS at SS                                  -0.6 ps             0.0 ps
+hold at SS / FF                                  +24.2 / -0.2 ps     +24.2 / +3.0 ps
+clk insertion mean, SS / FF                      436.7 / 301.2 ps    436.7 / 301.2 ps
+clk skew, SS / FF                                53.0 / 41.3 ps      52.7 / 41.0 ps
+worst port register from the mean, SS / FF       +25.6 / +21.6 ps    +25.6 / +21.5 ps
+port registers over 44.45 ps                     0 / 0               0 / 0
+pins over a slew or capacitance limit (func)     0                   0
+logic cells, utilization with fill aside         124,946, 52.3%      124,953, 52.3%
+===============================================  ==================  ==================
+
+The worst setup path at SS (``final_paths.rpt``, clock tree lines left
+out) runs from ``inval.state[0]`` to ``miss_queue.is_head[19]``, through
+``wire20279`` (BUFx16f, 17 loads), a buffer of signoff-06's second round:
+
+.. code-block:: text
+
+    443.2 ^ inval.state[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_SL)
+    925.8 v wire20279/Y (BUFx16f_ASAP7_75t_R)             17 loads, 52.2 fF
+   1053.7 v _180099_/Y (AND2x2_ASAP7_75t_SL)              127.8 ps with the wire
+   1254.6 v miss_queue.is_head[19]$_SDFF_PP0_/D          required 1261.0, slack +6.4
+
+The worst hold path at FF (``final_hold.rpt``) ends at an SRAM data input
+that had no delay cell, ``wd_in[103]`` of ``g_bank[2].bank.data_sram.ram``,
+from ``g_bank[2].bank.modify_other_way[39]``: arrival 327.1 ps, required
+324.1 ps with the macro's 50 ps library hold, slack +3.0 ps. The four
+endpoints that got delay cells are no longer among the worst.
+
+5 Stages and stamps
+===================
+
+``make signoff`` at 73991e7 (``signoff9.log``) printed "inputs unchanged,
+kept" for each of the 23 stages below, so every stage's stamp, the hash of
+its inputs' content and settings (``flow/stamp.py``), matches that commit.
+The run column names the run in which the stage last ran; the stages of
+earlier runs were kept because their inputs did not change since.
+
+==============  ==============  ==================  ============
+Stage           Stamp           Written (UTC)       Run
+==============  ==============  ==================  ============
+kit             5847430b0ca3    12-26 10:11         signoff-04
+synth           c96cd1cfc96b    12-26 10:13         signoff-04
+floorplan       893813682292    12-26 10:13         signoff-04
+scan            62b4babeb2ea    12-26 10:13         signoff-04
+pdn             bb6ad2629669    12-26 10:15         signoff-04
+place_global    f59bd6f1429d    12-26 10:59         signoff-04
+stitch          f003b97a7870    12-26 10:59         signoff-04
+place           7591c84c6856    12-26 11:12         signoff-04
+tree            095514f786e2    12-26 17:21         signoff-05
+restitch        2bcc82cfe5c9    12-26 17:21         signoff-05
+cts             8c1788f25910    12-26 17:34         signoff-05
+route           7e06fe264f33    12-26 18:15         signoff-05
+droute          407651d48b23    12-26 20:04         signoff-05
+eco             b9fa658e06d4    12-26 23:21         signoff-06
+eco_route       bc5149cf928d    12-27 00:48         signoff-06
+eco2            83f3a1d1af3b    12-27 01:05         signoff-06
+eco_route2      e5efc952d53d    12-27 01:40         signoff-06
+eco3            a457f80651bb    12-27 05:00         signoff-07
+eco_route3      c13da7d792b1    12-27 05:43         signoff-07
+eco_fix         9ec9c22d6d97    12-27 05:53         signoff-07
+eco_route_fix   34804ab6aba7    12-27 06:28         signoff-07
+finish          b79593dca4e4    12-27 06:36         signoff-07
+gds             3c1a44862855    12-27 06:37         signoff-07
+==============  ==============  ==================  ============
