@@ -139,3 +139,67 @@ eco_route_fix   34804ab6aba7    12-27 06:28         signoff-07
 finish          b79593dca4e4    12-27 06:36         signoff-07
 gds             3c1a44862855    12-27 06:37         signoff-07
 ==============  ==============  ==================  ============
+
+6 Sign-off
+==========
+
+``signoff run signoff/johnstone_iotlb.toml -j 12 --record`` (from ``make
+signoff``) ran 06:45 to 08:46 at 73991e7 and ended:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 3610 s
+    PASS  clocks       16 of 16 items passed, 6576 s
+    PASS  electrical   13 of 13 items passed, 3602 s
+    PASS  ir           2 of 2 items passed, 3796 s
+    PASS  routing      6 of 6 items passed, 7262 s
+    SIGNOFF PASS johnstone_iotlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is its record. Against signoff-06 (``build/signoff/
+johnstone_iotlb/report.json`` of each run):
+
+===============================================  ==================  ==================
+Figure (sign-off)                                signoff-06          signoff-07
+===============================================  ==================  ==================
+setup at SS / TT / FF, func                      -0.6 / +132.9 /     +6.4 / +132.0 /
+                                                 +185.0 ps           +185.0 ps
+hold at SS / TT / FF, func and shift             +24.2 / +12.8 /     +24.2 / +12.8 /
+                                                 -0.2 ps             +3.0 ps
+setup at SS, shift                               not read            +360.2 ps
+worst slew against 320 ps, SS                    332.3 ps, 5 pins    313.9 ps, 0 pins
+clock pin slew at TT (60 ps)                     57.68 ps            57.68 ps
+port registers from the mean, SS / TT / FF       23.2 / 19.5 /       23.2 / 19.4 /
+                                                 19.7 ps             19.7 ps
+clk mean arrival, SS / FF                        407.0 ps (SS)       407.0 / 281.3 ps
+static IR drop, VDD / VSS                        2.14%, worst rail   2.09% / 2.14%
+power at TT, workload                            162.3 mW            162.3 mW
+verdict                                          FAIL                PASS
+===============================================  ==================  ==================
+
+The slowest slew is now at ``miss_queue.g_descriptor[71].list_register.
+clock_gate.gate_split_4/SE``, 313.9 ps at SS on the part of ``net20268``
+that stayed with its driver, 6.1 ps inside the limit. DRC (258 rules on
+154 of the 770 windows), LVS, equivalence (25,221 registers), the bench
+and the gate-level bench on both netlists, coverage (98.1% of lines),
+mutants (90%, controls 80%), crossings and the grid passed as in
+signoff-06.
+
+7 Release run
+=============
+
+``signoff run signoff/johnstone_iotlb.toml -j 6 --release --out
+build/signoff/release``, in a second clone at 73991e7
+(``/var/cache/johnstone-iotlb/run05``) on the same build, ran beside the
+recorded run from 06:48 and ended after 7,139 s:
+
+.. code-block:: text
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS johnstone_iotlb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The command refuses ``--release`` with ``--record`` ("CI and releases
+compare figures with the record; write it in a run of your own"), so the
+release run compares its figures with the record of the commit, which
+signoff-06 wrote. Its record check passed on all 25 figures within 2%.
+Each of its 118 figures equals that of section 6, except the RTL
+simulation time (24.7 s against 23.1 s).
