@@ -72,16 +72,21 @@ gds views:
 # does not stop the others, and the target fails if any of them failed.
 # The GDS is needed by sign-off; the hand-off views are built after it, so
 # that a fault in them does not keep sign-off from running.
-# RELEASE=1 applies the release bars, under which an open item fails.
+# RELEASE=1 applies the release bars, under which an open item fails. The
+# release run compares its figures with the committed record and may not
+# write one.
 RELEASE ?=
+# Each step stands on a line of its own: make -n runs every line that names
+# $(MAKE), and sign-off must not run under it.
+SIGNOFF_FAILED := build/signoff/failed-steps
 signoff:
 	$(MAKE) -f flow/Makefile gds
-	@status=0; \
-	$(SIGNOFF) --record $(if $(RELEASE),--release) --out build/signoff/johnstone_iotlb || status=1; \
-	$(MAKE) checks-rtl || status=1; \
-	$(MAKE) checks-netlist || status=1; \
-	$(MAKE) -f flow/Makefile views || status=1; \
-	exit $$status
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) $(if $(RELEASE),--release,--record) --out build/signoff/johnstone_iotlb || echo signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) checks-rtl || echo checks-rtl >> $(SIGNOFF_FAILED)
+	$(MAKE) checks-netlist || echo checks-netlist >> $(SIGNOFF_FAILED)
+	$(MAKE) -f flow/Makefile views || echo views >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed steps: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration

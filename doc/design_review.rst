@@ -202,35 +202,36 @@ R21   The floor of section 10.1.1 is that of    minor     The floor of the chose
       BUFx16f stages to every tap, four of
       them driving two branches, so its
       floor is about 384 ps at SS.
-R22   With the insertion of cts-04 (442 ps      serious   Not made. On signoff-03's extraction    sign-off ``slack`` on   open
-      at SS), 5% OCV on the part of the tree              the clock derate cost 18.1 ps at the    signoff-04
-      below the root costs about 30 ps of                 median of the 414 worst endpoints and
-      every path, against the 25 ps that the              41.5 ps at most (implementation
-      specification's setup budget books.                 10.1.1).
-R23   Clock pins that the estimate put at 44    serious   On signoff-03 the routed slew was 1.27  sign-off ``clocks``     open
-      to 50 ps read up to 70 ps at SS once                times the estimate at the 99th          and the implementation
-      extracted in signoff-02, so a 48 ps                 percentile, 2.31 at worst on a split    report on signoff-04
-      target may miss 60 ps at SS.                        gate's detoured net. Drivers of two or
-                                                          three loads are held to 40 ps, and the
-                                                          ECO sizes every clock driver over 75
-                                                          ps at SS on the extracted wires
-                                                          (implementation 10.1.2 and 10.4).
+R22   With the insertion of cts-04 (442 ps at   serious   Made by repair. With the clock derate,  sign-off ``slack`` of   closed
+      SS), 5% OCV on the part of the tree                 setup at SS reads +6.4 ps on the        signoff-07
+      below the root costs about 30 ps of                 extraction, and hold +3.0 ps at FF,
+      every path, against the 25 ps that the              (signoff-07). The
+      specification's setup budget books.                 derate's cost stays as measured on
+                                                          signoff-03 (implementation 10.1.1).
+R23   Clock pins that the estimate put at 44    serious   Drivers of two or three loads are held  sign-off ``clocks`` of  closed
+      to 50 ps read up to 70 ps at SS once                to 40 ps, and the ECO sizes every       signoff-07
+      extracted in signoff-02, so a 48 ps                 clock driver over 75 ps at SS on the
+      target may miss 60 ps at SS.                        extracted wires (implementation 10.1.2
+                                                          and 10.4). Every clock pin reads at
+                                                          most 57.68 ps at TT on the routed
+                                                          wires (signoff-06 and signoff-07),
+                                                          while the implementation report reads
+                                                          75.0 ps at SS at the worst clock tree
+                                                          pin.
 R24   The ECO stage times a changed net         minor     Every changed net gets a Steiner        eco-02's netlist        fixed
       without wire load until it is routed; a             estimate fitted to eco-02's extraction  against ``finish``
       rerouted leaf clock net would look                  (implementation section 10.4); the      (section 10.4)
       about 8 ps early against a 3 ps margin.             clock network stays out of repair.
-R25   The ECO's Steiner estimate gives a        serious   Partly made. Repair runs in passes,     ``finish`` and          open
-      changed net 0.55 of its extracted wire              with the SPEF read again between them   sign-off of signoff-06
-      delay, and a resized driver's nets lose             (b82f33e, ``runs/eco-04.rst``), swaps
-      their extraction. The ECO of signoff-04             no pins, and runs in rounds, each on
-      read +3.9 ps where ``finish`` read                  the extraction of the round before
-      -40.4 ps.                                           (ce52830). Setup at SS read -0.6 ps
-                                                          after two rounds, against -36.8 ps
-                                                          after one in signoff-05. Slew repair
-                                                          still judges on the estimate, and a
-                                                          scan enable net that it made in the
-                                                          first round reads 330 ps extracted,
-                                                          against 320 ps.
+R25   The ECO's Steiner estimate gives a        serious   Repair runs in passes, with the SPEF    ``finish`` and sign-    closed
+      changed net 0.55 of its extracted wire              read again between them (b82f33e),      off of signoff-07
+      delay, and a resized driver's nets lose             swaps no pins, and runs in three
+      their extraction. The ECO of signoff-04             rounds, each on the extraction of the
+      read +3.9 ps where ``finish`` read -40.4            round before. Slew and hold are mended
+      ps.                                                 last by explicit edits judged on the
+                                                          extraction (``eco_fix``, 2573103).
+                                                          ``finish`` and sign-off read setup
+                                                          +6.4 ps at SS, hold +3.0 ps at FF and
+                                                          no slew over its limit.
 ====  ========================================  ========  ======================================  ======================  =======
 
 The review found the M4 bars (3.45 mV against 3.5 mV), the cells far from

@@ -1357,3 +1357,11 @@ sessions for the first time. It misses setup by 40.4 ps at SS, FF hold by
 (106.5 ps at SS), so the tree is to be mended and the stages from it run
 again.
 
+Runs signoff-05 to signoff-07 kept the stages of signoff-04 through
+placement and ran again from the tree (signoff-05), from the ECO
+(signoff-06) and from the third ECO round (signoff-07). Every stage's
+stamp in signoff-07 matches commit 73991e7, and its sign-off ended with
+SIGNOFF PASS (``runs/signoff-07.rst``). The three ECO rounds and
+``eco_fix`` took about 4 hours with their routing, and the sign-off 2
+hours with 12 threads.
+

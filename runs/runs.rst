@@ -38,6 +38,7 @@ signoff-04  b7fb303  finish      -40.4 FI  -1,176      -19.1 FI   0         0 DR
 eco-04      b7fb303  analysis    n/a       n/a         n/a        n/a       n/a         116,696        n/a
 signoff-05  b7fb303  finish      -36.8 FI  -781        0.0 FI     0         0 DR        116,696        52.3%
 signoff-06  b7fb303  sign-off    -0.6 SO   -0.6        -0.2 SO    0         0 DR        116,696        52.3%
+signoff-07  b7fb303  sign-off    +6.4 SO   0.0         +3.0 SO    0         0 DR        116,696        52.3%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -68,6 +69,9 @@ extraction of signoff-04, and ``signoff-05.rst`` is the same pass with the
 tree's leaves trimmed and its taps sized.
 ``signoff-06.rst`` is the same layout repaired in two ECO rounds, each on
 the extraction of the round before.
+``signoff-07.rst`` adds a third round and the ``eco_fix`` stage, and is
+the layout of release 1.0, with SIGNOFF PASS from its sign-off and from
+the release run.
 ``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
 the changed RTL, tree, grid and repair stages, and its sign-off) and
 ``eco-03.rst`` (the ECO router's stall traced to its marker list, and the
