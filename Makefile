@@ -9,7 +9,7 @@ SIGNOFF     := signoff run $(CONFIG) -j $(NUM_THREADS)
 export NUM_THREADS
 export TMPDIR := /tmp
 
-.PHONY: ci lint bench mutants coverage place early floorplan-check model cases equiv-miss-queue synth gds views signoff clean
+.PHONY: ci lint bench mutants coverage place early floorplan-check model cases equiv-miss-queue synth gds views outline-def-bad signoff clean
 
 # ----------------------------------------------------------------------------
 # Function
@@ -64,8 +64,23 @@ FINAL_SPEF_FAST := $(if $(wildcard build/flow/final_fast.spef),build/flow/final_
 
 include scripts/checks.mk
 
-gds views:
+gds:
 	$(MAKE) -f flow/Makefile $@
+
+views:
+	$(MAKE) -f flow/Makefile views outline_def
+
+# The outline DEF writer must stop on a pin section that misses a pin
+outline-def-bad:
+	@mkdir -p build
+	@if python3 flow/outline_def.py tests/cases/outline_def/bad_pin_count.def build/outline_def_bad.def \
+	        > build/outline_def_bad.log 2>&1; then \
+	    echo "outline-def-bad: the writer passed a bad input"; exit 1; \
+	elif grep -q "PINS declares 3 pins and holds 2" build/outline_def_bad.log; then \
+	    echo "outline-def-bad: failed, as it must: $$(cat build/outline_def_bad.log)"; \
+	else \
+	    echo "outline-def-bad: failed without the expected line, see build/outline_def_bad.log"; exit 1; \
+	fi
 
 # Every result is rebuilt as needed, then signoff judges all of it and the
 # project's own scripts run on the RTL and the final netlist. A failing step
@@ -85,7 +100,7 @@ signoff:
 	$(SIGNOFF) $(if $(RELEASE),--release,--record) --out build/signoff/johnstone_iotlb || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) checks-rtl || echo checks-rtl >> $(SIGNOFF_FAILED)
 	$(MAKE) checks-netlist || echo checks-netlist >> $(SIGNOFF_FAILED)
-	$(MAKE) -f flow/Makefile views || echo views >> $(SIGNOFF_FAILED)
+	$(MAKE) -f flow/Makefile views outline_def || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed steps: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 
 # ----------------------------------------------------------------------------

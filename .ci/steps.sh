@@ -52,6 +52,7 @@ function_steps() {
     step mutants           make mutants
     step coverage          make coverage
     step eco_route_bad     make eco-route-bad
+    step outline_def_bad   make outline-def-bad
 }
 
 # The place step has built or failed the placed database, so the steps that
@@ -74,7 +75,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in lint lock_design_bench mutants coverage eco_route_bad place early floorplan_check floorplan_fault; do
+for name in lint lock_design_bench mutants coverage eco_route_bad outline_def_bad place early floorplan_check floorplan_fault; do
     echo "==== $name: $(cat "$logs/$name.command" 2>/dev/null)"
     cat "$logs/$name.log" 2>/dev/null
     verdict=missing

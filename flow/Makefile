@@ -131,7 +131,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 eco_fix eco_route_fix finish gds picture views signoff-flow
+.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 eco_fix eco_route_fix finish gds outline_def picture views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -251,6 +251,13 @@ gds: finish
 	    --settings "$(FLOW_VTS)" \
 	    --outputs $(BUILD_DIR)/final.gds -- \
 	    $(TIMED) $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+
+# Outline and pins DEF for chip floorplanning, from the final DEF. It runs
+# after views, whose stage empties the views folder.
+outline_def: finish
+	@$(STAGE) --inputs $(BUILD_DIR)/final.def flow/outline_def.py \
+	    --outputs $(VIEWS_DIR)/johnstone_iotlb_outline.def -- \
+	    sh -c 'mkdir -p $(VIEWS_DIR) && python3 flow/outline_def.py $(BUILD_DIR)/final.def $(VIEWS_DIR)/johnstone_iotlb_outline.def'
 
 # Routed picture for the README: macros, cells, and the clock wires above M4
 picture: finish
