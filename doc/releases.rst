@@ -6,7 +6,74 @@
 johnstone_iotlb releases
 =========================
 
-1 Pre-release 0.9, not signed off
+1 Release 1.0
+=============
+
+Release 1.0 is the routed layout of run signoff-07 at commit 73991e7
+(``runs/signoff-07.rst``). ``make signoff`` at that commit kept every
+stage by its content stamp. Its sign-off with ``--record`` ended with
+SIGNOFF PASS (28 checks passed, the others not applicable), and the
+release run (``signoff run signoff/johnstone_iotlb.toml --release``) on
+the same build ended with SIGNOFF PASS (29 passed) after 7,139 s. The
+release run compares its figures with the committed record, all 25 within
+2%, because the sign-off command does not write a record under the release
+bars.
+
+1.1 Measured figures
+--------------------
+
+The main figures against the specification's targets are listed below,
+all from signoff-07. The README's table gives every target.
+
+==================================  ==================  ===================================
+Target                              Specification       Release 1.0 (signoff-07)
+==================================  ==================  ===================================
+setup at SS, func                   slack >= 0          +6.4 ps
+setup at TT / FF, func              slack >= 0          +132.0 / +185.0 ps
+hold at SS / TT / FF                slack >= 0          +24.2 / +12.8 / +3.0 ps
+shift at 100 MHz, setup at SS       slack >= 0          +360.2 ps
+hit latency, routed netlist         at most 7 clocks    7 on every bank
+detailed routing                    no violation        0
+DRC, LVS                            no error            pass, pass
+static IR drop                      within 3%           2.09% VDD, 2.14% VSS
+power at TT, workload               from the workload   162.3 mW
+port-register skew                  44.45 ps            23.2 ps SS, 19.7 ps FF
+clock pin slew at TT                60 ps               57.68 ps
+clock insertion, latest pin, SS     300 ps              441.9 ps, missed
+clock skew, SS                      30 ps               65.5 ps, missed
+slew                                within limits       0 pins over, worst 313.9 of 320 ps
+outline                             at most 75,000 um2  74,955 um2
+==================================  ==================  ===================================
+
+1.2 Hand-off views
+------------------
+
+``make views`` builds the views from the final routed database into
+``build/flow/views``: the GDS, the abstract LEF, late and early Liberty
+models at SS and FF, the SPEF of each corner, the netlist with and without
+physical-only cells, and a self-contained SDC for each of the modes
+``func`` and ``shift``. Each timing model is written in an OpenROAD
+session of its own corner, with the SDC's driving cells set aside. The outline and pins DEF is written
+from the final DEF (``flow/outline_def.py``). On signoff-07 the model
+comparison passes all 7,848 port checks at SS and at FF, at the SDC's
+loads, at the neighbouring load index points, at twice the SDC load and
+at input slews of 5, 15 and 30 ps (``views_model_slow.txt`` and
+``views_model_fast.txt``). None of the views is committed.
+
+1.3 Open items
+--------------
+
+The implementation report's clock tree targets stay open in
+``signoff/pending``: the ``clk`` setup skew of 65.5 ps and hold skew of 62.1 ps at SS against
+30 ps, the latest ``clk`` pin at 441.9 ps at SS and 308.0 ps at FF against
+300 ps, a ``clk_axi`` hold skew of 34.9 ps at SS, and 75.0 ps at the worst
+clock tree pin at SS against 60 ps (``make checks-netlist`` of signoff-07). The 300 ps target lies below the
+floor of the tree's topology, about 384 ps at SS (implementation section
+10.1.1), so the chip must plan for the insertion of section 2.1 of the
+integration datasheet. Sign-off's own clock checks, the port-register skew
+and the clock pin slew, pass.
+
+2 Pre-release 0.9, not signed off
 =================================
 
 Pre-release 0.9 is the routed layout of run signoff-02, built from the RTL
@@ -19,7 +86,7 @@ complete. Its log ends at 2,137 s, after 22 of its 34 checks, when the session t
 ran it stopped, and it gave no verdict. Release 1.0 follows the closure of
 the open items.
 
-1.1 Measured figures
+2.1 Measured figures
 --------------------
 
 The main figures against the specification's targets are listed below.
@@ -40,7 +107,7 @@ slew                                within limits       554 pins over at SS
 outline                             at most 75,000 um2  74,956 um2
 ==================================  ==================  =========================
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make views`` builds the views from the final routed database into
@@ -53,7 +120,7 @@ SS model with the flat block fails on 545 port checks, most of them output
 hold, where the early model is 6 to 11 ps more pessimistic than the flat
 block against a limit of 1 ps.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 Every open item stands in ``signoff/pending`` with its figure and cause:

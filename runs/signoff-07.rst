@@ -203,3 +203,50 @@ release run compares its figures with the record of the commit, which
 signoff-06 wrote. Its record check passed on all 25 figures within 2%.
 Each of its 118 figures equals that of section 6, except the RTL
 simulation time (24.7 s against 23.1 s).
+
+8 Own checks and views
+======================
+
+``make checks-rtl`` and ``make checks-netlist`` ran after sign-off on the
+RTL and on ``build/flow/final.v``:
+
+=============================================  ==================================  ========
+Check                                          Result                              Verdict
+=============================================  ==================================  ========
+four-state reset, RTL and routed netlist       33 of 33 control outputs known      pass
+scan flush, routed netlist                     16 of 16 chains                     pass
+hit latency, RTL and routed netlist            7 clocks on every bank              pass
+implementation report, clk skew at SS          65.5 ps setup, 62.1 ps hold (30)    miss
+implementation report, latest clk pin          441.9 ps SS, 308.0 ps FF (300)      miss
+implementation report, clk_axi hold skew, SS   34.9 ps (30)                        miss
+implementation report, clock tree pin slew     75.0 ps SS, 75.5 ps FF (60)         miss
+implementation report, utilization, SLVT       52.7%, 5.1% of logic cells          pass
+=============================================  ==================================  ========
+
+The misses are the tree's, as in signoff-06, and stay in
+``signoff/pending``. ``make -f flow/Makefile views`` built
+every view on this layout, and ``outline_def`` (dea6d56) added the outline
+and pins DEF (1,113 pins). The model comparison passed all 7,848 port
+checks at SS and at FF, at the largest difference 0.1 ps:
+
+.. code-block:: text
+
+    output setup   load_double      417      -0.0 (ats_req_data[1]) to    +0.1 (ats_req_data[14]) 0
+    input hold     slew_30          563      -0.1 (ats_cpl_data[44]) to    +0.0 (dma0_req_data[78]) 0
+    0 port checks outside their limits
+
+``make signoff`` ended with an error only because ``make checks-netlist``
+fails on the implementation report's misses.
+
+9 New-user trial
+================
+
+A clean clone of 2573103 (``/var/cache/johnstone-iotlb/ci11``) ran
+``.ci/run`` with an empty ``HOME`` and ``NUM_THREADS = 8`` beside the ECO
+stages of this run. It ended ``ci: 9 passed, 0 failed`` in 29 minutes. In
+the same clone ``make place`` with ``NUM_THREADS = 3``, with the
+timing-driven round that CI leaves out, took 46 minutes and wrote a
+``place.odb`` whose MD5 equals that of this run's build
+(``5872a7d15f6a...``). ``make views`` was not run from that clone, since it
+needs every stage through ``finish`` (about 7 hours), and ran here as part
+of ``make signoff``.

@@ -13,7 +13,7 @@ at 1.125 GHz (889 ps).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of run signoff-03 (`runs/signoff-03.rst`),
+The picture shows the routed layout of run signoff-07 (`runs/signoff-07.rst`),
 drawn by `flow/routed_picture.py` from its final DEF: the 16 bank macros
 along the north edge, the miss-queue register files and the governor SRAM
 at the centre (blue), the standard-cell area (green), the clock trunk and
@@ -22,62 +22,34 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The design is not signed off. Run signoff-06 (`runs/signoff-06.rst`) is
-the layout of signoff-05 with its ECO run again in two rounds, each on the
-extraction of the round before, and without pin swaps. Its sign-off ended
-with SIGNOFF FAIL: the clocks class passed every item and failed only on a
-pending row that it no longer needed (removed since), and two classes are
-open, both within a picosecond or a few of their limits:
+The design is signed off. Run signoff-07 (`runs/signoff-07.rst`) ran `make
+signoff` at 73991e7, and its sign-off with `--record` ended with SIGNOFF
+PASS (28 checks passed, the rest not applicable). The release run
+(`signoff run signoff/johnstone_iotlb.toml --release`) on the same build and
+commit ended with SIGNOFF PASS as well (29 passed, 7,139 s). Release 1.0 is
+that layout (below).
 
-- setup at SS misses by 0.6 ps on one endpoint and FF hold by 0.2 ps at an
-  SRAM data input (`signoff/pending`);
-- five scan enable pins of split clock gates read up to 332.3 ps against
-  a 320 ps slew limit, on a net that the first round's slew repair made.
+signoff-07 kept every stage of signoff-06 through its second ECO round and
+added two: a third ECO round on the extraction of the second, and
+`eco_fix`, which mends slew and hold by explicit edits judged on the
+extraction (implementation section 10.4). `eco_fix` moved 27 of the 40
+loads of the scan enable net that read 332 ps to a new buffer, and put a
+delay cell in front of four endpoints under 3 ps of FF hold. Setup at SS
+reads +6.4 ps, FF hold +3.0 ps, and no pin is over its slew limit (worst
+313.9 ps against 320 ps).
 
-Every clock pin is within 60 ps at TT (worst 57.68 ps), the port registers
-lie within 23.2 ps of the mean at SS, and every port has its buffer.
-DRC, LVS, routing, equivalence, the benches and IR drop pass. A third ECO
-round is on main for the setup miss. The hold miss and the slews need the
-ECO's hold and slew repair to judge on the extraction (section 7 of the
-run record).
+One item stays open, the project's own and outside sign-off
+(`signoff/pending`):
 
-Run signoff-05 (`runs/signoff-05.rst`) mended the tree (skew 53.2 ps at
-SS, against 106.5 ps) and reached `finish` with setup -36.8 ps at SS, all
-of it on nets that its single ECO round had judged on the estimate.
+- the implementation report misses its clock tree targets, 300 ps of
+  insertion and 30 ps of skew. The tree's topology has a floor of about
+  384 ps at SS (implementation section 10.1.1), and sign-off's own clock
+  checks (port-register skew, clock pin slew) pass;
+- none other: the hand-off views of signoff-07 are built, and their timing
+  models match the flat block at every point compared.
 
-Run signoff-04 (`runs/signoff-04.rst`) reached `finish` with setup -40.4 ps
-at SS, FF hold -19.1 ps and the port registers of `g_port[2]` at +48.7 ps,
-all traced to the tree's skew (106.5 ps), and its ECO's estimate was 44 ps
-optimistic (`runs/eco-04.rst`).
-
-The last complete sign-off is that of signoff-03 (`runs/signoff-03.rst`),
-which ended open on three classes:
-
-* **slack:** setup missed by 62.9 ps at SS on 5 endpoints, all in the miss
-  queue's cone from `chosen_port` to `chosen_ready_seen` and `chosen`,
-  which b7fb303 removes. Hold passed at every corner.
-* **electrical:** 362 ports met logic with no buffer. The place stage now
-  gives every switching port a BUFx4f at its pin (981 in signoff-04).
-* **clocks:** 3 of 25,221 clock pins read over 60 ps at TT (worst 81.4 ps),
-  on two split clock gates whose nets detoured (78 um routed against 42 um
-  of Steiner length). Drivers of two or three loads are now held to 40 ps
-  in the tree, and the ECO stage sizes every clock driver whose loads read
-  over 75 ps at SS on the extracted wires.
-
-Static IR drop, DRC, LVS, the SDC checks, equivalence, the bench on both
-netlists, coverage, mutants, crossings, the grid and the power run passed
-in signoff-03. The project's own checks passed on its routed netlist (scan
-flush of 16 chains, reset, hit latency of 7 clocks on every bank), while
-the implementation report misses its tree targets (skew 67.2 ps and latest
-pin 439.2 ps at SS against 30 and 300 ps, clock pin slew 111.1 ps at SS).
-The views' model comparison, which failed 6 checks at SS and 7 at FF on
-signoff-03, passes all 7,836 checks at each corner on the same database
-with the model writer's midpoint index and slew fit (implementation section
-10.7.1). The ECO's router now runs each rip-up round in a session of its
-own, and `make eco-route-bad` shows it failing on a drawn short and clearing
-the short in a second session.
-
-Every open item stands in `signoff/pending` with its figure and cause.
+Earlier runs are listed in `runs/runs.rst`. Run signoff-06 missed setup by
+0.6 ps at SS and FF hold by 0.2 ps, with five slews over their limit.
 
 ## Targets and measured results
 
@@ -88,35 +60,62 @@ typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, func | 889 ps, slack >= 0 | -0.6 ps, 1 of 54,604 endpoints | signoff-06 (SO, extracted, 5% OCV) |
-| Setup at FF | slack >= 0 | +185.0 ps | signoff-06 (SO) |
-| Hold at SS, TT and FF | slack >= 0 | +24.2 ps SS, +12.8 ps TT, -0.2 ps FF (one SRAM data input) | signoff-06 (SO) |
-| Clock insertion and skew | 300 ps and 30 ps (implementation report) | latest clk pin 441.9 ps, setup skew 65.5 ps at SS; 308.0 and 43.0 ps at FF | signoff-06, `make checks-netlist` |
-| Port-register skew | within 44.45 ps of the mean at SS | pass, worst 23.2 ps at SS, 19.7 ps at FF | signoff-06 (SO clocks) |
-| Clock pin slew | at most 60 ps at TT | pass, worst 57.68 ps, 0 of 25,221 pins over | signoff-06 (SO clocks) |
-| clk_axi against clk (R11) | within 30 ps | +8.5 ps at SS, +6.5 ps at FF | signoff-03, implementation report |
-| Slew, capacitance | within Liberty and SDC limits | capacitance passes; 5 scan enable pins over the 320 ps slew limit at SS and FF (4 at TT), worst 332.3 ps | signoff-06 (SO electrical) |
-| Port buffers | a buffer or pad at every digital port | pass, 0 ports without | signoff-06 (SO electrical) |
-| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-03, `make checks-rtl` |
-| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-06, `make checks-netlist` |
-| Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-03 (bench) |
-| Cells | about 115,000 (specification section 10.4) | 114,776 after synthesis; 124,834 placed, fill and taps aside | signoff-03 |
-| Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,956 um2 | signoff-03 |
-| Utilization | 47% at the start | 52.8% final, fill aside | signoff-03, implementation report |
-| SLVT share | at most 25% of cells | 5.0% of logic cells | signoff-03, implementation report |
-| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals; 0 violations after 6 rounds, and after the ECO's 5; sign-off's routing check passes | signoff-03 (routing check: branch without ECO) |
-| Power | from the workload | 160 mW in sign-off's drop run (macros at their stated power) | signoff-03 without ECO (SO ir) |
-| Static IR drop | within 3% per rail | 2.08% on VDD (14.5 mV), 2.14% on VSS (15.0 mV), both at `governor.config_sram` | signoff-03 without ECO (SO) |
-| DRC | no class beyond a stock block's | pass | signoff-03 (SO) |
-| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-03 (SO) |
-| Equivalence | final netlist equal to synthesized | proved, with scan_en = 0 | signoff-03 (SO) |
-| Gate-level bench | passes on both netlists | passes | signoff-03 (SO) |
-| Coverage | 90% lines and branches | pass | signoff-03 (SO) |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-03 (SO) |
-| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-06, `make checks-rtl`, `make checks-netlist` |
-| Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-03, `make checks-netlist` |
-| Hand-off views | built by `make views`, model matches the flat block | all built; the comparison failed 6 checks at SS and 7 at FF, and with the writer's midpoint index and slew fit it passes all 7,836 at each corner on the same database | signoff-03, `make -f flow/Makefile views`; the fix on views rebuilt by hand |
+| Core clock, setup at SS, func | 889 ps, slack >= 0 | +6.4 ps, no failing endpoint of 110,021 timed | signoff-07 (SO, extracted, 5% OCV) |
+| Setup at TT and FF, func | slack >= 0 | +132.0 ps TT, +185.0 ps FF | signoff-07 (SO) |
+| Hold at SS, TT and FF, func and shift | slack >= 0 | +24.2 ps SS, +12.8 ps TT, +3.0 ps FF | signoff-07 (SO) |
+| Shift at 100 MHz | slack >= 0 | setup +360.2 ps at SS, hold as in func | signoff-07 (SO) |
+| Clock insertion and skew | 300 ps and 30 ps (implementation report) | miss: clk pins at 391.7 to 441.9 ps at SS (setup skew 65.5 ps, hold skew 62.1 ps) and 268.9 to 308.0 ps at FF (43.0 and 44.6 ps); clk_axi hold skew 34.9 ps at SS | signoff-07, `make checks-netlist` |
+| Port-register skew | within 44.45 ps of the mean | pass, worst 23.2 ps at SS, 19.4 ps at TT, 19.7 ps at FF | signoff-07 (SO clocks) |
+| Clock pin slew | at most 60 ps at TT | pass, worst 57.68 ps, 0 of 25,221 pins over | signoff-07 (SO clocks) |
+| clk_axi against clk (R11) | within 30 ps | clk_axi mean 6.8 ps before clk at SS, 7.0 ps at FF | signoff-07 (SO clock arrivals) |
+| Slew, capacitance | within Liberty and SDC limits | pass at every corner and mode; worst slew 313.9 ps of 320 ps at SS, worst load 16.68 fF of 23.04 fF at FF | signoff-07 (SO electrical) |
+| Port buffers | a buffer or pad at every digital port | pass, 0 ports without | signoff-07 (SO electrical) |
+| Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-07, `make checks-rtl` |
+| Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-07, `make checks-netlist` |
+| Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-07 (SO bench) |
+| Cells | about 115,000 (specification section 10.4) | 116,677 after synthesis; 124,953 placed, fill and taps aside | signoff-07 (SO) |
+| Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,955 um2 | signoff-07 (SO goals) |
+| Utilization | 47% at the start | 52.7% final, fill aside | signoff-07 (SO) |
+| SLVT share | at most 25% of cells | 5.1% of logic cells | signoff-07, implementation report |
+| Routing layers | M1 to M7, M8 and M9 for power | M2 to M7 signals, 0 violations, no net above M7 | signoff-07 (SO routing) |
+| Power | from the workload | 162.3 mW at TT, 124.1 mW of it in the macros (at their stated power) | signoff-07 (SO power) |
+| Static IR drop | within 3% per rail | 2.09% on VDD (14.6 mV), 2.14% on VSS (15.0 mV), both at `governor.config_sram` | signoff-07 (SO ir) |
+| DRC | no class beyond a stock block's | pass | signoff-07 (SO) |
+| LVS | no error | pass (metal traced to the cells' pins; the kit has no LVS deck) | signoff-07 (SO) |
+| Equivalence | final netlist equal to synthesized | proved for 453 outputs and 25,221 registers, with scan_en = 0 | signoff-07 (SO) |
+| Gate-level bench | passes on both netlists | passes, 11 tests from four initial states | signoff-07 (SO gatesim) |
+| Coverage | 90% lines and branches | 98.1% lines, 98.1% branches | signoff-07 (SO) |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff-07 (SO) |
+| Unknown outputs after reset | none | none on the RTL and on the routed netlist | signoff-07, `make checks-rtl`, `make checks-netlist` |
+| Scan shift | every chain shifts | 16 of 16 chains flush on the routed netlist | signoff-07, `make checks-netlist` |
+| Hand-off views | built by `make views`, model matches the flat block | all built, the outline and pins DEF too; the model comparison passes all 7,848 port checks at SS and at FF | signoff-07, `make -f flow/Makefile views` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
+
+## Release 1.0
+
+Release 1.0 is the routed layout of run signoff-07 at commit 73991e7
+(`runs/signoff-07.rst`, build under `/var/cache/johnstone-iotlb/run04` on
+the build machine). `make signoff` at that commit kept every stage by its
+content stamp, and both its recorded sign-off and the release run
+(`signoff run signoff/johnstone_iotlb.toml --release`, 7,139 s) ended with
+SIGNOFF PASS. The sign-off command refuses `--release` together with
+`--record`, so the release run compares its figures with the record that
+the commit holds, and all 25 were within 2%. Every target stands beside
+its figure in the table above, each from signoff-07.
+
+Closed in this release: setup and hold at every corner and mode, slew and
+capacitance, the port-register skew and clock pin slew, port buffers,
+static IR drop, DRC, LVS, routing, equivalence, the benches on both
+netlists, coverage and mutants, and the project's own checks of reset,
+scan flush and hit latency on the routed netlist.
+
+Open in this release: the implementation report's tree targets (300 ps of
+insertion, 30 ps of skew), which the tree's topology cannot reach
+(`signoff/pending`, implementation section 10.1.1). `make views` built
+every hand-off view on this layout, and its model comparison passes all
+7,848 port checks at SS and at FF. `doc/releases.rst` and the integration
+datasheet (`doc/integration.rst`) give the figures that chip integration
+needs.
 
 ## Pre-release 0.9
 
@@ -170,9 +169,10 @@ package `rumur`.
 | `make floorplan-check` | the placed design against the floorplan and scan targets |
 | `make model` | both Murphi models (outside CI, about 90 s) |
 | `make checks-rtl` | the four-state reset check and the hit latency report on the RTL |
-| `make signoff` | clock tree, routing, repair on extracted wires, GDS, `signoff run --record`, the project's own checks, then the views (outside CI, hours) |
+| `make signoff` | clock tree, routing, repair on extracted wires, GDS, `signoff run --record`, the project's own checks, then the views (outside CI, hours); with `RELEASE=1` sign-off applies the release bars and compares its figures with the committed record instead of writing one |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make views` | hand-off views from the final routed database, with the timing model compared against the flat block |
+| `make views` | hand-off views from the final routed database, with the timing model compared against the flat block, and the outline and pins DEF |
+| `make outline-def-bad` | the outline DEF writer on a pin section that misses a pin (must fail) |
 | `make eco-route-bad` | the ECO routing stage on a 14-cell routed chain: clean, with a short (must fail), and with the short and one rip-up round |
 | `make equiv-miss-queue` | the proof that the miss-queue change of b7fb303 keeps every output and next state, with controls that must fail |
 | `make -f flow/Makefile picture` | the routed layout picture (`build/flow/reports/routed.png`) |
