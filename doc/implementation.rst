@@ -1082,7 +1082,10 @@ with that round's extraction), the stage split ``net20268`` (27 of its 40
 loads to a BUFx10) and put an HB1xp67 in front of 5 endpoints, three
 SRAM data inputs and two flop inputs, at -0.2 ps (``wd_in[7]`` of bank 0)
 to +2.9 ps before: 0 pins over a limit and FF hold +3.0 ps on the kept
-extraction, with the new nets estimated.
+extraction, with the new nets estimated. In signoff-07 the stage made the same
+split and four delay cells on the third round's routing, and ``finish``
+and sign-off read setup +6.4 ps at SS, FF hold +3.0 ps and no pin over a
+slew limit (``runs/signoff-07.rst``).
 
 ``make eco-route-bad`` routes a chain of 14 cells on the stage, clean, with a
 short drawn between two of its nets, and with the same short and one
