@@ -191,7 +191,9 @@ the simulations it took 32 minutes, 29 of them in placement, and ended with
 ended `ci: 8 passed, 0 failed` in about 27 minutes,
 on a machine shared with two sign-off runs (placement 1,495 s). A rehearsal
 of `.ci/run` with an empty `HOME` and `NUM_THREADS = 8` on a clean clone of
-d1acae0, whose CI inputs are those of this commit, ended `ci: 9 passed, 0
-failed` in 21 minutes on an otherwise idle machine (placement 1,133 s). The last line of its output counts the
+d1acae0 ended `ci: 9 passed, 0 failed` in 21 minutes on an otherwise idle
+machine (placement 1,133 s). The same rehearsal on a clean clone of
+dea6d56, whose CI inputs are those of this commit, ended `ci: 10 passed, 0
+failed` in 25 minutes. The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
