@@ -9,7 +9,10 @@ johnstone_iotlb runs
 Every implementation run that decided something is listed below, with the
 stage it reached. Slack is at the SS corner in mode ``func`` with placement
 parasitics and ideal clocks. Overflow and DRC count stay empty until routing
-is run. Each run has a record of its own in this folder.
+is run. Cells (synth) is the count of the Yosys statistics
+(``synth_stat.txt``), which includes the 19 macros; sign-off's
+``synth_cells`` counts standard cells only, 116,677 where the table gives
+116,696. Each run has a record of its own in this folder.
 
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 Run         RTL      Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC         Cells (synth)  Util. placed

@@ -22,12 +22,19 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The design is signed off. Run signoff-07 (`runs/signoff-07.rst`) ran `make
-signoff` at 73991e7, and its sign-off with `--record` ended with SIGNOFF
-PASS (28 checks passed, the rest not applicable). The release run
-(`signoff run signoff/johnstone_iotlb.toml --release`) on the same build and
-commit ended with SIGNOFF PASS as well (29 passed, 7,139 s). Release 1.0 is
-that layout (below).
+Run signoff-07 (`runs/signoff-07.rst`) ran `make signoff` at 73991e7, the
+layout of release 1.0 (below). Its state is as follows:
+
+- sign-off passes. The recorded sign-off (`--record`) ended with SIGNOFF
+  PASS (28 checks passed, the rest not applicable), and the release run
+  (`signoff run signoff/johnstone_iotlb.toml --release`) on the same build
+  and commit ended with SIGNOFF PASS too (29 passed, 7,139 s);
+- the project's own checks pass, except for the implementation report's
+  clock tree targets (insertion, skew and tree pin slew);
+- `make signoff` exits non-zero for that reason.
+
+The specification signs the design off when sign-off passes and the
+project's own scripts pass, so release 1.0 is not signed off in full.
 
 signoff-07 kept every stage of signoff-06 through its second ECO round and
 added two: a third ECO round on the extraction of the second, and
@@ -73,7 +80,7 @@ typical-only views and are estimates.
 | Hit latency, RTL | at most 7 clocks, every bank | 7 on banks 0 to 7 | signoff-07, `make checks-rtl` |
 | Hit latency, routed netlist | at most 7 clocks, every bank | 7 on banks 0 to 7 on `build/flow/final.v` | signoff-07, `make checks-netlist` |
 | Sustained hits | at least 3 a clock | 3,259 per 1,000 clocks | signoff-07 (SO bench) |
-| Cells | about 115,000 (specification section 10.4) | 116,677 after synthesis; 124,953 placed, fill and taps aside | signoff-07 (SO) |
+| Cells | about 115,000 (specification section 10.4) | 116,677 standard cells after synthesis (sign-off's `synth_cells`; the Yosys statistics count 116,696 with the 19 macros); 124,953 placed, fill and taps aside | signoff-07 (SO) |
 | Outline | at most 75,000 um2, 4:1 | 547.56 x 136.89 um, 74,955 um2 | signoff-07 (SO goals) |
 | Utilization | 47% at the start | 52.7% final, fill aside | signoff-07 (SO) |
 | SLVT share | at most 25% of cells | 5.1% of logic cells | signoff-07, implementation report |
