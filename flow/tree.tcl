@@ -73,7 +73,9 @@ foreach {clock net} [list clk $clock_net clk_axi $axi_net] {
 # ----------------------------------------------------------------------------
 # The trunk runs just under the lowest macro keep-out, with a BUFx16f every
 # 90 um, and ends in the root at the centre of the length on the same row.
-# The H-tree spine uses that row too.
+# The H-tree uses that row too. A longer stage reads too much slew: on the
+# spine of run cts-05, 130 um stages gave 80 to 84 ps at SS and 75 to 81 ps
+# at FF at the next stage's input on the placement estimate.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre_x [expr {[$die xMin] + [$die dx] / 2}]
@@ -113,11 +115,15 @@ puts "tree: trunk of [llength $points] stages, root at [expr {$centre_x / double
 # Every branch splits in two along the spine at half the previous reach, so
 # each tap sees the same buffers and the same wire from the root. The first
 # reach (a quarter of the core) is repeated at its midpoint. Tap k serves
-# the column of the core between k/16 and (k+1)/16 of its width.
+# the column of the core between k/16 and (k+1)/16 of its width. Level 4
+# is a wire junction without a buffer, so each buffer at the eighth points
+# drives two arms of 34 um that split into 17 um arms to its four taps,
+# 136 um of wire in all, as much as a buffer at the quarter points.
 set width [$core dx]
 set nodes [list [list $root_net $centre_x]]
 set level 0
 set hops {}
+set pending 0.0
 foreach reach [list [expr {$width / 8}] [expr {$width / 8}] [expr {$width / 8}] [expr {$width / 16}] [expr {$width / 32}]] {
     incr level
     set next {}
@@ -136,11 +142,19 @@ foreach reach [list [expr {$width / 8}] [expr {$width / 8}] [expr {$width / 8}] 
             } else {
                 set name clock_htree_${level}_$index
             }
-            lappend next [list [place_clock_buffer $tree_master $name $net $here $spine_y] $here]
+            if {$level == 4} {
+                lappend next [list $net $here]
+            } else {
+                lappend next [list [place_clock_buffer $tree_master $name $net $here $spine_y] $here]
+            }
             incr index
         }
     }
-    lappend hops [expr {$reach / double($dbu)}]
+    set pending [expr {$pending + $reach / double($dbu)}]
+    if {$level != 4} {
+        lappend hops $pending
+        set pending 0.0
+    }
     set nodes $next
 }
 set tap_nets [dict create]
@@ -153,7 +167,7 @@ proc tap_net {x} {
     set column [expr {max(0, min(15, int(($x - [$core xMin]) * 16 / $width)))}]
     return [dict get $tap_nets $column]
 }
-puts "tree: H-tree of [llength $hops] levels to [dict size $tap_nets] taps, hops $hops um"
+puts "tree: H-tree of [llength $hops] buffered levels to [dict size $tap_nets] taps, hops $hops um"
 
 # ----------------------------------------------------------------------------
 # Leaf drivers
@@ -289,6 +303,7 @@ puts "tree: $trunk_nets nets under the rule clock_trunk"
 foreach net $leaf_nets {
     cts::set_skip_clock_nets $net
 }
+
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {
