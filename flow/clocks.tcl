@@ -1044,7 +1044,12 @@ proc split_clock_driver {inst name} {
 set clock_slew_splits 0
 proc size_clock_drivers {target rounds {routed 0} {small_target ""}} {
     global driver_families
-    set scene [sta::find_scene slow]
+    # On the extracted wires both corners are read: the worst tree pin of
+    # signoff-07 read 75.5 ps at FF against 75.0 ps at SS.
+    set scenes [list [sta::find_scene slow]]
+    if {$routed} {
+        lappend scenes [sta::find_scene fast]
+    }
     set db [ord::get_db]
     set resized [dict create]
     set split 0
@@ -1063,7 +1068,9 @@ proc size_clock_drivers {target rounds {routed 0} {small_target ""}} {
             }
             set worst 0.0
             foreach pin $loads {
-                set worst [expr {max($worst, [pin_slew $pin $scene])}]
+                foreach scene $scenes {
+                    set worst [expr {max($worst, [pin_slew $pin $scene])}]
+                }
             }
             set inst [sta::sta_to_db_inst $driver]
             set name [$inst getName]

@@ -116,13 +116,14 @@ foreach net [$block getNets] {
 }
 
 # Clock drivers on the extracted wires
-# Sign-off holds each clock pin to 60 ps at TT, and the tree is sized on the
-# placement estimate. A driver whose loads read over 75 ps at SS
-# on the extracted wires takes the next size of its family, and its nets
-# are rerouted below with the rest.
-set clock_slew_target 75.0
+# The tree is sized on the placement estimate, and the implementation
+# report holds every tree pin to 60 ps at SS and at FF on the extracted
+# wires. A driver whose loads read over 55 ps at either corner takes the
+# next size of its family, and its nets are rerouted below with the rest.
+# With 75 ps here, the tree pins of signoff-07 read up to 75.0 ps at SS.
+set clock_slew_target 55.0
 lassign [size_clock_drivers $clock_slew_target 3 1] clock_resized clock_split clock_left
-lappend summary [format "clock drivers resized on extracted wires: %d, left over %.0f ps at SS: %s" \
+lappend summary [format "clock drivers resized on extracted wires: %d, left over %.0f ps: %s" \
     $clock_resized $clock_slew_target [expr {[llength $clock_left] ? [join $clock_left] : "none"}]]
 
 # Port register leaves on the extracted wires
