@@ -406,6 +406,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaves trimmed again after the last sizing
+# ----------------------------------------------------------------------------
+# The last sizing splits some tap-tree buffers, and the branch below each
+# copy comes early: in run cts-07 the earliest register, a port register
+# below the split copy clkbuf_slew_28, read 39.7 ps before the mean at SS.
+lassign [trim_leaves clk [dict keys [leaf_driver_offsets clk]] 12 [clock_master BUFx2] clock_skew_delay] \
+    final_lifted final_stages
+lassign [trim_leaves clk [port_leaves clk] 8 [clock_master BUFx2] clock_port_delay] final_port_lifted final_port_stages
+puts "tree: after the last sizing, [expr {$final_lifted + $final_port_lifted}] leaves moved up, [expr {$final_stages + $final_port_stages}] leaf delay stages"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Tree summary
 # ----------------------------------------------------------------------------
 set added [dict create]
@@ -432,9 +445,9 @@ puts $summary [format "  %-30s %10d" "leaf buffers" [added clock_leaf]]
 puts $summary [format "  %-30s %10d" "drivers resized for slew" [expr {$slew_resized + $slew_final}]]
 puts $summary [format "  %-30s %10d" "drivers split for slew" [expr {$slew_split + $slew_split_final}]]
 puts $summary [format "  %-30s %10d" "leaf drivers resized" $resized]
-puts $summary [format "  %-30s %10d" "leaves moved up" $skew_lifted]
+puts $summary [format "  %-30s %10d" "leaves moved up" [expr {$skew_lifted + $final_lifted}]]
 puts $summary [format "  %-30s %10d" "leaf delay stages" [added clock_skew_delay]]
-puts $summary [format "  %-30s %10d" "port leaves moved up" $port_lifted]
+puts $summary [format "  %-30s %10d" "port leaves moved up" [expr {$port_lifted + $final_port_lifted}]]
 puts $summary [format "  %-30s %10d" "port leaf delay stages" [added clock_port_delay]]
 puts $summary [format "  %-30s %10d" "clk_axi replica stages" [added clock_axi_replica]]
 puts $summary [format "  %-30s %10d" "clk_axi delay stages" $axi_stages]
