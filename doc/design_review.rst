@@ -251,6 +251,52 @@ losses of 13.2 and 11.8 ps) and the mean ``clk_axi`` offset (-2.8 and
 placement figures (23.3 ps plus 14 ps for routing, 37.3 ps against 44.45 ps,
 or 45.4 ps if sign-off derates a register against an underated mean).
 
+2.2 Review of the release 1.1 clock tree
+----------------------------------------
+
+The first plan for the tree of release 1.1 replaced the trunk and the
+H-tree by a spine from the west pin, four BUFx16f stages 130 um apart, with
+the earlier taps delayed to the latest by BUFx12 stages and the builder's
+tap trees below. It was reviewed in the same way, with only the
+requirements, that plan and implementation sections 10.1.1 and 10.1.2 as
+input, without running a tool. Runs cts-05 and cts-06 then measured the
+spine, and the plan was changed to the H-tree of section 10.1.4. The
+findings and their outcome are listed below.
+
+====  ========================================  ========  ======================================  ======================  =======
+Item  Failing case                              Severity  Fix                                     Cover                   Status
+====  ========================================  ========  ======================================  ======================  =======
+R26   If ``clk_axi`` came from a divider on     minor     None needed: ``clk_axi`` enters at its  implementation report   open
+      the ``clk`` tree, its insertion would               own west-edge port, generated outside   of the closure run,
+      be that of ``clk`` plus the divider's               the block, and its replica starts at    ``clk_axi`` mean less
+      clock to output plus its own tree,                  that port. The plan says so.            ``clk``'s
+      about 300 ps late.
+R27   The west taps make up about 55 ps of      serious   The spine was dropped. Run cts-05 left  cts-05 and cts-07       closed
+      spine wire, which is the same at both               tap 0 at +36.2 ps at SS and -7.9 ps at  ``balance_taps``
+      corners, with BUFx12 stages, which                  FF, with a BUFx12 stage of 15.0 ps at
+      scale with the corner. Balanced at the              SS and 7.1 ps at FF. The tree of
+      worse corner, taps 0 to 9 end +2.5 to               release 1.1 gives every tap the same
+      +13.2 ps at SS and -2.5 to -11.5 ps at              wire and stages from the pin, and the
+      FF.                                                 taps of cts-07 end within 6.4 ps at
+                                                          both corners.
+R28   Each tap's delay chain is its own, so     serious   The spine was dropped. In the H-tree    closure run, hold and   open
+      neighbouring west columns share only                neighbouring taps share the path down   hold buffers against
+      the pin and the first spine stage, and              to their common branch, as in release   signoff-07
+      the 5% derate on about 270 ps of                    1.0.
+      unshared path costs about 27 ps of
+      setup and 17.5 ps of hold at FF.
+R29   The spine's 184 ps is that of an          serious   The spine was dropped. Its 130 um       cts-05 tree stage       closed
+      unloaded line, but it also carries the              stages read 80 to 84 ps of slew at SS
+      tap and chain inputs ahead of the east              with their five loads; the tree keeps
+      tap, at about 7.9 ps per fF of input                stages of about 90 um (implementation
+      per tap.                                            section 10.1.1).
+R30   The ECO sizes a clock driver over 55 ps   minor     None in the flow. The skew is read      implementation report   open
+      on the extracted wires and does not                 again on the extraction.                of the closure run
+      balance again. A detour net of 111 ps
+      brought to 55 ps moves its registers
+      about 17 ps earlier.
+====  ========================================  ========  ======================================  ======================  =======
+
 3 Checked and within budget
 ===========================
 

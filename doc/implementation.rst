@@ -652,7 +652,10 @@ ends with its run time and peak memory.
 ``clk`` enters on M4 at the west edge. A trunk of BUFx16f cells, one every
 90 um, carries it along the spine row to a root at the centre of the length,
 and an H-tree of BUFx16f cells on that row hands it to 16 taps, one every
-sixteenth of the length, with the same wire from the pin to each tap. Every
+sixteenth of the length, with the same wire from the pin to each tap. The
+H-tree has buffers at its first three levels and a wire junction at the
+fourth, so every tap is eight BUFx16f stages from the pin, one fewer than in
+release 1.0 (section 10.1.4). Every
 register hangs below exactly one leaf driver: its split clock gate, or a
 leaf buffer for up to 24 ungated registers. The port head registers have
 leaves of their own, and each SRAM has a BUFx6f leaf.
@@ -678,7 +681,7 @@ most 24 registers within 25 um, each with a copy of the gate at its centre.
 The SRAM clock pins are taken off ``clk`` before the tree and hung on their
 leaf buffers after it, since the tool would give the macros a tree of their
 own. ``clk_axi`` runs through a replica of the ``clk`` path from its pin to
-a tap, nine BUFx16f cells over the same 526 um, then BUFx2 stages, so that
+a tap, eight BUFx16f cells over the same 526 um, then BUFx2 stages, so that
 its insertion follows that of ``clk`` at both corners.
 
 Every cell of the clock network is SLVT, which makes a BUFx16f stage about
@@ -742,20 +745,26 @@ BUFx16f    M5     19.3, 0.172      105 um, 50.9 ps  485 ps       306 ps
 LVT
 =========  =====  ===============  ===============  ===========  ============
 
-The trunk of run cts-04 (SLVT, one stage every 90 um, wires estimated on
-M6 and M7) takes 36 ps a stage at SS, 400 ps/mm, near the best spacing's
-350 ps/mm. Below the end of the line the clock still has to reach 25,124
+The best spacing is that of least delay and leaves the slew out. On the
+spine of run cts-05, BUFx16f stages 130 um apart read 80 to 84 ps of slew
+at SS at the next stage's input on the placement estimate, and 75 to 81 ps
+at FF, since the far end of such a line is set by its wire. The 48 ps slew
+target of the tree (section 10.1.2) holds a stage to about 90 um. The trunk
+of run cts-04 (SLVT, one stage every 90 um, wires estimated on M6 and M7)
+takes 36 to 39 ps a stage at SS, about 420 ps/mm, which is the line's
+delay under the slew target, and 631 um then take about 265 ps. Below the end of the line the clock still has to reach 25,124
 register clock pins. With the 48 ps slew target at SS, a clock gate or leaf
 buffer drives at most about 24 registers and a cluster buffer about a dozen
 leaf drivers, so at least two stages follow the line, about 60 ps at SS in
-SLVT. The floor of the insertion at SS is therefore about 280 ps with SLVT
-clock cells on M6 and M7, about 310 ps with LVT on the same layers, and
-about 370 ps with LVT on M5, as the tree of cts-03 D was estimated.
+SLVT. The floor of the insertion at SS is therefore about 325 ps with SLVT
+clock cells on M6 and M7 at the slew target, against about 280 ps at the
+best spacing, which the slew does not allow.
 
-The specification's 300 ps at SS lies at that floor with SLVT and below it
-with LVT. The tree has nine BUFx16f stages from the pin to every tap, four of
+The specification's 300 ps at SS lies below that floor. The tree of
+release 1.0 has nine BUFx16f stages from the pin to every tap, four of
 which drive two branches, so at 36 ps a stage and two leaf stages its own
-floor is about 384 ps at SS (design review, R21). The floor assumes a straight line without branches and a tree
+floor is about 384 ps at SS (design review, R21); the tree of release 1.1
+has eight, for about 350 ps. The floor assumes a straight line without branches and a tree
 without balancing, whereas the tree must branch to every column at the same
 delay: the trunk and the H-tree give every tap the same 513 um of wire from
 the pin, and each H-tree level drives two branches. The tree of cts-04
@@ -806,6 +815,156 @@ the limit, so the ECO stage (section 10.4) sizes up every clock driver
 whose loads read over 75 ps at SS on the extracted wires, where 60 ps at TT
 corresponds to about 82 ps at SS (81.4 ps at TT against 111.1 ps at SS on
 the worst pin of signoff-03).
+
+10.1.3 Release 1.0 tree by stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree of release 1.0 was rebuilt by its own ``tree`` stage at c2f3c24 on
+the placed database of signoff-07 (``place.odb`` md5 5872a7d1, the same as
+the release build) and read by ``scripts/clock_tree_stages.tcl``, first on
+the placement estimate with which the stage balances it, then on the
+global route of the same database (the router settings of section 10.3,
+without its pin access step). The routed database of signoff-07 was not
+kept on this machine, so its routed figures are those of its implementation
+report. Arrivals below carry the constraints' 5% late clock derate, which
+the implementation report leaves out. The latest register at SS on the
+estimate lies below tap 12, and its clock path is given by stage below.
+
+====================  ==========================  ============  ========  ============
+Stage                 Cells on the latest path    Delay, SS     Slew, SS  Floor of the
+                                                                          stage, SS
+====================  ==========================  ============  ========  ============
+pin to first buffer   port, 4 um                  11.8 ps       28 ps     11.8 ps
+trunk                 4 BUFx16f, 90 um apart      153.6 ps      43 ps     about 110 ps
+H-tree, levels 1-4    4 BUFx16f, 68, 68, 68,      127.4 ps      42 ps     about 100 ps
+                      34 um hops
+tap delay stages      2 BUFx12                    43.2 ps       15 ps     0 ps
+tap                   BUFx12f                     16.2 ps       14 ps     16 ps
+tap tree (builder)    3 levels, BUFx16f, BUFx12,  94.8 ps       37 ps     about 60 ps
+                      BUFx16f
+leaf driver           ICGx1 gate copy             30.4 ps       45 ps     about 20 ps
+register clock pin                                477.4 ps                about 320 ps
+====================  ==========================  ============  ========  ============
+
+The floor of each stage is what the stage would take as a straight line at
+the slew target: the trunk and the H-tree cover 528 um of path, about
+210 ps at 400 ps/mm, where their short hops and branch loads take 281 ps;
+a tap tree needs at least two levels for about 183 leaf drivers a column
+(run cts-06); and a gate copy of a few registers takes about 20 ps.
+
+Insertion is set by the stages above the taps, 293 ps of the 477 ps on
+this path, and by the depth of the builder's tap trees. Skew is set below
+the taps. The spread of the register arrivals is given below by where it
+arises.
+
+==================================  =============  =============  ======================
+Spread                              SS, estimate   SS, global     Where
+                                                   route
+==================================  =============  =============  ======================
+tap means, tap to tap               7.5 ps         21.0 ps        tap 0 to tap 12 / 10
+leaf driver inputs within a tap     41.5 ps        55.8 ps        tap 10
+register less its leaf input        30.5 ps        55.5 ps        every leaf
+all registers, min to max           41.5 ps        60.2 ps        435.9 to 477.4 /
+                                                                  453.9 to 514.1 ps
+==================================  =============  =============  ======================
+
+The taps are balanced to within 7.5 ps at SS on the estimate, so most of
+the spread lies inside the builder's tap trees, whose one to four levels
+leave leaf driver inputs 41.5 ps apart in tap 10, and in the leaf stage.
+On the routed wires of signoff-07 the registers spread from 391.7 to
+441.9 ps at SS, without the derate.
+
+The tree pins of signoff-07 over 60 ps (75.0 ps at SS and 75.5 ps at FF at
+the worst, from the implementation report) are explained by two
+estimates. The tree is sized until every load reads at most 48 ps on the
+placement estimate, which takes every clock net at the RC of M6 and M7,
+but the leaf nets route on M2 and M3 at 2.6 times that resistance per um,
+and the tap-tree nets on M5 to M7. On the global route of the rebuilt tree,
+34 pins read over 60 ps at SS, the worst 115.7 ps at a register behind an
+ICGx4 gate of 7 loads over 50 um, and 83.8 ps at the input of a tap-tree
+buffer of tap 10 on a net of 111 um that the estimate put under 48 ps. The
+ECO stage then sized only the drivers over 75 ps at SS on the extracted
+wires (section 10.4), so every routed pin between 60 and 75 ps stayed, and
+the worst stood at that threshold. The pin names of signoff-07's report
+were not kept.
+
+10.1.4 Tree of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets of the implementation report are a latest ``clk`` pin of
+300 ps at SS, 30 ps of skew at SS, 60 ps at every tree pin at SS and FF,
+and ``clk_axi`` within 30 ps of ``clk``. With the clock pin on the west
+edge the first cannot be met (section 10.1.1), so the tree of release 1.1
+takes what the topology allows and is judged on the other three.
+
+Three trees were judged at the tree stage on release 1.0's placed
+database, on the placement estimate with propagated clocks, and the
+chosen one on the global route as well. Their figures are given below,
+with the arrivals of ``scripts/clock_tree_stages.tcl`` (5% late clock
+derate included).
+
+=================================  ==============  ==============  ==============  ==============
+Figure, SS on the estimate         Release 1.0     cts-05          cts-06          cts-07
+=================================  ==============  ==============  ==============  ==============
+upper tree                         trunk, H-tree   spine, 130 um   spine, 130 um   trunk, H-tree,
+                                   of 9 stages     stages          stages          8 stages
+below the taps                     builder         builder         one level of    builder
+                                                                   clusters
+clk insertion, mean                460.6 ps        419.8 ps        409.5 ps        445.7 ps
+clk insertion, latest register     477.4 ps        458.8 ps        495.1 ps        470.2 ps
+register spread                    41.5 ps         73.1 ps         130.7 ps        64.3 ps
+tap means, tap to tap              7.5 ps          38.7 ps         86.4 ps         11.0 ps
+worst tree pin slew                48.2 ps         84.3 ps         248.9 ps        48.0 ps
+=================================  ==============  ==============  ==============  ==============
+
+The spine of cts-05 and cts-06 reaches the east end in four stages, but
+its taps stand at different wire distances from the pin. The delay that
+makes up the difference is in cells, whose delay changes by a factor of
+about 2.1 from SS to FF, against much less for the spine's wire, so no
+stage count balances a west tap at both corners (tap 0 of cts-05 at
++36.2 ps at SS and -7.9 ps at FF). Its 130 um stages also read 80 to 84 ps
+of slew. cts-06's single level of cluster buffers left about 22 clusters
+on each tap and 249 ps at the worst cluster input (``runs/cts-05.rst``,
+``runs/cts-06.rst``).
+
+The tree of release 1.1 is therefore that of release 1.0 with two changes
+and a repair target:
+
+- the level-4 buffers of the H-tree are wire junctions, so each buffer at
+  an eighth point drives 136 um of wire to four taps, and every tap is
+  eight BUFx16f stages from the pin. The trunk keeps its 90 um stages,
+  which the slew target allows, and the ``clk_axi`` replica has eight
+  stages;
+- the leaves are trimmed once more after the last slew sizing. That sizing
+  splits some tap-tree buffers, and in cts-07 a branch below a split copy
+  came 39.7 ps before the mean;
+- the ECO stage sizes every clock driver whose loads read over 55 ps at SS
+  or FF on the extracted wires, against 75 ps at SS before.
+
+The budget of the latest ``clk`` pin at SS is given below for cts-07's
+tree on the estimate, with the floor of each stage.
+
+====================  ==========================  ============  ============
+Stage                 Cells on the latest path    cts-07, SS    Floor, SS
+====================  ==========================  ============  ============
+pin to first buffer   port                        11.8 ps       11.8 ps
+trunk                 4 BUFx16f, 90 um apart      153.6 ps      about 110 ps
+H-tree, levels 1-3    3 BUFx16f                   105.6 ps      about 100 ps
+tap delay stages      1 BUFx12                    26.0 ps       0 ps
+tap                   BUFx12f                     28.4 ps       16 ps
+tap tree (builder)    3 levels                    118.1 ps      about 60 ps
+leaf driver           ICGx8DC gate                26.6 ps       about 20 ps
+register clock pin                                470.2 ps      about 320 ps
+====================  ==========================  ============  ============
+
+Skew is budgeted below the taps: tap means within 11 ps of each other
+(``balance_taps``), and the leaves within 12 ps of the clock's mean, the
+port leaves within 8 ps, by the trims. The builder's tap trees decide the
+rest, since their depth differs by a level within a tap (tap 10 of cts-07:
+two levels above the earliest register and three above the latest). A
+tree of two balanced levels built by the flow below each tap would remove
+that, and is left for a later release. ``clk_axi`` follows ``clk`` by its
+replica and BUFx2 chain, within 6 ps at SS and FF on every tree judged.
 
 10.2 Scan chains and repair after the tree
 ------------------------------------------

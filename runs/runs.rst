@@ -42,6 +42,9 @@ eco-04      b7fb303  analysis    n/a       n/a         n/a        n/a       n/a 
 signoff-05  b7fb303  finish      -36.8 FI  -781        0.0 FI     0         0 DR        116,696        52.3%
 signoff-06  b7fb303  sign-off    -0.6 SO   -0.6        -0.2 SO    0         0 DR        116,696        52.3%
 signoff-07  b7fb303  sign-off    +6.4 SO   0.0         +3.0 SO    0         0 DR        116,696        52.3%
+cts-05      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
+cts-06      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
+cts-07      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -75,6 +78,11 @@ the extraction of the round before.
 ``signoff-07.rst`` adds a third round and the ``eco_fix`` stage, and is
 the layout of release 1.0, with SIGNOFF PASS from its sign-off and from
 the release run.
+``cts-05.rst`` (a spine from the west pin with delayed taps),
+``cts-06.rst`` (the spine with one level of flow-built cluster buffers) and
+``cts-07.rst`` (the H-tree with its level-4 buffers made wire junctions)
+judge trees for release 1.1 at the tree stage on release 1.0's placed
+database, without repair, so their rows have no slack.
 ``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
 the changed RTL, tree, grid and repair stages, and its sign-off) and
 ``eco-03.rst`` (the ECO router's stall traced to its marker list, and the
