@@ -6,7 +6,25 @@
 johnstone_iotlb releases
 =========================
 
-1 Release 1.0
+1 Release 1.1, in progress
+==========================
+
+Release 1.1 changes the clock tree of release 1.0 and is closed by one
+``make signoff`` at one commit. The tree keeps the trunk and the H-tree,
+with the level-4 buffers of the H-tree made wire junctions, so every tap is
+eight BUFx16f stages from the pin instead of nine. The leaves are trimmed
+once more after the last slew sizing, and the ECO stage sizes every clock
+driver whose loads read over 55 ps at SS or FF on the extracted wires
+(implementation section 10.1.4). Three trees were judged at the tree stage
+first (runs cts-05, cts-06 and cts-07).
+
+The closure run signoff-08 started at 1bfe246 with ``make signoff`` in the
+build machine's build folder and has not ended. Its verdict, the
+before-and-after table against signoff-07 and the figures of this release
+will follow in its record. Until then release 1.0 (section 2) is the
+layout for hand-off, and its commit 73991e7 rebuilds it.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the routed layout of run signoff-07 at commit 73991e7
@@ -19,7 +37,7 @@ release run compares its figures with the committed record, all 25 within
 2%, because the sign-off command does not write a record under the release
 bars.
 
-1.1 Measured figures
+2.1 Measured figures
 --------------------
 
 The main figures against the specification's targets are listed below,
@@ -45,7 +63,7 @@ slew                                within limits       0 pins over, worst 313.9
 outline                             at most 75,000 um2  74,955 um2
 ==================================  ==================  ===================================
 
-1.2 Hand-off views
+2.2 Hand-off views
 ------------------
 
 ``make views`` builds the views from the final routed database into
@@ -60,7 +78,7 @@ loads, at the neighbouring load index points, at twice the SDC load and
 at input slews of 5, 15 and 30 ps (``views_model_slow.txt`` and
 ``views_model_fast.txt``). None of the views is committed.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The implementation report's clock tree targets stay open in
@@ -73,7 +91,7 @@ floor of the tree's topology, about 384 ps at SS (implementation section
 integration datasheet. Sign-off's own clock checks, the port-register skew
 and the clock pin slew, pass.
 
-2 Pre-release 0.9, not signed off
+3 Pre-release 0.9, not signed off
 =================================
 
 Pre-release 0.9 is the routed layout of run signoff-02, built from the RTL
@@ -86,7 +104,7 @@ complete. Its log ends at 2,137 s, after 22 of its 34 checks, when the session t
 ran it stopped, and it gave no verdict. Release 1.0 follows the closure of
 the open items.
 
-2.1 Measured figures
+3.1 Measured figures
 --------------------
 
 The main figures against the specification's targets are listed below.
@@ -107,7 +125,7 @@ slew                                within limits       554 pins over at SS
 outline                             at most 75,000 um2  74,956 um2
 ==================================  ==================  =========================
 
-2.2 Hand-off views
+3.2 Hand-off views
 ------------------
 
 ``make views`` builds the views from the final routed database into
@@ -120,7 +138,7 @@ SS model with the flat block fails on 545 port checks, most of them output
 hold, where the early model is 6 to 11 ps more pessimistic than the flat
 block against a limit of 1 ps.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 Every open item stands in ``signoff/pending`` with its figure and cause:

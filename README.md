@@ -98,6 +98,24 @@ typical-only views and are estimates.
 | Hand-off views | built by `make views`, model matches the flat block | all built, the outline and pins DEF too; the model comparison passes all 7,848 port checks at SS and at FF | signoff-07, `make -f flow/Makefile views` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
+## Release 1.1 (in progress)
+
+Release 1.1 redesigns the clock tree toward the implementation report's
+targets. Three trees were judged at the tree stage on release 1.0's
+placed database (runs cts-05, cts-06 and cts-07, implementation section
+10.1.4). A spine from the west pin reached the east end in four stages
+but could not be balanced at both corners and read 80 ps of slew on its
+130 um stages, so the tree keeps the trunk and the H-tree of release 1.0
+with one buffered level fewer, trims its leaves once more after the last
+slew sizing, and the ECO sizes clock drivers to 55 ps at SS and FF on the
+extracted wires. The 300 ps insertion target lies below the floor of any
+tree from the west pin under the 60 ps slew limit, about 325 ps at SS
+(implementation section 10.1.1), and stays a listed miss.
+
+The closure run signoff-08 (`make signoff` at 1bfe246) has started and has
+not ended; no figure of this release is in the table above yet. Release
+1.0 stays the layout for hand-off.
+
 ## Release 1.0
 
 Release 1.0 is the routed layout of run signoff-07 at commit 73991e7
