@@ -812,9 +812,11 @@ its pins read 111 ps at SS. The tree therefore holds the drivers of two or
 three loads to 40 ps at SS on the estimate, which resized 38 drivers of the
 signoff-03 tree. A detour like the one above still takes such a net past
 the limit, so the ECO stage (section 10.4) sizes up every clock driver
-whose loads read over 75 ps at SS on the extracted wires, where 60 ps at TT
-corresponds to about 82 ps at SS (81.4 ps at TT against 111.1 ps at SS on
-the worst pin of signoff-03).
+whose loads read over 55 ps at SS or FF on the extracted wires. Up to
+release 1.0 that threshold was 75 ps at SS, where 60 ps at TT, sign-off's
+limit, corresponds to about 82 ps at SS (81.4 ps at TT against 111.1 ps at
+SS on the worst pin of signoff-03); it now follows the implementation
+report's 60 ps at SS and FF, with 5 ps of room.
 
 10.1.3 Release 1.0 tree by stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1137,7 +1139,7 @@ its own extracted parasitics. ``flow/extract.tcl`` extracts the wires with
 the kit's rules in a session of its own, because extraction drops the
 router's patches from the database in memory, and the repair session reads
 the SPEF back for each corner, as ``finish`` does, whose figures equal
-sign-off's. Every clock driver whose loads read over 75 ps at SS is first
+sign-off's. Every clock driver whose loads read over 55 ps at SS or FF is first
 given the next size of its family, in up to three rounds, on the extracted
 wires (section 10.1.2). Then, while a leaf of port registers is later than
 25 ps from the clock's mean at either corner, the tap-tree buffer that
