@@ -826,7 +826,7 @@ the placed database of signoff-07 (``place.odb`` md5 5872a7d1, the same as
 the release build) and read by ``scripts/clock_tree_stages.tcl``, first on
 the placement estimate with which the stage balances it, then on the
 global route of the same database (the router settings of section 10.3,
-without its pin access step). The routed database of signoff-07 was not
+pin access included). The routed database of signoff-07 was not
 kept on this machine, so its routed figures are those of its implementation
 report. Arrivals below carry the constraints' 5% late clock derate, which
 the implementation report leaves out. The latest register at SS on the
