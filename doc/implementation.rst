@@ -919,6 +919,11 @@ tap means, tap to tap              7.5 ps          38.7 ps         86.4 ps      
 worst tree pin slew                48.2 ps         84.3 ps         248.9 ps        48.0 ps
 =================================  ==============  ==============  ==============  ==============
 
+On the global route of the same database, cts-07 reads a mean of
+458.8 ps and a latest register of 491.8 ps at SS, against 477.7 and
+514.1 ps for release 1.0's tree, with 73.9 against 60.2 ps of spread, and 9
+tree pins over 60 ps (worst 66.1 ps) against 34 (worst 115.7 ps).
+
 The spine of cts-05 and cts-06 reaches the east end in four stages, but
 its taps stand at different wire distances from the pin. The delay that
 makes up the difference is in cells, whose delay changes by a factor of

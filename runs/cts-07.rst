@@ -63,11 +63,28 @@ tree stage time                       about 48 min,   3,064 s at 4
                                       3 threads       threads
 ====================================  ==============  ==============
 
+On the global route of the same database (``scripts/clock_tree_stages.tcl``
+with the router settings of ``flow/route.tcl``, 2,673 s at three threads)
+the figures are given below.
+
+====================================  ==============  ==============
+Figure, global route                  Release 1.0     cts-07
+====================================  ==============  ==============
+clk insertion, mean, SS / FF          477.7 / 328.5   458.8 / 314.3 ps
+clk insertion, latest, SS / FF        514.1 / 364.7   491.8 / 344.9 ps
+register spread, SS / FF              60.2 / 55.1 ps  73.9 / 56.5 ps
+tap means, tap to tap, SS             21.0 ps         17.8 ps
+clk_axi mean less clk mean, SS / FF   -6.7 / -6.8 ps  -5.0 / -4.6 ps
+tree pins over 60 ps, SS / FF         34 / 12         9 / 7
+worst tree pin slew, SS / FF          115.7 / 94.8    66.1 / 66.5 ps
+====================================  ==============  ==============
+
 4 Diagnosis
 ===========
 
 The junctions took 15 ps off the mean and 7 ps off the latest register at
-SS, and 10.5 ps and 2 ps at FF. The spread grew, and both its ends lie in tap 10 below the builder's
+SS on the estimate, and 19 ps and 22 ps on the global route, with fewer and
+smaller slew misses there. The spread grew, and both its ends lie in tap 10 below the builder's
 tree, among the output registers of port 2:
 
 .. code-block:: text
