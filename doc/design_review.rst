@@ -295,7 +295,34 @@ R30   The ECO sizes a clock driver over 55 ps   minor     None in the flow. The 
       balance again. A detour net of 111 ps
       brought to 55 ps moves its registers
       about 17 ps earlier.
+R31   The 30 ps skew target is out of reach:    serious   Listed as a miss unless the closure     implementation report   open
+      tap means within 11 ps, leaves within               run reaches it (implementation          of the closure run,
+      +-12 ps and 30.5 ps of leaf stage                   10.1.4). Estimating the leaf nets on    ``signoff/pending``
+      spread sum to 65.5 ps; cts-07 read                  M2 and M3, sizing on global-route
+      64.3 ps on the estimate and 73.9 ps on              parasitics and a balanced two-level
+      the global route, since every clock                 tap tree are the causes' fixes and are
+      net is estimated on M6 and M7 while the             left for a later release, since the
+      leaf nets route on M2 and M3 at 2.6                 three variants of this one are spent.
+      times the resistance.
+R32   The trim cannot reach +-12 ps: moving a   serious   None in this release. The closure       tree stage summary of   open
+      late leaf up a 39.4 ps level overshoots             run's tree summary reports the slew     the closure run
+      for any leaf under 19.7 ps late, a                  after the second trim and the leaf
+      leaf late at SS but under 12 ps at FF               offsets.
+      is never moved, and the second trim
+      adds loads to drivers already sized.
+R33   A wire-limited clock net cannot be        serious   None in the ECO: sizing is its only     implementation report   open
+      brought to 55 ps at FF by sizing: the               clock repair. The closure run's         of the closure run
+      75.5 ps FF pin of signoff-07 keeps at               extracted slews decide, and a net
+      least 66.5 ps of wire slew with any                 left over 60 ps stays a listed miss.
+      driver.
 ====  ========================================  ========  ======================================  ======================  =======
+
+R31 to R33 come from a second review of the changed plan (implementation
+10.1 to 10.1.4), given the requirements and those sections alone. It also
+found two faults of the documents, which were fixed: the stage counts
+named the tap in one place and not in another, and the arrivals of
+``scripts/clock_tree_stages.tcl`` carry the 5% clock derate that the
+implementation report leaves out.
 
 3 Checked and within budget
 ===========================

@@ -654,8 +654,8 @@ ends with its run time and peak memory.
 and an H-tree of BUFx16f cells on that row hands it to 16 taps, one every
 sixteenth of the length, with the same wire from the pin to each tap. The
 H-tree has buffers at its first three levels and a wire junction at the
-fourth, so every tap is eight BUFx16f stages from the pin, one fewer than in
-release 1.0 (section 10.1.4). Every
+fourth, so seven BUFx16f stages stand ahead of every tap and the tap is the
+eighth, one fewer than in release 1.0 (section 10.1.4). Every
 register hangs below exactly one leaf driver: its split clock gate, or a
 leaf buffer for up to 24 ungated registers. The port head registers have
 leaves of their own, and each SRAM has a BUFx6f leaf.
@@ -757,17 +757,20 @@ register clock pins. With the 48 ps slew target at SS, a clock gate or leaf
 buffer drives at most about 24 registers and a cluster buffer about a dozen
 leaf drivers, so at least two stages follow the line, about 60 ps at SS in
 SLVT. The floor of the insertion at SS is therefore about 325 ps with SLVT
-clock cells on M6 and M7 at the slew target, against about 280 ps at the
-best spacing, which the slew does not allow.
+clock cells on M6 and M7 at the 48 ps target, against about 280 ps at the
+best spacing, which the slew does not allow. The 48 ps target keeps room
+for routing (section 10.1.2); at the 60 ps limit itself, with none, stages
+of about 110 um would give about 377 ps/mm and a floor of about 300 ps.
 
-The specification's 300 ps at SS lies below that floor. The tree of
-release 1.0 has nine BUFx16f stages from the pin to every tap, four of
+The specification's 300 ps at SS lies below that floor, and reaches it
+only with no room for routing. The tree of release 1.0 has nine BUFx16f
+stages from the pin to the output of every tap, the tap included, four of
 which drive two branches, so at 36 ps a stage and two leaf stages its own
 floor is about 384 ps at SS (design review, R21); the tree of release 1.1
 has eight, for about 350 ps. The floor assumes a straight line without branches and a tree
 without balancing, whereas the tree must branch to every column at the same
-delay: the trunk and the H-tree give every tap the same 513 um of wire from
-the pin, and each H-tree level drives two branches. The tree of cts-04
+delay: the trunk and the H-tree give every tap the same 526 um of wire from
+the first trunk buffer, and each H-tree level drives two branches. The tree of cts-04
 reaches a mean of 442 ps and a latest pin of 468 ps at SS on the placement
 estimate. A clock pin at the middle of the south or north edge would shorten
 the farthest distance to about 405 um, for a floor of about 200 ps at SS
@@ -849,7 +852,7 @@ register clock pin                                477.4 ps                about 
 ====================  ==========================  ============  ========  ============
 
 The floor of each stage is what the stage would take as a straight line at
-the slew target: the trunk and the H-tree cover 528 um of path, about
+the slew target: the trunk and the H-tree cover 526 um of path, about
 210 ps at 400 ps/mm, where their short hops and branch loads take 281 ps;
 a tap tree needs at least two levels for about 183 leaf drivers a column
 (run cts-06); and a gate copy of a few registers takes about 20 ps.
@@ -897,7 +900,14 @@ The targets of the implementation report are a latest ``clk`` pin of
 300 ps at SS, 30 ps of skew at SS, 60 ps at every tree pin at SS and FF,
 and ``clk_axi`` within 30 ps of ``clk``. With the clock pin on the west
 edge the first cannot be met (section 10.1.1), so the tree of release 1.1
-takes what the topology allows and is judged on the other three.
+takes what the topology allows. The skew target is not reached by any
+tree judged either: the builder's tap trees and the leaf stage leave 41 to
+74 ps of spread at SS (below), and it stays a listed miss unless the
+closure run shows otherwise. Arrivals quoted from
+``scripts/clock_tree_stages.tcl`` carry the constraints' 5% late clock
+derate, which the implementation report leaves out; divided by 1.05 they
+are on the report's basis (cts-07's latest register, 470.2 ps, is then
+447.8 ps).
 
 Three trees were judged at the tree stage on release 1.0's placed
 database, on the placement estimate with propagated clocks, and the
@@ -938,8 +948,8 @@ The tree of release 1.1 is therefore that of release 1.0 with two changes
 and a repair target:
 
 - the level-4 buffers of the H-tree are wire junctions, so each buffer at
-  an eighth point drives 136 um of wire to four taps, and every tap is
-  eight BUFx16f stages from the pin. The trunk keeps its 90 um stages,
+  an eighth point drives 136 um of wire to four taps, and the path from
+  the pin through every tap has eight BUFx16f stages, the tap included. The trunk keeps its 90 um stages,
   which the slew target allows, and the ``clk_axi`` replica has eight
   stages;
 - the leaves are trimmed once more after the last slew sizing. That sizing

@@ -11,8 +11,9 @@ johnstone_iotlb releases
 
 Release 1.1 changes the clock tree of release 1.0 and is closed by one
 ``make signoff`` at one commit. The tree keeps the trunk and the H-tree,
-with the level-4 buffers of the H-tree made wire junctions, so every tap is
-eight BUFx16f stages from the pin instead of nine. The leaves are trimmed
+with the level-4 buffers of the H-tree made wire junctions, so the path
+from the pin through every tap has eight BUFx16f stages, the tap included,
+instead of nine. The leaves are trimmed
 once more after the last slew sizing, and the ECO stage sizes every clock
 driver whose loads read over 55 ps at SS or FF on the extracted wires
 (implementation section 10.1.4). Three trees were judged at the tree stage

@@ -24,9 +24,9 @@ of the closure run signoff-08 at 225868a, with eight threads, wrote a
 The trunk and the H-tree are those of release 1.0, but the level-4 buffers
 of the H-tree are wire junctions. Each buffer at an eighth point then
 drives two 34 um arms that split into 17 um arms to its four taps, 136 um
-of wire, as a buffer at a quarter point does. Every tap is eight BUFx16f
-stages from the pin, against nine, and the ``clk_axi`` replica has eight
-stages. The builder's tap trees and the rest of the stage are those of
+of wire, as a buffer at a quarter point does. The path from the
+pin through every tap has eight BUFx16f stages, the tap included, against
+nine, and the ``clk_axi`` replica has eight stages. The builder's tap trees and the rest of the stage are those of
 release 1.0.
 
 3 Result
