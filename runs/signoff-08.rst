@@ -26,4 +26,38 @@ The run is not finished. This record gives each stage as it ends.
 2 Tree stage
 ============
 
-Pending.
+The tree stage took 3,496 s at eight threads. Its second leaf trim, after
+the last slew sizing, moved 38 leaves up and put 54 BUFx2 stages ahead of
+early leaves:
+
+.. code-block:: text
+
+    trim_leaves clock_skew_delay: 57 late leaves moved up, 25 undone
+    trim_leaves clock_skew_delay: 49 early leaves, stage delay slow 19.2 fast 11.2 ps
+    trim_leaves clock_port_delay: 18 late leaves moved up, 12 undone
+    tree: after the last sizing, 38 leaves moved up, 54 leaf delay stages
+
+The figures on the placement estimate are given below against the same
+stage of release 1.0's tree and of cts-07, read with
+``scripts/clock_tree_stages.tcl`` (5% late clock derate included).
+
+====================================  ==============  ==============  ==============
+Figure, placement estimate            Release 1.0     cts-07          signoff-08
+====================================  ==============  ==============  ==============
+clk insertion, mean, SS / FF          460.6 / 312.5   445.7 / 302.0   445.7 / 302.1
+clk insertion, latest, SS / FF        477.4 / 325.1   470.2 / 323.1   470.5 / 324.9
+register spread, SS / FF              41.5 / 27.2     64.3 / 46.8     46.2 / 36.3
+tap means, tap to tap, SS             7.5             11.0            9.8
+worst leaf input spread in a tap, SS  41.5            64.2            44.3
+clk_axi mean less clk mean, SS / FF   -4.4 / -3.6     -5.2 / -3.5     -5.2 / -3.6
+worst clock pin slew, SS / FF         48.2 / 43.2     48.0 / 45.9     56.9 / 47.2
+leaf delay stages, port leaf stages   164, 15         168, 16         219, 19
+====================================  ==============  ==============  ==============
+
+All figures are in ps. The second trim brought the spread at SS from 64.3
+back to 46.2 ps. It also moved leaves onto drivers that the last sizing
+had sized without them, as design review R32 expected: the worst clock pin
+rose from 48.0 to 56.9 ps at SS, at the clock input of
+``g_port[1].port.g_store[1].store_entry.clock_gate.gate_split_1``, still
+under 60 ps on the estimate; the ECO sizes its driver if it reads over 55 ps
+on the extracted wires.
