@@ -109,12 +109,17 @@ but could not be balanced at both corners and read 80 ps of slew on its
 with one buffered level fewer, trims its leaves once more after the last
 slew sizing, and the ECO sizes clock drivers to 55 ps at SS and FF on the
 extracted wires. The 300 ps insertion target lies below the floor of any
-tree from the west pin under the 60 ps slew limit, about 325 ps at SS
-(implementation section 10.1.1), and stays a listed miss.
+tree from the west pin at the 48 ps slew target that routing needs, about
+325 ps at SS (implementation section 10.1.1), and stays a listed miss, as
+the 30 ps skew target does unless the closure run reaches it (design
+review R31).
 
-The closure run signoff-08 (`make signoff` at 1bfe246) has started and has
-not ended; no figure of this release is in the table above yet. Release
-1.0 stays the layout for hand-off.
+The closure run signoff-08 (`make signoff` at 1bfe246, `runs/signoff-08.rst`)
+has started and has not ended; no figure of this release is in the table
+above yet. Its tree stage reads a mean `clk` insertion of 445.7 ps and a
+latest register of 470.5 ps at SS on the placement estimate, against 460.6
+and 477.4 ps for release 1.0's tree, with 46.2 against 41.5 ps of spread
+(5% clock derate included). Release 1.0 stays the layout for hand-off.
 
 ## Release 1.0
 
