@@ -61,3 +61,24 @@ rose from 48.0 to 56.9 ps at SS, at the clock input of
 ``g_port[1].port.g_store[1].store_entry.clock_gate.gate_split_1``, still
 under 60 ps on the estimate; the ECO sizes its driver if it reads over 55 ps
 on the extracted wires.
+
+3 Repair after the tree
+=======================
+
+``cts`` took 1,223 s. On the placement estimate with propagated clocks it
+left setup at SS 9.3 ps short on a total of 77.9 ps, and hold at +16.4 ps
+at SS and +4.2 ps at FF, with 2,244 hold buffers:
+
+.. code-block:: text
+
+    timing (func, placement parasitics, propagated clocks)
+      worst setup slack, slow              -9.3 ps
+      worst hold slack, slow               16.4 ps
+      worst setup slack, fast             159.6 ps
+      worst hold slack, fast                4.2 ps
+      total negative slack, setup         -77.9 ps
+
+The same stage of run cts-04 (variant E2, release 1.0's tree on
+signoff-02's placement) left -59.0 ps and 2,489 hold buffers. The route
+stage repairs setup again on the global route with a margin of 20 ps
+(section 10.3 of the implementation document).
