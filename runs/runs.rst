@@ -45,6 +45,7 @@ signoff-07  b7fb303  sign-off    +6.4 SO   0.0         +3.0 SO    0         0 DR
 cts-05      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 cts-06      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 cts-07      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
+signoff-08  b7fb303  cts, going  -9.3      -77.9       +4.2 FF    n/a       n/a         116,696        n/a
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -83,6 +84,8 @@ the release run.
 ``cts-07.rst`` (the H-tree with its level-4 buffers made wire junctions)
 judge trees for release 1.1 at the tree stage on release 1.0's placed
 database, without repair, so their rows have no slack.
+``signoff-08.rst`` is the closure run of release 1.1 at 1bfe246, carried
+across sessions; its row gives the last stage that has ended.
 ``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
 the changed RTL, tree, grid and repair stages, and its sign-off) and
 ``eco-03.rst`` (the ECO router's stall traced to its marker list, and the
