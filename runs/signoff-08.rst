@@ -82,3 +82,27 @@ The same stage of run cts-04 (variant E2, release 1.0's tree on
 signoff-02's placement) left -59.0 ps and 2,489 hold buffers. The route
 stage repairs setup again on the global route with a margin of 20 ps
 (section 10.3 of the implementation document).
+
+4 Global route
+==============
+
+Global routing ended with no overflow on any layer, 1,712,172 um of wire
+over 126,515 nets, in 2 min 33 s after pin access. Before repair, setup at
+SS read -96.6 ps and hold -6.7 ps on the global-route parasitics, and
+repair_design left 1,636 endpoints under the route stage's 20 ps setup
+margin, the worst -81.0 ps at ``g_bank[6].bank.modify_write``:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1217851        476841           39.15%             0 /  0 /  0
+    M3             1978800        785270           39.68%             0 /  0 /  0
+    M6             1802008        506927           28.13%             0 /  0 /  0
+    Total          9180617       2475924           26.97%             0 /  0 /  0
+    worst slack max -96.6
+    worst slack min -6.7
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -81.009 |   -74133.2 |   -18385.2 |   1636
+
+Setup repair on these endpoints was still in its first iteration after
+more than 30 minutes when this record was last written, and the stage had
+not ended.
