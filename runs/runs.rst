@@ -45,7 +45,7 @@ signoff-07  b7fb303  sign-off    +6.4 SO   0.0         +3.0 SO    0         0 DR
 cts-05      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 cts-06      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 cts-07      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
-signoff-08  b7fb303  cts, going  -9.3      -77.9       +4.2 FF    n/a       n/a         116,696        n/a
+signoff-08  b7fb303  route       +19.7 GR  n/a         +8.0 GR    0         n/a         116,696        n/a
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32

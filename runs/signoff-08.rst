@@ -21,7 +21,8 @@ stopped in its ``cts`` stage when run cts-07 showed the early branches
 below split tap-tree buffers (``runs/cts-07.rst``); its tree stage wrote
 the same ``tree.odb`` as cts-07.
 
-The run is not finished. This record gives each stage as it ends.
+The run is not finished. This record gives each stage as it ends; the
+stages through ``route`` have ended.
 
 2 Tree stage
 ============
@@ -103,6 +104,19 @@ margin, the worst -81.0 ps at ``g_bank[6].bank.modify_write``:
     worst slack min -6.7
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -81.009 |   -74133.2 |   -18385.2 |   1636
 
-Setup repair on these endpoints was still in its first iteration after
-more than 30 minutes when this record was last written, and the stage had
-not ended.
+Setup repair took every endpoint to its margin in one pass (899 cells
+resized, 727 of them to a faster threshold, 13 buffers), and hold repair
+then put in 4 hold buffers for the 876 endpoints under the 8 ps margin.
+The stage ended after 3,353 s at 6.0 GB with no antenna violation:
+
+.. code-block:: text
+
+        final |       2 |     899 |       13 |      3 |    17 |    +0.0% |   20.070 |   -70539.5 |        0.0 |      0
+        final |       0 |       4 |            0 |    +0.1% |   8.007 |   0.000 | miss_queue.g_descriptor[22].list_register.q[4]$_DFF_P_/SI
+    setup slack, global route 19.7
+    hold slack, global route 8.0
+
+signoff-04, the last run whose record gives it, read +19.4 ps of setup at
+global route. ``droute`` started at 23:23 and was stopped when the session
+ended; it starts again in the next session, with every stage through
+``route`` kept by its stamp.

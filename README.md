@@ -115,8 +115,9 @@ the 30 ps skew target does unless the closure run reaches it (design
 review R31).
 
 The closure run signoff-08 (`make signoff` at 1bfe246, `runs/signoff-08.rst`)
-has started and has not ended; no figure of this release is in the table
-above yet. Its tree stage reads a mean `clk` insertion of 445.7 ps and a
+has ended its `route` stage (setup +19.7 ps and hold +8.0 ps at SS on the
+global route, no overflow) and goes on with detailed routing; no figure of
+this release is in the table above yet. Its tree stage reads a mean `clk` insertion of 445.7 ps and a
 latest register of 470.5 ps at SS on the placement estimate, against 460.6
 and 477.4 ps for release 1.0's tree, with 46.2 against 41.5 ps of spread
 (5% clock derate included). Release 1.0 stays the layout for hand-off.
