@@ -143,10 +143,11 @@ R15   Function 5 has cap 8 and eight allocated  serious   A row write updates th
       their copies of the old cap and rate, so            sent.
       requests keep issuing up to eight
       outstanding after the write response.
-R16   An accepted AXI read waits on the core    serious   The slave answers every access it has   ``+test=resets``        passes
-      side when ``rst_n`` alone is asserted.              already accepted with SLVERR and read
-      The core drops the access, and the AXI              data zero, and keeps its ready outputs
-      master never gets a response.                       low while the core is in reset or
+R16   An accepted AXI read waits on the core    serious   The slave answers every access that     ``+test=resets``        passes
+      side when ``rst_n`` alone is asserted.              the core had not answered when its
+      The core drops the access, and the AXI              reset took effect with SLVERR and read
+      master never gets a response.                       data zero, and keeps its ready outputs
+                                                          low while the core is in reset or
                                                           initializing. Each reset lasts at
                                                           least 8 ``clk`` cycles.
 R17   The miss queue drove ``chosen_ready``     serious   The second driver was removed.          ``make lint`` in CI     fixed

@@ -142,7 +142,10 @@ Code    Name          Meaning
 ======  ============  ==========================================================
 
 Codes 5 to 15 are never returned. A request that hits is answered from the
-cached translation whatever the function's ``enable`` bit.
+cached translation whatever the function's ``enable`` bit. A request that
+waits on a translation request sent before its function was disabled is
+answered from that request's completion, with OK, PERM or ATS_FAULT, and not
+with DISABLED.
 
 3.4 Lookup
 ----------
@@ -239,8 +242,10 @@ Bits       Field      Meaning
 63:48      itag       returned in the invalidation completion
 =========  =========  ==========================================================
 
-One invalidation is handled at a time. ``ats_inv_ready`` is low from the
-acceptance of an invalidation until its completion has been sent.
+One invalidation is handled at a time. ``ats_inv_ready`` is high whenever
+the core is out of reset and initialized and no invalidation is in progress.
+It is low from the acceptance of an invalidation and rises in the clock after
+the transfer of its completion.
 
 4.4 Invalidation completion
 ---------------------------
@@ -251,8 +256,11 @@ when all of the following hold:
 * every set of the range has been swept in every bank,
 * every translation request of the function for a page in the range that was
   outstanding at acceptance has been answered by its completion,
-* every DMA response that was computed from a translation in the range before
-  the sweep ended has left the block.
+* every DMA response computed before the sweep ended has left the block, of
+  any function or page.
+
+A port that holds ``dmaP_rsp_ready`` low therefore delays every invalidation
+completion.
 
 After the completion, no response uses a translation that was in the range at
 acceptance. A request for a page in the range that arrives later misses and
@@ -285,7 +293,10 @@ Address         Name                 Type  Function
 
 An access to any other address, and a write to a read-only register, is
 answered with SLVERR. A read answered with SLVERR returns zero. The counters
-are cleared by ``rst_n``.
+are cleared by ``rst_n``. A CROSS request takes a bank slot but uses no lookup
+result, and is counted in neither ``HIT_COUNT`` nor ``MISS_COUNT``. The
+entries in use of ``STATUS`` leave out entries that only keep an arrived
+translation with no request waiting on them, so the field reads 0 at rest.
 
 5.1 Function configuration
 --------------------------
@@ -308,7 +319,10 @@ while it holds a token and has fewer than ``cap`` requests outstanding. A
 request is outstanding from its transfer on ``ats_req`` until the transfer of
 its completion. A function's token count starts at ``burst`` after
 initialization and after a write of its row, never exceeds ``burst``, and
-gains one token at the end of every ``interval`` clocks while below it. So in
+gains one token for every ``interval`` clocks that it spends below ``burst``.
+A clock in which the count equals ``burst`` adds nothing, so with ``burst`` 1
+and ``interval`` 10 a function that always has a miss waiting sends one request
+every 11 clocks. In
 any window of W clocks a function sends at most ``burst + W / interval + 1``
 requests. A write takes effect for every request sent after its write
 response. With ``cap`` 0 or ``burst`` 0 the function's misses wait until the
@@ -355,8 +369,10 @@ cycles of ``clk_axi``) with both clocks running.
 While ``rst_n`` is low and until initialization ends, every ``_ready`` and
 ``_valid`` output of the DMA and ATS ports is low. After ``rst_n`` rises, the
 core takes 3 clocks to leave reset and then clears all tag rows and writes the
-reset value of every ``FUNC_CFG`` row, which takes 256 clocks. The first DMA
-request can be accepted in the next cycle, and ``STATUS`` bit 0 falls.
+reset value of every ``FUNC_CFG`` row, which takes 256 clocks. Counting the
+first rising edge of ``clk`` after ``rst_n`` rises as clock 1, the first DMA
+request can be accepted at clock 260. ``STATUS`` bit 0 falls when
+initialization ends.
 
 A core reset alone clears every cached translation, the tracker, the parked
 requests, the counters and the governor state. Responses not yet sent are
@@ -364,17 +380,25 @@ lost, and so are ATS requests and invalidations in progress. The host
 interface must reset its ATS request and invalidation state for this block
 together with ``rst_n``, because completions for requests sent before the
 reset would otherwise reach new requests. A completion that arrives for an id
-with no outstanding request is dropped. An AXI access already accepted when
-``rst_n`` is asserted is answered with SLVERR. The AXI slave sees the core
-reset through the core's reset synchronizer, so ``axi_awready``,
-``axi_wready`` and ``axi_arready`` are low from the third rising edge of
-``clk_axi`` after ``rst_n`` falls until initialization ends. A transfer
-accepted before then is also answered with SLVERR.
+with no outstanding request is dropped.
+
+The core reset takes effect 3 ``clk`` cycles after ``rst_n`` falls. An AXI
+access that the core answered before then keeps its response, which is
+presented at most 10 ``clk`` cycles after the fall. Every other access
+accepted before the AXI ready outputs fall is answered with SLVERR. The AXI
+slave sees the core reset through the core's reset synchronizer, so
+``axi_awready``, ``axi_wready`` and ``axi_arready`` fall at the third rising
+edge of ``clk_axi`` after ``rst_n`` falls at the latest. A transfer can still
+be taken at that edge, and is answered with SLVERR. From the fourth edge the
+ready outputs are sampled low until initialization ends. A write whose
+address is accepted before ``rst_n`` falls and whose data is accepted after
+initialization is answered with SLVERR and has no effect.
 
 An AXI reset alone clears the AXI slave and cancels any access that is waiting
 on the core side, so its result is never returned. The slave is reset through
-its own two-flop synchronizer, so every AXI output is low from the second
-rising edge of ``clk_axi`` after ``rst_axi_n`` falls until the reset ends. After it rises the slave takes 2 ``clk_axi`` cycles
+its own two-flop synchronizer, so every AXI output falls just after the
+second rising edge of ``clk_axi`` after ``rst_axi_n`` falls, and is sampled
+low from the third until the reset ends. After it rises the slave takes 2 ``clk_axi`` cycles
 to leave reset, and its ready outputs stay low until the core side is idle.
 The DMA and ATS ports are not disturbed by an AXI reset.
 

@@ -577,6 +577,7 @@ ninth output entry for replays     section 5.2
 row write before its response      section 9, ``update_valid`` in
                                    ``iotlb_governor``
 core reset during an AXI access    answered with SLVERR by ``iotlb_axi_regs``
+                                   unless the core answered it first
 in-order counts                    section 5.3
 invalidation completion            section 8, epoch bits
 status codes and ``DISABLED``      ``iotlb_pkg`` status constants, section 6.3

@@ -295,9 +295,10 @@ miss still parks. The descriptor quota of section 4.4 can also hold a result.
 The macros write whole words and have no write mask, so a fill is a
 read-modify-write over two bank slots, both announced on the slot broadcast.
 The read slot reads the tag and data rows of the set. When the page is already
-present the write is skipped. Otherwise the new way is chosen among the ways
-that the function's class mask allows in that bank, by a per-bank round-robin
-bit, and the write slot writes both rows with the other way unchanged. When the
+present the write is skipped. Otherwise the new way is one of the ways that
+the function's class mask allows in that bank: an empty allowed way first, and
+otherwise the way named by the bank's round-robin bit. The write slot writes
+both rows with the other way unchanged. When the
 class allows no way in the bank, nothing is written and the translation only
 serves the waiting requests.
 
@@ -437,8 +438,8 @@ are specified in the interface specification, section 6. The minimum of 8
 ``clk`` cycles (4 ``clk_axi`` cycles) covers the 2-cycle synchronizer and one
 whole ``clk_axi`` period, the longest time for which a strobe or reply is held
 between the clocks, with one ``clk_axi`` cycle to spare. Every control flop
-clears on the first active edge of its synchronized reset. A core reset alone
-makes the AXI slave answer any access it has already accepted with SLVERR. An
+clears on the first active edge of its synchronized reset. The AXI responses
+around a core reset are given in the interface specification, section 6. An
 AXI reset alone cancels a register access pending on the core side, and the
 slave keeps its ready outputs low until the core side is idle.
 

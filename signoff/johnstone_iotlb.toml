@@ -144,8 +144,9 @@ load_ff = 4
 # Asynchronous reset inputs
 # ----------------------------------------------------------------------------
 # Each reset pin enters the data input of a two-flop synchronizer on its own
-# clock (rtl/iotlb_reset_sync.sv), so assertion and release both reach the
-# logic two clocks later. In shift mode the scan chains pass through the
+# clock (rtl/iotlb_reset_sync.sv). The AXI slave takes its output directly, two
+# clk_axi edges after the pin. Every core unit registers the synchronized reset
+# once more, so rst_n reaches the core three clk edges after the pin. In shift mode the scan chains pass through the
 # synchronizers, so the entries are for mode func alone. With these entries
 # the crossings check passed on the final netlist of signoff-01 (a run of
 # --only crossings in the run's clone).
@@ -154,7 +155,7 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["core_reset_sync.stage1"]
 modes  = ["func"]
-reason = "two-flop synchronizer on clk; rst_n enters its data input, so assertion and release reach the core two clk edges later"
+reason = "two-flop synchronizer on clk; rst_n enters its data input, the synchronizer output changes two clk edges after the pin and each core unit's own reset register one edge later, three clk edges in all"
 
 [[crossing]]
 scheme = "reset"
