@@ -316,6 +316,36 @@ R33   A wire-limited clock net cannot be        serious   None in the ECO: sizin
       75.5 ps FF pin of signoff-07 keeps at               extracted slews decide, and a net
       least 66.5 ps of wire slew with any                 left over 60 ps stays a listed miss.
       driver.
+R34   A miss waits while ``ats_req_ready`` is   serious   A request is sent at its transfer on    ``+test=faults``        passes
+      low. Its request counts as sent from its            ``ats_req``. A committed entry stays
+      commit into the ATS queue, so a stray               in WAIT_ISSUE, queued, until then, the
+      completion for its id is taken as its               ATS queue holds one request of a
+      translation, an invalidation accepted               function at most, the stale mark
+      before the transfer marks it stale,                 leaves out the request transferred
+      ``FUNC_STAT`` counts it, a row write                after acceptance, and a ``FUNC_CFG``
+      answered meanwhile does not bind it, and            write response waits for the
+      after backpressure a function sends more            function's queued request.
+      than its token bound at the port.
+R35   Port 1 stops draining with deferred       serious   Deferred heads are found by round       ``+test=faults``        passes
+      heads parked. The retry pointer steps               robin over the registered deferred
+      past every head while one retry is in               heads, several retries can be in
+      flight, so heads a few descriptors                  flight, and failing retries are
+      behind port 1's are never retried and               spaced four clocks apart.
+      other ports hang until port 1 drains.
+      One retry every six clocks also refills
+      the tracker slowly from a backlog.
+R36   Two functions with burst 0, or a rate of  serious   A function allocates only for           ``+test=faults``        passes
+      one token in 4095 clocks, or two ports              requests that it has tokens for, and
+      that stop draining, hold every tracker              every port keeps ``TRACKER_ENTRIES``
+      entry. A miss of another function on                / 8 entries that the other ports
+      another port is never answered until                cannot take. This replaces the port
+      the rows are written or the ports drain.            rule of R4.
+R37   A posted hit held for order in the        serious   Results pass a held posted result,      ``+test=faults``        passes
+      in-order stage holds every result behind            unless they are posted results of its
+      it, so non-posted hits of other streams             stream, a held result parks once other
+      take up to 56 clocks instead of 7.                  work waits, and a replay waits in a
+                                                          hold until a clock without a direct
+                                                          answer.
 ====  ========================================  ========  ======================================  ======================  =======
 
 R31 to R33 come from a second review of the changed plan (implementation
@@ -324,6 +354,10 @@ found two faults of the documents, which were fixed: the stage counts
 named the tap in one place and not in another, and the arrivals of
 ``scripts/clock_tree_stages.tcl`` carry the 5% clock derate that the
 implementation report leaves out.
+
+R34 to R37 are faults of the RTL against the interface specification,
+found with cases worked cycle by cycle on the bench. Each has a test of its
+own in ``+test=faults`` that failed on the RTL before its fix.
 
 3 Checked and within budget
 ===========================

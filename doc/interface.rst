@@ -162,7 +162,12 @@ translation.
 A hit is answered exactly 7 clocks after the request is accepted when no other
 port requests the same bank and the output is not stalled. Cycle 0 is the
 cycle in which ``dmaP_req_valid`` and ``dmaP_req_ready`` are both high, and
-``dmaP_rsp_valid`` is high in cycle 7. Each port accepts one request a clock
+``dmaP_rsp_valid`` is high in cycle 7. This holds for posted hits of a stream
+with nothing parked too, while the port replays parked responses of other
+streams. A replayed response enters the response queue only in a clock that
+no direct answer uses, unless it has waited 7 clocks because the port
+answered directly in each of them. It then enters behind that clock's answer,
+and direct answers leave one clock late until a clock without one. Each port accepts one request a clock
 while its input queue (4 entries) has room. When ports meet on one bank, a
 rotating priority picks one a clock, so a request waits at most 3 clocks for
 its bank. A fill or sweep slot takes the bank ahead of every port.
@@ -177,7 +182,8 @@ responses may pass and be passed by any other response. There is no order
 between ports.
 
 The response queue of each port holds 8 lookup results and one further entry
-that only parked requests can use. ``dmaP_rsp_ready`` may be held low for any
+that only parked requests can use. Replayed responses wait at the port in a
+two-entry hold until they enter the response queue. ``dmaP_rsp_ready`` may be held low for any
 time. While it is low, the port stops accepting requests once its queues are
 full, and the other ports continue.
 
@@ -199,10 +205,13 @@ Bits       Field      Meaning
 63:48      reserved   zero
 =========  =========  ==========================================================
 
-At most one request with a given id is outstanding at any time. The id is
-less than ``TRACKER_ENTRIES``. Two requests for one {function, page} can be
-outstanding together only when an invalidation has made the older one stale
-(section 4.3).
+A request is outstanding from its transfer on ``ats_req`` until the transfer
+of its completion. At most one request with a given id is outstanding at any
+time. The id is less than ``TRACKER_ENTRIES``. Two requests for one {function,
+page} can be outstanding together only when an invalidation accepted while
+the older one was outstanding has made it stale (section 4.3). A request
+transferred in the clock in which an invalidation is accepted counts as
+outstanding at acceptance.
 
 4.2 Translation completion
 --------------------------
@@ -222,8 +231,9 @@ Bits       Field      Meaning
 =========  =========  ==========================================================
 
 ``ats_cpl_ready`` is high whenever the block is out of reset and initialized.
-A completion whose id has no outstanding request is accepted and dropped,
-and changes no count.
+A completion whose id has no outstanding request, including one transferred
+in the same clock as the request with that id, is accepted and dropped, and
+changes no count.
 
 4.3 Invalidation
 ----------------
@@ -314,19 +324,25 @@ Bits       Field       Reset    Function
 27:16      interval    1        clocks per token; 0 adds no tokens
 =========  ==========  =======  ================================================
 
-Each translation request takes one token, and a function sends a request only
-while it holds a token and has fewer than ``cap`` requests outstanding. A
-request is outstanding from its transfer on ``ats_req`` until the transfer of
-its completion. A function's token count starts at ``burst`` after
+Each translation request takes one token when the block commits it for
+sending, and a function commits a request only while it holds a token and has
+fewer than ``cap`` requests outstanding or committed. The block holds at most
+one committed request of a function that has not been transferred. A request
+is outstanding from its transfer on ``ats_req`` until the transfer of its
+completion. A function's token count starts at ``burst`` after
 initialization and after a write of its row, never exceeds ``burst``, and
 gains one token for every ``interval`` clocks that it spends below ``burst``.
 A clock in which the count equals ``burst`` adds nothing, so with ``burst`` 1
 and ``interval`` 10 a function that always has a miss waiting sends one request
 every 11 clocks. In
 any window of W clocks a function sends at most ``burst + W / interval + 1``
-requests. A write takes effect for every request sent after its write
-response. With ``cap`` 0 or ``burst`` 0 the function's misses wait until the
-row is written again.
+requests on ``ats_req``, also after ``ats_req_ready`` has been low. A write
+takes effect for every request sent after its write response, because the
+response waits until no request of the function committed before the write
+remains to be transferred (section 5.4). The block holds tracker entries of a
+function only for requests that it has tokens for, so a function's rate delays
+only its own misses. With ``cap`` 0 or ``burst`` 0 the function's misses wait,
+without tracker entries, until the row is written again.
 
 5.2 Class masks
 ---------------
@@ -344,8 +360,11 @@ requests and not cached, so later requests for the page miss again.
 =========  ==========  =========================================================
 Bits       Field       Function
 =========  ==========  =========================================================
-5:0        issued      translation requests outstanding
-13:8       waiting     tracker entries waiting to send or waiting for completion
+5:0        issued      translation requests transferred on ``ats_req`` and not
+                       yet completed
+13:8       waiting     tracker entries waiting to send, a committed request
+                       waiting for ``ats_req_ready`` among them, or waiting for
+                       completion
 20:16      tokens      tokens held
 =========  ==========  =========================================================
 
@@ -353,10 +372,13 @@ Bits       Field       Function
 --------------------------
 
 A register access is passed to the core clock domain and answered within a
-bounded time. A ``FUNC_CFG`` access waits for a free cycle of the
-configuration SRAM, which tracker allocation takes first. The write response
+bounded time, except for the ``FUNC_CFG`` write below. A ``FUNC_CFG`` access
+waits for a free cycle of the configuration SRAM, which tracker allocation
+takes first. The write response
 of a ``FUNC_CFG`` or ``CLASS_MASK`` write is sent after the new value is in
-force.
+force. A ``FUNC_CFG`` write response also waits until no request of the
+function that was committed before the write waits on ``ats_req``, so it is
+not sent while such a request is presented and ``ats_req_ready`` stays low.
 
 6 Resets and initialization
 ===========================

@@ -172,12 +172,15 @@ lookup issue                   allowed while ``slots_used`` is below 8 and
                                fewer than 6 lookups are unresolved
 credit grant                   allowed while ``slots_used`` plus an issue in the
                                same clock is at most 8, the miss queue asks for
-                               credit and fewer than 2 credits are out; since
+                               credit and fewer than 2 credits are out or held;
+                               while a lookup may issue, only with no credit
+                               out or held and fewer than 7 slots used; since
                                ``issue_ok`` implies fewer than 8 slots, this is
                                decided without the issue of the same clock
 parked lookup                  gives its slot back
 direct answer                  moves its slot from in flight to occupied
-replay arrival                 moves a credit to occupied
+replay arrival                 moves a credit to the hold
+replay move                    moves a held replay to occupied
 response transfer              frees an occupied slot
 credit return                  frees the slot held by an unused credit
 =============================  =================================================
@@ -193,16 +196,30 @@ The miss queue asks for credit (``credit_want``) only while it has a ready
 list head for the port, and gives unused credits back when it has none, so
 credits hold no output slot in normal hit traffic. The port registers
 ``credit_want``, ``credit_return`` and the replay on arrival. A returned credit
-therefore frees its slot one clock later, and a replay reaches the output FIFO
-and the parked counts one clock later, which only delays the port.
+therefore frees its slot one clock later, and a replay reaches the hold one
+clock later, which only delays the port. The hold has two entries, one per
+credit, with the stream decoded on arrival. A held replay moves into the
+output FIFO in a clock without a direct answer, or behind the direct answer
+once it has waited 7 clocks (``hold_age``), so with ``dmaP_rsp_ready`` high a
+direct answer finds the FIFO empty but for the entry presented. ``slots_used``
+and ``pending_count`` count a pop one clock late through ``popped``, so the
+pop decided from the other ports' heads reaches none of their registers.
+``head_request``, a flop of its own, drives the port's bank request, and the
+head register sits behind a clock gate enabled by ``load_head``.
 
 5.3 In-order stage
 ------------------
 
-The in-order stage takes the oldest result queue entry once its bank result
-has arrived. For every stream it keeps ``parked_posted`` (posted requests
-parked and not yet replayed) and ``parked_miss`` (posted misses parked and not
-yet replayed). The stage acts on the entry as follows.
+The in-order stage resolves result queue entries out of order. For every
+stream it keeps ``parked_posted`` (posted requests parked and not yet
+replayed) and ``parked_miss`` (posted misses parked and not yet replayed).
+Each entry records at load the entries issued before it and, if posted, the
+posted entries of its stream among them (``posted_ahead``). A posted entry
+resolves only after those, and every other entry may pass. An arriving bank
+result with no older posted entry of its stream is always the next
+candidate, otherwise the oldest ready entry that is not waiting on its
+stream and not seen held (``held_seen``) is taken. The stage acts on the
+candidate as follows.
 
 =========================  ========================================  ==========
 Entry                      Condition                                 Action
@@ -211,22 +228,31 @@ miss                       any                                       park
 posted hit or fault        ``parked_miss`` of its stream is nonzero  park with
                                                                      its
                                                                      response
-posted hit or fault        ``parked_miss`` is zero and               hold
-                           ``parked_posted`` is nonzero
+posted hit or fault        ``parked_miss`` is zero,                  hold
+                           ``parked_posted`` is nonzero and only
+                           posted requests of its stream wait
+posted hit or fault        ``parked_miss`` is zero,                  park with
+                           ``parked_posted`` is nonzero and another  its
+                           request waits                             response
 posted hit or fault        both counts are zero                      answer
 non-posted hit or fault    any                                       answer
 =========================  ========================================  ==========
 
 A park also needs a free park buffer slot and a port quota below 32
 descriptors (``quota_count``), and the entry is held until both are available.
-Held entries block the entries behind them in the result queue. The entry at
-the order pointer and its bank result are kept in registers of their own,
-loaded one clock ahead from the next state of the result queue, and the
-nonzero state of every count is a flop, so the decision starts from registers.
-Counts are
-raised when the park leaves the in-order stage and lowered when the replay
-reaches the output FIFO, so a direct posted answer always enters the FIFO
-after every replay of its stream.
+A held candidate is marked and passed over until a count of its stream
+returns to zero, and held candidates are looked at again after every issue,
+so a hold turns into a park when other work arrives. The candidate's slot,
+its stream, posted, crosses_page, hit and allowed bits, and ``current_match``
+(the entries of its stream, from the pair marks ``same_stream`` written at
+load) are registers loaded one clock ahead. The rest of the entry and its bank
+result are read through the slot. Every entry keeps the nonzero flags of its
+stream's counts, which change in the clock of the park or the move. The
+counts take the change one clock later from one-hot registers, and a read in
+between adds the pending change. Counts are raised when the park leaves the
+in-order stage and lowered when the replay moves from the hold into the
+output FIFO, so a direct posted answer always enters the FIFO after every
+replay of its stream.
 
 5.4 Park buffer
 ---------------
@@ -254,7 +280,8 @@ retry a clock. The stages are listed below.
 Stage  Unit                   Action
 =====  =====================  ==================================================
 M0     miss_queue             take one registered park slot (round robin over
-                              ports) or the descriptor read for a retry
+                              ports) or the high half of a descriptor read for
+                              a retry
 M1     tracker, governor      merge compare of {function, vpn} against every
                               entry, waiting and port counts, allocation
                               candidate, configuration row read
@@ -285,7 +312,7 @@ class, enable), the translation and the number of waiting descriptors
 State          Leaves on                                    Next state
 =============  ===========================================  ====================
 FREE           allocation                                   WAIT_ISSUE
-WAIT_ISSUE     ATS request committed                        WAIT_CPL
+WAIT_ISSUE     ATS request transferred on ``ats_req``       WAIT_CPL
 WAIT_ISSUE     enable copy clear                            DONE (disabled)
 WAIT_CPL       completion                                   DONE
 WAIT_CPL       completion while marked stale                WAIT_ISSUE, or FREE
@@ -306,14 +333,28 @@ completion arrives. A WAIT_ISSUE entry has sent nothing and is not marked.
 6.3 Allocation
 --------------
 
-A miss allocates when it finds no entry to merge onto and the three conditions
+A miss allocates when it finds no entry to merge onto and the four conditions
 below hold in M2.
 
 * A FREE or retained entry is available.
 * The function has fewer entries in WAIT_ISSUE or WAIT_CPL than the ``cap`` of
   its configuration row.
-* The port owns fewer than ``TRACKER_ENTRIES / 2`` entries in use.
+* The function has fewer WAIT_ISSUE entries that are not queued than the
+  row's ``burst`` while its ``bucket_full`` is set, and fewer than its
+  ``token_floor`` otherwise.
+* The port owns fewer than ``TRACKER_ENTRIES / 8`` entries in use, or fewer
+  than ``TRACKER_ENTRIES / 2`` while the sum over the ports of the larger of
+  their entries in use and ``TRACKER_ENTRIES / 8`` is below
+  ``TRACKER_ENTRIES``.
 
+The waiting and unqueued counts are popcounts formed in M1 and registered, and
+the allocation of the previous clock is added in M2. ``bucket_full`` and
+``token_floor`` are read from the governor in M1 by function number and
+registered, so they meet the SRAM row in one compare. The per-port counts are
+popcounts of ``in_use`` and ``owner``, registered every clock and reduced in
+the next clock to registered flags for 0, 1 and 2 added entries, which M2
+selects with the allocations of the last two clocks. A refusal for want of a
+token while ``token_floor`` is below 3 raises ``token_refused`` (section 6.4).
 Otherwise the miss is deferred. A miss of a stream that already has a
 deferred descriptor is deferred without trying, and a miss of a function whose
 ``enable`` bit is clear is answered ``DISABLED`` without an entry.
@@ -327,14 +368,24 @@ one.
 6.4 ATS request issue and tokens
 --------------------------------
 
-Issue is a four-stage pipeline. I0 picks a WAIT_ISSUE entry by round robin,
-I1 matches the function against the WAIT_CPL entries and reads the token
-bucket, I2 counts the matches, takes the bucket's debt, compares the count
-with the cap copy and the debt with its limit and forms the value that the
-bucket will take, and I3
-commits the request into a two-entry queue that drives ``ats_req``. A check
-that follows an issue of the same function within two clocks is repeated,
-because it saw the count and the bucket from before that issue.
+Issue is a four-stage pipeline. I0 picks by round robin a WAIT_ISSUE entry
+that is not queued, I1 matches the function against the entries in WAIT_CPL
+or queued and reads the token bucket, I2 counts the matches, takes the
+bucket's debt, compares the count with the cap copy and the debt with its
+limit and forms the value that the bucket will take, and I3 commits the
+request into a two-entry queue that drives ``ats_req``, provided that the
+queue holds no request of the function. A check that follows an issue of the
+same function within two clocks is repeated, because it saw the count and the
+bucket from before that issue.
+
+A committed entry stays in WAIT_ISSUE with ``queued`` set and enters WAIT_CPL
+in the clock of its transfer. The stale mark is applied two clocks after the
+invalidation's acceptance and leaves out the entry transferred in the clock
+after the acceptance (``sent_previous``), which was not outstanding then. A
+completion taken in the clock of its request's transfer is dropped. A row
+write's response waits for the hold that covers the checks in the pipeline,
+for the bucket reset and for ``row_queued``, a registered compare of the two
+queue slots with the written function.
 
 The governor keeps one bucket per function in flip-flops. For a function with
 a nonzero interval the bucket holds the time at which it will be full again.
@@ -349,8 +400,30 @@ a clock: an issue first, then the reset that follows a row write, then the
 sweep. The sweep reads a bucket and decides in one clock and writes it in the
 next, and reads it again when that clock has an issue or a reset. The governor
 keeps the time one clock ahead and one clock behind in registers of their own,
-so no debt needs two adders in series. ``FUNC_STAT`` reads the bucket through
-the sweep's multiplexer and computes the token count by repeated subtraction.
+so no debt needs two adders in series. The limit is kept as two partial
+products, over bits 2:0 and 4:3 of burst - 1, because the whole product does
+not fit in one clock, and I2 adds both products and the time and subtracts
+the bucket in one 18-bit sum whose top bit shows a debt above the limit. The
+writer of a clock without an issue is chosen from flops, and the issue strobe
+selects last. ``FUNC_STAT`` reads the bucket through the sweep's multiplexer,
+loads the debt with its sign in a flag of its own, and computes the token
+count by repeated subtraction.
+
+For allocation the governor keeps ``bucket_full`` and a five-bit
+``token_floor`` for every function. ``bucket_full`` is set at reset, by a row
+write's bucket reset and by the sweep when it pulls a bucket up to now. An
+issue clears it and sets the floor to burst - 1 from a full bucket, or lowers
+the floor by one. A clock later the floor is raised to the tokens that the new
+bucket shows, up to 3, by comparing the debt (or the used count) with the
+limit less 0, 1 and 2 intervals in the same one-sum form, and each function
+compares the result with its own floor. A row write clears both from its SRAM
+write until its bucket reset. After ``token_refused`` the governor keeps that
+miss's row, forms its limit on the row write's multiplier, reads the bucket
+through the sweep's multiplexer and raises the floor in the same way, unless
+the row is written meanwhile. The refresh read, the multiplier's select and
+the match of a commit with the written function are registered a clock
+ahead, so the sweep multiplexer and the floor stage start from flops.
+Neither bound ever exceeds the bucket.
 
 6.5 Completion intake
 ---------------------
@@ -367,7 +440,8 @@ kept as counters, so no count can wrap. A good completion sets the entry's
 
 A descriptor holds the request fields in two register files of 64 bits (tag,
 offset, stream, port, posted, miss, status in the low half, and {function,
-vpn} or the carried ppn in the high half). Its kind, tracker entry, list,
+vpn} or the carried ppn in the high half). The high half also holds the list
+number {port, stream} in bits 48 to 42, so a retry reads the high half alone. Its kind, tracker entry, list,
 epoch, next pointer and head and tail flags are flip-flops. The kinds are
 listed below.
 
@@ -392,22 +466,41 @@ The replay engine chooses one ready list head a clock by round robin among
 the heads whose port has a replay credit that no other choice holds, and
 reads it (R0) in the next clock. The choice works on readiness registered one
 clock earlier (``ready_seen``) and is held as a one-hot vector
-(``chosen_onehot``), so no index is decoded on the way. A choice holds one
-credit of its port, which the replay spends. An entry leaves DONE only by a
+(``chosen_onehot``), so no index is decoded on the way. Each group of
+descriptors registers only its one-hot pick, and the pick's index and list
+port are formed from it beside the group arbiter. A picked descriptor stays
+in use until it is chosen, and the pick is replaced in the clock in which it
+is chosen, so its list cannot change while it is the pick. A choice holds one
+credit of its port, which the replay spends. Whether a port has a credit
+that no choice holds is a register (``credit_free``), loaded with the same
+compare on the next credit count and the next choice, so the pick arbiters
+start from flops. An entry leaves DONE only by a
 stale mark, so a choice is dropped, and its credit is free again, while
 ``mark_valid`` is high and in the clock after it. The read frees the
 descriptor and promotes its successor to head. In R1 the waiter is released
 from its tracker entry and the response is composed from the descriptor and
 the entry, which no mark can have changed since R0. The response reaches the
-port one clock later and its output FIFO one clock after that.
+port one clock later and its hold one clock after that (section 5.2). In M3
+the tracker's kind and entry are registered every clock, and a response
+descriptor takes the RESPONSE kind after the register.
 
-A deferred head retries by reading its descriptor into M1 in place of a park.
-A pointer steps over the descriptors and registers whether the one under it
-is a deferred head (``retry_candidate``), and no candidate is taken while a
-retry is in flight. One retry is in flight at a time, from its read until its
-M3 write, and replays and retries take turns on the register file read port
-when both wait. A retry that succeeds turns the
-descriptor into a WAITER or DISABLED descriptor in place.
+A deferred head retries by reading the high half of its descriptor into M0
+in place of a park. The search works on the deferred heads registered one
+clock earlier (``deferred_seen``), leaves out every head whose retry is in
+flight (``retry_busy``, from its read until its M3 write), and takes the
+lowest head above the registered candidate (``retry_mask``) with one 128-bit
+priority encoder. A search that finds nothing above opens the mask, so the
+next one starts from descriptor 0. The candidate is held in
+``retry_candidate`` and ``retry_index``. Retries can follow each other every
+clock, and several can be in flight together. A replay reads the low half,
+and the high half only for a RESPONSE descriptor, so a retry and a WAITER or
+DISABLED replay share a clock, and a retry and a RESPONSE replay take turns. A
+park that a retry kept out of M0 holds retries off for the next clock, so
+parks and retries share M0 evenly. While the last retry to reach M3 stayed
+deferred (``retry_failing``), retries are spaced four clocks apart, which
+leaves M1 clocks for the governor's AXI accesses to the configuration SRAM. A
+retry that succeeds turns the descriptor into a WAITER or DISABLED descriptor
+in place.
 
 7 Read-modify-write slots
 =========================
@@ -603,9 +696,15 @@ iotlb_bank          one winner at most, no page in both ways, no slot during
                     initialization
 iotlb_tracker       no ATS queue overflow, no waiter count wrap, releases only
                     from DONE entries, allocation only of free or retained
-                    entries, no allocation in the clock of a row update
+                    entries, no allocation in the clock of a row update, only
+                    queued WAIT_ISSUE entries transferred, never two requests
+                    of one function in the ATS queue
+iotlb_governor      a bucket marked full lies in the past or has no token used
+johnstone_iotlb     ``mark_valid`` exactly two clocks after an invalidation's
+                    acceptance
 iotlb_miss_queue    a free descriptor for every park, replays only of used
-                    descriptors, no credit overflow, one retry at a time
+                    descriptors, no credit overflow, no retry of a head whose
+                    retry is in flight or that is not deferred
 ==================  ============================================================
 
 14 Limits of the present RTL
@@ -623,6 +722,24 @@ The points below are known and deliberate.
   within two clocks behind an issue of the same function is repeated.
 * A miss directly behind a deferred retry of its stream, while that retry is
   in M2 or M3, is deferred even if the retry succeeds.
+* An entry that requests again after a stale mark, and an entry whose tokens a
+  row write takes away, waits for its function's tokens in its entry and
+  counts against its port. Other ports keep their reserve.
+* The port rule counts an entry against the port that allocated it. Waiters
+  merged onto it from a port that stops draining keep it in use, and a merge
+  onto a retained entry puts it in use without the port rule.
+* The token floor is a lower bound, so a miss can be deferred while a token is
+  free. It allocates on a later retry, once an issue or a refused allocation
+  has raised the floor.
+* A replay that has waited 7 clocks in a port's hold enters the output FIFO
+  behind that clock's direct answer, so after 7 or more direct answers in a
+  row with a replay waiting, the next direct answers leave one clock late
+  until a clock without one. The bench does not check latency in that case.
+* A ``FUNC_CFG`` write response waits for the function's committed request to
+  transfer, so a host that holds ``ats_req_ready`` low also holds that write.
+* Retries that keep failing are spaced four clocks apart. Parks and retries
+  together can still fill every M1 clock under heavy load, which delays AXI
+  accesses to the configuration SRAM.
 * A miss of a function whose ``enable`` bit is clear is answered ``DISABLED``
   even when an entry for its page exists, and entries of such a function that
   have not yet sent their request answer ``DISABLED``.

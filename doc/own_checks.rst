@@ -362,7 +362,7 @@ The following is not checked, or only in part.
   timed by the sign-off command.
 
 10 Results on the final netlist of signoff-01
-============================================
+=============================================
 
 ``make signoff`` ran the checks on the final netlist and database of run
 signoff-01 (``runs/signoff-01.rst`` section 6). The scan flush passed on all

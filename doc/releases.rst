@@ -6,24 +6,23 @@
 johnstone_iotlb releases
 =========================
 
-1 Release 1.1, in progress
-==========================
+1 Release 1.1, deferred
+=======================
 
-Release 1.1 changes the clock tree of release 1.0 and is closed by one
-``make signoff`` at one commit. The tree keeps the trunk and the H-tree,
-with the level-4 buffers of the H-tree made wire junctions, so the path
-from the pin through every tap has eight BUFx16f stages, the tap included,
-instead of nine. The leaves are trimmed
-once more after the last slew sizing, and the ECO stage sizes every clock
-driver whose loads read over 55 ps at SS or FF on the extracted wires
-(implementation section 10.1.4). Three trees were judged at the tree stage
-first (runs cts-05, cts-06 and cts-07).
+Release 1.1 was to change the clock tree of release 1.0. The tree keeps the
+trunk and the H-tree, with the level-4 buffers of the H-tree made wire
+junctions, so the path from the pin through every tap has eight BUFx16f
+stages, the tap included, instead of nine. The leaves are trimmed once more
+after the last slew sizing, and the ECO stage sizes every clock driver whose
+loads read over 55 ps at SS or FF on the extracted wires (implementation
+section 10.1.4). Three trees were judged at the tree stage first (runs
+cts-05, cts-06 and cts-07), and the flow on main builds this tree.
 
-The closure run signoff-08 started at 1bfe246 with ``make signoff`` in the
-build machine's build folder and has not ended. Its verdict, the
-before-and-after table against signoff-07 and the figures of this release
-will follow in its record. Until then release 1.0 (section 2) is the
-layout for hand-off, and its commit 73991e7 rebuilds it.
+The closure run signoff-08 at 1bfe246 was stopped in detailed routing when
+the release was deferred behind the mends of design review R34 to R37,
+which change the RTL. The next layout is of the mended RTL with this tree.
+Release 1.0 (section 2) stays the layout for hand-off, and its commit
+73991e7 rebuilds it. It has the four faults of R34 to R37.
 
 2 Release 1.0
 =============

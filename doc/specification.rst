@@ -183,8 +183,9 @@ State         Meaning                               Next state
 ============  ====================================  ============================
 FREE          not in use                            WAIT_ISSUE on allocation
 WAIT_ISSUE    allocated, waiting for the cap and    WAIT_CPL when its ATS
-              a token                               request is sent
-WAIT_CPL      ATS request sent, completion          DONE when the completion
+              a token, or committed and waiting     request is transferred on
+              in the request queue                  ``ats_req``
+WAIT_CPL      ATS request transferred, completion   DONE when the completion
               awaited                               arrives
 DONE          translation arrived, waiters ready    RETAINED when the last
               for replay                            waiter has been replayed
@@ -209,8 +210,9 @@ A completion for an entry in WAIT_CPL lowers the function's issued count,
 starts the fill of section 4.7 and makes every waiter ready. An error
 completion makes the waiters ready with status ATS_FAULT, fills nothing, and
 frees the entry once its last waiter has been replayed. Such an entry is never
-retained. A completion whose entry is not in WAIT_CPL is accepted and dropped
-and changes no count.
+retained. A completion whose entry is not in WAIT_CPL, or that is transferred
+in the clock of its request's transfer, is accepted and dropped and changes no
+count.
 
 4.3 Miss queue and replay
 -------------------------
@@ -235,24 +237,42 @@ deferred as well, because a waiter stuck behind a deferred miss would otherwise
 hold its entry while the deferred miss waits for one. A deferred descriptor
 retries its merge or allocation when it reaches the head of its list.
 
+Deferred list heads are retried in turn, by round robin over the descriptors,
+so every deferred head is retried at least once in every 650 clocks whatever
+the other heads and ports do. Retries can follow each other every clock, and a
+park and a retry share the miss engine evenly when both wait. While retries
+fail they are spaced four clocks apart, which leaves clocks for register
+accesses to the configuration SRAM.
+
 4.4 Caps and quotas
 -------------------
 
-A new entry is allocated only when both conditions below hold:
+A new entry is allocated only when all conditions below hold:
 
-* the function has fewer entries in WAIT_ISSUE or WAIT_CPL than its cap, and
-* the port holds fewer than ``TRACKER_ENTRIES`` / 2 allocated entries.
+* the function has fewer entries in WAIT_ISSUE or WAIT_CPL than its cap,
+* the function holds a token for each of its entries in WAIT_ISSUE that has
+  not committed its request, the new one included, and
+* the port holds fewer than ``TRACKER_ENTRIES`` / 8 entries in use, or it
+  holds fewer than ``TRACKER_ENTRIES`` / 2 and the sum over the four ports of
+  the larger of their entries in use and ``TRACKER_ENTRIES`` / 8 is below
+  ``TRACKER_ENTRIES``.
 
-A RETAINED entry counts toward neither limit. An entry in WAIT_ISSUE sends its
-ATS request when its function has fewer requests issued than its cap and holds
-a token, and the request takes one token. The issued count falls when the
-completion arrives, and no count wraps.
+A RETAINED entry counts toward none of these limits. The token condition is
+judged on a lower bound of the tokens, so a miss can be deferred while a token
+is free, and it allocates when it retries. An entry in WAIT_ISSUE commits its
+ATS request to the request queue when its function has fewer requests
+transferred or committed than its cap, holds a token and has no request in
+the queue, and the request takes its token at the commit. The issued count
+rises when the request is transferred and falls when the completion arrives,
+and no count wraps.
 
 Each port may hold at most 32 of the 128 descriptors. At that quota the port's
 in-order stage holds any result that needs a descriptor. The quotas of the
-four ports add up to the size of the miss queue, and no port can hold more
-than half of the tracker, so one port that stops draining its responses cannot
-starve the others.
+four ports add up to the size of the miss queue. Every port keeps
+``TRACKER_ENTRIES`` / 8 tracker entries that the other ports cannot take, and
+a function holds entries only for requests that it has tokens for. A port that
+stops draining its responses, or a function that is paused or slow, therefore
+cannot starve the other ports.
 
 4.5 Governor
 ------------
@@ -268,8 +288,11 @@ The SRAM port serves tracker allocation in every clock that needs it, and the
 row read in that clock is copied into the new entry. AXI accesses use the
 other clocks. A row write updates the cap, burst, interval and class copies in
 every tracker entry of that function and refills its tokens to burst, all
-before the AXI write response is sent. Entries that were already waiting then
-obey the new cap and rate.
+before the AXI write response is sent. The write response also waits until the
+request queue holds no request of the function. Entries that were already
+waiting then obey the new cap and rate. For allocation the governor also keeps
+per function a flag for a full bucket and a lower bound of the tokens, which
+the tracker reads with the row.
 
 4.6 In-order stage and park rules
 ---------------------------------
@@ -284,10 +307,18 @@ specification, section 3.6). The in-order stage keeps two counts for every
 A posted result that is a hit or a CROSS or PERM fault is parked behind the
 stream's posted misses while the second count is nonzero, and it carries its
 response. When the second count is zero but the first is not, the result is
-held in the in-order stage until the first count reaches zero, so the list
-drains and the stream returns to the direct path. A posted miss always parks.
-Non-posted results are never held or parked for order, although a non-posted
-miss still parks. The descriptor quota of section 4.4 can also hold a result.
+held in the in-order stage while only posted requests of its stream wait at
+the port, so the list drains and the stream returns to the direct path. As
+soon as a request of another stream, or a non-posted request, waits at the
+port, the held result parks instead. A posted miss always parks. Both counts
+rise when a result parks and fall when its replay enters the port's response
+queue, so a posted result is answered directly only when every earlier
+response of its stream is already in that queue.
+
+Results behind a held posted result pass it, unless they are posted results
+of its stream. Non-posted results are never held or parked for order,
+although a non-posted miss still parks. The descriptor quota of section 4.4
+can also hold a result.
 
 4.7 Fill
 --------
@@ -312,8 +343,11 @@ before a sweep could otherwise write an invalidated translation back.
 An invalidation names a function and an aligned range of ``2^size`` pages. One
 invalidation is handled at a time. On acceptance, the fill in progress
 completes, and every allocated tracker entry of the function whose page lies in
-the range is marked stale, whether it is in WAIT_CPL, DONE or RETAINED. An
-entry in WAIT_ISSUE has sent nothing and is not marked.
+the range and whose request was outstanding at acceptance is marked stale,
+whether it is in WAIT_CPL, DONE or RETAINED. A request transferred in the
+clock of acceptance counts as outstanding then. An entry in WAIT_ISSUE,
+including one whose request waits in the request queue, has sent nothing and
+is not marked.
 
 The banks then sweep the sets in range. A way matches when it is valid, of the
 function, and its page agrees with the range above bit ``size``. For a size of
