@@ -351,9 +351,13 @@ The waiting and unqueued counts are popcounts formed in M1 and registered, and
 the allocation of the previous clock is added in M2. ``bucket_full`` and
 ``token_floor`` are read from the governor in M1 by function number and
 registered, so they meet the SRAM row in one compare. The per-port counts are
-popcounts of ``in_use`` and ``owner``, registered every clock and reduced in
-the next clock to registered flags for 0, 1 and 2 added entries, which M2
-selects with the allocations of the last two clocks. A refusal for want of a
+popcounts of ``in_use`` and ``owner``, registered every clock. M1 selects
+them by the miss's port, adds the allocation of two clocks before, and
+registers the port rule's verdict with and without the allocation of the
+clock just before, which M2 picks by ``previous_alloc``. Whether an entry
+can take a merge is a flag of its own (``joinable``), written wherever its
+state, stale, error or disabled bits change, and the allocation of the last
+clock is kept as a one-hot mask, so the M2 decision starts from flops. A refusal for want of a
 token while ``token_floor`` is below 3 raises ``token_refused`` (section 6.4).
 Otherwise the miss is deferred. A miss of a stream that already has a
 deferred descriptor is deferred without trying, and a miss of a function whose
@@ -369,7 +373,8 @@ one.
 --------------------------------
 
 Issue is a four-stage pipeline. I0 picks by round robin a WAIT_ISSUE entry
-that is not queued, I1 matches the function against the entries in WAIT_CPL
+that is not queued, with the function and row copy muxed by the upper and
+the lower grant of the arbiter in parallel, I1 matches the function against the entries in WAIT_CPL
 or queued and reads the token bucket, I2 counts the matches, takes the
 bucket's debt, compares the count with the cap copy and the debt with its
 limit and forms the value that the bucket will take, and I3 commits the

@@ -46,6 +46,9 @@ cts-05      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a 
 cts-06      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 cts-07      c2f3c24  clock tree  n/a       n/a         n/a        n/a       n/a         116,696        n/a
 signoff-08  b7fb303  route       +19.7 GR  n/a         +8.0 GR    0         n/a         116,696        n/a
+place-07    7466f4c  placement   -88.6     -45,193     +11.9      n/a       n/a         122,604        52.7%
+place-08    e43ff4c  placement   -81.6     -141,049    +12.1      n/a       n/a         122,308        52.7%
+place-09    f7d1b40  placement   -60.7     -163.4      +11.7      n/a       n/a         123,371        52.9%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -84,8 +87,12 @@ the release run.
 ``cts-07.rst`` (the H-tree with its level-4 buffers made wire junctions)
 judge trees for release 1.1 at the tree stage on release 1.0's placed
 database, without repair, so their rows have no slack.
-``signoff-08.rst`` is the closure run of release 1.1 at 1bfe246, carried
-across sessions; its row gives the last stage that has ended.
+``signoff-08.rst`` is the closure run of release 1.1 at 1bfe246, stopped
+in detailed routing when that release was deferred; its row gives the last
+stage that ended.
+``place-07.rst`` places the RTL that mends faults R34 to R37 (place-07 and
+place-08) and finds where it misses timing, and ``place-09.rst`` places it
+after the paths were cut in the RTL.
 ``signoff-03.rst`` (the run of ``make signoff`` from an empty build with
 the changed RTL, tree, grid and repair stages, and its sign-off) and
 ``eco-03.rst`` (the ECO router's stall traced to its marker list, and the

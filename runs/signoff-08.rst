@@ -118,5 +118,13 @@ The stage ended after 3,353 s at 6.0 GB with no antenna violation:
 
 signoff-04, the last run whose record gives it, read +19.4 ps of setup at
 global route. ``droute`` started at 23:23 and was stopped when the session
-ended; it starts again in the next session, with every stage through
-``route`` kept by its stamp.
+ended.
+
+5 End of the run
+================
+
+The run did not go on. Release 1.1's clock tree was deferred behind the
+four RTL faults of specification section 4 found later (design review R34
+to R37), and the mended RTL changes the netlist that this run placed, so
+none of its databases can be reused. The run has no figure after the
+route stage, and release 1.0 (signoff-07) remains the signed-off layout.
