@@ -37,6 +37,10 @@ module iotlb_tb;
   // fetches again may overlap a new entry of the same page.
   localparam int STALE_WINDOW = 4096;
 
+  // FUNC_STAT is read from live counters a few clocks behind the port, so a
+  // count that has just fallen may still be read for this long
+  localparam int ISSUED_LAG   = 4;
+
   localparam logic [3:0] ST_OK       = 4'd0;
   localparam logic [3:0] ST_CROSS    = 4'd1;
   localparam logic [3:0] ST_PERM     = 4'd2;
@@ -215,17 +219,21 @@ module iotlb_tb;
   string test_name = "directed";
   bit    verbose = 1'b0;
 
-  bit finished = 1'b0;
+  bit    finished = 1'b0;
+  string faults_failed [$];
 
   // $finish ends the run at the end of the time step, so later calls in the
   // same step must not print a second verdict
   task automatic finish_run();
+    string names;
     if (finished) return;
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL");
+      names = "";
+      foreach (faults_failed[i]) names = {names, i == 0 ? " fault " : ", fault ", faults_failed[i]};
+      $display("BENCH FAIL%s", names);
       $error("%0d check(s) failed in +test=%s", errors, test_name);
     end
     $finish;
@@ -234,6 +242,16 @@ module iotlb_tb;
   function automatic void fail(input string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Checks of the rules named in issue 33 carry the fault's number
+  function automatic void fail_fault(input string fault, input string message);
+    bit known = 1'b0;
+    foreach (faults_failed[i]) begin
+      if (faults_failed[i] == fault) known = 1'b1;
+    end
+    if (!known) faults_failed.push_back(fault);
+    fail({"fault ", fault, ": ", message});
   endfunction
 
   // A hang inside a case abandons that case only
@@ -346,9 +364,12 @@ module iotlb_tb;
     return count;
   endfunction
 
-  function automatic bit recently_invalidated(input int func, input logic [35:0] vpn);
+  // Only an invalidation accepted after a request of the page had been
+  // transferred can leave a stale request beside a new one
+  function automatic bit stale_overlap_allowed(input int func, input logic [35:0] vpn,
+                                               input longint first_sent);
     foreach (inv_records[i]) begin
-      if (in_range(inv_records[i], func, vpn)
+      if (in_range(inv_records[i], func, vpn) && inv_records[i].accepted >= first_sent
           && (!inv_records[i].done || cycle - inv_records[i].accepted < STALE_WINDOW)) begin
         return 1'b1;
       end
@@ -369,6 +390,12 @@ module iotlb_tb;
   longint      disable_since [FUNCTIONS];
   longint      disable_last [FUNCTIONS];
   longint      token_history [FUNCTIONS][$];
+
+  // Highest count of requests outstanding since the current register read
+  // began, so FUNC_STAT.issued can be bounded by transfers seen at the port
+  int          issued_peak [FUNCTIONS];
+  int          issued_before_drop [FUNCTIONS];
+  longint      issued_drop_at [FUNCTIONS];
 
   function automatic int cfg_cap(input logic [31:0] word);
     return int'(word[10:5]);
@@ -440,6 +467,22 @@ module iotlb_tb;
     end
   endfunction
 
+  function automatic void note_issued_drop(input int func);
+    if (cycle - issued_drop_at[func] > ISSUED_LAG) issued_before_drop[func] = ats_issued[func];
+    else if (ats_issued[func] > issued_before_drop[func]) issued_before_drop[func] = ats_issued[func];
+    issued_drop_at[func] = cycle;
+  endfunction
+
+  function automatic void issued_window_start();
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      issued_peak[f] = ats_issued[f];
+      if (issued_drop_at[f] >= 0 && cycle - issued_drop_at[f] <= ISSUED_LAG
+          && issued_before_drop[f] > issued_peak[f]) begin
+        issued_peak[f] = issued_before_drop[f];
+      end
+    end
+  endfunction
+
   function automatic bit disabled_possible(input int func, input longint accepted);
     return disable_since[func] >= 0 || disable_last[func] >= accepted;
   endfunction
@@ -482,6 +525,8 @@ module iotlb_tb;
   longint    first_ready [PORTS];
   longint    first_accept [PORTS];
   longint    last_progress = 0;
+  bit        record_latency = 1'b0;
+  longint    latency_of [int];
 
   function automatic logic [95:0] make_request(input int func, input int stream,
                                                input logic [47:0] iova, input logic [15:0] length,
@@ -573,6 +618,7 @@ module iotlb_tb;
     pending.delete(key);
     pending_count[port]--;
     last_latency[port] = entry.first_valid - entry.accepted;
+    if (record_latency) latency_of[key] = entry.first_valid - entry.accepted;
 
     if (data[79:72] != 8'd0) begin
       fail($sformatf("port %0d tag %04x: reserved bits %02x", port, tag, data[79:72]));
@@ -615,7 +661,10 @@ module iotlb_tb;
         matched = 1'b1;
       end
     end
-    if (!matched) begin
+    if (status == ST_OK && stray_ppn.exists(pa[51:12])) begin
+      fail_fault("1a", $sformatf("port %0d tag %04x f%0d page %09x: pa %013x from the stray completion for id %0d",
+                                 port, tag, entry.func, entry.vpn, pa, stray_ppn[pa[51:12]]));
+    end else if (!matched) begin
       fail($sformatf("port %0d tag %04x f%0d page %09x %s: status %0d pa %013x not allowed (versions %0d..%0d, first %013x)",
                      port, tag, entry.func, entry.vpn, entry.posted ? "posted" : "non-posted",
                      status, pa, page_min_version(entry.func, entry.vpn),
@@ -655,6 +704,9 @@ module iotlb_tb;
   ats_entry_t  ats_out [int];
   int          ats_issued [FUNCTIONS];
   int          ats_per_page [longint];
+  longint      page_first_sent [longint];
+  int          stray_ppn [logic [39:0]];
+  bit          stray_while_offered = 1'b0;
   bit          hold_page [longint];
   completion_t cpl_queue [$];
   int          stale_ids [$];
@@ -692,10 +744,12 @@ module iotlb_tb;
     cpl_queue.push_back(item);
   endfunction
 
-  function automatic void send_spurious(input int id);
+  function automatic void send_spurious(input int id, input bit usable = 1'b0);
     completion_t item;
     item.data = {$urandom, $urandom, $urandom};
     item.data[42] = 1'b0;
+    if (usable) item.data[41:40] = 2'b11;
+    stray_ppn[item.data[39:0]] = id;
     item.data[48:43] = 6'(id);
     item.due = cycle;
     item.id = id;
@@ -732,16 +786,24 @@ module iotlb_tb;
     end
     foreach (ats_out[other]) begin
       if (ats_out[other].func == func && ats_out[other].vpn == vpn
-          && !recently_invalidated(func, vpn)) begin
-        fail($sformatf("second ATS request for f%0d page %09x (ids %0d and %0d)",
-                       func, vpn, other, id));
+          && !stale_overlap_allowed(func, vpn, page_first_sent[key])) begin
+        fail_fault("1b", $sformatf("second ATS request for f%0d page %09x (ids %0d and %0d) with no invalidation accepted after the first transfer of the page",
+                                   func, vpn, other, id));
       end
     end
 
     // Cap, counted from the transfer of the request to that of its completion
     if (ats_issued[func] >= cap_limit[func]) begin
-      fail($sformatf("f%0d sends request %0d with cap %0d", func, ats_issued[func] + 1,
-                     cap_limit[func]));
+      fail_fault("1d", $sformatf("f%0d sends request %0d with cap %0d", func, ats_issued[func] + 1,
+                                 cap_limit[func]));
+    end
+
+    // A row that allows no request binds from its write response
+    if (cfg_writes_pending[func] == 0 && !cfg_unknown[func]
+        && (!cfg_shadow[func][0] || cfg_cap(cfg_shadow[func]) == 0
+            || cfg_burst(cfg_shadow[func]) == 0)) begin
+      fail_fault("1d", $sformatf("f%0d sends a request after FUNC_CFG %08x was answered",
+                                 func, cfg_shadow[func]));
     end
 
     // Token bound over every window since the last row write
@@ -756,8 +818,8 @@ module iotlb_tb;
         window = cycle - token_history[func][i] + 1;
         bound = interval != 0 ? burst + 1 + int'(window / interval) : burst;
         if (count > bound) begin
-          fail($sformatf("f%0d sends %0d requests in %0d clocks (burst %0d, interval %0d)",
-                         func, count, window, burst, interval));
+          fail_fault("1e", $sformatf("f%0d sends %0d requests in %0d clocks (burst %0d, interval %0d)",
+                                     func, count, window, burst, interval));
           token_history[func].delete();
           break;
         end
@@ -771,7 +833,9 @@ module iotlb_tb;
     entry.held = hold_page.exists(key);
     ats_out[id] = entry;
     ats_issued[func]++;
+    if (ats_issued[func] > issued_peak[func]) issued_peak[func] = ats_issued[func];
     ats_total++;
+    if (!page_first_sent.exists(key)) page_first_sent[key] = cycle;
     if (ats_per_page.exists(key)) ats_per_page[key]++;
     else ats_per_page[key] = 1;
     if (!entry.held) begin
@@ -861,9 +925,14 @@ module iotlb_tb;
     foreach (ats_out[id]) stale_ids.push_back(id);
     ats_out.delete();
     ats_per_page.delete();
+    page_first_sent.delete();
     hold_page.delete();
     cpl_queue.delete();
-    for (int f = 0; f < FUNCTIONS; f++) ats_issued[f] = 0;
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      ats_issued[f] = 0;
+      issued_peak[f] = 0;
+      issued_drop_at[f] = -1;
+    end
     ats_total = 0;
     for (int i = 0; i < 64; i++) ats_total_at[i] = 0;
     accepted_total = 0;
@@ -921,7 +990,8 @@ module iotlb_tb;
         end
       end
       if (chosen >= 0 && !cpl_queue[chosen].genuine && ats_req_valid
-          && int'(ats_req_data[47:42]) == cpl_queue[chosen].id) begin
+          && int'(ats_req_data[47:42]) == cpl_queue[chosen].id
+          && (ats_req_ready || !stray_while_offered)) begin
         // A host never answers a request in the cycle that offers it
         chosen = -1;
       end
@@ -1084,6 +1154,7 @@ module iotlb_tb;
     // Translation completions
     if (ats_cpl_valid && ats_cpl_ready) begin
       if (cpl_current.genuine && ats_out.exists(cpl_current.id)) begin
+        note_issued_drop(ats_out[cpl_current.id].func);
         ats_issued[ats_out[cpl_current.id].func]--;
         ats_out.delete(cpl_current.id);
       end
@@ -1345,6 +1416,7 @@ module iotlb_tb;
     axi_expect_r = 1'b1;
     axi_araddr = addr;
     axi_arvalid = 1'b1;
+    issued_window_start();
 
     forever begin
       #0.001;
@@ -1475,6 +1547,10 @@ module iotlb_tb;
           && (int'(data[5:0]) > cap_limit[f] || int'(data[20:16]) > burst)) begin
         fail($sformatf("FUNC_STAT[%0d] reads %08x with cap %0d and burst %0d", f, data,
                        cap_limit[f], burst));
+      end
+      if (int'(data[5:0]) > issued_peak[f]) begin
+        fail_fault("1c", $sformatf("FUNC_STAT[%0d] reads %08x, issued %0d with at most %0d requests transferred and not completed",
+                                   f, data, data[5:0], issued_peak[f]));
       end
     end
   endfunction
@@ -2026,6 +2102,8 @@ module iotlb_tb;
     end
     for (int f = 0; f < FUNCTIONS; f++) begin
       ats_issued[f] = 0;
+      issued_peak[f] = 0;
+      issued_drop_at[f] = -1;
       disable_last[f] = -1;
     end
     repeat (2 * MIN_RESET) @(posedge clk);
@@ -2547,6 +2625,546 @@ module iotlb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Issue 33: faults at the DMA and ATS ports
+  // --------------------------------------------------------------------------
+
+  // A miss of a function and port that can make progress waits for the host
+  // (20 clocks here), a few 128-clock passes of the deferred retry and its
+  // replay. The slow functions of fault 3b hold entries for up to 4095 clocks.
+  localparam int PROGRESS_BOUND = 1000;
+
+  // A batch of misses on ports beside stalled ones, from its last request
+  localparam int BATCH_BOUND    = 3000;
+
+  function automatic void push_page(input int port, input int func, input int stream,
+                                    input logic [35:0] vpn, input bit posted);
+    push_request(port, func, stream, {vpn, 12'h040}, 16'h3F, posted, fresh_tag(port), ST_ANY, '0);
+  endfunction
+
+  task automatic wait_ports(input logic [PORTS-1:0] mask, input int limit, output bit done);
+    longint start = cycle;
+    forever begin
+      done = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (mask[p] && !ports_idle(p)) done = 1'b0;
+      end
+      if (done || cycle - start > limit) return;
+      @(posedge clk);
+    end
+  endtask
+
+  // A function below 0 matches any request
+  task automatic wait_offer(input int func, input int limit, output bit seen);
+    longint start = cycle;
+    seen = 1'b0;
+    while (cycle - start <= limit) begin
+      @(posedge clk);
+      if (ats_req_valid_seen && (func < 0 || int'(ats_req_data_seen[41:36]) == func)) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(input int count, input int limit, output bit seen);
+    longint start = cycle;
+    while (ats_total < count && cycle - start <= limit) @(posedge clk);
+    seen = ats_total >= count;
+  endtask
+
+  task automatic fault_begin(input string fault);
+    apply_reset(1'b1, 1'b0);
+    set_traffic_defaults();
+    latency_of.delete();
+    record_latency = 1'b0;
+    stray_while_offered = 1'b0;
+    $display("%0d: fault %s", cycle, fault);
+  endtask
+
+  // Releases every stall and hold and waits for the block to empty
+  task automatic fault_settle(input string fault, input int limit = 20000);
+    longint start = cycle;
+    ats_stall = 1'b0;
+    for (int p = 0; p < PORTS; p++) rsp_stall[p] = 1'b0;
+    hold_page.delete();
+    foreach (ats_out[id]) begin
+      if (ats_out[id].held) begin
+        ats_out[id].held = 1'b0;
+        schedule_completion(id, cycle + host_delay);
+      end
+    end
+    while (!ports_idle(-1) || ats_out.size() != 0 || cpl_queue.size() != 0 || cpl_driving
+           || inv_busy || inv_driving) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail_fault(fault, $sformatf("not drained %0d clocks after every stall ended", limit));
+        dump_state();
+        return;
+      end
+    end
+    wait_clocks(4);
+  endtask
+
+  task automatic check_idle_counts(input string fault, input int funcs [$]);
+    logic [31:0] data;
+    reg_read(A_ATS, data);
+    if (longint'(data) != ats_total) begin
+      fail_fault(fault, $sformatf("ATS_COUNT %0d, requests seen %0d", data, ats_total));
+    end
+    foreach (funcs[i]) begin
+      reg_read(A_STAT + 12'(funcs[i] * 4), data);
+      if (data[13:0] != '0) begin
+        fail_fault(fault, $sformatf("FUNC_STAT[%0d] reads %08x with nothing outstanding",
+                                    funcs[i], data));
+      end
+    end
+  endtask
+
+  function automatic longint worst_latency(input logic [PORTS-1:0] mask);
+    longint worst = 0;
+    foreach (latency_of[key]) begin
+      if (mask[key >> 16] && latency_of[key] > worst) worst = latency_of[key];
+    end
+    return worst;
+  endfunction
+
+  // 1a: completions for every free id while requests wait for ats_req_ready
+  task automatic fault_1a();
+    bit seen;
+    longint start;
+
+    fault_begin("1a");
+    host_delay = 30;
+    ats_stall = 1'b1;
+    stray_while_offered = 1'b1;
+    push_page(0, 20, 0, 36'hb_462b_40c3, 1'b1);
+    push_page(1, 20, 1, 36'hb_462b_40d1, 1'b0);
+    push_page(2, 22, 2, 36'hb_462b_40e2, 1'b1);
+    wait_offer(-1, 200, seen);
+    if (!seen) fail_fault("1a", "no ATS request presented");
+    wait_clocks(20);
+
+    for (int id = 0; id < tracker_entries; id++) send_spurious(id, 1'b1);
+    start = cycle;
+    while ((cpl_queue.size() != 0 || cpl_driving) && cycle - start < 200) @(posedge clk);
+    $display("%0d: fault 1a: %0d stray completions sent, %0d requests transferred", cycle,
+             tracker_entries, ats_total);
+    wait_clocks(4);
+    ats_stall = 1'b0;
+    fault_settle("1a");
+    stray_while_offered = 1'b0;
+    check_idle_counts("1a", '{20, 22});
+  endtask
+
+  // 1b: invalidation accepted from 3 clocks before to 3 clocks after the
+  // transfer, and a later miss of the page
+  task automatic fault_1b();
+    int          shifts [6] = '{3, 2, 1, 0, -1, -3};
+    logic [35:0] vpn;
+    bit          seen;
+    bit          done;
+    longint      start;
+    longint      accepted;
+    longint      sent;
+    int          count;
+
+    fault_begin("1b");
+    host_delay = 30;
+    foreach (shifts[v]) begin
+      vpn = 36'h9_d094_aa4e + 36'(v * 8);
+      ats_stall = 1'b1;
+      push_page(0, 7, 1, vpn, 1'b0);
+      wait_offer(7, 200, seen);
+      if (!seen) begin
+        fail_fault("1b", $sformatf("no ATS request presented for page %09x", vpn));
+        break;
+      end
+      if (shifts[v] >= 0) begin
+        send_inval(7, vpn, 0, 16'(16'h1b00 + v), 1'b0);
+        wait_clocks(shifts[v]);
+        ats_stall = 1'b0;
+      end else begin
+        ats_stall = 1'b0;
+        wait_clocks(-shifts[v]);
+        send_inval(7, vpn, 0, 16'(16'h1b00 + v), 1'b0);
+      end
+      wait_clocks(4);
+      push_page(1, 7, 2, vpn, 1'b0);
+
+      start = cycle;
+      while ((inv_busy || inv_driving) && cycle - start < 2000) @(posedge clk);
+      if (inv_busy || inv_driving) fail_fault("1b", "no invalidation completion in 2000 clocks");
+      wait_ports(4'b0011, 2000, done);
+      if (!done) fail_fault("1b", $sformatf("misses of page %09x not answered", vpn));
+
+      accepted = inv_records[inv_records.size() - 1].accepted;
+      sent = page_first_sent.exists(page_key(7, vpn)) ? page_first_sent[page_key(7, vpn)] : -1;
+      count = ats_count_of(7, vpn);
+      $display("%0d: fault 1b: page %09x transferred at %0d, invalidation accepted at %0d, %0d requests",
+               cycle, vpn, sent, accepted, count);
+      if (sent > accepted && count != 1) begin
+        fail_fault("1b", $sformatf("page %09x: %0d ATS requests, the first transferred %0d clocks after the invalidation was accepted",
+                                   vpn, count, sent - accepted));
+      end
+      if (sent < accepted && count < 2) begin
+        fail_fault("1b", $sformatf("page %09x: request outstanding at acceptance was not fetched again",
+                                   vpn));
+      end
+    end
+    fault_settle("1b");
+  endtask
+
+  // 1c: FUNC_STAT.issued while requests wait for ats_req_ready
+  task automatic fault_1c();
+    logic [31:0] data;
+    bit          seen;
+
+    fault_begin("1c");
+    host_delay = 30;
+    ats_stall = 1'b1;
+    for (int i = 0; i < 3; i++) push_page(1, 9, i, 36'h7_0911_0000 + 36'(i * 8), 1'b0);
+    wait_offer(9, 200, seen);
+    if (!seen) fail_fault("1c", "no ATS request presented");
+    wait_clocks(20);
+    reg_read(A_STAT + 12'(9 * 4), data);
+    $display("%0d: fault 1c: FUNC_STAT[9] reads %08x with %0d requests transferred", cycle, data,
+             ats_issued[9]);
+    ats_stall = 1'b0;
+    wait_sent(1, 50, seen);
+    reg_read(A_STAT + 12'(9 * 4), data);
+    fault_settle("1c");
+    check_idle_counts("1c", '{9});
+  endtask
+
+  // 1d: rows that allow no request, written while a request is presented
+  task automatic fault_1d();
+    logic [31:0] rows [3] = '{32'h0001_4100, 32'h0001_4001, 32'h0001_0101};
+    bit          seen;
+    bit          done;
+    bit          written;
+    longint      answered;
+
+    fault_begin("1d");
+    host_delay = 30;
+    foreach (rows[r]) begin
+      ats_stall = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        push_page(1, 21, 4 * r + i, 36'h2_1d00_0000 + 36'(r * 64 + i * 8), 1'b0);
+      end
+      wait_offer(21, 200, seen);
+      if (!seen) fail_fault("1d", "no ATS request presented");
+      wait_clocks(10);
+
+      // The block may hold the write response until the presented request
+      // has transferred, so the host lets it go after 150 clocks.
+      written = 1'b0;
+      answered = -1;
+      fork
+        begin
+          reg_write(A_CFG + 12'(21 * 4), rows[r]);
+          written = 1'b1;
+          answered = cycle;
+        end
+        begin
+          longint start = cycle;
+          while (!written && cycle - start < 150) @(posedge clk);
+          wait_clocks(2);
+          ats_stall = 1'b0;
+        end
+      join
+      $display("%0d: fault 1d: FUNC_CFG[21] = %08x answered at %0d, %0d requests transferred",
+               cycle, rows[r], answered, ats_total);
+      wait_clocks(100);
+      reg_write(A_CFG + 12'(21 * 4), CFG_RESET);
+      wait_ports('1, 2000, done);
+      if (!done) fail_fault("1d", "misses not answered after the row was written back");
+    end
+    fault_settle("1d");
+  endtask
+
+  // 1e: burst 1, interval 20, ats_req_ready low for 380 clocks
+  task automatic fault_1e();
+    bit seen;
+    bit done;
+
+    fault_begin("1e");
+    host_delay = 30;
+    set_cfg(26, 1, 0, 63, 1, 20);
+    for (int i = 0; i < 12; i++) push_page(i % 4, 26, i, 36'h2_6e00_0000 + 36'(i * 8), i % 2);
+    wait_sent(3, 400, seen);
+    if (!seen) fail_fault("1e", "fewer than 3 requests in 400 clocks");
+    wait_clocks(15);
+    ats_stall = 1'b1;
+    wait_clocks(380);
+    ats_stall = 1'b0;
+    wait_ports('1, 2000, done);
+    if (!done) fail_fault("1e", "misses not answered 2000 clocks after the stall");
+    fault_settle("1e");
+  endtask
+
+  // 2a: port 1 stalled under 48 misses, then 164 requests on the other ports
+  task automatic fault_2a();
+    logic [35:0] pages [$];
+    int          page_func [$];
+    int          others [3] = '{0, 2, 3};
+    logic [35:0] vpn;
+    int          func;
+    int          choice;
+    bit          done;
+    longint      start;
+
+    fault_begin("2a");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    rsp_stall[1] = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      push_page(1, i % 4, $urandom_range(31), 36'h2_a100_0000 + 36'(i), $urandom_range(1));
+    end
+    wait_clocks(1000);
+
+    record_latency = 1'b1;
+    for (int i = 0; i < 164; i++) begin
+      if (i % 2 == 0) begin
+        vpn = 36'h2_a200_0000 + 36'(i);
+        func = $urandom_range(3);
+        pages.push_back(vpn);
+        page_func.push_back(func);
+      end else begin
+        choice = $urandom_range(pages.size() - 1);
+        vpn = pages[choice];
+        func = page_func[choice];
+      end
+      push_page(others[$urandom_range(2)], func, $urandom_range(31), vpn, $urandom_range(1));
+      wait_clocks($urandom_range(3));
+    end
+    start = cycle;
+    wait_ports(4'b1101, BATCH_BOUND, done);
+    if (!done) begin
+      fail_fault("2a", $sformatf("ports 0, 2 and 3 wait for %0d, %0d and %0d responses %0d clocks after their last request, beside stalled port 1",
+                                 pending_count[0], pending_count[2], pending_count[3], cycle - start));
+      foreach (pending[key]) begin
+        if (key >> 16 != 1) begin
+          $display("  port %0d tag %04x f%0d stream %0d page %09x %s accepted %0d", key >> 16,
+                   key & 16'hFFFF, pending[key].func, pending[key].stream, pending[key].vpn,
+                   pending[key].posted ? "posted" : "non-posted", pending[key].accepted);
+        end
+      end
+    end else begin
+      $display("%0d: fault 2a: ports 0, 2 and 3 answered %0d clocks after their last request, longest latency %0d",
+               cycle, cycle - start, worst_latency(4'b1101));
+      if (worst_latency(4'b1101) > PROGRESS_BOUND) begin
+        fail_fault("2a", $sformatf("a request of ports 0, 2 and 3 answered after %0d clocks, beside stalled port 1",
+                                   worst_latency(4'b1101)));
+      end
+    end
+    record_latency = 1'b0;
+    fault_settle("2a");
+  endtask
+
+  // 2b: 3 x TRACKER_ENTRIES lone misses, the first TRACKER_ENTRIES held
+  task automatic fault_2b();
+    int          count;
+    int          peak = 0;
+    logic [35:0] vpn;
+    bit          seen;
+    bit          done;
+    bit          older;
+    longint      released;
+    longint      start;
+
+    fault_begin("2b");
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    count = 3 * tracker_entries < PORTS * STREAMS ? 3 * tracker_entries : PORTS * STREAMS;
+    host_delay = 50;
+    for (int i = 0; i < count; i++) begin
+      vpn = 36'h2_b000_0000 + 36'(i);
+      hold_page[page_key((i / PORTS) % 4, vpn)] = 1'b1;
+      push_page(i % PORTS, (i / PORTS) % 4, (i / PORTS) % STREAMS, vpn, 1'b0);
+    end
+    wait_sent(tracker_entries, 1000, seen);
+    if (!seen) fail_fault("2b", $sformatf("only %0d requests with %0d misses", ats_total, count));
+    wait_clocks(200);
+
+    released = cycle;
+    hold_page.delete();
+    foreach (ats_out[id]) begin
+      ats_out[id].held = 1'b0;
+      schedule_completion(id, cycle);
+    end
+    do begin
+      @(posedge clk);
+      older = 1'b0;
+      foreach (ats_out[id]) begin
+        if (ats_out[id].sent < released) older = 1'b1;
+      end
+    end while (older && cycle - released < 1000);
+
+    start = cycle;
+    while (ats_total < count && cycle - start < BATCH_BOUND) begin
+      if (ats_out.size() > peak) peak = ats_out.size();
+      @(posedge clk);
+    end
+    wait_ports('1, BATCH_BOUND, done);
+    $display("%0d: fault 2b: %0d misses, at most %0d of %0d requests outstanding after the first %0d completed, drained in %0d clocks",
+             cycle, count, peak, tracker_entries, tracker_entries, cycle - start);
+    if (peak < tracker_entries / 2) begin
+      fail_fault("2b", $sformatf("at most %0d requests outstanding while %0d misses wait, fewer than %0d",
+                                 peak, count - tracker_entries, tracker_entries / 2));
+    end
+    if (!done) fail_fault("2b", "backlog not answered");
+    fault_settle("2b");
+  endtask
+
+  // 3a and 3b: functions of cap 8 that hold no token, or gain one per 4095
+  // clocks, on ports 0 and 1; function 60 misses on ports 2 and 3
+  task automatic fault_3ab(input string fault, input int burst, input int interval);
+    int          groups;
+    int          func;
+    logic [31:0] data;
+    bit          done;
+    longint      start;
+
+    fault_begin(fault);
+    host_delay = 20;
+    groups = tracker_entries / 8;
+    for (int g = 0; g < groups; g++) set_cfg(g, 1, 0, 8, burst, interval);
+    for (int i = 0; i < groups * 12; i++) begin
+      func = i % groups;
+      push_page(func % 2, func, (i / 2) % STREAMS, 36'h3_a000_0000 + 36'(i), 1'b0);
+    end
+    wait_clocks(300);
+    reg_read(A_STATUS, data);
+    $display("%0d: fault %s: %0d tracker entries in use", cycle, fault, data[13:8]);
+
+    record_latency = 1'b1;
+    start = cycle;
+    push_page(2, 60, 0, 36'h3_a600_0000, 1'b0);
+    push_page(3, 60, 0, 36'h3_a600_0009, 1'b1);
+    wait_ports(4'b1100, PROGRESS_BOUND, done);
+    if (!done) begin
+      fail_fault(fault, $sformatf("misses of f60 on ports 2 and 3 not answered in %0d clocks beside %0d functions with burst %0d, interval %0d",
+                                  PROGRESS_BOUND, groups, burst, interval));
+    end else begin
+      $display("%0d: fault %s: f60 answered, longest latency %0d", cycle, fault,
+               worst_latency(4'b1100));
+    end
+    record_latency = 1'b0;
+    for (int g = 0; g < groups; g++) reg_write(A_CFG + 12'(g * 4), CFG_RESET);
+    fault_settle(fault);
+  endtask
+
+  // 3c: ports 0 and 1 stalled under 48 misses each, 40 misses on ports 2 and 3
+  task automatic fault_3c();
+    bit     done;
+    longint start;
+
+    fault_begin("3c");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    rsp_stall[0] = 1'b1;
+    rsp_stall[1] = 1'b1;
+    for (int i = 0; i < 96; i++) begin
+      push_page(i % 2, (i / 2) % 4, $urandom_range(31), 36'h3_c000_0000 + 36'(i), $urandom_range(1));
+    end
+    wait_clocks(600);
+
+    record_latency = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      push_page(2 + i % 2, (i / 2) % 4, $urandom_range(31), 36'h3_c100_0000 + 36'(i),
+                $urandom_range(1));
+    end
+    start = cycle;
+    wait_ports(4'b1100, BATCH_BOUND, done);
+    if (!done) begin
+      fail_fault("3c", $sformatf("ports 2 and 3 wait for %0d and %0d of 40 misses after %0d clocks, beside stalled ports 0 and 1",
+                                 pending_count[2] + port_queue[2].size(),
+                                 pending_count[3] + port_queue[3].size(), cycle - start));
+    end else begin
+      $display("%0d: fault 3c: ports 2 and 3 answered in %0d clocks, longest latency %0d", cycle,
+               cycle - start, worst_latency(4'b1100));
+    end
+    record_latency = 1'b0;
+    fault_settle("3c");
+  endtask
+
+  // 4: hits on one port after a held posted stream is released, from 0 to 27
+  // clocks after its completion
+  task automatic fault_4();
+    logic [35:0] hit_page [8];
+    logic [35:0] vpn;
+    int          watched [$];
+    int          tag;
+    int          kind;
+    int          checked = 0;
+    bit          done;
+    longint      start;
+
+    fault_begin("4");
+    host_delay = 20;
+    for (int b = 1; b < 8; b++) begin
+      hit_page[b] = 36'h4_0000_0000 + 36'(b);
+      push_page(0, 30, 0, hit_page[b], 1'b0);
+    end
+    wait_ports(4'b0001, 1000, done);
+    wait_clocks(20);
+
+    record_latency = 1'b1;
+    for (int delay = 0; delay < 30; delay += 3) begin
+      vpn = 36'h4_1000_0000 + 36'(delay * 8);
+      hold_page[page_key(30, vpn)] = 1'b1;
+      push_page(0, 30, 3, vpn, 1'b1);
+      start = cycle;
+      while (ats_count_of(30, vpn) == 0 && cycle - start < 300) @(posedge clk);
+      for (int i = 1; i <= 3; i++) begin
+        push_request(0, 30, 3, {hit_page[i], 12'h080}, 16'h3F, 1'b1, fresh_tag(0), ST_ANY, '0);
+      end
+      wait_clocks(20);
+      void'(release_page(30, vpn, 0));
+      wait_clocks(2 + delay);
+
+      watched.delete();
+      for (int i = 0; i < 9; i++) begin
+        kind = i % 3;
+        tag = fresh_tag(0);
+        push_request(0, 30, kind == 0 ? 3 : (kind == 1 ? 9 : 5), {hit_page[1 + i % 7], 12'h100},
+                     16'h3F, kind != 1, tag, ST_ANY, '0);
+        if (kind != 0) watched.push_back(tag);
+        @(posedge clk);
+      end
+      wait_ports(4'b0001, 2000, done);
+      if (!done) fail_fault("4", "port 0 not drained");
+      foreach (watched[i]) begin
+        if (latency_of.exists(watched[i]) && latency_of[watched[i]] != 7) begin
+          fail_fault("4", $sformatf("%s hit tag %04x on stream %0d answered after %0d clocks, %0d clocks after the held stream's completion",
+                                    i % 2 == 0 ? "non-posted" : "posted", watched[i],
+                                    i % 2 == 0 ? 9 : 5, latency_of[watched[i]], delay));
+        end
+        checked++;
+      end
+      latency_of.delete();
+    end
+    record_latency = 1'b0;
+    $display("%0d: fault 4: %0d hits beside a held stream checked for 7 clocks", cycle, checked);
+    fault_settle("4");
+  endtask
+
+  task automatic test_faults();
+    string only = "";
+    void'($value$plusargs("fault=%s", only));
+    if (only == "" || only == "1a") fault_1a();
+    if (only == "" || only == "1b") fault_1b();
+    if (only == "" || only == "1c") fault_1c();
+    if (only == "" || only == "1d") fault_1d();
+    if (only == "" || only == "1e") fault_1e();
+    if (only == "" || only == "2a") fault_2a();
+    if (only == "" || only == "2b") fault_2b();
+    if (only == "" || only == "3a") fault_3ab("3a", 0, 1);
+    if (only == "" || only == "3b") fault_3ab("3b", 1, 4095);
+    if (only == "" || only == "3c") fault_3c();
+    if (only == "" || only == "4") fault_4();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sustained workload: FIGURE hits_per_kcycle
   // --------------------------------------------------------------------------
 
@@ -2667,6 +3285,7 @@ module iotlb_tb;
       "workload":     test_workload();
       "latency":      test_latency();
       "review":       run_case_list("tests/cases/review.lst");
+      "faults":       test_faults();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d clocks, %0d requests answered, %0d ATS requests, %0d answers from a translation under invalidation",
