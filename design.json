@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=workload",
       "+test=latency",
-      "+test=review"
+      "+test=review",
+      "+test=faults"
     ]
   },
   "spec": "doc/specification.rst",

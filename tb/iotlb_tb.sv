@@ -2914,7 +2914,10 @@ module iotlb_tb;
     longint      start;
 
     fault_begin("2a");
-    host_delay = 20;
+
+    // The delay grows with the tracker, so the running ports fill their
+    // share of the entries at either size
+    host_delay = 20 * tracker_entries / 16;
     for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
     rsp_stall[1] = 1'b1;
     for (int i = 0; i < 48; i++) begin
@@ -3082,6 +3085,10 @@ module iotlb_tb;
     end else begin
       $display("%0d: fault 3c: ports 2 and 3 answered in %0d clocks, longest latency %0d", cycle,
                cycle - start, worst_latency(4'b1100));
+      if (worst_latency(4'b1100) > PROGRESS_BOUND) begin
+        fail_fault("3c", $sformatf("a miss of ports 2 and 3 answered after %0d clocks, beside stalled ports 0 and 1",
+                                   worst_latency(4'b1100)));
+      end
     end
     record_latency = 1'b0;
     fault_settle("3c");
