@@ -3003,10 +3003,10 @@ module iotlb_tb;
     end while (older && cycle - released < 1000);
 
     start = cycle;
-    while (ats_total < count && cycle - start < BATCH_BOUND) begin
+    do begin
       if (ats_out.size() > peak) peak = ats_out.size();
       @(posedge clk);
-    end
+    end while (ats_total < count && cycle - start < BATCH_BOUND);
     wait_ports('1, BATCH_BOUND, done);
     $display("%0d: fault 2b: %0d misses, at most %0d of %0d requests outstanding after the first %0d completed, drained in %0d clocks",
              cycle, count, peak, tracker_entries, tracker_entries, cycle - start);
