@@ -37,6 +37,7 @@ module iotlb_governor
   output logic                     update_valid,
   output logic [5:0]               update_function,
   output entry_config_t            update_config,
+  input  logic                     row_queued,
 
   output logic [5:0]               stat_function,
   input  logic [5:0]               stat_issued,
@@ -558,8 +559,9 @@ module iotlb_governor
           access_state <= ACCESS_DIVIDE;
         end
 
-        // Tracker copies and tokens are set in this clock; the hold covers
-        // the checks already in the issue pipeline
+        // Tracker copies and tokens are set in this clock. The hold covers
+        // the checks already in the issue pipeline, and the response then
+        // waits until the request queue holds no request of the function.
         ACCESS_UPDATE: begin
           hold_count   <= 3'd5;
           access_state <= ACCESS_HOLD;
@@ -569,7 +571,7 @@ module iotlb_governor
           if (hold_count != 3'd0) begin
             hold_count <= hold_count - 3'd1;
           end
-          if (hold_count == 3'd0 && !token_reset_pending) begin
+          if (hold_count == 3'd0 && !token_reset_pending && !row_queued) begin
             access_state <= ACCESS_RESPOND;
           end
         end

@@ -43,6 +43,8 @@ module iotlb_tracker
   output logic                         ats_cpl_ready,
   input  logic [95:0]                  ats_cpl_data,
 
+  output logic                         row_queued,
+
   output logic [5:0]                   token_function,
   output logic [4:0]                   token_burst,
   output logic [11:0]                  token_interval,
@@ -81,6 +83,7 @@ module iotlb_tracker
 
   logic [ENTRIES-1:0][1:0]   state;
   logic [ENTRIES-1:0]        stale;
+  logic [ENTRIES-1:0]        queued;
   logic [ENTRIES-1:0]        fill_pending;
   logic [ENTRIES-1:0]        error;
   logic [ENTRIES-1:0]        disabled;
@@ -101,6 +104,7 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        waiting;
   logic [ENTRIES-1:0]        issued;
   logic [ENTRIES-1:0]        wait_issue;
+  logic [ENTRIES-1:0]        unqueued;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_class
     assign is_free[i]     = state[i] == ENTRY_FREE;
@@ -111,6 +115,7 @@ module iotlb_tracker
     assign waiting[i]     = (state[i] == ENTRY_WAIT_ISSUE) | (state[i] == ENTRY_WAIT_CPL);
     assign issued[i]      = state[i] == ENTRY_WAIT_CPL;
     assign wait_issue[i]  = state[i] == ENTRY_WAIT_ISSUE;
+    assign unqueued[i]    = wait_issue[i] & ~queued[i];
     assign entry_done[i]  = state[i] == ENTRY_DONE;
   end
 
@@ -363,13 +368,14 @@ module iotlb_tracker
   logic                  do_disable;
   logic [5:0]            issued_count;
   logic [1:0]            ats_count;
+  logic                  commit_in_queue;
 
   // Entries in the check pipeline are masked by one-hot copies of the grant
   logic [ENTRIES-1:0] check_held;
   logic [ENTRIES-1:0] verify_held;
   logic [ENTRIES-1:0] commit_held;
 
-  assign issue_request = wait_issue & ~check_held & ~verify_held & ~commit_held;
+  assign issue_request = unqueued & ~check_held & ~verify_held & ~commit_held;
 
   iotlb_round_robin #(
     .WIDTH (ENTRIES)
@@ -383,13 +389,13 @@ module iotlb_tracker
     .any     (issue_any)
   );
 
-  // The issued entries of the function are matched in the check clock and
-  // counted in the verify clock
+  // The cap counts requests sent and requests in the request queue. They
+  // are matched in the check clock and counted in the verify clock.
   logic [ENTRIES-1:0] issued_match;
   logic [ENTRIES-1:0] verify_match;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_issued_match
-    assign issued_match[i] = issued[i] & (key_function[i] == check_function);
+    assign issued_match[i] = (issued[i] | queued[i]) & (key_function[i] == check_function);
   end
 
   iotlb_popcount #(
@@ -451,15 +457,18 @@ module iotlb_tracker
 
   // The count and the bucket are read two clocks before the commit, so a
   // check that follows an issue of its own function within two clocks saw
-  // them from before that issue and is repeated instead.
+  // them from before that issue and is repeated instead. The request queue
+  // never holds two requests of one function, so at most one request whose
+  // token was taken before a window of the rate bound is sent inside it.
   always_comb begin
     logic still_waiting;
     logic repeat_check;
-    still_waiting = commit_valid & |(commit_held & wait_issue);
+    still_waiting = commit_valid & |(commit_held & unqueued);
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
-    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check & (ats_count != 2'd2);
+    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check
+                  & ~commit_in_queue & (ats_count != 2'd2);
   end
 
   always_ff @(posedge clk) begin
@@ -479,28 +488,64 @@ module iotlb_tracker
   assign consume_valid    = do_issue;
   assign consume_function = commit_function;
 
-  // Two-entry request queue, so the commit never waits on ats_req_ready
-  ats_request_t [1:0] ats_queue;
-  logic               ats_write;
-  logic               ats_read;
-  logic               ats_pop;
-  ats_request_t       ats_new;
+  // Two-entry request queue, so the commit never waits on ats_req_ready.
+  // An entry stays in WAIT_ISSUE, marked queued, until its request is
+  // transferred, and enters WAIT_CPL in that clock.
+  ats_request_t [1:0]    ats_queue;
+  logic [1:0]            slot_valid;
+  logic                  ats_write;
+  logic                  ats_read;
+  logic                  ats_pop;
+  ats_request_t          ats_new;
+  ats_request_t          ats_head;
+  logic [INDEX_BITS-1:0] ats_head_entry;
+  logic [ENTRIES-1:0]    sent_onehot;
+  logic                  sent_previous;
+  logic [INDEX_BITS-1:0] sent_previous_entry;
+  logic [ENTRIES-1:0]    sent_previous_onehot;
 
   assign ats_new.reserved    = '0;
   assign ats_new.id          = 6'(commit_entry);
   assign ats_new.function_id = commit_function;
   assign ats_new.vpn         = key_vpn[commit_entry];
 
-  assign ats_req_valid = ats_count != 2'd0;
-  assign ats_req_data  = ats_queue[ats_read];
-  assign ats_pop       = ats_req_valid & ats_req_ready;
+  assign ats_req_valid  = ats_count != 2'd0;
+  assign ats_head       = ats_queue[ats_read];
+  assign ats_head_entry = ats_head.id[INDEX_BITS-1:0];
+  assign ats_req_data   = ats_head;
+  assign ats_pop        = ats_req_valid & ats_req_ready;
+
+  for (genvar q = 0; q < 2; q++) begin : g_slot
+    assign slot_valid[q] = (ats_count == 2'd2) | ((ats_count == 2'd1) & (ats_read == 1'(q)));
+  end
+
+  assign commit_in_queue = (slot_valid[0] & (ats_queue[0].function_id == commit_function))
+                         | (slot_valid[1] & (ats_queue[1].function_id == commit_function));
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) sent_decoder (
+    .enable (ats_pop),
+    .index  (ats_head_entry),
+    .onehot (sent_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) sent_previous_decoder (
+    .enable (sent_previous),
+    .index  (sent_previous_entry),
+    .onehot (sent_previous_onehot)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ats_count <= '0;
-      ats_write <= 1'b0;
-      ats_read  <= 1'b0;
-      ats_sent  <= 1'b0;
+      ats_count     <= '0;
+      ats_write     <= 1'b0;
+      ats_read      <= 1'b0;
+      ats_sent      <= 1'b0;
+      sent_previous <= 1'b0;
+      row_queued    <= 1'b0;
     end else begin
       ats_count <= ats_count + 2'(do_issue) - 2'(ats_pop);
       if (do_issue) begin
@@ -509,7 +554,10 @@ module iotlb_tracker
       if (ats_pop) begin
         ats_read <= ~ats_read;
       end
-      ats_sent <= ats_pop;
+      ats_sent      <= ats_pop;
+      sent_previous <= ats_pop;
+      row_queued    <= (slot_valid[0] & (ats_queue[0].function_id == update_function))
+                     | (slot_valid[1] & (ats_queue[1].function_id == update_function));
     end
   end
 
@@ -517,6 +565,7 @@ module iotlb_tracker
     if (do_issue) begin
       ats_queue[ats_write] <= ats_new;
     end
+    sent_previous_entry <= ats_head_entry;
   end
 
   // ==========================================================================
@@ -672,22 +721,31 @@ module iotlb_tracker
     logic       release_here;
     logic       cpl_here;
     logic       issue_here;
+    logic       sent_here;
     logic       disable_here;
     logic       fill_here;
     logic       update_here;
     logic [7:0] waiters_next;
     logic       waiters_left;
 
+    // The stale mark is applied two clocks after the invalidation is
+    // accepted, and an entry enters WAIT_CPL only at its transfer. So the
+    // entries in WAIT_CPL at the mark are exactly those sent up to the clock
+    // after acceptance, and the one sent in that last clock was not
+    // outstanding at acceptance and is left unmarked. A completion taken in
+    // the clock of its request's transfer cannot answer it and is dropped.
     assign alloc_here   = alloc_onehot[i];
     assign merge_here   = merge_onehot[i];
     assign release_here = release_onehot[i];
-    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL);
+    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL) & ~sent_previous_onehot[i];
     assign issue_here   = do_issue & commit_onehot[i];
+    assign sent_here    = sent_onehot[i];
     assign disable_here = do_disable & commit_onehot[i];
     assign fill_here    = fill_onehot[i];
     assign update_here  = update_valid & (key_function[i] == update_function) & ~is_free[i];
     assign mark_hit[i]  = mark_valid
                         & ~is_free[i]
+                        & ~sent_previous_onehot[i]
                         & (key_function[i] == mark.function_id)
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
@@ -700,6 +758,7 @@ module iotlb_tracker
       if (reset) begin
         state[i]        <= ENTRY_FREE;
         stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
@@ -708,6 +767,7 @@ module iotlb_tracker
       end else if (alloc_here) begin
         state[i]        <= ENTRY_WAIT_ISSUE;
         stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
@@ -717,8 +777,11 @@ module iotlb_tracker
         waiters[i] <= waiters_next;
         case (state[i])
           ENTRY_WAIT_ISSUE: begin
-            if (issue_here) begin
-              state[i] <= ENTRY_WAIT_CPL;
+            if (sent_here) begin
+              state[i]  <= ENTRY_WAIT_CPL;
+              queued[i] <= 1'b0;
+            end else if (issue_here) begin
+              queued[i] <= 1'b1;
             end else if (disable_here) begin
               state[i]    <= ENTRY_DONE;
               disabled[i] <= 1'b1;
@@ -877,6 +940,10 @@ module iotlb_tracker
       assert (!(do_alloc && !reclaimable[candidate]));
       assert (!(do_merge && !merge_bypass && !mergeable[merge_index]));
       assert (!(update_valid && do_alloc));
+      assert (!(ats_pop && !(queued[ats_head_entry] && wait_issue[ats_head_entry])));
+      assert (!(do_issue && |(commit_onehot & sent_onehot)));
+      assert (!(slot_valid == 2'b11 && ats_queue[0].function_id == ats_queue[1].function_id));
+      assert (!(|(queued & ~wait_issue)));
     end
   end
 

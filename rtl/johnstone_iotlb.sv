@@ -383,6 +383,7 @@ module johnstone_iotlb
   logic [35:0]                     m2_vpn;
   logic [1:0]                      m2_port;
   function_config_t                m2_config;
+  logic                            row_queued;
   logic [1:0]                      m2_kind;
   logic [5:0]                      m2_entry;
   logic                            replay_release;
@@ -476,6 +477,7 @@ module johnstone_iotlb
     .update_valid     (update_valid),
     .update_function  (update_function),
     .update_config    (update_config),
+    .row_queued       (row_queued),
     .stat_function    (stat_function),
     .stat_issued      (stat_issued),
     .stat_waiting     (stat_waiting),
@@ -558,6 +560,7 @@ module johnstone_iotlb
     .update_valid     (update_valid),
     .update_function  (update_function),
     .update_config    (update_config),
+    .row_queued       (row_queued),
     .stat_function    (stat_function),
     .stat_issued      (stat_issued),
     .stat_waiting     (stat_waiting),
@@ -588,6 +591,20 @@ module johnstone_iotlb
     .epoch             (epoch),
     .active            (inval_active)
   );
+
+  // The tracker leaves a request sent in the clock after acceptance out of
+  // the stale mark, which is exact only while the mark comes two clocks
+  // after acceptance
+  logic [1:0] inval_accepted;
+
+  always_ff @(posedge clk) begin
+    if (inval_reset) begin
+      inval_accepted <= '0;
+    end else begin
+      inval_accepted <= {inval_accepted[0], ats_inv_valid & inval_ready};
+      assert (!mark_valid || inval_accepted[1]);
+    end
+  end
 
   // ==========================================================================
   // Register port
