@@ -29,6 +29,7 @@ BANKS = 8
 WAYS = 2
 TRACKER_ENTRIES = 16
 PORT_ENTRIES = TRACKER_ENTRIES // 2
+PORT_RESERVE = TRACKER_ENTRIES // 8
 PORT_DESCRIPTORS = 32
 
 ADDR_ID = 0x000
@@ -175,9 +176,11 @@ class Fetch:
         self.done = False
         self.stale = False
         self.refetched = False
-        self.blocked = False
         self.translation = None
         self.waiters = []
+        # A fetch whose function has no token for it (cap 0, burst 0 or
+        # spent) is a deferred miss and holds no tracker entry
+        self.blocked = False
 
 
 class CacheEntry:
@@ -258,6 +261,8 @@ class Iotlb:
             cfg = self.cfg[(addr - ADDR_FUNC_CFG) >> 2]
             return pack_cfg(**cfg), MASK32, RESP_OKAY
         if ADDR_FUNC_STAT <= addr < ADDR_FUNC_STAT + 4 * FUNCTIONS:
+            # issued counts requests transferred and not yet completed, so
+            # a request waiting in the request queue is not counted
             function = (addr - ADDR_FUNC_STAT) >> 2
             tokens, known = self.tokens(function)
             mask = MASK32 if known else MASK32 & ~(0x1F << 16)
@@ -269,6 +274,9 @@ class Iotlb:
         return 0, MASK32, RESP_SLVERR
 
     def write(self, addr, data):
+        """A FUNC_CFG write is answered once no request of the function waits
+        in the request queue, so the new row holds for every request sent
+        after the response. Deferred misses then retry under it."""
         if ADDR_CLASS_MASK <= addr < ADDR_CLASS_MASK + 4 * CLASSES and not addr & 3:
             self.class_mask[(addr - ADDR_CLASS_MASK) >> 2] = data & 0xFFFF
             return RESP_OKAY
@@ -278,7 +286,7 @@ class Iotlb:
             self.requests_since_write[function] = 0
             self.idle_clocks[function] = 0
 
-            # Entries that never sent their request answer DISABLED and free
+            # Deferred misses that never sent a request answer DISABLED
             if not self.cfg[function]['enable']:
                 for fetch in list(self.fetches):
                     if fetch.function == function and fetch.blocked:
@@ -300,7 +308,13 @@ class Iotlb:
         return RESP_SLVERR
 
     def tokens(self, function):
-        """Token count after the requests sent since the last row write."""
+        """Token count after the requests sent since the last row write.
+
+        A request takes its token when it is committed to the request queue
+        and is sent at its transfer, at most one queued request per function,
+        so the port sees at most burst + W / interval + 1 requests in any W
+        clocks.
+        """
         cfg = self.cfg[function]
         used = self.requests_since_write[function]
         if cfg['interval'] == 0:
@@ -460,7 +474,7 @@ class Iotlb:
         spent = cfg['interval'] == 0 and \
             self.requests_since_write[function] >= cfg['burst']
         if cfg['cap'] == 0 or cfg['burst'] == 0 or spent:
-            # Waits for the next write of the function's row.
+            # No token: the miss is deferred until the row is written again
             fetch.blocked = True
         else:
             self.count_ats(function, vpn, certain)
@@ -553,18 +567,26 @@ class Iotlb:
     def allocated(self):
         """Fetches that hold a tracker entry, taken in request order.
 
-        A retained entry counts toward neither limit. The RTL retries a
-        deferred miss when it reaches the head of its list, so this order is
-        an estimate. It serves to refuse a case that waits for a request that
-        the tracker can't send.
+        A retained entry counts toward no limit, and a fetch without a token
+        holds none. A port below PORT_RESERVE entries in use may always
+        allocate. Above that it allocates while it is below PORT_ENTRIES and
+        the sum over the ports of max(in use, PORT_RESERVE) is below
+        TRACKER_ENTRIES, so every port keeps its reserve whatever the others
+        hold. The RTL retries a deferred miss when it reaches the head of its
+        list, so this order is an estimate. It serves to refuse a case that
+        waits for a request that the tracker can't send.
         """
         per_port = [0] * PORTS
         granted = []
         for fetch in self.fetches:
+            if fetch.blocked:
+                continue
             if fetch.done and all(w.answered for w in fetch.waiters):
                 continue
-            if (per_port[fetch.port] < PORT_ENTRIES
-                    and len(granted) < TRACKER_ENTRIES):
+            used = per_port[fetch.port]
+            reserved = sum(max(n, PORT_RESERVE) for n in per_port)
+            if used < PORT_RESERVE or (used < PORT_ENTRIES
+                                       and reserved < TRACKER_ENTRIES):
                 per_port[fetch.port] += 1
                 granted.append(fetch)
         return granted

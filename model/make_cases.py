@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from iotlb_model import (ADDR_ATS_COUNT, ADDR_CLASS_MASK, ADDR_FUNC_CFG,
                          ADDR_FUNC_STAT, ADDR_HIT_COUNT, ADDR_ID,
                          ADDR_MISS_COUNT, ADDR_STATUS, MASK32,
-                         PORT_DESCRIPTORS, PORT_ENTRIES, RESP_OKAY,
+                         PORT_DESCRIPTORS, PORT_ENTRIES, PORT_RESERVE,
+                         RESP_OKAY,
                          TRACKER_ENTRIES, UNCHECKED, Iotlb, Request, pack_cfg,
                          pack_stat)
 
@@ -619,7 +620,7 @@ def case_posted_every_stream():
 # ----------------------------------------------------------------------------
 
 def case_cap_write():
-    """R15: a row write lowers the cap of entries already allocated."""
+    """R15: a row write lowers the cap of misses already waiting."""
     case = Case('cap_write', 'governor')
     case.host_delay(150)
     case.cfg(5, cap=8, burst=1, interval=4095)
@@ -627,7 +628,8 @@ def case_cap_write():
     for i, vpn in enumerate(pages):
         case.req(i % 4, 5, vpn, offset=0x40, stream=i)
     case.emit('wait', 100)
-    case.read_raw(ADDR_FUNC_STAT + 4 * 5, pack_stat(0, 8, 0), 0x3F00)
+    # One token: one entry sends its request, the other misses are deferred
+    case.read_raw(ADDR_FUNC_STAT + 4 * 5, pack_stat(1, 1, 0), 0x3F3F)
     case.cfg(5, cap=2, burst=8, interval=0)
     case.drain()
     case.read(ADDR_FUNC_CFG + 4 * 5)
@@ -716,7 +718,7 @@ def case_refill_every_function():
 
 
 def case_issue_rotation():
-    """Entries of a function without tokens never hold back another's."""
+    """Misses of a function without tokens never hold back another's."""
     case = Case('issue_rotation', 'governor')
     # The largest count leaves the last entry for the other function. It
     # must be offered in every clock, so that count is run twice, with the
@@ -769,7 +771,7 @@ def case_row_write_copies():
 
 
 def case_disable_waiting():
-    """Entries waiting for tokens answer DISABLED once enable is cleared."""
+    """Misses waiting for tokens answer DISABLED once enable is cleared."""
     case = Case('disable_waiting', 'governor')
     case.host_delay(20)
     case.cfg(46, cap=40, burst=0, interval=0)
@@ -1184,23 +1186,27 @@ def case_fill_sweep_out_of_range():
 # ----------------------------------------------------------------------------
 
 def case_tracker_quota():
-    """R13: the tracker full with port 0 at its descriptor quota."""
+    """R13: port 0 at its descriptor quota with only its reserve of entries."""
     case = Case('tracker_quota', 'backpressure')
     case.host_delay(30)
     held = []
-    for port, functions in ((1, (25, 26)), (2, (27, 28))):
-        for function in functions:
-            for i in range(PORT_ENTRIES // len(functions)):
-                vpn = page(0, 0x20 + i, function)
-                case.hold(function, vpn)
-                case.req(port, function, vpn, stream=i)
-                held.append((function, vpn))
+    shares = ((1, (25, 26), PORT_ENTRIES),
+              (2, (27, 28), TRACKER_ENTRIES - PORT_ENTRIES - 2 * PORT_RESERVE),
+              (0, (29,), PORT_RESERVE))
+    for port, functions, count in shares:
+        for i in range(count):
+            function = functions[i % len(functions)]
+            vpn = page(0, 0x20 + i, function)
+            case.hold(function, vpn)
+            case.req(port, function, vpn, stream=i)
+            held.append((function, vpn))
     for function, vpn in held:
         case.wait_ats(function, vpn)
-    for i in range(PORT_DESCRIPTORS):
+    for i in range(PORT_DESCRIPTORS - PORT_RESERVE):
         case.req(0, 29 + i // 8, page(1 + i % 7, 0x30 + i, 0x40), stream=0)
     case.req(0, 29, page(0, 0x60, 0x41), stream=0)
     case.emit('wait', 300)
+    case.read_raw(ADDR_STATUS, (TRACKER_ENTRIES - PORT_RESERVE) << 8, 0x3F00)
     for function, vpn in held:
         case.release(function, vpn, 0)
     case.drain()
@@ -1255,7 +1261,7 @@ def case_response_stall():
 
 
 def case_port_quota_stall():
-    """A stalled port holds its quota of entries, the next port the rest."""
+    """A stalled port holds its quota, the next port what the reserves leave."""
     case = Case('port_quota_stall', 'backpressure')
     case.host_delay(20)
     for step in range(2):
@@ -1270,7 +1276,9 @@ def case_port_quota_stall():
         stalled = [(42 + i // 8, page(i % 8, 0x40 + i, high))
                    for i in range(PORT_DESCRIPTORS)]
         other = [(52 + i // 8, page(i % 8, 0x60 + i, high))
-                 for i in range(TRACKER_ENTRIES - PORT_ENTRIES)]
+                 for i in range(TRACKER_ENTRIES - PORT_ENTRIES - 2 * PORT_RESERVE)]
+        reserve = [(port, 56 + port, page(i % 8, 0x70 + i, high))
+                   for port in (2, 3) for i in range(PORT_RESERVE)]
         case.rsp(0, 0)
         for i, (function, vpn) in enumerate(stalled):
             case.hold(function, vpn)
@@ -1282,8 +1290,19 @@ def case_port_quota_stall():
             case.req(1, function, vpn, posted=i & 1, stream=i)
         for function, vpn in other:
             case.wait_ats(function, vpn)
+        case.read_raw(ADDR_STATUS, (TRACKER_ENTRIES - 2 * PORT_RESERVE) << 8,
+                      0x3F00)
+
+        # Ports 2 and 3 still take their reserve
+        for i, (port, function, vpn) in enumerate(reserve):
+            case.hold(function, vpn)
+            case.req(port, function, vpn, stream=i)
+        for port, function, vpn in reserve:
+            case.wait_ats(function, vpn)
         case.read_raw(ADDR_STATUS, TRACKER_ENTRIES << 8, 0x3F00)
         for function, vpn in stalled + other:
+            case.release(function, vpn, 0)
+        for port, function, vpn in reserve:
             case.release(function, vpn, 0)
         case.emit('wait', 300)
         case.rsp(0, 1)

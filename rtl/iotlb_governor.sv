@@ -24,6 +24,8 @@ module iotlb_governor
   input  logic                     m1_read,
   input  logic [5:0]               m1_function,
   output function_config_t         m2_config,
+  output logic                     m2_bucket_full,
+  output logic [1:0]               m2_token_floor,
 
   input  logic [5:0]               token_function,
   input  logic [4:0]               token_burst,
@@ -371,6 +373,137 @@ module iotlb_governor
         no_refill[f] <= written.interval == 12'd0;
       end
     end
+  end
+
+  // ==========================================================================
+  // Token floor for allocation
+  // ==========================================================================
+
+  // An entry is allocated only with a token for it, and the tracker reads
+  // these per-function bounds in M1: the bucket is full (tokens = burst), or
+  // it holds at least token_floor tokens (0 to 3). Neither may exceed the
+  // bucket in any clock, so an issue clears both and the floor is taken from
+  // the new bucket a clock later. A row write clears both from its SRAM write
+  // until its bucket reset, which leaves the bucket full.
+  logic [FUNCTIONS-1:0]      bucket_full;
+  logic [FUNCTIONS-1:0][1:0] token_floor;
+  logic                      row_write;
+  logic                      row_clear;
+  logic                      row_commit;
+  logic [16:0]               row_limit;
+  logic [16:0]               commit_limit;
+  logic [11:0]               commit_interval;
+  logic [4:0]                commit_burst;
+  logic                      commit_no_refill;
+  logic [16:0]               source_limit;
+  logic [11:0]               source_interval;
+  logic [4:0]                source_burst;
+  logic                      source_no_refill;
+  logic                      floor_valid;
+  logic [5:0]                floor_function;
+  logic [TIME_BITS-1:0]      floor_bucket;
+  logic                      floor_no_refill;
+  logic [2:0][16:0]          floor_threshold;
+  logic [2:0]                floor_allowed;
+  logic [TIME_BITS-1:0]      floor_debt;
+  logic [1:0]                floor_value;
+  logic                      sweep_full;
+
+  assign row_write = access_write & is_config;
+  assign row_clear = row_write & ((access_state == ACCESS_SRAM) | (access_state == ACCESS_UPDATE)
+                                  | token_reset_pending);
+
+  always_ff @(posedge clk) begin
+    row_limit        <= 17'(written.burst - 5'd1) * 17'(written.interval);
+    commit_limit     <= verify_limit;
+    commit_interval  <= verify_interval;
+    commit_burst     <= verify_burst;
+    commit_no_refill <= verify_no_refill;
+  end
+
+  // A check that began before the row write may issue during the hold, from
+  // the bucket that the write has reset. Its floor follows the new row,
+  // which is what later checks of the bucket use.
+  assign row_commit = row_write & ((access_state == ACCESS_UPDATE) | (access_state == ACCESS_HOLD))
+                    & (consume_function == access_function);
+
+  always_comb begin
+    source_limit     = commit_limit;
+    source_interval  = commit_interval;
+    source_burst     = commit_burst;
+    source_no_refill = commit_no_refill;
+    if (row_commit) begin
+      source_limit     = row_limit;
+      source_interval  = written.interval;
+      source_burst     = written.burst;
+      source_no_refill = written.interval == 12'd0;
+    end
+  end
+
+  // At least k + 1 tokens remain while the debt is within the limit less k
+  // intervals; without refill, while the used count is below burst less k
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      floor_valid <= 1'b0;
+    end else begin
+      floor_valid <= consume_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    floor_function  <= consume_function;
+    floor_bucket    <= consume_value;
+    floor_no_refill <= source_no_refill;
+    for (int k = 0; k < 3; k++) begin
+      floor_allowed[k] <= source_burst > 5'(k);
+      if (source_no_refill) begin
+        floor_threshold[k] <= 17'(source_burst) - 17'(k + 1);
+      end else begin
+        floor_threshold[k] <= source_limit - 17'(k) * 17'(source_interval);
+      end
+    end
+  end
+
+  assign floor_debt = floor_no_refill ? floor_bucket : floor_bucket - now;
+
+  always_comb begin
+    floor_value = 2'd0;
+    for (int k = 0; k < 3; k++) begin
+      if (floor_allowed[k] && floor_debt <= TIME_BITS'(floor_threshold[k])) begin
+        floor_value = 2'(k + 1);
+      end
+    end
+  end
+
+  // The sweep writes a bucket only when it lies in the past, so it is full
+  assign sweep_full = sweep_now & sweep_needed;
+
+  for (genvar f = 0; f < FUNCTIONS; f++) begin : g_floor
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bucket_full[f] <= 1'b1;
+        token_floor[f] <= 2'd0;
+      end else if (token_reset_now && access_function == 6'(f)) begin
+        bucket_full[f] <= 1'b1;
+        token_floor[f] <= 2'd0;
+      end else if ((row_clear && access_function == 6'(f))
+                   || (consume_valid && consume_function == 6'(f))) begin
+        bucket_full[f] <= 1'b0;
+        token_floor[f] <= 2'd0;
+      end else begin
+        if (floor_valid && floor_function == 6'(f)) begin
+          token_floor[f] <= floor_value;
+        end
+        if (sweep_full && sweep_read_function == 6'(f)) begin
+          bucket_full[f] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m2_bucket_full <= bucket_full[m1_function];
+    m2_token_floor <= token_floor[m1_function];
   end
 
   // ==========================================================================

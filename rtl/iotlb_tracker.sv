@@ -23,6 +23,8 @@ module iotlb_tracker
   input  logic [35:0]                  m2_vpn,
   input  logic [1:0]                   m2_port,
   input  function_config_t             m2_config,
+  input  logic                         m2_bucket_full,
+  input  logic [1:0]                   m2_token_floor,
   output logic [1:0]                   m2_kind,
   output logic [5:0]                   m2_entry,
 
@@ -128,13 +130,15 @@ module iotlb_tracker
   logic [ENTRIES-1:0]    match_vector;
   logic                  same_key;
   logic                  same_function;
-  logic                  same_port;
   logic [5:0]            waiting_count;
-  logic [5:0]            port_count;
+  logic [5:0]            unqueued_count;
   logic [INDEX_BITS-1:0] candidate;
   logic                  candidate_valid;
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
+  logic [1:0]            previous_port;
+  logic                  earlier_alloc;
+  logic [1:0]            earlier_port;
 
   logic                  do_alloc;
 
@@ -180,15 +184,17 @@ module iotlb_tracker
   assign next_candidate       = free_any ? free_index : retained_index;
   assign next_candidate_valid = free_any | retained_any;
 
-  // Counts for the allocation rule
+  // Counts for the function rules
+  logic [ENTRIES-1:0] function_match;
   logic [ENTRIES-1:0] waiting_match;
-  logic [ENTRIES-1:0] port_match;
+  logic [ENTRIES-1:0] unqueued_match;
   logic [5:0]         waiting_sum;
-  logic [5:0]         port_sum;
+  logic [5:0]         unqueued_sum;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_count_match
-    assign waiting_match[i] = waiting[i] & (key_function[i] == m1_function);
-    assign port_match[i]    = in_use[i] & (owner[i] == m1_port);
+    assign function_match[i] = key_function[i] == m1_function;
+    assign waiting_match[i]  = waiting[i] & function_match[i];
+    assign unqueued_match[i] = unqueued[i] & function_match[i];
   end
 
   iotlb_popcount #(
@@ -202,19 +208,77 @@ module iotlb_tracker
   iotlb_popcount #(
     .WIDTH      (ENTRIES),
     .COUNT_BITS (6)
-  ) port_popcount (
-    .bits  (port_match),
-    .count (port_sum)
+  ) unqueued_popcount (
+    .bits  (unqueued_match),
+    .count (unqueued_sum)
   );
+
+  // --------------------------------------------------------------------------
+  // Port rule: quota and reserve
+  // --------------------------------------------------------------------------
+
+  // Every port keeps a reserve of RESERVE entries. The sum over the ports of
+  // max(in use, RESERVE) is held at or below ENTRIES, so a port below its
+  // reserve always finds a free or retained entry. The counts are taken in
+  // one clock and compared in the next, so the allocations of the last two
+  // clocks are missing from them and are added in M2.
+  localparam int RESERVE = ENTRIES / 8;
+  localparam int QUOTA   = ENTRIES / 2;
+  localparam int RECENT  = 3;
+
+  logic [PORTS-1:0][ENTRIES-1:0] owner_match;
+  logic [PORTS-1:0][5:0]         used_sum;
+  logic [PORTS-1:0][5:0]         used_count;
+  logic [PORTS-1:0][6:0]         reserved_count;
+  logic [7:0]                    reserved_sum;
+  logic [PORTS-1:0][RECENT-1:0]  below_reserve;
+  logic [PORTS-1:0][RECENT-1:0]  below_quota;
+  logic [RECENT-1:0]             room;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_count
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_owner
+      assign owner_match[p][i] = in_use[i] & (owner[i] == 2'(p));
+    end
+
+    iotlb_popcount #(
+      .WIDTH      (ENTRIES),
+      .COUNT_BITS (6)
+    ) used_popcount (
+      .bits  (owner_match[p]),
+      .count (used_sum[p])
+    );
+
+    assign reserved_count[p] = (used_count[p] < 6'(RESERVE)) ? 7'(RESERVE) : 7'(used_count[p]);
+  end
+
+  assign reserved_sum = 8'(reserved_count[0]) + 8'(reserved_count[1])
+                      + 8'(reserved_count[2]) + 8'(reserved_count[3]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_count    <= '0;
+      below_reserve <= '0;
+      below_quota   <= '0;
+      room          <= '0;
+    end else begin
+      used_count <= used_sum;
+      for (int k = 0; k < RECENT; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          below_reserve[p][k] <= 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
+          below_quota[p][k]   <= 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
+        end
+        room[k] <= reserved_sum + 8'(k) < 8'(ENTRIES);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       match_vector    <= '0;
       same_key        <= 1'b0;
       same_function   <= 1'b0;
-      same_port       <= 1'b0;
       waiting_count   <= '0;
-      port_count      <= '0;
+      unqueued_count  <= '0;
       candidate       <= '0;
       candidate_valid <= 1'b0;
     end else begin
@@ -223,9 +287,8 @@ module iotlb_tracker
       end
       same_key        <= m1_valid & m2_valid & (m1_function == m2_function) & (m1_vpn == m2_vpn);
       same_function   <= m1_valid & m2_valid & (m1_function == m2_function);
-      same_port       <= m1_valid & m2_valid & (m1_port == m2_port);
       waiting_count   <= waiting_sum;
-      port_count      <= port_sum;
+      unqueued_count  <= unqueued_sum;
       if (next_candidate_valid) begin
         candidate <= next_candidate;
       end
@@ -242,7 +305,11 @@ module iotlb_tracker
   logic                  merge_hit;
   logic [INDEX_BITS-1:0] merge_index;
   logic [6:0]            waiting_effective;
-  logic [6:0]            port_effective;
+  logic [6:0]            unqueued_effective;
+  logic [1:0]            recent_port;
+  logic [1:0]            recent_all;
+  logic                  token_room;
+  logic                  port_room;
   logic                  alloc_ok;
   logic                  do_merge;
 
@@ -274,12 +341,24 @@ module iotlb_tracker
 
   assign merge_index = merge_bypass ? previous_entry : merge_first;
 
-  assign waiting_effective = 7'(waiting_count) + 7'(same_function & previous_alloc);
-  assign port_effective    = 7'(port_count) + 7'(same_port & previous_alloc);
+  // Every entry waiting to issue holds a token of its function: the bucket
+  // is either known full or holds at least token_floor tokens
+  assign waiting_effective  = 7'(waiting_count) + 7'(same_function & previous_alloc);
+  assign unqueued_effective = 7'(unqueued_count) + 7'(same_function & previous_alloc);
+  assign token_room = m2_bucket_full ? (unqueued_effective < 7'(m2_config.burst))
+                                     : (unqueued_effective < 7'(m2_token_floor));
+
+  assign recent_all  = 2'(previous_alloc) + 2'(earlier_alloc);
+  assign recent_port = 2'(previous_alloc & (previous_port == m2_port))
+                     + 2'(earlier_alloc & (earlier_port == m2_port));
+  assign port_room   = below_reserve[m2_port][recent_port]
+                     | (below_quota[m2_port][recent_port] & room[recent_all]);
+
   assign alloc_ok = candidate_valid
                   & reclaimable[candidate]
                   & (waiting_effective < 7'(m2_config.cap))
-                  & (port_effective < 7'(ENTRIES / 2));
+                  & token_room
+                  & port_room;
 
   always_comb begin
     do_merge = 1'b0;
@@ -310,9 +389,15 @@ module iotlb_tracker
     if (reset) begin
       previous_alloc <= 1'b0;
       previous_entry <= '0;
+      previous_port  <= '0;
+      earlier_alloc  <= 1'b0;
+      earlier_port   <= '0;
     end else begin
       previous_alloc <= do_alloc;
       previous_entry <= candidate;
+      previous_port  <= m2_port;
+      earlier_alloc  <= previous_alloc;
+      earlier_port   <= previous_port;
     end
   end
 

@@ -383,6 +383,8 @@ module johnstone_iotlb
   logic [35:0]                     m2_vpn;
   logic [1:0]                      m2_port;
   function_config_t                m2_config;
+  logic                            m2_bucket_full;
+  logic [1:0]                      m2_token_floor;
   logic                            row_queued;
   logic [1:0]                      m2_kind;
   logic [5:0]                      m2_entry;
@@ -441,6 +443,8 @@ module johnstone_iotlb
     .m2_vpn           (m2_vpn),
     .m2_port          (m2_port),
     .m2_config        (m2_config),
+    .m2_bucket_full   (m2_bucket_full),
+    .m2_token_floor   (m2_token_floor),
     .m2_kind          (m2_kind),
     .m2_entry         (m2_entry),
     .replay_release   (replay_release),
@@ -550,6 +554,8 @@ module johnstone_iotlb
     .m1_read          (m1_valid),
     .m1_function      (m1_function),
     .m2_config        (m2_config),
+    .m2_bucket_full   (m2_bucket_full),
+    .m2_token_floor   (m2_token_floor),
     .token_function   (token_function),
     .token_burst      (token_burst),
     .token_interval   (token_interval),
