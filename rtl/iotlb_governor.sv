@@ -25,7 +25,7 @@ module iotlb_governor
   input  logic [5:0]               m1_function,
   output function_config_t         m2_config,
   output logic                     m2_bucket_full,
-  output logic [1:0]               m2_token_floor,
+  output logic [4:0]               m2_token_floor,
 
   input  logic [5:0]               token_function,
   input  logic [4:0]               token_burst,
@@ -40,6 +40,7 @@ module iotlb_governor
   output logic [5:0]               update_function,
   output entry_config_t            update_config,
   input  logic                     row_queued,
+  input  logic                     token_refused,
 
   output logic [5:0]               stat_function,
   input  logic [5:0]               stat_issued,
@@ -190,6 +191,9 @@ module iotlb_governor
   logic [TIME_BITS-1:0]                reset_value;
   logic                                token_reset_pending;
   logic                                token_reset_now;
+  logic                                refresh_read;
+  logic                                refresh_now;
+  logic [5:0]                          refresh_function;
 
   // The check takes two clocks. The bucket is read in the first, and its
   // debt is taken against the time of the second and compared there.
@@ -271,8 +275,8 @@ module iotlb_governor
   // One bucket is written a clock. An issue takes its bucket first, a row
   // write's reset waits for a clock without one, and the sweep takes the
   // clocks left over. The sweep reads a bucket in one clock and writes it in
-  // the next. Its read multiplexer also serves the status read, and a sweep
-  // write that finds no free clock is read again.
+  // the next. Its read multiplexer also serves the status read and the
+  // floor refresh, and a sweep write that finds no free clock is read again.
   logic                 sweep_now;
   logic [5:0]           sweep_pointer;
   logic                 sweep_read_valid;
@@ -285,9 +289,11 @@ module iotlb_governor
   logic [TIME_BITS-1:0] bucket_value;
   logic [5:0]           write_function;
   logic                 bucket_written;
+  logic                 sweep_read_refresh;
 
   assign token_reset_now = token_reset_pending & ~consume_valid;
-  assign sweep_function  = (access_state == ACCESS_ROW) ? access_function : sweep_pointer;
+  assign sweep_function  = (access_state == ACCESS_ROW) ? access_function
+                         : refresh_read ? refresh_function : sweep_pointer;
   assign sweep_debt      = bucket[sweep_function] - now_ahead;
   assign sweep_late      = sweep_debt[TIME_BITS-1];
   assign reset_value     = (written.interval != 12'd0) ? now : '0;
@@ -302,6 +308,7 @@ module iotlb_governor
 
   always_ff @(posedge clk) begin
     sweep_read_function  <= sweep_function;
+    sweep_read_refresh   <= refresh_read;
     sweep_read_bucket    <= bucket[sweep_function];
     sweep_read_no_refill <= no_refill[sweep_function];
     sweep_read_late      <= sweep_late;
@@ -338,9 +345,9 @@ module iotlb_governor
       now        <= now + TIME_BITS'(1);
       now_ahead  <= now_ahead + TIME_BITS'(1);
       now_behind <= now;
-      if (sweep_blocked) begin
+      if (sweep_blocked && !sweep_read_refresh) begin
         sweep_pointer <= sweep_read_function;
-      end else if (access_state != ACCESS_ROW) begin
+      end else if (access_state != ACCESS_ROW && !refresh_read) begin
         sweep_pointer <= sweep_pointer + 6'd1;
       end
       if (update_valid) begin
@@ -381,12 +388,17 @@ module iotlb_governor
 
   // An entry is allocated only with a token for it, and the tracker reads
   // these per-function bounds in M1: the bucket is full (tokens = burst), or
-  // it holds at least token_floor tokens (0 to 3). Neither may exceed the
-  // bucket in any clock, so an issue clears both and the floor is taken from
-  // the new bucket a clock later. A row write clears both from its SRAM write
-  // until its bucket reset, which leaves the bucket full.
+  // it holds at least token_floor tokens. Neither may exceed the bucket in
+  // any clock. An issue takes one token, so it clears the full flag and
+  // lowers the floor by one (to burst - 1 from a full bucket). A clock later
+  // the floor is raised to what the new bucket shows, up to 3 tokens. A row
+  // write clears both from its SRAM write until its bucket reset, which
+  // leaves the bucket full. Tokens that arrive later raise the floor only
+  // when an allocation is refused for want of one: the row read for that
+  // miss is kept, and the bucket is read again through the sweep's
+  // multiplexer.
   logic [FUNCTIONS-1:0]      bucket_full;
-  logic [FUNCTIONS-1:0][1:0] token_floor;
+  logic [FUNCTIONS-1:0][4:0] token_floor;
   logic                      row_write;
   logic                      row_clear;
   logic                      row_commit;
@@ -399,6 +411,8 @@ module iotlb_governor
   logic [11:0]               source_interval;
   logic [4:0]                source_burst;
   logic                      source_no_refill;
+  logic [2:0][16:0]          commit_threshold;
+  logic [2:0][16:0]          refresh_threshold;
   logic                      floor_valid;
   logic [5:0]                floor_function;
   logic [TIME_BITS-1:0]      floor_bucket;
@@ -408,13 +422,27 @@ module iotlb_governor
   logic [TIME_BITS-1:0]      floor_debt;
   logic [1:0]                floor_value;
   logic                      sweep_full;
+  logic [4:0]                issue_floor;
+  logic [5:0]                row_function;
+  logic                      row_busy;
+  logic                      refresh_valid;
+  logic                      refresh_ready;
+  logic [4:0]                refresh_burst;
+  logic [11:0]               refresh_interval;
+  logic [4:0]                limit_burst;
+  logic [11:0]               limit_interval;
 
   assign row_write = access_write & is_config;
   assign row_clear = row_write & ((access_state == ACCESS_SRAM) | (access_state == ACCESS_UPDATE)
                                   | token_reset_pending);
 
+  // The limit multiplier serves the row write in progress, else the refresh
+  assign row_busy       = row_write & (access_state != ACCESS_IDLE);
+  assign limit_burst    = row_busy ? written.burst : refresh_burst;
+  assign limit_interval = row_busy ? written.interval : refresh_interval;
+
   always_ff @(posedge clk) begin
-    row_limit        <= 17'(written.burst - 5'd1) * 17'(written.interval);
+    row_limit        <= 17'(limit_burst - 5'd1) * 17'(limit_interval);
     commit_limit     <= verify_limit;
     commit_interval  <= verify_interval;
     commit_burst     <= verify_burst;
@@ -426,6 +454,36 @@ module iotlb_governor
   // which is what later checks of the bucket use.
   assign row_commit = row_write & ((access_state == ACCESS_UPDATE) | (access_state == ACCESS_HOLD))
                     & (consume_function == access_function);
+
+  // Refresh after a refused allocation, dropped when the row is written
+  always_ff @(posedge clk) begin
+    row_function <= m1_function;
+    if (reset) begin
+      refresh_valid <= 1'b0;
+      refresh_ready <= 1'b0;
+    end else if (refresh_valid) begin
+      if (refresh_now || (row_busy && access_function == refresh_function)) begin
+        refresh_valid <= 1'b0;
+      end
+      refresh_ready <= ~row_busy;
+    end else if (token_refused) begin
+      refresh_valid <= 1'b1;
+      refresh_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!refresh_valid) begin
+      refresh_function <= row_function;
+      refresh_burst    <= row.burst;
+      refresh_interval <= row.interval;
+    end
+  end
+
+  // The bucket is read whenever the refresh is ready, and is used in a clock
+  // without an issue, which has the floor stage first
+  assign refresh_read = refresh_valid & refresh_ready & ~row_busy & (access_state != ACCESS_ROW);
+  assign refresh_now  = refresh_read & ~consume_valid;
 
   always_comb begin
     source_limit     = commit_limit;
@@ -440,31 +498,60 @@ module iotlb_governor
     end
   end
 
+  assign issue_floor = (source_burst == 5'd0) ? 5'd0 : source_burst - 5'd1;
+
   // At least k + 1 tokens remain while the debt is within the limit less k
   // intervals; without refill, while the used count is below burst less k
+  function automatic logic [16:0] threshold(input logic counted, input logic [16:0] limit,
+                                            input logic [11:0] interval, input logic [4:0] burst,
+                                            input int k);
+    return counted ? 17'(burst) - 17'(k + 1) : limit - 17'(k) * 17'(interval);
+  endfunction
+
+  for (genvar k = 0; k < 3; k++) begin : g_threshold
+    assign commit_threshold[k]  = threshold(source_no_refill, source_limit, source_interval,
+                                            source_burst, k);
+    assign refresh_threshold[k] = threshold(refresh_interval == 12'd0, row_limit, refresh_interval,
+                                            refresh_burst, k);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       floor_valid <= 1'b0;
     end else begin
-      floor_valid <= consume_valid;
+      floor_valid <= consume_valid | refresh_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    floor_function  <= consume_function;
-    floor_bucket    <= consume_value;
-    floor_no_refill <= source_no_refill;
-    for (int k = 0; k < 3; k++) begin
-      floor_allowed[k] <= source_burst > 5'(k);
-      if (source_no_refill) begin
-        floor_threshold[k] <= 17'(source_burst) - 17'(k + 1);
-      end else begin
-        floor_threshold[k] <= source_limit - 17'(k) * 17'(source_interval);
+    if (consume_valid) begin
+      floor_function  <= consume_function;
+      floor_bucket    <= consume_value;
+      floor_no_refill <= source_no_refill;
+      floor_threshold <= commit_threshold;
+      for (int k = 0; k < 3; k++) begin
+        floor_allowed[k] <= source_burst > 5'(k);
+      end
+    end else begin
+      floor_function  <= refresh_function;
+      floor_bucket    <= bucket[sweep_function];
+      floor_no_refill <= refresh_interval == 12'd0;
+      floor_threshold <= refresh_threshold;
+      for (int k = 0; k < 3; k++) begin
+        floor_allowed[k] <= refresh_burst > 5'(k);
       end
     end
   end
 
-  assign floor_debt = floor_no_refill ? floor_bucket : floor_bucket - now;
+  // A bucket already in the past is full
+  always_comb begin
+    floor_debt = floor_bucket - now;
+    if (floor_no_refill) begin
+      floor_debt = floor_bucket;
+    end else if (floor_debt[TIME_BITS-1]) begin
+      floor_debt = '0;
+    end
+  end
 
   always_comb begin
     floor_value = 2'd0;
@@ -482,17 +569,23 @@ module iotlb_governor
     always_ff @(posedge clk) begin
       if (reset) begin
         bucket_full[f] <= 1'b1;
-        token_floor[f] <= 2'd0;
+        token_floor[f] <= '0;
       end else if (token_reset_now && access_function == 6'(f)) begin
         bucket_full[f] <= 1'b1;
-        token_floor[f] <= 2'd0;
-      end else if ((row_clear && access_function == 6'(f))
-                   || (consume_valid && consume_function == 6'(f))) begin
+        token_floor[f] <= '0;
+      end else if (row_clear && access_function == 6'(f)) begin
         bucket_full[f] <= 1'b0;
-        token_floor[f] <= 2'd0;
+        token_floor[f] <= '0;
+      end else if (consume_valid && consume_function == 6'(f)) begin
+        bucket_full[f] <= 1'b0;
+        if (bucket_full[f]) begin
+          token_floor[f] <= issue_floor;
+        end else if (token_floor[f] != 5'd0) begin
+          token_floor[f] <= token_floor[f] - 5'd1;
+        end
       end else begin
-        if (floor_valid && floor_function == 6'(f)) begin
-          token_floor[f] <= floor_value;
+        if (floor_valid && floor_function == 6'(f) && token_floor[f] < 5'(floor_value)) begin
+          token_floor[f] <= 5'(floor_value);
         end
         if (sweep_full && sweep_read_function == 6'(f)) begin
           bucket_full[f] <= 1'b1;

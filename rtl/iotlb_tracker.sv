@@ -24,7 +24,8 @@ module iotlb_tracker
   input  logic [1:0]                   m2_port,
   input  function_config_t             m2_config,
   input  logic                         m2_bucket_full,
-  input  logic [1:0]                   m2_token_floor,
+  input  logic [4:0]                   m2_token_floor,
+  output logic                         token_refused,
   output logic [1:0]                   m2_kind,
   output logic [5:0]                   m2_entry,
 
@@ -347,6 +348,11 @@ module iotlb_tracker
   assign unqueued_effective = 7'(unqueued_count) + 7'(same_function & previous_alloc);
   assign token_room = m2_bucket_full ? (unqueued_effective < 7'(m2_config.burst))
                                      : (unqueued_effective < 7'(m2_token_floor));
+
+  // A refusal below the floor that a bucket read can show asks the governor
+  // to read the bucket again
+  assign token_refused = m2_valid & m2_config.enable & ~m2_blocked & ~merge_hit
+                       & ~token_room & ~m2_bucket_full & (m2_token_floor < 5'd3);
 
   assign recent_all  = 2'(previous_alloc) + 2'(earlier_alloc);
   assign recent_port = 2'(previous_alloc & (previous_port == m2_port))

@@ -384,7 +384,8 @@ module johnstone_iotlb
   logic [1:0]                      m2_port;
   function_config_t                m2_config;
   logic                            m2_bucket_full;
-  logic [1:0]                      m2_token_floor;
+  logic [4:0]                      m2_token_floor;
+  logic                            token_refused;
   logic                            row_queued;
   logic [1:0]                      m2_kind;
   logic [5:0]                      m2_entry;
@@ -445,6 +446,7 @@ module johnstone_iotlb
     .m2_config        (m2_config),
     .m2_bucket_full   (m2_bucket_full),
     .m2_token_floor   (m2_token_floor),
+    .token_refused    (token_refused),
     .m2_kind          (m2_kind),
     .m2_entry         (m2_entry),
     .replay_release   (replay_release),
@@ -556,6 +558,7 @@ module johnstone_iotlb
     .m2_config        (m2_config),
     .m2_bucket_full   (m2_bucket_full),
     .m2_token_floor   (m2_token_floor),
+    .token_refused    (token_refused),
     .token_function   (token_function),
     .token_burst      (token_burst),
     .token_interval   (token_interval),
