@@ -599,6 +599,29 @@ module iotlb_governor
     m2_token_floor <= token_floor[m1_function];
   end
 
+  // A bucket marked full lies in the past, or has no token used
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b0;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  for (genvar f = 0; f < FUNCTIONS; f++) begin : g_full_check
+    logic [TIME_BITS-1:0] full_debt;
+
+    assign full_debt = bucket[f] - now;
+
+    always_ff @(posedge clk) begin
+      if (checks_on && !reset && bucket_full[f]) begin
+        assert (no_refill[f] ? bucket[f] == '0 : (full_debt == '0 || full_debt[TIME_BITS-1]));
+      end
+    end
+  end
+
   // ==========================================================================
   // Class masks and counters
   // ==========================================================================
