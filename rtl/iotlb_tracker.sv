@@ -23,6 +23,9 @@ module iotlb_tracker
   input  logic [35:0]                  m2_vpn,
   input  logic [1:0]                   m2_port,
   input  function_config_t             m2_config,
+  input  logic                         m2_bucket_full,
+  input  logic [4:0]                   m2_token_floor,
+  output logic                         token_refused,
   output logic [1:0]                   m2_kind,
   output logic [5:0]                   m2_entry,
 
@@ -42,6 +45,8 @@ module iotlb_tracker
   input  logic                         ats_cpl_valid,
   output logic                         ats_cpl_ready,
   input  logic [95:0]                  ats_cpl_data,
+
+  output logic                         row_queued,
 
   output logic [5:0]                   token_function,
   output logic [4:0]                   token_burst,
@@ -81,6 +86,7 @@ module iotlb_tracker
 
   logic [ENTRIES-1:0][1:0]   state;
   logic [ENTRIES-1:0]        stale;
+  logic [ENTRIES-1:0]        queued;
   logic [ENTRIES-1:0]        fill_pending;
   logic [ENTRIES-1:0]        error;
   logic [ENTRIES-1:0]        disabled;
@@ -101,6 +107,7 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        waiting;
   logic [ENTRIES-1:0]        issued;
   logic [ENTRIES-1:0]        wait_issue;
+  logic [ENTRIES-1:0]        unqueued;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_class
     assign is_free[i]     = state[i] == ENTRY_FREE;
@@ -111,6 +118,7 @@ module iotlb_tracker
     assign waiting[i]     = (state[i] == ENTRY_WAIT_ISSUE) | (state[i] == ENTRY_WAIT_CPL);
     assign issued[i]      = state[i] == ENTRY_WAIT_CPL;
     assign wait_issue[i]  = state[i] == ENTRY_WAIT_ISSUE;
+    assign unqueued[i]    = wait_issue[i] & ~queued[i];
     assign entry_done[i]  = state[i] == ENTRY_DONE;
   end
 
@@ -123,13 +131,15 @@ module iotlb_tracker
   logic [ENTRIES-1:0]    match_vector;
   logic                  same_key;
   logic                  same_function;
-  logic                  same_port;
   logic [5:0]            waiting_count;
-  logic [5:0]            port_count;
+  logic [5:0]            unqueued_count;
   logic [INDEX_BITS-1:0] candidate;
   logic                  candidate_valid;
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
+  logic [1:0]            previous_port;
+  logic                  earlier_alloc;
+  logic [1:0]            earlier_port;
 
   logic                  do_alloc;
 
@@ -175,15 +185,17 @@ module iotlb_tracker
   assign next_candidate       = free_any ? free_index : retained_index;
   assign next_candidate_valid = free_any | retained_any;
 
-  // Counts for the allocation rule
+  // Counts for the function rules
+  logic [ENTRIES-1:0] function_match;
   logic [ENTRIES-1:0] waiting_match;
-  logic [ENTRIES-1:0] port_match;
+  logic [ENTRIES-1:0] unqueued_match;
   logic [5:0]         waiting_sum;
-  logic [5:0]         port_sum;
+  logic [5:0]         unqueued_sum;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_count_match
-    assign waiting_match[i] = waiting[i] & (key_function[i] == m1_function);
-    assign port_match[i]    = in_use[i] & (owner[i] == m1_port);
+    assign function_match[i] = key_function[i] == m1_function;
+    assign waiting_match[i]  = waiting[i] & function_match[i];
+    assign unqueued_match[i] = unqueued[i] & function_match[i];
   end
 
   iotlb_popcount #(
@@ -197,19 +209,77 @@ module iotlb_tracker
   iotlb_popcount #(
     .WIDTH      (ENTRIES),
     .COUNT_BITS (6)
-  ) port_popcount (
-    .bits  (port_match),
-    .count (port_sum)
+  ) unqueued_popcount (
+    .bits  (unqueued_match),
+    .count (unqueued_sum)
   );
+
+  // --------------------------------------------------------------------------
+  // Port rule: quota and reserve
+  // --------------------------------------------------------------------------
+
+  // Every port keeps a reserve of RESERVE entries. The sum over the ports of
+  // max(in use, RESERVE) is held at or below ENTRIES, so a port below its
+  // reserve always finds a free or retained entry. The counts are taken in
+  // one clock and compared in the next, so the allocations of the last two
+  // clocks are missing from them and are added in M2.
+  localparam int RESERVE = ENTRIES / 8;
+  localparam int QUOTA   = ENTRIES / 2;
+  localparam int RECENT  = 3;
+
+  logic [PORTS-1:0][ENTRIES-1:0] owner_match;
+  logic [PORTS-1:0][5:0]         used_sum;
+  logic [PORTS-1:0][5:0]         used_count;
+  logic [PORTS-1:0][6:0]         reserved_count;
+  logic [7:0]                    reserved_sum;
+  logic [PORTS-1:0][RECENT-1:0]  below_reserve;
+  logic [PORTS-1:0][RECENT-1:0]  below_quota;
+  logic [RECENT-1:0]             room;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_count
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_owner
+      assign owner_match[p][i] = in_use[i] & (owner[i] == 2'(p));
+    end
+
+    iotlb_popcount #(
+      .WIDTH      (ENTRIES),
+      .COUNT_BITS (6)
+    ) used_popcount (
+      .bits  (owner_match[p]),
+      .count (used_sum[p])
+    );
+
+    assign reserved_count[p] = (used_count[p] < 6'(RESERVE)) ? 7'(RESERVE) : 7'(used_count[p]);
+  end
+
+  assign reserved_sum = 8'(reserved_count[0]) + 8'(reserved_count[1])
+                      + 8'(reserved_count[2]) + 8'(reserved_count[3]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_count    <= '0;
+      below_reserve <= '0;
+      below_quota   <= '0;
+      room          <= '0;
+    end else begin
+      used_count <= used_sum;
+      for (int k = 0; k < RECENT; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          below_reserve[p][k] <= 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
+          below_quota[p][k]   <= 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
+        end
+        room[k] <= reserved_sum + 8'(k) < 8'(ENTRIES);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       match_vector    <= '0;
       same_key        <= 1'b0;
       same_function   <= 1'b0;
-      same_port       <= 1'b0;
       waiting_count   <= '0;
-      port_count      <= '0;
+      unqueued_count  <= '0;
       candidate       <= '0;
       candidate_valid <= 1'b0;
     end else begin
@@ -218,9 +288,8 @@ module iotlb_tracker
       end
       same_key        <= m1_valid & m2_valid & (m1_function == m2_function) & (m1_vpn == m2_vpn);
       same_function   <= m1_valid & m2_valid & (m1_function == m2_function);
-      same_port       <= m1_valid & m2_valid & (m1_port == m2_port);
       waiting_count   <= waiting_sum;
-      port_count      <= port_sum;
+      unqueued_count  <= unqueued_sum;
       if (next_candidate_valid) begin
         candidate <= next_candidate;
       end
@@ -237,7 +306,11 @@ module iotlb_tracker
   logic                  merge_hit;
   logic [INDEX_BITS-1:0] merge_index;
   logic [6:0]            waiting_effective;
-  logic [6:0]            port_effective;
+  logic [6:0]            unqueued_effective;
+  logic [1:0]            recent_port;
+  logic [1:0]            recent_all;
+  logic                  token_room;
+  logic                  port_room;
   logic                  alloc_ok;
   logic                  do_merge;
 
@@ -269,12 +342,29 @@ module iotlb_tracker
 
   assign merge_index = merge_bypass ? previous_entry : merge_first;
 
-  assign waiting_effective = 7'(waiting_count) + 7'(same_function & previous_alloc);
-  assign port_effective    = 7'(port_count) + 7'(same_port & previous_alloc);
+  // Every entry waiting to issue holds a token of its function: the bucket
+  // is either known full or holds at least token_floor tokens
+  assign waiting_effective  = 7'(waiting_count) + 7'(same_function & previous_alloc);
+  assign unqueued_effective = 7'(unqueued_count) + 7'(same_function & previous_alloc);
+  assign token_room = m2_bucket_full ? (unqueued_effective < 7'(m2_config.burst))
+                                     : (unqueued_effective < 7'(m2_token_floor));
+
+  // A refusal below the floor that a bucket read can show asks the governor
+  // to read the bucket again
+  assign token_refused = m2_valid & m2_config.enable & ~m2_blocked & ~merge_hit
+                       & ~token_room & ~m2_bucket_full & (m2_token_floor < 5'd3);
+
+  assign recent_all  = 2'(previous_alloc) + 2'(earlier_alloc);
+  assign recent_port = 2'(previous_alloc & (previous_port == m2_port))
+                     + 2'(earlier_alloc & (earlier_port == m2_port));
+  assign port_room   = below_reserve[m2_port][recent_port]
+                     | (below_quota[m2_port][recent_port] & room[recent_all]);
+
   assign alloc_ok = candidate_valid
                   & reclaimable[candidate]
                   & (waiting_effective < 7'(m2_config.cap))
-                  & (port_effective < 7'(ENTRIES / 2));
+                  & token_room
+                  & port_room;
 
   always_comb begin
     do_merge = 1'b0;
@@ -305,9 +395,15 @@ module iotlb_tracker
     if (reset) begin
       previous_alloc <= 1'b0;
       previous_entry <= '0;
+      previous_port  <= '0;
+      earlier_alloc  <= 1'b0;
+      earlier_port   <= '0;
     end else begin
       previous_alloc <= do_alloc;
       previous_entry <= candidate;
+      previous_port  <= m2_port;
+      earlier_alloc  <= previous_alloc;
+      earlier_port   <= previous_port;
     end
   end
 
@@ -363,13 +459,14 @@ module iotlb_tracker
   logic                  do_disable;
   logic [5:0]            issued_count;
   logic [1:0]            ats_count;
+  logic                  commit_in_queue;
 
   // Entries in the check pipeline are masked by one-hot copies of the grant
   logic [ENTRIES-1:0] check_held;
   logic [ENTRIES-1:0] verify_held;
   logic [ENTRIES-1:0] commit_held;
 
-  assign issue_request = wait_issue & ~check_held & ~verify_held & ~commit_held;
+  assign issue_request = unqueued & ~check_held & ~verify_held & ~commit_held;
 
   iotlb_round_robin #(
     .WIDTH (ENTRIES)
@@ -383,13 +480,13 @@ module iotlb_tracker
     .any     (issue_any)
   );
 
-  // The issued entries of the function are matched in the check clock and
-  // counted in the verify clock
+  // The cap counts requests sent and requests in the request queue. They
+  // are matched in the check clock and counted in the verify clock.
   logic [ENTRIES-1:0] issued_match;
   logic [ENTRIES-1:0] verify_match;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_issued_match
-    assign issued_match[i] = issued[i] & (key_function[i] == check_function);
+    assign issued_match[i] = (issued[i] | queued[i]) & (key_function[i] == check_function);
   end
 
   iotlb_popcount #(
@@ -451,15 +548,18 @@ module iotlb_tracker
 
   // The count and the bucket are read two clocks before the commit, so a
   // check that follows an issue of its own function within two clocks saw
-  // them from before that issue and is repeated instead.
+  // them from before that issue and is repeated instead. The request queue
+  // never holds two requests of one function, so at most one request whose
+  // token was taken before a window of the rate bound is sent inside it.
   always_comb begin
     logic still_waiting;
     logic repeat_check;
-    still_waiting = commit_valid & |(commit_held & wait_issue);
+    still_waiting = commit_valid & |(commit_held & unqueued);
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
-    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check & (ats_count != 2'd2);
+    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check
+                  & ~commit_in_queue & (ats_count != 2'd2);
   end
 
   always_ff @(posedge clk) begin
@@ -479,28 +579,64 @@ module iotlb_tracker
   assign consume_valid    = do_issue;
   assign consume_function = commit_function;
 
-  // Two-entry request queue, so the commit never waits on ats_req_ready
-  ats_request_t [1:0] ats_queue;
-  logic               ats_write;
-  logic               ats_read;
-  logic               ats_pop;
-  ats_request_t       ats_new;
+  // Two-entry request queue, so the commit never waits on ats_req_ready.
+  // An entry stays in WAIT_ISSUE, marked queued, until its request is
+  // transferred, and enters WAIT_CPL in that clock.
+  ats_request_t [1:0]    ats_queue;
+  logic [1:0]            slot_valid;
+  logic                  ats_write;
+  logic                  ats_read;
+  logic                  ats_pop;
+  ats_request_t          ats_new;
+  ats_request_t          ats_head;
+  logic [INDEX_BITS-1:0] ats_head_entry;
+  logic [ENTRIES-1:0]    sent_onehot;
+  logic                  sent_previous;
+  logic [INDEX_BITS-1:0] sent_previous_entry;
+  logic [ENTRIES-1:0]    sent_previous_onehot;
 
   assign ats_new.reserved    = '0;
   assign ats_new.id          = 6'(commit_entry);
   assign ats_new.function_id = commit_function;
   assign ats_new.vpn         = key_vpn[commit_entry];
 
-  assign ats_req_valid = ats_count != 2'd0;
-  assign ats_req_data  = ats_queue[ats_read];
-  assign ats_pop       = ats_req_valid & ats_req_ready;
+  assign ats_req_valid  = ats_count != 2'd0;
+  assign ats_head       = ats_queue[ats_read];
+  assign ats_head_entry = ats_head.id[INDEX_BITS-1:0];
+  assign ats_req_data   = ats_head;
+  assign ats_pop        = ats_req_valid & ats_req_ready;
+
+  for (genvar q = 0; q < 2; q++) begin : g_slot
+    assign slot_valid[q] = (ats_count == 2'd2) | ((ats_count == 2'd1) & (ats_read == 1'(q)));
+  end
+
+  assign commit_in_queue = (slot_valid[0] & (ats_queue[0].function_id == commit_function))
+                         | (slot_valid[1] & (ats_queue[1].function_id == commit_function));
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) sent_decoder (
+    .enable (ats_pop),
+    .index  (ats_head_entry),
+    .onehot (sent_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) sent_previous_decoder (
+    .enable (sent_previous),
+    .index  (sent_previous_entry),
+    .onehot (sent_previous_onehot)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ats_count <= '0;
-      ats_write <= 1'b0;
-      ats_read  <= 1'b0;
-      ats_sent  <= 1'b0;
+      ats_count     <= '0;
+      ats_write     <= 1'b0;
+      ats_read      <= 1'b0;
+      ats_sent      <= 1'b0;
+      sent_previous <= 1'b0;
+      row_queued    <= 1'b0;
     end else begin
       ats_count <= ats_count + 2'(do_issue) - 2'(ats_pop);
       if (do_issue) begin
@@ -509,7 +645,10 @@ module iotlb_tracker
       if (ats_pop) begin
         ats_read <= ~ats_read;
       end
-      ats_sent <= ats_pop;
+      ats_sent      <= ats_pop;
+      sent_previous <= ats_pop;
+      row_queued    <= (slot_valid[0] & (ats_queue[0].function_id == update_function))
+                     | (slot_valid[1] & (ats_queue[1].function_id == update_function));
     end
   end
 
@@ -517,6 +656,7 @@ module iotlb_tracker
     if (do_issue) begin
       ats_queue[ats_write] <= ats_new;
     end
+    sent_previous_entry <= ats_head_entry;
   end
 
   // ==========================================================================
@@ -672,22 +812,31 @@ module iotlb_tracker
     logic       release_here;
     logic       cpl_here;
     logic       issue_here;
+    logic       sent_here;
     logic       disable_here;
     logic       fill_here;
     logic       update_here;
     logic [7:0] waiters_next;
     logic       waiters_left;
 
+    // The stale mark is applied two clocks after the invalidation is
+    // accepted, and an entry enters WAIT_CPL only at its transfer. So the
+    // entries in WAIT_CPL at the mark are exactly those sent up to the clock
+    // after acceptance, and the one sent in that last clock was not
+    // outstanding at acceptance and is left unmarked. A completion taken in
+    // the clock of its request's transfer cannot answer it and is dropped.
     assign alloc_here   = alloc_onehot[i];
     assign merge_here   = merge_onehot[i];
     assign release_here = release_onehot[i];
-    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL);
+    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL) & ~sent_previous_onehot[i];
     assign issue_here   = do_issue & commit_onehot[i];
+    assign sent_here    = sent_onehot[i];
     assign disable_here = do_disable & commit_onehot[i];
     assign fill_here    = fill_onehot[i];
     assign update_here  = update_valid & (key_function[i] == update_function) & ~is_free[i];
     assign mark_hit[i]  = mark_valid
                         & ~is_free[i]
+                        & ~sent_previous_onehot[i]
                         & (key_function[i] == mark.function_id)
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
@@ -700,6 +849,7 @@ module iotlb_tracker
       if (reset) begin
         state[i]        <= ENTRY_FREE;
         stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
@@ -708,6 +858,7 @@ module iotlb_tracker
       end else if (alloc_here) begin
         state[i]        <= ENTRY_WAIT_ISSUE;
         stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
@@ -717,8 +868,11 @@ module iotlb_tracker
         waiters[i] <= waiters_next;
         case (state[i])
           ENTRY_WAIT_ISSUE: begin
-            if (issue_here) begin
-              state[i] <= ENTRY_WAIT_CPL;
+            if (sent_here) begin
+              state[i]  <= ENTRY_WAIT_CPL;
+              queued[i] <= 1'b0;
+            end else if (issue_here) begin
+              queued[i] <= 1'b1;
             end else if (disable_here) begin
               state[i]    <= ENTRY_DONE;
               disabled[i] <= 1'b1;
@@ -877,6 +1031,10 @@ module iotlb_tracker
       assert (!(do_alloc && !reclaimable[candidate]));
       assert (!(do_merge && !merge_bypass && !mergeable[merge_index]));
       assert (!(update_valid && do_alloc));
+      assert (!(ats_pop && !(queued[ats_head_entry] && wait_issue[ats_head_entry])));
+      assert (!(do_issue && |(commit_onehot & sent_onehot)));
+      assert (!(slot_valid == 2'b11 && ats_queue[0].function_id == ats_queue[1].function_id));
+      assert (!(|(queued & ~wait_issue)));
     end
   end
 
