@@ -383,7 +383,7 @@ module iotlb_miss_queue
   );
 
   // ==========================================================================
-  // Replay select (R0) and retry select
+  // Replay select (R0)
   // ==========================================================================
 
   // Readiness of every list head is registered (ready_seen) and the choice
@@ -418,11 +418,9 @@ module iotlb_miss_queue
   logic                  chosen_epoch;
   logic                  chosen_same_list;
   logic                  mark_seen;
-  logic [6:0]            retry_pointer;
   logic [6:0]            retry_index;
   logic                  retry_candidate;
   logic                  retry_any;
-  logic                  retry_inflight;
   logic                  retry_turn;
   logic                  do_replay;
   logic                  do_retry;
@@ -601,15 +599,15 @@ module iotlb_miss_queue
   assign choice_ready_next = |(group_grant & pick_ready);
   assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen;
 
-  // Deferred heads are found by a pointer that steps past every descriptor
-  // it does not retry, which is fair and needs no wide arbiter. The head
-  // under the pointer is registered first; no retry is in flight then, so
-  // its kind cannot change before it is used.
-  assign retry_any = retry_candidate & ~retry_inflight;
+  // Replays and retries share the read port and take turns when both wait.
+  // The retry side looks only at registered readiness, so a choice dropped
+  // for a mark leaves the port idle for that clock.
+  logic replay_waiting;
 
-  // Replays and retries share the read port and take turns when both wait
+  assign replay_waiting = chosen_valid & chosen_ready_seen;
+
   assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn);
-  assign do_retry    = retry_any & ~do_replay;
+  assign do_retry    = retry_any & (retry_turn | ~replay_waiting);
   assign chosen_drop = chosen_valid & ~chosen_ready;
   assign choose      = ~chosen_valid | do_replay | chosen_drop;
 
@@ -645,31 +643,115 @@ module iotlb_miss_queue
 
   assign removed_tail = do_replay & chosen_tail;
 
+  // ==========================================================================
+  // Retry select
+  // ==========================================================================
+
+  // The next deferred head is searched by round robin from the registered
+  // candidate, among the heads whose retry is not in flight. A retry is in
+  // flight from its read until its M3 write, which is when its kind can
+  // change, so a head is never retried twice at once.
+  localparam int RETRY_SPACING = 4;
+
+  logic [D-1:0] retry_busy;
+  logic [D-1:0] retry_onehot;
+  logic [D-1:0] retry_request;
+  logic [D-1:0] retry_above;
+  logic [6:0]   retry_upper_index;
+  logic [6:0]   retry_lower_index;
+  logic         retry_upper_any;
+  logic         retry_lower_any;
+  logic         retry_advance;
+  logic         retry_failing;
+  logic [1:0]   retry_gap;
+  logic         retry_spaced;
+  logic         park_waited;
+
+  iotlb_decoder #(
+    .WIDTH (D)
+  ) retry_decoder (
+    .enable (retry_candidate),
+    .index  (retry_index),
+    .onehot (retry_onehot)
+  );
+
+  // Positions above the candidate, from a group and a local thermometer
+  logic [7:0]  group_above;
+  logic [7:0]  group_equal;
+  logic [15:0] local_above;
+
+  assign group_above = 8'hfe << retry_index[6:4];
+  assign group_equal = 8'h01 << retry_index[6:4];
+  assign local_above = 16'hfffe << retry_index[3:0];
+
+  for (genvar d = 0; d < D; d++) begin : g_retry_above
+    assign retry_above[d] = group_above[d / 16] | (group_equal[d / 16] & local_above[d % 16]);
+  end
+
+  assign retry_request = head_deferred & ~retry_busy & ~retry_onehot;
+
+  iotlb_priority #(
+    .WIDTH (D)
+  ) retry_upper_priority (
+    .request (retry_request & retry_above),
+    .grant   (),
+    .covered (),
+    .index   (retry_upper_index),
+    .any     (retry_upper_any)
+  );
+
+  iotlb_priority #(
+    .WIDTH (D)
+  ) retry_lower_priority (
+    .request (retry_request),
+    .grant   (),
+    .covered (),
+    .index   (retry_lower_index),
+    .any     (retry_lower_any)
+  );
+
+  // Retry pacing
+  // A park kept out of the intake by a retry read holds retries off for one
+  // clock, so parks and retries share the intake evenly. While retries keep
+  // failing they are spaced RETRY_SPACING clocks apart, which leaves M1 clocks
+  // for the governor's AXI accesses to the configuration SRAM.
+  assign retry_spaced  = ~retry_failing | (retry_gap == 2'd0);
+  assign retry_any     = retry_candidate & ~park_waited & retry_spaced;
+  assign retry_advance = ~retry_candidate | do_retry;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      retry_inflight  <= 1'b0;
-      retry_pointer   <= '0;
-      retry_index     <= '0;
-      retry_candidate <= 1'b0;
-      retry_turn      <= 1'b0;
-      retry_load      <= 1'b0;
+      retry_index      <= '0;
+      retry_candidate  <= 1'b0;
+      retry_busy       <= '0;
+      retry_turn       <= 1'b0;
+      retry_load       <= 1'b0;
       retry_descriptor <= '0;
+      retry_failing    <= 1'b0;
+      retry_gap        <= '0;
+      park_waited      <= 1'b0;
     end else begin
-      if (do_retry) begin
-        retry_inflight <= 1'b1;
-      end else if (m3_valid && m3_retry) begin
-        retry_inflight <= 1'b0;
+      if (retry_advance) begin
+        retry_candidate <= retry_lower_any;
+        if (retry_lower_any) begin
+          retry_index <= retry_upper_any ? retry_upper_index : retry_lower_index;
+        end
       end
-      if (!retry_any || do_retry) begin
-        retry_candidate <= head_deferred[retry_pointer] & ~retry_inflight & ~do_retry;
-        retry_index     <= retry_pointer;
-        retry_pointer   <= retry_pointer + 7'd1;
-      end
-      if (chosen_valid && chosen_ready && retry_any) begin
+      retry_busy <= (retry_busy & ~settle_onehot) | (retry_onehot & {D{do_retry}});
+      if (retry_any && replay_waiting) begin
         retry_turn <= ~retry_turn;
       end
       retry_load       <= do_retry;
       retry_descriptor <= retry_index;
+      if (m3_valid && m3_retry) begin
+        retry_failing <= m3_deferred;
+      end
+      if (do_retry) begin
+        retry_gap <= 2'(RETRY_SPACING - 1);
+      end else if (retry_gap != 2'd0) begin
+        retry_gap <= retry_gap - 2'd1;
+      end
+      park_waited <= retry_load & park_any;
     end
   end
 
@@ -955,7 +1037,9 @@ module iotlb_miss_queue
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
       end
-      assert (!(do_retry && retry_inflight));
+      assert (!(do_retry && (retry_onehot & retry_busy) != '0));
+      assert (!(do_retry && (retry_onehot & ~head_deferred) != '0));
+      assert (!(do_retry && do_replay));
     end
   end
 
