@@ -76,8 +76,10 @@ module iotlb_miss_queue
   // Register files
   // ==========================================================================
 
-  logic                rf_read;
-  logic [6:0]          rf_read_address;
+  logic                rf_low_read;
+  logic [6:0]          rf_low_read_address;
+  logic                rf_high_read;
+  logic [6:0]          rf_high_read_address;
   logic [63:0]         rf_low_rdata;
   logic [63:0]         rf_high_rdata;
   logic                rf_write;
@@ -88,8 +90,8 @@ module iotlb_miss_queue
   iotlb_rf_128x64 descriptor_low (
     .clk     (clk),
     .scan_en (scan_en),
-    .rd_en   (rf_read),
-    .rd_addr (rf_read_address),
+    .rd_en   (rf_low_read),
+    .rd_addr (rf_low_read_address),
     .rd_data (rf_low_rdata),
     .wr_en   (rf_write),
     .wr_addr (rf_write_address),
@@ -99,8 +101,8 @@ module iotlb_miss_queue
   iotlb_rf_128x64 descriptor_high (
     .clk     (clk),
     .scan_en (scan_en),
-    .rd_en   (rf_read),
-    .rd_addr (rf_read_address),
+    .rd_en   (rf_high_read),
+    .rd_addr (rf_high_read_address),
     .rd_data (rf_high_rdata),
     .wr_en   (rf_write),
     .wr_addr (rf_write_address),
@@ -109,9 +111,14 @@ module iotlb_miss_queue
 
   descriptor_low_t  read_low;
   descriptor_high_t read_high;
+  logic [6:0]       read_list;
 
   assign read_low  = descriptor_low_t'(rf_low_rdata);
   assign read_high = descriptor_high_t'(rf_high_rdata);
+
+  // The list number is also written into spare bits of the high half, so a
+  // retry reads that half alone and the low half stays free for a replay
+  assign read_list = read_high.spare[6:0];
 
   // ==========================================================================
   // Park intake (M0)
@@ -175,17 +182,12 @@ module iotlb_miss_queue
   always_comb begin
     intake = '0;
     if (retry_load) begin
-      intake.retry          = 1'b1;
-      intake.descriptor     = retry_descriptor;
-      intake.port           = read_low.port;
-      intake.park.miss      = 1'b1;
-      intake.park.posted    = read_low.posted;
-      intake.park.stream    = read_low.stream;
-      intake.park.tag       = read_low.tag;
-      intake.park.offset    = read_low.offset;
-      intake.park.status    = read_low.status;
-      intake.park.epoch     = 1'b0;
-      intake.park.address   = read_high.address;
+      intake.retry        = 1'b1;
+      intake.descriptor   = retry_descriptor;
+      intake.port         = read_list[6:5];
+      intake.park.miss    = 1'b1;
+      intake.park.stream  = read_list[4:0];
+      intake.park.address = read_high.address;
     end else begin
       intake.retry      = 1'b0;
       intake.descriptor = '0;
@@ -339,7 +341,7 @@ module iotlb_miss_queue
   assign rf_low_wdata.status  = op2.park.status;
   assign rf_low_wdata.offset  = op2.park.offset;
   assign rf_low_wdata.tag     = op2.park.tag;
-  assign rf_high_wdata.spare   = '0;
+  assign rf_high_wdata.spare   = 22'(op2_list);
   assign rf_high_wdata.address = op2.park.address;
 
   // ==========================================================================
@@ -599,15 +601,19 @@ module iotlb_miss_queue
   assign choice_ready_next = |(group_grant & pick_ready);
   assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen;
 
-  // Replays and retries share the read port and take turns when both wait.
-  // The retry side looks only at registered readiness, so a choice dropped
-  // for a mark leaves the port idle for that clock.
-  logic replay_waiting;
+  // A replay reads the low half, and the high half only for a RESPONSE
+  // descriptor, whose ppn it carries. A retry reads the high half alone, so
+  // the two share a clock unless the replay is a RESPONSE, and then take
+  // turns. The retry side looks only at registered readiness, so a choice
+  // dropped for a mark can leave the high half idle for that clock.
+  logic chosen_response;
+  logic replay_conflict;
 
-  assign replay_waiting = chosen_valid & chosen_ready_seen;
+  assign chosen_response = chosen_kind == KIND_RESPONSE;
+  assign replay_conflict = chosen_valid & chosen_ready_seen & chosen_response;
 
-  assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn);
-  assign do_retry    = retry_any & (retry_turn | ~replay_waiting);
+  assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn & chosen_response);
+  assign do_retry    = retry_any & (retry_turn | ~replay_conflict);
   assign chosen_drop = chosen_valid & ~chosen_ready;
   assign choose      = ~chosen_valid | do_replay | chosen_drop;
 
@@ -638,8 +644,10 @@ module iotlb_miss_queue
     end
   end
 
-  assign rf_read         = do_replay | do_retry;
-  assign rf_read_address = do_replay ? chosen : retry_index;
+  assign rf_low_read          = do_replay;
+  assign rf_low_read_address  = chosen;
+  assign rf_high_read         = do_retry | (do_replay & chosen_response);
+  assign rf_high_read_address = do_retry ? retry_index : chosen;
 
   assign removed_tail = do_replay & chosen_tail;
 
@@ -650,11 +658,14 @@ module iotlb_miss_queue
   // The next deferred head is searched by round robin from the registered
   // candidate, among the heads whose retry is not in flight. A retry is in
   // flight from its read until its M3 write, which is when its kind can
-  // change, so a head is never retried twice at once.
+  // change, so a head is never retried twice at once. The candidate itself
+  // and the retry read in the last clock are left out by their decoders,
+  // and retry_busy covers the retry from M1 to its M3 write.
   localparam int RETRY_SPACING = 4;
 
   logic [D-1:0] retry_busy;
   logic [D-1:0] retry_onehot;
+  logic [D-1:0] loaded_onehot;
   logic [D-1:0] retry_request;
   logic [D-1:0] retry_above;
   logic [6:0]   retry_upper_index;
@@ -675,6 +686,14 @@ module iotlb_miss_queue
     .onehot (retry_onehot)
   );
 
+  iotlb_decoder #(
+    .WIDTH (D)
+  ) loaded_decoder (
+    .enable (retry_load),
+    .index  (retry_descriptor),
+    .onehot (loaded_onehot)
+  );
+
   // Positions above the candidate, from a group and a local thermometer
   logic [7:0]  group_above;
   logic [7:0]  group_equal;
@@ -688,7 +707,7 @@ module iotlb_miss_queue
     assign retry_above[d] = group_above[d / 16] | (group_equal[d / 16] & local_above[d % 16]);
   end
 
-  assign retry_request = head_deferred & ~retry_busy & ~retry_onehot;
+  assign retry_request = head_deferred & ~retry_busy & ~loaded_onehot & ~retry_onehot;
 
   iotlb_priority #(
     .WIDTH (D)
@@ -737,8 +756,8 @@ module iotlb_miss_queue
           retry_index <= retry_upper_any ? retry_upper_index : retry_lower_index;
         end
       end
-      retry_busy <= (retry_busy & ~settle_onehot) | (retry_onehot & {D{do_retry}});
-      if (retry_any && replay_waiting) begin
+      retry_busy <= (retry_busy & ~settle_onehot) | loaded_onehot;
+      if (retry_any && replay_conflict) begin
         retry_turn <= ~retry_turn;
       end
       retry_load       <= do_retry;
@@ -1037,9 +1056,9 @@ module iotlb_miss_queue
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
       end
-      assert (!(do_retry && (retry_onehot & retry_busy) != '0));
+      assert (!(do_retry && (retry_onehot & (retry_busy | loaded_onehot)) != '0));
       assert (!(do_retry && (retry_onehot & ~head_deferred) != '0));
-      assert (!(do_retry && do_replay));
+      assert (!(do_retry && do_replay && chosen_response));
     end
   end
 
