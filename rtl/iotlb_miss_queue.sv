@@ -668,10 +668,9 @@ module iotlb_miss_queue
   logic [D-1:0] loaded_onehot;
   logic [D-1:0] retry_request;
   logic [D-1:0] retry_above;
-  logic [6:0]   retry_upper_index;
-  logic [6:0]   retry_lower_index;
-  logic         retry_upper_any;
-  logic         retry_lower_any;
+  logic [6:0]   retry_found_index;
+  logic         retry_found;
+  logic         retry_wrap;
   logic         retry_advance;
   logic         retry_failing;
   logic [1:0]   retry_gap;
@@ -694,7 +693,9 @@ module iotlb_miss_queue
     .onehot (loaded_onehot)
   );
 
-  // Positions above the candidate, from a group and a local thermometer
+  // Positions above the candidate, from a group and a local thermometer. A
+  // search that finds nothing above sets retry_wrap, and the next one starts
+  // from descriptor 0.
   logic [7:0]  group_above;
   logic [7:0]  group_equal;
   logic [15:0] local_above;
@@ -704,29 +705,19 @@ module iotlb_miss_queue
   assign local_above = 16'hfffe << retry_index[3:0];
 
   for (genvar d = 0; d < D; d++) begin : g_retry_above
-    assign retry_above[d] = group_above[d / 16] | (group_equal[d / 16] & local_above[d % 16]);
+    assign retry_above[d] = retry_wrap | group_above[d / 16] | (group_equal[d / 16] & local_above[d % 16]);
   end
 
   assign retry_request = head_deferred & ~retry_busy & ~loaded_onehot & ~retry_onehot;
 
   iotlb_priority #(
     .WIDTH (D)
-  ) retry_upper_priority (
+  ) retry_priority (
     .request (retry_request & retry_above),
     .grant   (),
     .covered (),
-    .index   (retry_upper_index),
-    .any     (retry_upper_any)
-  );
-
-  iotlb_priority #(
-    .WIDTH (D)
-  ) retry_lower_priority (
-    .request (retry_request),
-    .grant   (),
-    .covered (),
-    .index   (retry_lower_index),
-    .any     (retry_lower_any)
+    .index   (retry_found_index),
+    .any     (retry_found)
   );
 
   // Retry pacing
@@ -742,6 +733,7 @@ module iotlb_miss_queue
     if (reset) begin
       retry_index      <= '0;
       retry_candidate  <= 1'b0;
+      retry_wrap       <= 1'b0;
       retry_busy       <= '0;
       retry_turn       <= 1'b0;
       retry_load       <= 1'b0;
@@ -751,9 +743,10 @@ module iotlb_miss_queue
       park_waited      <= 1'b0;
     end else begin
       if (retry_advance) begin
-        retry_candidate <= retry_lower_any;
-        if (retry_lower_any) begin
-          retry_index <= retry_upper_any ? retry_upper_index : retry_lower_index;
+        retry_candidate <= retry_found;
+        retry_wrap      <= ~retry_found;
+        if (retry_found) begin
+          retry_index <= retry_found_index;
         end
       end
       retry_busy <= (retry_busy & ~settle_onehot) | loaded_onehot;
