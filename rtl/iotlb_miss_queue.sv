@@ -397,6 +397,7 @@ module iotlb_miss_queue
 
   logic [D-1:0]          head_settled;
   logic [D-1:0]          head_static;
+  logic [D-1:0]          head_response;
   logic [D-1:0]          head_waiter;
   logic [D-1:0]          head_ready;
   logic [D-1:0]          ready_seen;
@@ -436,6 +437,7 @@ module iotlb_miss_queue
   for (genvar d = 0; d < D; d++) begin : g_ready
     assign head_settled[d]   = in_use[d] & is_head[d] & settled[d];
     assign head_static[d]    = head_settled[d] & ((kind[d] == KIND_RESPONSE) | (kind[d] == KIND_DISABLED));
+    assign head_response[d]  = head_settled[d] & (kind[d] == KIND_RESPONSE);
     assign head_waiter[d]    = head_settled[d] & (kind[d] == KIND_WAITER);
     assign head_ready[d]     = head_static[d] | (head_waiter[d] & entry_done[entry[d][ENTRY_BITS-1:0]]);
     assign head_deferred[d]  = in_use[d] & is_head[d] & settled[d] & deferred_kind[d];
@@ -483,6 +485,7 @@ module iotlb_miss_queue
   logic [GROUPS-1:0]                 pick_seen;
   logic [GROUPS-1:0][1:0]            pick_list_port;
   logic [GROUPS-1:0]                 pick_static;
+  logic [GROUPS-1:0]                 pick_response;
   logic [GROUPS-1:0]                 pick_waiter;
   logic [GROUPS-1:0][ENTRY_BITS-1:0] pick_entry;
   logic [GROUPS-1:0]                 pick_ready;
@@ -495,6 +498,7 @@ module iotlb_miss_queue
     assign pick_seen[g]   = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
                               & ~chosen_onehot[g * GROUP +: GROUP]);
     assign pick_static[g] = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
+    assign pick_response[g] = |(pick_onehot[g] & head_response[g * GROUP +: GROUP]);
     assign pick_waiter[g] = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
 
     always_comb begin
@@ -604,13 +608,15 @@ module iotlb_miss_queue
   // A replay reads the low half, and the high half only for a RESPONSE
   // descriptor, whose ppn it carries. A retry reads the high half alone, so
   // the two share a clock unless the replay is a RESPONSE, and then take
-  // turns. The retry side looks only at registered readiness, so a choice
-  // dropped for a mark can leave the high half idle for that clock.
+  // turns. The retry side looks only at registers, so a choice dropped for
+  // a mark can leave the high half idle for that clock. The kind of a choice
+  // cannot change while it waits, because only a deferred head is retried.
   logic chosen_response;
+  logic choice_response_next;
   logic replay_conflict;
 
-  assign chosen_response = chosen_kind == KIND_RESPONSE;
-  assign replay_conflict = chosen_valid & chosen_ready_seen & chosen_response;
+  assign choice_response_next = |(group_grant & pick_response);
+  assign replay_conflict      = chosen_valid & chosen_ready_seen & chosen_response;
 
   assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn & chosen_response);
   assign do_retry    = retry_any & (retry_turn | ~replay_conflict);
@@ -622,6 +628,7 @@ module iotlb_miss_queue
       chosen_valid      <= 1'b0;
       chosen_onehot     <= '0;
       chosen_ready_seen <= 1'b0;
+      chosen_response   <= 1'b0;
       ready_seen        <= '0;
       mark_seen         <= 1'b0;
     end else begin
@@ -629,6 +636,7 @@ module iotlb_miss_queue
         chosen_valid      <= choice_any;
         chosen_onehot     <= choice_grant;
         chosen_ready_seen <= choice_ready_next;
+        chosen_response   <= choice_response_next;
       end else begin
         chosen_ready_seen <= stay_ready_next;
       end
@@ -655,22 +663,29 @@ module iotlb_miss_queue
   // Retry select
   // ==========================================================================
 
-  // The next deferred head is searched by round robin from the registered
-  // candidate, among the heads whose retry is not in flight. A retry is in
-  // flight from its read until its M3 write, which is when its kind can
-  // change, so a head is never retried twice at once. The candidate itself
-  // and the retry read in the last clock are left out by their decoders,
-  // and retry_busy covers the retry from M1 to its M3 write.
+  // The next deferred head is searched by round robin among the heads whose
+  // retry is not in flight, from above the registered candidate. A search
+  // that finds nothing above opens the mask, and the next one starts from
+  // descriptor 0. A retry is in flight from its read until its M3 write,
+  // which is when its kind can change, and retry_busy covers that time, so
+  // a head is never retried twice at once. The candidate is left out of the
+  // search that replaces it because it is never above itself, and the mask
+  // is open only while there is no candidate.
+  //
+  // The search works from deferred heads registered one clock earlier
+  // (deferred_seen). A head settled by its M3 write is cleared in that copy
+  // for the clock in which retry_busy has already fallen and the copy still
+  // shows the old kind.
   localparam int RETRY_SPACING = 4;
 
   logic [D-1:0] retry_busy;
   logic [D-1:0] retry_onehot;
-  logic [D-1:0] loaded_onehot;
+  logic [D-1:0] deferred_seen;
   logic [D-1:0] retry_request;
-  logic [D-1:0] retry_above;
+  logic [D-1:0] retry_mask;
+  logic [D-1:0] retry_covered;
   logic [6:0]   retry_found_index;
   logic         retry_found;
-  logic         retry_wrap;
   logic         retry_advance;
   logic         retry_failing;
   logic [1:0]   retry_gap;
@@ -680,42 +695,19 @@ module iotlb_miss_queue
   iotlb_decoder #(
     .WIDTH (D)
   ) retry_decoder (
-    .enable (retry_candidate),
+    .enable (do_retry),
     .index  (retry_index),
     .onehot (retry_onehot)
   );
 
-  iotlb_decoder #(
-    .WIDTH (D)
-  ) loaded_decoder (
-    .enable (retry_load),
-    .index  (retry_descriptor),
-    .onehot (loaded_onehot)
-  );
-
-  // Positions above the candidate, from a group and a local thermometer. A
-  // search that finds nothing above sets retry_wrap, and the next one starts
-  // from descriptor 0.
-  logic [7:0]  group_above;
-  logic [7:0]  group_equal;
-  logic [15:0] local_above;
-
-  assign group_above = 8'hfe << retry_index[6:4];
-  assign group_equal = 8'h01 << retry_index[6:4];
-  assign local_above = 16'hfffe << retry_index[3:0];
-
-  for (genvar d = 0; d < D; d++) begin : g_retry_above
-    assign retry_above[d] = retry_wrap | group_above[d / 16] | (group_equal[d / 16] & local_above[d % 16]);
-  end
-
-  assign retry_request = head_deferred & ~retry_busy & ~loaded_onehot & ~retry_onehot;
+  assign retry_request = deferred_seen & ~retry_busy;
 
   iotlb_priority #(
     .WIDTH (D)
   ) retry_priority (
-    .request (retry_request & retry_above),
+    .request (retry_request & retry_mask),
     .grant   (),
-    .covered (),
+    .covered (retry_covered),
     .index   (retry_found_index),
     .any     (retry_found)
   );
@@ -733,8 +725,9 @@ module iotlb_miss_queue
     if (reset) begin
       retry_index      <= '0;
       retry_candidate  <= 1'b0;
-      retry_wrap       <= 1'b0;
+      retry_mask       <= '1;
       retry_busy       <= '0;
+      deferred_seen    <= '0;
       retry_turn       <= 1'b0;
       retry_load       <= 1'b0;
       retry_descriptor <= '0;
@@ -744,12 +737,13 @@ module iotlb_miss_queue
     end else begin
       if (retry_advance) begin
         retry_candidate <= retry_found;
-        retry_wrap      <= ~retry_found;
+        retry_mask      <= retry_found ? retry_covered << 1 : '1;
         if (retry_found) begin
           retry_index <= retry_found_index;
         end
       end
-      retry_busy <= (retry_busy & ~settle_onehot) | loaded_onehot;
+      retry_busy <= (retry_busy & ~settle_onehot) | retry_onehot;
+      deferred_seen <= head_deferred & ~settle_onehot;
       if (retry_any && replay_conflict) begin
         retry_turn <= ~retry_turn;
       end
@@ -1049,9 +1043,10 @@ module iotlb_miss_queue
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
       end
-      assert (!(do_retry && (retry_onehot & (retry_busy | loaded_onehot)) != '0));
-      assert (!(do_retry && (retry_onehot & ~head_deferred) != '0));
+      assert (!(do_retry && retry_busy[retry_index]));
+      assert (!(do_retry && !head_deferred[retry_index]));
       assert (!(do_retry && do_replay && chosen_response));
+      assert (!(chosen_valid && chosen_response != (chosen_kind == KIND_RESPONSE)));
     end
   end
 
