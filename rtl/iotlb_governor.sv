@@ -423,6 +423,8 @@ module iotlb_governor
   logic [1:0]                floor_value;
   logic                      sweep_full;
   logic [4:0]                issue_floor;
+  logic [4:0]                issue_value;
+  logic                      floor_raise;
   logic [5:0]                row_function;
   logic                      row_busy;
   logic                      refresh_valid;
@@ -498,7 +500,18 @@ module iotlb_governor
     end
   end
 
+  // The floor after an issue, and whether a bucket read raises it, are
+  // formed once for the function concerned
   assign issue_floor = (source_burst == 5'd0) ? 5'd0 : source_burst - 5'd1;
+
+  always_comb begin
+    issue_value = token_floor[consume_function];
+    if (bucket_full[consume_function]) begin
+      issue_value = issue_floor;
+    end else if (issue_value != 5'd0) begin
+      issue_value = issue_value - 5'd1;
+    end
+  end
 
   // At least k + 1 tokens remain while the debt is within the limit less k
   // intervals; without refill, while the used count is below burst less k
@@ -562,6 +575,8 @@ module iotlb_governor
     end
   end
 
+  assign floor_raise = floor_valid & (token_floor[floor_function] < 5'(floor_value));
+
   // The sweep writes a bucket only when it lies in the past, so it is full
   assign sweep_full = sweep_now & sweep_needed;
 
@@ -578,13 +593,9 @@ module iotlb_governor
         token_floor[f] <= '0;
       end else if (consume_valid && consume_function == 6'(f)) begin
         bucket_full[f] <= 1'b0;
-        if (bucket_full[f]) begin
-          token_floor[f] <= issue_floor;
-        end else if (token_floor[f] != 5'd0) begin
-          token_floor[f] <= token_floor[f] - 5'd1;
-        end
+        token_floor[f] <= issue_value;
       end else begin
-        if (floor_valid && floor_function == 6'(f) && token_floor[f] < 5'(floor_value)) begin
+        if (floor_raise && floor_function == 6'(f)) begin
           token_floor[f] <= 5'(floor_value);
         end
         if (sweep_full && sweep_read_function == 6'(f)) begin
