@@ -497,9 +497,9 @@ module iotlb_miss_queue
   for (genvar g = 0; g < GROUPS; g++) begin : g_pick
     assign pick_seen[g]   = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
                               & ~chosen_onehot[g * GROUP +: GROUP]);
-    assign pick_static[g] = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
+    assign pick_static[g]   = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
     assign pick_response[g] = |(pick_onehot[g] & head_response[g * GROUP +: GROUP]);
-    assign pick_waiter[g] = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
+    assign pick_waiter[g]   = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
 
     always_comb begin
       pick_list_port[g] = '0;
@@ -742,7 +742,7 @@ module iotlb_miss_queue
           retry_index <= retry_found_index;
         end
       end
-      retry_busy <= (retry_busy & ~settle_onehot) | retry_onehot;
+      retry_busy    <= (retry_busy & ~settle_onehot) | retry_onehot;
       deferred_seen <= head_deferred & ~settle_onehot;
       if (retry_any && replay_conflict) begin
         retry_turn <= ~retry_turn;
