@@ -244,13 +244,18 @@ module iotlb_port
   // Result queue: written at issue, completed by the bank result
   // ==========================================================================
 
+  // Clocks from the pop to the bank result at the port
+  localparam int RESULT_LATENCY = 4;
+
   pending_t [RESULT_DEPTH-1:0]     pending;
   bank_result_t [RESULT_DEPTH-1:0] outcome;
   logic [RESULT_DEPTH-1:0]         pending_valid;
   logic [RESULT_DEPTH-1:0]         outcome_valid;
+  logic [RESULT_DEPTH-1:0]         pending_load;
   logic [RESULT_DEPTH-1:0]         issue_pointer;
   logic [RESULT_DEPTH-1:0]         result_pointer;
-  logic [RESULT_DEPTH-1:0]         order_pointer;
+  logic [RESULT_DEPTH-1:0]         current_slot;
+  logic [RESULT_DEPTH-1:0]         resolved;
   pending_t                        issued;
   logic [16:0]                     end_offset;
   logic                            resolve;
@@ -267,12 +272,14 @@ module iotlb_port
   assign issued.epoch        = epoch;
 
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_result
+    assign pending_load[i] = head_valid & issue_pointer[i] & ~pending_valid[i];
+
     iotlb_gated_register #(
       .WIDTH ($bits(pending_t))
     ) pending_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (head_valid & issue_pointer[i] & ~pending_valid[i]),
+      .enable  (pending_load[i]),
       .d       (issued),
       .q       (pending[i])
     );
@@ -288,26 +295,68 @@ module iotlb_port
     );
   end
 
+  // Entries are freed out of order, so the next issue takes the lowest free
+  // entry. When the last free entry is popped, the one resolved in the same
+  // clock is the only entry that can be free in the next.
+  logic [RESULT_DEPTH-1:0] free_other;
+  logic [RESULT_DEPTH-1:0] first_free;
+
+  assign free_other = ~pending_valid & ~issue_pointer;
+  assign first_free = free_other & (~free_other + RESULT_DEPTH'(1));
+  assign resolved   = current_slot & {RESULT_DEPTH{resolve}};
+
+  // Results return in issue order a fixed time after the pop, so the entry
+  // of each lookup in flight is carried along beside it. The pop is late in
+  // the clock and only goes to a single flop here.
+  logic                                           popped;
+  logic [RESULT_DEPTH-1:0]                        popped_slot;
+  logic [RESULT_LATENCY-2:0][RESULT_DEPTH-1:0]    in_flight;
+
+  assign result_pointer = in_flight[RESULT_LATENCY-2];
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_valid  <= '0;
-      outcome_valid  <= '0;
-      issue_pointer  <= RESULT_DEPTH'(1);
-      result_pointer <= RESULT_DEPTH'(1);
-      order_pointer  <= RESULT_DEPTH'(1);
+      pending_valid <= '0;
+      outcome_valid <= '0;
+      issue_pointer <= RESULT_DEPTH'(1);
+      popped        <= 1'b0;
+      in_flight     <= '0;
     end else begin
-      pending_valid <= (pending_valid & ~(order_pointer & {RESULT_DEPTH{resolve}}))
-                     | (issue_pointer & {RESULT_DEPTH{pop}});
-      outcome_valid <= (outcome_valid & ~(order_pointer & {RESULT_DEPTH{resolve}}))
-                     | (result_pointer & {RESULT_DEPTH{result_valid}});
-      if (pop) begin
-        issue_pointer <= {issue_pointer[RESULT_DEPTH-2:0], issue_pointer[RESULT_DEPTH-1]};
+      pending_valid <= (pending_valid & ~resolved) | (issue_pointer & {RESULT_DEPTH{pop}});
+      outcome_valid <= (outcome_valid & ~resolved) | (result_pointer & {RESULT_DEPTH{result_valid}});
+      if (pop || issue_pointer == '0) begin
+        issue_pointer <= (free_other != '0) ? first_free : resolved;
       end
-      if (result_valid) begin
-        result_pointer <= {result_pointer[RESULT_DEPTH-2:0], result_pointer[RESULT_DEPTH-1]};
-      end
-      if (resolve) begin
-        order_pointer <= {order_pointer[RESULT_DEPTH-2:0], order_pointer[RESULT_DEPTH-1]};
+      popped    <= pop;
+      in_flight <= {in_flight[RESULT_LATENCY-3:0], popped_slot & {RESULT_DEPTH{popped}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_slot <= issue_pointer;
+  end
+
+  // Age and stream order between entries, written when an entry is loaded.
+  // Row i of older holds the entries issued before entry i, and row i of
+  // posted_ahead the posted entries of its stream among them, if entry i is
+  // posted. Loading entry k clears column k, so a reused entry is never taken
+  // for an older one.
+  logic [RESULT_DEPTH-1:0][RESULT_DEPTH-1:0] older;
+  logic [RESULT_DEPTH-1:0][RESULT_DEPTH-1:0] posted_ahead;
+  logic [RESULT_DEPTH-1:0]                   order_match;
+
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_order
+    assign order_match[i] = pending_valid[i] & pending[i].posted & (pending[i].stream == head.stream);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (pending_load[i]) begin
+        older[i]        <= pending_valid;
+        posted_ahead[i] <= order_match & {RESULT_DEPTH{head.posted}};
+      end else begin
+        older[i]        <= older[i] & ~pending_load;
+        posted_ahead[i] <= posted_ahead[i] & ~pending_load;
       end
     end
   end
@@ -335,6 +384,7 @@ module iotlb_port
   logic                    park_room;
   logic                    go_park;
   logic                    go_direct;
+  logic                    stream_drained;
 
   logic [1:0]              park_slot_valid;
   park_t [1:0]             park_slot;
@@ -342,80 +392,118 @@ module iotlb_port
   logic                    park_read;
   park_t                   park_entry;
 
-  // The entry at the order pointer is kept in registers of its own. Both
-  // candidates for the next clock, the same entry and the one after it, are
-  // formed from the queue's next state, and resolve only picks one of them.
-  // The bank result and the issued lookup enter at the last multiplexer,
-  // because the result comes from the far end of the block.
-  logic [RESULT_DEPTH-1:0] order_advanced;
-  logic [RESULT_DEPTH-1:0] pending_load;
-  logic [RESULT_DEPTH-1:0] outcome_load;
-  logic [RESULT_DEPTH-1:0] ready_next;
-  pending_t                stay_entry;
-  pending_t                advance_entry;
-  bank_result_t            stay_outcome;
-  bank_result_t            advance_outcome;
-  logic                    stay_issued;
-  logic                    advance_issued;
-  logic                    stay_result;
-  logic                    advance_result;
-  logic                    stay_ready;
-  logic                    advance_ready;
-  logic                    take_issued;
-  logic                    take_result;
+  // The stage decides on one candidate a clock, kept in registers of its own
+  // and loaded one clock ahead. The next candidate is formed twice from
+  // registers, for a candidate that resolves and for one that does not, and
+  // resolve only picks between them.
+  //
+  // A bank result that arrives with no older posted entry of its stream in
+  // the queue is always the next candidate, so a hit is decided in cycle 6
+  // whatever else the queue holds. Otherwise the oldest entry with a result,
+  // no older posted entry of its stream and no hold seen is taken. A
+  // candidate that does not resolve stays in the queue.
+  logic [RESULT_DEPTH-1:0] held_seen;
+  logic [RESULT_DEPTH-1:0] others_valid;
+  logic [RESULT_DEPTH-1:0] ready_base;
+  logic [RESULT_DEPTH-1:0] eligible_resolve;
+  logic [RESULT_DEPTH-1:0] eligible_stay;
+  logic [RESULT_DEPTH-1:0] pick_resolve;
+  logic [RESULT_DEPTH-1:0] pick_stay;
+  logic [RESULT_DEPTH-1:0] arrival_ahead;
+  logic [RESULT_DEPTH-1:0] slot_resolve;
+  logic [RESULT_DEPTH-1:0] slot_stay;
+  logic                    arrival;
+  logic                    arrival_resolve;
+  logic                    arrival_stay;
+  pending_t                entry_resolve;
+  pending_t                entry_stay;
+  bank_result_t            outcome_resolve;
+  bank_result_t            outcome_stay;
 
-  assign order_advanced = {order_pointer[RESULT_DEPTH-2:0], order_pointer[RESULT_DEPTH-1]};
+  assign arrival      = |result_pointer;
+  assign others_valid = pending_valid & ~current_slot;
+  assign ready_base   = outcome_valid & ~held_seen;
 
-  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_load
-    assign pending_load[i] = head_valid & issue_pointer[i] & ~pending_valid[i];
-    assign outcome_load[i] = result_pointer[i] & pending_valid[i] & ~outcome_valid[i];
-    assign ready_next[i]   = outcome_valid[i] | (result_pointer[i] & result_valid);
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_eligible
+    assign eligible_resolve[i] = ready_base[i] & ~current_slot[i] & ((posted_ahead[i] & others_valid) == '0);
+    assign eligible_stay[i]    = ready_base[i] & ((posted_ahead[i] & pending_valid) == '0);
+  end
+
+  // Oldest eligible entry
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_pick
+    assign pick_resolve[i] = eligible_resolve[i] & ((older[i] & eligible_resolve) == '0);
+    assign pick_stay[i]    = eligible_stay[i] & ((older[i] & eligible_stay) == '0);
   end
 
   always_comb begin
-    stay_entry      = '0;
-    advance_entry   = '0;
-    stay_outcome    = '0;
-    advance_outcome = '0;
+    arrival_ahead = '0;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
-      if (order_pointer[i]) begin
-        stay_entry   = pending[i];
-        stay_outcome = outcome[i];
-      end
-      if (order_advanced[i]) begin
-        advance_entry   = pending[i];
-        advance_outcome = outcome[i];
+      if (result_pointer[i]) begin
+        arrival_ahead = arrival_ahead | posted_ahead[i];
       end
     end
   end
 
-  assign stay_issued    = |(order_pointer & pending_load);
-  assign advance_issued = |(order_advanced & pending_load);
-  assign stay_result    = |(order_pointer & outcome_load);
-  assign advance_result = |(order_advanced & outcome_load);
-  assign stay_ready     = |(order_pointer & ready_next);
-  assign advance_ready  = |(order_advanced & ready_next);
-  assign take_issued    = resolve ? advance_issued : stay_issued;
-  assign take_result    = resolve ? advance_result : stay_result;
+  assign arrival_resolve = arrival & ((arrival_ahead & others_valid) == '0);
+  assign arrival_stay    = arrival & ((arrival_ahead & pending_valid) == '0);
+  assign slot_resolve    = arrival_resolve ? result_pointer : pick_resolve;
+  assign slot_stay       = arrival_stay ? result_pointer : pick_stay;
+
+  always_comb begin
+    entry_resolve   = '0;
+    entry_stay      = '0;
+    outcome_resolve = '0;
+    outcome_stay    = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (slot_resolve[i]) begin
+        entry_resolve   = entry_resolve | pending[i];
+        outcome_resolve = outcome_resolve | outcome[i];
+      end
+      if (slot_stay[i]) begin
+        entry_stay   = entry_stay | pending[i];
+        outcome_stay = outcome_stay | outcome[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       current_ready <= 1'b0;
-    end else begin
-      current_ready <= resolve ? advance_ready : stay_ready;
+      current_slot  <= '0;
+    end else if (resolve) begin
+      current_ready <= slot_resolve != '0;
+      current_slot  <= slot_resolve;
+    end else if (slot_stay != '0) begin
+      current_ready <= 1'b1;
+      current_slot  <= slot_stay;
     end
   end
 
+  // The bank result comes from the far end of the block and enters at the
+  // last multiplexer
   always_ff @(posedge clk) begin
-    if (take_issued) begin
-      current <= issued;
-    end else begin
-      current <= resolve ? advance_entry : stay_entry;
-    end
-    if (take_result) begin
+    if (resolve ? arrival_resolve : arrival_stay) begin
       current_outcome <= result;
+    end else if (resolve) begin
+      current_outcome <= outcome_resolve;
+    end else if (slot_stay != '0) begin
+      current_outcome <= outcome_stay;
+    end
+    if (resolve) begin
+      current <= entry_resolve;
+    end else if (slot_stay != '0) begin
+      current <= entry_stay;
+    end
+  end
+
+  // A candidate found held for order is passed over until a posted count
+  // of some stream returns to zero, which is the only way a hold ends
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_seen <= '0;
     end else begin
-      current_outcome <= resolve ? advance_outcome : stay_outcome;
+      held_seen <= (held_seen | (current_slot & {RESULT_DEPTH{current_ready & order_hold}}))
+                 & ~pending_load & ~{RESULT_DEPTH{stream_drained}};
     end
   end
 
@@ -468,6 +556,8 @@ module iotlb_port
   assign posted_down = parked_posted[replay.stream] - 6'd1;
   assign miss_up     = parked_miss[current.stream] + 6'd1 - 6'(replay_posted_miss & same_stream);
   assign miss_down   = parked_miss[replay.stream] - 6'd1;
+
+  assign stream_drained = replay_posted & (posted_down == 6'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -712,7 +802,17 @@ module iotlb_port
   // Assertions
   // ==========================================================================
 
-  logic checks_on;
+  logic                    checks_on;
+  logic [RESULT_DEPTH-1:0] current_ahead;
+
+  always_comb begin
+    current_ahead = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (current_slot[i]) begin
+        current_ahead = current_ahead | posted_ahead[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -726,7 +826,11 @@ module iotlb_port
     if (checks_on && !reset) begin
       assert (!(accept && held_count == 3'(INPUT_DEPTH)));
       assert (!(pop && (pending_valid & issue_pointer) != '0));
+      assert (!(pop && issue_pointer == '0));
+      assert (result_valid == arrival);
+      assert (!(resolve && (current_ahead & others_valid) != '0));
       assert (!(result_valid && (pending_valid & ~outcome_valid & result_pointer) == '0));
+      assert (!(resolve && (current_slot & outcome_valid) == '0));
       assert (slots_next <= 4'(OUTPUT_DEPTH));
       assert (((replay_select | direct_select) & out_valid) == '0);
       assert (!(replay_valid && credits == 2'd0));
