@@ -447,7 +447,7 @@ module iotlb_port
   assign arrival_resolve = arrival & ((arrival_ahead & others_valid) == '0);
   assign arrival_stay    = arrival & ((arrival_ahead & pending_valid) == '0);
   assign slot_resolve    = arrival_resolve ? result_pointer : pick_resolve;
-  assign slot_stay       = arrival_stay ? result_pointer : pick_stay;
+  assign slot_stay       = arrival_stay ? result_pointer : (pick_stay != '0) ? pick_stay : current_slot;
 
   always_comb begin
     entry_resolve   = '0;
@@ -470,12 +470,9 @@ module iotlb_port
     if (reset) begin
       current_ready <= 1'b0;
       current_slot  <= '0;
-    end else if (resolve) begin
-      current_ready <= slot_resolve != '0;
-      current_slot  <= slot_resolve;
-    end else if (slot_stay != '0) begin
-      current_ready <= 1'b1;
-      current_slot  <= slot_stay;
+    end else begin
+      current_ready <= resolve ? (slot_resolve != '0) : (current_ready | arrival_stay | (pick_stay != '0));
+      current_slot  <= resolve ? slot_resolve : slot_stay;
     end
   end
 
@@ -484,16 +481,10 @@ module iotlb_port
   always_ff @(posedge clk) begin
     if (resolve ? arrival_resolve : arrival_stay) begin
       current_outcome <= result;
-    end else if (resolve) begin
-      current_outcome <= outcome_resolve;
-    end else if (slot_stay != '0) begin
-      current_outcome <= outcome_stay;
+    end else begin
+      current_outcome <= resolve ? outcome_resolve : outcome_stay;
     end
-    if (resolve) begin
-      current <= entry_resolve;
-    end else if (slot_stay != '0) begin
-      current <= entry_stay;
-    end
+    current <= resolve ? entry_resolve : entry_stay;
   end
 
   // A candidate found held for order is passed over until a posted count
