@@ -652,9 +652,18 @@ module iotlb_port
   logic                             dma_pop;
   dma_response_t                    head_response;
 
-  assign replay_select = out_write & {OUTPUT_DEPTH{replay_valid}};
-  assign direct_select = (replay_valid ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
-                       & {OUTPUT_DEPTH{go_direct}};
+  // A direct answer takes the first write position and a replay in the same
+  // clock the second, so a hit keeps its 7 clocks while a list replays. The
+  // two are never posted responses of one stream, because a posted result
+  // does not go direct while its stream has a replay to come.
+  logic [80:0] first_word;
+  logic [80:0] replay_word;
+
+  assign direct_select = out_write & {OUTPUT_DEPTH{go_direct}};
+  assign replay_select = (go_direct ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
+                       & {OUTPUT_DEPTH{replay_valid}};
+  assign replay_word   = {replay.epoch, replay.response};
+  assign first_word    = (go_direct | ~replay_valid) ? {current.epoch, current_response} : replay_word;
 
   logic [OUTPUT_DEPTH-1:0] out_open;
 
@@ -671,7 +680,7 @@ module iotlb_port
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (out_open[i]),
-      .d       (replay_select[i] ? {replay.epoch, replay.response} : {current.epoch, current_response}),
+      .d       (out_write[i] ? first_word : replay_word),
       .q       ({out_epoch[i], out_data[i]})
     );
   end
