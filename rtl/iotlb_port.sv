@@ -447,7 +447,7 @@ module iotlb_port
   assign arrival_resolve = arrival & ((arrival_ahead & others_valid) == '0);
   assign arrival_stay    = arrival & ((arrival_ahead & pending_valid) == '0);
   assign slot_resolve    = arrival_resolve ? result_pointer : pick_resolve;
-  assign slot_stay       = arrival_stay ? result_pointer : pick_stay;
+  assign slot_stay       = arrival_stay ? result_pointer : (pick_stay != '0) ? pick_stay : current_slot;
 
   always_comb begin
     entry_resolve   = '0;
@@ -470,12 +470,9 @@ module iotlb_port
     if (reset) begin
       current_ready <= 1'b0;
       current_slot  <= '0;
-    end else if (resolve) begin
-      current_ready <= slot_resolve != '0;
-      current_slot  <= slot_resolve;
-    end else if (slot_stay != '0) begin
-      current_ready <= 1'b1;
-      current_slot  <= slot_stay;
+    end else begin
+      current_ready <= resolve ? (slot_resolve != '0) : (current_ready | arrival_stay | (pick_stay != '0));
+      current_slot  <= resolve ? slot_resolve : slot_stay;
     end
   end
 
@@ -484,16 +481,10 @@ module iotlb_port
   always_ff @(posedge clk) begin
     if (resolve ? arrival_resolve : arrival_stay) begin
       current_outcome <= result;
-    end else if (resolve) begin
-      current_outcome <= outcome_resolve;
-    end else if (slot_stay != '0) begin
-      current_outcome <= outcome_stay;
+    end else begin
+      current_outcome <= resolve ? outcome_resolve : outcome_stay;
     end
-    if (resolve) begin
-      current <= entry_resolve;
-    end else if (slot_stay != '0) begin
-      current <= entry_stay;
-    end
+    current <= resolve ? entry_resolve : entry_stay;
   end
 
   // A candidate found held for order is passed over until a posted count
@@ -661,9 +652,18 @@ module iotlb_port
   logic                             dma_pop;
   dma_response_t                    head_response;
 
-  assign replay_select = out_write & {OUTPUT_DEPTH{replay_valid}};
-  assign direct_select = (replay_valid ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
-                       & {OUTPUT_DEPTH{go_direct}};
+  // A direct answer takes the first write position and a replay in the same
+  // clock the second, so a hit keeps its 7 clocks while a list replays. The
+  // two are never posted responses of one stream, because a posted result
+  // does not go direct while its stream has a replay to come.
+  logic [80:0] first_word;
+  logic [80:0] replay_word;
+
+  assign direct_select = out_write & {OUTPUT_DEPTH{go_direct}};
+  assign replay_select = (go_direct ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
+                       & {OUTPUT_DEPTH{replay_valid}};
+  assign replay_word   = {replay.epoch, replay.response};
+  assign first_word    = (go_direct | ~replay_valid) ? {current.epoch, current_response} : replay_word;
 
   logic [OUTPUT_DEPTH-1:0] out_open;
 
@@ -680,7 +680,7 @@ module iotlb_port
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (out_open[i]),
-      .d       (replay_select[i] ? {replay.epoch, replay.response} : {current.epoch, current_response}),
+      .d       (out_write[i] ? first_word : replay_word),
       .q       ({out_epoch[i], out_data[i]})
     );
   end
