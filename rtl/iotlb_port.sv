@@ -488,13 +488,14 @@ module iotlb_port
   end
 
   // A candidate found held for order is passed over until a posted count
-  // of some stream returns to zero, which is the only way a hold ends
+  // of some stream returns to zero or a lookup is issued, which may give it
+  // cause to park
   always_ff @(posedge clk) begin
     if (reset) begin
       held_seen <= '0;
     end else begin
       held_seen <= (held_seen | (current_slot & {RESULT_DEPTH{current_ready & order_hold}}))
-                 & ~pending_load & ~{RESULT_DEPTH{stream_drained}};
+                 & ~pending_load & ~{RESULT_DEPTH{stream_drained | popped}};
     end
   end
 
@@ -515,9 +516,23 @@ module iotlb_port
   assign current_response.tag      = current.tag;
   assign current_response.pa       = (current_status == STATUS_OK) ? {current_outcome.ppn, current.offset} : 52'd0;
 
-  // A posted result parks behind a parked posted miss of its stream, and
-  // waits while parked posted responses of its stream are still queued.
-  assign need_park  = current_miss | (current.posted & parked_miss_nonzero[current.stream]);
+  // A posted result parks behind a parked posted miss of its stream. Behind
+  // parked posted responses it is held while only its own stream's posted
+  // requests wait at the port, and parks otherwise, so a held entry never
+  // keeps another stream's request from issue.
+  logic [RESULT_DEPTH-1:0] waiting_other;
+  logic                    others_waiting;
+
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_waiting
+    assign waiting_other[i] = others_valid[i] & ~(pending[i].posted & (pending[i].stream == current.stream));
+  end
+
+  assign others_waiting = (waiting_other != '0)
+                        | (head_valid & ~(head.posted & (head.stream == current.stream)));
+
+  assign need_park  = current_miss
+                    | (current.posted & (parked_miss_nonzero[current.stream]
+                                         | (parked_posted_nonzero[current.stream] & others_waiting)));
   assign order_hold = current.posted & ~need_park & parked_posted_nonzero[current.stream];
   assign park_room  = quota_room & ~park_slot_valid[park_write];
   assign go_park    = current_ready & need_park & park_room;
@@ -737,7 +752,11 @@ module iotlb_port
   // issued in this clock can never take the count past OUTPUT_DEPTH - 1.
   // The grant therefore needs no pop, which is decided late in the clock
   // from the heads of the other ports.
-  assign grant_now  = credit_want & (credits < 2'(REPLAY_CREDITS)) & (issue_ok | (slots_used <= 4'(OUTPUT_DEPTH - 1)));
+  //
+  // Lookups at one a clock hold LOOKUP_SLOTS - 2 slots. While a lookup may
+  // issue, replays are lent one slot at a time, so they never stop issue.
+  assign grant_now  = credit_want & (credits < 2'(REPLAY_CREDITS)) & (issue_ok | (slots_used <= 4'(OUTPUT_DEPTH - 1)))
+                    & ~(may_pop & ((credits != 2'd0) | (slots_used >= 4'(LOOKUP_SLOTS - 1))));
   assign slots_next   = slots_used + 4'(pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
   assign pending_next = pending_count + 3'(pop) - 3'(resolve);
 
