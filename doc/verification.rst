@@ -813,8 +813,9 @@ word, the same in both versions.
 
 ``make equiv-miss-queue`` repeats the proofs with the scripts, formal
 stand-ins and runner kept in ``tests/cases/miss_queue_equiv``. The runner
-takes the old module from commit b7fb303~1 and the new one from ``rtl/``,
-and inserts the one-hot facts after the run-time assertion block of each. It
+takes the old module from commit b7fb303~1 and the new one from b7fb303
+itself, since later changes to the retry search are not part of this
+proof, and inserts the one-hot facts after the run-time assertion block of each. It
 fails if that block is not found. The second proof is run on both versions.
 Three controls must end in a counterexample: the miter without the facts,
 the miter against ``iotlb_miss_queue_bad.sv`` (the choice left unmasked in

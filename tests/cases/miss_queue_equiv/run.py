@@ -16,7 +16,8 @@ TIME_LIMIT_S = 1800
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", required=True)
 parser.add_argument("--old", default="b7fb303~1", help="revision of the version before the change")
-parser.add_argument("--new", default=os.path.join(ROOT, "rtl", "iotlb_miss_queue.sv"))
+parser.add_argument("--new-revision", default="b7fb303", help="revision of the version after the change")
+parser.add_argument("--new", help="file to compare instead of the revision after the change")
 parser.add_argument("--bad", default=os.path.join(HERE, "iotlb_miss_queue_bad.sv"))
 parser.add_argument("--limit", type=int, default=TIME_LIMIT_S, help="seconds per Yosys run")
 arguments = parser.parse_args()
@@ -127,18 +128,28 @@ old = shown.stdout
 head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT,
                       capture_output=True, text=True).stdout.strip()
 say(f"old  {arguments.old}:rtl/iotlb_miss_queue.sv")
-new_path = os.path.relpath(os.path.abspath(arguments.new), ROOT)
-if new_path.startswith(".."):
-    say(f"new  {os.path.abspath(arguments.new)} (outside the repository)")
+if arguments.new is None:
+    shown = subprocess.run(["git", "show", f"{arguments.new_revision}:rtl/iotlb_miss_queue.sv"],
+                           cwd=ROOT, capture_output=True, text=True)
+    if shown.returncode != 0:
+        say(f"git show {arguments.new_revision}:rtl/iotlb_miss_queue.sv failed: {shown.stderr.strip()}")
+        finish(False)
+    new = shown.stdout
+    say(f"new  {arguments.new_revision}:rtl/iotlb_miss_queue.sv")
 else:
-    changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", new_path],
-                             cwd=ROOT, capture_output=True).returncode
-    state = {0: "", 1: ", changed since"}.get(changed, ", state unknown")
-    say(f"new  {new_path} (work tree at {head}{state})")
+    new_path = os.path.relpath(os.path.abspath(arguments.new), ROOT)
+    if new_path.startswith(".."):
+        say(f"new  {os.path.abspath(arguments.new)} (outside the repository)")
+    else:
+        changed = subprocess.run(["git", "diff", "--quiet", "HEAD", "--", new_path],
+                                 cwd=ROOT, capture_output=True).returncode
+        state = {0: "", 1: ", changed since"}.get(changed, ", state unknown")
+        say(f"new  {new_path} (work tree at {head}{state})")
 say(f"bad  {os.path.relpath(os.path.abspath(arguments.bad), ROOT)}")
 try:
-    with open(arguments.new) as handle:
-        new = handle.read()
+    if arguments.new is not None:
+        with open(arguments.new) as handle:
+            new = handle.read()
     with open(arguments.bad) as handle:
         bad = handle.read()
 except OSError as error:
