@@ -71,7 +71,6 @@ module iotlb_port
   // Replays and credit signals come from the centre of the block and are
   // registered on arrival, so the long wires end at flip-flops
   logic    replay_valid;
-  replay_t replay;
   logic    credit_want;
   logic    credit_return;
 
@@ -87,15 +86,62 @@ module iotlb_port
     end
   end
 
-  iotlb_gated_register #(
-    .WIDTH ($bits(replay_t))
-  ) replay_register (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (replay_in_valid),
-    .d       (replay_in),
-    .q       (replay)
-  );
+  // Replay hold: two entries, one for each credit
+  logic [1:0]    hold_valid;
+  replay_t [1:0] hold_entry;
+  logic          hold_write;
+  logic          hold_read;
+  logic [1:0]    hold_settled;
+  logic [2:0]    hold_age;
+  logic          replay_waiting;
+  logic          replay_overdue;
+  logic          replay_move;
+  replay_t       replay;
+
+  for (genvar i = 0; i < 2; i++) begin : g_hold
+    iotlb_gated_register #(
+      .WIDTH ($bits(replay_t))
+    ) hold_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (replay_in_valid & (hold_write == 1'(i))),
+      .d       (replay_in),
+      .q       (hold_entry[i])
+    );
+  end
+
+  assign replay         = hold_entry[hold_read];
+  assign replay_waiting = hold_valid[hold_read];
+  assign replay_overdue = hold_age == 3'd7;
+  assign hold_settled   = 2'(hold_valid[0]) + 2'(hold_valid[1]) - 2'(replay_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid <= '0;
+      hold_write <= 1'b0;
+      hold_read  <= 1'b0;
+      hold_age   <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (replay_in_valid && hold_write == 1'(i)) begin
+          hold_valid[i] <= 1'b1;
+        end else if (replay_move && hold_read == 1'(i)) begin
+          hold_valid[i] <= 1'b0;
+        end
+      end
+      if (replay_in_valid) begin
+        hold_write <= ~hold_write;
+      end
+      if (replay_move) begin
+        hold_read <= ~hold_read;
+      end
+      if (replay_move || !replay_waiting) begin
+        hold_age <= '0;
+      end else if (!replay_overdue) begin
+        hold_age <= hold_age + 3'd1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Input queue: head register and three stored entries
@@ -540,7 +586,8 @@ module iotlb_port
   assign resolve    = go_park | go_direct;
 
   // Parked counts per stream: one increment and one decrement a clock,
-  // each computed once and written back. A park never leaves a count at
+  // each computed once and written back. A count is lowered when the replay
+  // moves from the hold into the output FIFO. A park never leaves a count at
   // zero, since a replay of the same stream in that clock had one to take.
   logic       park_posted;
   logic       park_posted_miss;
@@ -554,7 +601,7 @@ module iotlb_port
 
   assign park_posted        = go_park & current.posted;
   assign park_posted_miss   = park_posted & current_miss;
-  assign replay_posted      = replay_valid & replay.posted;
+  assign replay_posted      = replay_move & replay.posted;
   assign replay_posted_miss = replay_posted & replay.miss;
   assign same_stream        = current.stream == replay.stream;
 
@@ -667,18 +714,25 @@ module iotlb_port
   logic                             dma_pop;
   dma_response_t                    head_response;
 
-  // A direct answer takes the first write position and a replay in the same
-  // clock the second, so a hit keeps its 7 clocks while a list replays. The
-  // two are never posted responses of one stream, because a posted result
-  // does not go direct while its stream has a replay to come.
+  // A replay enters the FIFO in a clock without a direct answer and with at
+  // most the presented entry ahead of it, so it never stands between a
+  // direct answer and dmaP_rsp. A replay that has waited 7 clocks enters
+  // anyway, behind the direct answer of that clock, so hits at one a clock
+  // cannot hold the parked lists back. The two are never posted responses
+  // of one stream, because a posted result does not go direct while its
+  // stream has a replay in the hold.
+  logic        out_quiet;
   logic [80:0] first_word;
   logic [80:0] replay_word;
 
+  assign out_quiet   = (out_valid & (out_valid - OUTPUT_DEPTH'(1))) == '0;
+  assign replay_move = replay_waiting & (replay_overdue | (~go_direct & out_quiet));
+
   assign direct_select = out_write & {OUTPUT_DEPTH{go_direct}};
   assign replay_select = (go_direct ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
-                       & {OUTPUT_DEPTH{replay_valid}};
+                       & {OUTPUT_DEPTH{replay_move}};
   assign replay_word   = {replay.epoch, replay.response};
-  assign first_word    = (go_direct | ~replay_valid) ? {current.epoch, current_response} : replay_word;
+  assign first_word    = (go_direct | ~replay_waiting) ? {current.epoch, current_response} : replay_word;
 
   logic [OUTPUT_DEPTH-1:0] out_open;
 
@@ -686,7 +740,7 @@ module iotlb_port
   // may come, so the enables do not wait for the in-order decision
   assign out_open = (out_write | {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]})
                   & ~out_valid
-                  & {OUTPUT_DEPTH{replay_valid | current_ready}};
+                  & {OUTPUT_DEPTH{replay_waiting | current_ready}};
 
   for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_out
     iotlb_gated_register #(
@@ -720,9 +774,9 @@ module iotlb_port
       out_read  <= OUTPUT_DEPTH'(1);
     end else begin
       out_valid <= (out_valid & ~(out_read & {OUTPUT_DEPTH{dma_pop}})) | replay_select | direct_select;
-      if (replay_valid && go_direct) begin
+      if (replay_move && go_direct) begin
         out_write <= {out_write[OUTPUT_DEPTH-3:0], out_write[OUTPUT_DEPTH-1:OUTPUT_DEPTH-2]};
-      end else if (replay_valid || go_direct) begin
+      end else if (replay_move || go_direct) begin
         out_write <= {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]};
       end
       if (dma_pop) begin
@@ -742,6 +796,7 @@ module iotlb_port
   logic [2:0] pending_count;
   logic [2:0] pending_next;
   logic [1:0] credits;
+  logic [2:0] claims;
   logic       grant_now;
 
   logic       may_pop;
@@ -755,8 +810,10 @@ module iotlb_port
   //
   // Lookups at one a clock hold LOOKUP_SLOTS - 2 slots. While a lookup may
   // issue, replays are lent one slot at a time, so they never stop issue.
-  assign grant_now  = credit_want & (credits < 2'(REPLAY_CREDITS)) & (issue_ok | (slots_used <= 4'(OUTPUT_DEPTH - 1)))
-                    & ~(may_pop & ((credits != 2'd0) | (slots_used >= 4'(LOOKUP_SLOTS - 1))));
+  // A replay in the hold keeps its claim, so the hold never overflows.
+  assign claims     = 3'(credits) + 3'(hold_settled);
+  assign grant_now  = credit_want & (claims < 3'(REPLAY_CREDITS)) & (issue_ok | (slots_used <= 4'(OUTPUT_DEPTH - 1)))
+                    & ~(may_pop & ((claims != 3'd0) | (slots_used >= 4'(LOOKUP_SLOTS - 1))));
   assign slots_next   = slots_used + 4'(pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
   assign pending_next = pending_count + 3'(pop) - 3'(resolve);
 
@@ -792,7 +849,7 @@ module iotlb_port
 
   always_comb begin
     old_pending = 1'b0;
-    old_output  = replay_valid & (replay.epoch != epoch);
+    old_output  = 1'b0;
     old_park    = 1'b0;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
       old_pending = old_pending | (pending_valid[i] & (pending[i].epoch != epoch));
@@ -801,7 +858,8 @@ module iotlb_port
       old_output = old_output | (out_valid[i] & (out_epoch[i] != epoch));
     end
     for (int i = 0; i < 2; i++) begin
-      old_park = old_park | (park_slot_valid[i] & (park_slot[i].epoch != epoch));
+      old_output = old_output | (hold_valid[i] & (hold_entry[i].epoch != epoch));
+      old_park   = old_park | (park_slot_valid[i] & (park_slot[i].epoch != epoch));
     end
   end
 
@@ -853,6 +911,8 @@ module iotlb_port
       assert (slots_next <= 4'(OUTPUT_DEPTH));
       assert (((replay_select | direct_select) & out_valid) == '0);
       assert (!(replay_valid && credits == 2'd0));
+      assert (!(replay_in_valid && hold_valid[hold_write]));
+      assert (claims <= 3'(REPLAY_CREDITS));
       assert (!(replay_valid && quota_count == 6'd0));
       assert (!(go_park && quota_count == 6'(PORT_QUOTA)));
       assert (!(park_taken && !park_slot_valid[park_read]));
