@@ -54,6 +54,14 @@ module iotlb_port
   } request_t;
 
   typedef struct packed {
+    logic [4:0] stream;
+    logic       posted;
+    logic       crosses_page;
+    logic       hit;
+    logic       allowed;
+  } candidate_t;
+
+  typedef struct packed {
     logic [4:0]  stream;
     logic        posted;
     logic [15:0] tag;
@@ -253,6 +261,7 @@ module iotlb_port
 
   logic [1:0] priority_count;
   logic       issue_ok;
+  logic       head_request;
   logic       blocked;
 
   always_ff @(posedge clk) begin
@@ -263,7 +272,9 @@ module iotlb_port
     end
   end
 
-  assign head_vector = head_bank & {BANKS{head_valid & issue_ok}};
+  // head_request is head_valid & issue_ok in a flop of its own, so the
+  // vector leaves for the other ports one gate after a register
+  assign head_vector = head_bank & {BANKS{head_request}};
 
   assign head_lookup.vpn_tag     = head.iova[47:23];
   assign head_lookup.set         = head.iova[22:15];
@@ -422,6 +433,8 @@ module iotlb_port
   logic [STREAMS-1:0][5:0] parked_miss;
   logic [STREAMS-1:0]      parked_posted_nonzero;
   logic [STREAMS-1:0]      parked_miss_nonzero;
+  logic [RESULT_DEPTH-1:0] entry_posted_parked;
+  logic [RESULT_DEPTH-1:0] entry_miss_parked;
   logic [5:0]              quota_count;
   logic                    quota_room;
 
@@ -438,10 +451,11 @@ module iotlb_port
   logic                    park_read;
   park_t                   park_entry;
 
-  // The stage decides on one candidate a clock, kept in registers of its own
-  // and loaded one clock ahead. The next candidate is formed twice from
-  // registers, for a candidate that resolves and for one that does not, and
-  // resolve only picks between them.
+  // The stage decides on one candidate a clock. Its slot and the fields the
+  // decision needs are kept in registers of their own and loaded one clock
+  // ahead, and the rest of the entry is read through the slot. The next
+  // candidate is formed twice from registers, for a candidate that resolves
+  // and for one that does not, and resolve only picks between them.
   //
   // A bank result that arrives with no older posted entry of its stream in
   // the queue is always the next candidate, so a hit is decided in cycle 6
@@ -461,10 +475,12 @@ module iotlb_port
   logic                    arrival;
   logic                    arrival_resolve;
   logic                    arrival_stay;
-  pending_t                entry_resolve;
-  pending_t                entry_stay;
-  bank_result_t            outcome_resolve;
-  bank_result_t            outcome_stay;
+  candidate_t              key_resolve;
+  candidate_t              key_stay;
+  candidate_t              key_arrival;
+  candidate_t              current_key;
+  pending_t                current_read;
+  bank_result_t            outcome_read;
 
   assign arrival      = |result_pointer;
   assign others_valid = pending_valid & ~current_slot;
@@ -496,18 +512,16 @@ module iotlb_port
   assign slot_stay       = arrival_stay ? result_pointer : (pick_stay != '0) ? pick_stay : current_slot;
 
   always_comb begin
-    entry_resolve   = '0;
-    entry_stay      = '0;
-    outcome_resolve = '0;
-    outcome_stay    = '0;
+    key_resolve = '0;
+    key_stay    = '0;
     for (int i = 0; i < RESULT_DEPTH; i++) begin
       if (slot_resolve[i]) begin
-        entry_resolve   = entry_resolve | pending[i];
-        outcome_resolve = outcome_resolve | outcome[i];
+        key_resolve = key_resolve | {pending[i].stream, pending[i].posted, pending[i].crosses_page,
+                                     outcome[i].hit, outcome[i].allowed};
       end
       if (slot_stay[i]) begin
-        entry_stay   = entry_stay | pending[i];
-        outcome_stay = outcome_stay | outcome[i];
+        key_stay = key_stay | {pending[i].stream, pending[i].posted, pending[i].crosses_page,
+                               outcome[i].hit, outcome[i].allowed};
       end
     end
   end
@@ -524,13 +538,44 @@ module iotlb_port
 
   // The bank result comes from the far end of the block and enters at the
   // last multiplexer
+  candidate_t key_next;
+
+  assign key_next                 = resolve ? key_resolve : key_stay;
+  assign key_arrival.stream       = key_next.stream;
+  assign key_arrival.posted       = key_next.posted;
+  assign key_arrival.crosses_page = key_next.crosses_page;
+  assign key_arrival.hit          = result.hit;
+  assign key_arrival.allowed      = result.allowed;
+
   always_ff @(posedge clk) begin
     if (resolve ? arrival_resolve : arrival_stay) begin
-      current_outcome <= result;
+      current_key <= key_arrival;
     end else begin
-      current_outcome <= resolve ? outcome_resolve : outcome_stay;
+      current_key <= key_next;
     end
-    current <= resolve ? entry_resolve : entry_stay;
+  end
+
+  // The entry and its bank result, which the outcome entry took in the same
+  // clock as the candidate registers
+  always_comb begin
+    current_read = '0;
+    outcome_read = '0;
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (current_slot[i]) begin
+        current_read = current_read | pending[i];
+        outcome_read = outcome_read | outcome[i];
+      end
+    end
+  end
+
+  always_comb begin
+    current                 = current_read;
+    current.stream          = current_key.stream;
+    current.posted          = current_key.posted;
+    current.crosses_page    = current_key.crosses_page;
+    current_outcome         = outcome_read;
+    current_outcome.hit     = current_key.hit;
+    current_outcome.allowed = current_key.allowed;
   end
 
   // A candidate found held for order is passed over until a posted count
@@ -566,85 +611,196 @@ module iotlb_port
   // parked posted responses it is held while only its own stream's posted
   // requests wait at the port, and parks otherwise, so a held entry never
   // keeps another stream's request from issue.
+  logic [RESULT_DEPTH-1:0] current_match;
   logic [RESULT_DEPTH-1:0] waiting_other;
   logic                    others_waiting;
+  logic                    current_posted_parked;
+  logic                    current_miss_parked;
 
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_waiting
-    assign waiting_other[i] = others_valid[i] & ~(pending[i].posted & (pending[i].stream == current.stream));
+    assign current_match[i] = pending[i].stream == current.stream;
+    assign waiting_other[i] = others_valid[i] & ~(pending[i].posted & current_match[i]);
   end
 
   assign others_waiting = (waiting_other != '0)
                         | (head_valid & ~(head.posted & (head.stream == current.stream)));
 
+  // The candidate's stream flags are read through its entry, so the
+  // decision does not wait for a 32-way select on current.stream
+  assign current_posted_parked = (entry_posted_parked & current_slot) != '0;
+  assign current_miss_parked   = (entry_miss_parked & current_slot) != '0;
+
   assign need_park  = current_miss
-                    | (current.posted & (parked_miss_nonzero[current.stream]
-                                         | (parked_posted_nonzero[current.stream] & others_waiting)));
-  assign order_hold = current.posted & ~need_park & parked_posted_nonzero[current.stream];
+                    | (current.posted & (current_miss_parked | (current_posted_parked & others_waiting)));
+  assign order_hold = current.posted & ~need_park & current_posted_parked;
   assign park_room  = quota_room & ~park_slot_valid[park_write];
   assign go_park    = current_ready & need_park & park_room;
   assign go_direct  = current_ready & ~need_park & ~order_hold;
   assign resolve    = go_park | go_direct;
 
-  // Parked counts per stream: one increment and one decrement a clock,
-  // each computed once and written back. A count is lowered when the replay
-  // moves from the hold into the output FIFO. A park never leaves a count at
-  // zero, since a replay of the same stream in that clock had one to take.
-  logic       park_posted;
-  logic       park_posted_miss;
-  logic       replay_posted;
-  logic       replay_posted_miss;
-  logic       same_stream;
-  logic [5:0] posted_up;
-  logic [5:0] posted_down;
-  logic [5:0] miss_up;
-  logic [5:0] miss_down;
+  // Parked counts per stream: one increment and one decrement a clock. A
+  // count is lowered when the replay moves from the hold into the output
+  // FIFO. The nonzero flags follow the decisions in the same clock. The
+  // counts take each change one clock later from registers, so the late
+  // park and move decisions reach a few flops only, and a count read in
+  // the meantime adds the change still to be written.
+  logic               park_posted;
+  logic               park_posted_miss;
+  logic               replay_posted;
+  logic               replay_posted_miss;
+  logic               miss_drained;
+  logic [STREAMS-1:0] current_stream;
+  logic [STREAMS-1:0] replay_stream;
+  logic [1:0]         hold_last_posted;
+  logic [1:0]         hold_last_miss;
+
+  logic               raise_posted;
+  logic               raise_miss;
+  logic [4:0]         raise_stream;
+  logic               lower_posted;
+  logic               lower_miss;
+  logic [4:0]         lower_stream;
+  logic [5:0]         posted_up;
+  logic [5:0]         posted_down;
+  logic [5:0]         miss_up;
+  logic [5:0]         miss_down;
 
   assign park_posted        = go_park & current.posted;
   assign park_posted_miss   = park_posted & current_miss;
   assign replay_posted      = replay_move & replay.posted;
   assign replay_posted_miss = replay_posted & replay.miss;
-  assign same_stream        = current.stream == replay.stream;
 
-  assign posted_up   = parked_posted[current.stream] + 6'd1 - 6'(replay_posted & same_stream);
-  assign posted_down = parked_posted[replay.stream] - 6'd1;
-  assign miss_up     = parked_miss[current.stream] + 6'd1 - 6'(replay_posted_miss & same_stream);
-  assign miss_down   = parked_miss[replay.stream] - 6'd1;
+  // A stream's last parked entry, looked up for both hold entries and
+  // picked by the head pointer after
+  for (genvar i = 0; i < 2; i++) begin : g_hold_last
+    logic [4:0] stream;
+    logic       raised;
+    logic       lowered;
+    logic [5:0] posted;
+    logic [5:0] miss;
 
-  assign stream_drained = replay_posted & (posted_down == 6'd0);
+    assign stream  = hold_entry[i].stream;
+    assign raised  = raise_stream == stream;
+    assign lowered = lower_stream == stream;
+    assign posted  = parked_posted[stream];
+    assign miss    = parked_miss[stream];
+
+    always_comb begin
+      case ({raise_posted & raised, lower_posted & lowered})
+        2'b10:   hold_last_posted[i] = posted == 6'd0;
+        2'b01:   hold_last_posted[i] = posted == 6'd2;
+        default: hold_last_posted[i] = posted == 6'd1;
+      endcase
+      case ({raise_miss & raised, lower_miss & lowered})
+        2'b10:   hold_last_miss[i] = miss == 6'd0;
+        2'b01:   hold_last_miss[i] = miss == 6'd2;
+        default: hold_last_miss[i] = miss == 6'd1;
+      endcase
+    end
+  end
+
+  assign stream_drained = replay_posted & hold_last_posted[hold_read];
+  assign miss_drained   = replay_posted_miss & hold_last_miss[hold_read];
+
+  assign current_stream = STREAMS'(1) << current.stream;
+  assign replay_stream  = STREAMS'(1) << replay.stream;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      parked_posted         <= '0;
-      parked_miss           <= '0;
       parked_posted_nonzero <= '0;
       parked_miss_nonzero   <= '0;
+      raise_posted          <= 1'b0;
+      raise_miss            <= 1'b0;
+      lower_posted          <= 1'b0;
+      lower_miss            <= 1'b0;
+    end else begin
+      parked_posted_nonzero <= (current_stream & {STREAMS{park_posted}})
+                             | (parked_posted_nonzero & ~(replay_stream & {STREAMS{stream_drained}}));
+      parked_miss_nonzero   <= (current_stream & {STREAMS{park_posted_miss}})
+                             | (parked_miss_nonzero & ~(replay_stream & {STREAMS{miss_drained}}));
+      raise_posted          <= park_posted;
+      raise_miss            <= park_posted_miss;
+      lower_posted          <= replay_posted;
+      lower_miss            <= replay_posted_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raise_stream <= current.stream;
+    lower_stream <= replay.stream;
+  end
+
+  // A park and a replay of one stream in the same clock leave its count
+  assign posted_up   = parked_posted[raise_stream] + 6'd1;
+  assign posted_down = parked_posted[lower_stream] - 6'd1;
+  assign miss_up     = parked_miss[raise_stream] + 6'd1;
+  assign miss_down   = parked_miss[lower_stream] - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked_posted <= '0;
+      parked_miss   <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (park_posted && current.stream == 5'(s)) begin
-          parked_posted[s]         <= posted_up;
-          parked_posted_nonzero[s] <= 1'b1;
-        end else if (replay_posted && replay.stream == 5'(s)) begin
-          parked_posted[s]         <= posted_down;
-          parked_posted_nonzero[s] <= parked_posted[s] != 6'd1;
+        if (raise_posted && raise_stream == 5'(s) && !(lower_posted && lower_stream == 5'(s))) begin
+          parked_posted[s] <= posted_up;
+        end else if (lower_posted && lower_stream == 5'(s) && !(raise_posted && raise_stream == 5'(s))) begin
+          parked_posted[s] <= posted_down;
         end
-        if (park_posted_miss && current.stream == 5'(s)) begin
-          parked_miss[s]         <= miss_up;
-          parked_miss_nonzero[s] <= 1'b1;
-        end else if (replay_posted_miss && replay.stream == 5'(s)) begin
-          parked_miss[s]         <= miss_down;
-          parked_miss_nonzero[s] <= parked_miss[s] != 6'd1;
+        if (raise_miss && raise_stream == 5'(s) && !(lower_miss && lower_stream == 5'(s))) begin
+          parked_miss[s] <= miss_up;
+        end else if (lower_miss && lower_stream == 5'(s) && !(raise_miss && raise_stream == 5'(s))) begin
+          parked_miss[s] <= miss_down;
         end
       end
     end
   end
+
+  // The same flags for the stream of every result queue entry, with this
+  // clock's park and replay applied, and taken from the stream's own flag
+  // when the entry is loaded
+  logic [RESULT_DEPTH-1:0] replay_match;
+  logic                    head_current;
+  logic                    head_replay;
+  logic                    head_posted_parked;
+  logic                    head_miss_parked;
+
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_replay_match
+    assign replay_match[i] = pending[i].stream == replay.stream;
+  end
+
+  assign head_current       = head.stream == current.stream;
+  assign head_replay        = head.stream == replay.stream;
+  assign head_posted_parked = (park_posted & head_current)
+                            | (parked_posted_nonzero[head.stream] & ~(stream_drained & head_replay));
+  assign head_miss_parked   = (park_posted_miss & head_current)
+                            | (parked_miss_nonzero[head.stream] & ~(miss_drained & head_replay));
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RESULT_DEPTH; i++) begin
+      if (pending_load[i]) begin
+        entry_posted_parked[i] <= head_posted_parked;
+        entry_miss_parked[i]   <= head_miss_parked;
+      end else begin
+        entry_posted_parked[i] <= (park_posted & current_match[i])
+                                | (entry_posted_parked[i] & ~(stream_drained & replay_match[i]));
+        entry_miss_parked[i]   <= (park_posted_miss & current_match[i])
+                                | (entry_miss_parked[i] & ~(miss_drained & replay_match[i]));
+      end
+    end
+  end
+
+  logic [5:0] quota_rest;
+
+  assign quota_rest = quota_count - 6'(replay_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       quota_count <= '0;
       quota_room  <= 1'b0;
     end else begin
-      quota_count <= quota_count + 6'(go_park) - 6'(replay_valid);
-      quota_room  <= (quota_count + 6'(go_park) - 6'(replay_valid)) < 6'(PORT_QUOTA);
+      quota_count <= go_park ? quota_rest + 6'd1 : quota_rest;
+      quota_room  <= go_park ? quota_rest < 6'(PORT_QUOTA - 1) : quota_rest < 6'(PORT_QUOTA);
     end
   end
 
@@ -793,15 +949,22 @@ module iotlb_port
   // credits granted; lookups may take it to 8, replay credits to 9
   logic [3:0] slots_used;
   logic [3:0] slots_next;
+  logic [3:0] slots_held;
+  logic [3:0] slots_held_next;
   logic [2:0] pending_count;
-  logic [2:0] pending_next;
+  logic [2:0] pending_held;
+  logic [2:0] pending_held_next;
   logic [1:0] credits;
   logic [2:0] claims;
   logic       grant_now;
 
   logic       may_pop;
-  logic [3:0] slots_bound;
-  logic [2:0] pending_bound;
+  logic [3:0] slots_rest;
+  logic [3:0] slots_ahead;
+  logic [2:0] pending_ahead;
+  logic [1:0] slots_taken;
+  logic       slots_ok;
+  logic       pending_ok;
 
   // issue_ok is only set with slots_used below LOOKUP_SLOTS, so a lookup
   // issued in this clock can never take the count past OUTPUT_DEPTH - 1.
@@ -814,28 +977,59 @@ module iotlb_port
   assign claims     = 3'(credits) + 3'(hold_settled);
   assign grant_now  = credit_want & (claims < 3'(REPLAY_CREDITS)) & (issue_ok | (slots_used <= 4'(OUTPUT_DEPTH - 1)))
                     & ~(may_pop & ((claims != 3'd0) | (slots_used >= 4'(LOOKUP_SLOTS - 1))));
-  assign slots_next   = slots_used + 4'(pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
-  assign pending_next = pending_count + 3'(pop) - 3'(resolve);
+
+  // The registers count a pop one clock late, through popped, so the pop
+  // from the other ports never reaches them. The other late terms (the
+  // response pop from the pin and the park) only pick among values formed
+  // from registers. No count can go below zero, so the bounds compare
+  // against a limit raised by the slots freed in this clock.
+  assign slots_used    = slots_held + 4'(popped);
+  assign pending_count = pending_held + 3'(popped);
+  assign slots_rest    = slots_used + 4'(grant_now) - 4'(credit_return);
+  assign slots_taken   = 2'(dma_pop) + 2'(go_park);
+
+  always_comb begin
+    case (slots_taken)
+      2'd0:    slots_held_next = slots_rest;
+      2'd1:    slots_held_next = slots_rest - 4'd1;
+      default: slots_held_next = slots_rest - 4'd2;
+    endcase
+  end
+
+  assign slots_next        = slots_held_next + 4'(pop);
+  assign pending_held_next = resolve ? pending_count - 3'd1 : pending_count;
 
   // The next issue_ok counts a lookup that may be issued now as issued. A
   // lookup that loses its bank then costs one clock of issue near full.
   assign may_pop       = issue_ok & head_valid;
-  assign slots_bound   = slots_used + 4'(may_pop) + 4'(grant_now) - 4'(dma_pop) - 4'(go_park) - 4'(credit_return);
-  assign pending_bound = pending_count + 3'(may_pop) - 3'(resolve);
+  assign slots_ahead   = slots_rest + 4'(may_pop);
+  assign pending_ahead = pending_count + 3'(may_pop);
+
+  always_comb begin
+    case (slots_taken)
+      2'd0:    slots_ok = slots_ahead < 4'(LOOKUP_SLOTS);
+      2'd1:    slots_ok = slots_ahead < 4'(LOOKUP_SLOTS + 1);
+      default: slots_ok = slots_ahead < 4'(LOOKUP_SLOTS + 2);
+    endcase
+  end
+
+  assign pending_ok = resolve ? (pending_ahead <= 3'(RESULT_DEPTH)) : (pending_ahead < 3'(RESULT_DEPTH));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slots_used    <= '0;
-      pending_count <= '0;
+      slots_held    <= '0;
+      pending_held  <= '0;
       credits      <= '0;
       credit_grant <= 1'b0;
       issue_ok     <= 1'b0;
+      head_request <= 1'b0;
     end else begin
-      slots_used    <= slots_next;
-      pending_count <= pending_next;
+      slots_held    <= slots_held_next;
+      pending_held  <= pending_held_next;
       credits      <= credits + 2'(grant_now) - 2'(replay_valid) - 2'(credit_return);
       credit_grant <= grant_now;
-      issue_ok     <= (slots_bound < 4'(LOOKUP_SLOTS)) & (pending_bound < 3'(RESULT_DEPTH));
+      issue_ok     <= slots_ok & pending_ok;
+      head_request <= (load_head ? next_head_valid : head_valid) & slots_ok & pending_ok;
     end
   end
 
@@ -902,6 +1096,7 @@ module iotlb_port
   always_ff @(posedge clk) begin
     if (checks_on && !reset) begin
       assert (!(accept && held_count == 3'(INPUT_DEPTH)));
+      assert (head_request == (head_valid & issue_ok));
       assert (!(pop && (pending_valid & issue_pointer) != '0));
       assert (!(pop && issue_pointer == '0));
       assert (result_valid == arrival);
@@ -916,6 +1111,16 @@ module iotlb_port
       assert (!(replay_valid && quota_count == 6'd0));
       assert (!(go_park && quota_count == 6'(PORT_QUOTA)));
       assert (!(park_taken && !park_slot_valid[park_read]));
+      for (int s = 0; s < STREAMS; s++) begin
+        assert (parked_posted_nonzero[s] == ((parked_posted[s] + 6'(raise_posted && raise_stream == 5'(s))
+                                              - 6'(lower_posted && lower_stream == 5'(s))) != 6'd0));
+        assert (parked_miss_nonzero[s] == ((parked_miss[s] + 6'(raise_miss && raise_stream == 5'(s))
+                                            - 6'(lower_miss && lower_stream == 5'(s))) != 6'd0));
+      end
+      for (int i = 0; i < RESULT_DEPTH; i++) begin
+        assert (!(pending_valid[i] && entry_posted_parked[i] != parked_posted_nonzero[pending[i].stream]));
+        assert (!(pending_valid[i] && entry_miss_parked[i] != parked_miss_nonzero[pending[i].stream]));
+      end
     end
   end
 
