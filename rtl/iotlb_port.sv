@@ -94,9 +94,11 @@ module iotlb_port
     end
   end
 
-  // Replay hold: two entries, one for each credit
-  logic [1:0]    hold_valid;
-  replay_t [1:0] hold_entry;
+  // Replay hold: two entries, one for each credit, each with its stream
+  // decoded on arrival
+  logic [1:0]               hold_valid;
+  replay_t [1:0]            hold_entry;
+  logic [1:0][STREAMS-1:0]  hold_stream;
   logic          hold_write;
   logic          hold_read;
   logic [1:0]    hold_settled;
@@ -115,6 +117,16 @@ module iotlb_port
       .enable  (replay_in_valid & (hold_write == 1'(i))),
       .d       (replay_in),
       .q       (hold_entry[i])
+    );
+
+    iotlb_gated_register #(
+      .WIDTH (STREAMS)
+    ) hold_stream_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (replay_in_valid & (hold_write == 1'(i))),
+      .d       (STREAMS'(1) << replay_in.stream),
+      .q       (hold_stream[i])
     );
   end
 
@@ -224,12 +236,17 @@ module iotlb_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_head) begin
-      head      <= next_head;
-      head_bank <= 8'(1) << next_head.iova[14:12];
-    end
-  end
+  // The head sits behind a clock gate, so the late load_head reaches one
+  // enable pin instead of a multiplexer on every bit
+  iotlb_gated_register #(
+    .WIDTH ($bits(request_t) + BANKS)
+  ) head_register (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (load_head),
+    .d       ({next_head, BANKS'(1) << next_head.iova[14:12]}),
+    .q       ({head, head_bank})
+  );
 
   for (genvar i = 0; i < 3; i++) begin : g_store
     iotlb_gated_register #(
@@ -281,21 +298,26 @@ module iotlb_port
   assign head_lookup.function_id = head.function_id;
   assign head_lookup.posted      = head.posted;
 
-  // Same rule as the banks apply one clock later to the registered copies
+  // Same rule as the banks apply one clock later to the registered copies.
+  // The banks taken by a fill or a port ranked ahead are gathered first, so
+  // the other ports' vectors pass two gates before the own bank is looked up.
+  logic [BANKS-1:0] bank_taken;
+
   always_comb begin
     logic [1:0] own_rank;
     logic [1:0] other_rank;
-    own_rank = 2'(PORT_INDEX) - priority_count;
-    blocked  = |(head_vector & slot_busy);
+    own_rank   = 2'(PORT_INDEX) - priority_count;
+    bank_taken = slot_busy;
     for (int q = 0; q < PORTS; q++) begin
       other_rank = 2'(q) - priority_count;
-      if (q != PORT_INDEX && other_rank < own_rank && |(all_vectors[q] & head_vector)) begin
-        blocked = 1'b1;
+      if (q != PORT_INDEX && other_rank < own_rank) begin
+        bank_taken = bank_taken | all_vectors[q];
       end
     end
   end
 
-  assign pop = |head_vector & ~blocked;
+  assign blocked = |(head_bank & bank_taken);
+  assign pop     = head_request & ~blocked;
 
   // ==========================================================================
   // Result queue: written at issue, completed by the bank result
@@ -397,13 +419,17 @@ module iotlb_port
   // Row i of older holds the entries issued before entry i, and row i of
   // posted_ahead the posted entries of its stream among them, if entry i is
   // posted. Loading entry k clears column k, so a reused entry is never taken
-  // for an older one.
+  // for an older one. same_stream marks the pairs of one stream, apart from
+  // the diagonal.
   logic [RESULT_DEPTH-1:0][RESULT_DEPTH-1:0] older;
   logic [RESULT_DEPTH-1:0][RESULT_DEPTH-1:0] posted_ahead;
+  logic [RESULT_DEPTH-1:0][RESULT_DEPTH-1:0] same_stream;
+  logic [RESULT_DEPTH-1:0]                   head_same;
   logic [RESULT_DEPTH-1:0]                   order_match;
 
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_order
-    assign order_match[i] = pending_valid[i] & pending[i].posted & (pending[i].stream == head.stream);
+    assign head_same[i]   = pending[i].stream == head.stream;
+    assign order_match[i] = pending_valid[i] & pending[i].posted & head_same[i];
   end
 
   always_ff @(posedge clk) begin
@@ -411,9 +437,11 @@ module iotlb_port
       if (pending_load[i]) begin
         older[i]        <= pending_valid;
         posted_ahead[i] <= order_match & {RESULT_DEPTH{head.posted}};
+        same_stream[i]  <= head_same;
       end else begin
         older[i]        <= older[i] & ~pending_load;
         posted_ahead[i] <= posted_ahead[i] & ~pending_load;
+        same_stream[i]  <= (same_stream[i] & ~pending_load) | (pending_load & {RESULT_DEPTH{head_same[i]}});
       end
     end
   end
@@ -477,6 +505,9 @@ module iotlb_port
   logic                    arrival_stay;
   candidate_t              key_resolve;
   candidate_t              key_stay;
+  logic [RESULT_DEPTH-1:0] match_resolve;
+  logic [RESULT_DEPTH-1:0] match_stay;
+  logic [RESULT_DEPTH-1:0] current_match;
   candidate_t              key_arrival;
   candidate_t              current_key;
   pending_t                current_read;
@@ -547,6 +578,21 @@ module iotlb_port
   assign key_arrival.hit          = result.hit;
   assign key_arrival.allowed      = result.allowed;
 
+  // Entries of the next candidate's stream, kept as the candidate's own
+  // copy of the pair marks (an entry loaded in this clock is compared
+  // with the head)
+  for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_match
+    logic [RESULT_DEPTH-1:0] pairs;
+
+    assign pairs            = pending_load[i] ? head_same : same_stream[i];
+    assign match_resolve[i] = slot_resolve[i] | ((pairs & slot_resolve) != '0);
+    assign match_stay[i]    = slot_stay[i] | ((pairs & slot_stay) != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    current_match <= resolve ? match_resolve : match_stay;
+  end
+
   always_ff @(posedge clk) begin
     if (resolve ? arrival_resolve : arrival_stay) begin
       current_key <= key_arrival;
@@ -611,14 +657,12 @@ module iotlb_port
   // parked posted responses it is held while only its own stream's posted
   // requests wait at the port, and parks otherwise, so a held entry never
   // keeps another stream's request from issue.
-  logic [RESULT_DEPTH-1:0] current_match;
   logic [RESULT_DEPTH-1:0] waiting_other;
   logic                    others_waiting;
   logic                    current_posted_parked;
   logic                    current_miss_parked;
 
   for (genvar i = 0; i < RESULT_DEPTH; i++) begin : g_waiting
-    assign current_match[i] = pending[i].stream == current.stream;
     assign waiting_other[i] = others_valid[i] & ~(pending[i].posted & current_match[i]);
   end
 
@@ -656,10 +700,14 @@ module iotlb_port
 
   logic               raise_posted;
   logic               raise_miss;
-  logic [4:0]         raise_stream;
+  logic [STREAMS-1:0] raise_stream;
   logic               lower_posted;
   logic               lower_miss;
-  logic [4:0]         lower_stream;
+  logic [STREAMS-1:0] lower_stream;
+  logic [STREAMS-1:0] posted_write_up;
+  logic [STREAMS-1:0] posted_write_down;
+  logic [STREAMS-1:0] miss_write_up;
+  logic [STREAMS-1:0] miss_write_down;
   logic [5:0]         posted_up;
   logic [5:0]         posted_down;
   logic [5:0]         miss_up;
@@ -671,19 +719,25 @@ module iotlb_port
   assign replay_posted_miss = replay_posted & replay.miss;
 
   // A stream's last parked entry, looked up for both hold entries and
-  // picked by the head pointer after
+  // picked by the head pointer after. Streams are one-hot here, so a count
+  // is read through one AND-OR level per bit.
   for (genvar i = 0; i < 2; i++) begin : g_hold_last
-    logic [4:0] stream;
     logic       raised;
     logic       lowered;
     logic [5:0] posted;
     logic [5:0] miss;
 
-    assign stream  = hold_entry[i].stream;
-    assign raised  = raise_stream == stream;
-    assign lowered = lower_stream == stream;
-    assign posted  = parked_posted[stream];
-    assign miss    = parked_miss[stream];
+    assign raised  = (raise_stream & hold_stream[i]) != '0;
+    assign lowered = (lower_stream & hold_stream[i]) != '0;
+
+    always_comb begin
+      posted = '0;
+      miss   = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        posted = posted | (parked_posted[s] & {6{hold_stream[i][s]}});
+        miss   = miss | (parked_miss[s] & {6{hold_stream[i][s]}});
+      end
+    end
 
     always_comb begin
       case ({raise_posted & raised, lower_posted & lowered})
@@ -703,7 +757,7 @@ module iotlb_port
   assign miss_drained   = replay_posted_miss & hold_last_miss[hold_read];
 
   assign current_stream = STREAMS'(1) << current.stream;
-  assign replay_stream  = STREAMS'(1) << replay.stream;
+  assign replay_stream  = hold_stream[hold_read];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -726,15 +780,32 @@ module iotlb_port
   end
 
   always_ff @(posedge clk) begin
-    raise_stream <= current.stream;
-    lower_stream <= replay.stream;
+    raise_stream <= current_stream;
+    lower_stream <= replay_stream;
+  end
+
+  always_comb begin
+    posted_up   = '0;
+    posted_down = '0;
+    miss_up     = '0;
+    miss_down   = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      posted_up   = posted_up | (parked_posted[s] & {6{raise_stream[s]}});
+      posted_down = posted_down | (parked_posted[s] & {6{lower_stream[s]}});
+      miss_up     = miss_up | (parked_miss[s] & {6{raise_stream[s]}});
+      miss_down   = miss_down | (parked_miss[s] & {6{lower_stream[s]}});
+    end
+    posted_up   = posted_up + 6'd1;
+    posted_down = posted_down - 6'd1;
+    miss_up     = miss_up + 6'd1;
+    miss_down   = miss_down - 6'd1;
   end
 
   // A park and a replay of one stream in the same clock leave its count
-  assign posted_up   = parked_posted[raise_stream] + 6'd1;
-  assign posted_down = parked_posted[lower_stream] - 6'd1;
-  assign miss_up     = parked_miss[raise_stream] + 6'd1;
-  assign miss_down   = parked_miss[lower_stream] - 6'd1;
+  assign posted_write_up   = raise_stream & {STREAMS{raise_posted}} & ~(lower_stream & {STREAMS{lower_posted}});
+  assign posted_write_down = lower_stream & {STREAMS{lower_posted}} & ~(raise_stream & {STREAMS{raise_posted}});
+  assign miss_write_up     = raise_stream & {STREAMS{raise_miss}} & ~(lower_stream & {STREAMS{lower_miss}});
+  assign miss_write_down   = lower_stream & {STREAMS{lower_miss}} & ~(raise_stream & {STREAMS{raise_miss}});
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -742,14 +813,14 @@ module iotlb_port
       parked_miss   <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        if (raise_posted && raise_stream == 5'(s) && !(lower_posted && lower_stream == 5'(s))) begin
+        if (posted_write_up[s]) begin
           parked_posted[s] <= posted_up;
-        end else if (lower_posted && lower_stream == 5'(s) && !(raise_posted && raise_stream == 5'(s))) begin
+        end else if (posted_write_down[s]) begin
           parked_posted[s] <= posted_down;
         end
-        if (raise_miss && raise_stream == 5'(s) && !(lower_miss && lower_stream == 5'(s))) begin
+        if (miss_write_up[s]) begin
           parked_miss[s] <= miss_up;
-        end else if (lower_miss && lower_stream == 5'(s) && !(raise_miss && raise_stream == 5'(s))) begin
+        end else if (miss_write_down[s]) begin
           parked_miss[s] <= miss_down;
         end
       end
@@ -1112,10 +1183,17 @@ module iotlb_port
       assert (!(go_park && quota_count == 6'(PORT_QUOTA)));
       assert (!(park_taken && !park_slot_valid[park_read]));
       for (int s = 0; s < STREAMS; s++) begin
-        assert (parked_posted_nonzero[s] == ((parked_posted[s] + 6'(raise_posted && raise_stream == 5'(s))
-                                              - 6'(lower_posted && lower_stream == 5'(s))) != 6'd0));
-        assert (parked_miss_nonzero[s] == ((parked_miss[s] + 6'(raise_miss && raise_stream == 5'(s))
-                                            - 6'(lower_miss && lower_stream == 5'(s))) != 6'd0));
+        assert (parked_posted_nonzero[s] == ((parked_posted[s] + 6'(raise_posted && raise_stream[s])
+                                              - 6'(lower_posted && lower_stream[s])) != 6'd0));
+        assert (parked_miss_nonzero[s] == ((parked_miss[s] + 6'(raise_miss && raise_stream[s])
+                                            - 6'(lower_miss && lower_stream[s])) != 6'd0));
+      end
+      for (int i = 0; i < RESULT_DEPTH; i++) begin
+        assert (!(pending_valid[i] && current_slot != '0
+                  && current_match[i] != (pending[i].stream == current.stream)));
+      end
+      for (int i = 0; i < 2; i++) begin
+        assert (!(hold_valid[i] && hold_stream[i] != STREAMS'(1) << hold_entry[i].stream));
       end
       for (int i = 0; i < RESULT_DEPTH; i++) begin
         assert (!(pending_valid[i] && entry_posted_parked[i] != parked_posted_nonzero[pending[i].stream]));
