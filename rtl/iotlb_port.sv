@@ -941,19 +941,18 @@ module iotlb_port
   logic                             dma_pop;
   dma_response_t                    head_response;
 
-  // A replay enters the FIFO in a clock without a direct answer and with at
-  // most the presented entry ahead of it, so it never stands between a
-  // direct answer and dmaP_rsp. A replay that has waited 7 clocks enters
-  // anyway, behind the direct answer of that clock, so hits at one a clock
-  // cannot hold the parked lists back. The two are never posted responses
-  // of one stream, because a posted result does not go direct while its
-  // stream has a replay in the hold.
-  logic        out_quiet;
+  // A replay enters the FIFO only in a clock without a direct answer. With
+  // dmaP_rsp_ready high the FIFO then never holds more than the presented
+  // entry, so a replay never stands between a direct answer and dmaP_rsp.
+  // A replay that has waited 7 clocks enters anyway, behind the direct
+  // answer of that clock, so hits at one a clock cannot hold the parked
+  // lists back. The two are never posted responses of one stream, because
+  // a posted result does not go direct while its stream has a replay in the
+  // hold.
   logic [80:0] first_word;
   logic [80:0] replay_word;
 
-  assign out_quiet   = (out_valid & (out_valid - OUTPUT_DEPTH'(1))) == '0;
-  assign replay_move = replay_waiting & (replay_overdue | (~go_direct & out_quiet));
+  assign replay_move = replay_waiting & (replay_overdue | ~go_direct);
 
   assign direct_select = out_write & {OUTPUT_DEPTH{go_direct}};
   assign replay_select = (go_direct ? {out_write[OUTPUT_DEPTH-2:0], out_write[OUTPUT_DEPTH-1]} : out_write)
