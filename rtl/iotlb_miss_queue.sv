@@ -447,14 +447,15 @@ module iotlb_miss_queue
   end
 
   // A credit is spent by the replay, and the choice waiting to be replayed
-  // holds one
+  // holds one. Whether a port has a credit beyond the held one is kept in
+  // credit_free, a register loaded from the next credits and choice, so the
+  // pick arbiters start from a flop.
   for (genvar p = 0; p < PORTS; p++) begin : g_port_ready
     logic [D-1:0] on_port;
     for (genvar d = 0; d < D; d++) begin : g_match
       assign on_port[d] = list_of[d][6:5] == 2'(p);
     end
     assign credit_held[p] = chosen_valid & (chosen_port == 2'(p));
-    assign credit_free[p] = credits[p] > 2'(credit_held[p]);
     assign credit_use[p]  = do_replay & (chosen_port == 2'(p));
     assign port_ready[p]  = |(ready_seen & on_port);
   end
@@ -763,21 +764,30 @@ module iotlb_miss_queue
 
   // Credits are asked for while a port has a ready head, and those not
   // held by a choice are given back when it has none
-  logic [PORTS-1:0] give_back;
+  logic [PORTS-1:0]      give_back;
+  logic [PORTS-1:0][1:0] credits_next;
+  logic [PORTS-1:0]      credit_free_next;
+  logic                  chosen_valid_next;
+  logic [1:0]            chosen_port_next;
+
+  assign chosen_valid_next = choose ? choice_any : chosen_valid;
+  assign chosen_port_next  = choose ? choice_port : chosen_port;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_give_back
-    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
+    assign give_back[p]        = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
+    assign credits_next[p]     = credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
+    assign credit_free_next[p] = credits_next[p] > 2'(chosen_valid_next & (chosen_port_next == 2'(p)));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits       <= '0;
+      credit_free   <= '0;
       credit_want   <= '0;
       credit_return <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        credits[p] <= credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
-      end
+      credits       <= credits_next;
+      credit_free   <= credit_free_next;
       credit_return <= give_back;
       credit_want   <= port_ready;
     end
@@ -1042,6 +1052,7 @@ module iotlb_miss_queue
       for (int p = 0; p < PORTS; p++) begin
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
+        assert (credit_free[p] == (credits[p] > 2'(credit_held[p])));
       end
       assert (!(do_retry && retry_busy[retry_index]));
       assert (!(do_retry && !head_deferred[retry_index]));
