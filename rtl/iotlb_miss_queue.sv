@@ -370,11 +370,21 @@ module iotlb_miss_queue
     if (op2_valid) begin
       m3_list       <= op2_list;
       m3_descriptor <= op2.retry ? op2.descriptor : free_next;
-      m3_kind       <= new_kind;
-      m3_entry      <= m2_entry;
       m3_epoch      <= op2.park.epoch;
     end
   end
+
+  // The tracker decision arrives late in M2, so it is registered every clock
+  // without the op2_valid enable, and a response takes its own kind after
+  // the register. Both are read only while m3_valid is set.
+  logic [1:0] m3_tracker_kind;
+
+  always_ff @(posedge clk) begin
+    m3_tracker_kind <= m2_kind;
+    m3_entry        <= m2_entry;
+  end
+
+  assign m3_kind = m3_response ? KIND_RESPONSE : m3_tracker_kind;
 
   iotlb_decoder #(
     .WIDTH (D)
