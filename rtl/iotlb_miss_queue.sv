@@ -474,21 +474,19 @@ module iotlb_miss_queue
   // registered pick, found by its own round robin among the other ready
   // heads of the group, and the choice takes one of the eight picks that can
   // still be replayed. A pick that was taken or is no longer ready is
-  // replaced in the next clock.
+  // replaced in the next clock. Only the one-hot pick is registered, and its
+  // index and port are formed from it, beside the group arbiter. A picked
+  // descriptor stays in use until it is chosen and replayed, so its list
+  // cannot change while it is the pick.
   localparam int GROUP  = 16;
   localparam int GROUPS = D / GROUP;
 
   logic [GROUPS-1:0][GROUP-1:0] pick_onehot;
   logic [GROUPS-1:0][3:0]       pick_index;
-  logic [GROUPS-1:0][1:0]       pick_port;
-  logic [GROUPS-1:0]            pick_valid;
   logic [GROUPS-1:0]            pick_ok;
   logic [GROUPS-1:0]            pick_load;
   logic [GROUPS-1:0][GROUP-1:0] group_request;
   logic [GROUPS-1:0][GROUP-1:0] next_grant;
-  logic [GROUPS-1:0][3:0]       next_index;
-  logic [GROUPS-1:0]            next_any;
-  logic [GROUPS-1:0][1:0]       next_port;
   logic [GROUPS-1:0]            group_grant;
   logic [2:0]                   group_index;
 
@@ -506,16 +504,18 @@ module iotlb_miss_queue
   // off the paths from credits and entry_done to the choice. The results
   // equal those reductions because a pick has one bit set or none.
   for (genvar g = 0; g < GROUPS; g++) begin : g_pick
-    assign pick_seen[g]   = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
-                              & ~chosen_onehot[g * GROUP +: GROUP]);
+    assign pick_seen[g]     = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
+                                & ~chosen_onehot[g * GROUP +: GROUP]);
     assign pick_static[g]   = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
     assign pick_response[g] = |(pick_onehot[g] & head_response[g * GROUP +: GROUP]);
     assign pick_waiter[g]   = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
 
     always_comb begin
+      pick_index[g]     = '0;
       pick_list_port[g] = '0;
       pick_entry[g]     = '0;
       for (int i = 0; i < GROUP; i++) begin
+        pick_index[g]     = pick_index[g] | (4'(i) & {4{pick_onehot[g][i]}});
         pick_list_port[g] = pick_list_port[g] | (list_of[g * GROUP + i][6:5] & {2{pick_onehot[g][i]}});
         pick_entry[g]     = pick_entry[g]
                           | (entry[g * GROUP + i][ENTRY_BITS-1:0] & {ENTRY_BITS{pick_onehot[g][i]}});
@@ -524,7 +524,7 @@ module iotlb_miss_queue
 
     assign pick_ready[g]    = pick_static[g] | (pick_waiter[g] & entry_done[pick_entry[g]]);
     assign group_request[g] = replay_request[g * GROUP +: GROUP] & ~pick_onehot[g];
-    assign pick_ok[g]       = pick_valid[g] & pick_seen[g] & credit_free[pick_list_port[g]];
+    assign pick_ok[g]       = pick_seen[g] & credit_free[pick_list_port[g]];
     assign pick_load[g]     = ~pick_ok[g] | (choose & group_grant[g]);
 
     iotlb_round_robin #(
@@ -535,31 +535,15 @@ module iotlb_miss_queue
       .request (group_request[g]),
       .advance (pick_load[g]),
       .grant   (next_grant[g]),
-      .index   (next_index[g]),
-      .any     (next_any[g])
+      .index   (),
+      .any     ()
     );
-
-    always_comb begin
-      next_port[g] = '0;
-      for (int i = 0; i < GROUP; i++) begin
-        next_port[g] = next_port[g] | (list_of[g * GROUP + i][6:5] & {2{next_grant[g][i]}});
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        pick_valid[g]  <= 1'b0;
         pick_onehot[g] <= '0;
       end else if (pick_load[g]) begin
-        pick_valid[g]  <= next_any[g];
         pick_onehot[g] <= next_grant[g];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (pick_load[g]) begin
-        pick_index[g] <= next_index[g];
-        pick_port[g]  <= next_port[g];
       end
     end
   end
@@ -581,7 +565,7 @@ module iotlb_miss_queue
   end
 
   assign choice_index = {group_index, pick_index[group_index]};
-  assign choice_port  = pick_port[group_index];
+  assign choice_port  = pick_list_port[group_index];
 
   // Fields of the chosen descriptor, selected by its one-hot vector
   always_comb begin
@@ -1063,6 +1047,9 @@ module iotlb_miss_queue
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
         assert (credit_free[p] == (credits[p] > 2'(credit_held[p])));
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        assert ((pick_onehot[g] & ~in_use[g * GROUP +: GROUP]) == '0);
       end
       assert (!(do_retry && retry_busy[retry_index]));
       assert (!(do_retry && !head_deferred[retry_index]));
