@@ -370,11 +370,21 @@ module iotlb_miss_queue
     if (op2_valid) begin
       m3_list       <= op2_list;
       m3_descriptor <= op2.retry ? op2.descriptor : free_next;
-      m3_kind       <= new_kind;
-      m3_entry      <= m2_entry;
       m3_epoch      <= op2.park.epoch;
     end
   end
+
+  // The tracker decision arrives late in M2, so it is registered every clock
+  // without the op2_valid enable, and a response takes its own kind after
+  // the register. Both are read only while m3_valid is set.
+  logic [1:0] m3_tracker_kind;
+
+  always_ff @(posedge clk) begin
+    m3_tracker_kind <= m2_kind;
+    m3_entry        <= m2_entry;
+  end
+
+  assign m3_kind = m3_response ? KIND_RESPONSE : m3_tracker_kind;
 
   iotlb_decoder #(
     .WIDTH (D)
@@ -447,14 +457,15 @@ module iotlb_miss_queue
   end
 
   // A credit is spent by the replay, and the choice waiting to be replayed
-  // holds one
+  // holds one. Whether a port has a credit beyond the held one is kept in
+  // credit_free, a register loaded from the next credits and choice, so the
+  // pick arbiters start from a flop.
   for (genvar p = 0; p < PORTS; p++) begin : g_port_ready
     logic [D-1:0] on_port;
     for (genvar d = 0; d < D; d++) begin : g_match
       assign on_port[d] = list_of[d][6:5] == 2'(p);
     end
     assign credit_held[p] = chosen_valid & (chosen_port == 2'(p));
-    assign credit_free[p] = credits[p] > 2'(credit_held[p]);
     assign credit_use[p]  = do_replay & (chosen_port == 2'(p));
     assign port_ready[p]  = |(ready_seen & on_port);
   end
@@ -463,21 +474,19 @@ module iotlb_miss_queue
   // registered pick, found by its own round robin among the other ready
   // heads of the group, and the choice takes one of the eight picks that can
   // still be replayed. A pick that was taken or is no longer ready is
-  // replaced in the next clock.
+  // replaced in the next clock. Only the one-hot pick is registered, and its
+  // index and port are formed from it, beside the group arbiter. A picked
+  // descriptor stays in use until it is chosen and replayed, so its list
+  // cannot change while it is the pick.
   localparam int GROUP  = 16;
   localparam int GROUPS = D / GROUP;
 
   logic [GROUPS-1:0][GROUP-1:0] pick_onehot;
   logic [GROUPS-1:0][3:0]       pick_index;
-  logic [GROUPS-1:0][1:0]       pick_port;
-  logic [GROUPS-1:0]            pick_valid;
   logic [GROUPS-1:0]            pick_ok;
   logic [GROUPS-1:0]            pick_load;
   logic [GROUPS-1:0][GROUP-1:0] group_request;
   logic [GROUPS-1:0][GROUP-1:0] next_grant;
-  logic [GROUPS-1:0][3:0]       next_index;
-  logic [GROUPS-1:0]            next_any;
-  logic [GROUPS-1:0][1:0]       next_port;
   logic [GROUPS-1:0]            group_grant;
   logic [2:0]                   group_index;
 
@@ -495,16 +504,18 @@ module iotlb_miss_queue
   // off the paths from credits and entry_done to the choice. The results
   // equal those reductions because a pick has one bit set or none.
   for (genvar g = 0; g < GROUPS; g++) begin : g_pick
-    assign pick_seen[g]   = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
-                              & ~chosen_onehot[g * GROUP +: GROUP]);
+    assign pick_seen[g]     = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
+                                & ~chosen_onehot[g * GROUP +: GROUP]);
     assign pick_static[g]   = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
     assign pick_response[g] = |(pick_onehot[g] & head_response[g * GROUP +: GROUP]);
     assign pick_waiter[g]   = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
 
     always_comb begin
+      pick_index[g]     = '0;
       pick_list_port[g] = '0;
       pick_entry[g]     = '0;
       for (int i = 0; i < GROUP; i++) begin
+        pick_index[g]     = pick_index[g] | (4'(i) & {4{pick_onehot[g][i]}});
         pick_list_port[g] = pick_list_port[g] | (list_of[g * GROUP + i][6:5] & {2{pick_onehot[g][i]}});
         pick_entry[g]     = pick_entry[g]
                           | (entry[g * GROUP + i][ENTRY_BITS-1:0] & {ENTRY_BITS{pick_onehot[g][i]}});
@@ -513,7 +524,7 @@ module iotlb_miss_queue
 
     assign pick_ready[g]    = pick_static[g] | (pick_waiter[g] & entry_done[pick_entry[g]]);
     assign group_request[g] = replay_request[g * GROUP +: GROUP] & ~pick_onehot[g];
-    assign pick_ok[g]       = pick_valid[g] & pick_seen[g] & credit_free[pick_list_port[g]];
+    assign pick_ok[g]       = pick_seen[g] & credit_free[pick_list_port[g]];
     assign pick_load[g]     = ~pick_ok[g] | (choose & group_grant[g]);
 
     iotlb_round_robin #(
@@ -524,31 +535,15 @@ module iotlb_miss_queue
       .request (group_request[g]),
       .advance (pick_load[g]),
       .grant   (next_grant[g]),
-      .index   (next_index[g]),
-      .any     (next_any[g])
+      .index   (),
+      .any     ()
     );
-
-    always_comb begin
-      next_port[g] = '0;
-      for (int i = 0; i < GROUP; i++) begin
-        next_port[g] = next_port[g] | (list_of[g * GROUP + i][6:5] & {2{next_grant[g][i]}});
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        pick_valid[g]  <= 1'b0;
         pick_onehot[g] <= '0;
       end else if (pick_load[g]) begin
-        pick_valid[g]  <= next_any[g];
         pick_onehot[g] <= next_grant[g];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (pick_load[g]) begin
-        pick_index[g] <= next_index[g];
-        pick_port[g]  <= next_port[g];
       end
     end
   end
@@ -570,7 +565,7 @@ module iotlb_miss_queue
   end
 
   assign choice_index = {group_index, pick_index[group_index]};
-  assign choice_port  = pick_port[group_index];
+  assign choice_port  = pick_list_port[group_index];
 
   // Fields of the chosen descriptor, selected by its one-hot vector
   always_comb begin
@@ -763,21 +758,30 @@ module iotlb_miss_queue
 
   // Credits are asked for while a port has a ready head, and those not
   // held by a choice are given back when it has none
-  logic [PORTS-1:0] give_back;
+  logic [PORTS-1:0]      give_back;
+  logic [PORTS-1:0][1:0] credits_next;
+  logic [PORTS-1:0]      credit_free_next;
+  logic                  chosen_valid_next;
+  logic [1:0]            chosen_port_next;
+
+  assign chosen_valid_next = choose ? choice_any : chosen_valid;
+  assign chosen_port_next  = choose ? choice_port : chosen_port;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_give_back
-    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
+    assign give_back[p]        = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
+    assign credits_next[p]     = credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
+    assign credit_free_next[p] = credits_next[p] > 2'(chosen_valid_next & (chosen_port_next == 2'(p)));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits       <= '0;
+      credit_free   <= '0;
       credit_want   <= '0;
       credit_return <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        credits[p] <= credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
-      end
+      credits       <= credits_next;
+      credit_free   <= credit_free_next;
       credit_return <= give_back;
       credit_want   <= port_ready;
     end
@@ -1042,6 +1046,10 @@ module iotlb_miss_queue
       for (int p = 0; p < PORTS; p++) begin
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
+        assert (credit_free[p] == (credits[p] > 2'(credit_held[p])));
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        assert ((pick_onehot[g] & ~in_use[g * GROUP +: GROUP]) == '0);
       end
       assert (!(do_retry && retry_busy[retry_index]));
       assert (!(do_retry && !head_deferred[retry_index]));
