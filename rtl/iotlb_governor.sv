@@ -182,7 +182,6 @@ module iotlb_governor
   logic [FUNCTIONS-1:0][TIME_BITS-1:0] bucket;
   logic [FUNCTIONS-1:0]                no_refill;
   logic [TIME_BITS-1:0]                check_bucket;
-  logic [16:0]                         check_limit;
   logic [TIME_BITS-1:0]                consume_value;
   logic [5:0]                          sweep_function;
   logic [TIME_BITS-1:0]                sweep_debt;
@@ -197,6 +196,12 @@ module iotlb_governor
 
   // The check takes two clocks. The bucket is read in the first, and its
   // debt is taken against the time of the second and compared there.
+  // The limit (burst - 1) * interval is kept as two partial products, over
+  // the low three and the high two bits of burst - 1, because the whole
+  // product does not fit in one clock. The compare adds them to the time
+  // and subtracts the bucket in one sum. While the debt lies below 2^17,
+  // the top bit of that 18-bit sum is set exactly when the debt exceeds
+  // the limit.
   logic                 verify_no_refill;
   logic                 verify_small;
   logic                 verify_empty;
@@ -204,12 +209,15 @@ module iotlb_governor
   logic [4:0]           verify_burst;
   logic [11:0]          verify_interval;
   logic [TIME_BITS-1:0] verify_debt;
-  logic [16:0]          verify_limit;
+  logic [14:0]          verify_low;
+  logic [13:0]          verify_high;
+  logic [TIME_BITS-1:0] verify_margin;
   logic [TIME_BITS-1:0] verify_bucket;
   logic [5:0]           verify_function;
+  logic [4:0]           check_less;
 
   assign check_bucket = bucket[token_function];
-  assign check_limit  = 17'(token_burst - 5'd1) * 17'(token_interval);
+  assign check_less   = token_burst - 5'd1;
 
   always_ff @(posedge clk) begin
     verify_no_refill <= no_refill[token_function];
@@ -217,18 +225,20 @@ module iotlb_governor
     verify_burst     <= token_burst;
     verify_interval  <= token_interval;
     verify_empty     <= token_burst == 5'd0;
-    verify_limit     <= check_limit;
+    verify_low       <= 15'(check_less[2:0]) * 15'(token_interval);
+    verify_high      <= 14'(check_less[4:3]) * 14'(token_interval);
     verify_function  <= token_function;
   end
 
-  assign verify_debt  = verify_read - now;
-  assign verify_small = verify_read < TIME_BITS'(verify_burst);
+  assign verify_debt   = verify_read - now;
+  assign verify_margin = TIME_BITS'(verify_low) + TIME_BITS'({verify_high, 3'd0}) + now - verify_read;
+  assign verify_small  = verify_read < TIME_BITS'(verify_burst);
 
   always_comb begin
     if (verify_no_refill) begin
       token_ok = verify_small;
     end else begin
-      token_ok = ~verify_empty & (verify_debt[TIME_BITS-1] | (verify_debt <= TIME_BITS'(verify_limit)));
+      token_ok = ~verify_empty & (verify_debt[TIME_BITS-1] | ~verify_margin[TIME_BITS-1]);
     end
   end
 
@@ -402,12 +412,15 @@ module iotlb_governor
   logic                      row_write;
   logic                      row_clear;
   logic                      row_commit;
-  logic [16:0]               row_limit;
-  logic [16:0]               commit_limit;
+  logic [14:0]               row_low;
+  logic [13:0]               row_high;
+  logic [14:0]               commit_low;
+  logic [13:0]               commit_high;
   logic [11:0]               commit_interval;
   logic [4:0]                commit_burst;
   logic                      commit_no_refill;
-  logic [16:0]               source_limit;
+  logic [14:0]               source_low;
+  logic [13:0]               source_high;
   logic [11:0]               source_interval;
   logic [4:0]                source_burst;
   logic                      source_no_refill;
@@ -420,6 +433,8 @@ module iotlb_governor
   logic [2:0][16:0]          floor_threshold;
   logic [2:0]                floor_allowed;
   logic [TIME_BITS-1:0]      floor_debt;
+  logic                      floor_past;
+  logic [2:0]                floor_fits;
   logic [1:0]                floor_value;
   logic                      sweep_full;
   logic [4:0]                issue_floor;
@@ -433,19 +448,25 @@ module iotlb_governor
   logic [11:0]               refresh_interval;
   logic [4:0]                limit_burst;
   logic [11:0]               limit_interval;
+  logic [4:0]                limit_less;
 
   assign row_write = access_write & is_config;
   assign row_clear = row_write & ((access_state == ACCESS_SRAM) | (access_state == ACCESS_UPDATE)
                                   | token_reset_pending);
 
-  // The limit multiplier serves the row write in progress, else the refresh
-  assign row_busy       = row_write & (access_state != ACCESS_IDLE);
+  // The limit products serve the row write in progress, else the refresh.
+  // row_busy is registered beside the access state rather than decoded
+  // from it, so the select is a flop, and access_state has no compare with
+  // ACCESS_IDLE, which kept Yosys from recoding it one-hot.
   assign limit_burst    = row_busy ? written.burst : refresh_burst;
   assign limit_interval = row_busy ? written.interval : refresh_interval;
+  assign limit_less     = limit_burst - 5'd1;
 
   always_ff @(posedge clk) begin
-    row_limit        <= 17'(limit_burst - 5'd1) * 17'(limit_interval);
-    commit_limit     <= verify_limit;
+    row_low          <= 15'(limit_less[2:0]) * 15'(limit_interval);
+    row_high         <= 14'(limit_less[4:3]) * 14'(limit_interval);
+    commit_low       <= verify_low;
+    commit_high      <= verify_high;
     commit_interval  <= verify_interval;
     commit_burst     <= verify_burst;
     commit_no_refill <= verify_no_refill;
@@ -488,12 +509,14 @@ module iotlb_governor
   assign refresh_now  = refresh_read & ~consume_valid;
 
   always_comb begin
-    source_limit     = commit_limit;
+    source_low       = commit_low;
+    source_high      = commit_high;
     source_interval  = commit_interval;
     source_burst     = commit_burst;
     source_no_refill = commit_no_refill;
     if (row_commit) begin
-      source_limit     = row_limit;
+      source_low       = row_low;
+      source_high      = row_high;
       source_interval  = written.interval;
       source_burst     = written.burst;
       source_no_refill = written.interval == 12'd0;
@@ -515,17 +538,18 @@ module iotlb_governor
 
   // At least k + 1 tokens remain while the debt is within the limit less k
   // intervals; without refill, while the used count is below burst less k
-  function automatic logic [16:0] threshold(input logic counted, input logic [16:0] limit,
-                                            input logic [11:0] interval, input logic [4:0] burst,
-                                            input int k);
-    return counted ? 17'(burst) - 17'(k + 1) : limit - 17'(k) * 17'(interval);
+  function automatic logic [16:0] threshold(input logic counted, input logic [14:0] low,
+                                            input logic [13:0] high, input logic [11:0] interval,
+                                            input logic [4:0] burst, input int k);
+    return counted ? 17'(burst) - 17'(k + 1)
+                   : 17'(low) + {high, 3'd0} - 17'(k) * 17'(interval);
   endfunction
 
   for (genvar k = 0; k < 3; k++) begin : g_threshold
-    assign commit_threshold[k]  = threshold(source_no_refill, source_limit, source_interval,
-                                            source_burst, k);
-    assign refresh_threshold[k] = threshold(refresh_interval == 12'd0, row_limit, refresh_interval,
-                                            refresh_burst, k);
+    assign commit_threshold[k]  = threshold(source_no_refill, source_low, source_high,
+                                            source_interval, source_burst, k);
+    assign refresh_threshold[k] = threshold(refresh_interval == 12'd0, row_low, row_high,
+                                            refresh_interval, refresh_burst, k);
   end
 
   always_ff @(posedge clk) begin
@@ -556,20 +580,23 @@ module iotlb_governor
     end
   end
 
-  // A bucket already in the past is full
-  always_comb begin
-    floor_debt = floor_bucket - now;
-    if (floor_no_refill) begin
-      floor_debt = floor_bucket;
-    end else if (floor_debt[TIME_BITS-1]) begin
-      floor_debt = '0;
-    end
+  // A bucket already in the past is full. The debt is compared with each
+  // threshold as the top bit of one sum, as in the check.
+  assign floor_debt = floor_bucket - now;
+  assign floor_past = floor_debt[TIME_BITS-1];
+
+  for (genvar k = 0; k < 3; k++) begin : g_fits
+    logic [TIME_BITS-1:0] margin;
+
+    assign margin        = TIME_BITS'(floor_threshold[k]) + now - floor_bucket;
+    assign floor_fits[k] = floor_no_refill ? (floor_bucket <= TIME_BITS'(floor_threshold[k]))
+                                           : (floor_past | ~margin[TIME_BITS-1]);
   end
 
   always_comb begin
     floor_value = 2'd0;
     for (int k = 0; k < 3; k++) begin
-      if (floor_allowed[k] && floor_debt <= TIME_BITS'(floor_threshold[k])) begin
+      if (floor_allowed[k] && floor_fits[k]) begin
         floor_value = 2'(k + 1);
       end
     end
@@ -618,6 +645,12 @@ module iotlb_governor
       checks_on <= 1'b0;
     end else begin
       checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
+      assert (row_busy == (row_write && access_state != ACCESS_IDLE));
     end
   end
 
@@ -729,6 +762,7 @@ module iotlb_governor
       response_data  <= '0;
       response_error <= 1'b0;
       hold_count     <= '0;
+      row_busy       <= 1'b0;
       divide_tokens  <= '0;
       divide_debt    <= '0;
       divide_interval <= '0;
@@ -756,11 +790,13 @@ module iotlb_governor
             access_write   <= queued_write;
             access_address <= queued_address;
             access_wdata   <= queued_wdata;
+            row_busy       <= queued_write & (queued_address[11:8] == 4'h1);
           end else if (reg_req_valid) begin
             access_state   <= ACCESS_DECODE;
             access_write   <= reg_req_write;
             access_address <= reg_req_addr;
             access_wdata   <= reg_req_wdata;
+            row_busy       <= reg_req_write & (reg_req_addr[11:8] == 4'h1);
           end
         end
 
@@ -852,10 +888,12 @@ module iotlb_governor
           reg_rsp_rdata <= response_error ? 32'd0 : response_data;
           reg_rsp_error <= response_error;
           access_state  <= ACCESS_IDLE;
+          row_busy      <= 1'b0;
         end
 
         default: begin
           access_state <= ACCESS_IDLE;
+          row_busy     <= 1'b0;
         end
       endcase
     end
