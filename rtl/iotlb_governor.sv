@@ -439,11 +439,11 @@ module iotlb_governor
   logic                      sweep_full;
   logic [4:0]                issue_floor;
   logic [4:0]                issue_value;
-  logic                      floor_raise;
   logic [5:0]                row_function;
   logic                      row_busy;
   logic                      refresh_valid;
-  logic                      refresh_ready;
+  logic                      row_starts;
+  logic                      row_enters;
   logic [4:0]                refresh_burst;
   logic [11:0]               refresh_interval;
   logic [4:0]                limit_burst;
@@ -483,15 +483,12 @@ module iotlb_governor
     row_function <= m1_function;
     if (reset) begin
       refresh_valid <= 1'b0;
-      refresh_ready <= 1'b0;
     end else if (refresh_valid) begin
       if (refresh_now || (row_busy && access_function == refresh_function)) begin
         refresh_valid <= 1'b0;
       end
-      refresh_ready <= ~row_busy;
     end else if (token_refused) begin
       refresh_valid <= 1'b1;
-      refresh_ready <= 1'b0;
     end
   end
 
@@ -503,10 +500,22 @@ module iotlb_governor
     end
   end
 
-  // The bucket is read whenever the refresh is ready, and is used in a clock
-  // without an issue, which has the floor stage first
-  assign refresh_read = refresh_valid & refresh_ready & ~row_busy & (access_state != ACCESS_ROW);
-  assign refresh_now  = refresh_read & ~consume_valid;
+  // The bucket is read once the limit products hold the refresh row, in a
+  // clock without a row write or a status read, and is used in a clock
+  // without an issue, which has the floor stage first. refresh_read is
+  // registered from the clock before, so that the sweep multiplexer has
+  // flops on its select.
+  assign row_enters = access_sram & ~access_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refresh_read <= 1'b0;
+    end else begin
+      refresh_read <= refresh_valid & ~row_busy & ~refresh_now & ~row_starts & ~row_enters;
+    end
+  end
+
+  assign refresh_now = refresh_read & ~consume_valid;
 
   always_comb begin
     source_low       = commit_low;
@@ -602,12 +611,16 @@ module iotlb_governor
     end
   end
 
-  assign floor_raise = floor_valid & (token_floor[floor_function] < 5'(floor_value));
-
   // The sweep writes a bucket only when it lies in the past, so it is full
   assign sweep_full = sweep_now & sweep_needed;
 
+  // Each function compares the value with its own floor, so the value
+  // reaches the floor flops without a 64-to-1 multiplexer in series
   for (genvar f = 0; f < FUNCTIONS; f++) begin : g_floor
+    logic raise;
+
+    assign raise = floor_valid & (floor_function == 6'(f)) & (token_floor[f] < 5'(floor_value));
+
     always_ff @(posedge clk) begin
       if (reset) begin
         bucket_full[f] <= 1'b1;
@@ -622,7 +635,7 @@ module iotlb_governor
         bucket_full[f] <= 1'b0;
         token_floor[f] <= issue_value;
       end else begin
-        if (floor_raise && floor_function == 6'(f)) begin
+        if (raise) begin
           token_floor[f] <= 5'(floor_value);
         end
         if (sweep_full && sweep_read_function == 6'(f)) begin
@@ -651,6 +664,7 @@ module iotlb_governor
   always_ff @(posedge clk) begin
     if (checks_on && !reset) begin
       assert (row_busy == (row_write && access_state != ACCESS_IDLE));
+      assert (!refresh_read || (refresh_valid && !row_busy && access_state != ACCESS_ROW));
     end
   end
 
@@ -748,6 +762,8 @@ module iotlb_governor
   assign stat_function = access_function;
   assign stat_debt     = sweep_read_bucket - now_behind;
   assign start_access  = (access_state == ACCESS_IDLE) & (reg_req_valid | queued_valid);
+  assign row_starts    = start_access & (queued_valid ? queued_write & (queued_address[11:8] == 4'h1)
+                                                      : reg_req_write & (reg_req_addr[11:8] == 4'h1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -785,18 +801,17 @@ module iotlb_governor
 
       case (access_state)
         ACCESS_IDLE: begin
+          row_busy <= row_starts;
           if (queued_valid) begin
             access_state   <= ACCESS_DECODE;
             access_write   <= queued_write;
             access_address <= queued_address;
             access_wdata   <= queued_wdata;
-            row_busy       <= queued_write & (queued_address[11:8] == 4'h1);
           end else if (reg_req_valid) begin
             access_state   <= ACCESS_DECODE;
             access_write   <= reg_req_write;
             access_address <= reg_req_addr;
             access_wdata   <= reg_req_wdata;
-            row_busy       <= reg_req_write & (reg_req_addr[11:8] == 4'h1);
           end
         end
 
