@@ -297,8 +297,9 @@ module iotlb_governor
   logic                 sweep_overtaken;
   logic                 sweep_blocked;
   logic [TIME_BITS-1:0] bucket_value;
-  logic [5:0]           write_function;
-  logic                 bucket_written;
+  logic [TIME_BITS-1:0] other_value;
+  logic [5:0]           other_function;
+  logic                 other_written;
   logic                 sweep_read_refresh;
 
   assign token_reset_now = token_reset_pending & ~consume_valid;
@@ -322,27 +323,20 @@ module iotlb_governor
     sweep_read_bucket    <= bucket[sweep_function];
     sweep_read_no_refill <= no_refill[sweep_function];
     sweep_read_late      <= sweep_late;
-    sweep_overtaken      <= bucket_written & (write_function == sweep_function);
+    sweep_overtaken      <= consume_valid ? (consume_function == sweep_function)
+                                          : (other_written & (other_function == sweep_function));
   end
 
   assign sweep_needed  = sweep_read_valid & ~sweep_read_no_refill & ~sweep_overtaken & sweep_read_late;
   assign sweep_now     = ~consume_valid & ~token_reset_now;
   assign sweep_blocked = sweep_needed & ~sweep_now;
 
-  always_comb begin
-    if (consume_valid) begin
-      bucket_value   = consume_value;
-      write_function = consume_function;
-    end else if (token_reset_now) begin
-      bucket_value   = reset_value;
-      write_function = access_function;
-    end else begin
-      bucket_value   = now;
-      write_function = sweep_read_function;
-    end
-  end
-
-  assign bucket_written = consume_valid | token_reset_now | (sweep_now & sweep_needed);
+  // The issue strobe comes late from the tracker, so the writer of a clock
+  // without an issue is chosen from flops and the strobe selects last
+  assign other_value    = token_reset_pending ? reset_value : now;
+  assign other_function = token_reset_pending ? access_function : sweep_read_function;
+  assign other_written  = token_reset_pending | sweep_needed;
+  assign bucket_value   = consume_valid ? consume_value : other_value;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -371,7 +365,8 @@ module iotlb_governor
   for (genvar f = 0; f < FUNCTIONS; f++) begin : g_bucket
     logic write_here;
 
-    assign write_here = (write_function == 6'(f)) & bucket_written;
+    assign write_here = consume_valid ? (consume_function == 6'(f))
+                                      : (other_written & (other_function == 6'(f)));
 
     iotlb_gated_register #(
       .WIDTH (TIME_BITS)
