@@ -407,6 +407,7 @@ module iotlb_governor
   logic                      row_write;
   logic                      row_clear;
   logic                      row_commit;
+  logic                      commit_row_match;
   logic [14:0]               row_low;
   logic [13:0]               row_high;
   logic [14:0]               commit_low;
@@ -469,9 +470,15 @@ module iotlb_governor
 
   // A check that began before the row write may issue during the hold, from
   // the bucket that the write has reset. Its floor follows the new row,
-  // which is what later checks of the bucket use.
-  assign row_commit = row_write & ((access_state == ACCESS_UPDATE) | (access_state == ACCESS_HOLD))
-                    & (consume_function == access_function);
+  // which is what later checks of the bucket use. The commit's function is
+  // the verify stage's of the clock before, and the written function holds
+  // from ACCESS_DECODE on, so their match is registered a clock ahead.
+  always_ff @(posedge clk) begin
+    commit_row_match <= verify_function == access_function;
+  end
+
+  assign row_commit = row_busy & ((access_state == ACCESS_UPDATE) | (access_state == ACCESS_HOLD))
+                    & commit_row_match;
 
   // Refresh after a refused allocation, dropped when the row is written
   always_ff @(posedge clk) begin
@@ -656,10 +663,17 @@ module iotlb_governor
     end
   end
 
+  logic [5:0] commit_function_seen;
+
+  always_ff @(posedge clk) begin
+    commit_function_seen <= verify_function;
+  end
+
   always_ff @(posedge clk) begin
     if (checks_on && !reset) begin
       assert (row_busy == (row_write && access_state != ACCESS_IDLE));
       assert (!refresh_read || (refresh_valid && !row_busy && access_state != ACCESS_ROW));
+      assert (!consume_valid || consume_function == commit_function_seen);
     end
   end
 
