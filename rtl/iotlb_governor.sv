@@ -762,6 +762,7 @@ module iotlb_governor
   logic                 start_access;
   logic [4:0]           divide_tokens;
   logic [TIME_BITS-1:0] divide_debt;
+  logic                 divide_past;
   logic [11:0]          divide_interval;
   logic [TIME_BITS-1:0] stat_debt;
   logic [4:0]           stat_burst;
@@ -790,6 +791,7 @@ module iotlb_governor
       row_busy       <= 1'b0;
       divide_tokens  <= '0;
       divide_debt    <= '0;
+      divide_past    <= 1'b0;
       divide_interval <= '0;
       stat_burst     <= '0;
       reg_rsp_valid  <= 1'b0;
@@ -867,7 +869,10 @@ module iotlb_governor
         end
 
         ACCESS_STAT: begin
-          divide_debt <= stat_debt[TIME_BITS-1] ? '0 : stat_debt;
+          // A bucket in the past has no debt. The sign is kept in a flag of
+          // its own so that it does not select the whole debt register.
+          divide_debt <= stat_debt;
+          divide_past <= stat_debt[TIME_BITS-1];
           if (sweep_read_no_refill) begin
             divide_tokens <= (sweep_read_bucket < TIME_BITS'(stat_burst))
                            ? stat_burst - 5'(sweep_read_bucket)
@@ -898,7 +903,7 @@ module iotlb_governor
 
         // One token less for every interval of debt, rounded up
         ACCESS_DIVIDE: begin
-          if (divide_debt == '0 || divide_tokens == 5'd0) begin
+          if (divide_past || divide_debt == '0 || divide_tokens == 5'd0) begin
             response_data <= {11'd0, divide_tokens, 2'd0, stat_waiting, 2'd0, stat_issued};
             access_state  <= ACCESS_RESPOND;
           end else begin
