@@ -182,7 +182,6 @@ module iotlb_governor
   logic [FUNCTIONS-1:0][TIME_BITS-1:0] bucket;
   logic [FUNCTIONS-1:0]                no_refill;
   logic [TIME_BITS-1:0]                check_bucket;
-  logic [16:0]                         check_limit;
   logic [TIME_BITS-1:0]                consume_value;
   logic [5:0]                          sweep_function;
   logic [TIME_BITS-1:0]                sweep_debt;
@@ -197,6 +196,12 @@ module iotlb_governor
 
   // The check takes two clocks. The bucket is read in the first, and its
   // debt is taken against the time of the second and compared there.
+  // The limit (burst - 1) * interval is kept as two partial products, over
+  // the low three and the high two bits of burst - 1, because the whole
+  // product does not fit in one clock. The compare adds them to the time
+  // and subtracts the bucket in one sum. While the debt lies below 2^17,
+  // the top bit of that 18-bit sum is set exactly when the debt exceeds
+  // the limit.
   logic                 verify_no_refill;
   logic                 verify_small;
   logic                 verify_empty;
@@ -204,12 +209,15 @@ module iotlb_governor
   logic [4:0]           verify_burst;
   logic [11:0]          verify_interval;
   logic [TIME_BITS-1:0] verify_debt;
-  logic [16:0]          verify_limit;
+  logic [14:0]          verify_low;
+  logic [13:0]          verify_high;
+  logic [TIME_BITS-1:0] verify_margin;
   logic [TIME_BITS-1:0] verify_bucket;
   logic [5:0]           verify_function;
+  logic [4:0]           check_less;
 
   assign check_bucket = bucket[token_function];
-  assign check_limit  = 17'(token_burst - 5'd1) * 17'(token_interval);
+  assign check_less   = token_burst - 5'd1;
 
   always_ff @(posedge clk) begin
     verify_no_refill <= no_refill[token_function];
@@ -217,18 +225,20 @@ module iotlb_governor
     verify_burst     <= token_burst;
     verify_interval  <= token_interval;
     verify_empty     <= token_burst == 5'd0;
-    verify_limit     <= check_limit;
+    verify_low       <= 15'(check_less[2:0]) * 15'(token_interval);
+    verify_high      <= 14'(check_less[4:3]) * 14'(token_interval);
     verify_function  <= token_function;
   end
 
-  assign verify_debt  = verify_read - now;
-  assign verify_small = verify_read < TIME_BITS'(verify_burst);
+  assign verify_debt   = verify_read - now;
+  assign verify_margin = TIME_BITS'(verify_low) + TIME_BITS'({verify_high, 3'd0}) + now - verify_read;
+  assign verify_small  = verify_read < TIME_BITS'(verify_burst);
 
   always_comb begin
     if (verify_no_refill) begin
       token_ok = verify_small;
     end else begin
-      token_ok = ~verify_empty & (verify_debt[TIME_BITS-1] | (verify_debt <= TIME_BITS'(verify_limit)));
+      token_ok = ~verify_empty & (verify_debt[TIME_BITS-1] | ~verify_margin[TIME_BITS-1]);
     end
   end
 
@@ -287,8 +297,9 @@ module iotlb_governor
   logic                 sweep_overtaken;
   logic                 sweep_blocked;
   logic [TIME_BITS-1:0] bucket_value;
-  logic [5:0]           write_function;
-  logic                 bucket_written;
+  logic [TIME_BITS-1:0] other_value;
+  logic [5:0]           other_function;
+  logic                 other_written;
   logic                 sweep_read_refresh;
 
   assign token_reset_now = token_reset_pending & ~consume_valid;
@@ -312,27 +323,20 @@ module iotlb_governor
     sweep_read_bucket    <= bucket[sweep_function];
     sweep_read_no_refill <= no_refill[sweep_function];
     sweep_read_late      <= sweep_late;
-    sweep_overtaken      <= bucket_written & (write_function == sweep_function);
+    sweep_overtaken      <= consume_valid ? (consume_function == sweep_function)
+                                          : (other_written & (other_function == sweep_function));
   end
 
   assign sweep_needed  = sweep_read_valid & ~sweep_read_no_refill & ~sweep_overtaken & sweep_read_late;
   assign sweep_now     = ~consume_valid & ~token_reset_now;
   assign sweep_blocked = sweep_needed & ~sweep_now;
 
-  always_comb begin
-    if (consume_valid) begin
-      bucket_value   = consume_value;
-      write_function = consume_function;
-    end else if (token_reset_now) begin
-      bucket_value   = reset_value;
-      write_function = access_function;
-    end else begin
-      bucket_value   = now;
-      write_function = sweep_read_function;
-    end
-  end
-
-  assign bucket_written = consume_valid | token_reset_now | (sweep_now & sweep_needed);
+  // The issue strobe comes late from the tracker, so the writer of a clock
+  // without an issue is chosen from flops and the strobe selects last
+  assign other_value    = token_reset_pending ? reset_value : now;
+  assign other_function = token_reset_pending ? access_function : sweep_read_function;
+  assign other_written  = token_reset_pending | sweep_needed;
+  assign bucket_value   = consume_valid ? consume_value : other_value;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -361,7 +365,8 @@ module iotlb_governor
   for (genvar f = 0; f < FUNCTIONS; f++) begin : g_bucket
     logic write_here;
 
-    assign write_here = (write_function == 6'(f)) & bucket_written;
+    assign write_here = consume_valid ? (consume_function == 6'(f))
+                                      : (other_written & (other_function == 6'(f)));
 
     iotlb_gated_register #(
       .WIDTH (TIME_BITS)
@@ -402,12 +407,16 @@ module iotlb_governor
   logic                      row_write;
   logic                      row_clear;
   logic                      row_commit;
-  logic [16:0]               row_limit;
-  logic [16:0]               commit_limit;
+  logic                      commit_row_match;
+  logic [14:0]               row_low;
+  logic [13:0]               row_high;
+  logic [14:0]               commit_low;
+  logic [13:0]               commit_high;
   logic [11:0]               commit_interval;
   logic [4:0]                commit_burst;
   logic                      commit_no_refill;
-  logic [16:0]               source_limit;
+  logic [14:0]               source_low;
+  logic [13:0]               source_high;
   logic [11:0]               source_interval;
   logic [4:0]                source_burst;
   logic                      source_no_refill;
@@ -420,32 +429,40 @@ module iotlb_governor
   logic [2:0][16:0]          floor_threshold;
   logic [2:0]                floor_allowed;
   logic [TIME_BITS-1:0]      floor_debt;
+  logic                      floor_past;
+  logic [2:0]                floor_fits;
   logic [1:0]                floor_value;
   logic                      sweep_full;
   logic [4:0]                issue_floor;
   logic [4:0]                issue_value;
-  logic                      floor_raise;
   logic [5:0]                row_function;
   logic                      row_busy;
   logic                      refresh_valid;
-  logic                      refresh_ready;
+  logic                      row_starts;
+  logic                      row_enters;
   logic [4:0]                refresh_burst;
   logic [11:0]               refresh_interval;
   logic [4:0]                limit_burst;
   logic [11:0]               limit_interval;
+  logic [4:0]                limit_less;
 
   assign row_write = access_write & is_config;
   assign row_clear = row_write & ((access_state == ACCESS_SRAM) | (access_state == ACCESS_UPDATE)
                                   | token_reset_pending);
 
-  // The limit multiplier serves the row write in progress, else the refresh
-  assign row_busy       = row_write & (access_state != ACCESS_IDLE);
+  // The limit products serve the row write in progress, else the refresh.
+  // row_busy is registered beside the access state rather than decoded
+  // from it, so the select is a flop, and access_state has no compare with
+  // ACCESS_IDLE, which kept Yosys from recoding it one-hot.
   assign limit_burst    = row_busy ? written.burst : refresh_burst;
   assign limit_interval = row_busy ? written.interval : refresh_interval;
+  assign limit_less     = limit_burst - 5'd1;
 
   always_ff @(posedge clk) begin
-    row_limit        <= 17'(limit_burst - 5'd1) * 17'(limit_interval);
-    commit_limit     <= verify_limit;
+    row_low          <= 15'(limit_less[2:0]) * 15'(limit_interval);
+    row_high         <= 14'(limit_less[4:3]) * 14'(limit_interval);
+    commit_low       <= verify_low;
+    commit_high      <= verify_high;
     commit_interval  <= verify_interval;
     commit_burst     <= verify_burst;
     commit_no_refill <= verify_no_refill;
@@ -453,24 +470,27 @@ module iotlb_governor
 
   // A check that began before the row write may issue during the hold, from
   // the bucket that the write has reset. Its floor follows the new row,
-  // which is what later checks of the bucket use.
-  assign row_commit = row_write & ((access_state == ACCESS_UPDATE) | (access_state == ACCESS_HOLD))
-                    & (consume_function == access_function);
+  // which is what later checks of the bucket use. The commit's function is
+  // the verify stage's of the clock before, and the written function holds
+  // from ACCESS_DECODE on, so their match is registered a clock ahead.
+  always_ff @(posedge clk) begin
+    commit_row_match <= verify_function == access_function;
+  end
+
+  assign row_commit = row_busy & ((access_state == ACCESS_UPDATE) | (access_state == ACCESS_HOLD))
+                    & commit_row_match;
 
   // Refresh after a refused allocation, dropped when the row is written
   always_ff @(posedge clk) begin
     row_function <= m1_function;
     if (reset) begin
       refresh_valid <= 1'b0;
-      refresh_ready <= 1'b0;
     end else if (refresh_valid) begin
       if (refresh_now || (row_busy && access_function == refresh_function)) begin
         refresh_valid <= 1'b0;
       end
-      refresh_ready <= ~row_busy;
     end else if (token_refused) begin
       refresh_valid <= 1'b1;
-      refresh_ready <= 1'b0;
     end
   end
 
@@ -482,18 +502,32 @@ module iotlb_governor
     end
   end
 
-  // The bucket is read whenever the refresh is ready, and is used in a clock
-  // without an issue, which has the floor stage first
-  assign refresh_read = refresh_valid & refresh_ready & ~row_busy & (access_state != ACCESS_ROW);
-  assign refresh_now  = refresh_read & ~consume_valid;
+  // The bucket is read once the limit products hold the refresh row, in a
+  // clock without a row write or a status read, and is used in a clock
+  // without an issue, which has the floor stage first. refresh_read is
+  // registered from the clock before, so that the sweep multiplexer has
+  // flops on its select.
+  assign row_enters = access_sram & ~access_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refresh_read <= 1'b0;
+    end else begin
+      refresh_read <= refresh_valid & ~row_busy & ~refresh_now & ~row_starts & ~row_enters;
+    end
+  end
+
+  assign refresh_now = refresh_read & ~consume_valid;
 
   always_comb begin
-    source_limit     = commit_limit;
+    source_low       = commit_low;
+    source_high      = commit_high;
     source_interval  = commit_interval;
     source_burst     = commit_burst;
     source_no_refill = commit_no_refill;
     if (row_commit) begin
-      source_limit     = row_limit;
+      source_low       = row_low;
+      source_high      = row_high;
       source_interval  = written.interval;
       source_burst     = written.burst;
       source_no_refill = written.interval == 12'd0;
@@ -515,17 +549,18 @@ module iotlb_governor
 
   // At least k + 1 tokens remain while the debt is within the limit less k
   // intervals; without refill, while the used count is below burst less k
-  function automatic logic [16:0] threshold(input logic counted, input logic [16:0] limit,
-                                            input logic [11:0] interval, input logic [4:0] burst,
-                                            input int k);
-    return counted ? 17'(burst) - 17'(k + 1) : limit - 17'(k) * 17'(interval);
+  function automatic logic [16:0] threshold(input logic counted, input logic [14:0] low,
+                                            input logic [13:0] high, input logic [11:0] interval,
+                                            input logic [4:0] burst, input int k);
+    return counted ? 17'(burst) - 17'(k + 1)
+                   : 17'(low) + {high, 3'd0} - 17'(k) * 17'(interval);
   endfunction
 
   for (genvar k = 0; k < 3; k++) begin : g_threshold
-    assign commit_threshold[k]  = threshold(source_no_refill, source_limit, source_interval,
-                                            source_burst, k);
-    assign refresh_threshold[k] = threshold(refresh_interval == 12'd0, row_limit, refresh_interval,
-                                            refresh_burst, k);
+    assign commit_threshold[k]  = threshold(source_no_refill, source_low, source_high,
+                                            source_interval, source_burst, k);
+    assign refresh_threshold[k] = threshold(refresh_interval == 12'd0, row_low, row_high,
+                                            refresh_interval, refresh_burst, k);
   end
 
   always_ff @(posedge clk) begin
@@ -556,31 +591,38 @@ module iotlb_governor
     end
   end
 
-  // A bucket already in the past is full
-  always_comb begin
-    floor_debt = floor_bucket - now;
-    if (floor_no_refill) begin
-      floor_debt = floor_bucket;
-    end else if (floor_debt[TIME_BITS-1]) begin
-      floor_debt = '0;
-    end
+  // A bucket already in the past is full. The debt is compared with each
+  // threshold as the top bit of one sum, as in the check.
+  assign floor_debt = floor_bucket - now;
+  assign floor_past = floor_debt[TIME_BITS-1];
+
+  for (genvar k = 0; k < 3; k++) begin : g_fits
+    logic [TIME_BITS-1:0] margin;
+
+    assign margin        = TIME_BITS'(floor_threshold[k]) + now - floor_bucket;
+    assign floor_fits[k] = floor_no_refill ? (floor_bucket <= TIME_BITS'(floor_threshold[k]))
+                                           : (floor_past | ~margin[TIME_BITS-1]);
   end
 
   always_comb begin
     floor_value = 2'd0;
     for (int k = 0; k < 3; k++) begin
-      if (floor_allowed[k] && floor_debt <= TIME_BITS'(floor_threshold[k])) begin
+      if (floor_allowed[k] && floor_fits[k]) begin
         floor_value = 2'(k + 1);
       end
     end
   end
 
-  assign floor_raise = floor_valid & (token_floor[floor_function] < 5'(floor_value));
-
   // The sweep writes a bucket only when it lies in the past, so it is full
   assign sweep_full = sweep_now & sweep_needed;
 
+  // Each function compares the value with its own floor, so the value
+  // reaches the floor flops without a 64-to-1 multiplexer in series
   for (genvar f = 0; f < FUNCTIONS; f++) begin : g_floor
+    logic raise;
+
+    assign raise = floor_valid & (floor_function == 6'(f)) & (token_floor[f] < 5'(floor_value));
+
     always_ff @(posedge clk) begin
       if (reset) begin
         bucket_full[f] <= 1'b1;
@@ -595,7 +637,7 @@ module iotlb_governor
         bucket_full[f] <= 1'b0;
         token_floor[f] <= issue_value;
       end else begin
-        if (floor_raise && floor_function == 6'(f)) begin
+        if (raise) begin
           token_floor[f] <= 5'(floor_value);
         end
         if (sweep_full && sweep_read_function == 6'(f)) begin
@@ -618,6 +660,20 @@ module iotlb_governor
       checks_on <= 1'b0;
     end else begin
       checks_on <= 1'b1;
+    end
+  end
+
+  logic [5:0] commit_function_seen;
+
+  always_ff @(posedge clk) begin
+    commit_function_seen <= verify_function;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && !reset) begin
+      assert (row_busy == (row_write && access_state != ACCESS_IDLE));
+      assert (!refresh_read || (refresh_valid && !row_busy && access_state != ACCESS_ROW));
+      assert (!consume_valid || consume_function == commit_function_seen);
     end
   end
 
@@ -706,6 +762,7 @@ module iotlb_governor
   logic                 start_access;
   logic [4:0]           divide_tokens;
   logic [TIME_BITS-1:0] divide_debt;
+  logic                 divide_past;
   logic [11:0]          divide_interval;
   logic [TIME_BITS-1:0] stat_debt;
   logic [4:0]           stat_burst;
@@ -715,6 +772,8 @@ module iotlb_governor
   assign stat_function = access_function;
   assign stat_debt     = sweep_read_bucket - now_behind;
   assign start_access  = (access_state == ACCESS_IDLE) & (reg_req_valid | queued_valid);
+  assign row_starts    = start_access & (queued_valid ? queued_write & (queued_address[11:8] == 4'h1)
+                                                      : reg_req_write & (reg_req_addr[11:8] == 4'h1));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -729,8 +788,10 @@ module iotlb_governor
       response_data  <= '0;
       response_error <= 1'b0;
       hold_count     <= '0;
+      row_busy       <= 1'b0;
       divide_tokens  <= '0;
       divide_debt    <= '0;
+      divide_past    <= 1'b0;
       divide_interval <= '0;
       stat_burst     <= '0;
       reg_rsp_valid  <= 1'b0;
@@ -751,6 +812,7 @@ module iotlb_governor
 
       case (access_state)
         ACCESS_IDLE: begin
+          row_busy <= row_starts;
           if (queued_valid) begin
             access_state   <= ACCESS_DECODE;
             access_write   <= queued_write;
@@ -807,7 +869,10 @@ module iotlb_governor
         end
 
         ACCESS_STAT: begin
-          divide_debt <= stat_debt[TIME_BITS-1] ? '0 : stat_debt;
+          // A bucket in the past has no debt. The sign is kept in a flag of
+          // its own so that it does not select the whole debt register.
+          divide_debt <= stat_debt;
+          divide_past <= stat_debt[TIME_BITS-1];
           if (sweep_read_no_refill) begin
             divide_tokens <= (sweep_read_bucket < TIME_BITS'(stat_burst))
                            ? stat_burst - 5'(sweep_read_bucket)
@@ -838,7 +903,7 @@ module iotlb_governor
 
         // One token less for every interval of debt, rounded up
         ACCESS_DIVIDE: begin
-          if (divide_debt == '0 || divide_tokens == 5'd0) begin
+          if (divide_past || divide_debt == '0 || divide_tokens == 5'd0) begin
             response_data <= {11'd0, divide_tokens, 2'd0, stat_waiting, 2'd0, stat_issued};
             access_state  <= ACCESS_RESPOND;
           end else begin
@@ -852,10 +917,12 @@ module iotlb_governor
           reg_rsp_rdata <= response_error ? 32'd0 : response_data;
           reg_rsp_error <= response_error;
           access_state  <= ACCESS_IDLE;
+          row_busy      <= 1'b0;
         end
 
         default: begin
           access_state <= ACCESS_IDLE;
+          row_busy     <= 1'b0;
         end
       endcase
     end
