@@ -138,8 +138,6 @@ module iotlb_tracker
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
   logic [1:0]            previous_port;
-  logic                  earlier_alloc;
-  logic [1:0]            earlier_port;
 
   logic                  do_alloc;
 
@@ -220,21 +218,28 @@ module iotlb_tracker
 
   // Every port keeps a reserve of RESERVE entries. The sum over the ports of
   // max(in use, RESERVE) is held at or below ENTRIES, so a port below its
-  // reserve always finds a free or retained entry. The counts are taken in
-  // one clock and compared in the next, so the allocations of the last two
-  // clocks are missing from them and are added in M2.
+  // reserve always finds a free or retained entry. The counts miss the
+  // allocations of the two clocks before the M2 decision. M1 adds the older
+  // one and registers the verdict with and without the newer one, and M2
+  // picks by previous_alloc, so m2_port stays off the allocation path.
   localparam int RESERVE = ENTRIES / 8;
   localparam int QUOTA   = ENTRIES / 2;
-  localparam int RECENT  = 3;
 
   logic [PORTS-1:0][ENTRIES-1:0] owner_match;
   logic [PORTS-1:0][5:0]         used_sum;
   logic [PORTS-1:0][5:0]         used_count;
   logic [PORTS-1:0][6:0]         reserved_count;
   logic [7:0]                    reserved_sum;
-  logic [PORTS-1:0][RECENT-1:0]  below_reserve;
-  logic [PORTS-1:0][RECENT-1:0]  below_quota;
-  logic [RECENT-1:0]             room;
+  logic [PORTS-1:0][2:0]         below_reserve;
+  logic [PORTS-1:0][2:0]         below_quota;
+  logic [2:0]                    room;
+  logic [1:0]                    alloc_port;
+  logic                          earlier_same;
+  logic                          previous_same;
+  logic [1:0]                    port_recent;
+  logic [1:0]                    all_recent;
+  logic [1:0]                    port_verdict;
+  logic [1:0]                    port_room_if;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_count
     for (genvar i = 0; i < ENTRIES; i++) begin : g_owner
@@ -250,27 +255,47 @@ module iotlb_tracker
     );
 
     assign reserved_count[p] = (used_count[p] < 6'(RESERVE)) ? 7'(RESERVE) : 7'(used_count[p]);
+
+    for (genvar k = 0; k < 3; k++) begin : g_recent
+      assign below_reserve[p][k] = 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
+      assign below_quota[p][k]   = 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
+    end
   end
 
   assign reserved_sum = 8'(reserved_count[0]) + 8'(reserved_count[1])
                       + 8'(reserved_count[2]) + 8'(reserved_count[3]);
 
+  for (genvar k = 0; k < 3; k++) begin : g_room
+    assign room[k] = reserved_sum + 8'(k) < 8'(ENTRIES);
+  end
+
+  // Verdicts for the port in M1
+  assign earlier_same  = previous_alloc & (previous_port == m1_port);
+  assign previous_same = alloc_port == m1_port;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      port_recent     = 2'(earlier_same) + 2'(x != 0 && previous_same);
+      all_recent      = 2'(previous_alloc) + 2'(x);
+      port_verdict[x] = below_reserve[m1_port][port_recent]
+                      | (below_quota[m1_port][port_recent] & room[all_recent]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      used_count    <= '0;
-      below_reserve <= '0;
-      below_quota   <= '0;
-      room          <= '0;
+      used_count   <= '0;
+      port_room_if <= '0;
     end else begin
-      used_count <= used_sum;
-      for (int k = 0; k < RECENT; k++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          below_reserve[p][k] <= 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
-          below_quota[p][k]   <= 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
-        end
-        room[k] <= reserved_sum + 8'(k) < 8'(ENTRIES);
-      end
+      used_count   <= used_sum;
+      port_room_if <= port_verdict;
     end
+  end
+
+  // Local copy of the M2 port for the owner fields, to keep their load off
+  // the shared m2_port
+  always_ff @(posedge clk) begin
+    alloc_port <= m1_port;
   end
 
   always_ff @(posedge clk) begin
@@ -307,8 +332,6 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] merge_index;
   logic [6:0]            waiting_effective;
   logic [6:0]            unqueued_effective;
-  logic [1:0]            recent_port;
-  logic [1:0]            recent_all;
   logic                  token_room;
   logic                  port_room;
   logic                  alloc_ok;
@@ -354,11 +377,7 @@ module iotlb_tracker
   assign token_refused = m2_valid & m2_config.enable & ~m2_blocked & ~merge_hit
                        & ~token_room & ~m2_bucket_full & (m2_token_floor < 5'd3);
 
-  assign recent_all  = 2'(previous_alloc) + 2'(earlier_alloc);
-  assign recent_port = 2'(previous_alloc & (previous_port == m2_port))
-                     + 2'(earlier_alloc & (earlier_port == m2_port));
-  assign port_room   = below_reserve[m2_port][recent_port]
-                     | (below_quota[m2_port][recent_port] & room[recent_all]);
+  assign port_room = port_room_if[previous_alloc];
 
   assign alloc_ok = candidate_valid
                   & reclaimable[candidate]
@@ -396,14 +415,10 @@ module iotlb_tracker
       previous_alloc <= 1'b0;
       previous_entry <= '0;
       previous_port  <= '0;
-      earlier_alloc  <= 1'b0;
-      earlier_port   <= '0;
     end else begin
       previous_alloc <= do_alloc;
       previous_entry <= candidate;
-      previous_port  <= m2_port;
-      earlier_alloc  <= previous_alloc;
-      earlier_port   <= previous_port;
+      previous_port  <= alloc_port;
     end
   end
 
@@ -863,7 +878,7 @@ module iotlb_tracker
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
         waiters[i]      <= 8'd1;
-        owner[i]        <= m2_port;
+        owner[i]        <= alloc_port;
       end else begin
         waiters[i] <= waiters_next;
         case (state[i])
@@ -1035,6 +1050,7 @@ module iotlb_tracker
       assert (!(do_issue && |(commit_onehot & sent_onehot)));
       assert (!(slot_valid == 2'b11 && ats_queue[0].function_id == ats_queue[1].function_id));
       assert (!(|(queued & ~wait_issue)));
+      assert (!(m2_valid && alloc_port != m2_port));
     end
   end
 
