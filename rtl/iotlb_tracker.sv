@@ -99,6 +99,10 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        perm_read;
   logic [ENTRIES-1:0]        perm_write;
 
+  // Mergeable as a flag of its own, so that the merge decision in M2 starts
+  // from flops and not from the decode of state, stale, error and disabled
+  logic [ENTRIES-1:0]        joinable;
+
   logic [ENTRIES-1:0]        is_free;
   logic [ENTRIES-1:0]        retained;
   logic [ENTRIES-1:0]        in_use;
@@ -137,6 +141,7 @@ module iotlb_tracker
   logic                  candidate_valid;
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
+  logic [ENTRIES-1:0]    previous_mask;
   logic [1:0]            previous_port;
 
   logic                  do_alloc;
@@ -309,7 +314,7 @@ module iotlb_tracker
       candidate_valid <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match_vector[i] <= m1_valid & mergeable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
+        match_vector[i] <= m1_valid & joinable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
       end
       same_key        <= m1_valid & m2_valid & (m1_function == m2_function) & (m1_vpn == m2_vpn);
       same_function   <= m1_valid & m2_valid & (m1_function == m2_function);
@@ -336,14 +341,13 @@ module iotlb_tracker
   logic                  port_room;
   logic                  alloc_ok;
   logic                  do_merge;
-
-  assign merge_vector = match_vector & mergeable & ~(ENTRIES'(previous_alloc) << previous_entry);
-  assign merge_bypass = same_key & previous_alloc;
-  assign merge_hit    = merge_bypass | (|merge_vector);
-
   logic [INDEX_BITS-1:0] merge_first;
   logic [ENTRIES-1:0]    merge_grant;
-  logic [ENTRIES-1:0]    previous_onehot;
+  logic                  merge_gate;
+
+  assign merge_vector = match_vector & joinable & ~previous_mask;
+  assign merge_bypass = same_key & previous_alloc;
+  assign merge_hit    = merge_bypass | (|merge_vector);
 
   iotlb_priority #(
     .WIDTH (ENTRIES)
@@ -353,14 +357,6 @@ module iotlb_tracker
     .covered (),
     .index   (merge_first),
     .any     ()
-  );
-
-  iotlb_decoder #(
-    .WIDTH (ENTRIES)
-  ) previous_decoder (
-    .enable (1'b1),
-    .index  (previous_entry),
-    .onehot (previous_onehot)
   );
 
   assign merge_index = merge_bypass ? previous_entry : merge_first;
@@ -384,6 +380,8 @@ module iotlb_tracker
                   & (waiting_effective < 7'(m2_config.cap))
                   & token_room
                   & port_room;
+
+  assign merge_gate = m2_valid & m2_config.enable & ~m2_blocked;
 
   always_comb begin
     do_merge = 1'b0;
@@ -777,8 +775,17 @@ module iotlb_tracker
     .onehot (alloc_onehot)
   );
 
-  // The merge target is taken one-hot from the compare, not decoded
-  assign merge_onehot = (merge_bypass ? previous_onehot : merge_grant) & {ENTRIES{do_merge}};
+  // The merge target is taken one-hot from the compare. A grant or a bypass
+  // implies merge_hit, so the target is gated without it.
+  assign merge_onehot = (merge_bypass ? previous_mask : merge_grant) & {ENTRIES{merge_gate}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_mask <= '0;
+    end else begin
+      previous_mask <= alloc_onehot;
+    end
+  end
 
   iotlb_decoder #(
     .WIDTH (64)
@@ -807,12 +814,13 @@ module iotlb_tracker
   );
 
   // Allocation and row updates never share a clock, so one bus feeds the
-  // copies of every entry
+  // copies of every entry. It is steered by update_valid rather than by the
+  // late do_alloc, which then reaches the copies only through their gates.
   entry_config_t copy_source;
 
   always_comb begin
     copy_source = update_config;
-    if (do_alloc) begin
+    if (!update_valid) begin
       copy_source.cap      = m2_config.cap;
       copy_source.burst    = m2_config.burst;
       copy_source.interval = m2_config.interval;
@@ -856,13 +864,14 @@ module iotlb_tracker
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
 
-    // Whether waiters remain, from the count and the two late strobes
-    assign waiters_left = ~(((waiters[i] == 8'd0) & (merge_here == release_here))
-                          | ((waiters[i] == 8'd1) & release_here & ~merge_here));
+    // Whether waiters remain, with the late merge strobe last
+    assign waiters_left = merge_here ? (~release_here | (waiters[i] != 8'd0))
+                                     : (waiters[i] != (release_here ? 8'd1 : 8'd0));
 
     always_ff @(posedge clk) begin
       if (reset) begin
         state[i]        <= ENTRY_FREE;
+        joinable[i]     <= 1'b0;
         stale[i]        <= 1'b0;
         queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
@@ -872,6 +881,7 @@ module iotlb_tracker
         owner[i]        <= '0;
       end else if (alloc_here) begin
         state[i]        <= ENTRY_WAIT_ISSUE;
+        joinable[i]     <= 1'b1;
         stale[i]        <= 1'b0;
         queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
@@ -890,31 +900,37 @@ module iotlb_tracker
               queued[i] <= 1'b1;
             end else if (disable_here) begin
               state[i]    <= ENTRY_DONE;
+              joinable[i] <= 1'b0;
               disabled[i] <= 1'b1;
             end
           end
           ENTRY_WAIT_CPL: begin
             // A completion that meets a stale mark is the old one
             if (cpl_here && (stale[i] || mark_hit[i])) begin
-              state[i] <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
-              stale[i] <= 1'b0;
+              state[i]    <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              joinable[i] <= waiters_left;
+              stale[i]    <= 1'b0;
             end else if (cpl_here) begin
               state[i]        <= ENTRY_DONE;
+              joinable[i]     <= ~completion.error;
               error[i]        <= completion.error;
               fill_pending[i] <= ~completion.error;
             end else if (mark_hit[i]) begin
-              stale[i] <= 1'b1;
+              joinable[i] <= 1'b0;
+              stale[i]    <= 1'b1;
             end
           end
           ENTRY_DONE: begin
             if (mark_hit[i]) begin
               state[i]        <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              joinable[i]     <= waiters_left;
               fill_pending[i] <= 1'b0;
               error[i]        <= 1'b0;
               disabled[i]     <= 1'b0;
             end else begin
               if (!waiters_left && (error[i] || disabled[i])) begin
                 state[i]    <= ENTRY_FREE;
+                joinable[i] <= 1'b0;
                 error[i]    <= 1'b0;
                 disabled[i] <= 1'b0;
               end
@@ -1051,6 +1067,7 @@ module iotlb_tracker
       assert (!(slot_valid == 2'b11 && ats_queue[0].function_id == ats_queue[1].function_id));
       assert (!(|(queued & ~wait_issue)));
       assert (!(m2_valid && alloc_port != m2_port));
+      assert (joinable == mergeable);
     end
   end
 
