@@ -463,7 +463,8 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] commit_entry;
   logic [5:0]            commit_function;
   logic                  commit_enable;
-  logic                  commit_pass;
+  logic                  commit_token;
+  logic                  commit_under_cap;
   logic                  last_issue;
   logic [5:0]            last_function;
   logic                  earlier_issue;
@@ -481,17 +482,48 @@ module iotlb_tracker
 
   assign issue_request = unqueued & ~check_held & ~verify_held & ~commit_held;
 
-  iotlb_round_robin #(
+  // Rotating priority, entries above the last grant first. The arbiter is
+  // written out here, not taken from iotlb_round_robin, so that the fields of
+  // the upper and lower choices are selected before upper_any picks one.
+  logic [ENTRIES-1:0]    issue_mask;
+  logic [ENTRIES-1:0]    upper_grant;
+  logic [ENTRIES-1:0]    lower_grant;
+  logic [ENTRIES-1:0]    upper_covered;
+  logic [ENTRIES-1:0]    lower_covered;
+  logic [INDEX_BITS-1:0] upper_index;
+  logic [INDEX_BITS-1:0] lower_index;
+  logic                  upper_any;
+
+  iotlb_priority #(
     .WIDTH (ENTRIES)
-  ) issue_arbiter (
-    .clk     (clk),
-    .reset   (reset),
+  ) issue_upper_priority (
+    .request (issue_request & issue_mask),
+    .grant   (upper_grant),
+    .covered (upper_covered),
+    .index   (upper_index),
+    .any     (upper_any)
+  );
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) issue_lower_priority (
     .request (issue_request),
-    .advance (1'b1),
-    .grant   (issue_grant),
-    .index   (issue_index),
+    .grant   (lower_grant),
+    .covered (lower_covered),
+    .index   (lower_index),
     .any     (issue_any)
   );
+
+  assign issue_grant = upper_any ? upper_grant : lower_grant;
+  assign issue_index = upper_any ? upper_index : lower_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_mask <= '1;
+    end else if (issue_any) begin
+      issue_mask <= (upper_any ? upper_covered : lower_covered) << 1;
+    end
+  end
 
   // The cap counts requests sent and requests in the request queue. They
   // are matched in the check clock and counted in the verify clock.
@@ -532,18 +564,29 @@ module iotlb_tracker
     end
   end
 
-  // The chosen entry's fields are selected by the one-hot grant
+  // Fields of both choices, by one-hot grant
+  logic [5:0]    upper_function;
+  logic [5:0]    lower_function;
   logic [5:0]    issue_function;
+  entry_config_t upper_copy;
+  entry_config_t lower_copy;
   entry_config_t issue_copy;
 
   always_comb begin
-    issue_function = '0;
-    issue_copy     = '0;
+    upper_function = '0;
+    lower_function = '0;
+    upper_copy     = '0;
+    lower_copy     = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue_function = issue_function | (key_function[i] & {6{issue_grant[i]}});
-      issue_copy     = issue_copy | (copy[i] & {$bits(entry_config_t){issue_grant[i]}});
+      upper_function = upper_function | (key_function[i] & {6{upper_grant[i]}});
+      lower_function = lower_function | (key_function[i] & {6{lower_grant[i]}});
+      upper_copy     = upper_copy | (copy[i] & {$bits(entry_config_t){upper_grant[i]}});
+      lower_copy     = lower_copy | (copy[i] & {$bits(entry_config_t){lower_grant[i]}});
     end
   end
+
+  assign issue_function = upper_any ? upper_function : lower_function;
+  assign issue_copy     = upper_any ? upper_copy : lower_copy;
 
   always_ff @(posedge clk) begin
     check_entry     <= issue_index;
@@ -556,7 +599,8 @@ module iotlb_tracker
     commit_entry    <= verify_entry;
     commit_function <= verify_function;
     commit_enable   <= verify_copy.enable;
-    commit_pass     <= token_ok & (issued_count < verify_copy.cap);
+    commit_token     <= token_ok;
+    commit_under_cap <= issued_count < verify_copy.cap;
   end
 
   // The count and the bucket are read two clocks before the commit, so a
@@ -571,7 +615,7 @@ module iotlb_tracker
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
-    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check
+    do_issue      = still_waiting & commit_enable & commit_token & commit_under_cap & ~repeat_check
                   & ~commit_in_queue & (ats_count != 2'd2);
   end
 
