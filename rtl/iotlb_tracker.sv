@@ -99,6 +99,10 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        perm_read;
   logic [ENTRIES-1:0]        perm_write;
 
+  // Mergeable as a flag of its own, so that the merge decision in M2 starts
+  // from flops and not from the decode of state, stale, error and disabled
+  logic [ENTRIES-1:0]        joinable;
+
   logic [ENTRIES-1:0]        is_free;
   logic [ENTRIES-1:0]        retained;
   logic [ENTRIES-1:0]        in_use;
@@ -137,9 +141,8 @@ module iotlb_tracker
   logic                  candidate_valid;
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
+  logic [ENTRIES-1:0]    previous_mask;
   logic [1:0]            previous_port;
-  logic                  earlier_alloc;
-  logic [1:0]            earlier_port;
 
   logic                  do_alloc;
 
@@ -220,21 +223,28 @@ module iotlb_tracker
 
   // Every port keeps a reserve of RESERVE entries. The sum over the ports of
   // max(in use, RESERVE) is held at or below ENTRIES, so a port below its
-  // reserve always finds a free or retained entry. The counts are taken in
-  // one clock and compared in the next, so the allocations of the last two
-  // clocks are missing from them and are added in M2.
+  // reserve always finds a free or retained entry. The counts miss the
+  // allocations of the two clocks before the M2 decision. M1 adds the older
+  // one and registers the verdict with and without the newer one, and M2
+  // picks by previous_alloc, so m2_port stays off the allocation path.
   localparam int RESERVE = ENTRIES / 8;
   localparam int QUOTA   = ENTRIES / 2;
-  localparam int RECENT  = 3;
 
   logic [PORTS-1:0][ENTRIES-1:0] owner_match;
   logic [PORTS-1:0][5:0]         used_sum;
   logic [PORTS-1:0][5:0]         used_count;
   logic [PORTS-1:0][6:0]         reserved_count;
   logic [7:0]                    reserved_sum;
-  logic [PORTS-1:0][RECENT-1:0]  below_reserve;
-  logic [PORTS-1:0][RECENT-1:0]  below_quota;
-  logic [RECENT-1:0]             room;
+  logic [PORTS-1:0][2:0]         below_reserve;
+  logic [PORTS-1:0][2:0]         below_quota;
+  logic [2:0]                    room;
+  logic [1:0]                    alloc_port;
+  logic                          earlier_same;
+  logic                          previous_same;
+  logic [1:0]                    port_recent;
+  logic [1:0]                    all_recent;
+  logic [1:0]                    port_verdict;
+  logic [1:0]                    port_room_if;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_count
     for (genvar i = 0; i < ENTRIES; i++) begin : g_owner
@@ -250,27 +260,47 @@ module iotlb_tracker
     );
 
     assign reserved_count[p] = (used_count[p] < 6'(RESERVE)) ? 7'(RESERVE) : 7'(used_count[p]);
+
+    for (genvar k = 0; k < 3; k++) begin : g_recent
+      assign below_reserve[p][k] = 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
+      assign below_quota[p][k]   = 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
+    end
   end
 
   assign reserved_sum = 8'(reserved_count[0]) + 8'(reserved_count[1])
                       + 8'(reserved_count[2]) + 8'(reserved_count[3]);
 
+  for (genvar k = 0; k < 3; k++) begin : g_room
+    assign room[k] = reserved_sum + 8'(k) < 8'(ENTRIES);
+  end
+
+  // Verdicts for the port in M1
+  assign earlier_same  = previous_alloc & (previous_port == m1_port);
+  assign previous_same = alloc_port == m1_port;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      port_recent     = 2'(earlier_same) + 2'(x != 0 && previous_same);
+      all_recent      = 2'(previous_alloc) + 2'(x);
+      port_verdict[x] = below_reserve[m1_port][port_recent]
+                      | (below_quota[m1_port][port_recent] & room[all_recent]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      used_count    <= '0;
-      below_reserve <= '0;
-      below_quota   <= '0;
-      room          <= '0;
+      used_count   <= '0;
+      port_room_if <= '0;
     end else begin
-      used_count <= used_sum;
-      for (int k = 0; k < RECENT; k++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          below_reserve[p][k] <= 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
-          below_quota[p][k]   <= 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
-        end
-        room[k] <= reserved_sum + 8'(k) < 8'(ENTRIES);
-      end
+      used_count   <= used_sum;
+      port_room_if <= port_verdict;
     end
+  end
+
+  // Local copy of the M2 port for the owner fields, to keep their load off
+  // the shared m2_port
+  always_ff @(posedge clk) begin
+    alloc_port <= m1_port;
   end
 
   always_ff @(posedge clk) begin
@@ -284,7 +314,7 @@ module iotlb_tracker
       candidate_valid <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match_vector[i] <= m1_valid & mergeable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
+        match_vector[i] <= m1_valid & joinable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
       end
       same_key        <= m1_valid & m2_valid & (m1_function == m2_function) & (m1_vpn == m2_vpn);
       same_function   <= m1_valid & m2_valid & (m1_function == m2_function);
@@ -307,20 +337,17 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] merge_index;
   logic [6:0]            waiting_effective;
   logic [6:0]            unqueued_effective;
-  logic [1:0]            recent_port;
-  logic [1:0]            recent_all;
   logic                  token_room;
   logic                  port_room;
   logic                  alloc_ok;
   logic                  do_merge;
-
-  assign merge_vector = match_vector & mergeable & ~(ENTRIES'(previous_alloc) << previous_entry);
-  assign merge_bypass = same_key & previous_alloc;
-  assign merge_hit    = merge_bypass | (|merge_vector);
-
   logic [INDEX_BITS-1:0] merge_first;
   logic [ENTRIES-1:0]    merge_grant;
-  logic [ENTRIES-1:0]    previous_onehot;
+  logic                  merge_gate;
+
+  assign merge_vector = match_vector & joinable & ~previous_mask;
+  assign merge_bypass = same_key & previous_alloc;
+  assign merge_hit    = merge_bypass | (|merge_vector);
 
   iotlb_priority #(
     .WIDTH (ENTRIES)
@@ -330,14 +357,6 @@ module iotlb_tracker
     .covered (),
     .index   (merge_first),
     .any     ()
-  );
-
-  iotlb_decoder #(
-    .WIDTH (ENTRIES)
-  ) previous_decoder (
-    .enable (1'b1),
-    .index  (previous_entry),
-    .onehot (previous_onehot)
   );
 
   assign merge_index = merge_bypass ? previous_entry : merge_first;
@@ -354,17 +373,15 @@ module iotlb_tracker
   assign token_refused = m2_valid & m2_config.enable & ~m2_blocked & ~merge_hit
                        & ~token_room & ~m2_bucket_full & (m2_token_floor < 5'd3);
 
-  assign recent_all  = 2'(previous_alloc) + 2'(earlier_alloc);
-  assign recent_port = 2'(previous_alloc & (previous_port == m2_port))
-                     + 2'(earlier_alloc & (earlier_port == m2_port));
-  assign port_room   = below_reserve[m2_port][recent_port]
-                     | (below_quota[m2_port][recent_port] & room[recent_all]);
+  assign port_room = port_room_if[previous_alloc];
 
   assign alloc_ok = candidate_valid
                   & reclaimable[candidate]
                   & (waiting_effective < 7'(m2_config.cap))
                   & token_room
                   & port_room;
+
+  assign merge_gate = m2_valid & m2_config.enable & ~m2_blocked;
 
   always_comb begin
     do_merge = 1'b0;
@@ -396,14 +413,10 @@ module iotlb_tracker
       previous_alloc <= 1'b0;
       previous_entry <= '0;
       previous_port  <= '0;
-      earlier_alloc  <= 1'b0;
-      earlier_port   <= '0;
     end else begin
       previous_alloc <= do_alloc;
       previous_entry <= candidate;
-      previous_port  <= m2_port;
-      earlier_alloc  <= previous_alloc;
-      earlier_port   <= previous_port;
+      previous_port  <= alloc_port;
     end
   end
 
@@ -450,7 +463,8 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] commit_entry;
   logic [5:0]            commit_function;
   logic                  commit_enable;
-  logic                  commit_pass;
+  logic                  commit_token;
+  logic                  commit_under_cap;
   logic                  last_issue;
   logic [5:0]            last_function;
   logic                  earlier_issue;
@@ -468,17 +482,48 @@ module iotlb_tracker
 
   assign issue_request = unqueued & ~check_held & ~verify_held & ~commit_held;
 
-  iotlb_round_robin #(
+  // Rotating priority, entries above the last grant first. The arbiter is
+  // written out here, not taken from iotlb_round_robin, so that the fields of
+  // the upper and lower choices are selected before upper_any picks one.
+  logic [ENTRIES-1:0]    issue_mask;
+  logic [ENTRIES-1:0]    upper_grant;
+  logic [ENTRIES-1:0]    lower_grant;
+  logic [ENTRIES-1:0]    upper_covered;
+  logic [ENTRIES-1:0]    lower_covered;
+  logic [INDEX_BITS-1:0] upper_index;
+  logic [INDEX_BITS-1:0] lower_index;
+  logic                  upper_any;
+
+  iotlb_priority #(
     .WIDTH (ENTRIES)
-  ) issue_arbiter (
-    .clk     (clk),
-    .reset   (reset),
+  ) issue_upper_priority (
+    .request (issue_request & issue_mask),
+    .grant   (upper_grant),
+    .covered (upper_covered),
+    .index   (upper_index),
+    .any     (upper_any)
+  );
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) issue_lower_priority (
     .request (issue_request),
-    .advance (1'b1),
-    .grant   (issue_grant),
-    .index   (issue_index),
+    .grant   (lower_grant),
+    .covered (lower_covered),
+    .index   (lower_index),
     .any     (issue_any)
   );
+
+  assign issue_grant = upper_any ? upper_grant : lower_grant;
+  assign issue_index = upper_any ? upper_index : lower_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_mask <= '1;
+    end else if (issue_any) begin
+      issue_mask <= (upper_any ? upper_covered : lower_covered) << 1;
+    end
+  end
 
   // The cap counts requests sent and requests in the request queue. They
   // are matched in the check clock and counted in the verify clock.
@@ -519,18 +564,29 @@ module iotlb_tracker
     end
   end
 
-  // The chosen entry's fields are selected by the one-hot grant
+  // Fields of both choices, by one-hot grant
+  logic [5:0]    upper_function;
+  logic [5:0]    lower_function;
   logic [5:0]    issue_function;
+  entry_config_t upper_copy;
+  entry_config_t lower_copy;
   entry_config_t issue_copy;
 
   always_comb begin
-    issue_function = '0;
-    issue_copy     = '0;
+    upper_function = '0;
+    lower_function = '0;
+    upper_copy     = '0;
+    lower_copy     = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue_function = issue_function | (key_function[i] & {6{issue_grant[i]}});
-      issue_copy     = issue_copy | (copy[i] & {$bits(entry_config_t){issue_grant[i]}});
+      upper_function = upper_function | (key_function[i] & {6{upper_grant[i]}});
+      lower_function = lower_function | (key_function[i] & {6{lower_grant[i]}});
+      upper_copy     = upper_copy | (copy[i] & {$bits(entry_config_t){upper_grant[i]}});
+      lower_copy     = lower_copy | (copy[i] & {$bits(entry_config_t){lower_grant[i]}});
     end
   end
+
+  assign issue_function = upper_any ? upper_function : lower_function;
+  assign issue_copy     = upper_any ? upper_copy : lower_copy;
 
   always_ff @(posedge clk) begin
     check_entry     <= issue_index;
@@ -543,7 +599,8 @@ module iotlb_tracker
     commit_entry    <= verify_entry;
     commit_function <= verify_function;
     commit_enable   <= verify_copy.enable;
-    commit_pass     <= token_ok & (issued_count < verify_copy.cap);
+    commit_token     <= token_ok;
+    commit_under_cap <= issued_count < verify_copy.cap;
   end
 
   // The count and the bucket are read two clocks before the commit, so a
@@ -558,7 +615,7 @@ module iotlb_tracker
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
-    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check
+    do_issue      = still_waiting & commit_enable & commit_token & commit_under_cap & ~repeat_check
                   & ~commit_in_queue & (ats_count != 2'd2);
   end
 
@@ -762,8 +819,17 @@ module iotlb_tracker
     .onehot (alloc_onehot)
   );
 
-  // The merge target is taken one-hot from the compare, not decoded
-  assign merge_onehot = (merge_bypass ? previous_onehot : merge_grant) & {ENTRIES{do_merge}};
+  // The merge target is taken one-hot from the compare. A grant or a bypass
+  // implies merge_hit, so the target is gated without it.
+  assign merge_onehot = (merge_bypass ? previous_mask : merge_grant) & {ENTRIES{merge_gate}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_mask <= '0;
+    end else begin
+      previous_mask <= alloc_onehot;
+    end
+  end
 
   iotlb_decoder #(
     .WIDTH (64)
@@ -792,12 +858,13 @@ module iotlb_tracker
   );
 
   // Allocation and row updates never share a clock, so one bus feeds the
-  // copies of every entry
+  // copies of every entry. It is steered by update_valid rather than by the
+  // late do_alloc, which then reaches the copies only through their gates.
   entry_config_t copy_source;
 
   always_comb begin
     copy_source = update_config;
-    if (do_alloc) begin
+    if (!update_valid) begin
       copy_source.cap      = m2_config.cap;
       copy_source.burst    = m2_config.burst;
       copy_source.interval = m2_config.interval;
@@ -841,13 +908,14 @@ module iotlb_tracker
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
 
-    // Whether waiters remain, from the count and the two late strobes
-    assign waiters_left = ~(((waiters[i] == 8'd0) & (merge_here == release_here))
-                          | ((waiters[i] == 8'd1) & release_here & ~merge_here));
+    // Whether waiters remain, with the late merge strobe last
+    assign waiters_left = merge_here ? (~release_here | (waiters[i] != 8'd0))
+                                     : (waiters[i] != (release_here ? 8'd1 : 8'd0));
 
     always_ff @(posedge clk) begin
       if (reset) begin
         state[i]        <= ENTRY_FREE;
+        joinable[i]     <= 1'b0;
         stale[i]        <= 1'b0;
         queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
@@ -857,13 +925,14 @@ module iotlb_tracker
         owner[i]        <= '0;
       end else if (alloc_here) begin
         state[i]        <= ENTRY_WAIT_ISSUE;
+        joinable[i]     <= 1'b1;
         stale[i]        <= 1'b0;
         queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
         waiters[i]      <= 8'd1;
-        owner[i]        <= m2_port;
+        owner[i]        <= alloc_port;
       end else begin
         waiters[i] <= waiters_next;
         case (state[i])
@@ -875,31 +944,37 @@ module iotlb_tracker
               queued[i] <= 1'b1;
             end else if (disable_here) begin
               state[i]    <= ENTRY_DONE;
+              joinable[i] <= 1'b0;
               disabled[i] <= 1'b1;
             end
           end
           ENTRY_WAIT_CPL: begin
             // A completion that meets a stale mark is the old one
             if (cpl_here && (stale[i] || mark_hit[i])) begin
-              state[i] <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
-              stale[i] <= 1'b0;
+              state[i]    <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              joinable[i] <= waiters_left;
+              stale[i]    <= 1'b0;
             end else if (cpl_here) begin
               state[i]        <= ENTRY_DONE;
+              joinable[i]     <= ~completion.error;
               error[i]        <= completion.error;
               fill_pending[i] <= ~completion.error;
             end else if (mark_hit[i]) begin
-              stale[i] <= 1'b1;
+              joinable[i] <= 1'b0;
+              stale[i]    <= 1'b1;
             end
           end
           ENTRY_DONE: begin
             if (mark_hit[i]) begin
               state[i]        <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              joinable[i]     <= waiters_left;
               fill_pending[i] <= 1'b0;
               error[i]        <= 1'b0;
               disabled[i]     <= 1'b0;
             end else begin
               if (!waiters_left && (error[i] || disabled[i])) begin
                 state[i]    <= ENTRY_FREE;
+                joinable[i] <= 1'b0;
                 error[i]    <= 1'b0;
                 disabled[i] <= 1'b0;
               end
@@ -1035,6 +1110,8 @@ module iotlb_tracker
       assert (!(do_issue && |(commit_onehot & sent_onehot)));
       assert (!(slot_valid == 2'b11 && ats_queue[0].function_id == ats_queue[1].function_id));
       assert (!(|(queued & ~wait_issue)));
+      assert (!(m2_valid && alloc_port != m2_port));
+      assert (joinable == mergeable);
     end
   end
 
