@@ -108,6 +108,15 @@ cap                      A function never has more requests outstanding than its
 tokens                   Over every window of W clocks since the last row write, a         5.1
                          function sends at most ``burst + W / interval + 1`` requests,
                          and at most ``burst`` requests with an interval of 0.
+stray completion         No OK response carries the ppn of a completion whose id had no    4.2
+                         outstanding request when it was transferred.
+issued count             ``FUNC_STAT.issued`` never exceeds the requests of the function   5.3
+                         transferred on ``ats_req`` and not yet completed.
+row binding              No request of a function is transferred after the write           5.1
+                         response of a row with ``enable``, ``cap`` or ``burst`` 0.
+page binding             Two requests for one {function, page} are outstanding together    4.1
+                         only after an invalidation of the page accepted after the
+                         older one's transfer.
 completion ready         ``ats_cpl_ready`` is high whenever the block is out of reset      4.2
                          and initialized.
 handshakes               Every valid output and its data hold until the transfer. No       1
@@ -369,9 +378,8 @@ With that change every case of the table passes (section 9 gives the runs).
 ======
 
 A run is chosen by ``+test=NAME`` (and ``+seed=N`` for the random run). The
-runs are listed below with the review findings that they cover. Findings R1 to
-R16 are those of the design review document. R10 and R11 are timing findings
-and are not covered by the bench.
+runs are listed below with the findings of the design review document that
+they cover. R10 and R11 are timing findings and are not covered by the bench.
 
 ===================  ===========================================================  ==============  =====================================
 Run                  Content                                                      Findings        Figures
@@ -406,6 +414,9 @@ Run                  Content                                                    
 ``latency``          one hit at a time on every bank from every port, posted and  R10 (latency)   ``FIGURE hit_latency_bank0`` to
                      not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
 ``review``           cases of ``tests/cases/review.lst``                          R1, R2, R7
+``faults``           one test for each case of faults R34 to R37 (1a to 1e, 2a,   R34 to R37
+                     2b, 3a to 3c, 4), each from a core reset with its own time
+                     limit; ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
 
 The workload run is also the activity for power. Its figure counts the
