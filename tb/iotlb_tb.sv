@@ -703,6 +703,8 @@ module iotlb_tb;
 
   ats_entry_t  ats_out [int];
   int          ats_issued [FUNCTIONS];
+  longint      ats_sent_of [FUNCTIONS];
+  longint      ats_last_of [FUNCTIONS];
   int          ats_per_page [longint];
   longint      page_first_sent [longint];
   int          stray_ppn [logic [39:0]];
@@ -833,6 +835,8 @@ module iotlb_tb;
     entry.held = hold_page.exists(key);
     ats_out[id] = entry;
     ats_issued[func]++;
+    ats_sent_of[func]++;
+    ats_last_of[func] = cycle;
     if (ats_issued[func] > issued_peak[func]) issued_peak[func] = ats_issued[func];
     ats_total++;
     if (!page_first_sent.exists(key)) page_first_sent[key] = cycle;
@@ -2175,6 +2179,54 @@ module iotlb_tb;
   // Ordering, merging, R1 and R3
   // --------------------------------------------------------------------------
 
+  // A lone posted hit on every {port, stream}, which must take 7 clocks
+  task automatic lone_posted_hits(input logic [35:0] base, input string when);
+    bit done;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        push_request(p, 48, stream, {base + 36'(stream), 12'h200}, 16'h3F, 1'b1, fresh_tag(p),
+                     ST_ANY, '0);
+        wait_ports(4'(1 << p), 100, done);
+        if (!done) begin
+          fail($sformatf("port %0d stream %0d: posted hit %s not answered in 100 clocks", p,
+                         stream, when));
+        end else if (last_latency[p] != 7) begin
+          fail($sformatf("port %0d stream %0d: posted hit %s answered after %0d clocks, not 7",
+                         p, stream, when, last_latency[p]));
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Posted hits on every {port, stream} take the direct path, before and
+  // after three posted misses of the stream were parked together
+  task automatic posted_lanes();
+    logic [35:0] base = 36'h3_8000;
+    logic [35:0] fresh = 36'h3_9000;
+
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      push_request(stream % PORTS, 48, 0, {base + 36'(stream), 12'h0}, 16'h3F, 1'b0,
+                   fresh_tag(stream % PORTS), ST_ANY, '0);
+    end
+    drain();
+    lone_posted_hits(base, "with nothing parked");
+
+    // Eight streams at a time keep each port within its 32 descriptors
+    for (int group = 0; group < STREAMS; group += 8) begin
+      for (int stream = group; stream < group + 8; stream++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int i = 0; i < 3; i++) begin
+            push_request(p, 48, stream, {fresh + 36'(stream), 12'(64 * i)}, 16'h3F, 1'b1,
+                         fresh_tag(p), ST_ANY, '0);
+          end
+        end
+      end
+      drain();
+    end
+    lone_posted_hits(fresh, "after three parked misses");
+  endtask
+
   task automatic test_order();
     logic [35:0] vpn;
     longint      start;
@@ -2233,6 +2285,8 @@ module iotlb_tb;
                        ats_count_of(53, vpn), vpn, delay));
       end
     end
+
+    posted_lanes();
 
     // R3: posted streams from a cold cache return to more than 3 hits a clock
     apply_reset(1'b1, 1'b0);
@@ -2368,6 +2422,142 @@ module iotlb_tb;
       fail($sformatf("class without ways: %0d hits and %0d misses for 48 lookups",
                      hits_after - hits_before, misses_after - misses_before));
     end
+
+    token_floors();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Token floors of every function
+  // --------------------------------------------------------------------------
+
+  // A full burst of misses at once is sent within this many clocks of the
+  // first (misses allocate while the floor covers them, so none waits for a
+  // deferred retry)
+  localparam int BURST_BOUND = 60;
+
+  // Requests of a function fed above its rate, in a window of this length,
+  // must reach a third of burst + W / interval. Allocation is judged on a
+  // lower bound of the tokens, which a refused miss refreshes, and the miss
+  // allocates only when it retries. A function fed every 11 clocks with one
+  // token per 17 clocks was seen to send 8 to 11 requests in 300 clocks, so
+  // a third (6) leaves room for the refresh and retry delays.
+  localparam int RATE_WINDOW = 300;
+
+  // FUNC_STAT entries in WAIT_ISSUE are covered by the function's tokens,
+  // and by one more when a committed request can wait for its transfer. A
+  // committed request transfers within 2 clocks while ats_req_ready is high.
+  task automatic check_waiting(input int func, input string when);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          cancelled;
+    longint      issued;
+    longint      answered;
+    int          waiting;
+    int          allowed;
+
+    axi_read(A_STAT + 12'(func * 4), data, resp, cancelled, issued, answered);
+    wait_clocks(4);
+    if (cancelled || resp != RESP_OKAY) return;
+    waiting = int'(data[13:8]) - int'(data[5:0]);
+    allowed = int'(data[20:16]) + (ats_last_of[func] >= issued ? 1 : 0);
+    if (waiting > allowed) begin
+      fail($sformatf("f%0d %s: FUNC_STAT %08x, %0d entries wait to send with %0d tokens",
+                     func, when, data, waiting, data[20:16]));
+    end
+  endtask
+
+  task automatic token_floors();
+    logic [35:0] vpn = 36'hC_0000;
+    longint      start;
+    longint      sent_before [4];
+    int          func;
+    int          paused;
+    int          sent;
+    int          bound;
+    bit          feeding;
+
+    set_traffic_defaults();
+    host_delay = 20;
+
+    // Burst of 8 misses at a full bucket, one function at a time
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      set_cfg(f, 1, 0, 63, 8, 4095);
+      sent_before[0] = ats_sent_of[f];
+      start = cycle;
+      for (int i = 0; i < 8; i++) begin
+        push_request(i % PORTS, f, (f + i) % STREAMS, {vpn, 12'h0}, 16'h3F, i % 2,
+                     fresh_tag(i % PORTS), ST_ANY, '0);
+        vpn++;
+      end
+      while (ats_sent_of[f] - sent_before[0] < 8 && cycle - start < 4 * BURST_BOUND) begin
+        @(posedge clk);
+      end
+      if (ats_sent_of[f] - sent_before[0] < 8 || cycle - start > BURST_BOUND) begin
+        fail($sformatf("f%0d with burst 8 sends %0d of 8 requests in %0d clocks", f,
+                       ats_sent_of[f] - sent_before[0], cycle - start));
+      end
+    end
+    drain();
+
+    // Four functions fed above one token per 17 clocks, four others paused
+    for (int round = 0; round < FUNCTIONS / 4; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        func = 4 * round + k;
+        paused = (func + FUNCTIONS / 2) % FUNCTIONS;
+        set_cfg(func, 1, 0, 63, 1, 16);
+        set_cfg(paused, 1, 0, 8, 0, 1);
+        for (int i = 0; i < 2; i++) begin
+          push_request((k + 2 * i) % PORTS, paused, 16 + k, {vpn, 12'h0}, 16'h3F, 1'b0,
+                       fresh_tag((k + 2 * i) % PORTS), ST_ANY, '0);
+          vpn++;
+        end
+      end
+      for (int k = 0; k < 4; k++) sent_before[k] = ats_sent_of[4 * round + k];
+
+      start = cycle;
+      feeding = 1'b1;
+      fork
+        begin
+          for (int t = 0; cycle - start < RATE_WINDOW; t++) begin
+            for (int k = 0; k < 4; k++) begin
+              push_request((k + t) % PORTS, 4 * round + k, t % 16, {vpn, 12'h0}, 16'h3F,
+                           t % 2, fresh_tag((k + t) % PORTS), ST_ANY, '0);
+              vpn++;
+            end
+            wait_clocks(11);
+          end
+          feeding = 1'b0;
+        end
+        begin
+          // Reads start just after a transfer, and the next token is 16
+          // clocks away
+          for (int k = 0; feeding; k++) begin
+            func = 4 * round + k % 4;
+            sent = int'(ats_sent_of[func]);
+            while (feeding && ats_sent_of[func] == sent) @(posedge clk);
+            if (feeding) check_waiting(func, "fed above its rate");
+          end
+        end
+      join
+
+      for (int k = 0; k < 4; k++) begin
+        func = 4 * round + k;
+        sent = int'(ats_sent_of[func] - sent_before[k]);
+        bound = (1 + RATE_WINDOW / 16) / 3;
+        $display("%0d: f%0d sends %0d requests in %0d clocks (burst 1, interval 16)", cycle,
+                 func, sent, RATE_WINDOW);
+        if (sent < bound) begin
+          fail($sformatf("f%0d sends %0d requests in %0d clocks with burst 1, interval 16, fewer than %0d",
+                         func, sent, RATE_WINDOW, bound));
+        end
+        check_waiting((func + FUNCTIONS / 2) % FUNCTIONS, "paused");
+      end
+      for (int k = 0; k < 4; k++) begin
+        reg_write(A_CFG + 12'((4 * round + k) * 4), CFG_RESET);
+        reg_write(A_CFG + 12'(((4 * round + k + FUNCTIONS / 2) % FUNCTIONS) * 4), CFG_RESET);
+      end
+    end
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -3095,13 +3285,19 @@ module iotlb_tb;
   endtask
 
   // 4: hits on one port after a held posted stream is released, from 0 to 27
-  // clocks after its completion
+  // clocks after its completion. Each delay takes the next port and other
+  // streams, so every port holds a stream.
   task automatic fault_4();
     logic [35:0] hit_page [8];
     logic [35:0] vpn;
     int          watched [$];
+    int          watched_stream [$];
+    int          port;
+    int          held;
+    int          stream;
     int          tag;
     int          kind;
+    int          round = 0;
     int          checked = 0;
     bit          done;
     longint      start;
@@ -3117,41 +3313,53 @@ module iotlb_tb;
 
     record_latency = 1'b1;
     for (int delay = 0; delay < 30; delay += 3) begin
+      port = round % PORTS;
+      held = (3 + 7 * round) % STREAMS;
+      round++;
       vpn = 36'h4_1000_0000 + 36'(delay * 8);
       hold_page[page_key(30, vpn)] = 1'b1;
-      push_page(0, 30, 3, vpn, 1'b1);
+      push_page(port, 30, held, vpn, 1'b1);
       start = cycle;
       while (ats_count_of(30, vpn) == 0 && cycle - start < 300) @(posedge clk);
       for (int i = 1; i <= 3; i++) begin
-        push_request(0, 30, 3, {hit_page[i], 12'h080}, 16'h3F, 1'b1, fresh_tag(0), ST_ANY, '0);
+        push_request(port, 30, held, {hit_page[i], 12'h080}, 16'h3F, 1'b1, fresh_tag(port),
+                     ST_ANY, '0);
       end
       wait_clocks(20);
       void'(release_page(30, vpn, 0));
       wait_clocks(2 + delay);
 
+      // Posted hits of the held stream, non-posted and other posted hits
       watched.delete();
+      watched_stream.delete();
       for (int i = 0; i < 9; i++) begin
         kind = i % 3;
-        tag = fresh_tag(0);
-        push_request(0, 30, kind == 0 ? 3 : (kind == 1 ? 9 : 5), {hit_page[1 + i % 7], 12'h100},
-                     16'h3F, kind != 1, tag, ST_ANY, '0);
-        if (kind != 0) watched.push_back(tag);
+        stream = kind == 0 ? held : (held + 4 * kind + 2) % STREAMS;
+        tag = fresh_tag(port);
+        push_request(port, 30, stream, {hit_page[1 + i % 7], 12'h100}, 16'h3F, kind != 1, tag,
+                     ST_ANY, '0);
+        if (kind != 0) begin
+          watched.push_back((port << 16) | tag);
+          watched_stream.push_back(stream);
+        end
         @(posedge clk);
       end
-      wait_ports(4'b0001, 2000, done);
-      if (!done) fail_fault("4", "port 0 not drained");
+      wait_ports(4'(1 << port), 2000, done);
+      if (!done) fail_fault("4", $sformatf("port %0d not drained", port));
       foreach (watched[i]) begin
         if (latency_of.exists(watched[i]) && latency_of[watched[i]] != 7) begin
-          fail_fault("4", $sformatf("%s hit tag %04x on stream %0d answered after %0d clocks, %0d clocks after the held stream's completion",
-                                    i % 2 == 0 ? "non-posted" : "posted", watched[i],
-                                    i % 2 == 0 ? 9 : 5, latency_of[watched[i]], delay));
+          fail_fault("4", $sformatf("port %0d: %s hit tag %04x on stream %0d answered after %0d clocks, %0d clocks after the completion of held stream %0d",
+                                    port, i % 2 == 0 ? "non-posted" : "posted",
+                                    watched[i] & 16'hFFFF, watched_stream[i], latency_of[watched[i]],
+                                    delay, held));
         end
         checked++;
       end
       latency_of.delete();
     end
     record_latency = 1'b0;
-    $display("%0d: fault 4: %0d hits beside a held stream checked for 7 clocks", cycle, checked);
+    $display("%0d: fault 4: %0d hits beside a held stream checked for 7 clocks on %0d ports",
+             cycle, checked, PORTS);
     fault_settle("4");
   endtask
 
