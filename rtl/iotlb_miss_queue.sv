@@ -76,8 +76,10 @@ module iotlb_miss_queue
   // Register files
   // ==========================================================================
 
-  logic                rf_read;
-  logic [6:0]          rf_read_address;
+  logic                rf_low_read;
+  logic [6:0]          rf_low_read_address;
+  logic                rf_high_read;
+  logic [6:0]          rf_high_read_address;
   logic [63:0]         rf_low_rdata;
   logic [63:0]         rf_high_rdata;
   logic                rf_write;
@@ -88,8 +90,8 @@ module iotlb_miss_queue
   iotlb_rf_128x64 descriptor_low (
     .clk     (clk),
     .scan_en (scan_en),
-    .rd_en   (rf_read),
-    .rd_addr (rf_read_address),
+    .rd_en   (rf_low_read),
+    .rd_addr (rf_low_read_address),
     .rd_data (rf_low_rdata),
     .wr_en   (rf_write),
     .wr_addr (rf_write_address),
@@ -99,8 +101,8 @@ module iotlb_miss_queue
   iotlb_rf_128x64 descriptor_high (
     .clk     (clk),
     .scan_en (scan_en),
-    .rd_en   (rf_read),
-    .rd_addr (rf_read_address),
+    .rd_en   (rf_high_read),
+    .rd_addr (rf_high_read_address),
     .rd_data (rf_high_rdata),
     .wr_en   (rf_write),
     .wr_addr (rf_write_address),
@@ -109,9 +111,14 @@ module iotlb_miss_queue
 
   descriptor_low_t  read_low;
   descriptor_high_t read_high;
+  logic [6:0]       read_list;
 
   assign read_low  = descriptor_low_t'(rf_low_rdata);
   assign read_high = descriptor_high_t'(rf_high_rdata);
+
+  // The list number is also written into spare bits of the high half, so a
+  // retry reads that half alone and the low half stays free for a replay
+  assign read_list = read_high.spare[6:0];
 
   // ==========================================================================
   // Park intake (M0)
@@ -175,17 +182,12 @@ module iotlb_miss_queue
   always_comb begin
     intake = '0;
     if (retry_load) begin
-      intake.retry          = 1'b1;
-      intake.descriptor     = retry_descriptor;
-      intake.port           = read_low.port;
-      intake.park.miss      = 1'b1;
-      intake.park.posted    = read_low.posted;
-      intake.park.stream    = read_low.stream;
-      intake.park.tag       = read_low.tag;
-      intake.park.offset    = read_low.offset;
-      intake.park.status    = read_low.status;
-      intake.park.epoch     = 1'b0;
-      intake.park.address   = read_high.address;
+      intake.retry        = 1'b1;
+      intake.descriptor   = retry_descriptor;
+      intake.port         = read_list[6:5];
+      intake.park.miss    = 1'b1;
+      intake.park.stream  = read_list[4:0];
+      intake.park.address = read_high.address;
     end else begin
       intake.retry      = 1'b0;
       intake.descriptor = '0;
@@ -339,7 +341,7 @@ module iotlb_miss_queue
   assign rf_low_wdata.status  = op2.park.status;
   assign rf_low_wdata.offset  = op2.park.offset;
   assign rf_low_wdata.tag     = op2.park.tag;
-  assign rf_high_wdata.spare   = '0;
+  assign rf_high_wdata.spare   = 22'(op2_list);
   assign rf_high_wdata.address = op2.park.address;
 
   // ==========================================================================
@@ -368,11 +370,21 @@ module iotlb_miss_queue
     if (op2_valid) begin
       m3_list       <= op2_list;
       m3_descriptor <= op2.retry ? op2.descriptor : free_next;
-      m3_kind       <= new_kind;
-      m3_entry      <= m2_entry;
       m3_epoch      <= op2.park.epoch;
     end
   end
+
+  // The tracker decision arrives late in M2, so it is registered every clock
+  // without the op2_valid enable, and a response takes its own kind after
+  // the register. Both are read only while m3_valid is set.
+  logic [1:0] m3_tracker_kind;
+
+  always_ff @(posedge clk) begin
+    m3_tracker_kind <= m2_kind;
+    m3_entry        <= m2_entry;
+  end
+
+  assign m3_kind = m3_response ? KIND_RESPONSE : m3_tracker_kind;
 
   iotlb_decoder #(
     .WIDTH (D)
@@ -383,7 +395,7 @@ module iotlb_miss_queue
   );
 
   // ==========================================================================
-  // Replay select (R0) and retry select
+  // Replay select (R0)
   // ==========================================================================
 
   // Readiness of every list head is registered (ready_seen) and the choice
@@ -395,6 +407,7 @@ module iotlb_miss_queue
 
   logic [D-1:0]          head_settled;
   logic [D-1:0]          head_static;
+  logic [D-1:0]          head_response;
   logic [D-1:0]          head_waiter;
   logic [D-1:0]          head_ready;
   logic [D-1:0]          ready_seen;
@@ -418,11 +431,9 @@ module iotlb_miss_queue
   logic                  chosen_epoch;
   logic                  chosen_same_list;
   logic                  mark_seen;
-  logic [6:0]            retry_pointer;
   logic [6:0]            retry_index;
   logic                  retry_candidate;
   logic                  retry_any;
-  logic                  retry_inflight;
   logic                  retry_turn;
   logic                  do_replay;
   logic                  do_retry;
@@ -436,6 +447,7 @@ module iotlb_miss_queue
   for (genvar d = 0; d < D; d++) begin : g_ready
     assign head_settled[d]   = in_use[d] & is_head[d] & settled[d];
     assign head_static[d]    = head_settled[d] & ((kind[d] == KIND_RESPONSE) | (kind[d] == KIND_DISABLED));
+    assign head_response[d]  = head_settled[d] & (kind[d] == KIND_RESPONSE);
     assign head_waiter[d]    = head_settled[d] & (kind[d] == KIND_WAITER);
     assign head_ready[d]     = head_static[d] | (head_waiter[d] & entry_done[entry[d][ENTRY_BITS-1:0]]);
     assign head_deferred[d]  = in_use[d] & is_head[d] & settled[d] & deferred_kind[d];
@@ -445,14 +457,15 @@ module iotlb_miss_queue
   end
 
   // A credit is spent by the replay, and the choice waiting to be replayed
-  // holds one
+  // holds one. Whether a port has a credit beyond the held one is kept in
+  // credit_free, a register loaded from the next credits and choice, so the
+  // pick arbiters start from a flop.
   for (genvar p = 0; p < PORTS; p++) begin : g_port_ready
     logic [D-1:0] on_port;
     for (genvar d = 0; d < D; d++) begin : g_match
       assign on_port[d] = list_of[d][6:5] == 2'(p);
     end
     assign credit_held[p] = chosen_valid & (chosen_port == 2'(p));
-    assign credit_free[p] = credits[p] > 2'(credit_held[p]);
     assign credit_use[p]  = do_replay & (chosen_port == 2'(p));
     assign port_ready[p]  = |(ready_seen & on_port);
   end
@@ -461,21 +474,19 @@ module iotlb_miss_queue
   // registered pick, found by its own round robin among the other ready
   // heads of the group, and the choice takes one of the eight picks that can
   // still be replayed. A pick that was taken or is no longer ready is
-  // replaced in the next clock.
+  // replaced in the next clock. Only the one-hot pick is registered, and its
+  // index and port are formed from it, beside the group arbiter. A picked
+  // descriptor stays in use until it is chosen and replayed, so its list
+  // cannot change while it is the pick.
   localparam int GROUP  = 16;
   localparam int GROUPS = D / GROUP;
 
   logic [GROUPS-1:0][GROUP-1:0] pick_onehot;
   logic [GROUPS-1:0][3:0]       pick_index;
-  logic [GROUPS-1:0][1:0]       pick_port;
-  logic [GROUPS-1:0]            pick_valid;
   logic [GROUPS-1:0]            pick_ok;
   logic [GROUPS-1:0]            pick_load;
   logic [GROUPS-1:0][GROUP-1:0] group_request;
   logic [GROUPS-1:0][GROUP-1:0] next_grant;
-  logic [GROUPS-1:0][3:0]       next_index;
-  logic [GROUPS-1:0]            next_any;
-  logic [GROUPS-1:0][1:0]       next_port;
   logic [GROUPS-1:0]            group_grant;
   logic [2:0]                   group_index;
 
@@ -483,6 +494,7 @@ module iotlb_miss_queue
   logic [GROUPS-1:0]                 pick_seen;
   logic [GROUPS-1:0][1:0]            pick_list_port;
   logic [GROUPS-1:0]                 pick_static;
+  logic [GROUPS-1:0]                 pick_response;
   logic [GROUPS-1:0]                 pick_waiter;
   logic [GROUPS-1:0][ENTRY_BITS-1:0] pick_entry;
   logic [GROUPS-1:0]                 pick_ready;
@@ -492,15 +504,18 @@ module iotlb_miss_queue
   // off the paths from credits and entry_done to the choice. The results
   // equal those reductions because a pick has one bit set or none.
   for (genvar g = 0; g < GROUPS; g++) begin : g_pick
-    assign pick_seen[g]   = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
-                              & ~chosen_onehot[g * GROUP +: GROUP]);
-    assign pick_static[g] = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
-    assign pick_waiter[g] = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
+    assign pick_seen[g]     = |(pick_onehot[g] & ready_seen[g * GROUP +: GROUP]
+                                & ~chosen_onehot[g * GROUP +: GROUP]);
+    assign pick_static[g]   = |(pick_onehot[g] & head_static[g * GROUP +: GROUP]);
+    assign pick_response[g] = |(pick_onehot[g] & head_response[g * GROUP +: GROUP]);
+    assign pick_waiter[g]   = |(pick_onehot[g] & head_waiter[g * GROUP +: GROUP]);
 
     always_comb begin
+      pick_index[g]     = '0;
       pick_list_port[g] = '0;
       pick_entry[g]     = '0;
       for (int i = 0; i < GROUP; i++) begin
+        pick_index[g]     = pick_index[g] | (4'(i) & {4{pick_onehot[g][i]}});
         pick_list_port[g] = pick_list_port[g] | (list_of[g * GROUP + i][6:5] & {2{pick_onehot[g][i]}});
         pick_entry[g]     = pick_entry[g]
                           | (entry[g * GROUP + i][ENTRY_BITS-1:0] & {ENTRY_BITS{pick_onehot[g][i]}});
@@ -509,7 +524,7 @@ module iotlb_miss_queue
 
     assign pick_ready[g]    = pick_static[g] | (pick_waiter[g] & entry_done[pick_entry[g]]);
     assign group_request[g] = replay_request[g * GROUP +: GROUP] & ~pick_onehot[g];
-    assign pick_ok[g]       = pick_valid[g] & pick_seen[g] & credit_free[pick_list_port[g]];
+    assign pick_ok[g]       = pick_seen[g] & credit_free[pick_list_port[g]];
     assign pick_load[g]     = ~pick_ok[g] | (choose & group_grant[g]);
 
     iotlb_round_robin #(
@@ -520,31 +535,15 @@ module iotlb_miss_queue
       .request (group_request[g]),
       .advance (pick_load[g]),
       .grant   (next_grant[g]),
-      .index   (next_index[g]),
-      .any     (next_any[g])
+      .index   (),
+      .any     ()
     );
-
-    always_comb begin
-      next_port[g] = '0;
-      for (int i = 0; i < GROUP; i++) begin
-        next_port[g] = next_port[g] | (list_of[g * GROUP + i][6:5] & {2{next_grant[g][i]}});
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        pick_valid[g]  <= 1'b0;
         pick_onehot[g] <= '0;
       end else if (pick_load[g]) begin
-        pick_valid[g]  <= next_any[g];
         pick_onehot[g] <= next_grant[g];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (pick_load[g]) begin
-        pick_index[g] <= next_index[g];
-        pick_port[g]  <= next_port[g];
       end
     end
   end
@@ -566,7 +565,7 @@ module iotlb_miss_queue
   end
 
   assign choice_index = {group_index, pick_index[group_index]};
-  assign choice_port  = pick_port[group_index];
+  assign choice_port  = pick_list_port[group_index];
 
   // Fields of the chosen descriptor, selected by its one-hot vector
   always_comb begin
@@ -601,15 +600,21 @@ module iotlb_miss_queue
   assign choice_ready_next = |(group_grant & pick_ready);
   assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen;
 
-  // Deferred heads are found by a pointer that steps past every descriptor
-  // it does not retry, which is fair and needs no wide arbiter. The head
-  // under the pointer is registered first; no retry is in flight then, so
-  // its kind cannot change before it is used.
-  assign retry_any = retry_candidate & ~retry_inflight;
+  // A replay reads the low half, and the high half only for a RESPONSE
+  // descriptor, whose ppn it carries. A retry reads the high half alone, so
+  // the two share a clock unless the replay is a RESPONSE, and then take
+  // turns. The retry side looks only at registers, so a choice dropped for
+  // a mark can leave the high half idle for that clock. The kind of a choice
+  // cannot change while it waits, because only a deferred head is retried.
+  logic chosen_response;
+  logic choice_response_next;
+  logic replay_conflict;
 
-  // Replays and retries share the read port and take turns when both wait
-  assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn);
-  assign do_retry    = retry_any & ~do_replay;
+  assign choice_response_next = |(group_grant & pick_response);
+  assign replay_conflict      = chosen_valid & chosen_ready_seen & chosen_response;
+
+  assign do_replay   = chosen_valid & chosen_ready & ~(retry_any & retry_turn & chosen_response);
+  assign do_retry    = retry_any & (retry_turn | ~replay_conflict);
   assign chosen_drop = chosen_valid & ~chosen_ready;
   assign choose      = ~chosen_valid | do_replay | chosen_drop;
 
@@ -618,6 +623,7 @@ module iotlb_miss_queue
       chosen_valid      <= 1'b0;
       chosen_onehot     <= '0;
       chosen_ready_seen <= 1'b0;
+      chosen_response   <= 1'b0;
       ready_seen        <= '0;
       mark_seen         <= 1'b0;
     end else begin
@@ -625,6 +631,7 @@ module iotlb_miss_queue
         chosen_valid      <= choice_any;
         chosen_onehot     <= choice_grant;
         chosen_ready_seen <= choice_ready_next;
+        chosen_response   <= choice_response_next;
       end else begin
         chosen_ready_seen <= stay_ready_next;
       end
@@ -640,56 +647,141 @@ module iotlb_miss_queue
     end
   end
 
-  assign rf_read         = do_replay | do_retry;
-  assign rf_read_address = do_replay ? chosen : retry_index;
+  assign rf_low_read          = do_replay;
+  assign rf_low_read_address  = chosen;
+  assign rf_high_read         = do_retry | (do_replay & chosen_response);
+  assign rf_high_read_address = do_retry ? retry_index : chosen;
 
   assign removed_tail = do_replay & chosen_tail;
 
+  // ==========================================================================
+  // Retry select
+  // ==========================================================================
+
+  // The next deferred head is searched by round robin among the heads whose
+  // retry is not in flight, from above the registered candidate. A search
+  // that finds nothing above opens the mask, and the next one starts from
+  // descriptor 0. A retry is in flight from its read until its M3 write,
+  // which is when its kind can change, and retry_busy covers that time, so
+  // a head is never retried twice at once. The candidate is left out of the
+  // search that replaces it because it is never above itself, and the mask
+  // is open only while there is no candidate.
+  //
+  // The search works from deferred heads registered one clock earlier
+  // (deferred_seen). A head settled by its M3 write is cleared in that copy
+  // for the clock in which retry_busy has already fallen and the copy still
+  // shows the old kind.
+  localparam int RETRY_SPACING = 4;
+
+  logic [D-1:0] retry_busy;
+  logic [D-1:0] retry_onehot;
+  logic [D-1:0] deferred_seen;
+  logic [D-1:0] retry_request;
+  logic [D-1:0] retry_mask;
+  logic [D-1:0] retry_covered;
+  logic [6:0]   retry_found_index;
+  logic         retry_found;
+  logic         retry_advance;
+  logic         retry_failing;
+  logic [1:0]   retry_gap;
+  logic         retry_spaced;
+  logic         park_waited;
+
+  iotlb_decoder #(
+    .WIDTH (D)
+  ) retry_decoder (
+    .enable (do_retry),
+    .index  (retry_index),
+    .onehot (retry_onehot)
+  );
+
+  assign retry_request = deferred_seen & ~retry_busy;
+
+  iotlb_priority #(
+    .WIDTH (D)
+  ) retry_priority (
+    .request (retry_request & retry_mask),
+    .grant   (),
+    .covered (retry_covered),
+    .index   (retry_found_index),
+    .any     (retry_found)
+  );
+
+  // Retry pacing
+  // A park kept out of the intake by a retry read holds retries off for one
+  // clock, so parks and retries share the intake evenly. While retries keep
+  // failing they are spaced RETRY_SPACING clocks apart, which leaves M1 clocks
+  // for the governor's AXI accesses to the configuration SRAM.
+  assign retry_spaced  = ~retry_failing | (retry_gap == 2'd0);
+  assign retry_any     = retry_candidate & ~park_waited & retry_spaced;
+  assign retry_advance = ~retry_candidate | do_retry;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      retry_inflight  <= 1'b0;
-      retry_pointer   <= '0;
-      retry_index     <= '0;
-      retry_candidate <= 1'b0;
-      retry_turn      <= 1'b0;
-      retry_load      <= 1'b0;
+      retry_index      <= '0;
+      retry_candidate  <= 1'b0;
+      retry_mask       <= '1;
+      retry_busy       <= '0;
+      deferred_seen    <= '0;
+      retry_turn       <= 1'b0;
+      retry_load       <= 1'b0;
       retry_descriptor <= '0;
+      retry_failing    <= 1'b0;
+      retry_gap        <= '0;
+      park_waited      <= 1'b0;
     end else begin
-      if (do_retry) begin
-        retry_inflight <= 1'b1;
-      end else if (m3_valid && m3_retry) begin
-        retry_inflight <= 1'b0;
+      if (retry_advance) begin
+        retry_candidate <= retry_found;
+        retry_mask      <= retry_found ? retry_covered << 1 : '1;
+        if (retry_found) begin
+          retry_index <= retry_found_index;
+        end
       end
-      if (!retry_any || do_retry) begin
-        retry_candidate <= head_deferred[retry_pointer] & ~retry_inflight & ~do_retry;
-        retry_index     <= retry_pointer;
-        retry_pointer   <= retry_pointer + 7'd1;
-      end
-      if (chosen_valid && chosen_ready && retry_any) begin
+      retry_busy    <= (retry_busy & ~settle_onehot) | retry_onehot;
+      deferred_seen <= head_deferred & ~settle_onehot;
+      if (retry_any && replay_conflict) begin
         retry_turn <= ~retry_turn;
       end
       retry_load       <= do_retry;
       retry_descriptor <= retry_index;
+      if (m3_valid && m3_retry) begin
+        retry_failing <= m3_deferred;
+      end
+      if (do_retry) begin
+        retry_gap <= 2'(RETRY_SPACING - 1);
+      end else if (retry_gap != 2'd0) begin
+        retry_gap <= retry_gap - 2'd1;
+      end
+      park_waited <= retry_load & park_any;
     end
   end
 
   // Credits are asked for while a port has a ready head, and those not
   // held by a choice are given back when it has none
-  logic [PORTS-1:0] give_back;
+  logic [PORTS-1:0]      give_back;
+  logic [PORTS-1:0][1:0] credits_next;
+  logic [PORTS-1:0]      credit_free_next;
+  logic                  chosen_valid_next;
+  logic [1:0]            chosen_port_next;
+
+  assign chosen_valid_next = choose ? choice_any : chosen_valid;
+  assign chosen_port_next  = choose ? choice_port : chosen_port;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_give_back
-    assign give_back[p] = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
+    assign give_back[p]        = ~port_ready[p] & (credits[p] != 2'd0) & ~credit_held[p];
+    assign credits_next[p]     = credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
+    assign credit_free_next[p] = credits_next[p] > 2'(chosen_valid_next & (chosen_port_next == 2'(p)));
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits       <= '0;
+      credit_free   <= '0;
       credit_want   <= '0;
       credit_return <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        credits[p] <= credits[p] + 2'(credit_grant[p]) - 2'(credit_use[p]) - 2'(give_back[p]);
-      end
+      credits       <= credits_next;
+      credit_free   <= credit_free_next;
       credit_return <= give_back;
       credit_want   <= port_ready;
     end
@@ -954,8 +1046,15 @@ module iotlb_miss_queue
       for (int p = 0; p < PORTS; p++) begin
         assert (!(credits[p] == 2'(REPLAY_CREDITS) && credit_grant[p] && !credit_use[p]));
         assert (!(credit_use[p] && credits[p] == 2'd0));
+        assert (credit_free[p] == (credits[p] > 2'(credit_held[p])));
       end
-      assert (!(do_retry && retry_inflight));
+      for (int g = 0; g < GROUPS; g++) begin
+        assert ((pick_onehot[g] & ~in_use[g * GROUP +: GROUP]) == '0);
+      end
+      assert (!(do_retry && retry_busy[retry_index]));
+      assert (!(do_retry && !head_deferred[retry_index]));
+      assert (!(do_retry && do_replay && chosen_response));
+      assert (!(chosen_valid && chosen_response != (chosen_kind == KIND_RESPONSE)));
     end
   end
 

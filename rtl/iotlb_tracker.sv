@@ -23,6 +23,9 @@ module iotlb_tracker
   input  logic [35:0]                  m2_vpn,
   input  logic [1:0]                   m2_port,
   input  function_config_t             m2_config,
+  input  logic                         m2_bucket_full,
+  input  logic [4:0]                   m2_token_floor,
+  output logic                         token_refused,
   output logic [1:0]                   m2_kind,
   output logic [5:0]                   m2_entry,
 
@@ -42,6 +45,8 @@ module iotlb_tracker
   input  logic                         ats_cpl_valid,
   output logic                         ats_cpl_ready,
   input  logic [95:0]                  ats_cpl_data,
+
+  output logic                         row_queued,
 
   output logic [5:0]                   token_function,
   output logic [4:0]                   token_burst,
@@ -81,6 +86,7 @@ module iotlb_tracker
 
   logic [ENTRIES-1:0][1:0]   state;
   logic [ENTRIES-1:0]        stale;
+  logic [ENTRIES-1:0]        queued;
   logic [ENTRIES-1:0]        fill_pending;
   logic [ENTRIES-1:0]        error;
   logic [ENTRIES-1:0]        disabled;
@@ -93,6 +99,10 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        perm_read;
   logic [ENTRIES-1:0]        perm_write;
 
+  // Mergeable as a flag of its own, so that the merge decision in M2 starts
+  // from flops and not from the decode of state, stale, error and disabled
+  logic [ENTRIES-1:0]        joinable;
+
   logic [ENTRIES-1:0]        is_free;
   logic [ENTRIES-1:0]        retained;
   logic [ENTRIES-1:0]        in_use;
@@ -101,6 +111,7 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        waiting;
   logic [ENTRIES-1:0]        issued;
   logic [ENTRIES-1:0]        wait_issue;
+  logic [ENTRIES-1:0]        unqueued;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_class
     assign is_free[i]     = state[i] == ENTRY_FREE;
@@ -111,6 +122,7 @@ module iotlb_tracker
     assign waiting[i]     = (state[i] == ENTRY_WAIT_ISSUE) | (state[i] == ENTRY_WAIT_CPL);
     assign issued[i]      = state[i] == ENTRY_WAIT_CPL;
     assign wait_issue[i]  = state[i] == ENTRY_WAIT_ISSUE;
+    assign unqueued[i]    = wait_issue[i] & ~queued[i];
     assign entry_done[i]  = state[i] == ENTRY_DONE;
   end
 
@@ -123,13 +135,14 @@ module iotlb_tracker
   logic [ENTRIES-1:0]    match_vector;
   logic                  same_key;
   logic                  same_function;
-  logic                  same_port;
   logic [5:0]            waiting_count;
-  logic [5:0]            port_count;
+  logic [5:0]            unqueued_count;
   logic [INDEX_BITS-1:0] candidate;
   logic                  candidate_valid;
   logic                  previous_alloc;
   logic [INDEX_BITS-1:0] previous_entry;
+  logic [ENTRIES-1:0]    previous_mask;
+  logic [1:0]            previous_port;
 
   logic                  do_alloc;
 
@@ -175,15 +188,17 @@ module iotlb_tracker
   assign next_candidate       = free_any ? free_index : retained_index;
   assign next_candidate_valid = free_any | retained_any;
 
-  // Counts for the allocation rule
+  // Counts for the function rules
+  logic [ENTRIES-1:0] function_match;
   logic [ENTRIES-1:0] waiting_match;
-  logic [ENTRIES-1:0] port_match;
+  logic [ENTRIES-1:0] unqueued_match;
   logic [5:0]         waiting_sum;
-  logic [5:0]         port_sum;
+  logic [5:0]         unqueued_sum;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_count_match
-    assign waiting_match[i] = waiting[i] & (key_function[i] == m1_function);
-    assign port_match[i]    = in_use[i] & (owner[i] == m1_port);
+    assign function_match[i] = key_function[i] == m1_function;
+    assign waiting_match[i]  = waiting[i] & function_match[i];
+    assign unqueued_match[i] = unqueued[i] & function_match[i];
   end
 
   iotlb_popcount #(
@@ -197,30 +212,114 @@ module iotlb_tracker
   iotlb_popcount #(
     .WIDTH      (ENTRIES),
     .COUNT_BITS (6)
-  ) port_popcount (
-    .bits  (port_match),
-    .count (port_sum)
+  ) unqueued_popcount (
+    .bits  (unqueued_match),
+    .count (unqueued_sum)
   );
+
+  // --------------------------------------------------------------------------
+  // Port rule: quota and reserve
+  // --------------------------------------------------------------------------
+
+  // Every port keeps a reserve of RESERVE entries. The sum over the ports of
+  // max(in use, RESERVE) is held at or below ENTRIES, so a port below its
+  // reserve always finds a free or retained entry. The counts miss the
+  // allocations of the two clocks before the M2 decision. M1 adds the older
+  // one and registers the verdict with and without the newer one, and M2
+  // picks by previous_alloc, so m2_port stays off the allocation path.
+  localparam int RESERVE = ENTRIES / 8;
+  localparam int QUOTA   = ENTRIES / 2;
+
+  logic [PORTS-1:0][ENTRIES-1:0] owner_match;
+  logic [PORTS-1:0][5:0]         used_sum;
+  logic [PORTS-1:0][5:0]         used_count;
+  logic [PORTS-1:0][6:0]         reserved_count;
+  logic [7:0]                    reserved_sum;
+  logic [PORTS-1:0][2:0]         below_reserve;
+  logic [PORTS-1:0][2:0]         below_quota;
+  logic [2:0]                    room;
+  logic [1:0]                    alloc_port;
+  logic                          earlier_same;
+  logic                          previous_same;
+  logic [1:0]                    port_recent;
+  logic [1:0]                    all_recent;
+  logic [1:0]                    port_verdict;
+  logic [1:0]                    port_room_if;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_count
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_owner
+      assign owner_match[p][i] = in_use[i] & (owner[i] == 2'(p));
+    end
+
+    iotlb_popcount #(
+      .WIDTH      (ENTRIES),
+      .COUNT_BITS (6)
+    ) used_popcount (
+      .bits  (owner_match[p]),
+      .count (used_sum[p])
+    );
+
+    assign reserved_count[p] = (used_count[p] < 6'(RESERVE)) ? 7'(RESERVE) : 7'(used_count[p]);
+
+    for (genvar k = 0; k < 3; k++) begin : g_recent
+      assign below_reserve[p][k] = 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
+      assign below_quota[p][k]   = 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
+    end
+  end
+
+  assign reserved_sum = 8'(reserved_count[0]) + 8'(reserved_count[1])
+                      + 8'(reserved_count[2]) + 8'(reserved_count[3]);
+
+  for (genvar k = 0; k < 3; k++) begin : g_room
+    assign room[k] = reserved_sum + 8'(k) < 8'(ENTRIES);
+  end
+
+  // Verdicts for the port in M1
+  assign earlier_same  = previous_alloc & (previous_port == m1_port);
+  assign previous_same = alloc_port == m1_port;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      port_recent     = 2'(earlier_same) + 2'(x != 0 && previous_same);
+      all_recent      = 2'(previous_alloc) + 2'(x);
+      port_verdict[x] = below_reserve[m1_port][port_recent]
+                      | (below_quota[m1_port][port_recent] & room[all_recent]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_count   <= '0;
+      port_room_if <= '0;
+    end else begin
+      used_count   <= used_sum;
+      port_room_if <= port_verdict;
+    end
+  end
+
+  // Local copy of the M2 port for the owner fields, to keep their load off
+  // the shared m2_port
+  always_ff @(posedge clk) begin
+    alloc_port <= m1_port;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       match_vector    <= '0;
       same_key        <= 1'b0;
       same_function   <= 1'b0;
-      same_port       <= 1'b0;
       waiting_count   <= '0;
-      port_count      <= '0;
+      unqueued_count  <= '0;
       candidate       <= '0;
       candidate_valid <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        match_vector[i] <= m1_valid & mergeable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
+        match_vector[i] <= m1_valid & joinable[i] & (key_function[i] == m1_function) & (key_vpn[i] == m1_vpn);
       end
       same_key        <= m1_valid & m2_valid & (m1_function == m2_function) & (m1_vpn == m2_vpn);
       same_function   <= m1_valid & m2_valid & (m1_function == m2_function);
-      same_port       <= m1_valid & m2_valid & (m1_port == m2_port);
       waiting_count   <= waiting_sum;
-      port_count      <= port_sum;
+      unqueued_count  <= unqueued_sum;
       if (next_candidate_valid) begin
         candidate <= next_candidate;
       end
@@ -237,17 +336,18 @@ module iotlb_tracker
   logic                  merge_hit;
   logic [INDEX_BITS-1:0] merge_index;
   logic [6:0]            waiting_effective;
-  logic [6:0]            port_effective;
+  logic [6:0]            unqueued_effective;
+  logic                  token_room;
+  logic                  port_room;
   logic                  alloc_ok;
   logic                  do_merge;
-
-  assign merge_vector = match_vector & mergeable & ~(ENTRIES'(previous_alloc) << previous_entry);
-  assign merge_bypass = same_key & previous_alloc;
-  assign merge_hit    = merge_bypass | (|merge_vector);
-
   logic [INDEX_BITS-1:0] merge_first;
   logic [ENTRIES-1:0]    merge_grant;
-  logic [ENTRIES-1:0]    previous_onehot;
+  logic                  merge_gate;
+
+  assign merge_vector = match_vector & joinable & ~previous_mask;
+  assign merge_bypass = same_key & previous_alloc;
+  assign merge_hit    = merge_bypass | (|merge_vector);
 
   iotlb_priority #(
     .WIDTH (ENTRIES)
@@ -259,22 +359,29 @@ module iotlb_tracker
     .any     ()
   );
 
-  iotlb_decoder #(
-    .WIDTH (ENTRIES)
-  ) previous_decoder (
-    .enable (1'b1),
-    .index  (previous_entry),
-    .onehot (previous_onehot)
-  );
-
   assign merge_index = merge_bypass ? previous_entry : merge_first;
 
-  assign waiting_effective = 7'(waiting_count) + 7'(same_function & previous_alloc);
-  assign port_effective    = 7'(port_count) + 7'(same_port & previous_alloc);
+  // Every entry waiting to issue holds a token of its function: the bucket
+  // is either known full or holds at least token_floor tokens
+  assign waiting_effective  = 7'(waiting_count) + 7'(same_function & previous_alloc);
+  assign unqueued_effective = 7'(unqueued_count) + 7'(same_function & previous_alloc);
+  assign token_room = m2_bucket_full ? (unqueued_effective < 7'(m2_config.burst))
+                                     : (unqueued_effective < 7'(m2_token_floor));
+
+  // A refusal below the floor that a bucket read can show asks the governor
+  // to read the bucket again
+  assign token_refused = m2_valid & m2_config.enable & ~m2_blocked & ~merge_hit
+                       & ~token_room & ~m2_bucket_full & (m2_token_floor < 5'd3);
+
+  assign port_room = port_room_if[previous_alloc];
+
   assign alloc_ok = candidate_valid
                   & reclaimable[candidate]
                   & (waiting_effective < 7'(m2_config.cap))
-                  & (port_effective < 7'(ENTRIES / 2));
+                  & token_room
+                  & port_room;
+
+  assign merge_gate = m2_valid & m2_config.enable & ~m2_blocked;
 
   always_comb begin
     do_merge = 1'b0;
@@ -305,9 +412,11 @@ module iotlb_tracker
     if (reset) begin
       previous_alloc <= 1'b0;
       previous_entry <= '0;
+      previous_port  <= '0;
     end else begin
       previous_alloc <= do_alloc;
       previous_entry <= candidate;
+      previous_port  <= alloc_port;
     end
   end
 
@@ -354,7 +463,8 @@ module iotlb_tracker
   logic [INDEX_BITS-1:0] commit_entry;
   logic [5:0]            commit_function;
   logic                  commit_enable;
-  logic                  commit_pass;
+  logic                  commit_token;
+  logic                  commit_under_cap;
   logic                  last_issue;
   logic [5:0]            last_function;
   logic                  earlier_issue;
@@ -363,33 +473,65 @@ module iotlb_tracker
   logic                  do_disable;
   logic [5:0]            issued_count;
   logic [1:0]            ats_count;
+  logic                  commit_in_queue;
 
   // Entries in the check pipeline are masked by one-hot copies of the grant
   logic [ENTRIES-1:0] check_held;
   logic [ENTRIES-1:0] verify_held;
   logic [ENTRIES-1:0] commit_held;
 
-  assign issue_request = wait_issue & ~check_held & ~verify_held & ~commit_held;
+  assign issue_request = unqueued & ~check_held & ~verify_held & ~commit_held;
 
-  iotlb_round_robin #(
+  // Rotating priority, entries above the last grant first. The arbiter is
+  // written out here, not taken from iotlb_round_robin, so that the fields of
+  // the upper and lower choices are selected before upper_any picks one.
+  logic [ENTRIES-1:0]    issue_mask;
+  logic [ENTRIES-1:0]    upper_grant;
+  logic [ENTRIES-1:0]    lower_grant;
+  logic [ENTRIES-1:0]    upper_covered;
+  logic [ENTRIES-1:0]    lower_covered;
+  logic [INDEX_BITS-1:0] upper_index;
+  logic [INDEX_BITS-1:0] lower_index;
+  logic                  upper_any;
+
+  iotlb_priority #(
     .WIDTH (ENTRIES)
-  ) issue_arbiter (
-    .clk     (clk),
-    .reset   (reset),
+  ) issue_upper_priority (
+    .request (issue_request & issue_mask),
+    .grant   (upper_grant),
+    .covered (upper_covered),
+    .index   (upper_index),
+    .any     (upper_any)
+  );
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) issue_lower_priority (
     .request (issue_request),
-    .advance (1'b1),
-    .grant   (issue_grant),
-    .index   (issue_index),
+    .grant   (lower_grant),
+    .covered (lower_covered),
+    .index   (lower_index),
     .any     (issue_any)
   );
 
-  // The issued entries of the function are matched in the check clock and
-  // counted in the verify clock
+  assign issue_grant = upper_any ? upper_grant : lower_grant;
+  assign issue_index = upper_any ? upper_index : lower_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_mask <= '1;
+    end else if (issue_any) begin
+      issue_mask <= (upper_any ? upper_covered : lower_covered) << 1;
+    end
+  end
+
+  // The cap counts requests sent and requests in the request queue. They
+  // are matched in the check clock and counted in the verify clock.
   logic [ENTRIES-1:0] issued_match;
   logic [ENTRIES-1:0] verify_match;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_issued_match
-    assign issued_match[i] = issued[i] & (key_function[i] == check_function);
+    assign issued_match[i] = (issued[i] | queued[i]) & (key_function[i] == check_function);
   end
 
   iotlb_popcount #(
@@ -422,18 +564,29 @@ module iotlb_tracker
     end
   end
 
-  // The chosen entry's fields are selected by the one-hot grant
+  // Fields of both choices, by one-hot grant
+  logic [5:0]    upper_function;
+  logic [5:0]    lower_function;
   logic [5:0]    issue_function;
+  entry_config_t upper_copy;
+  entry_config_t lower_copy;
   entry_config_t issue_copy;
 
   always_comb begin
-    issue_function = '0;
-    issue_copy     = '0;
+    upper_function = '0;
+    lower_function = '0;
+    upper_copy     = '0;
+    lower_copy     = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      issue_function = issue_function | (key_function[i] & {6{issue_grant[i]}});
-      issue_copy     = issue_copy | (copy[i] & {$bits(entry_config_t){issue_grant[i]}});
+      upper_function = upper_function | (key_function[i] & {6{upper_grant[i]}});
+      lower_function = lower_function | (key_function[i] & {6{lower_grant[i]}});
+      upper_copy     = upper_copy | (copy[i] & {$bits(entry_config_t){upper_grant[i]}});
+      lower_copy     = lower_copy | (copy[i] & {$bits(entry_config_t){lower_grant[i]}});
     end
   end
+
+  assign issue_function = upper_any ? upper_function : lower_function;
+  assign issue_copy     = upper_any ? upper_copy : lower_copy;
 
   always_ff @(posedge clk) begin
     check_entry     <= issue_index;
@@ -446,20 +599,24 @@ module iotlb_tracker
     commit_entry    <= verify_entry;
     commit_function <= verify_function;
     commit_enable   <= verify_copy.enable;
-    commit_pass     <= token_ok & (issued_count < verify_copy.cap);
+    commit_token     <= token_ok;
+    commit_under_cap <= issued_count < verify_copy.cap;
   end
 
   // The count and the bucket are read two clocks before the commit, so a
   // check that follows an issue of its own function within two clocks saw
-  // them from before that issue and is repeated instead.
+  // them from before that issue and is repeated instead. The request queue
+  // never holds two requests of one function, so at most one request whose
+  // token was taken before a window of the rate bound is sent inside it.
   always_comb begin
     logic still_waiting;
     logic repeat_check;
-    still_waiting = commit_valid & |(commit_held & wait_issue);
+    still_waiting = commit_valid & |(commit_held & unqueued);
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
-    do_issue      = still_waiting & commit_enable & commit_pass & ~repeat_check & (ats_count != 2'd2);
+    do_issue      = still_waiting & commit_enable & commit_token & commit_under_cap & ~repeat_check
+                  & ~commit_in_queue & (ats_count != 2'd2);
   end
 
   always_ff @(posedge clk) begin
@@ -479,28 +636,64 @@ module iotlb_tracker
   assign consume_valid    = do_issue;
   assign consume_function = commit_function;
 
-  // Two-entry request queue, so the commit never waits on ats_req_ready
-  ats_request_t [1:0] ats_queue;
-  logic               ats_write;
-  logic               ats_read;
-  logic               ats_pop;
-  ats_request_t       ats_new;
+  // Two-entry request queue, so the commit never waits on ats_req_ready.
+  // An entry stays in WAIT_ISSUE, marked queued, until its request is
+  // transferred, and enters WAIT_CPL in that clock.
+  ats_request_t [1:0]    ats_queue;
+  logic [1:0]            slot_valid;
+  logic                  ats_write;
+  logic                  ats_read;
+  logic                  ats_pop;
+  ats_request_t          ats_new;
+  ats_request_t          ats_head;
+  logic [INDEX_BITS-1:0] ats_head_entry;
+  logic [ENTRIES-1:0]    sent_onehot;
+  logic                  sent_previous;
+  logic [INDEX_BITS-1:0] sent_previous_entry;
+  logic [ENTRIES-1:0]    sent_previous_onehot;
 
   assign ats_new.reserved    = '0;
   assign ats_new.id          = 6'(commit_entry);
   assign ats_new.function_id = commit_function;
   assign ats_new.vpn         = key_vpn[commit_entry];
 
-  assign ats_req_valid = ats_count != 2'd0;
-  assign ats_req_data  = ats_queue[ats_read];
-  assign ats_pop       = ats_req_valid & ats_req_ready;
+  assign ats_req_valid  = ats_count != 2'd0;
+  assign ats_head       = ats_queue[ats_read];
+  assign ats_head_entry = ats_head.id[INDEX_BITS-1:0];
+  assign ats_req_data   = ats_head;
+  assign ats_pop        = ats_req_valid & ats_req_ready;
+
+  for (genvar q = 0; q < 2; q++) begin : g_slot
+    assign slot_valid[q] = (ats_count == 2'd2) | ((ats_count == 2'd1) & (ats_read == 1'(q)));
+  end
+
+  assign commit_in_queue = (slot_valid[0] & (ats_queue[0].function_id == commit_function))
+                         | (slot_valid[1] & (ats_queue[1].function_id == commit_function));
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) sent_decoder (
+    .enable (ats_pop),
+    .index  (ats_head_entry),
+    .onehot (sent_onehot)
+  );
+
+  iotlb_decoder #(
+    .WIDTH (ENTRIES)
+  ) sent_previous_decoder (
+    .enable (sent_previous),
+    .index  (sent_previous_entry),
+    .onehot (sent_previous_onehot)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ats_count <= '0;
-      ats_write <= 1'b0;
-      ats_read  <= 1'b0;
-      ats_sent  <= 1'b0;
+      ats_count     <= '0;
+      ats_write     <= 1'b0;
+      ats_read      <= 1'b0;
+      ats_sent      <= 1'b0;
+      sent_previous <= 1'b0;
+      row_queued    <= 1'b0;
     end else begin
       ats_count <= ats_count + 2'(do_issue) - 2'(ats_pop);
       if (do_issue) begin
@@ -509,7 +702,10 @@ module iotlb_tracker
       if (ats_pop) begin
         ats_read <= ~ats_read;
       end
-      ats_sent <= ats_pop;
+      ats_sent      <= ats_pop;
+      sent_previous <= ats_pop;
+      row_queued    <= (slot_valid[0] & (ats_queue[0].function_id == update_function))
+                     | (slot_valid[1] & (ats_queue[1].function_id == update_function));
     end
   end
 
@@ -517,6 +713,7 @@ module iotlb_tracker
     if (do_issue) begin
       ats_queue[ats_write] <= ats_new;
     end
+    sent_previous_entry <= ats_head_entry;
   end
 
   // ==========================================================================
@@ -622,8 +819,17 @@ module iotlb_tracker
     .onehot (alloc_onehot)
   );
 
-  // The merge target is taken one-hot from the compare, not decoded
-  assign merge_onehot = (merge_bypass ? previous_onehot : merge_grant) & {ENTRIES{do_merge}};
+  // The merge target is taken one-hot from the compare. A grant or a bypass
+  // implies merge_hit, so the target is gated without it.
+  assign merge_onehot = (merge_bypass ? previous_mask : merge_grant) & {ENTRIES{merge_gate}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      previous_mask <= '0;
+    end else begin
+      previous_mask <= alloc_onehot;
+    end
+  end
 
   iotlb_decoder #(
     .WIDTH (64)
@@ -652,12 +858,13 @@ module iotlb_tracker
   );
 
   // Allocation and row updates never share a clock, so one bus feeds the
-  // copies of every entry
+  // copies of every entry. It is steered by update_valid rather than by the
+  // late do_alloc, which then reaches the copies only through their gates.
   entry_config_t copy_source;
 
   always_comb begin
     copy_source = update_config;
-    if (do_alloc) begin
+    if (!update_valid) begin
       copy_source.cap      = m2_config.cap;
       copy_source.burst    = m2_config.burst;
       copy_source.interval = m2_config.interval;
@@ -672,34 +879,45 @@ module iotlb_tracker
     logic       release_here;
     logic       cpl_here;
     logic       issue_here;
+    logic       sent_here;
     logic       disable_here;
     logic       fill_here;
     logic       update_here;
     logic [7:0] waiters_next;
     logic       waiters_left;
 
+    // The stale mark is applied two clocks after the invalidation is
+    // accepted, and an entry enters WAIT_CPL only at its transfer. So the
+    // entries in WAIT_CPL at the mark are exactly those sent up to the clock
+    // after acceptance, and the one sent in that last clock was not
+    // outstanding at acceptance and is left unmarked. A completion taken in
+    // the clock of its request's transfer cannot answer it and is dropped.
     assign alloc_here   = alloc_onehot[i];
     assign merge_here   = merge_onehot[i];
     assign release_here = release_onehot[i];
-    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL);
+    assign cpl_here     = completion_onehot[i] & (state[i] == ENTRY_WAIT_CPL) & ~sent_previous_onehot[i];
     assign issue_here   = do_issue & commit_onehot[i];
+    assign sent_here    = sent_onehot[i];
     assign disable_here = do_disable & commit_onehot[i];
     assign fill_here    = fill_onehot[i];
     assign update_here  = update_valid & (key_function[i] == update_function) & ~is_free[i];
     assign mark_hit[i]  = mark_valid
                         & ~is_free[i]
+                        & ~sent_previous_onehot[i]
                         & (key_function[i] == mark.function_id)
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
 
-    // Whether waiters remain, from the count and the two late strobes
-    assign waiters_left = ~(((waiters[i] == 8'd0) & (merge_here == release_here))
-                          | ((waiters[i] == 8'd1) & release_here & ~merge_here));
+    // Whether waiters remain, with the late merge strobe last
+    assign waiters_left = merge_here ? (~release_here | (waiters[i] != 8'd0))
+                                     : (waiters[i] != (release_here ? 8'd1 : 8'd0));
 
     always_ff @(posedge clk) begin
       if (reset) begin
         state[i]        <= ENTRY_FREE;
+        joinable[i]     <= 1'b0;
         stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
@@ -707,45 +925,56 @@ module iotlb_tracker
         owner[i]        <= '0;
       end else if (alloc_here) begin
         state[i]        <= ENTRY_WAIT_ISSUE;
+        joinable[i]     <= 1'b1;
         stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
         waiters[i]      <= 8'd1;
-        owner[i]        <= m2_port;
+        owner[i]        <= alloc_port;
       end else begin
         waiters[i] <= waiters_next;
         case (state[i])
           ENTRY_WAIT_ISSUE: begin
-            if (issue_here) begin
-              state[i] <= ENTRY_WAIT_CPL;
+            if (sent_here) begin
+              state[i]  <= ENTRY_WAIT_CPL;
+              queued[i] <= 1'b0;
+            end else if (issue_here) begin
+              queued[i] <= 1'b1;
             end else if (disable_here) begin
               state[i]    <= ENTRY_DONE;
+              joinable[i] <= 1'b0;
               disabled[i] <= 1'b1;
             end
           end
           ENTRY_WAIT_CPL: begin
             // A completion that meets a stale mark is the old one
             if (cpl_here && (stale[i] || mark_hit[i])) begin
-              state[i] <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
-              stale[i] <= 1'b0;
+              state[i]    <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              joinable[i] <= waiters_left;
+              stale[i]    <= 1'b0;
             end else if (cpl_here) begin
               state[i]        <= ENTRY_DONE;
+              joinable[i]     <= ~completion.error;
               error[i]        <= completion.error;
               fill_pending[i] <= ~completion.error;
             end else if (mark_hit[i]) begin
-              stale[i] <= 1'b1;
+              joinable[i] <= 1'b0;
+              stale[i]    <= 1'b1;
             end
           end
           ENTRY_DONE: begin
             if (mark_hit[i]) begin
               state[i]        <= waiters_left ? ENTRY_WAIT_ISSUE : ENTRY_FREE;
+              joinable[i]     <= waiters_left;
               fill_pending[i] <= 1'b0;
               error[i]        <= 1'b0;
               disabled[i]     <= 1'b0;
             end else begin
               if (!waiters_left && (error[i] || disabled[i])) begin
                 state[i]    <= ENTRY_FREE;
+                joinable[i] <= 1'b0;
                 error[i]    <= 1'b0;
                 disabled[i] <= 1'b0;
               end
@@ -877,6 +1106,12 @@ module iotlb_tracker
       assert (!(do_alloc && !reclaimable[candidate]));
       assert (!(do_merge && !merge_bypass && !mergeable[merge_index]));
       assert (!(update_valid && do_alloc));
+      assert (!(ats_pop && !(queued[ats_head_entry] && wait_issue[ats_head_entry])));
+      assert (!(do_issue && |(commit_onehot & sent_onehot)));
+      assert (!(slot_valid == 2'b11 && ats_queue[0].function_id == ats_queue[1].function_id));
+      assert (!(|(queued & ~wait_issue)));
+      assert (!(m2_valid && alloc_port != m2_port));
+      assert (joinable == mergeable);
     end
   end
 
