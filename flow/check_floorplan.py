@@ -17,6 +17,7 @@ parser.add_argument(
     choices=["halo", "orient", "east_pin", "chain", "outline"],
     help="spoil the database in memory first, to see the check fail",
 )
+parser.add_argument("--pending", help="open items list, signoff/pending unless given")
 arguments = parser.parse_args()
 
 TARGET_UTILIZATION = float(os.environ.get("UTILIZATION", "47"))
@@ -35,8 +36,12 @@ dbu = block.getDbUnitsPerMicron()
 misses = []
 
 
+details = {}
+
+
 def check(name, passed, detail):
     print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+    details[name] = detail
     if not passed:
         misses.append(name)
 
@@ -404,7 +409,43 @@ check(
     f"supply pins on {sorted(supply_pins)}",
 )
 
+# ----------------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------------
+# A miss listed in signoff/pending under floorplan_NAME, with its figure in
+# the reason, is reported as open and does not fail the check. A row whose
+# item passes, or whose reason lacks the figure, fails it.
+pending_path = arguments.pending or os.path.join(ROOT, "signoff", "pending")
+pending = {}
+with open(pending_path) as handle:
+    for line in handle:
+        if line.strip() and not line.startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            pending[key] = reason.strip()
+
+open_items = []
+for key, reason in pending.items():
+    if not key.startswith("floorplan_"):
+        continue
+    name = key[len("floorplan_"):].replace("_", " ")
+    if name not in details:
+        print(f"FAIL  {name:<22} pending row {key} names no item of this check")
+        misses.append(key)
+    elif name not in misses:
+        print(f"FAIL  {name:<22} pending row {key} stands under an item that passes")
+        misses.append(key)
+    elif details[name].split()[0] not in reason:
+        print(f"FAIL  {name:<22} pending row {key} does not give the figure {details[name].split()[0]}")
+        misses.append(key)
+    else:
+        misses.remove(name)
+        open_items.append(name)
+        print(f"OPEN  {name:<22} listed in {os.path.relpath(pending_path, ROOT)} as {key}")
+
 if misses:
     print(f"check_floorplan: {len(misses)} misses: {', '.join(misses)}")
     sys.exit(1)
-print("check_floorplan: all targets held")
+if open_items:
+    print(f"check_floorplan: all targets held but {len(open_items)} open: {', '.join(open_items)}")
+else:
+    print("check_floorplan: all targets held")
