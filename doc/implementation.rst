@@ -494,6 +494,13 @@ routing layers        the flow routes signals and clocks up to the limit's top l
                       (M7), the supply reaches M8 and M9, supply pins on M9
 ====================  =====================================================================
 
+A miss listed in ``signoff/pending`` under ``floorplan_`` and the check's
+name, with the measured figure in its reason, is printed as ``OPEN`` and
+does not fail the check. A row whose check passes, that names no check or
+that lacks the figure fails it. On the database of place-09 the starting
+utilization read 48.7% and its row was taken as open. The same row with the
+figure given as 48.1% (``--pending``, a copy of the file) failed the check.
+
 ``--perturb`` spoils the database in memory before the check, to show that
 each check can fail. Each of its five cases was seen to fail on the database
 of run 2 (section 9.1).

@@ -454,43 +454,50 @@ replay never started in the mutation bench and synthesis removed it.
 6 Results
 =========
 
-The runs below are those of the sign-off bench check ``bench_e16`` on the RTL
-of ``rtl/`` with ``TRACKER_ENTRIES`` at 16, made with the command below. The
-tool builds the bench with Verilator 5.046 and runs it once for each entry of
-``design.json`` with ``+period_ns=0.889``, four runs at a time. The wall times
-add up to 15.9 s.
+The runs below are those of the bench check of run mutcov2 on the RTL of
+a06d5d6 (tree 0042c70) with ``TRACKER_ENTRIES`` at 16, made with the command
+below. The tool builds the bench with Verilator 5.046 and runs it once for
+each entry of ``design.json`` with ``+period_ns=0.889``. The runs took 40 s
+in all.
 
 .. code-block:: sh
 
-   signoff run signoff/johnstone_iotlb.toml -j 4 --only lock,design,bench \
-       --out build/signoff/bench_e16
+   signoff run signoff/johnstone_iotlb.toml -j 8 \
+       --only design,bench,coverage,mutants --out build/signoff/mutcov2
 
 Every run read ``ID`` as 0x4A4F0010 and took 16 tracker entries from it.
 
-===================  =======  ========  ======  ==========================================
-Run                  Clocks   Wall (s)  Result  Figures and notes
-===================  =======  ========  ======  ==========================================
-``directed``         65965    2.9       pass    34 cases
-``random +seed=1``   17802    0.9       pass    3892 answered, 1459 ATS requests, 25
-                                                answers from a translation under
-                                                invalidation
-``random +seed=2``   19508    1.0       pass    6043 answered, 1280 ATS requests, 64
-                                                answers from a translation under
-                                                invalidation
-``order``            46126    2.1       pass    R3: warm 19627 clocks after a cold start,
-                                                then 3258 hits per 1000 clocks
-``governor``         50160    2.2       pass    R4: ports 1 to 3 answer 2614 per 1000
-                                                clocks, R5: longest read 26 clocks
-``inval``            16586    0.7       pass    50 answers from a translation under
-                                                invalidation
-``backpressure``     28065    1.3       pass    R8: ports 1 to 3 answer 2627 per 1000
-                                                clocks
-``resets``           48880    2.3       pass
-``workload``         52414    2.5       pass    ``FIGURE hits_per_kcycle 3266``
-``latency``          1171     0.1       pass    7 clocks on every bank,
-                                                ``FIGURE hit_latency_max 7``
-``review``           1397     0.1       pass    2 cases
-===================  =======  ========  ======  ==========================================
+===================  =======  ======  ==========================================
+Run                  Clocks   Result  Figures and notes
+===================  =======  ======  ==========================================
+``directed``         76747    pass    39 cases
+``random +seed=1``   17670    pass    7839 answered, 1761 ATS requests, 66
+                                      answers from a translation under
+                                      invalidation
+``random +seed=2``   17764    pass    12152 answered, 2465 ATS requests, 61
+                                      answers from a translation under
+                                      invalidation
+``order``            37303    pass    R3: warm 7242 clocks after a cold start,
+                                      then 3237 hits per 1000 clocks
+``governor``         45500    pass    R4: ports 1 to 3 answer 2632 per 1000
+                                      clocks, R5: longest read 26 clocks
+``inval``            41924    pass    99 answers from a translation under
+                                      invalidation
+``backpressure``     17101    pass    R8: ports 1 to 3 answer 2109 per 1000
+                                      clocks
+``resets``           30340    pass
+``workload``         24478    pass    ``FIGURE hits_per_kcycle 3271``
+``latency``          1177     pass    7 clocks on every bank,
+                                      ``FIGURE hit_latency_max 7``
+``review``           1967     pass    3 cases
+``faults``           12367    pass    fault 3c answered in 649 clocks, longest
+                                      latency 636; fault 4: 60 hits checked for
+                                      7 clocks on 4 ports
+===================  =======  ======  ==========================================
+
+Every test of the ``faults`` run failed on the RTL before the mends (2bd83e2)
+and passes on a06d5d6. Coverage in the same run reached 98.5% of lines and
+98.3% of branches.
 
 The bench was seen to fail on bad input in two ways. The negative case
 (``+test=directed +list=tests/cases/negative.lst``) expects a wrong address
@@ -697,6 +704,41 @@ Draw           32, before    32, after     16, resized   16, added     571870d  
 all modules    23 of 30      26 of 30      27 of 30      27 of 30      25 of 30      27 of 30      26 of 30
 control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20      16 of 20      14 of 20
 =============  ============  ============  ============  ============  ============  ============  ==========
+
+7.1 Survivors on the mended RTL
+-------------------------------
+
+On the RTL that mends R34 to R37 the check draws new mutants in the changed
+logic. Run mutcov2 (section 6) caught 23 of the 30 drawn over all modules
+and 13 of the 20 drawn in control logic, below the 26 and 14 that it needs,
+so the shortfall stands in ``signoff/pending``. One mutant was caught by a
+case added for it, seen to fail on the mutated netlist:
+
+==========================================  ================================================  ==========================  ================
+Mutant                                      Behaviour at the ports                            Case                        Section
+==========================================  ================================================  ==========================  ================
+the parked posted count of port 3 stream    a lone posted hit of that stream is held and      ``posted_lanes`` (order     3.5, 3.6
+15 written in every clock (number 27)       never answered                                    run)
+==========================================  ================================================  ==========================  ================
+
+The survivors are listed below with what was found of them.
+
+* 22, 24, 98, 102, 105 (the governor's token floor of one function, or a
+  limit bit of the floor after an issue). Their effect is a floor that is
+  too low, which only delays allocation, or too high, which lets a function
+  hold an entry without a token. The ``token_floors`` case reads
+  ``FUNC_STAT`` during its bursts, but each read spans about 20 clocks and
+  the check allows one committed request, which hides the extra entry.
+* 3 and 31 (port 3's in-order choice and one stream's parked-miss count).
+  The order and ``posted_lanes`` cases pass on both; a case needs a younger
+  posted result ready while an older one of its stream is held.
+* 2, 91 and 101 (the tracker's offer of the last free entry, the release of
+  a disabled or failed entry, the fill arbiter's mask). Not yet traced.
+* 10, 19, 99 and 106 (arbiter reset mask, idle register-file reads, the
+  configuration SRAM enable during initialization, the AXI slave's write
+  preference). By the reasons above, 10, 19 and 99 change no specified
+  behaviour; 106 makes a read wait for one write at most, which AXI4-Lite
+  allows.
 
 8 Not covered
 =============

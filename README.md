@@ -22,45 +22,54 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-Run signoff-07 (`runs/signoff-07.rst`) ran `make signoff` at 73991e7, the
-layout of release 1.0 (below). Its state is as follows:
+The RTL on main mends four faults at the DMA and ATS ports, each of which
+broke a rule of the interface specification on legal input (design review
+R34 to R37):
 
-- sign-off passes. The recorded sign-off (`--record`) ended with SIGNOFF
-  PASS (28 checks passed, the rest not applicable), and the release run
-  (`signoff run signoff/johnstone_iotlb.toml --release`) on the same build
-  and commit ended with SIGNOFF PASS too (29 passed, 7,139 s);
-- the project's own checks pass, except for the implementation report's
-  clock tree targets (insertion, skew and tree pin slew);
-- `make signoff` exits non-zero for that reason.
+- an ATS request counted as sent when it entered the request queue, before
+  its transfer on `ats_req` (R34);
+- deferred miss-queue heads were skipped by the retry pointer, so one stalled
+  port could stop the others (R35);
+- paused or slow functions, or two stalled ports, could hold every tracker
+  entry (R36);
+- non-posted hits waited behind posted results held for order (R37).
 
-The specification signs the design off when sign-off passes and the
-project's own scripts pass, so release 1.0 is not signed off in full.
+The mended RTL has not been laid out. The layout, its sign-off and every
+implementation figure in the first table below are of release 1.0 (run
+signoff-07 at 73991e7), whose RTL still has these faults. Main is therefore
+not signed off: `make signoff` has not run on its RTL. Its state is as
+follows.
 
-signoff-07 kept every stage of signoff-06 through its second ECO round and
-added two: a third ECO round on the extraction of the second, and
-`eco_fix`, which mends slew and hold by explicit edits judged on the
-extraction (implementation section 10.4). `eco_fix` moved 27 of the 40
-loads of the scan enable net that read 332 ps to a new buffer, and put a
-delay cell in front of four endpoints under 3 ps of FF hold. Setup at SS
-reads +6.4 ps, FF hold +3.0 ps, and no pin is over its slew limit (worst
-313.9 ps against 320 ps).
+| Item | Result | Run |
+|---|---|---|
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov2 (`signoff run --only design,bench,coverage,mutants` at 0042c70, the tree of a06d5d6) |
+| Sustained hits | 3,271 per 1,000 clocks (at least 3,000) | mutcov2 |
+| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov2 |
+| Coverage | 98.5% lines, 98.3% branches (at least 90%) | mutcov2 |
+| Mutants | miss: 23 of 30 and 13 of 20 caught (26 and 14 needed), listed in `signoff/pending` | mutcov2 |
+| Cells after synthesis | 123,964 | `make -f flow/Makefile floorplan` at a06d5d6 |
+| Starting utilization | miss: 48.8% against 47%, listed in `signoff/pending` | same |
+| Setup at SS after placement (ideal clocks) | -60.7 ps, TNS -163.4 ps, two groups of the tracker's fill offer failing | place-09 at f7d1b40 (`runs/place-09.rst`) |
+| Layout, sign-off, project's own netlist checks | not run | |
 
-One item stays open, the project's own and outside sign-off
-(`signoff/pending`):
-
-- the implementation report misses its clock tree targets, 300 ps of
-  insertion and 30 ps of skew. The tree's topology has a floor of about
-  384 ps at SS (implementation section 10.1.1), and sign-off's own clock
-  checks (port-register skew, clock pin slew) pass;
-- none other: the hand-off views of signoff-07 are built, and their timing
-  models match the flat block at every point compared.
-
-Earlier runs are listed in `runs/runs.rst`. Run signoff-06 missed setup by
-0.6 ps at SS and FF hold by 0.2 ps, with five slews over their limit.
+The first placements of the mended RTL (place-07 and place-08,
+`runs/place-07.rst`) missed setup by up to 89 ps. The paths were cut in the
+RTL of the governor, tracker, miss queue and port before place-09, which
+leaves the tracker's fill offer 60.7 ps short on a long wire. The last
+tracker cut (bf3647b) came after place-09 and has not been placed. Open
+before a full run are the fill offer path, the mutant shortfall and the
+starting utilization (the outline fixed at RTL freeze now holds 123,964
+cells, and the 75,000 um2 die limit keeps it). The layout through sign-off
+is the next work, and the clock tree of release 1.1 waits for it. The CI
+step `floorplan_check` reports the starting utilization as open, and
+`make mutants` ends SIGNOFF OPEN, because both misses stand in
+`signoff/pending` with their figures.
 
 ## Targets and measured results
 
-Each figure names the run that produced it; runs are recorded in `runs/`.
+The figures below are those of release 1.0 (run signoff-07 at 73991e7),
+whose RTL predates the mends above. Each figure names the run that produced
+it; runs are recorded in `runs/`.
 SO marks sign-off's own figure and FI that of `finish`, which equals
 sign-off's on the same extraction. Timing figures rest on the macros'
 typical-only views and are estimates.
@@ -98,29 +107,21 @@ typical-only views and are estimates.
 | Hand-off views | built by `make views`, model matches the flat block | all built, the outline and pins DEF too; the model comparison passes all 7,848 port checks at SS and at FF | signoff-07, `make -f flow/Makefile views` |
 | Protocol models | no error, under 5 minutes each | pass: 4.49 M states in 71 s, 73,841 in 13 s | make model |
 
-## Release 1.1 (in progress)
+## Release 1.1 (deferred)
 
-Release 1.1 redesigns the clock tree toward the implementation report's
-targets. Three trees were judged at the tree stage on release 1.0's
-placed database (runs cts-05, cts-06 and cts-07, implementation section
-10.1.4). A spine from the west pin reached the east end in four stages
-but could not be balanced at both corners and read 80 ps of slew on its
-130 um stages, so the tree keeps the trunk and the H-tree of release 1.0
-with one buffered level fewer, trims its leaves once more after the last
-slew sizing, and the ECO sizes clock drivers to 55 ps at SS and FF on the
-extracted wires. The 300 ps insertion target lies below the floor of any
-tree from the west pin at the 48 ps slew target that routing needs, about
-325 ps at SS (implementation section 10.1.1), and stays a listed miss, as
-the 30 ps skew target does unless the closure run reaches it (design
-review R31).
-
-The closure run signoff-08 (`make signoff` at 1bfe246, `runs/signoff-08.rst`)
-has ended its `route` stage (setup +19.7 ps and hold +8.0 ps at SS on the
-global route, no overflow) and goes on with detailed routing; no figure of
-this release is in the table above yet. Its tree stage reads a mean `clk` insertion of 445.7 ps and a
-latest register of 470.5 ps at SS on the placement estimate, against 460.6
-and 477.4 ps for release 1.0's tree, with 46.2 against 41.5 ps of spread
-(5% clock derate included). Release 1.0 stays the layout for hand-off.
+Release 1.1 was to redesign the clock tree toward the implementation
+report's targets. Three trees were judged at the tree stage on release
+1.0's placed database (runs cts-05, cts-06 and cts-07, implementation
+section 10.1.4), and the flow on main builds the chosen one: the trunk and
+H-tree of release 1.0 with one buffered level fewer, leaves trimmed once
+more after the last slew sizing, and clock drivers sized to 55 ps at SS and
+FF on the extracted wires. Its closure run signoff-08 (`make signoff` at
+1bfe246, `runs/signoff-08.rst`) was stopped in detailed routing when the
+release was deferred behind the RTL mends. Its last figures, setup +19.7 ps
+and hold +8.0 ps at SS on the global route, are of release 1.0's RTL. The
+300 ps insertion target lies below the floor of any tree from the west pin
+at the 48 ps slew target that routing needs, about 325 ps at SS
+(implementation section 10.1.1), and stays a listed miss.
 
 ## Release 1.0
 
@@ -139,6 +140,15 @@ capacitance, the port-register skew and clock pin slew, port buffers,
 static IR drop, DRC, LVS, routing, equivalence, the benches on both
 netlists, coverage and mutants, and the project's own checks of reset,
 scan flush and hit latency on the routed netlist.
+
+Release 1.0 has the four faults of design review R34 to R37, which main's
+RTL mends, and `make signoff` at a later commit rebuilds the mended RTL, not
+this layout. The specification signs a design off when sign-off passes and
+the project's own scripts pass, and `make signoff` at 73991e7 exited
+non-zero for the tree targets below, so release 1.0 is not signed off in
+full. Its last ECO stage, `eco_fix` (implementation section 10.4), mends
+slew and hold by explicit edits judged on the extraction, and is a stage of
+`make signoff` that runs on any layout.
 
 Open in this release: the implementation report's tree targets (300 ps of
 insertion, 30 ps of skew), which the tree's topology cannot reach
