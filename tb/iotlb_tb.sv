@@ -2424,6 +2424,7 @@ module iotlb_tb;
     end
 
     token_floors();
+    loaded_status_reads();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2558,6 +2559,50 @@ module iotlb_tb;
       end
     end
     drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // FUNC_STAT read back to back under a steady load of misses
+  // --------------------------------------------------------------------------
+
+  // A function fed one miss every 2 clocks keeps entries waiting for tokens,
+  // so an entry allocated without a token shows in the next FUNC_STAT read.
+  // Burst 9 with an interval of 5 or 6 clocks keeps the function short of
+  // tokens rather than of tracker entries.
+  localparam int LOAD_WINDOW = 400;
+  localparam int LOAD_BURST  = 9;
+
+  task automatic loaded_status_reads();
+    logic [35:0] vpn = 36'hE_0000;
+    int          intervals [2] = '{5, 6};
+    int          func = 38;
+    bit          feeding;
+
+    set_traffic_defaults();
+    host_delay = 20;
+
+    foreach (intervals[n]) begin
+      set_cfg(func, 1, 0, 63, LOAD_BURST, intervals[n]);
+      feeding = 1'b1;
+      fork
+        begin
+          for (int t = 0; t < LOAD_WINDOW / 2; t++) begin
+            push_request(t % PORTS, func, t % STREAMS, {vpn, 12'h0}, 16'h3F, 1'b0,
+                         fresh_tag(t % PORTS), ST_ANY, '0);
+            vpn++;
+            wait_clocks(2);
+          end
+          feeding = 1'b0;
+        end
+        begin
+          while (feeding) begin
+            check_waiting(func, $sformatf("loaded, interval %0d", intervals[n]));
+          end
+        end
+      join
+      drain();
+    end
+    reg_write(A_CFG + 12'(func * 4), CFG_RESET);
   endtask
 
   // --------------------------------------------------------------------------
