@@ -2227,6 +2227,56 @@ module iotlb_tb;
     lone_posted_hits(fresh, "after three parked misses");
   endtask
 
+  // Port 3 stream 28 with four posted misses parked together and replayed
+  // one at a time, then a fifth alone. Its posted hits must go direct after.
+  task automatic stacked_misses();
+    logic [35:0] page [5];
+    longint      start;
+    bit          done;
+    bit          sent;
+
+    for (int i = 0; i < 5; i++) page[i] = 36'h3_A000 + 36'(i);
+
+    // Four held completions
+    for (int i = 0; i < 4; i++) begin
+      hold_page[page_key(48, page[i])] = 1'b1;
+      push_page(3, 48, 28, page[i], 1'b1);
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      sent = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        if (ats_count_of(48, page[i]) == 0) sent = 1'b0;
+      end
+    end while (!sent && cycle - start < 300);
+    if (!sent) fail("stacked misses: port 3 stream 28 sent no ATS request for a held page");
+    wait_clocks(20);
+
+    // Released in order, one replay at a time
+    for (int i = 0; i < 4; i++) begin
+      void'(release_page(48, page[i], 0));
+      wait_clocks(40);
+    end
+    drain();
+
+    push_page(3, 48, 28, page[4], 1'b1);
+    drain();
+
+    // Nothing parked now
+    for (int i = 0; i < 5; i++) begin
+      push_request(3, 48, 28, {page[i], 12'h200}, 16'h3F, 1'b1, fresh_tag(3), ST_ANY, '0);
+      wait_ports(4'b1000, 100, done);
+      if (!done) begin
+        fail($sformatf("stacked misses: posted hit %0d of port 3 stream 28 not answered in 100 clocks", i));
+      end else if (last_latency[3] != 7) begin
+        fail($sformatf("stacked misses: posted hit %0d of port 3 stream 28 answered after %0d clocks, not 7",
+                       i, last_latency[3]));
+      end
+    end
+    drain();
+  endtask
+
   task automatic test_order();
     logic [35:0] vpn;
     longint      start;
@@ -2287,6 +2337,7 @@ module iotlb_tb;
     end
 
     posted_lanes();
+    stacked_misses();
 
     // R3: posted streams from a cold cache return to more than 3 hits a clock
     apply_reset(1'b1, 1'b0);
