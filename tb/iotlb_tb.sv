@@ -3363,6 +3363,79 @@ module iotlb_tb;
     fault_settle("4");
   endtask
 
+  // Port reserve: ports 0 and 1 hold completions until the reserved sum is
+  // one below the tracker size. Port 2 then allocates two entries in
+  // successive clocks from its reserve. A third miss follows on the stream
+  // of the second, which it can only pass if the second was not deferred.
+  task automatic port_reserve();
+    int          quota   = tracker_entries / 2;
+    int          reserve = tracker_entries / 8;
+    int          second  = tracker_entries - quota - 2 * reserve - 1;
+    int          count;
+    int          held_func [$];
+    logic [35:0] held_vpn [$];
+    logic [35:0] vpn;
+    logic [31:0] data;
+    longint      sent;
+    longint      start;
+    bit          seen;
+    bit          done;
+
+    fault_begin("reserve");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+
+    // Port 0 to its quota, port 1 to one below the reserved sum
+    for (int p = 0; p < 2; p++) begin
+      count = p == 0 ? quota : second;
+      sent = ats_total;
+      for (int i = 0; i < count; i++) begin
+        vpn = 36'h5_0000_0000 + 36'(p << 8) + 36'(i);
+        hold_page[page_key(i % 4, vpn)] = 1'b1;
+        push_page(p, i % 4, i % STREAMS, vpn, 1'b0);
+        held_func.push_back(i % 4);
+        held_vpn.push_back(vpn);
+      end
+      wait_sent(sent + count, PROGRESS_BOUND, seen);
+      if (!seen) begin
+        fail_fault("reserve", $sformatf("port %0d sent %0d of %0d requests within its quota",
+                                        p, ats_total - sent, count));
+      end
+    end
+    wait_clocks(20);
+    reg_read(A_STATUS, data);
+    if (int'(data[13:8]) != quota + second) begin
+      fail_fault("reserve", $sformatf("%0d tracker entries in use, %0d misses held on ports 0 and 1",
+                                      data[13:8], quota + second));
+    end
+
+    // Port 2: two misses from its reserve, then one on the second's stream
+    vpn = 36'h5_1000_0000;
+    for (int i = 0; i < 3; i++) begin
+      if (i == 2) wait_clocks(4);
+      hold_page[page_key(i, vpn + 36'(i))] = 1'b1;
+      push_page(2, i, i == 0 ? 0 : 1, vpn + 36'(i), 1'b0);
+      held_func.push_back(i);
+      held_vpn.push_back(vpn + 36'(i));
+    end
+    start = cycle;
+    while (ats_count_of(2, vpn + 36'd2) == 0 && cycle - start <= PROGRESS_BOUND) @(posedge clk);
+    if (ats_count_of(2, vpn + 36'd2) == 0) begin
+      fail_fault("reserve", $sformatf("port 2 holding 2 entries from its reserve, a miss on the stream of the second not sent in %0d clocks with %0d of %0d entries reserved, so the second was deferred",
+                                      PROGRESS_BOUND, tracker_entries - 1, tracker_entries));
+    end
+
+    foreach (held_vpn[i]) void'(release_page(held_func[i], held_vpn[i], 20));
+    wait_ports(4'b1111, PROGRESS_BOUND, done);
+    if (!done) begin
+      fail_fault("reserve", $sformatf("held misses not answered %0d clocks after their completions",
+                                      PROGRESS_BOUND));
+    end
+    $display("%0d: fault reserve: port 2 allocated beside %0d and %0d held entries of ports 0 and 1",
+             cycle, quota, second);
+    fault_settle("reserve");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -3376,6 +3449,7 @@ module iotlb_tb;
     if (only == "" || only == "3a") fault_3ab("3a", 0, 1);
     if (only == "" || only == "3b") fault_3ab("3b", 1, 4095);
     if (only == "" || only == "3c") fault_3c();
+    if (only == "" || only == "reserve") port_reserve();
     if (only == "" || only == "4") fault_4();
   endtask
 
