@@ -415,8 +415,8 @@ Run                  Content                                                    
                      not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
 ``review``           cases of ``tests/cases/review.lst``                          R1, R2, R7
 ``faults``           one test for each case of faults R34 to R37 (1a to 1e, 2a,   R34 to R37
-                     2b, 3a to 3c, 4), each from a core reset with its own time
-                     limit; ``+fault=NAME`` runs one
+                     2b, 3a to 3c, 4) and a port reserve case, each from a core
+                     reset with its own time limit; ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
 
 The workload run is also the activity for power. Its figure counts the
@@ -710,30 +710,48 @@ control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20 
 
 On the RTL that mends R34 to R37 the check draws new mutants in the changed
 logic. Run mutcov2 (section 6) caught 23 of the 30 drawn over all modules
-and 13 of the 20 drawn in control logic, below the 26 and 14 that it needs,
-so the shortfall stands in ``signoff/pending``. One mutant was caught by a
-case added for it, seen to fail on the mutated netlist:
+and 13 of the 20 drawn in control logic, below the 26 and 14 that it needs.
+The cases below were then added, and each was seen to fail on its mutated
+netlist (``+signoff_mutant=N``). Run mutcov3 on 4b55454 gives the figures
+that stand in ``signoff/pending``.
 
 ==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section
 ==========================================  ================================================  ==========================  ================
 the parked posted count of port 3 stream    a lone posted hit of that stream is held and      ``posted_lanes`` (order     3.5, 3.6
 15 written in every clock (number 27)       never answered                                    run)
+bit 1 of the parked-miss count of port 3    the third parked miss counts as one, the count    ``stacked_misses`` (order   3.5, 3.6,
+stream 28 lost when it rises (number 31)    later wraps, and posted hits of the stream are    run)                        specification
+                                            parked and answered after 23 clocks, not 7                                    4.6
+bit 4 of the governor's commit limit        function 38 holds 3 entries waiting to send       ``loaded_status_reads``     5.3,
+stuck at 1 (number 22)                      with 1 token                                      (governor run)              specification
+                                                                                                                          4.4
+the token floor of function 38 raised in    function 38 holds 2 entries waiting to send       ``loaded_status_reads``     5.3,
+every clock (number 102)                    with no token                                     (governor run)              specification
+                                                                                                                          4.4
+the port-2 reserve compare for a miss one   port 2's second miss within its reserve is        ``+fault=reserve``          specification
+clock behind its own allocation (number     deferred, and a third miss behind it on its       (faults run)                4.3, 4.4
+30)                                         stream is not sent
 ==========================================  ================================================  ==========================  ================
 
 The survivors are listed below with what was found of them.
 
-* 22, 24, 98, 102, 105 (the governor's token floor of one function, or a
-  limit bit of the floor after an issue). Their effect is a floor that is
-  too low, which only delays allocation, or too high, which lets a function
-  hold an entry without a token. The ``token_floors`` case reads
-  ``FUNC_STAT`` during its bursts, but each read spans about 20 clocks and
-  the check allows one committed request, which hides the extra entry.
-* 3 and 31 (port 3's in-order choice and one stream's parked-miss count).
-  The order and ``posted_lanes`` cases pass on both; a case needs a younger
-  posted result ready while an older one of its stream is held.
-* 2, 91 and 101 (the tracker's offer of the last free entry, the release of
-  a disabled or failed entry, the fill arbiter's mask). Not yet traced.
+* 24, 98 and 105 (the token floor of function 1, 7 or 62 never raised, or
+  held at 3). Each only keeps the floor below the tokens, which the
+  specification allows (section 4.4), so allocation is later but no rule
+  is broken.
+* 3 (port 3's in-order choice ignores older posted results). Results
+  arrive in issue order, and only the current candidate can be marked held,
+  so the mutant's choice equals the design's in every clock. A probe that
+  compared both choices on every port in the order, faults, random and
+  backpressure runs found no difference. The tool's proof did not decide it.
+* 2 (the tracker offers the last free entry in every clock). The offer
+  alternates with entry 0, and a miss for the last free entry is sent 7
+  clocks later. No documented bound from a miss to its ATS request is that
+  tight.
+* 91 and 101 (the disabled flag of a DONE entry, the fill arbiter's mask).
+  Two cases on the mutated netlist for 91, a full tracker and disabled
+  functions with waiting entries, passed; no rule was found that they break.
 * 10, 19, 99 and 106 (arbiter reset mask, idle register-file reads, the
   configuration SRAM enable during initialization, the AXI slave's write
   preference). By the reasons above, 10, 19 and 99 change no specified

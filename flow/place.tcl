@@ -38,20 +38,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set cells_before [$inst getName] 1
 }
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
-
-# Supply pins are connected before the buffers are marked, since
-# global_connect skips a cell marked do-not-touch (ODB-0383).
 global_connect
 set port_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
-        $inst setDoNotTouch 1
         lappend port_buffers $inst
     }
 }
 puts "place: [llength $port_buffers] port buffers"
 
+# The buffers are marked after the first repair. A marked output buffer
+# stops repair_design from buffering the long net in front of it (RSZ-3006),
+# which a placement without the timing-driven round can leave.
 repair_design
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
