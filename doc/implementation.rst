@@ -445,8 +445,11 @@ keeps their positions.
 then gives every switching port a BUFx4f buffer of its own at its pin
 (``buffer_ports``), so that the integrator's timing sees one known cell at
 each port. The clock ports keep their tree roots. The buffers are marked
-do-not-touch once their supply pins are connected, so that no repair of a
-later stage removes, merges or resizes them. On the placement of signoff-03
+do-not-touch after the first ``repair_design``, so that no repair of a
+later stage removes, merges or resizes them. Marked earlier, an output
+buffer keeps ``repair_design`` from buffering a long net in front of it,
+which stopped the stage (RSZ-3006) on a placement without the timing-driven
+round. On the placement of signoff-03
 this added 980 buffers, the farthest 12.9 um from its pin after
 legalization, and the floorplan check still passed. The stage then repairs
 slew, capacitance and fanout (``repair_design``), legalizes the
