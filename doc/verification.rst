@@ -712,8 +712,10 @@ On the RTL that mends R34 to R37 the check draws new mutants in the changed
 logic. Run mutcov2 (section 6) caught 23 of the 30 drawn over all modules
 and 13 of the 20 drawn in control logic, below the 26 and 14 that it needs.
 The cases below were then added, and each was seen to fail on its mutated
-netlist (``+signoff_mutant=N``). Run mutcov3 on 4b55454 gives the figures
-that stand in ``signoff/pending``.
+netlist (``+signoff_mutant=N``). Run mutcov3 on 4b55454 then caught 25 of
+30 over all modules, one short of the bar, and 14 of 20 in control logic,
+which passes. The shortfall stands in ``signoff/pending``, and coverage in
+that run reached 98.5% of lines and of branches.
 
 ==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section

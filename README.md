@@ -46,7 +46,7 @@ follows.
 | Sustained hits | 3,271 per 1,000 clocks (at least 3,000) | mutcov2 |
 | Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov2 |
 | Coverage | 98.5% lines, 98.3% branches (at least 90%) | mutcov2 |
-| Mutants | miss: 23 of 30 and 13 of 20 caught (26 and 14 needed), listed in `signoff/pending` | mutcov2 |
+| Mutants | miss: 25 of 30 caught over all modules (26 needed), listed in `signoff/pending`; 14 of 20 in control logic (14 needed) | mutcov3 (same command at 4b55454) |
 | Cells after synthesis | 123,964 | `make -f flow/Makefile floorplan` at a06d5d6 |
 | Starting utilization | miss: 48.8% against 47%, listed in `signoff/pending` | same |
 | Setup at SS after placement (ideal clocks) | -60.7 ps, TNS -163.4 ps, two groups of the tracker's fill offer failing | place-09 at f7d1b40 (`runs/place-09.rst`) |
