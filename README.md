@@ -42,11 +42,11 @@ follows.
 
 | Item | Result | Run |
 |---|---|---|
-| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov2 (`signoff run --only design,bench,coverage,mutants` at 0042c70, the tree of a06d5d6) |
-| Sustained hits | 3,271 per 1,000 clocks (at least 3,000) | mutcov2 |
-| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov2 |
-| Coverage | 98.5% lines, 98.3% branches (at least 90%) | mutcov2 |
-| Mutants | miss: 25 of 30 caught over all modules (26 needed), listed in `signoff/pending`; 14 of 20 in control logic (14 needed) | mutcov3 (same command at 4b55454) |
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov3 (`signoff run --only design,bench,coverage,mutants` at 4b55454) |
+| Sustained hits | 3,271 per 1,000 clocks (at least 3,000) | mutcov3 |
+| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov3 |
+| Coverage | 98.5% lines, 98.5% branches (at least 90%) | mutcov3 |
+| Mutants | miss: 25 of 30 caught over all modules (26 needed), listed in `signoff/pending`; 14 of 20 in control logic (14 needed) | mutcov3 |
 | Cells after synthesis | 123,964 | `make -f flow/Makefile floorplan` at a06d5d6 |
 | Starting utilization | miss: 48.8% against 47%, listed in `signoff/pending` | same |
 | Setup at SS after placement (ideal clocks) | -60.7 ps, TNS -163.4 ps, two groups of the tracker's fill offer failing | place-09 at f7d1b40 (`runs/place-09.rst`) |
@@ -62,8 +62,8 @@ starting utilization (the outline fixed at RTL freeze now holds 123,964
 cells, and the 75,000 um2 die limit keeps it). The layout through sign-off
 is the next work, and the clock tree of release 1.1 waits for it. The CI
 step `floorplan_check` reports the starting utilization as open, and
-`make mutants` ends SIGNOFF OPEN, because both misses stand in
-`signoff/pending` with their figures.
+`make mutants` reports the mutant check as open, because both misses stand
+in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
@@ -235,6 +235,13 @@ of `.ci/run` with an empty `HOME` and `NUM_THREADS = 8` on a clean clone of
 d1acae0 ended `ci: 9 passed, 0 failed` in 21 minutes on an otherwise idle
 machine (placement 1,133 s). The same rehearsal on a clean clone of
 dea6d56, whose CI inputs are those of this commit, ended `ci: 10 passed, 0
-failed` in 25 minutes. The last line of its output counts the
+failed` in 25 minutes. On the mended RTL, a rehearsal of `.ci/run` with an
+empty `HOME` on a clean clone of 5f6630f passed lint and `make bench` and
+stopped in its place step, where repair_design could not buffer a net in
+front of a marked output buffer (RSZ-3006). With that fixed (344cc22), the
+place step on the same clone ended with `place: done`, and `early`,
+`floorplan-check` (starting utilization reported open) and the spoiled
+databases of `.ci/expect_fail.sh` then gave the required verdicts. A whole
+`.ci/run` on the landing commit was not repeated. The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
