@@ -241,7 +241,9 @@ stopped in its place step, where repair_design could not buffer a net in
 front of a marked output buffer (RSZ-3006). With that fixed (344cc22), the
 place step on the same clone ended with `place: done`, and `early`,
 `floorplan-check` (starting utilization reported open) and the spoiled
-databases of `.ci/expect_fail.sh` then gave the required verdicts. A whole
-`.ci/run` on the landing commit was not repeated. The last line of its output counts the
+databases of `.ci/expect_fail.sh` then gave the required verdicts. On a
+clean clone of 56a4dd4, with an empty `HOME`, `make mutants` (mutants open,
+587 s), `make coverage`, `make outline-def-bad` and `make eco-route-bad`
+exited 0. A whole `.ci/run` on the landing commit was not repeated. The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
