@@ -10,7 +10,8 @@ Run place-09: the mended RTL with paths cut
 =======
 
 ``make place`` with ``NUM_THREADS = 8`` and the defaults of
-``flow/Makefile``, in an empty build folder, on f7d1b40. That commit holds
+``flow/Makefile``, in an empty build folder, on the tree of 2004a79 with the
+tracker commit 09207a4 merged (f7d1b40, a merge kept off main). It holds
 the mends of design review R34 to R37 (runs place-07 and place-08,
 ``runs/place-07.rst``) and the path cuts of the governor (cc26232 to
 730f789), the miss queue (865fafc to c300088), the port (27cdb7e to

@@ -49,7 +49,7 @@ follows.
 | Mutants | miss: 25 of 30 caught over all modules (26 needed), listed in `signoff/pending`; 14 of 20 in control logic (14 needed) | mutcov3 |
 | Cells after synthesis | 123,964 | `make -f flow/Makefile floorplan` at a06d5d6 |
 | Starting utilization | miss: 48.8% against 47%, listed in `signoff/pending` | same |
-| Setup at SS after placement (ideal clocks) | -60.7 ps, TNS -163.4 ps, two groups of the tracker's fill offer failing | place-09 at f7d1b40 (`runs/place-09.rst`) |
+| Setup at SS after placement (ideal clocks) | -60.7 ps, TNS -163.4 ps, two groups of the tracker's fill offer failing | place-09 (`runs/place-09.rst`) |
 | Layout, sign-off, project's own netlist checks | not run | |
 
 The first placements of the mended RTL (place-07 and place-08,
