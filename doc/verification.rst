@@ -495,8 +495,9 @@ Run                  Clocks   Result  Figures and notes
                                       7 clocks on 4 ports
 ===================  =======  ======  ==========================================
 
-Every test of the ``faults`` run failed on the RTL before the mends (2bd83e2)
-and passes on a06d5d6. Coverage in the same run reached 98.5% of lines and
+The tests of the ``faults`` run for the cases of R34 to R37 (1a to 4) failed
+on the RTL before the mends (2bd83e2) and pass on a06d5d6. The port reserve
+case was added later and was not run on the earlier RTL. Coverage in the same run reached 98.5% of lines and
 98.3% of branches.
 
 The bench was seen to fail on bad input in two ways. The negative case
