@@ -568,13 +568,12 @@ class Iotlb:
         """Fetches that hold a tracker entry, taken in request order.
 
         A retained entry counts toward no limit, and a fetch without a token
-        holds none. A port below PORT_RESERVE entries in use may always
-        allocate. Above that it allocates while it is below PORT_ENTRIES and
-        the sum over the ports of max(in use, PORT_RESERVE) is below
-        TRACKER_ENTRIES, so every port keeps its reserve whatever the others
-        hold. The RTL retries a deferred miss when it reaches the head of its
-        list, so this order is an estimate. It serves to refuse a case that
-        waits for a request that the tracker can't send.
+        holds none. A port allocates while it is below PORT_ENTRIES entries
+        in use and an entry is free. The priority that a starved port below
+        PORT_RESERVE takes is left out. The RTL retries a deferred miss when
+        it reaches the head of its list, so this order is an estimate. It
+        serves to refuse a case that waits for a request that the tracker
+        can't send.
         """
         per_port = [0] * PORTS
         granted = []
@@ -583,10 +582,7 @@ class Iotlb:
                 continue
             if fetch.done and all(w.answered for w in fetch.waiters):
                 continue
-            used = per_port[fetch.port]
-            reserved = sum(max(n, PORT_RESERVE) for n in per_port)
-            if used < PORT_RESERVE or (used < PORT_ENTRIES
-                                       and reserved < TRACKER_ENTRIES):
+            if per_port[fetch.port] < PORT_ENTRIES and len(granted) < TRACKER_ENTRIES:
                 per_port[fetch.port] += 1
                 granted.append(fetch)
         return granted

@@ -1186,7 +1186,10 @@ def case_fill_sweep_out_of_range():
 # ----------------------------------------------------------------------------
 
 def case_tracker_quota():
-    """R13: port 0 at its descriptor quota with only its reserve of entries."""
+    """R13: port 0 at its descriptor quota while ports 1 and 2 hold entries.
+
+    Port 0 then takes the entries left, which fills the tracker.
+    """
     case = Case('tracker_quota', 'backpressure')
     case.host_delay(30)
     held = []
@@ -1206,7 +1209,7 @@ def case_tracker_quota():
         case.req(0, 29 + i // 8, page(1 + i % 7, 0x30 + i, 0x40), stream=0)
     case.req(0, 29, page(0, 0x60, 0x41), stream=0)
     case.emit('wait', 300)
-    case.read_raw(ADDR_STATUS, (TRACKER_ENTRIES - PORT_RESERVE) << 8, 0x3F00)
+    case.read_raw(ADDR_STATUS, TRACKER_ENTRIES << 8, 0x3F00)
     for function, vpn in held:
         case.release(function, vpn, 0)
     case.drain()

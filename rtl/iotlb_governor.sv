@@ -26,11 +26,13 @@ module iotlb_governor
   output function_config_t         m2_config,
   output logic                     m2_bucket_full,
   output logic [4:0]               m2_token_floor,
+  output logic                     config_wait,
 
   input  logic [5:0]               token_function,
   input  logic [4:0]               token_burst,
   input  logic [11:0]              token_interval,
   output logic                     token_ok,
+  output logic                     token_soon,
   input  logic                     consume_valid,
   input  logic [5:0]               consume_function,
 
@@ -54,6 +56,9 @@ module iotlb_governor
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4A4F_0000 + 32'(ENTRIES);
+
+  // Tokens due within LEAD clocks count for allocation and keep an entry
+  localparam int LEAD = 16;
 
   // ==========================================================================
   // Register access sequencing
@@ -116,7 +121,9 @@ module iotlb_governor
   logic [27:0]      sram_rdata;
   logic             access_sram;
 
-  // Allocation reads take the port first, register accesses the free clocks
+  // Allocation reads take the port first, register accesses the free clocks.
+  // A waiting access holds the miss engine's intake, so M1 is free within
+  // two clocks.
   assign access_sram = (access_state == ACCESS_SRAM) & ~m1_read & ~init_active;
 
   always_comb begin
@@ -179,6 +186,7 @@ module iotlb_governor
   logic [TIME_BITS-1:0]                now;
   logic [TIME_BITS-1:0]                now_ahead;
   logic [TIME_BITS-1:0]                now_behind;
+  logic [TIME_BITS-1:0]                now_lead;
   logic [FUNCTIONS-1:0][TIME_BITS-1:0] bucket;
   logic [FUNCTIONS-1:0]                no_refill;
   logic [TIME_BITS-1:0]                check_bucket;
@@ -230,15 +238,24 @@ module iotlb_governor
     verify_function  <= token_function;
   end
 
+  logic [TIME_BITS-1:0] soon_debt;
+  logic [TIME_BITS-1:0] soon_margin;
+
   assign verify_debt   = verify_read - now;
   assign verify_margin = TIME_BITS'(verify_low) + TIME_BITS'({verify_high, 3'd0}) + now - verify_read;
   assign verify_small  = verify_read < TIME_BITS'(verify_burst);
 
+  // The same compare LEAD clocks ahead tells whether a token is due soon
+  assign soon_debt   = verify_read - now_lead;
+  assign soon_margin = TIME_BITS'(verify_low) + TIME_BITS'({verify_high, 3'd0}) + now_lead - verify_read;
+
   always_comb begin
     if (verify_no_refill) begin
-      token_ok = verify_small;
+      token_ok   = verify_small;
+      token_soon = verify_small;
     end else begin
-      token_ok = ~verify_empty & (verify_debt[TIME_BITS-1] | ~verify_margin[TIME_BITS-1]);
+      token_ok   = ~verify_empty & (verify_debt[TIME_BITS-1] | ~verify_margin[TIME_BITS-1]);
+      token_soon = ~verify_empty & (soon_debt[TIME_BITS-1] | ~soon_margin[TIME_BITS-1]);
     end
   end
 
@@ -343,12 +360,14 @@ module iotlb_governor
       now                 <= '0;
       now_ahead           <= TIME_BITS'(1);
       now_behind          <= '1;
+      now_lead            <= TIME_BITS'(LEAD);
       sweep_pointer       <= '0;
       token_reset_pending <= 1'b0;
     end else begin
       now        <= now + TIME_BITS'(1);
       now_ahead  <= now_ahead + TIME_BITS'(1);
       now_behind <= now;
+      now_lead   <= now_lead + TIME_BITS'(1);
       if (sweep_blocked && !sweep_read_refresh) begin
         sweep_pointer <= sweep_read_function;
       end else if (access_state != ACCESS_ROW && !refresh_read) begin
@@ -391,10 +410,10 @@ module iotlb_governor
   // Token floor for allocation
   // ==========================================================================
 
-  // An entry is allocated only with a token for it, and the tracker reads
-  // these per-function bounds in M1: the bucket is full (tokens = burst), or
-  // it holds at least token_floor tokens. Neither may exceed the bucket in
-  // any clock. An issue takes one token, so it clears the full flag and
+  // An entry is allocated only with a token for it, held or due within LEAD
+  // clocks, and the tracker reads these per-function bounds in M1: the
+  // bucket is full (tokens = burst), or it will hold at least token_floor
+  // tokens LEAD clocks later. Neither may exceed the bucket in any clock. An issue takes one token, so it clears the full flag and
   // lowers the floor by one (to burst - 1 from a full bucket). A clock later
   // the floor is raised to what the new bucket shows, up to 3 tokens. A row
   // write clears both from its SRAM write until its bucket reset, which
@@ -591,15 +610,16 @@ module iotlb_governor
     end
   end
 
-  // A bucket already in the past is full. The debt is compared with each
-  // threshold as the top bit of one sum, as in the check.
-  assign floor_debt = floor_bucket - now;
+  // The floor is taken LEAD clocks ahead. A bucket already in the past then
+  // is full. The debt is compared with each threshold as the top bit of one
+  // sum, as in the check.
+  assign floor_debt = floor_bucket - now_lead;
   assign floor_past = floor_debt[TIME_BITS-1];
 
   for (genvar k = 0; k < 3; k++) begin : g_fits
     logic [TIME_BITS-1:0] margin;
 
-    assign margin        = TIME_BITS'(floor_threshold[k]) + now - floor_bucket;
+    assign margin        = TIME_BITS'(floor_threshold[k]) + now_lead - floor_bucket;
     assign floor_fits[k] = floor_no_refill ? (floor_bucket <= TIME_BITS'(floor_threshold[k]))
                                            : (floor_past | ~margin[TIME_BITS-1]);
   end
@@ -758,6 +778,16 @@ module iotlb_governor
   // ==========================================================================
   // Register access state machine
   // ==========================================================================
+
+  // Flop copy of the SRAM wait for the miss engine's intake
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_wait <= 1'b0;
+    end else begin
+      config_wait <= ((access_state == ACCESS_DECODE) & (is_config | (is_stat & ~access_write)))
+                   | ((access_state == ACCESS_SRAM) & ~access_sram);
+    end
+  end
 
   logic                 start_access;
   logic [4:0]           divide_tokens;

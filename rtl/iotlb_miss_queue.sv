@@ -32,9 +32,13 @@ module iotlb_miss_queue
   output logic [1:0]                   m2_port,
   input  logic [1:0]                   m2_kind,
   input  logic [5:0]                   m2_entry,
+  input  logic                         config_wait,
+  input  logic                         drop_valid,
+  input  logic [5:0]                   drop_entry,
 
   output logic                         replay_release,
   output logic [5:0]                   replay_entry,
+  output logic [1:0]                   replay_port,
   input  logic [ENTRIES-1:0]           entry_done,
   output logic [5:0]                   info_entry,
   input  logic [39:0]                  info_ppn,
@@ -176,8 +180,10 @@ module iotlb_miss_queue
     .any     (park_any)
   );
 
-  // A retry read in the last clock owns the intake slot
-  assign take_park = park_any & ~retry_load;
+  // A retry read in the last clock owns the intake slot. A register access
+  // waiting for the configuration SRAM keeps parks out, so M1 leaves it a
+  // clock.
+  assign take_park = park_any & ~retry_load & ~config_wait;
 
   always_comb begin
     intake = '0;
@@ -384,7 +390,11 @@ module iotlb_miss_queue
     m3_entry        <= m2_entry;
   end
 
-  assign m3_kind = m3_response ? KIND_RESPONSE : m3_tracker_kind;
+  // A waiter of an entry being dropped is deferred, here if it is still in M3
+  logic m3_dropped;
+
+  assign m3_dropped = drop_valid & (m3_tracker_kind == KIND_WAITER) & (m3_entry == drop_entry);
+  assign m3_kind    = m3_response ? KIND_RESPONSE : m3_dropped ? KIND_DEFERRED : m3_tracker_kind;
 
   iotlb_decoder #(
     .WIDTH (D)
@@ -400,9 +410,10 @@ module iotlb_miss_queue
 
   // Readiness of every list head is registered (ready_seen) and the choice
   // works from it. A choice is replayed one or more clocks later. An entry
-  // leaves DONE only by a stale mark, so a choice is dropped while a mark is
-  // in progress or has just been applied, and the translation read in R1 is
-  // still the one that made the head ready.
+  // leaves DONE only by a stale mark or a drop, so a choice is dropped while
+  // a mark is in progress or has just been applied, or while a drop is
+  // applied, and the translation read in R1 is still the one that made the
+  // head ready.
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   logic [D-1:0]          head_settled;
@@ -598,14 +609,15 @@ module iotlb_miss_queue
   assign chosen_waiter     = |(chosen_onehot & head_waiter);
   assign stay_ready_next   = chosen_static | (chosen_waiter & entry_done[chosen_entry[ENTRY_BITS-1:0]]);
   assign choice_ready_next = |(group_grant & pick_ready);
-  assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen;
+  assign chosen_ready      = chosen_ready_seen & ~mark_valid & ~mark_seen & ~drop_valid;
 
   // A replay reads the low half, and the high half only for a RESPONSE
   // descriptor, whose ppn it carries. A retry reads the high half alone, so
   // the two share a clock unless the replay is a RESPONSE, and then take
   // turns. The retry side looks only at registers, so a choice dropped for
-  // a mark can leave the high half idle for that clock. The kind of a choice
-  // cannot change while it waits, because only a deferred head is retried.
+  // a mark can leave the high half idle for that clock. A RESPONSE choice
+  // keeps its kind while it waits, because only waiters are dropped and only
+  // deferred heads are retried.
   logic chosen_response;
   logic choice_response_next;
   logic replay_conflict;
@@ -713,7 +725,7 @@ module iotlb_miss_queue
   // failing they are spaced RETRY_SPACING clocks apart, which leaves M1 clocks
   // for the governor's AXI accesses to the configuration SRAM.
   assign retry_spaced  = ~retry_failing | (retry_gap == 2'd0);
-  assign retry_any     = retry_candidate & ~park_waited & retry_spaced;
+  assign retry_any     = retry_candidate & ~park_waited & retry_spaced & ~config_wait;
   assign retry_advance = ~retry_candidate | do_retry;
 
   always_ff @(posedge clk) begin
@@ -852,6 +864,14 @@ module iotlb_miss_queue
 
   assign append_linked = |(same_list & is_tail) & ~(removed_tail & chosen_same_list);
 
+  // Every settled waiter of a dropped tracker entry becomes deferred in place
+  logic [D-1:0] dropped;
+
+  for (genvar d = 0; d < D; d++) begin : g_dropped
+    assign dropped[d] = drop_valid & in_use[d] & settled[d] & (kind[d] == KIND_WAITER)
+                      & (entry[d] == drop_entry);
+  end
+
   for (genvar d = 0; d < D; d++) begin : g_descriptor
     logic created;
     logic removed;
@@ -890,8 +910,8 @@ module iotlb_miss_queue
     ) kind_register (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (settle_onehot[d]),
-      .d       ({m3_kind, m3_entry}),
+      .enable  (settle_onehot[d] | dropped[d]),
+      .d       (settle_onehot[d] ? {m3_kind, m3_entry} : {KIND_DEFERRED, entry[d]}),
       .q       ({kind[d], entry[d]})
     );
 
@@ -943,6 +963,7 @@ module iotlb_miss_queue
 
   assign replay_release = r1_valid & (r1_kind == KIND_WAITER);
   assign replay_entry   = r1_entry;
+  assign replay_port    = r1_port;
   assign info_entry     = r1_entry;
 
   assign r1_allowed = read_low.posted ? info_write : info_read;
@@ -1055,6 +1076,7 @@ module iotlb_miss_queue
       assert (!(do_retry && !head_deferred[retry_index]));
       assert (!(do_retry && do_replay && chosen_response));
       assert (!(chosen_valid && chosen_response != (chosen_kind == KIND_RESPONSE)));
+      assert ((settle_onehot & dropped) == '0);
     end
   end
 

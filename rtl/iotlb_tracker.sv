@@ -31,6 +31,7 @@ module iotlb_tracker
 
   input  logic                         replay_release,
   input  logic [5:0]                   replay_entry,
+  input  logic [1:0]                   replay_port,
   output logic [ENTRIES-1:0]           entry_done,
   input  logic [5:0]                   info_entry,
   output logic [39:0]                  info_ppn,
@@ -52,6 +53,7 @@ module iotlb_tracker
   output logic [4:0]                   token_burst,
   output logic [11:0]                  token_interval,
   input  logic                         token_ok,
+  input  logic                         token_soon,
   output logic                         consume_valid,
   output logic [5:0]                   consume_function,
 
@@ -75,7 +77,10 @@ module iotlb_tracker
   output logic [5:0]                   stat_issued,
   output logic [5:0]                   stat_waiting,
   output logic [5:0]                   in_use_count,
-  output logic                         ats_sent
+  output logic                         ats_sent,
+
+  output logic                         drop_valid,
+  output logic [5:0]                   drop_entry
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
@@ -90,7 +95,9 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        fill_pending;
   logic [ENTRIES-1:0]        error;
   logic [ENTRIES-1:0]        disabled;
+  logic [ENTRIES-1:0]        dropping;
   logic [ENTRIES-1:0][7:0]   waiters;
+  logic [ENTRIES-1:0][5:0]   owner_waiters;
   logic [ENTRIES-1:0][1:0]   owner;
   logic [ENTRIES-1:0][5:0]   key_function;
   logic [ENTRIES-1:0][35:0]  key_vpn;
@@ -110,20 +117,23 @@ module iotlb_tracker
   logic [ENTRIES-1:0]        reclaimable;
   logic [ENTRIES-1:0]        waiting;
   logic [ENTRIES-1:0]        issued;
+  logic [ENTRIES-1:0]        foreign;
   logic [ENTRIES-1:0]        wait_issue;
   logic [ENTRIES-1:0]        unqueued;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_class
     assign is_free[i]     = state[i] == ENTRY_FREE;
-    assign retained[i]    = (state[i] == ENTRY_DONE) & (waiters[i] == 8'd0) & ~fill_pending[i] & ~error[i] & ~disabled[i];
+    assign retained[i]    = (state[i] == ENTRY_DONE) & (waiters[i] == 8'd0) & ~fill_pending[i] & ~error[i] & ~disabled[i]
+                          & ~dropping[i];
     assign in_use[i]      = ~is_free[i] & ~retained[i];
-    assign mergeable[i]   = ~is_free[i] & ~stale[i] & ~((state[i] == ENTRY_DONE) & (error[i] | disabled[i]));
+    assign mergeable[i]   = ~is_free[i] & ~stale[i] & ~dropping[i] & ~((state[i] == ENTRY_DONE) & (error[i] | disabled[i]));
     assign reclaimable[i] = is_free[i] | retained[i];
     assign waiting[i]     = (state[i] == ENTRY_WAIT_ISSUE) | (state[i] == ENTRY_WAIT_CPL);
     assign issued[i]      = state[i] == ENTRY_WAIT_CPL;
+    assign foreign[i]     = (state[i] == ENTRY_DONE) & (owner_waiters[i] == 6'd0) & (waiters[i] != 8'd0);
     assign wait_issue[i]  = state[i] == ENTRY_WAIT_ISSUE;
     assign unqueued[i]    = wait_issue[i] & ~queued[i];
-    assign entry_done[i]  = state[i] == ENTRY_DONE;
+    assign entry_done[i]  = (state[i] == ENTRY_DONE) & ~dropping[i];
   end
 
   assign any_stale = |stale;
@@ -221,34 +231,37 @@ module iotlb_tracker
   // Port rule: quota and reserve
   // --------------------------------------------------------------------------
 
-  // Every port keeps a reserve of RESERVE entries. The sum over the ports of
-  // max(in use, RESERVE) is held at or below ENTRIES, so a port below its
-  // reserve always finds a free or retained entry. The counts miss the
-  // allocations of the two clocks before the M2 decision. M1 adds the older
-  // one and registers the verdict with and without the newer one, and M2
-  // picks by previous_alloc, so m2_port stays off the allocation path.
+  // A port holds at most QUOTA entries in use. An entry in DONE whose only
+  // waiters are other ports' counts for none. A port below its reserve of
+  // RESERVE entries that finds no free or retained entry is starved, and
+  // while it is, the other ports allocate only below their own reserve. The
+  // counts miss the allocations of the two clocks before the M2 decision. M1
+  // adds the older one and registers the verdict with and without the newer
+  // one, and M2 picks by previous_alloc, so m2_port stays off the allocation
+  // path.
   localparam int RESERVE = ENTRIES / 8;
   localparam int QUOTA   = ENTRIES / 2;
 
   logic [PORTS-1:0][ENTRIES-1:0] owner_match;
   logic [PORTS-1:0][5:0]         used_sum;
   logic [PORTS-1:0][5:0]         used_count;
-  logic [PORTS-1:0][6:0]         reserved_count;
-  logic [7:0]                    reserved_sum;
   logic [PORTS-1:0][2:0]         below_reserve;
   logic [PORTS-1:0][2:0]         below_quota;
-  logic [2:0]                    room;
+  logic [PORTS-1:0]              starved;
+  logic [PORTS-1:0]              starved_seen;
+  logic [PORTS-1:0]              others_starved;
   logic [1:0]                    alloc_port;
   logic                          earlier_same;
   logic                          previous_same;
   logic [1:0]                    port_recent;
-  logic [1:0]                    all_recent;
+  logic [1:0]                    port_reserve;
   logic [1:0]                    port_verdict;
   logic [1:0]                    port_room_if;
+  logic [1:0]                    port_reserve_if;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_count
     for (genvar i = 0; i < ENTRIES; i++) begin : g_owner
-      assign owner_match[p][i] = in_use[i] & (owner[i] == 2'(p));
+      assign owner_match[p][i] = in_use[i] & ~foreign[i] & (owner[i] == 2'(p));
     end
 
     iotlb_popcount #(
@@ -259,19 +272,12 @@ module iotlb_tracker
       .count (used_sum[p])
     );
 
-    assign reserved_count[p] = (used_count[p] < 6'(RESERVE)) ? 7'(RESERVE) : 7'(used_count[p]);
-
     for (genvar k = 0; k < 3; k++) begin : g_recent
       assign below_reserve[p][k] = 7'(used_count[p]) + 7'(k) < 7'(RESERVE);
       assign below_quota[p][k]   = 7'(used_count[p]) + 7'(k) < 7'(QUOTA);
     end
-  end
 
-  assign reserved_sum = 8'(reserved_count[0]) + 8'(reserved_count[1])
-                      + 8'(reserved_count[2]) + 8'(reserved_count[3]);
-
-  for (genvar k = 0; k < 3; k++) begin : g_room
-    assign room[k] = reserved_sum + 8'(k) < 8'(ENTRIES);
+    assign others_starved[p] = |(starved & ~(PORTS'(1) << p));
   end
 
   // Verdicts for the port in M1
@@ -281,19 +287,20 @@ module iotlb_tracker
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       port_recent     = 2'(earlier_same) + 2'(x != 0 && previous_same);
-      all_recent      = 2'(previous_alloc) + 2'(x);
-      port_verdict[x] = below_reserve[m1_port][port_recent]
-                      | (below_quota[m1_port][port_recent] & room[all_recent]);
+      port_reserve[x] = below_reserve[m1_port][port_recent];
+      port_verdict[x] = port_reserve[x] | (below_quota[m1_port][port_recent] & ~others_starved[m1_port]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      used_count   <= '0;
-      port_room_if <= '0;
+      used_count      <= '0;
+      port_room_if    <= '0;
+      port_reserve_if <= '0;
     end else begin
-      used_count   <= used_sum;
-      port_room_if <= port_verdict;
+      used_count      <= used_sum;
+      port_room_if    <= port_verdict;
+      port_reserve_if <= port_reserve;
     end
   end
 
@@ -338,8 +345,11 @@ module iotlb_tracker
   logic [6:0]            waiting_effective;
   logic [6:0]            unqueued_effective;
   logic                  token_room;
+  logic                  cap_room;
   logic                  port_room;
   logic                  alloc_ok;
+  logic                  short;
+  logic                  starve;
   logic                  do_merge;
   logic [INDEX_BITS-1:0] merge_first;
   logic [ENTRIES-1:0]    merge_grant;
@@ -374,12 +384,19 @@ module iotlb_tracker
                        & ~token_room & ~m2_bucket_full & (m2_token_floor < 5'd3);
 
   assign port_room = port_room_if[previous_alloc];
+  assign cap_room  = waiting_effective < 7'(m2_config.cap);
 
   assign alloc_ok = candidate_valid
                   & reclaimable[candidate]
-                  & (waiting_effective < 7'(m2_config.cap))
+                  & cap_room
                   & token_room
                   & port_room;
+
+  // Refused for want of a free or retained entry alone, which a port below
+  // its reserve always is when refused
+  assign short  = m2_valid & m2_config.enable & ~m2_blocked & ~merge_hit & cap_room & token_room
+                & port_room & ~alloc_ok;
+  assign starve = short & port_reserve_if[previous_alloc];
 
   assign merge_gate = m2_valid & m2_config.enable & ~m2_blocked;
 
@@ -417,6 +434,30 @@ module iotlb_tracker
       previous_alloc <= do_alloc;
       previous_entry <= candidate;
       previous_port  <= alloc_port;
+    end
+  end
+
+  // A starved port stays so until it allocates or reaches its reserve, or
+  // for one starve period without being refused again
+  logic       starve_tick;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starved      <= '0;
+      starved_seen <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (starve && alloc_port == 2'(p)) begin
+          starved[p]      <= 1'b1;
+          starved_seen[p] <= 1'b1;
+        end else if ((do_alloc && alloc_port == 2'(p)) || !below_reserve[p][0]) begin
+          starved[p]      <= 1'b0;
+          starved_seen[p] <= 1'b0;
+        end else if (starve_tick) begin
+          starved[p]      <= starved_seen[p];
+          starved_seen[p] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -464,6 +505,7 @@ module iotlb_tracker
   logic [5:0]            commit_function;
   logic                  commit_enable;
   logic                  commit_token;
+  logic                  commit_soon;
   logic                  commit_under_cap;
   logic                  last_issue;
   logic [5:0]            last_function;
@@ -471,16 +513,19 @@ module iotlb_tracker
   logic [5:0]            earlier_function;
   logic                  do_issue;
   logic                  do_disable;
+  logic                  do_withdraw;
   logic [5:0]            issued_count;
   logic [1:0]            ats_count;
   logic                  commit_in_queue;
 
-  // Entries in the check pipeline are masked by one-hot copies of the grant
+  // The grant travels with its check as a one-hot copy. An entry may be
+  // checked in every clock, so a token is taken in the clock that it is due,
+  // and the commit looks at the entry's own state again.
   logic [ENTRIES-1:0] check_held;
   logic [ENTRIES-1:0] verify_held;
   logic [ENTRIES-1:0] commit_held;
 
-  assign issue_request = unqueued & ~check_held & ~verify_held & ~commit_held;
+  assign issue_request = unqueued & ~dropping;
 
   // Rotating priority, entries above the last grant first. The arbiter is
   // written out here, not taken from iotlb_round_robin, so that the fields of
@@ -600,6 +645,7 @@ module iotlb_tracker
     commit_function <= verify_function;
     commit_enable   <= verify_copy.enable;
     commit_token     <= token_ok;
+    commit_soon      <= token_soon;
     commit_under_cap <= issued_count < verify_copy.cap;
   end
 
@@ -608,15 +654,21 @@ module iotlb_tracker
   // them from before that issue and is repeated instead. The request queue
   // never holds two requests of one function, so at most one request whose
   // token was taken before a window of the rate bound is sent inside it.
+  // An entry whose function has no token due within the lead, or is at its
+  // cap, withdraws and is dropped. A repeated check saw more tokens and a
+  // lower count than there are, so it withdraws no entry that could send. A
+  // check that began before a row write can withdraw an entry that the new
+  // row would keep, and its misses then allocate again when they retry.
   always_comb begin
     logic still_waiting;
     logic repeat_check;
-    still_waiting = commit_valid & |(commit_held & unqueued);
+    still_waiting = commit_valid & |(commit_held & unqueued & ~dropping);
     repeat_check  = (last_issue & (last_function == commit_function))
                   | (earlier_issue & (earlier_function == commit_function));
     do_disable    = still_waiting & ~commit_enable;
     do_issue      = still_waiting & commit_enable & commit_token & commit_under_cap & ~repeat_check
                   & ~commit_in_queue & (ats_count != 2'd2);
+    do_withdraw   = still_waiting & commit_enable & (~commit_soon | ~commit_under_cap);
   end
 
   always_ff @(posedge clk) begin
@@ -800,6 +852,88 @@ module iotlb_tracker
   assign fill_done     = fill_uncached | (fill_valid & fill_accept);
 
   // ==========================================================================
+  // Drops
+  // ==========================================================================
+
+  // An entry is dropped when it withdraws, or when it has held waiters in
+  // DONE for a whole age period without one being replayed while misses are
+  // refused for want of an entry. This is how the waiters of a port that
+  // stops draining let go of the entries that others need. A
+  // drop marks the entry at the next edge, so it takes no merge and offers
+  // no replay, and the miss queue then defers its waiters while the entry
+  // is freed. A merge decided in the clock of the drop is still in M3 then,
+  // and the miss queue defers it there.
+  localparam int AGE_BITS    = 7;
+  localparam int STARVE_BITS = 10;
+
+  logic [STARVE_BITS-1:0] age_count;
+  logic                   age_tick;
+  logic [ENTRIES-1:0]     held;
+  logic [ENTRIES-1:0]     quiet;
+  logic [ENTRIES-1:0]     preempt_want;
+  logic [ENTRIES-1:0]     preempt_grant;
+  logic [INDEX_BITS-1:0]  preempt_index;
+  logic                   preempt_any;
+  logic                   do_preempt;
+  logic                   pressure;
+  logic                   short_seen;
+  logic                   do_drop;
+  logic [ENTRIES-1:0]     drop_onehot;
+  logic [ENTRIES-1:0]     free_onehot;
+
+  assign age_tick    = age_count[AGE_BITS-1:0] == '0;
+  assign starve_tick = age_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      age_count  <= '0;
+      pressure   <= 1'b0;
+      short_seen <= 1'b0;
+    end else begin
+      age_count <= age_count + STARVE_BITS'(1);
+      if (short) begin
+        pressure   <= 1'b1;
+        short_seen <= 1'b1;
+      end else if (age_tick) begin
+        pressure   <= short_seen;
+        short_seen <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_held
+    assign held[i] = (state[i] == ENTRY_DONE) & (waiters[i] != 8'd0) & ~fill_pending[i] & ~dropping[i];
+  end
+
+  iotlb_priority #(
+    .WIDTH (ENTRIES)
+  ) preempt_priority (
+    .request (preempt_want & ~dropping),
+    .grant   (preempt_grant),
+    .covered (),
+    .index   (preempt_index),
+    .any     (preempt_any)
+  );
+
+  assign do_preempt  = preempt_any & pressure & ~do_withdraw;
+  assign do_drop     = do_withdraw | do_preempt;
+  assign drop_onehot = do_withdraw ? commit_held : (preempt_grant & {ENTRIES{do_preempt}});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_valid  <= 1'b0;
+      free_onehot <= '0;
+    end else begin
+      drop_valid  <= do_drop;
+      free_onehot <= drop_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_entry <= 6'(do_withdraw ? commit_entry : preempt_index);
+  end
+
+  // ==========================================================================
   // Entry updates
   // ==========================================================================
 
@@ -883,7 +1017,10 @@ module iotlb_tracker
     logic       disable_here;
     logic       fill_here;
     logic       update_here;
+    logic       drop_here;
+    logic       free_here;
     logic [7:0] waiters_next;
+    logic [5:0] owner_next;
     logic       waiters_left;
 
     // The stale mark is applied two clocks after the invalidation is
@@ -901,12 +1038,16 @@ module iotlb_tracker
     assign disable_here = do_disable & commit_onehot[i];
     assign fill_here    = fill_onehot[i];
     assign update_here  = update_valid & (key_function[i] == update_function) & ~is_free[i];
+    assign drop_here    = drop_onehot[i];
+    assign free_here    = free_onehot[i];
     assign mark_hit[i]  = mark_valid
                         & ~is_free[i]
                         & ~sent_previous_onehot[i]
                         & (key_function[i] == mark.function_id)
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
     assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
+    assign owner_next   = owner_waiters[i] + 6'(merge_here & (alloc_port == owner[i]))
+                        - 6'(release_here & (replay_port == owner[i]));
 
     // Whether waiters remain, with the late merge strobe last
     assign waiters_left = merge_here ? (~release_here | (waiters[i] != 8'd0))
@@ -921,8 +1062,21 @@ module iotlb_tracker
         fill_pending[i] <= 1'b0;
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
+        dropping[i]     <= 1'b0;
         waiters[i]      <= '0;
+        owner_waiters[i] <= '0;
         owner[i]        <= '0;
+      end else if (free_here) begin
+        state[i]        <= ENTRY_FREE;
+        joinable[i]     <= 1'b0;
+        stale[i]        <= 1'b0;
+        queued[i]       <= 1'b0;
+        fill_pending[i] <= 1'b0;
+        error[i]        <= 1'b0;
+        disabled[i]     <= 1'b0;
+        dropping[i]     <= 1'b0;
+        waiters[i]      <= '0;
+        owner_waiters[i] <= '0;
       end else if (alloc_here) begin
         state[i]        <= ENTRY_WAIT_ISSUE;
         joinable[i]     <= 1'b1;
@@ -932,9 +1086,11 @@ module iotlb_tracker
         error[i]        <= 1'b0;
         disabled[i]     <= 1'b0;
         waiters[i]      <= 8'd1;
+        owner_waiters[i] <= 6'd1;
         owner[i]        <= alloc_port;
       end else begin
-        waiters[i] <= waiters_next;
+        waiters[i]       <= waiters_next;
+        owner_waiters[i] <= owner_next;
         case (state[i])
           ENTRY_WAIT_ISSUE: begin
             if (sent_here) begin
@@ -986,6 +1142,21 @@ module iotlb_tracker
           default: begin
           end
         endcase
+        if (drop_here) begin
+          dropping[i] <= 1'b1;
+          joinable[i] <= 1'b0;
+        end
+      end
+    end
+
+    // Age of waiters held in DONE, restarted by every replay
+    always_ff @(posedge clk) begin
+      if (reset || !held[i] || release_here || drop_here) begin
+        quiet[i]        <= 1'b0;
+        preempt_want[i] <= 1'b0;
+      end else if (age_tick) begin
+        quiet[i]        <= 1'b1;
+        preempt_want[i] <= preempt_want[i] | quiet[i];
       end
     end
 
@@ -1112,6 +1283,9 @@ module iotlb_tracker
       assert (!(|(queued & ~wait_issue)));
       assert (!(m2_valid && alloc_port != m2_port));
       assert (joinable == mergeable);
+      assert (!(do_withdraw && do_issue));
+      assert ((free_onehot & alloc_onehot) == '0);
+      assert ((drop_onehot & dropping) == '0);
     end
   end
 

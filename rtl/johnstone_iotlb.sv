@@ -391,6 +391,7 @@ module johnstone_iotlb
   logic [5:0]                      m2_entry;
   logic                            replay_release;
   logic [5:0]                      replay_entry;
+  logic [1:0]                      replay_port;
   logic [TRACKER_ENTRIES-1:0]      entry_done;
   logic [5:0]                      info_entry;
   logic [39:0]                     info_ppn;
@@ -402,6 +403,10 @@ module johnstone_iotlb
   logic [4:0]                      token_burst;
   logic [11:0]                     token_interval;
   logic                            token_ok;
+  logic                            token_soon;
+  logic                            config_wait;
+  logic                            drop_valid;
+  logic [5:0]                      drop_entry;
   logic                            consume_valid;
   logic [5:0]                      consume_function;
   logic [CLASSES-1:0][15:0]        class_mask;
@@ -451,6 +456,7 @@ module johnstone_iotlb
     .m2_entry         (m2_entry),
     .replay_release   (replay_release),
     .replay_entry     (replay_entry),
+    .replay_port      (replay_port),
     .entry_done       (entry_done),
     .info_entry       (info_entry),
     .info_ppn         (info_ppn),
@@ -468,6 +474,7 @@ module johnstone_iotlb
     .token_burst      (token_burst),
     .token_interval   (token_interval),
     .token_ok         (token_ok),
+    .token_soon       (token_soon),
     .consume_valid    (consume_valid),
     .consume_function (consume_function),
     .rmw_idle         (rmw_idle),
@@ -488,7 +495,9 @@ module johnstone_iotlb
     .stat_issued      (stat_issued),
     .stat_waiting     (stat_waiting),
     .in_use_count     (in_use_count),
-    .ats_sent         (ats_sent)
+    .ats_sent         (ats_sent),
+    .drop_valid       (drop_valid),
+    .drop_entry       (drop_entry)
   );
 
   iotlb_miss_queue #(
@@ -516,8 +525,12 @@ module johnstone_iotlb
     .m2_port           (m2_port),
     .m2_kind           (m2_kind),
     .m2_entry          (m2_entry),
+    .config_wait       (config_wait),
+    .drop_valid        (drop_valid),
+    .drop_entry        (drop_entry),
     .replay_release    (replay_release),
     .replay_entry      (replay_entry),
+    .replay_port       (replay_port),
     .entry_done        (entry_done),
     .info_entry        (info_entry),
     .info_ppn          (info_ppn),
@@ -558,11 +571,13 @@ module johnstone_iotlb
     .m2_config        (m2_config),
     .m2_bucket_full   (m2_bucket_full),
     .m2_token_floor   (m2_token_floor),
+    .config_wait      (config_wait),
     .token_refused    (token_refused),
     .token_function   (token_function),
     .token_burst      (token_burst),
     .token_interval   (token_interval),
     .token_ok         (token_ok),
+    .token_soon       (token_soon),
     .consume_valid    (consume_valid),
     .consume_function (consume_function),
     .class_mask       (class_mask),

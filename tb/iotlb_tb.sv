@@ -2495,9 +2495,12 @@ module iotlb_tb;
   // a third (6) leaves room for the refresh and retry delays.
   localparam int RATE_WINDOW = 300;
 
-  // FUNC_STAT entries in WAIT_ISSUE are covered by the function's tokens,
-  // and by one more when a committed request can wait for its transfer. A
-  // committed request transfers within 2 clocks while ats_req_ready is high.
+  // FUNC_STAT entries in WAIT_ISSUE are covered by the function's tokens and
+  // those due within the next TOKEN_LEAD clocks, and by one more when a
+  // committed request can wait for its transfer. A committed request
+  // transfers within 2 clocks while ats_req_ready is high.
+  localparam int TOKEN_LEAD = 16;
+
   task automatic check_waiting(input int func, input string when);
     logic [31:0] data;
     logic [1:0]  resp;
@@ -2506,12 +2509,18 @@ module iotlb_tb;
     longint      answered;
     int          waiting;
     int          allowed;
+    int          interval;
+    int          due;
 
     axi_read(A_STAT + 12'(func * 4), data, resp, cancelled, issued, answered);
     wait_clocks(4);
     if (cancelled || resp != RESP_OKAY) return;
+    interval = cfg_interval(cfg_shadow[func]);
+    due = interval != 0 ? (TOKEN_LEAD + interval - 1) / interval : 0;
     waiting = int'(data[13:8]) - int'(data[5:0]);
-    allowed = int'(data[20:16]) + (ats_last_of[func] >= issued ? 1 : 0);
+    allowed = int'(data[20:16]) + due;
+    if (allowed > cfg_burst(cfg_shadow[func])) allowed = cfg_burst(cfg_shadow[func]);
+    allowed += ats_last_of[func] >= issued ? 1 : 0;
     if (waiting > allowed) begin
       fail($sformatf("f%0d %s: FUNC_STAT %08x, %0d entries wait to send with %0d tokens",
                      func, when, data, waiting, data[20:16]));
