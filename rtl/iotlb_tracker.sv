@@ -145,8 +145,8 @@ module iotlb_tracker
   logic [ENTRIES-1:0]    match_vector;
   logic                  same_key;
   logic                  same_function;
-  logic [5:0]            waiting_count;
-  logic [5:0]            unqueued_count;
+  logic [1:0][5:0]       waiting_count;
+  logic [1:0][5:0]       unqueued_count;
   logic [INDEX_BITS-1:0] candidate;
   logic                  candidate_valid;
   logic                  previous_alloc;
@@ -198,12 +198,15 @@ module iotlb_tracker
   assign next_candidate       = free_any ? free_index : retained_index;
   assign next_candidate_valid = free_any | retained_any;
 
-  // Counts for the function rules
+  // Counts for the function rules. Each half of the entries is counted and
+  // registered alone, and M2 adds the halves beside the configuration read.
+  localparam int HALF = ENTRIES / 2;
+
   logic [ENTRIES-1:0] function_match;
   logic [ENTRIES-1:0] waiting_match;
   logic [ENTRIES-1:0] unqueued_match;
-  logic [5:0]         waiting_sum;
-  logic [5:0]         unqueued_sum;
+  logic [1:0][5:0]    waiting_sum;
+  logic [1:0][5:0]    unqueued_sum;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_count_match
     assign function_match[i] = key_function[i] == m1_function;
@@ -211,21 +214,23 @@ module iotlb_tracker
     assign unqueued_match[i] = unqueued[i] & function_match[i];
   end
 
-  iotlb_popcount #(
-    .WIDTH      (ENTRIES),
-    .COUNT_BITS (6)
-  ) waiting_popcount (
-    .bits  (waiting_match),
-    .count (waiting_sum)
-  );
+  for (genvar h = 0; h < 2; h++) begin : g_count_half
+    iotlb_popcount #(
+      .WIDTH      (HALF),
+      .COUNT_BITS (6)
+    ) waiting_popcount (
+      .bits  (waiting_match[h * HALF +: HALF]),
+      .count (waiting_sum[h])
+    );
 
-  iotlb_popcount #(
-    .WIDTH      (ENTRIES),
-    .COUNT_BITS (6)
-  ) unqueued_popcount (
-    .bits  (unqueued_match),
-    .count (unqueued_sum)
-  );
+    iotlb_popcount #(
+      .WIDTH      (HALF),
+      .COUNT_BITS (6)
+    ) unqueued_popcount (
+      .bits  (unqueued_match[h * HALF +: HALF]),
+      .count (unqueued_sum[h])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Port rule: quota and reserve
@@ -373,8 +378,10 @@ module iotlb_tracker
 
   // Every entry waiting to issue holds a token of its function: the bucket
   // is either known full or holds at least token_floor tokens
-  assign waiting_effective  = 7'(waiting_count) + 7'(same_function & previous_alloc);
-  assign unqueued_effective = 7'(unqueued_count) + 7'(same_function & previous_alloc);
+  assign waiting_effective  = 7'(waiting_count[0]) + 7'(waiting_count[1])
+                            + 7'(same_function & previous_alloc);
+  assign unqueued_effective = 7'(unqueued_count[0]) + 7'(unqueued_count[1])
+                            + 7'(same_function & previous_alloc);
   assign token_room = m2_bucket_full ? (unqueued_effective < 7'(m2_config.burst))
                                      : (unqueued_effective < 7'(m2_token_floor));
 
@@ -700,6 +707,7 @@ module iotlb_tracker
   ats_request_t          ats_head;
   logic [INDEX_BITS-1:0] ats_head_entry;
   logic [ENTRIES-1:0]    sent_onehot;
+  logic [ENTRIES-1:0]    head_onehot;
   logic                  sent_previous;
   logic [INDEX_BITS-1:0] sent_previous_entry;
   logic [ENTRIES-1:0]    sent_previous_onehot;
@@ -722,13 +730,17 @@ module iotlb_tracker
   assign commit_in_queue = (slot_valid[0] & (ats_queue[0].function_id == commit_function))
                          | (slot_valid[1] & (ats_queue[1].function_id == commit_function));
 
+  // The head is decoded from registers, and ats_req_ready, which arrives
+  // late at the port, only gates it
   iotlb_decoder #(
     .WIDTH (ENTRIES)
-  ) sent_decoder (
-    .enable (ats_pop),
+  ) head_decoder (
+    .enable (ats_req_valid),
     .index  (ats_head_entry),
-    .onehot (sent_onehot)
+    .onehot (head_onehot)
   );
+
+  assign sent_onehot = head_onehot & {ENTRIES{ats_req_ready}};
 
   iotlb_decoder #(
     .WIDTH (ENTRIES)
@@ -773,7 +785,11 @@ module iotlb_tracker
   // ==========================================================================
 
   logic [ENTRIES-1:0]    fill_request;
+  logic [ENTRIES-1:0]    fill_grant;
   logic [INDEX_BITS-1:0] fill_index;
+  logic [3:0]            fill_class;
+  logic [2:0]            fill_grant_bank;
+  logic [3:0]            fill_grant_class;
   logic                  fill_any;
   logic                  fill_stage_valid;
   logic [INDEX_BITS-1:0] fill_entry;
@@ -800,10 +816,21 @@ module iotlb_tracker
     .reset   (reset),
     .request (fill_request),
     .advance (1'b1),
-    .grant   (),
+    .grant   (fill_grant),
     .index   (fill_index),
     .any     (fill_any)
   );
+
+  // Class and bank of the grant are taken by the one-hot grant, beside the
+  // index, so the class mask lookup after the register starts from flops
+  always_comb begin
+    fill_grant_bank  = '0;
+    fill_grant_class = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      fill_grant_bank  = fill_grant_bank | (key_vpn[i][2:0] & {3{fill_grant[i]}});
+      fill_grant_class = fill_grant_class | (copy[i].class_id & {4{fill_grant[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -814,13 +841,16 @@ module iotlb_tracker
   end
 
   always_ff @(posedge clk) begin
-    fill_entry <= fill_index;
+    fill_entry      <= fill_index;
+    fill_stage_bank <= fill_grant_bank;
+    fill_class      <= fill_grant_class;
   end
 
   // The fill is offered to the slot scheduler from registers. A stale mark
-  // can cancel it in between, so the pending bit is looked at again.
-  assign fill_stage_bank = key_vpn[fill_entry][2:0];
-  assign fill_allowed    = class_mask[copy[fill_entry].class_id][2 * fill_stage_bank +: 2];
+  // can cancel it in between, so the pending bit is looked at again. A row
+  // write that changes the class in the clock after the grant is not seen
+  // by this fill, as if the write had come a clock later.
+  assign fill_allowed = class_mask[fill_class][2 * fill_stage_bank +: 2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1020,7 +1050,11 @@ module iotlb_tracker
     logic       drop_here;
     logic       free_here;
     logic [7:0] waiters_next;
+    logic [7:0] waiters_up;
+    logic [7:0] waiters_down;
     logic [5:0] owner_next;
+    logic       owner_merge;
+    logic       owner_release;
     logic       waiters_left;
 
     // The stale mark is applied two clocks after the invalidation is
@@ -1045,9 +1079,24 @@ module iotlb_tracker
                         & ~sent_previous_onehot[i]
                         & (key_function[i] == mark.function_id)
                         & (((key_vpn[i] ^ mark.base) & mark.mask) == 36'd0);
-    assign waiters_next = waiters[i] + 8'(merge_here) - 8'(release_here);
-    assign owner_next   = owner_waiters[i] + 6'(merge_here & (alloc_port == owner[i]))
-                        - 6'(release_here & (replay_port == owner[i]));
+    // Both counts are formed from the registers and the strobes only select
+    assign waiters_up    = waiters[i] + 8'd1;
+    assign waiters_down  = waiters[i] - 8'd1;
+    assign owner_merge   = merge_here & (alloc_port == owner[i]);
+    assign owner_release = release_here & (replay_port == owner[i]);
+
+    always_comb begin
+      case ({merge_here, release_here})
+        2'b10:   waiters_next = waiters_up;
+        2'b01:   waiters_next = waiters_down;
+        default: waiters_next = waiters[i];
+      endcase
+      case ({owner_merge, owner_release})
+        2'b10:   owner_next = owner_waiters[i] + 6'd1;
+        2'b01:   owner_next = owner_waiters[i] - 6'd1;
+        default: owner_next = owner_waiters[i];
+      endcase
+    end
 
     // Whether waiters remain, with the late merge strobe last
     assign waiters_left = merge_here ? (~release_here | (waiters[i] != 8'd0))
@@ -1093,10 +1142,7 @@ module iotlb_tracker
         owner_waiters[i] <= owner_next;
         case (state[i])
           ENTRY_WAIT_ISSUE: begin
-            if (sent_here) begin
-              state[i]  <= ENTRY_WAIT_CPL;
-              queued[i] <= 1'b0;
-            end else if (issue_here) begin
+            if (issue_here) begin
               queued[i] <= 1'b1;
             end else if (disable_here) begin
               state[i]    <= ENTRY_DONE;
@@ -1145,6 +1191,14 @@ module iotlb_tracker
         if (drop_here) begin
           dropping[i] <= 1'b1;
           joinable[i] <= 1'b0;
+        end
+
+        // Only a queued entry is sent, and neither a commit, a drop nor an
+        // allocation touches it, so the transfer is applied last, after
+        // ats_req_ready
+        if (sent_here) begin
+          state[i]  <= ENTRY_WAIT_CPL;
+          queued[i] <= 1'b0;
         end
       end
     end
