@@ -339,13 +339,40 @@ R36   Two functions with burst 0, or a rate of  serious   A function allocates o
       that stop draining, hold every tracker              every port keeps ``TRACKER_ENTRIES``
       entry. A miss of another function on                / 8 entries that the other ports
       another port is never answered until                cannot take. This replaces the port
-      the rows are written or the ports drain.            rule of R4.
+      the rows are written or the ports drain.            rule of R4, and R42 keeps the reserve
+                                                          for starved ports only.
 R37   A posted hit held for order in the        serious   Results pass a held posted result,      ``+test=faults``        passes
       in-order stage holds every result behind            unless they are posted results of its
       it, so non-posted hits of other streams             stream, a held result parks once other
       take up to 56 clocks instead of 7.                  work waits, and a replay waits in a
                                                           hold until a clock without a direct
                                                           answer.
+R38   Misses at full rate on all four ports     serious   A register access that waits for the    ``+test=faults``        passes
+      read the configuration SRAM in every                SRAM holds parks and retries out of
+      clock, so a ``FUNC_CFG`` read gets no               M0, so M1 leaves it a clock within two
+      clock and is never answered.                        clocks.
+R39   A port that stops draining merges its     serious   A DONE entry whose waiters are all of   ``+test=faults``        passes
+      waiters onto other ports' entries,                  other ports counts for no port, and a
+      which stay in DONE and count against                DONE entry held through a 128-clock
+      their owners, so the other ports' new               period without a replay is dropped
+      misses wait until it drains.                        while misses are refused for want of
+                                                          an entry. Its waiters are deferred.
+R40   An entry whose tokens a row write takes   serious   An entry that has not committed         ``+test=faults``        passes
+      away, or that must request again after              withdraws at its commit check when its
+      an invalidation, keeps its entry                    function gains no token within 16
+      without a token and counts against its              clocks or is at its cap. It is
+      port, so the port's other functions                 dropped and its waiters are deferred.
+      wait for it.
+R41   A function sends at half its rate: a      serious   Allocation counts the tokens due        ``+test=faults``        passes
+      miss allocates only once a refused                  within 16 clocks, and an entry is
+      retry has shown its token, and then                 checked for issue in every clock, so
+      passes the miss and issue pipelines.                its request commits in the clock its
+                                                          token is due.
+R42   Two ports reach only three quarters of    serious   The reserve is kept only for a          ``+test=faults``        passes
+      the tracker, because every port's                   starved port, one below its reserve
+      reserve is kept even while it has no                whose miss found no free entry. Drops
+      miss.                                               (R39, R40) keep the other ports
+                                                          going.
 ====  ========================================  ========  ======================================  ======================  =======
 
 R31 to R33 come from a second review of the changed plan (implementation
@@ -355,9 +382,10 @@ named the tap in one place and not in another, and the arrivals of
 ``scripts/clock_tree_stages.tcl`` carry the 5% clock derate that the
 implementation report leaves out.
 
-R34 to R37 are faults of the RTL against the interface specification,
-found with cases worked cycle by cycle on the bench. Each has a test of its
-own in ``+test=faults`` that failed on the RTL before its fix.
+R34 to R42 are faults of the RTL against the interface specification,
+found with cases worked cycle by cycle on the bench. R38, R41 and R42 came
+with the fixes of R34 to R37. Each has a test of its own in
+``+test=faults`` that failed on the RTL before its fix.
 
 3 Checked and within budget
 ===========================

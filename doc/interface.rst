@@ -340,9 +340,13 @@ requests on ``ats_req``, also after ``ats_req_ready`` has been low. A write
 takes effect for every request sent after its write response, because the
 response waits until no request of the function committed before the write
 remains to be transferred (section 5.4). The block holds tracker entries of a
-function only for requests that it has tokens for, so a function's rate delays
-only its own misses. With ``cap`` 0 or ``burst`` 0 the function's misses wait,
-without tracker entries, until the row is written again.
+function only for requests that its cap allows and whose tokens it holds or
+gains within the next 16 clocks. An entry that loses its token or its room
+under the cap, after a row write or when it must request again after an
+invalidation, is given up, and its misses wait without it. A function's rate
+therefore delays only its own misses. With ``cap`` 0 or ``burst`` 0 the
+function's misses wait, without tracker entries, until the row is written
+again.
 
 5.2 Class masks
 ---------------
@@ -372,9 +376,10 @@ Bits       Field       Function
 --------------------------
 
 A register access is passed to the core clock domain and answered within a
-bounded time, except for the ``FUNC_CFG`` write below. A ``FUNC_CFG`` access
-waits for a free cycle of the configuration SRAM, which tracker allocation
-takes first. The write response
+bounded time, except for the ``FUNC_CFG`` write below. A ``FUNC_CFG`` or
+``FUNC_STAT`` access holds back the misses that read the configuration SRAM,
+so it takes the SRAM within three clocks whatever the DMA load. The write
+response
 of a ``FUNC_CFG`` or ``CLASS_MASK`` write is sent after the new value is in
 force. A ``FUNC_CFG`` write response also waits until no request of the
 function that was committed before the write waits on ``ats_req``, so it is

@@ -305,8 +305,10 @@ and the counts are raised by that allocation.
 ------------------------
 
 Each entry holds its key, the governor row copies (cap, burst, interval,
-class, enable), the translation and the number of waiting descriptors
-(``waiters``). The states and their transitions are given below.
+class, enable), the translation, the number of waiting descriptors
+(``waiters``), the port that allocated it (``owner``) and the number of its
+waiters from that port (``owner_waiters``). The states and their transitions
+are given below.
 
 =============  ===========================================  ====================
 State          Leaves on                                    Next state
@@ -321,6 +323,10 @@ DONE           stale mark                                   WAIT_ISSUE, or FREE
                                                             without waiters
 DONE           last waiter replayed after an error or a     FREE
                disabled answer
+WAIT_ISSUE     withdrawn at its commit check                FREE, two clocks
+                                                            later
+DONE           preempted                                    FREE, two clocks
+                                                            later
 =============  ===========================================  ====================
 
 A DONE entry with a translation, no waiters and no fill pending is retained.
@@ -329,6 +335,16 @@ once, and it counts as free for allocation. Allocation takes a FREE entry
 first and reclaims a retained one otherwise. A stale mark on a WAIT_CPL entry
 sets ``stale``, which takes the entry out of the merge compare until its old
 completion arrives. A WAIT_ISSUE entry has sent nothing and is not marked.
+
+A withdrawn or preempted entry is dropped. The drop sets ``dropping`` at the
+next edge, which clears ``joinable``, takes the entry out of the issue
+arbiter and hides it from ``entry_done``, and registers ``drop_valid`` and
+``drop_entry`` for the miss queue. In the clock after the drop the miss queue
+turns every settled WAITER descriptor of the entry into a DEFERRED one, and a
+descriptor of the entry still in M3 is written DEFERRED there. The entry is
+freed at the same edge. A merge can be decided onto the entry only up to the
+clock of the drop, and its descriptor is in M3 in the next one, so no waiter
+is left behind.
 
 6.3 Allocation
 --------------
@@ -343,23 +359,29 @@ below hold in M2.
   row's ``burst`` while its ``bucket_full`` is set, and fewer than its
   ``token_floor`` otherwise.
 * The port owns fewer than ``TRACKER_ENTRIES / 8`` entries in use, or fewer
-  than ``TRACKER_ENTRIES / 2`` while the sum over the ports of the larger of
-  their entries in use and ``TRACKER_ENTRIES / 8`` is below
-  ``TRACKER_ENTRIES``.
+  than ``TRACKER_ENTRIES / 2`` while no other port is ``starved``.
 
 The waiting and unqueued counts are popcounts formed in M1 and registered, and
 the allocation of the previous clock is added in M2. ``bucket_full`` and
 ``token_floor`` are read from the governor in M1 by function number and
-registered, so they meet the SRAM row in one compare. The per-port counts are
-popcounts of ``in_use`` and ``owner``, registered every clock. M1 selects
+registered, so they meet the SRAM row in one compare. The waiting and
+unqueued counts are formed over each half of the entries and registered
+apart, and M2 adds the halves. The per-port counts are popcounts of
+``in_use`` and ``owner``, registered every clock. A DONE entry with waiters
+and no ``owner_waiters`` (``foreign``) is left out of them. M1 selects
 them by the miss's port, adds the allocation of two clocks before, and
 registers the port rule's verdict with and without the allocation of the
 clock just before, which M2 picks by ``previous_alloc``. Whether an entry
 can take a merge is a flag of its own (``joinable``), written wherever its
 state, stale, error or disabled bits change, and the allocation of the last
-clock is kept as a one-hot mask, so the M2 decision starts from flops. A refusal for want of a
-token while ``token_floor`` is below 3 raises ``token_refused`` (section 6.4).
-Otherwise the miss is deferred. A miss of a stream that already has a
+clock is kept as a one-hot mask, so the M2 decision starts from flops. A
+refusal for want of a token while ``token_floor`` is below 3 raises
+``token_refused`` (section 6.4). A refusal for want of a FREE or retained
+entry alone (``short``) sets ``pressure`` for the current and the next age
+period of 128 clocks, and when the port is below its reserve it also sets the
+port's ``starved`` flag. That flag is cleared when the port allocates or
+reaches its reserve, or at the second tick of a free-running 1,024-clock
+counter without another such refusal. Otherwise the miss is deferred. A miss of a stream that already has a
 deferred descriptor is deferred without trying, and a miss of a function whose
 ``enable`` bit is clear is answered ``DISABLED`` without an entry.
 
@@ -373,15 +395,29 @@ one.
 --------------------------------
 
 Issue is a four-stage pipeline. I0 picks by round robin a WAIT_ISSUE entry
-that is not queued, with the function and row copy muxed by the upper and
-the lower grant of the arbiter in parallel, I1 matches the function against the entries in WAIT_CPL
+that is not queued or dropping, with the function and row copy muxed by the
+upper and the lower grant of the arbiter in parallel. An entry can be picked
+in every clock and so be in every stage at once, and the commit looks at the
+entry's state again. I1 matches the function against the entries in WAIT_CPL
 or queued and reads the token bucket, I2 counts the matches, takes the
 bucket's debt, compares the count with the cap copy and the debt with its
 limit and forms the value that the bucket will take, and I3 commits the
 request into a two-entry queue that drives ``ats_req``, provided that the
 queue holds no request of the function. A check that follows an issue of the
 same function within two clocks is repeated, because it saw the count and the
-bucket from before that issue.
+bucket from before that issue. I2 also compares the debt with the limit 16
+clocks ahead (``token_soon``). An entry that reaches I3 without a token due in
+16 clocks (``token_soon`` low) or at its cap withdraws and is dropped
+(section 6.2). A check older than an issue of its function saw more tokens
+and a lower count than there are, so it never withdraws an entry that could
+send. A check older than a row write can withdraw an entry that the new row
+would keep, and its misses allocate again when they retry.
+
+A DONE entry that holds waiters and has no fill pending is ``held``. At each
+tick of the 128-clock age period a held entry is marked ``quiet``, and a
+quiet entry still held at the next tick wants preemption. A replay of one of
+its waiters clears both marks. While ``pressure`` is set, the lowest entry
+that wants preemption is dropped in a clock without a withdrawal.
 
 A committed entry stays in WAIT_ISSUE with ``queued`` set and enters WAIT_CPL
 in the clock of its transfer. The stale mark is applied two clocks after the
@@ -422,13 +458,15 @@ the floor by one. A clock later the floor is raised to the tokens that the new
 bucket shows, up to 3, by comparing the debt (or the used count) with the
 limit less 0, 1 and 2 intervals in the same one-sum form, and each function
 compares the result with its own floor. A row write clears both from its SRAM
-write until its bucket reset. After ``token_refused`` the governor keeps that
+write until its bucket reset. The floor stage compares with the time 16 clocks
+ahead (``now_lead``), so the floor counts the tokens due in that time. After ``token_refused`` the governor keeps that
 miss's row, forms its limit on the row write's multiplier, reads the bucket
 through the sweep's multiplexer and raises the floor in the same way, unless
 the row is written meanwhile. The refresh read, the multiplier's select and
 the match of a commit with the written function are registered a clock
 ahead, so the sweep multiplexer and the floor stage start from flops.
-Neither bound ever exceeds the bucket.
+``bucket_full`` never exceeds the bucket, and ``token_floor`` never exceeds
+the tokens that the bucket will hold 16 clocks later.
 
 6.5 Completion intake
 ---------------------
@@ -480,8 +518,9 @@ credit of its port, which the replay spends. Whether a port has a credit
 that no choice holds is a register (``credit_free``), loaded with the same
 compare on the next credit count and the next choice, so the pick arbiters
 start from flops. An entry leaves DONE only by a
-stale mark, so a choice is dropped, and its credit is free again, while
-``mark_valid`` is high and in the clock after it. The read frees the
+stale mark or a drop, so a choice is dropped, and its credit is free again,
+while ``mark_valid`` is high and in the clock after it, and while
+``drop_valid`` is high. The read frees the
 descriptor and promotes its successor to head. In R1 the waiter is released
 from its tracker entry and the response is composed from the descriptor and
 the entry, which no mark can have changed since R0. The response reaches the
@@ -502,10 +541,11 @@ and the high half only for a RESPONSE descriptor, so a retry and a WAITER or
 DISABLED replay share a clock, and a retry and a RESPONSE replay take turns. A
 park that a retry kept out of M0 holds retries off for the next clock, so
 parks and retries share M0 evenly. While the last retry to reach M3 stayed
-deferred (``retry_failing``), retries are spaced four clocks apart, which
-leaves M1 clocks for the governor's AXI accesses to the configuration SRAM. A
-retry that succeeds turns the descriptor into a WAITER or DISABLED descriptor
-in place.
+deferred (``retry_failing``), retries are spaced four clocks apart. While a
+register access waits for the configuration SRAM (``config_wait``, a flop of
+the governor), neither a park nor a retry enters M0, so M1 leaves the SRAM a
+clock within two clocks. A retry that succeeds turns the descriptor into a
+WAITER or DISABLED descriptor in place.
 
 7 Read-modify-write slots
 =========================
@@ -572,7 +612,8 @@ its write is done, so the sweep of that bank starts after it and clears it.
 
 The configuration SRAM has one port. Initialization writes rows 0 to 63, M1
 reads the row of every miss in the clock it needs it, and register accesses
-use the other clocks. ``iotlb_governor`` takes one access from
+use the other clocks, which ``config_wait`` makes within two clocks
+(section 6.7). ``iotlb_governor`` takes one access from
 ``iotlb_axi_regs`` at a time and keeps one more waiting. ``FUNC_CFG`` reads
 wait for a free SRAM clock. A ``FUNC_CFG`` write waits for a free clock,
 writes the row, then in the next clock updates the copies in every tracker
@@ -703,13 +744,16 @@ iotlb_tracker       no ATS queue overflow, no waiter count wrap, releases only
                     from DONE entries, allocation only of free or retained
                     entries, no allocation in the clock of a row update, only
                     queued WAIT_ISSUE entries transferred, never two requests
-                    of one function in the ATS queue
+                    of one function in the ATS queue, no withdrawal in the
+                    clock of an issue, no allocation of an entry being
+                    freed, no second drop of a dropping entry
 iotlb_governor      a bucket marked full lies in the past or has no token used
 johnstone_iotlb     ``mark_valid`` exactly two clocks after an invalidation's
                     acceptance
 iotlb_miss_queue    a free descriptor for every park, replays only of used
                     descriptors, no credit overflow, no retry of a head whose
-                    retry is in flight or that is not deferred
+                    retry is in flight or that is not deferred, no drop of a
+                    descriptor being settled
 ==================  ============================================================
 
 14 Limits of the present RTL
@@ -727,24 +771,31 @@ The points below are known and deliberate.
   within two clocks behind an issue of the same function is repeated.
 * A miss directly behind a deferred retry of its stream, while that retry is
   in M2 or M3, is deferred even if the retry succeeds.
-* An entry that requests again after a stale mark, and an entry whose tokens a
-  row write takes away, waits for its function's tokens in its entry and
-  counts against its port. Other ports keep their reserve.
-* The port rule counts an entry against the port that allocated it. Waiters
-  merged onto it from a port that stops draining keep it in use, and a merge
-  onto a retained entry puts it in use without the port rule.
-* The token floor is a lower bound, so a miss can be deferred while a token is
-  free. It allocates on a later retry, once an issue or a refused allocation
-  has raised the floor.
+* The port rule counts an entry against the port that allocated it while
+  that port has waiters on it. A merge passes no port rule, so a port's
+  waiters merged onto other ports' entries, or onto retained entries, keep
+  them in use without counting against any port. A port that stops draining
+  holds such entries until they are preempted.
+* A dropped entry keeps no translation, and its misses request it again. A
+  port that stops draining while other misses are refused for want of an
+  entry therefore makes a new ATS request for each entry that its waiters
+  hold every 128 to 256 clocks.
+* The waiters of a dropped entry become deferred in place. A waiter of
+  another entry behind one of them in the same list then waits behind a
+  deferred descriptor and holds its entry until that entry is preempted in
+  turn. A park in M2 in the clock after a drop, behind a waiter of the
+  dropped entry still in M3, can join such a list the same way.
+* Freed entries go to the first starved port whose miss retries. The
+  ``starved`` flag ranks starved ports only above the ports that are not.
+* The token floor is a lower bound of the tokens due within 16 clocks, so a
+  miss can be deferred while a token is due. It allocates on a later retry,
+  once an issue or a refused allocation has raised the floor.
 * A replay that has waited 7 clocks in a port's hold enters the output FIFO
   behind that clock's direct answer, so after 7 or more direct answers in a
   row with a replay waiting, the next direct answers leave one clock late
   until a clock without one. The bench does not check latency in that case.
 * A ``FUNC_CFG`` write response waits for the function's committed request to
   transfer, so a host that holds ``ats_req_ready`` low also holds that write.
-* Retries that keep failing are spaced four clocks apart. Parks and retries
-  together can still fill every M1 clock under heavy load, which delays AXI
-  accesses to the configuration SRAM.
 * A miss of a function whose ``enable`` bit is clear is answered ``DISABLED``
   even when an entry for its page exists, and entries of such a function that
   have not yet sent their request answer ``DISABLED``.

@@ -182,13 +182,15 @@ given below.
 State         Meaning                               Next state
 ============  ====================================  ============================
 FREE          not in use                            WAIT_ISSUE on allocation
-WAIT_ISSUE    allocated, waiting for the cap and    WAIT_CPL when its ATS
-              a token, or committed and waiting     request is transferred on
-              in the request queue                  ``ats_req``
+WAIT_ISSUE    allocated, waiting for a token, or    WAIT_CPL when its ATS
+              committed and waiting in the          request is transferred on
+              request queue                         ``ats_req``, FREE when
+                                                    dropped
 WAIT_CPL      ATS request transferred, completion   DONE when the completion
               awaited                               arrives
 DONE          translation arrived, waiters ready    RETAINED when the last
-              for replay                            waiter has been replayed
+              for replay                            waiter has been replayed,
+                                                    FREE when dropped
 RETAINED      translation kept, no waiter left      WAIT_ISSUE when reclaimed
                                                     by an allocation
 ============  ====================================  ============================
@@ -232,7 +234,8 @@ waits behind a head that is not ready. The replay engine skips a head whose
 port has no free replay slot in its output FIFO.
 
 A miss that can neither merge nor allocate parks without an entry and is
-deferred. A miss whose stream already has a deferred miss parked ahead of it is
+deferred. When a tracker entry is dropped (section 4.4), every descriptor
+waiting on it becomes deferred in place. A miss whose stream already has a deferred miss parked ahead of it is
 deferred as well, because a waiter stuck behind a deferred miss would otherwise
 hold its entry while the deferred miss waits for one. A deferred descriptor
 retries its merge or allocation when it reaches the head of its list.
@@ -241,8 +244,7 @@ Deferred list heads are retried in turn, by round robin over the descriptors,
 so every deferred head is retried at least once in every 650 clocks whatever
 the other heads and ports do. Retries can follow each other every clock, and a
 park and a retry share the miss engine evenly when both wait. While retries
-fail they are spaced four clocks apart, which leaves clocks for register
-accesses to the configuration SRAM.
+fail they are spaced four clocks apart.
 
 4.4 Caps and quotas
 -------------------
@@ -250,29 +252,49 @@ accesses to the configuration SRAM.
 A new entry is allocated only when all conditions below hold:
 
 * the function has fewer entries in WAIT_ISSUE or WAIT_CPL than its cap,
-* the function holds a token for each of its entries in WAIT_ISSUE that has
-  not committed its request, the new one included, and
-* the port holds fewer than ``TRACKER_ENTRIES`` / 8 entries in use, or it
-  holds fewer than ``TRACKER_ENTRIES`` / 2 and the sum over the four ports of
-  the larger of their entries in use and ``TRACKER_ENTRIES`` / 8 is below
-  ``TRACKER_ENTRIES``.
+* the function holds, or gains within the next 16 clocks, a token for each of
+  its entries in WAIT_ISSUE that has not committed its request, the new one
+  included, and
+* the port holds fewer than ``TRACKER_ENTRIES`` / 2 entries in use, and fewer
+  than ``TRACKER_ENTRIES`` / 8 while another port is starved.
 
-A RETAINED entry counts toward none of these limits. The token condition is
-judged on a lower bound of the tokens, so a miss can be deferred while a token
-is free, and it allocates when it retries. An entry in WAIT_ISSUE commits its
-ATS request to the request queue when its function has fewer requests
-transferred or committed than its cap, holds a token and has no request in
-the queue, and the request takes its token at the commit. The issued count
+An entry in use counts against the port that allocated it, except a DONE
+entry whose waiters are all of other ports, which counts against none. A
+RETAINED entry counts toward none of these limits. A port is starved when it
+holds fewer than ``TRACKER_ENTRIES`` / 8 entries in use and one of its misses
+finds no FREE or RETAINED entry. It stays starved until it allocates or holds
+``TRACKER_ENTRIES`` / 8 entries, or for 1,024 to 2,048 clocks after its last
+such refusal. The token condition is judged on a lower bound of the tokens,
+so a miss can be deferred while a token is due, and it allocates when it
+retries.
+
+An entry in WAIT_ISSUE commits its ATS request to the request queue when its
+function has fewer requests transferred or committed than its cap, holds a
+token and has no request in the queue, and the request takes its token at the
+commit. An entry that has not committed is checked in every clock, so its
+request is committed in the clock in which its token is due. The issued count
 rises when the request is transferred and falls when the completion arrives,
 and no count wraps.
 
+An entry is dropped in two cases. An entry in WAIT_ISSUE that has not
+committed is dropped when its function gains no token within the next 16
+clocks, or has as many requests transferred or committed as its cap, which
+happens after a row write or when the entry must request again after an
+invalidation (section 4.8). A DONE entry is dropped when its waiters have held
+it through a whole period of 128 clocks without a replay, and a miss was
+refused for want of a FREE or RETAINED entry in that period or the one before.
+A dropped entry takes no more merges, is freed two clocks later and keeps no
+translation. Every descriptor waiting on it becomes deferred (section 4.3), so
+its miss allocates again and requests the translation again when it retries.
+
 Each port may hold at most 32 of the 128 descriptors. At that quota the port's
 in-order stage holds any result that needs a descriptor. The quotas of the
-four ports add up to the size of the miss queue. Every port keeps
-``TRACKER_ENTRIES`` / 8 tracker entries that the other ports cannot take, and
-a function holds entries only for requests that it has tokens for. A port that
-stops draining its responses, or a function that is paused or slow, therefore
-cannot starve the other ports.
+four ports add up to the size of the miss queue. A port that stops draining
+its responses holds at most ``TRACKER_ENTRIES`` / 2 entries of its own, and
+the entries that its waiters keep in DONE are dropped once other misses need
+them. A function that is paused or slow holds no entry for longer than 16
+clocks without a token. Two ports can therefore use every entry, while no
+port and no function can starve the other ports.
 
 4.5 Governor
 ------------
@@ -286,7 +308,8 @@ given in the interface specification, section 5.1.
 
 The SRAM port serves tracker allocation in every clock that needs it, and the
 row read in that clock is copied into the new entry. AXI accesses use the
-other clocks. A row write updates the cap, burst, interval and class copies in
+other clocks. An AXI access that waits for the port keeps parks and retries
+out of the miss engine, so the port is free for it within three clocks. A row write updates the cap, burst, interval and class copies in
 every tracker entry of that function and refills its tokens to burst, all
 before the AXI write response is sent. The write response also waits until the
 request queue holds no request of the function. Entries that were already
@@ -359,9 +382,11 @@ function, and its page agrees with the range above bit ``size``. For a size of
 A stale entry takes no new merges until it is freed, also after it has sent
 its new request, so a later miss of the same page allocates an entry of its
 own. A stale entry in WAIT_CPL discards its old completion when it arrives and
-then requests the translation again if it still has waiters, or is freed. A stale entry in DONE withdraws the ready state of
-its waiters and returns to WAIT_ISSUE, or is freed when it has none. A stale
-RETAINED entry is freed.
+then requests the translation again if it still has waiters, or is freed. A
+stale entry in DONE withdraws the ready state of its waiters and returns to
+WAIT_ISSUE, or is freed when it has none. A stale RETAINED entry is freed. A
+new request takes a token of its own, and an entry whose function has none
+due within 16 clocks is dropped (section 4.4).
 
 The invalidation completion is sent when all of the conditions below hold:
 

@@ -906,13 +906,23 @@ module iotlb_miss_queue
     );
 
     iotlb_gated_register #(
-      .WIDTH (8)
+      .WIDTH (2)
     ) kind_register (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (settle_onehot[d] | dropped[d]),
-      .d       (settle_onehot[d] ? {m3_kind, m3_entry} : {KIND_DEFERRED, entry[d]}),
-      .q       ({kind[d], entry[d]})
+      .d       (settle_onehot[d] ? m3_kind : KIND_DEFERRED),
+      .q       (kind[d])
+    );
+
+    iotlb_gated_register #(
+      .WIDTH (6)
+    ) entry_register (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (settle_onehot[d]),
+      .d       (m3_entry),
+      .q       (entry[d])
     );
 
     iotlb_gated_register #(
