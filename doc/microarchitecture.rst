@@ -568,11 +568,14 @@ a+4      rows written, or nothing when the fill found its page present or the
          sweep found nothing to clear, next read slot may be registered
 =======  ======================================================================
 
-The tracker picks a pending fill by round robin, reads its entry and class
-mask in the next clock and offers it to the scheduler from registers one
-clock later. The pending bit is checked again at the offer, so a stale mark
-in between cancels it. An offer that is not accepted is dropped and picked
-again. A fill writes an allowed way of the function's class mask, an empty
+The tracker picks a pending fill by round robin, registers its class and
+bank in the next clock, looks up the class mask in the clock after, and
+offers the fill to the scheduler from registers three clocks after the pick.
+The pending bit is checked again in each of these clocks, so a stale mark in
+between cancels the fill. A bank's ``rmw_idle`` is raised in phase 0 without
+a sweep, and in phase 1 of a sweep's slot when the turn is the fill's, three
+clocks before that bank's next phase 0. An offer that is not accepted is
+dropped and picked again. A fill writes an allowed way of the function's class mask, an empty
 allowed way first and otherwise the way named by the bank's round-robin bit. A sweep clears
 every way of the function whose page lies in the invalidation range. When a
 fill and a sweep both wait for a bank they take turns.

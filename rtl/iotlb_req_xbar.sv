@@ -61,11 +61,11 @@ module iotlb_req_xbar
     assign fill_here      = fill_valid & (fill_bank == 3'(b));
     assign start_fill[b]  = (phase[b] == 2'd0) & fill_here & ~(sweep_valid[b] & sweep_turn[b]);
     assign start_sweep[b] = (phase[b] == 2'd0) & sweep_valid[b] & ~start_fill[b];
-    // A fill is offered two clocks after the tracker picks it. While a sweep
-    // holds the bank, its next phase 0 is two clocks after phase 2, so the
-    // fill is picked there when the turn is the fill's.
+    // A fill is offered three clocks after the tracker picks it. While a
+    // sweep holds the bank, its next phase 0 is three clocks after phase 1,
+    // so the fill is picked there when the turn is the fill's.
     assign rmw_idle[b]    = ((phase[b] == 2'd0) & ~sweep_valid[b])
-                          | ((phase[b] == 2'd2) & sweep_valid[b] & ~sweep_turn[b]);
+                          | ((phase[b] == 2'd1) & sweep_valid[b] & ~sweep_turn[b]);
 
     always_ff @(posedge clk) begin
       if (reset) begin

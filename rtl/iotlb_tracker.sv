@@ -785,16 +785,15 @@ module iotlb_tracker
   // ==========================================================================
 
   logic [ENTRIES-1:0]    fill_request;
-  logic [ENTRIES-1:0]    fill_grant;
   logic [INDEX_BITS-1:0] fill_index;
-  logic [3:0]            fill_class;
-  logic [2:0]            fill_grant_bank;
-  logic [3:0]            fill_grant_class;
   logic                  fill_any;
   logic                  fill_stage_valid;
   logic [INDEX_BITS-1:0] fill_entry;
+  logic                  select_valid;
+  logic [INDEX_BITS-1:0] select_entry;
+  logic [3:0]            select_class;
+  logic [2:0]            select_bank;
   logic [1:0]            fill_allowed;
-  logic [2:0]            fill_stage_bank;
   logic                  offer_valid;
   logic [INDEX_BITS-1:0] offer_entry;
   logic                  offer_uncached;
@@ -802,10 +801,13 @@ module iotlb_tracker
   logic                  fill_uncached;
   logic                  fill_done;
 
+  // A fill is offered three clocks after it is picked, which the bank's
+  // rmw_idle allows for
   for (genvar i = 0; i < ENTRIES; i++) begin : g_fill_request
     assign fill_request[i] = fill_pending[i]
                            & rmw_idle[key_vpn[i][2:0]]
                            & ~(fill_stage_valid & (fill_entry == INDEX_BITS'(i)))
+                           & ~(select_valid & (select_entry == INDEX_BITS'(i)))
                            & ~(offer_valid & (offer_entry == INDEX_BITS'(i)));
   end
 
@@ -816,21 +818,10 @@ module iotlb_tracker
     .reset   (reset),
     .request (fill_request),
     .advance (1'b1),
-    .grant   (fill_grant),
+    .grant   (),
     .index   (fill_index),
     .any     (fill_any)
   );
-
-  // Class and bank of the grant are taken by the one-hot grant, beside the
-  // index, so the class mask lookup after the register starts from flops
-  always_comb begin
-    fill_grant_bank  = '0;
-    fill_grant_class = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      fill_grant_bank  = fill_grant_bank | (key_vpn[i][2:0] & {3{fill_grant[i]}});
-      fill_grant_class = fill_grant_class | (copy[i].class_id & {4{fill_grant[i]}});
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -841,36 +832,48 @@ module iotlb_tracker
   end
 
   always_ff @(posedge clk) begin
-    fill_entry      <= fill_index;
-    fill_stage_bank <= fill_grant_bank;
-    fill_class      <= fill_grant_class;
+    fill_entry <= fill_index;
   end
 
-  // The fill is offered to the slot scheduler from registers. A stale mark
-  // can cancel it in between, so the pending bit is looked at again. A row
-  // write that changes the class in the clock after the grant is not seen
-  // by this fill, as if the write had come a clock later.
-  assign fill_allowed = class_mask[fill_class][2 * fill_stage_bank +: 2];
+  // The class and bank of the fill are registered in a stage of their own,
+  // so the class mask lookup before the offer starts from flops. A stale
+  // mark can cancel the fill in either stage, so the pending bit is looked
+  // at again in both.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= fill_stage_valid & fill_pending[fill_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_entry <= fill_entry;
+    select_class <= copy[fill_entry].class_id;
+    select_bank  <= key_vpn[fill_entry][2:0];
+  end
+
+  assign fill_allowed = class_mask[select_class][2 * select_bank +: 2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       offer_valid <= 1'b0;
     end else begin
-      offer_valid <= fill_stage_valid & fill_pending[fill_entry];
+      offer_valid <= select_valid & fill_pending[select_entry];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fill_stage_valid) begin
-      offer_entry            <= fill_entry;
+    if (select_valid) begin
+      offer_entry            <= select_entry;
       offer_uncached         <= fill_allowed == 2'b00;
-      fill_bank              <= fill_stage_bank;
-      fill_set               <= key_vpn[fill_entry][10:3];
-      fill_data.function_id  <= key_function[fill_entry];
-      fill_data.vpn_tag      <= key_vpn[fill_entry][35:11];
-      fill_data.ppn          <= ppn[fill_entry];
-      fill_data.read         <= perm_read[fill_entry];
-      fill_data.write        <= perm_write[fill_entry];
+      fill_bank              <= select_bank;
+      fill_set               <= key_vpn[select_entry][10:3];
+      fill_data.function_id  <= key_function[select_entry];
+      fill_data.vpn_tag      <= key_vpn[select_entry][35:11];
+      fill_data.ppn          <= ppn[select_entry];
+      fill_data.read         <= perm_read[select_entry];
+      fill_data.write        <= perm_write[select_entry];
       fill_data.allowed      <= fill_allowed;
     end
   end
