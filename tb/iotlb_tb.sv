@@ -244,7 +244,7 @@ module iotlb_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
-  // Checks of the rules named in issue 33 carry the fault's number
+  // Checks of the rules named in issues 33 and 37 carry the fault's name
   function automatic void fail_fault(input string fault, input string message);
     bit known = 1'b0;
     foreach (faults_failed[i]) begin
@@ -3532,6 +3532,374 @@ module iotlb_tb;
     fault_settle("reserve");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Issue 37: faults of the mended RTL
+  // --------------------------------------------------------------------------
+
+  // Bounds
+  localparam int REGISTER_WARMUP = 500;
+  localparam int REGISTER_BOUND  = 300;
+  localparam int MERGED_BOUND    = 4000;
+  localparam int TOKEN_BOUND     = 200;
+  localparam int RATE_SILENCE    = 300;
+  localparam int PAIR_BOUND      = 500;
+
+  // Misses of one function on one port, accepted or still offered
+  function automatic int unanswered(input int port, input int func);
+    int count = 0;
+    foreach (pending[key]) begin
+      if (key >> 16 == port && pending[key].func == func) count++;
+    end
+    for (int i = 0; i < port_queue[port].size(); i++) begin
+      if (int'(port_queue[port][i].data[53:48]) == func) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_unanswered(input int port, input int func, input int limit,
+                                 output bit done);
+    longint start = cycle;
+    while (unanswered(port, func) != 0 && cycle - start < limit) @(posedge clk);
+    done = unanswered(port, func) == 0;
+  endtask
+
+  // Reads FUNC_STAT until the function holds no entry or the time is up
+  task automatic poll_entries(input int func, input longint since, input int limit,
+                              output logic [31:0] data);
+    do begin
+      reg_read(A_STAT + 12'(func * 4), data);
+    end while (data[13:8] != 0 && cycle - since < limit);
+  endtask
+
+  // Register reads while every port misses every clock
+  task automatic register_load();
+    logic [11:0] targets [2] = '{A_CFG + 12'(4 * 4), A_STAT + 12'(4 * 4)};
+    string       names [2] = '{"FUNC_CFG[4]", "FUNC_STAT[4]"};
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          cancelled;
+    longint      issued;
+    longint      answered;
+    longint      start = 0;
+    longint      stopped = -1;
+    int          pages = 0;
+    bit          loading = 1'b1;
+    bit          paused = 1'b0;
+    bit          reading = 1'b0;
+
+    fault_begin("register_load");
+    host_delay = 1;
+    for (int f = 0; f < 8; f++) set_cfg(f, 1, 0, 63, 31, 1);
+
+    fork
+      begin
+        while (loading) begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (!paused && port_queue[p].size() < 2) begin
+              push_page(p, $urandom_range(7), $urandom_range(STREAMS - 1),
+                        36'h6_0000_0000 + (36'(pages) << 11) + 36'($urandom_range(2047)),
+                        $urandom_range(1));
+              pages++;
+            end
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        foreach (targets[t]) begin
+          if (t == 0 || paused) begin
+            paused = 1'b0;
+            wait_clocks(REGISTER_WARMUP);
+          end
+          stopped = -1;
+          start = cycle;
+          reading = 1'b1;
+          axi_read(targets[t], data, resp, cancelled, issued, answered);
+          reading = 1'b0;
+          if (!cancelled) check_read(targets[t], data, resp, issued, answered);
+          if (paused) begin
+            fail_fault("register_load", $sformatf("%s read not answered in %0d clocks while every port missed every clock (answered %0d clocks after the misses stopped), a bounded time is asked",
+                                                  names[t], REGISTER_BOUND, answered - stopped));
+          end else begin
+            $display("%0d: fault register_load: %s answered in %0d clocks under %0d misses",
+                     cycle, names[t], answered - start, pages);
+          end
+        end
+        loading = 1'b0;
+      end
+      begin
+        // Stop the misses once a read has waited for the bound, so the read
+        // can still finish and the next one starts from a known state.
+        while (loading) begin
+          if (reading && !paused && cycle - start > REGISTER_BOUND) begin
+            paused = 1'b1;
+            stopped = cycle;
+          end
+          @(posedge clk);
+        end
+      end
+    join
+    fault_settle("register_load");
+    for (int f = 0; f < 8; f++) reg_write(A_CFG + 12'(f * 4), CFG_RESET);
+  endtask
+
+  // Port 0 stalled, its waiters merged onto the entries of ports 1 to 3
+  task automatic merged_stall();
+    int          merges = 20 * tracker_entries / 16;
+    logic [35:0] shared [$];
+    int          shared_func [$];
+    logic [35:0] sent_page [$];
+    int          sent_func [$];
+    logic [35:0] own [2] = '{36'h3_7100_0000, 36'h3_7100_0001};
+    logic [35:0] vpn;
+    logic [31:0] data;
+    bit          seen;
+    bit          done;
+    longint      start;
+
+    fault_begin("merged_stall");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    rsp_stall[0] = 1'b1;
+
+    // Port 1 to its share, then ports 2 and 3, completions held
+    for (int i = 0; i < tracker_entries; i++) begin
+      vpn = 36'h3_7000_0000 + 36'(i);
+      hold_page[page_key(i % 4, vpn)] = 1'b1;
+      shared.push_back(vpn);
+      shared_func.push_back(i % 4);
+      push_page(i < tracker_entries / 2 ? 1 : 2 + i % 2, i % 4, i % STREAMS, vpn, 1'b0);
+      if (i == tracker_entries / 2 - 1) wait_sent(tracker_entries / 2, PROGRESS_BOUND, seen);
+    end
+    wait_clocks(80);
+    foreach (shared[i]) begin
+      if (ats_count_of(shared_func[i], shared[i]) != 0) begin
+        sent_page.push_back(shared[i]);
+        sent_func.push_back(shared_func[i]);
+      end
+    end
+
+    // Port 0: two pages of its own, then merges onto the pages sent
+    foreach (own[i]) hold_page[page_key(0, own[i])] = 1'b1;
+    for (int i = 0; i < 12; i++) push_page(0, 0, i, own[i % 2], 1'b0);
+    for (int i = 0; i < merges; i++) begin
+      push_page(0, sent_func[i % sent_page.size()], 12 + i % 20, sent_page[i % sent_page.size()],
+                1'b0);
+    end
+
+    // Port 0's own completions fill its response path, then the others
+    wait_clocks(300);
+    foreach (own[i]) void'(release_page(0, own[i], i));
+    wait_clocks(300);
+    foreach (shared[i]) void'(release_page(shared_func[i], shared[i], i));
+    wait_clocks(1000);
+    reg_read(A_STATUS, data);
+    $display("%0d: fault merged_stall: %0d of %0d requests sent for ports 1 to 3, %0d entries in use after their completions",
+             cycle, sent_page.size(), tracker_entries, data[13:8]);
+
+    // 40 new misses on ports 1 to 3
+    for (int i = 0; i < 40; i++) begin
+      push_page(1 + i % 3, i % 4, $urandom_range(STREAMS - 1), 36'h3_7200_0000 + 36'(i),
+                $urandom_range(1));
+      wait_clocks(1 + i % 2);
+    end
+    start = cycle;
+    wait_ports(4'b1110, MERGED_BOUND, done);
+    if (!done) begin
+      reg_read(A_STATUS, data);
+      fail_fault("merged_stall", $sformatf("ports 1, 2 and 3 wait for %0d, %0d and %0d responses %0d clocks after the last of 40 misses, with %0d of %0d entries in use beside stalled port 0, the other ports must continue",
+                                           pending_count[1] + port_queue[1].size(),
+                                           pending_count[2] + port_queue[2].size(),
+                                           pending_count[3] + port_queue[3].size(),
+                                           cycle - start, data[13:8], tracker_entries));
+    end else begin
+      $display("%0d: fault merged_stall: ports 1 to 3 answered %0d clocks after the last miss",
+               cycle, cycle - start);
+    end
+    fault_settle("merged_stall");
+  endtask
+
+  // A row write that takes the tokens of entries waiting to commit
+  task automatic row_tokens();
+    int          count = tracker_entries / 2;
+    logic [31:0] data;
+    bit          seen;
+    bit          done;
+    longint      written = -1;
+
+    fault_begin("row_tokens");
+    host_delay = 20;
+    ats_stall = 1'b1;
+    set_cfg(30, 1, 0, 63, count, 4095);
+
+    // Requests of f34 and f35 fill the request queue
+    push_page(0, 34, 0, 36'h3_8000_0000, 1'b0);
+    wait_offer(34, 200, seen);
+    push_page(1, 35, 0, 36'h3_8000_0008, 1'b0);
+    wait_clocks(100);
+
+    for (int i = 0; i < count; i++) push_page(3, 30, i, 36'h3_8100_0000 + 36'(i), 1'b0);
+    wait_clocks(200);
+    reg_read(A_STAT + 12'(30 * 4), data);
+    $display("%0d: fault row_tokens: FUNC_STAT[30] reads %08x before the burst 0 write", cycle,
+             data);
+
+    // The write response may wait for a committed request of f30, so
+    // ats_req_ready rises after 150 clocks if the response has not come.
+    fork
+      begin
+        set_cfg(30, 1, 0, 63, 0, 1);
+        written = cycle;
+      end
+      begin
+        longint start = cycle;
+        while (written < 0 && cycle - start < 150) @(posedge clk);
+        ats_stall = 1'b0;
+      end
+    join
+    poll_entries(30, written, TOKEN_BOUND, data);
+    if (data[13:8] != 0) begin
+      fail_fault("row_tokens", $sformatf("FUNC_STAT[30] reads %08x %0d clocks after the burst 0 write response, %0d entries held without tokens where none may be",
+                                         data, cycle - written, data[13:8]));
+    end
+
+    // Misses of f33 on streams that f30 does not use
+    for (int i = 0; i < 4; i++) push_page(3, 33, 24 + i, 36'h3_8200_0000 + 36'(i), 1'b0);
+    wait_unanswered(3, 33, PROGRESS_BOUND, done);
+    if (!done) begin
+      fail_fault("row_tokens", $sformatf("%0d of 4 misses of f33 on port 3 not answered in %0d clocks beside f30 with burst 0, they must not wait for f30",
+                                         unanswered(3, 33), PROGRESS_BOUND));
+    end
+    reg_write(A_CFG + 12'(30 * 4), CFG_RESET);
+    fault_settle("row_tokens");
+  endtask
+
+  // Stale requests of a function whose tokens a row write then takes
+  task automatic stale_tokens();
+    int          count = tracker_entries / 2;
+    logic [35:0] base  = 36'h3_9000_0000;
+    logic [31:0] data;
+    bit          seen;
+    bit          done;
+    longint      written;
+
+    fault_begin("stale_tokens");
+    host_delay = 20;
+    set_cfg(30, 1, 0, 63, count, 1);
+    for (int i = 0; i < count; i++) begin
+      hold_page[page_key(30, base + 36'(i))] = 1'b1;
+      push_page(3, 30, i, base + 36'(i), 1'b0);
+    end
+    wait_sent(count, PROGRESS_BOUND, seen);
+    if (!seen) fail_fault("stale_tokens", $sformatf("%0d of %0d requests of f30 sent", ats_total, count));
+
+    send_inval(30, base, 6, 16'h3b00, 1'b1);
+    set_cfg(30, 1, 0, 63, 0, 1);
+    written = cycle;
+    for (int i = 0; i < count; i++) void'(release_page(30, base + 36'(i), 10));
+    poll_entries(30, written, TOKEN_BOUND, data);
+    if (data[13:8] != 0) begin
+      fail_fault("stale_tokens", $sformatf("FUNC_STAT[30] reads %08x %0d clocks after the burst 0 write response and stale completions, %0d entries held without tokens where none may be",
+                                           data, cycle - written, data[13:8]));
+    end
+
+    for (int i = 0; i < 4; i++) push_page(3, 33, 24 + i, 36'h3_9100_0000 + 36'(i), 1'b0);
+    wait_unanswered(3, 33, PROGRESS_BOUND, done);
+    if (!done) begin
+      fail_fault("stale_tokens", $sformatf("%0d of 4 misses of f33 on port 3 not answered in %0d clocks beside stale f30 with burst 0, they must not wait for f30",
+                                           unanswered(3, 33), PROGRESS_BOUND));
+    end
+    reg_write(A_CFG + 12'(30 * 4), CFG_RESET);
+    fault_settle("stale_tokens");
+  endtask
+
+  // Request spacing of a function fed faster than its tokens
+  task automatic token_rate();
+    int          bursts    [2] = '{1, 3};
+    int          intervals [2] = '{10, 3};
+    int          gaps      [2] = '{11, 3};
+    int          firsts    [2] = '{1, 4};
+    int          func = 40;
+    longint      times [$];
+    longint      sent;
+    string       seen_gaps;
+    bit          wrong;
+    bit          done;
+
+    fault_begin("token_rate");
+    host_delay = 2;
+    foreach (bursts[s]) begin
+      set_cfg(func, 1, 0, 63, bursts[s], intervals[s]);
+      times.delete();
+      sent = ats_sent_of[func];
+      fork
+        for (int i = 0; i < 16; i++) begin
+          push_page(i % PORTS, func, i, 36'h3_a000_0000 + 36'(s << 8) + 36'(i), i % 2);
+          @(posedge clk);
+        end
+        begin
+          longint last = cycle;
+          while (times.size() < 16 && cycle - last < RATE_SILENCE) begin
+            @(posedge clk);
+            if (ats_sent_of[func] != sent) begin
+              sent = ats_sent_of[func];
+              times.push_back(ats_last_of[func]);
+              last = cycle;
+            end
+          end
+        end
+      join
+
+      seen_gaps = "";
+      wrong = times.size() < 16;
+      for (int k = 1; k < times.size(); k++) begin
+        seen_gaps = {seen_gaps, $sformatf(" %0d", times[k] - times[k - 1])};
+        if (k >= firsts[s] && times[k] - times[k - 1] != gaps[s]) wrong = 1'b1;
+      end
+      $display("%0d: fault token_rate: burst %0d, interval %0d, gaps%s", cycle, bursts[s],
+               intervals[s], seen_gaps);
+      if (wrong) begin
+        fail_fault("token_rate", $sformatf("f%0d with burst %0d, interval %0d sends %0d of 16 requests at gaps of%s clocks, every gap from request %0d on must be %0d",
+                                           func, bursts[s], intervals[s], times.size(), seen_gaps,
+                                           firsts[s], gaps[s]));
+      end
+      wait_ports('1, PROGRESS_BOUND, done);
+    end
+    reg_write(A_CFG + 12'(func * 4), CFG_RESET);
+    fault_settle("token_rate");
+  endtask
+
+  // Ports 0 and 1 alone against every tracker entry, completions held
+  task automatic two_ports();
+    logic [35:0] vpn;
+    int          peak = 0;
+    bit          seen;
+    longint      start;
+
+    fault_begin("two_ports");
+    host_delay = 20;
+    set_cfg(5, 1, 0, 63, 31, 1);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < tracker_entries; i++) begin
+        vpn = 36'h3_b000_0000 + 36'(p << 8) + 36'(i);
+        hold_page[page_key(5, vpn)] = 1'b1;
+        push_page(p, 5, i % STREAMS, vpn, 1'b0);
+      end
+      if (p == 0) wait_sent(tracker_entries / 2, PROGRESS_BOUND, seen);
+    end
+
+    start = cycle;
+    while (ats_out.size() < tracker_entries && cycle - start < PAIR_BOUND) @(posedge clk);
+    peak = ats_out.size();
+    if (peak < tracker_entries) begin
+      fail_fault("two_ports", $sformatf("%0d of %0d ATS requests outstanding %0d clocks after port 1 joined port 0, with %0d misses on the two ports and none on ports 2 and 3, the tracker must fill",
+                                        peak, tracker_entries, PAIR_BOUND, 2 * tracker_entries));
+    end else begin
+      $display("%0d: fault two_ports: %0d requests outstanding from ports 0 and 1", cycle, peak);
+    end
+    fault_settle("two_ports");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -3547,6 +3915,12 @@ module iotlb_tb;
     if (only == "" || only == "3c") fault_3c();
     if (only == "" || only == "reserve") port_reserve();
     if (only == "" || only == "4") fault_4();
+    if (only == "" || only == "register_load") register_load();
+    if (only == "" || only == "merged_stall") merged_stall();
+    if (only == "" || only == "row_tokens") row_tokens();
+    if (only == "" || only == "stale_tokens") stale_tokens();
+    if (only == "" || only == "token_rate") token_rate();
+    if (only == "" || only == "two_ports") two_ports();
   endtask
 
   // --------------------------------------------------------------------------
