@@ -3699,9 +3699,9 @@ module iotlb_tb;
 
     // 40 new misses on ports 1 to 3
     for (int i = 0; i < 40; i++) begin
+      wait_clocks(1 + i % 2);
       push_page(1 + i % 3, i % 4, $urandom_range(STREAMS - 1), 36'h3_7200_0000 + 36'(i),
                 $urandom_range(1));
-      wait_clocks(1 + i % 2);
     end
     start = cycle;
     wait_ports(4'b1110, MERGED_BOUND, done);
