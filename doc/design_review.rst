@@ -364,10 +364,11 @@ R40   An entry whose tokens a row write takes   serious   An entry that has not 
       port, so the port's other functions                 dropped and its waiters are deferred.
       wait for it.
 R41   A function sends at half its rate: a      serious   Allocation counts the tokens due        ``+test=faults``        passes
-      miss allocates only once a refused                  within 16 clocks, and an entry is
-      retry has shown its token, and then                 checked for issue in every clock, so
-      passes the miss and issue pipelines.                its request commits in the clock its
-                                                          token is due.
+      miss allocates only once a refused                  within 16 clocks, an entry is checked
+      retry has shown its token, and then                 for issue in every clock, so its
+      passes the miss and issue pipelines.                request commits in the clock its
+                                                          token is due, and failing retries are
+                                                          no longer spaced apart (R35).
 R42   Two ports reach only three quarters of    serious   The reserve is kept only for a          ``+test=faults``        passes
       the tracker, because every port's                   starved port, one below its reserve
       reserve is kept even while it has no                whose miss found no free entry. Drops

@@ -540,9 +540,7 @@ clock, and several can be in flight together. A replay reads the low half,
 and the high half only for a RESPONSE descriptor, so a retry and a WAITER or
 DISABLED replay share a clock, and a retry and a RESPONSE replay take turns. A
 park that a retry kept out of M0 holds retries off for the next clock, so
-parks and retries share M0 evenly. While the last retry to reach M3 stayed
-deferred (``retry_failing``), retries are spaced four clocks apart. While a
-register access waits for the configuration SRAM (``config_wait``, a flop of
+parks and retries share M0 evenly. While a register access waits for the configuration SRAM (``config_wait``, a flop of
 the governor), neither a park nor a retry enters M0, so M1 leaves the SRAM a
 clock within two clocks. A retry that succeeds turns the descriptor into a
 WAITER or DISABLED descriptor in place.

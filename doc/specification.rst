@@ -243,8 +243,7 @@ retries its merge or allocation when it reaches the head of its list.
 Deferred list heads are retried in turn, by round robin over the descriptors,
 so every deferred head is retried at least once in every 650 clocks whatever
 the other heads and ports do. Retries can follow each other every clock, and a
-park and a retry share the miss engine evenly when both wait. While retries
-fail they are spaced four clocks apart.
+park and a retry share the miss engine evenly when both wait.
 
 4.4 Caps and quotas
 -------------------

@@ -683,7 +683,6 @@ module iotlb_miss_queue
   // (deferred_seen). A head settled by its M3 write is cleared in that copy
   // for the clock in which retry_busy has already fallen and the copy still
   // shows the old kind.
-  localparam int RETRY_SPACING = 4;
 
   logic [D-1:0] retry_busy;
   logic [D-1:0] retry_onehot;
@@ -694,9 +693,6 @@ module iotlb_miss_queue
   logic [6:0]   retry_found_index;
   logic         retry_found;
   logic         retry_advance;
-  logic         retry_failing;
-  logic [1:0]   retry_gap;
-  logic         retry_spaced;
   logic         park_waited;
 
   iotlb_decoder #(
@@ -721,11 +717,8 @@ module iotlb_miss_queue
 
   // Retry pacing
   // A park kept out of the intake by a retry read holds retries off for one
-  // clock, so parks and retries share the intake evenly. While retries keep
-  // failing they are spaced RETRY_SPACING clocks apart, which leaves M1 clocks
-  // for the governor's AXI accesses to the configuration SRAM.
-  assign retry_spaced  = ~retry_failing | (retry_gap == 2'd0);
-  assign retry_any     = retry_candidate & ~park_waited & retry_spaced & ~config_wait;
+  // clock, so parks and retries share the intake evenly.
+  assign retry_any     = retry_candidate & ~park_waited & ~config_wait;
   assign retry_advance = ~retry_candidate | do_retry;
 
   always_ff @(posedge clk) begin
@@ -738,8 +731,6 @@ module iotlb_miss_queue
       retry_turn       <= 1'b0;
       retry_load       <= 1'b0;
       retry_descriptor <= '0;
-      retry_failing    <= 1'b0;
-      retry_gap        <= '0;
       park_waited      <= 1'b0;
     end else begin
       if (retry_advance) begin
@@ -756,14 +747,6 @@ module iotlb_miss_queue
       end
       retry_load       <= do_retry;
       retry_descriptor <= retry_index;
-      if (m3_valid && m3_retry) begin
-        retry_failing <= m3_deferred;
-      end
-      if (do_retry) begin
-        retry_gap <= 2'(RETRY_SPACING - 1);
-      end else if (retry_gap != 2'd0) begin
-        retry_gap <= retry_gap - 2'd1;
-      end
       park_waited <= retry_load & park_any;
     end
   end

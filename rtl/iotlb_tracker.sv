@@ -527,12 +527,15 @@ module iotlb_tracker
 
   // The grant travels with its check as a one-hot copy. An entry may be
   // checked in every clock, so a token is taken in the clock that it is due,
-  // and the commit looks at the entry's own state again.
+  // and the commit looks at the entry's own state again. An entry whose
+  // commit has its token is left out, because a check started now would
+  // commit three clocks later, the first clock in which its function may
+  // issue again.
   logic [ENTRIES-1:0] check_held;
   logic [ENTRIES-1:0] verify_held;
   logic [ENTRIES-1:0] commit_held;
 
-  assign issue_request = unqueued & ~dropping;
+  assign issue_request = unqueued & ~dropping & ~(commit_held & {ENTRIES{commit_token}});
 
   // Rotating priority, entries above the last grant first. The arbiter is
   // written out here, not taken from iotlb_round_robin, so that the fields of
