@@ -398,7 +398,9 @@ Issue is a four-stage pipeline. I0 picks by round robin a WAIT_ISSUE entry
 that is not queued or dropping, with the function and row copy muxed by the
 upper and the lower grant of the arbiter in parallel. An entry can be picked
 in every clock and so be in every stage at once, and the commit looks at the
-entry's state again. I1 matches the function against the entries in WAIT_CPL
+entry's state again. An entry whose commit holds its token is left out of
+I0, because a check started then would commit three clocks later, the first
+clock in which its function may issue again. I1 matches the function against the entries in WAIT_CPL
 or queued and reads the token bucket, I2 counts the matches, takes the
 bucket's debt, compares the count with the cap copy and the debt with its
 limit and forms the value that the bucket will take, and I3 commits the
