@@ -275,8 +275,9 @@ Case                         List          Content
                                            second request filled during a whole sweep
 ``fill_sweep_out_of_range``  inval         three fills outside a range of 16 pages in banks
                                            being swept
-``tracker_quota``            backpressure  R13: ports 1 and 2 hold 8 entries each, port 0 parks
-                                           32 misses deferred at its descriptor quota
+``tracker_quota``            backpressure  R13: ports 1 and 2 hold 8 and 4 entries, port 0 takes
+                                           the other 4 and parks the rest of its 32 misses
+                                           deferred at its descriptor quota
 ``ninth_entry``              backpressure  R14: replay into the ninth output entry
 ``response_stall``           backpressure  port 0 stalled, port 1 goes on
 ``port_quota_stall``         backpressure  port 0 stalled with 32 held misses holds exactly 8
@@ -414,8 +415,10 @@ Run                  Content                                                    
 ``latency``          one hit at a time on every bank from every port, posted and  R10 (latency)   ``FIGURE hit_latency_bank0`` to
                      not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
 ``review``           cases of ``tests/cases/review.lst``                          R1, R2, R7
-``faults``           one test for each case of faults R34 to R37 (1a to 1e, 2a,   R34 to R37
-                     2b, 3a to 3c, 4) and a port reserve case, each from a core
+``faults``           one test for each case of faults R34 to R42 (1a to 1e, 2a,   R34 to R42
+                     2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
+                     ``row_tokens``, ``stale_tokens``, ``token_rate``,
+                     ``two_ports``) and a port reserve case, each from a core
                      reset with its own time limit; ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
 
