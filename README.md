@@ -22,9 +22,9 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The RTL on main mends four faults at the DMA and ATS ports, each of which
-broke a rule of the interface specification on legal input (design review
-R34 to R37):
+The RTL on main mends nine faults at the DMA, ATS and register ports, each
+of which broke a rule of the interface specification on legal input (design
+review R34 to R42):
 
 - an ATS request counted as sent when it entered the request queue, before
   its transfer on `ats_req` (R34);
@@ -32,38 +32,41 @@ R34 to R37):
   port could stop the others (R35);
 - paused or slow functions, or two stalled ports, could hold every tracker
   entry (R36);
-- non-posted hits waited behind posted results held for order (R37).
+- non-posted hits waited behind posted results held for order (R37);
+- a register access got no clock of the configuration SRAM while the ports
+  missed at full rate (R38);
+- a stalled port's waiters merged onto other ports' entries stopped those
+  ports (R39);
+- an entry whose tokens a row write took away, or that had to request again
+  after an invalidation, kept its entry without a token (R40);
+- a function sent at about half its configured rate (R41);
+- two ports reached only three quarters of the tracker (R42).
 
-The mended RTL has not been laid out. The layout, its sign-off and every
+The mended RTL has not been laid out yet. The layout, its sign-off and every
 implementation figure in the first table below are of release 1.0 (run
-signoff-07 at 73991e7), whose RTL still has these faults. Main is therefore
-not signed off: `make signoff` has not run on its RTL. Its state is as
-follows.
+signoff-07 at 73991e7), whose RTL still has the faults of R34 to R37. Main
+is therefore not signed off: `make signoff` has not completed on its RTL.
+Its state is as follows.
 
 | Item | Result | Run |
 |---|---|---|
-| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov3 (`signoff run --only design,bench,coverage,mutants` at 4b55454) |
-| Sustained hits | 3,271 per 1,000 clocks (at least 3,000) | mutcov3 |
-| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov3 |
-| Coverage | 98.5% lines, 98.5% branches (at least 90%) | mutcov3 |
-| Mutants | miss: 25 of 30 caught over all modules (26 needed), listed in `signoff/pending`; 14 of 20 in control logic (14 needed) | mutcov3 |
-| Cells after synthesis | 123,964 | `make -f flow/Makefile floorplan` at a06d5d6 |
-| Starting utilization | miss: 48.8% against 47%, listed in `signoff/pending` | same |
-| Setup at SS after placement (ideal clocks) | -60.7 ps, TNS -163.4 ps, two groups of the tracker's fill offer failing | place-09 (`runs/place-09.rst`) |
-| Layout, sign-off, project's own netlist checks | not run | |
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov4 (`signoff run --only design,bench,coverage,mutants` at 122b910) |
+| Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov4 |
+| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov4 |
+| Coverage | pass (at least 90%) | mutcov4 |
+| Mutants | miss: 21 of 30 caught over all modules (26 needed) and 10 of 20 in control logic (14 needed), listed in `signoff/pending` | mutcov4 |
+| Cells after synthesis | 126,540 | `make -f flow/Makefile floorplan` at 122b910 |
+| Starting utilization | miss: 49.3% against 47%, listed in `signoff/pending` | same |
+| Layout, sign-off, project's own netlist checks | not run to the end | |
 
-The first placements of the mended RTL (place-07 and place-08,
-`runs/place-07.rst`) missed setup by up to 89 ps. The paths were cut in the
-RTL of the governor, tracker, miss queue and port before place-09, which
-leaves the tracker's fill offer 60.7 ps short on a long wire. The last
-tracker cut (bf3647b) came after place-09 and has not been placed. Open
-before a full run are the fill offer path, the mutant shortfall and the
-starting utilization (the outline fixed at RTL freeze now holds 123,964
-cells, and the 75,000 um2 die limit keeps it). The layout through sign-off
-is the next work, and the clock tree of release 1.1 waits for it. The CI
-step `floorplan_check` reports the starting utilization as open, and
-`make mutants` reports the mutant check as open, because both misses stand
-in `signoff/pending` with their figures.
+The tracker's fill offer, which missed setup by 60.7 ps after placement in
+place-09, now registers the fill's class and bank in a stage of their own
+before the class mask lookup. The cases of R38 to R42 were run at 16 and 48
+tracker entries in Verilator builds of the bench outside the sign-off
+command. The layout through sign-off is the next work, and the clock tree
+of release 1.1 waits for it. The CI step `floorplan_check` reports the
+starting utilization as open, and `make mutants` reports the mutant check as
+open, because both misses stand in `signoff/pending` with their figures.
 
 ## Targets and measured results
 
