@@ -457,51 +457,66 @@ replay never started in the mutation bench and synthesis removed it.
 6 Results
 =========
 
-The runs below are those of the bench check of run mutcov2 on the RTL of
-a06d5d6 (tree 0042c70) with ``TRACKER_ENTRIES`` at 16, made with the command
-below. The tool builds the bench with Verilator 5.046 and runs it once for
-each entry of ``design.json`` with ``+period_ns=0.889``. The runs took 40 s
-in all.
+The runs below are those of the bench check of run mutcov4 on the RTL of
+122b910 with ``TRACKER_ENTRIES`` at 16, made with the command below. The
+tool builds the bench with Verilator 5.046 and runs it once for each entry
+of ``design.json`` with ``+period_ns=0.889``. The runs took 40 s in all.
 
 .. code-block:: sh
 
    signoff run signoff/johnstone_iotlb.toml -j 8 \
-       --only design,bench,coverage,mutants --out build/signoff/mutcov2
+       --only design,bench,coverage,mutants --out build/signoff/mutcov4
 
 Every run read ``ID`` as 0x4A4F0010 and took 16 tracker entries from it.
 
 ===================  =======  ======  ==========================================
 Run                  Clocks   Result  Figures and notes
 ===================  =======  ======  ==========================================
-``directed``         76747    pass    39 cases
-``random +seed=1``   17670    pass    7839 answered, 1761 ATS requests, 66
+``directed``         76131    pass    39 cases
+``random +seed=1``   16968    pass    12717 answered, 2273 ATS requests, 9
                                       answers from a translation under
                                       invalidation
-``random +seed=2``   17764    pass    12152 answered, 2465 ATS requests, 61
+``random +seed=2``   17418    pass    13696 answered, 2441 ATS requests, 2
                                       answers from a translation under
                                       invalidation
-``order``            37303    pass    R3: warm 7242 clocks after a cold start,
-                                      then 3237 hits per 1000 clocks
-``governor``         45500    pass    R4: ports 1 to 3 answer 2632 per 1000
-                                      clocks, R5: longest read 26 clocks
-``inval``            41924    pass    99 answers from a translation under
+``order``            35103    pass    R3: warm 6727 clocks after a cold start,
+                                      then 3241 hits per 1000 clocks
+``governor``         47744    pass    R4: ports 1 to 3 answer 2606 per 1000
+                                      clocks, R5: longest read 14 clocks
+``inval``            44228    pass    176 answers from a translation under
                                       invalidation
-``backpressure``     17101    pass    R8: ports 1 to 3 answer 2109 per 1000
+``backpressure``     17129    pass    R8: ports 1 to 3 answer 2235 per 1000
                                       clocks
-``resets``           30340    pass
-``workload``         24478    pass    ``FIGURE hits_per_kcycle 3271``
-``latency``          1177     pass    7 clocks on every bank,
+``resets``           30826    pass
+``workload``         24472    pass    ``FIGURE hits_per_kcycle 3265``
+``latency``          1171     pass    7 clocks on every bank,
                                       ``FIGURE hit_latency_max 7``
-``review``           1967     pass    3 cases
-``faults``           12367    pass    fault 3c answered in 649 clocks, longest
-                                      latency 636; fault 4: 60 hits checked for
-                                      7 clocks on 4 ports
+``review``           1965     pass    3 cases
+``faults``           18694    pass    fault 3c answered in 492 clocks, longest
+                                      latency 449; register reads answered in
+                                      17 and 22 clocks under full-rate misses;
+                                      gaps of exactly 11 and 3 clocks in
+                                      ``token_rate``
 ===================  =======  ======  ==========================================
 
 The tests of the ``faults`` run for the cases of R34 to R37 (1a to 4) failed
-on the RTL before the mends (2bd83e2) and pass on a06d5d6. The port reserve
-case was added later and was not run on the earlier RTL. Coverage in the same run reached 98.5% of lines and
-98.3% of branches.
+on the RTL before those mends (2bd83e2). The port reserve case was added
+later and was not run on that RTL. The six cases of R38 to R42 each failed
+at 16 and at 48 tracker entries on the RTL before their mends (b029490), in
+Verilator builds of the bench made outside the sign-off command, and pass on
+122b910 at both sizes. They were also run on the RTL before the mends of R34
+to R37 (8b943dc): ``register_load``, ``token_rate``, ``two_ports`` and
+``merged_stall`` pass there, which fits R38, R41 and R42 having come with
+those mends, and ``row_tokens`` and ``stale_tokens`` fail there too. The
+other runs at 48 entries (``faults``, both ``random`` seeds, ``governor``,
+``order``, ``inval``) pass on 122b910 in the same builds. Coverage in run
+mutcov4 reached 98.5% of lines and 98.4% of branches.
+
+With the rules of R40 to R42 two checks of the bench changed with the
+specification. The ``FUNC_STAT`` check of the ``governor`` run
+(``check_waiting``) allows entries for the tokens due within the next 16
+clocks, and the directed case ``tracker_quota`` expects all 16 entries in
+use, because port 0 now takes the entries that the reserves had kept free.
 
 The bench was seen to fail on bad input in two ways. The negative case
 (``+test=directed +list=tests/cases/negative.lst``) expects a wrong address
