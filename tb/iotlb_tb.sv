@@ -3552,6 +3552,7 @@ module iotlb_tb;
   localparam int TOKEN_BOUND     = 200;
   localparam int RATE_SILENCE    = 300;
   localparam int PAIR_BOUND      = 500;
+  localparam int STARVED_BOUND   = 300;
 
   // Misses of one function on one port, accepted or still offered
   function automatic int unanswered(input int port, input int func);
@@ -3909,6 +3910,51 @@ module iotlb_tb;
     fault_settle("two_ports");
   endtask
 
+  // Port 2 below its reserve while port 3 is starved
+  task automatic reserve_beside_starved();
+    int          half = tracker_entries / 2;
+    logic [35:0] base = 36'h3_cb00_0000;
+    logic [35:0] vpn;
+    bit          seen;
+    bit          done;
+    longint      start;
+
+    fault_begin("reserve_beside_starved");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+
+    // Ports 0 and 1 fill the tracker, completions held
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(i % 4, vpn)] = 1'b1;
+        push_page(p, i % 4, i, vpn, 1'b0);
+      end
+    end
+    wait_sent(2 * half, PROGRESS_BOUND, seen);
+
+    // Port 3 is refused for want of an entry, then for want of tokens
+    push_page(3, 49, 0, base + 36'h300, 1'b0);
+    wait_clocks(30);
+    set_cfg(49, 1, 0, 8, 0, 1);
+
+    // Port 0's entries are released, and port 2 misses
+    for (int i = 0; i < half; i++) void'(release_page(i % 4, base + 36'(i), 0));
+    wait_ports(4'b0001, PROGRESS_BOUND, done);
+    start = cycle;
+    for (int i = 0; i < 2; i++) push_page(2, i, i, base + 36'h200 + 36'(i), 1'b0);
+    wait_ports(4'b0100, STARVED_BOUND, done);
+    if (!done) begin
+      fail_fault("reserve_beside_starved", $sformatf("port 2 holding no entry, its 2 misses not answered in %0d clocks with %0d entries free while port 3 is starved",
+                                                     STARVED_BOUND, half));
+    end else begin
+      $display("%0d: fault reserve_beside_starved: port 2 answered in %0d clocks", cycle,
+               cycle - start);
+    end
+    reg_write(A_CFG + 12'(49 * 4), CFG_RESET);
+    fault_settle("reserve_beside_starved");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -3930,6 +3976,7 @@ module iotlb_tb;
     if (only == "" || only == "stale_tokens") stale_tokens();
     if (only == "" || only == "token_rate") token_rate();
     if (only == "" || only == "two_ports") two_ports();
+    if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
   endtask
 
   // --------------------------------------------------------------------------
