@@ -3553,6 +3553,8 @@ module iotlb_tb;
   localparam int RATE_SILENCE    = 300;
   localparam int PAIR_BOUND      = 500;
   localparam int STARVED_BOUND   = 300;
+  localparam int RATE_INTERVAL   = 8;
+  localparam int RATE_SPAN       = 88;
 
   // Misses of one function on one port, accepted or still offered
   function automatic int unanswered(input int port, input int func);
@@ -3955,6 +3957,45 @@ module iotlb_tb;
     fault_settle("reserve_beside_starved");
   endtask
 
+  // Every function with burst 2 and interval 8, fed ten misses at once, four
+  // functions at a time
+  task automatic rate_every_function();
+    int     group = 4;
+    int     count = 10;
+    int     func;
+    int     late = 0;
+    longint span;
+    longint worst = 0;
+    bit     done;
+
+    fault_begin("rate_every_function");
+    host_delay = 2;
+    for (int f = 0; f < FUNCTIONS; f++) set_cfg(f, 1, 0, 63, 2, RATE_INTERVAL);
+    for (int round = 0; round < FUNCTIONS / group; round++) begin
+      for (int i = 0; i < group * count; i++) begin
+        func = round + (FUNCTIONS / group) * (i % group);
+        push_page((i + i / PORTS) % PORTS, func, i / PORTS,
+                  36'h3_cc00_0000 + 36'(func << 8) + 36'(i / group), i % 2);
+      end
+      wait_ports('1, PROGRESS_BOUND, done);
+      for (int k = 0; k < group; k++) begin
+        func = round + (FUNCTIONS / group) * k;
+        span = token_history[func].size() < count ? -1
+             : token_history[func][count - 1] - token_history[func][0];
+        if (span > worst) worst = span;
+        if (span < 0 || span > RATE_SPAN) begin
+          late++;
+          fail_fault("rate_every_function", $sformatf("f%0d with burst 2, interval %0d sends %0d requests, the last %0d clocks after the first, at most %0d expected",
+                                                      func, RATE_INTERVAL, token_history[func].size(),
+                                                      span, RATE_SPAN));
+        end
+      end
+    end
+    $display("%0d: fault rate_every_function: %0d functions, longest span of %0d requests %0d clocks",
+             cycle, FUNCTIONS, count, worst);
+    fault_settle("rate_every_function");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -3977,6 +4018,7 @@ module iotlb_tb;
     if (only == "" || only == "token_rate") token_rate();
     if (only == "" || only == "two_ports") two_ports();
     if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
+    if (only == "" || only == "rate_every_function") rate_every_function();
   endtask
 
   // --------------------------------------------------------------------------
