@@ -418,8 +418,10 @@ Run                  Content                                                    
 ``faults``           one test for each case of faults R34 to R42 (1a to 1e, 2a,   R34 to R42
                      2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
                      ``row_tokens``, ``stale_tokens``, ``token_rate``,
-                     ``two_ports``) and a port reserve case, each from a core
-                     reset with its own time limit; ``+fault=NAME`` runs one
+                     ``two_ports``), a port reserve case and the mutant cases
+                     ``rate_every_function`` and ``reserve_beside_starved``,
+                     each from a core reset with its own time limit;
+                     ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
 
 The workload run is also the activity for power. Its figure counts the
@@ -727,57 +729,44 @@ control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20 
 7.1 Survivors on the mended RTL
 -------------------------------
 
-On the RTL that mends R34 to R37 the check draws new mutants in the changed
-logic. Run mutcov2 (section 6) caught 23 of the 30 drawn over all modules
-and 13 of the 20 drawn in control logic, below the 26 and 14 that it needs.
-The cases below were then added, and each was seen to fail on its mutated
-netlist (``+signoff_mutant=N``). Run mutcov3 on 4b55454 then caught 25 of
-30 over all modules, one short of the bar, and 14 of 20 in control logic,
-which passes. The shortfall stands in ``signoff/pending``, and coverage in
-that run reached 98.5% of lines and of branches.
+On the RTL that mends R34 to R42 (122b910) the check draws new mutants in the
+changed logic. Run mutcov4 (section 6) caught 21 of the 30 drawn over all
+modules and 10 of the 20 drawn in control logic, below the 26 and 14 that
+it needs. The shortfall stands in ``signoff/pending``. Two cases were then
+added to the ``faults`` run, and each was seen to fail on its mutated
+netlist (``+signoff_mutant=N``) and to pass on the RTL at 16 and 48 tracker
+entries. The check itself has not been run again since, so the figures of
+mutcov4 stand.
 
 ==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section
 ==========================================  ================================================  ==========================  ================
-the parked posted count of port 3 stream    a lone posted hit of that stream is held and      ``posted_lanes`` (order     3.5, 3.6
-15 written in every clock (number 27)       never answered                                    run)
-bit 1 of the parked-miss count of port 3    the third parked miss counts as one, the count    ``stacked_misses`` (order   3.5, 3.6,
-stream 28 lost when it rises (number 31)    later wraps, and posted hits of the stream are    run)                        specification
-                                            parked and answered after 23 clocks, not 7                                    4.6
-bit 4 of the governor's commit limit        function 38 holds 3 entries waiting to send       ``loaded_status_reads``     5.3,
-stuck at 1 (number 22)                      with 1 token                                      (governor run)              specification
-                                                                                                                          4.4
-the token floor of function 38 raised in    function 38 holds 2 entries waiting to send       ``loaded_status_reads``     5.3,
-every clock (number 102)                    with no token                                     (governor run)              specification
-                                                                                                                          4.4
-the port-2 reserve compare for a miss one   port 2's second miss within its reserve is        ``+fault=reserve``          specification
-clock behind its own allocation (number     deferred, and a third miss behind it on its       (faults run)                4.3, 4.4
-30)                                         stream is not sent
+the token floor of function 1 never raised  with burst 2 and interval 8 the function waits    ``rate_every_function``     5.1
+(number 25)                                 for a full bucket after each burst, so ten        (faults run)
+                                            requests take 117 clocks, not about 70
+the token floor of function 50 never        the same for function 50 (114 clocks)             ``rate_every_function``     5.1
+raised (number 101)                                                                           (faults run)
+bit 5 of port 2's used count inverted in    port 2, holding no entry, is refused while port   ``reserve_beside_starved``  specification
+the reserve compare (number 32)             3 is starved, although 8 entries are free         (faults run)                4.4
 ==========================================  ================================================  ==========================  ================
 
 The survivors are listed below with what was found of them.
 
-* 24, 98 and 105 (the token floor of function 1, 7 or 62 never raised, or
-  held at 3). Each only keeps the floor below the tokens, which the
-  specification allows (section 4.4), so allocation is later but no rule
-  is broken.
-* 3 (port 3's in-order choice ignores older posted results). Results
-  arrive in issue order, and only the current candidate can be marked held,
-  so the mutant's choice equals the design's in every clock. A probe that
-  compared both choices on every port in the order, faults, random and
-  backpressure runs found no difference. The tool's proof did not decide it.
-* 2 (the tracker offers the last free entry in every clock). The offer
-  alternates with entry 0, and a miss for the last free entry is sent 7
-  clocks later. No documented bound from a miss to its ATS request is that
-  tight.
-* 91 and 101 (the disabled flag of a DONE entry, the fill arbiter's mask).
-  Two cases on the mutated netlist for 91, a full tracker and disabled
-  functions with waiting entries, passed; no rule was found that they break.
-* 10, 19, 99 and 106 (arbiter reset mask, idle register-file reads, the
-  configuration SRAM enable during initialization, the AXI slave's write
-  preference). By the reasons above, 10, 19 and 99 change no specified
-  behaviour; 106 makes a read wait for one write at most, which AXI4-Lite
-  allows.
+* 90, 95 (the drop of a tracker entry defers the waiters of other entries,
+  or compares the kind with RESPONSE) and 92 (a DONE error or disabled
+  entry freed while waiters remain). Drops come in back-to-back runs in
+  the cases, and each later drop defers the waiters left on the entry
+  dropped before it, so only the last entry of a run keeps stranded
+  waiters. A case with eight waiters of one withdrawn entry on every port
+  passed on the RTL but did not catch them, and why was not traced.
+* 103 (the deferred-stream rule of specification 4.3 lost) and 29 (a held
+  entry preempted after one or two clocks). Cases for each rule pass on
+  the RTL and on the mutant, and were not traced further. They are not in
+  the bench.
+* 2, 3, 10, 19, 23, 27, 102, 104, 105, 108 and 109 were not examined on
+  this RTL. The earlier finding that 3 equals the design came from a probe
+  whose mutant bench compiled the RTL top beside the mutated netlist, so
+  that the RTL's copy was simulated; it has to be repeated.
 
 8 Not covered
 =============

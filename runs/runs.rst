@@ -49,6 +49,7 @@ signoff-08  b7fb303  route       +19.7 GR  n/a         +8.0 GR    0         n/a 
 place-07    7466f4c  placement   -88.6     -45,193     +11.9      n/a       n/a         122,604        52.7%
 place-08    e43ff4c  placement   -81.6     -141,049    +12.1      n/a       n/a         122,308        52.7%
 place-09    2004a79  placement   -60.7     -163.4      +11.7      n/a       n/a         123,371        52.9%
+signoff-09  3a2bbdb  route       -7.9 GR   n/a         +0.3 GR    0         0 DR        126,540        53.3%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32

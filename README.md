@@ -50,21 +50,28 @@ Its state is as follows.
 
 | Item | Result | Run |
 |---|---|---|
-| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov4 (`signoff run --only design,bench,coverage,mutants` at 122b910) |
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs); the runs took 46 s, over the 40 s that the tool notes as slowing gatesim and mutants | bench-09 (`signoff run --only design,bench` at the merge of the mutant cases, 8c on main after 3a2bbdb); mutcov4 (`--only design,bench,coverage,mutants` at 122b910) gave the same with 40 s |
 | Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov4 |
 | Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov4 |
 | Coverage | pass (at least 90%) | mutcov4 |
 | Mutants | miss: 21 of 30 caught over all modules (26 needed) and 10 of 20 in control logic (14 needed), listed in `signoff/pending` | mutcov4 |
 | Cells after synthesis | 126,540 | `make -f flow/Makefile floorplan` at 122b910 |
 | Starting utilization | miss: 49.3% against 47%, listed in `signoff/pending` | same |
-| Layout, sign-off, project's own netlist checks | not run to the end | |
+| Setup at SS after placement (ideal clocks) | -15.8 ps, TNS -41.3 ps | signoff-09 (`runs/signoff-09.rst`) |
+| Setup at SS at global route, routing | -7.9 ps, hold +0.3 ps, 0 detailed route violations | signoff-09 |
+| ECO rounds, sign-off, project's own netlist checks, views | not run: signoff-09 was stopped in its first ECO round | signoff-09 |
 
 The tracker's fill offer, which missed setup by 60.7 ps after placement in
 place-09, now registers the fill's class and bank in a stage of their own
-before the class mask lookup. The cases of R38 to R42 were run at 16 and 48
-tracker entries in Verilator builds of the bench outside the sign-off
-command. The layout through sign-off is the next work, and the clock tree
-of release 1.1 waits for it. The CI step `floorplan_check` reports the
+before the class mask lookup, and no longer fails. The cases of R38 to R42
+were run at 16 and 48 tracker entries in Verilator builds of the bench
+outside the sign-off command. Two cases for mutants 25, 101 and 32 were
+added after mutcov4, and the mutant check has not been run again since.
+Run signoff-09 (`make signoff` at 3a2bbdb) placed, built the tree and
+routed the mended RTL with no detailed-route violation, and was stopped in
+its first ECO round. Its stages are kept by content stamp, so the ECO
+rounds through sign-off are the next work, and the clock tree of release
+1.1 waits for them. The CI step `floorplan_check` reports the
 starting utilization as open, and `make mutants` reports the mutant check as
 open, because both misses stand in `signoff/pending` with their figures.
 
