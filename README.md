@@ -50,7 +50,7 @@ Its state is as follows.
 
 | Item | Result | Run |
 |---|---|---|
-| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs); the runs took 46 s, over the 40 s that the tool notes as slowing gatesim and mutants | bench-09 (`signoff run --only design,bench` at the merge of the mutant cases, 8c on main after 3a2bbdb); mutcov4 (`--only design,bench,coverage,mutants` at 122b910) gave the same with 40 s |
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs); the runs took 46 s, over the 40 s that the tool notes as slowing gatesim and mutants | bench-09 (`signoff run --only design,bench` at 176878f); mutcov4 (`--only design,bench,coverage,mutants` at 122b910) gave the same with 40 s |
 | Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov4 |
 | Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov4 |
 | Coverage | pass (at least 90%) | mutcov4 |
