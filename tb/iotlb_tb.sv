@@ -3957,6 +3957,85 @@ module iotlb_tb;
     fault_settle("reserve_beside_starved");
   endtask
 
+  // Two ports refused for want of an entry miss on one page: one allocates
+  // the entry that frees, the other merges onto it. With every miss
+  // answered, ports 0 and 1 must then fill the tracker between them.
+  task automatic starved_merge();
+    int          half = tracker_entries / 2;
+    logic [35:0] base = 36'h3_ce00_0000;
+    logic [35:0] page = 36'h3_ce00_0c00;
+    logic [35:0] vpn;
+    int          peak;
+    bit          seen;
+    bit          done;
+    longint      start;
+
+    fault_begin("starved_merge");
+    host_delay = 20;
+    for (int f = 40; f < 43; f++) set_cfg(f, 1, 0, 63, 31, 1);
+
+    // Ports 0 and 1 fill the tracker, completions held
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(40 + p, vpn)] = 1'b1;
+        push_page(p, 40 + p, i % STREAMS, vpn, 1'b0);
+      end
+    end
+    wait_sent(2 * half, PROGRESS_BOUND, seen);
+    if (!seen) begin
+      fail_fault("starved_merge", $sformatf("%0d of %0d requests of ports 0 and 1 sent", ats_total,
+                                            2 * half));
+    end
+
+    // Ports 2 and 3 miss on one page and find no entry
+    wait_clocks(20);
+    push_page(2, 42, 0, page, 1'b0);
+    wait_clocks(2);
+    push_page(3, 42, 0, page, 1'b0);
+    wait_clocks(200);
+
+    // One entry of port 0 completes: one miss on the page allocates it, the
+    // other merges
+    void'(release_page(40, base, 0));
+    wait_ports(4'b1100, PROGRESS_BOUND, done);
+    if (!done) begin
+      fail_fault("starved_merge", $sformatf("ports 2 and 3 not answered %0d clocks after an entry freed",
+                                            PROGRESS_BOUND));
+    end
+
+    // Every held completion arrives and every miss is answered
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half; i++) void'(release_page(40 + p, base + 36'(p << 8) + 36'(i), 0));
+    end
+    wait_ports(4'b1111, PROGRESS_BOUND, done);
+    start = cycle;
+    while (ats_out.size() != 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+
+    // Ports 0 and 1 miss on new pages, completions held
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < tracker_entries; i++) begin
+        vpn = base + 36'h1000 + 36'(p << 8) + 36'(i);
+        hold_page[page_key(40 + p, vpn)] = 1'b1;
+        push_page(p, 40 + p, i % STREAMS, vpn, 1'b0);
+      end
+    end
+    start = cycle;
+    peak  = 0;
+    while (peak < tracker_entries && cycle - start < PAIR_BOUND) begin
+      @(posedge clk);
+      if (ats_out.size() > peak) peak = ats_out.size();
+    end
+    if (peak < tracker_entries) begin
+      fail_fault("starved_merge", $sformatf("%0d of %0d ATS requests outstanding %0d clocks after ports 0 and 1 missed %0d times each, with no miss of ports 2 and 3 waiting for an entry",
+                                            peak, tracker_entries, PAIR_BOUND, tracker_entries));
+    end else begin
+      $display("%0d: fault starved_merge: %0d requests outstanding after %0d clocks", cycle, peak,
+               cycle - start);
+    end
+    fault_settle("starved_merge");
+  endtask
+
   // Every function with burst 2 and interval 8, fed ten misses at once, four
   // functions at a time
   task automatic rate_every_function();
@@ -4019,6 +4098,7 @@ module iotlb_tb;
     if (only == "" || only == "two_ports") two_ports();
     if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
     if (only == "" || only == "rate_every_function") rate_every_function();
+    if (only == "" || only == "starved_merge") starved_merge();
   endtask
 
   // --------------------------------------------------------------------------
