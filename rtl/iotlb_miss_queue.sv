@@ -32,6 +32,8 @@ module iotlb_miss_queue
   output logic [1:0]                   m2_port,
   input  logic [1:0]                   m2_kind,
   input  logic [5:0]                   m2_entry,
+  input  logic                         m2_short,
+  output logic [PORTS-1:0]             entry_wait,
   input  logic                         config_wait,
   input  logic                         drop_valid,
   input  logic [5:0]                   drop_entry,
@@ -384,10 +386,12 @@ module iotlb_miss_queue
   // without the op2_valid enable, and a response takes its own kind after
   // the register. Both are read only while m3_valid is set.
   logic [1:0] m3_tracker_kind;
+  logic       m3_short;
 
   always_ff @(posedge clk) begin
     m3_tracker_kind <= m2_kind;
     m3_entry        <= m2_entry;
+    m3_short        <= m2_short;
   end
 
   // A waiter of an entry being dropped is deferred, here if it is still in M3
@@ -846,6 +850,39 @@ module iotlb_miss_queue
   // ==========================================================================
 
   assign append_linked = |(same_list & is_tail) & ~(removed_tail & chosen_same_list);
+
+  // A descriptor whose last decision refused it for want of a tracker entry
+  // alone needs an entry at its next decision. Only a list head retries, so
+  // a port has a miss waiting for an entry while such a descriptor heads one
+  // of its lists. Each port's flag is registered for the tracker's reserve
+  // and preemption rules.
+  logic [D-1:0]            wants_entry;
+  logic [PORTS-1:0][D-1:0] port_wants;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wants_entry <= '0;
+    end else begin
+      for (int d = 0; d < D; d++) begin
+        if (settle_onehot[d]) wants_entry[d] <= m3_short;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_entry_wait
+    for (genvar d = 0; d < D; d++) begin : g_wants
+      assign port_wants[p][d] = wants_entry[d] & in_use[d] & settled[d] & is_head[d]
+                              & (list_of[d][6:5] == 2'(p));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_wait <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) entry_wait[p] <= |port_wants[p];
+    end
+  end
 
   // Every settled waiter of a dropped tracker entry becomes deferred in place
   logic [D-1:0] dropped;

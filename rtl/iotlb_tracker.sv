@@ -28,6 +28,8 @@ module iotlb_tracker
   output logic                         token_refused,
   output logic [1:0]                   m2_kind,
   output logic [5:0]                   m2_entry,
+  output logic                         m2_short,
+  input  logic [PORTS-1:0]             entry_wait,
 
   input  logic                         replay_release,
   input  logic [5:0]                   replay_entry,
@@ -238,8 +240,8 @@ module iotlb_tracker
 
   // A port holds at most QUOTA entries in use. An entry in DONE whose only
   // waiters are other ports' counts for none. A port below its reserve of
-  // RESERVE entries that finds no free or retained entry is starved, and
-  // while it is, the other ports allocate only below their own reserve. The
+  // RESERVE entries with a miss waiting for an entry is starved, and while
+  // it is, the other ports allocate only below their own reserve. The
   // counts miss the allocations of the two clocks before the M2 decision. M1
   // adds the older one and registers the verdict with and without the newer
   // one, and M2 picks by previous_alloc, so m2_port stays off the allocation
@@ -253,7 +255,6 @@ module iotlb_tracker
   logic [PORTS-1:0][2:0]         below_reserve;
   logic [PORTS-1:0][2:0]         below_quota;
   logic [PORTS-1:0]              starved;
-  logic [PORTS-1:0]              starved_seen;
   logic [PORTS-1:0]              others_starved;
   logic [1:0]                    alloc_port;
   logic                          earlier_same;
@@ -444,26 +445,32 @@ module iotlb_tracker
     end
   end
 
-  // A starved port stays so until it allocates or reaches its reserve, or
-  // for one starve period without being refused again
-  logic       starve_tick;
+  // A miss refused for want of an entry alone waits for one until its next
+  // decision, and the miss queue shows each port with such a miss
+  // (entry_wait) from the third clock after the refusal. The refusal marks
+  // its port for the two clocks between. A port is starved while it is below
+  // its reserve and has a miss waiting for an entry, whatever ends the wait.
+  logic [PORTS-1:0][1:0] short_recent;
+  logic [PORTS-1:0]      entry_wanted;
+
+  assign m2_short = short;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_wanted
+    assign entry_wanted[p] = entry_wait[p] | (short_recent[p] != 2'd0);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       starved      <= '0;
-      starved_seen <= '0;
+      short_recent <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (starve && alloc_port == 2'(p)) begin
-          starved[p]      <= 1'b1;
-          starved_seen[p] <= 1'b1;
-        end else if ((do_alloc && alloc_port == 2'(p)) || !below_reserve[p][0]) begin
-          starved[p]      <= 1'b0;
-          starved_seen[p] <= 1'b0;
-        end else if (starve_tick) begin
-          starved[p]      <= starved_seen[p];
-          starved_seen[p] <= 1'b0;
+        if (short && alloc_port == 2'(p)) begin
+          short_recent[p] <= 2'd2;
+        end else if (short_recent[p] != 2'd0) begin
+          short_recent[p] <= short_recent[p] - 2'd1;
         end
+        starved[p] <= (starve && alloc_port == 2'(p)) | (entry_wanted[p] & below_reserve[p][0]);
       end
     end
   end
@@ -892,17 +899,16 @@ module iotlb_tracker
   // ==========================================================================
 
   // An entry is dropped when it withdraws, or when it has held waiters in
-  // DONE for a whole age period without one being replayed while misses are
-  // refused for want of an entry. This is how the waiters of a port that
-  // stops draining let go of the entries that others need. A
+  // DONE for a whole age period without one being replayed while a miss
+  // waits for an entry. This is how the waiters of a port that stops
+  // draining let go of the entries that others need. A
   // drop marks the entry at the next edge, so it takes no merge and offers
   // no replay, and the miss queue then defers its waiters while the entry
   // is freed. A merge decided in the clock of the drop is still in M3 then,
   // and the miss queue defers it there.
-  localparam int AGE_BITS    = 7;
-  localparam int STARVE_BITS = 10;
+  localparam int AGE_BITS = 7;
 
-  logic [STARVE_BITS-1:0] age_count;
+  logic [AGE_BITS-1:0]    age_count;
   logic                   age_tick;
   logic [ENTRIES-1:0]     held;
   logic [ENTRIES-1:0]     quiet;
@@ -912,28 +918,19 @@ module iotlb_tracker
   logic                   preempt_any;
   logic                   do_preempt;
   logic                   pressure;
-  logic                   short_seen;
   logic                   do_drop;
   logic [ENTRIES-1:0]     drop_onehot;
   logic [ENTRIES-1:0]     free_onehot;
 
-  assign age_tick    = age_count[AGE_BITS-1:0] == '0;
-  assign starve_tick = age_count == '0;
+  assign age_tick = age_count == '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      age_count  <= '0;
-      pressure   <= 1'b0;
-      short_seen <= 1'b0;
+      age_count <= '0;
+      pressure  <= 1'b0;
     end else begin
-      age_count <= age_count + STARVE_BITS'(1);
-      if (short) begin
-        pressure   <= 1'b1;
-        short_seen <= 1'b1;
-      end else if (age_tick) begin
-        pressure   <= short_seen;
-        short_seen <= 1'b0;
-      end
+      age_count <= age_count + AGE_BITS'(1);
+      pressure  <= short | (|entry_wanted);
     end
   end
 

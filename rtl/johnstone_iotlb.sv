@@ -407,6 +407,8 @@ module johnstone_iotlb
   logic                            config_wait;
   logic                            drop_valid;
   logic [5:0]                      drop_entry;
+  logic                            m2_short;
+  logic [PORTS-1:0]                entry_wait;
   logic                            consume_valid;
   logic [5:0]                      consume_function;
   logic [CLASSES-1:0][15:0]        class_mask;
@@ -454,6 +456,8 @@ module johnstone_iotlb
     .token_refused    (token_refused),
     .m2_kind          (m2_kind),
     .m2_entry         (m2_entry),
+    .m2_short         (m2_short),
+    .entry_wait       (entry_wait),
     .replay_release   (replay_release),
     .replay_entry     (replay_entry),
     .replay_port      (replay_port),
@@ -525,6 +529,8 @@ module johnstone_iotlb
     .m2_port           (m2_port),
     .m2_kind           (m2_kind),
     .m2_entry          (m2_entry),
+    .m2_short          (m2_short),
+    .entry_wait        (entry_wait),
     .config_wait       (config_wait),
     .drop_valid        (drop_valid),
     .drop_entry        (drop_entry),
