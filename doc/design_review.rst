@@ -355,8 +355,8 @@ R39   A port that stops draining merges its     serious   A DONE entry whose wai
       waiters onto other ports' entries,                  other ports counts for no port, and a
       which stay in DONE and count against                DONE entry held through a 128-clock
       their owners, so the other ports' new               period without a replay is dropped
-      misses wait until it drains.                        while misses are refused for want of
-                                                          an entry. Its waiters are deferred.
+      misses wait until it drains.                        while a miss waits for an entry. Its
+                                                          waiters are deferred.
 R40   An entry whose tokens a row write takes   serious   An entry that has not committed         ``+test=faults``        passes
       away, or that must request again after              withdraws at its commit check when its
       an invalidation, keeps its entry                    function gains no token within 16
@@ -374,6 +374,12 @@ R42   Two ports reach only three quarters of    serious   The reserve is kept on
       reserve is kept even while it has no                whose miss found no free entry. Drops
       miss.                                               (R39, R40) keep the other ports
                                                           going.
+R43   A starved mark outlives the miss that     serious   A port is starved only while it is      ``+test=faults``        passes
+      set it: a port whose refused miss                   below its reserve and a miss refused
+      merges, or is answered ``DISABLED``,                for want of an entry heads one of its
+      keeps the other ports to their reserve              lists, whatever ends the wait.
+      for 1,024 to 2,048 clocks, so two ports             Preemption pressure holds only while
+      reach a quarter of the tracker.                     such a miss waits.
 ====  ========================================  ========  ======================================  ======================  =======
 
 R31 to R33 come from a second review of the changed plan (implementation
@@ -383,7 +389,7 @@ named the tap in one place and not in another, and the arrivals of
 ``scripts/clock_tree_stages.tcl`` carry the 5% clock derate that the
 implementation report leaves out.
 
-R34 to R42 are faults of the RTL against the interface specification,
+R34 to R43 are faults of the RTL against the interface specification,
 found with cases worked cycle by cycle on the bench. R38, R41 and R42 came
 with the fixes of R34 to R37. Each has a test of its own in
 ``+test=faults`` that failed on the RTL before its fix.

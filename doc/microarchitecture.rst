@@ -377,11 +377,16 @@ state, stale, error or disabled bits change, and the allocation of the last
 clock is kept as a one-hot mask, so the M2 decision starts from flops. A
 refusal for want of a token while ``token_floor`` is below 3 raises
 ``token_refused`` (section 6.4). A refusal for want of a FREE or retained
-entry alone (``short``) sets ``pressure`` for the current and the next age
-period of 128 clocks, and when the port is below its reserve it also sets the
-port's ``starved`` flag. That flag is cleared when the port allocates or
-reaches its reserve, or at the second tick of a free-running 1,024-clock
-counter without another such refusal. Otherwise the miss is deferred. A miss of a stream that already has a
+entry alone (``short``, output ``m2_short``) is registered with the kind in
+M3 and written into the descriptor's ``wants_entry`` flag at its settle, and
+every later decision on the descriptor writes the flag again. The miss queue
+registers for each port whether a settled descriptor with the flag heads one
+of its lists (``entry_wait``), which the tracker sees from the third clock
+after the refusal, and the refusal itself marks its port for the two clocks
+between (``short_recent``). A port is ``starved`` while it is below its
+reserve and marked, and ``pressure`` is set while any port is marked, each
+registered, so both end within four clocks of the decision or removal that
+ends the wait. Otherwise the miss is deferred. A miss of a stream that already has a
 deferred descriptor is deferred without trying, and a miss of a function whose
 ``enable`` bit is clear is answered ``DISABLED`` without an entry.
 
@@ -780,9 +785,13 @@ The points below are known and deliberate.
   them in use without counting against any port. A port that stops draining
   holds such entries until they are preempted.
 * A dropped entry keeps no translation, and its misses request it again. A
-  port that stops draining while other misses are refused for want of an
-  entry therefore makes a new ATS request for each entry that its waiters
-  hold every 128 to 256 clocks.
+  port that stops draining while other misses wait for an entry therefore
+  makes a new ATS request for each entry that its waiters hold every 128 to
+  256 clocks.
+* A deferred miss that was refused for want of an entry waits for one only
+  once it heads its list, since only heads retry. Until then it keeps no
+  reserve for its port and sets no ``pressure``, and the entries that the
+  waiters ahead of it hold are not preempted for it.
 * The waiters of a dropped entry become deferred in place. A waiter of
   another entry behind one of them in the same list then waits behind a
   deferred descriptor and holds its entry until that entry is preempted in

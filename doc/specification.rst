@@ -259,11 +259,14 @@ A new entry is allocated only when all conditions below hold:
 
 An entry in use counts against the port that allocated it, except a DONE
 entry whose waiters are all of other ports, which counts against none. A
-RETAINED entry counts toward none of these limits. A port is starved when it
-holds fewer than ``TRACKER_ENTRIES`` / 8 entries in use and one of its misses
-finds no FREE or RETAINED entry. It stays starved until it allocates or holds
-``TRACKER_ENTRIES`` / 8 entries, or for 1,024 to 2,048 clocks after its last
-such refusal. The token condition is judged on a lower bound of the tokens,
+RETAINED entry counts toward none of these limits. A miss waits for an entry
+while it is a deferred descriptor at the head of its list whose last merge or
+allocation attempt found no FREE or RETAINED entry, every other condition
+above holding. A port is starved while it holds fewer than
+``TRACKER_ENTRIES`` / 8 entries in use and has a miss that waits for an
+entry. The mark starts in the clock after the refusal and ends within four
+clocks of the end of the wait, whatever ends it: an allocation, a merge, a
+``DISABLED`` answer or a refusal for another reason. The token condition is judged on a lower bound of the tokens,
 so a miss can be deferred while a token is due, and it allocates when it
 retries.
 
@@ -280,8 +283,8 @@ committed is dropped when its function gains no token within the next 16
 clocks, or has as many requests transferred or committed as its cap, which
 happens after a row write or when the entry must request again after an
 invalidation (section 4.8). A DONE entry is dropped when its waiters have held
-it through a whole period of 128 clocks without a replay, and a miss was
-refused for want of a FREE or RETAINED entry in that period or the one before.
+it through a whole period of 128 clocks without a replay while a miss of
+any port waits for an entry.
 A dropped entry takes no more merges, is freed two clocks later and keeps no
 translation. Every descriptor waiting on it becomes deferred (section 4.3), so
 its miss allocates again and requests the translation again when it retries.

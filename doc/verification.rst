@@ -415,10 +415,10 @@ Run                  Content                                                    
 ``latency``          one hit at a time on every bank from every port, posted and  R10 (latency)   ``FIGURE hit_latency_bank0`` to
                      not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
 ``review``           cases of ``tests/cases/review.lst``                          R1, R2, R7
-``faults``           one test for each case of faults R34 to R42 (1a to 1e, 2a,   R34 to R42
+``faults``           one test for each case of faults R34 to R43 (1a to 1e, 2a,   R34 to R43
                      2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
                      ``row_tokens``, ``stale_tokens``, ``token_rate``,
-                     ``two_ports``), a port reserve case and the mutant cases
+                     ``two_ports``, ``starved_merge``), a port reserve case and the mutant cases
                      ``rate_every_function`` and ``reserve_beside_starved``,
                      each from a core reset with its own time limit;
                      ``+fault=NAME`` runs one
@@ -511,7 +511,14 @@ to R37 (8b943dc): ``register_load``, ``token_rate``, ``two_ports`` and
 ``merged_stall`` pass there, which fits R38, R41 and R42 having come with
 those mends, and ``row_tokens`` and ``stale_tokens`` fail there too. The
 other runs at 48 entries (``faults``, both ``random`` seeds, ``governor``,
-``order``, ``inval``) pass on 122b910 in the same builds. Coverage in run
+``order``, ``inval``) pass on 122b910 in the same builds. The case of R43,
+``starved_merge``, failed on 2f22aca at 16 and at 48 entries (4 of 16 and
+12 of 48 requests outstanding 500 clocks after ports 0 and 1 missed) and
+passes on c657ef0 (16 of 16 in 44 clocks, 48 of 48 in 108), in builds of
+the same kind. On c657ef0 every bench run passes at 16 entries in those
+builds, and at 48 entries every run but ``directed`` and ``backpressure``,
+whose generated cases give the entry counts of 16 entries and fail the
+same way on 2f22aca. Coverage in run
 mutcov4 reached 98.5% of lines and 98.4% of branches.
 
 With the rules of R40 to R42 two checks of the bench changed with the
