@@ -418,9 +418,10 @@ Run                  Content                                                    
 ``faults``           one test for each case of faults R34 to R43 (1a to 1e, 2a,   R34 to R43
                      2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
                      ``row_tokens``, ``stale_tokens``, ``token_rate``,
-                     ``two_ports``, ``starved_merge``), a port reserve case and the mutant cases
-                     ``rate_every_function`` and ``reserve_beside_starved``,
-                     each from a core reset with its own time limit;
+                     ``two_ports``, ``starved_merge``), a port reserve case
+                     and the mutant cases ``rate_every_function`` and
+                     ``reserve_beside_starved``, each from a core reset with
+                     its own time limit;
                      ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
 
