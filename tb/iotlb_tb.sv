@@ -4075,6 +4075,78 @@ module iotlb_tb;
     fault_settle("rate_every_function");
   endtask
 
+  // Misses of one function on every port, accepted or still offered
+  function automatic int unanswered_all(input int func);
+    int count = 0;
+    for (int p = 0; p < PORTS; p++) count += unanswered(p, func);
+    return count;
+  endfunction
+
+  // The two requests of f34 and f35 fill the request queue while
+  // ats_req_ready is low, so no other request can commit
+  task automatic fill_request_queue(input logic [35:0] base);
+    bit seen;
+    push_page(0, 34, 31, base, 1'b0);
+    wait_offer(34, 200, seen);
+    push_page(1, 35, 31, base + 36'h8, 1'b0);
+    wait_clocks(100);
+  endtask
+
+  // 64 misses of one page wait on one entry, which a burst 0 write
+  // withdraws. Misses of f32 and f33 then take every free entry and are
+  // answered, and no miss of f30 may be answered before its row is written
+  // back.
+  task automatic withdrawn_waiters();
+    int          count  = 64;
+    int          others = tracker_entries - 2;
+    logic [35:0] page   = 36'h3_d000_0000;
+    int          early;
+    bit          done;
+    longint      start;
+
+    fault_begin("withdrawn_waiters");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    for (int f = 32; f < 34; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    fill_request_queue(36'h3_d100_0000);
+
+    // Descriptors 2 to 65 wait on one entry that cannot commit
+    for (int i = 0; i < count; i++) push_page(i % PORTS, 30, i / PORTS, page, i % 2);
+    wait_clocks(300);
+    set_cfg(30, 1, 0, 8, 0, 1);
+    wait_clocks(50);
+
+    // Every free entry taken by another page, then the host answers
+    for (int i = 0; i < others; i++) begin
+      push_page(i % PORTS, 32 + i % 2, 16 + i / PORTS, page + 36'h1000 + 36'(i), 1'b0);
+    end
+    wait_clocks(200);
+    ats_stall = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      wait_unanswered(p, 32, PROGRESS_BOUND, done);
+      wait_unanswered(p, 33, PROGRESS_BOUND, done);
+    end
+    wait_clocks(100);
+    early = count - unanswered_all(30);
+    if (early != 0) begin
+      fail_fault("withdrawn_waiters", $sformatf("%0d of %0d misses of f30 answered while its row has burst 0 and its only entry was withdrawn, every one must wait deferred",
+                                                early, count));
+    end
+
+    // Row written back: every miss of f30 allocates again
+    reg_write(A_CFG + 12'(30 * 4), CFG_RESET);
+    start = cycle;
+    while (unanswered_all(30) != 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+    if (unanswered_all(30) != 0) begin
+      fail_fault("withdrawn_waiters", $sformatf("%0d of %0d misses of f30 not answered %0d clocks after its row was written back",
+                                                unanswered_all(30), count, PROGRESS_BOUND));
+    end else begin
+      $display("%0d: fault withdrawn_waiters: %0d misses of f30 deferred with their entry, answered %0d clocks after the row write",
+               cycle, count, cycle - start);
+    end
+    fault_settle("withdrawn_waiters");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4099,6 +4171,7 @@ module iotlb_tb;
     if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
     if (only == "" || only == "rate_every_function") rate_every_function();
     if (only == "" || only == "starved_merge") starved_merge();
+    if (only == "" || only == "withdrawn_waiters") withdrawn_waiters();
   endtask
 
   // --------------------------------------------------------------------------
