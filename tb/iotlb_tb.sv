@@ -527,6 +527,7 @@ module iotlb_tb;
   longint    last_progress = 0;
   bit        record_latency = 1'b0;
   longint    latency_of [int];
+  int        disabled_answers [FUNCTIONS];
 
   function automatic logic [95:0] make_request(input int func, input int stream,
                                                input logic [47:0] iova, input logic [15:0] length,
@@ -661,6 +662,7 @@ module iotlb_tb;
         matched = 1'b1;
       end
     end
+    if (status == ST_DISABLED) disabled_answers[entry.func]++;
     if (status == ST_OK && stray_ppn.exists(pa[51:12])) begin
       fail_fault("1a", $sformatf("port %0d tag %04x f%0d page %09x: pa %013x from the stray completion for id %0d",
                                  port, tag, entry.func, entry.vpn, pa, stray_ppn[pa[51:12]]));
@@ -4147,6 +4149,41 @@ module iotlb_tb;
     fault_settle("withdrawn_waiters");
   endtask
 
+  // Entries of f30 waiting to commit when its enable bit is cleared. With
+  // 14 pages every entry of a 16-entry tracker is in use.
+  task automatic disabled_every_entry();
+    int          pages = 14;
+    logic [35:0] base  = 36'h3_d500_0000;
+    int          earlier;
+    int          answered;
+    longint      start;
+
+    fault_begin("disabled_every_entry");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    set_cfg(30, 1, 0, 63, 31, 1);
+    fill_request_queue(36'h3_d600_0000);
+
+    // Every page missed on two ports
+    for (int i = 0; i < 2 * pages; i++) push_page(i % PORTS, 30, i, base + 36'(i % pages), i % 2);
+    wait_clocks(150);
+
+    earlier = disabled_answers[30];
+    set_cfg(30, 0, 0, 63, 31, 1);
+    start = cycle;
+    while (unanswered_all(30) != 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+    answered = disabled_answers[30] - earlier;
+    if (answered != 2 * pages) begin
+      fail_fault("disabled_every_entry", $sformatf("%0d of %0d misses of f30 answered DISABLED (%0d unanswered) %0d clocks after its enable bit was cleared, with no request sent",
+                                                   answered, 2 * pages, unanswered_all(30), cycle - start));
+    end else begin
+      $display("%0d: fault disabled_every_entry: %0d misses answered DISABLED in %0d clocks", cycle,
+               2 * pages, cycle - start);
+    end
+    reg_write(A_CFG + 12'(30 * 4), CFG_RESET);
+    fault_settle("disabled_every_entry");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4172,6 +4209,7 @@ module iotlb_tb;
     if (only == "" || only == "rate_every_function") rate_every_function();
     if (only == "" || only == "starved_merge") starved_merge();
     if (only == "" || only == "withdrawn_waiters") withdrawn_waiters();
+    if (only == "" || only == "disabled_every_entry") disabled_every_entry();
   endtask
 
   // --------------------------------------------------------------------------
