@@ -4184,6 +4184,43 @@ module iotlb_tb;
     fault_settle("disabled_every_entry");
   endtask
 
+  // Misses of f37 behind a deferred miss of f36 on one stream. The deferred
+  // miss takes descriptor 46, behind 46 waiters of a held page.
+  task automatic deferred_blocks_stream();
+    int          fillers          = 46;
+    int          filler_ports [3] = '{0, 1, 3};
+    logic [35:0] base             = 36'h3_d300_0000;
+    longint      sent;
+    bit          done;
+
+    fault_begin("deferred_blocks_stream");
+    host_delay = 20;
+    set_cfg(36, 1, 0, 8, 0, 1);
+    hold_page[page_key(38, base + 36'h80)] = 1'b1;
+    for (int i = 0; i < fillers; i++) push_page(filler_ports[i % 3], 38, i / 3, base + 36'h80, i % 2);
+    wait_clocks(150);
+    push_page(2, 36, 5, base, 1'b0);
+    wait_clocks(60);
+
+    sent = ats_sent_of[37];
+    for (int i = 0; i < 4; i++) begin
+      push_page(2, 37, 5, base + 36'h100 + 36'(i), i % 2);
+      wait_clocks(9 + 4 * i);
+    end
+    wait_clocks(200);
+    if (ats_sent_of[37] != sent) begin
+      fail_fault("deferred_blocks_stream", $sformatf("f37 sends %0d requests for misses behind a deferred miss of f36 on port 2 stream 5, they must be deferred with it",
+                                                     ats_sent_of[37] - sent));
+    end else begin
+      $display("%0d: fault deferred_blocks_stream: no request of f37 behind deferred f36", cycle);
+    end
+    reg_write(A_CFG + 12'(36 * 4), CFG_RESET);
+    void'(release_page(38, base + 36'h80, 0));
+    wait_unanswered(2, 37, PROGRESS_BOUND, done);
+    if (!done) fail_fault("deferred_blocks_stream", "misses of f37 not answered after f36 was written back");
+    fault_settle("deferred_blocks_stream");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4210,6 +4247,7 @@ module iotlb_tb;
     if (only == "" || only == "starved_merge") starved_merge();
     if (only == "" || only == "withdrawn_waiters") withdrawn_waiters();
     if (only == "" || only == "disabled_every_entry") disabled_every_entry();
+    if (only == "" || only == "deferred_blocks_stream") deferred_blocks_stream();
   endtask
 
   // --------------------------------------------------------------------------
