@@ -4221,6 +4221,33 @@ module iotlb_tb;
     fault_settle("deferred_blocks_stream");
   endtask
 
+  // f18 with burst 1 and interval 4095 after its one request: a second
+  // miss has no token for about 4000 clocks and may hold no entry
+  task automatic paced_entries();
+    logic [31:0] data;
+    int          worst = 0;
+    bit          done;
+
+    fault_begin("paced_entries");
+    host_delay = 20;
+    set_cfg(18, 1, 0, 63, 1, 4095);
+    push_page(1, 18, 3, 36'h3_d400_0000, 1'b0);
+    wait_unanswered(1, 18, PROGRESS_BOUND, done);
+    push_page(1, 18, 4, 36'h3_d400_0001, 1'b0);
+    for (int i = 0; i < 12; i++) begin
+      reg_read(A_STAT + 12'(18 * 4), data);
+      if (int'(data[13:8]) > worst) worst = int'(data[13:8]);
+    end
+    if (worst != 0) begin
+      fail_fault("paced_entries", $sformatf("FUNC_STAT[18] shows up to %0d entries waiting in 12 reads, with no token due for 4000 clocks where none may be held",
+                                            worst));
+    end else begin
+      $display("%0d: fault paced_entries: f18 holds no entry without a token in 12 reads", cycle);
+    end
+    reg_write(A_CFG + 12'(18 * 4), CFG_RESET);
+    fault_settle("paced_entries");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4248,6 +4275,7 @@ module iotlb_tb;
     if (only == "" || only == "withdrawn_waiters") withdrawn_waiters();
     if (only == "" || only == "disabled_every_entry") disabled_every_entry();
     if (only == "" || only == "deferred_blocks_stream") deferred_blocks_stream();
+    if (only == "" || only == "paced_entries") paced_entries();
   endtask
 
   // --------------------------------------------------------------------------
