@@ -3557,6 +3557,7 @@ module iotlb_tb;
   localparam int STARVED_BOUND   = 300;
   localparam int RATE_INTERVAL   = 8;
   localparam int RATE_SPAN       = 88;
+  localparam int HELD_WRITE_BOUND = 150;
 
   // Misses of one function on one port, accepted or still offered
   function automatic int unanswered(input int port, input int func);
@@ -4248,6 +4249,59 @@ module iotlb_tb;
     fault_settle("paced_entries");
   endtask
 
+  // A FUNC_CFG write held by a request that waits for ats_req_ready, and a
+  // read of ID presented in the same clock, after a write
+  task automatic read_beside_held_write();
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_cancelled;
+    bit          write_cancelled;
+    bit          seen;
+    bit          written = 1'b0;
+    longint      read_issued;
+    longint      read_answered;
+    longint      write_issued;
+    longint      write_answered;
+    longint      released = -1;
+
+    fault_begin("read_beside_held_write");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    push_page(0, 21, 0, 36'h3_d700_0000, 1'b0);
+    wait_offer(21, 200, seen);
+    if (!seen) fail_fault("read_beside_held_write", "no ATS request presented");
+
+    // The access before the pair is a write, and the host lets the request
+    // go after 150 clocks
+    reg_write(A_MASK + 12'(15 * 4), 32'h0000_FFFF);
+    fork
+      begin
+        axi_write(A_CFG + 12'(21 * 4), CFG_RESET, write_resp, write_cancelled, write_issued,
+                  write_answered);
+        written = 1'b1;
+      end
+      axi_read(A_ID, data, read_resp, read_cancelled, read_issued, read_answered);
+      begin
+        longint start = cycle;
+        while (!written && cycle - start < HELD_WRITE_BOUND) @(posedge clk);
+        released  = cycle;
+        ats_stall = 1'b0;
+      end
+    join
+    if (!read_cancelled) check_read(A_ID, data, read_resp, read_issued, read_answered);
+    if (!write_cancelled) check_write(A_CFG + 12'(21 * 4), write_resp, write_issued, write_answered);
+    if (read_answered >= released) begin
+      fail_fault("read_beside_held_write", $sformatf("read of ID answered %0d clocks after it was taken, %0d clocks after ats_req_ready rose, it must not wait for the FUNC_CFG write held with it",
+                                                     read_answered - read_issued,
+                                                     read_answered - released));
+    end else begin
+      $display("%0d: fault read_beside_held_write: ID read answered in %0d clocks, the write %0d clocks after ats_req_ready rose",
+               cycle, read_answered - read_issued, write_answered - released);
+    end
+    fault_settle("read_beside_held_write");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4276,6 +4330,7 @@ module iotlb_tb;
     if (only == "" || only == "disabled_every_entry") disabled_every_entry();
     if (only == "" || only == "deferred_blocks_stream") deferred_blocks_stream();
     if (only == "" || only == "paced_entries") paced_entries();
+    if (only == "" || only == "read_beside_held_write") read_beside_held_write();
   endtask
 
   // --------------------------------------------------------------------------
