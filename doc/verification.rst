@@ -419,8 +419,11 @@ Run                  Content                                                    
                      2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
                      ``row_tokens``, ``stale_tokens``, ``token_rate``,
                      ``two_ports``, ``starved_merge``), a port reserve case
-                     and the mutant cases ``rate_every_function`` and
-                     ``reserve_beside_starved``, each from a core reset with
+                     and the mutant cases of section 7.1
+                     (``rate_every_function``, ``reserve_beside_starved``,
+                     ``withdrawn_waiters``, ``disabled_every_entry``,
+                     ``deferred_blocks_stream``, ``paced_entries``,
+                     ``read_beside_held_write``), each from a core reset with
                      its own time limit;
                      ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
@@ -741,10 +744,14 @@ On the RTL that mends R34 to R42 (122b910) the check draws new mutants in the
 changed logic. Run mutcov4 (section 6) caught 21 of the 30 drawn over all
 modules and 10 of the 20 drawn in control logic, below the 26 and 14 that
 it needs. The shortfall stands in ``signoff/pending``. Two cases were then
-added to the ``faults`` run, and each was seen to fail on its mutated
-netlist (``+signoff_mutant=N``) and to pass on the RTL at 16 and 48 tracker
-entries. The check itself has not been run again since, so the figures of
-mutcov4 stand.
+added to the ``faults`` run. Run mutcov5 on c657ef0 caught 23 of 30 and 11 of
+20, and six more cases were added for the survivors of its control draw.
+Every case was seen to fail on its mutated netlist (``+signoff_mutant=N``)
+and to pass on the RTL at 16 and 48 tracker entries. The check has not been
+run with the six new cases, so the figures of mutcov5 stand. Five of the six
+mutants act on one descriptor, entry or function of the netlist, which the
+table names, and each case drives that one into the rule. Mutant numbers
+from 90 on are those of mutcov5.
 
 ==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section
@@ -756,25 +763,74 @@ the token floor of function 50 never        the same for function 50 (114 clocks
 raised (number 101)                                                                           (faults run)
 bit 5 of port 2's used count inverted in    port 2, holding no entry, is refused while port   ``reserve_beside_starved``  specification
 the reserve compare (number 32)             3 is starved, although 8 entries are free         (faults run)                4.4
+the drop compare of descriptor 31 inverted  the waiter on descriptor 31 stays on its          ``withdrawn_waiters``       specification
+(number 90)                                 withdrawn entry, and when another page takes the  (faults run)                4.3, 4.4
+                                            entry it is answered with that page's address
+                                            while its function still has burst 0
+the kind compare of descriptor 63 in the    the same for the waiter on descriptor 63          ``withdrawn_waiters``       specification
+drop made against RESPONSE (number 95)                                                        (faults run)                4.3, 4.4
+the disabled flag of entry 12 cleared in    misses waiting on entry 12, whose request was     ``disabled_every_entry``    3.3,
+every clock in DONE (number 92)             never committed, are answered OK with a stale     (faults run)                microarchitecture
+                                            address instead of DISABLED after the enable                                  14
+                                            bit is cleared
+the deferred check of descriptor 46 stuck   misses behind a deferred miss on descriptor 46    ``deferred_blocks_stream``  specification
+at 0 (number 103)                           allocate and send 3 requests while the deferred   (faults run)                4.3
+                                            miss waits for a token
+the token floor of function 18 loaded in    after its one request with burst 1 and interval   ``paced_entries``           5.1
+every clock (number 105)                    4095, function 18 takes an entry for a second     (faults run)
+                                            miss and withdraws it at the commit, over and
+                                            over, so ``FUNC_STAT`` shows an entry waiting
+a held write always issued ahead of a       a read of ``ID`` taken with a ``FUNC_CFG`` write  ``read_beside_held_write``  5.4
+held read (number 109)                      that waits for ``ats_req_ready``, after a write,  (faults run)
+                                            is answered only once the host takes the request
+                                            (170 clocks in the case)
+configuration SRAM enabled in every clock   none. The SRAM reads a row in idle clocks, and    none                        microarchitecture
+after initialization (number 102)           every user takes the data one clock after its                                 9
+                                            own read, so only power changes.
+the tracker's fill arbiter updates its      none that a rule fixes. Fills are granted by      none                        specification
+mask only when idle (number 104)            fixed priority, and a fill that waits keeps its                               4.7
+                                            page uncached for longer, so only hit counts
+                                            and latencies change.
+the raise compare of function 62's token    none that a rule fixes. The floor can also fall   none                        specification
+floor stuck at 1 (number 108)               to a lower bound that the bucket shows, so a                                  4.4
+                                            miss can be deferred while a token is due and
+                                            allocates when it retries.
 ==========================================  ================================================  ==========================  ================
 
-The survivors are listed below with what was found of them.
+Entries and descriptors are numbered in the order in which they are taken
+after a core reset, which no document fixes, so each case fills the tracker
+or the miss queue far enough that the mutated one must be used.
+``withdrawn_waiters`` parks 64 waiters of one page on descriptors 2 to 65
+while the request queue holds two requests of other functions and
+``ats_req_ready`` is low, and a burst 0 row write then withdraws the entry.
+Mutants 90 and 95 act on descriptors 31 and 63 alone. A waiter left on a
+freed entry is answered correctly when the entry is taken again for the same
+page, which the first deferred miss to retry can do, so misses of two other
+functions take every free entry before the host answers.
+``disabled_every_entry`` clears the enable bit of a function that holds 14
+entries, all waiting to commit with 16 entries in all.
+``deferred_blocks_stream`` parks 46 waiters of a held page before the
+deferred miss.
 
-* 90, 95 (the drop of a tracker entry defers the waiters of other entries,
-  or compares the kind with RESPONSE) and 92 (a DONE error or disabled
-  entry freed while waiters remain). Drops come in back-to-back runs in
-  the cases, and each later drop defers the waiters left on the entry
-  dropped before it, so only the last entry of a run keeps stranded
-  waiters. A case with eight waiters of one withdrawn entry on every port
-  passed on the RTL but did not catch them, and why was not traced.
-* 103 (the deferred-stream rule of specification 4.3 lost) and 29 (a held
-  entry preempted after one or two clocks). Cases for each rule pass on
-  the RTL and on the mutant, and were not traced further. They are not in
-  the bench.
-* 2, 3, 10, 19, 23, 27, 102, 104, 105, 108 and 109 were not examined on
-  this RTL. The earlier finding that 3 equals the design came from a probe
-  whose mutant bench compiled the RTL top beside the mutated netlist, so
-  that the RTL's copy was simulated; it has to be repeated.
+The case for 109 needs the read and the write to arrive together after a
+write. A read that arrives after a held ``FUNC_CFG`` write has been issued
+waits for that write on the RTL as well, because the slave takes no access
+while one is active. In a throw-away copy of the case whose read starts 8
+clocks after the write, the RTL at 16 entries took the read only once the
+host had taken the request, 150 clocks later, so the bounded answer time of
+interface section 5.4 is not met in that order. 102 and 108 change no
+transfer at any port. The same fill arbiter mutant of an earlier draw is
+explained in section 7.
+
+The other survivors are listed below with what was found of them.
+
+* 29 (a held entry preempted after one or two clocks). A case for the rule
+  passes on the RTL and on the mutant, and was not traced further. It is
+  not in the bench.
+* 2, 3, 10, 19, 23 and 27 were not examined on this RTL. The earlier
+  finding that 3 equals the design came from a probe whose mutant bench
+  compiled the RTL top beside the mutated netlist, so that the RTL's copy
+  was simulated; it has to be repeated.
 
 8 Not covered
 =============
