@@ -527,6 +527,7 @@ module iotlb_tb;
   longint    last_progress = 0;
   bit        record_latency = 1'b0;
   longint    latency_of [int];
+  int        disabled_answers [FUNCTIONS];
 
   function automatic logic [95:0] make_request(input int func, input int stream,
                                                input logic [47:0] iova, input logic [15:0] length,
@@ -661,6 +662,7 @@ module iotlb_tb;
         matched = 1'b1;
       end
     end
+    if (status == ST_DISABLED) disabled_answers[entry.func]++;
     if (status == ST_OK && stray_ppn.exists(pa[51:12])) begin
       fail_fault("1a", $sformatf("port %0d tag %04x f%0d page %09x: pa %013x from the stray completion for id %0d",
                                  port, tag, entry.func, entry.vpn, pa, stray_ppn[pa[51:12]]));
@@ -3555,6 +3557,7 @@ module iotlb_tb;
   localparam int STARVED_BOUND   = 300;
   localparam int RATE_INTERVAL   = 8;
   localparam int RATE_SPAN       = 88;
+  localparam int HELD_WRITE_BOUND = 150;
 
   // Misses of one function on one port, accepted or still offered
   function automatic int unanswered(input int port, input int func);
@@ -4075,6 +4078,230 @@ module iotlb_tb;
     fault_settle("rate_every_function");
   endtask
 
+  // Misses of one function on every port, accepted or still offered
+  function automatic int unanswered_all(input int func);
+    int count = 0;
+    for (int p = 0; p < PORTS; p++) count += unanswered(p, func);
+    return count;
+  endfunction
+
+  // The two requests of f34 and f35 fill the request queue while
+  // ats_req_ready is low, so no other request can commit
+  task automatic fill_request_queue(input logic [35:0] base);
+    bit seen;
+    push_page(0, 34, 31, base, 1'b0);
+    wait_offer(34, 200, seen);
+    push_page(1, 35, 31, base + 36'h8, 1'b0);
+    wait_clocks(100);
+  endtask
+
+  // 64 misses of one page wait on one entry, which a burst 0 write
+  // withdraws. Misses of f32 and f33 then take every free entry and are
+  // answered, and no miss of f30 may be answered before its row is written
+  // back.
+  task automatic withdrawn_waiters();
+    int          count  = 64;
+    int          others = tracker_entries - 2;
+    logic [35:0] page   = 36'h3_d000_0000;
+    int          early;
+    bit          done;
+    longint      start;
+
+    fault_begin("withdrawn_waiters");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    for (int f = 32; f < 34; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    fill_request_queue(36'h3_d100_0000);
+
+    // Descriptors 2 to 65 wait on one entry that cannot commit
+    for (int i = 0; i < count; i++) push_page(i % PORTS, 30, i / PORTS, page, i % 2);
+    wait_clocks(300);
+    set_cfg(30, 1, 0, 8, 0, 1);
+    wait_clocks(50);
+
+    // Every free entry taken by another page, then the host answers
+    for (int i = 0; i < others; i++) begin
+      push_page(i % PORTS, 32 + i % 2, 16 + i / PORTS, page + 36'h1000 + 36'(i), 1'b0);
+    end
+    wait_clocks(200);
+    ats_stall = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      wait_unanswered(p, 32, PROGRESS_BOUND, done);
+      wait_unanswered(p, 33, PROGRESS_BOUND, done);
+    end
+    wait_clocks(100);
+    early = count - unanswered_all(30);
+    if (early != 0) begin
+      fail_fault("withdrawn_waiters", $sformatf("%0d of %0d misses of f30 answered while its row has burst 0 and its only entry was withdrawn, every one must wait deferred",
+                                                early, count));
+    end
+
+    // Row written back: every miss of f30 allocates again
+    reg_write(A_CFG + 12'(30 * 4), CFG_RESET);
+    start = cycle;
+    while (unanswered_all(30) != 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+    if (unanswered_all(30) != 0) begin
+      fail_fault("withdrawn_waiters", $sformatf("%0d of %0d misses of f30 not answered %0d clocks after its row was written back",
+                                                unanswered_all(30), count, PROGRESS_BOUND));
+    end else begin
+      $display("%0d: fault withdrawn_waiters: %0d misses of f30 deferred with their entry, answered %0d clocks after the row write",
+               cycle, count, cycle - start);
+    end
+    fault_settle("withdrawn_waiters");
+  endtask
+
+  // Entries of f30 waiting to commit when its enable bit is cleared. With
+  // 14 pages every entry of a 16-entry tracker is in use.
+  task automatic disabled_every_entry();
+    int          pages = 14;
+    logic [35:0] base  = 36'h3_d500_0000;
+    int          earlier;
+    int          answered;
+    longint      start;
+
+    fault_begin("disabled_every_entry");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    set_cfg(30, 1, 0, 63, 31, 1);
+    fill_request_queue(36'h3_d600_0000);
+
+    // Every page missed on two ports
+    for (int i = 0; i < 2 * pages; i++) push_page(i % PORTS, 30, i, base + 36'(i % pages), i % 2);
+    wait_clocks(150);
+
+    earlier = disabled_answers[30];
+    set_cfg(30, 0, 0, 63, 31, 1);
+    start = cycle;
+    while (unanswered_all(30) != 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+    answered = disabled_answers[30] - earlier;
+    if (answered != 2 * pages) begin
+      fail_fault("disabled_every_entry", $sformatf("%0d of %0d misses of f30 answered DISABLED (%0d unanswered) %0d clocks after its enable bit was cleared, with no request sent",
+                                                   answered, 2 * pages, unanswered_all(30), cycle - start));
+    end else begin
+      $display("%0d: fault disabled_every_entry: %0d misses answered DISABLED in %0d clocks", cycle,
+               2 * pages, cycle - start);
+    end
+    reg_write(A_CFG + 12'(30 * 4), CFG_RESET);
+    fault_settle("disabled_every_entry");
+  endtask
+
+  // Misses of f37 behind a deferred miss of f36 on one stream. The deferred
+  // miss takes descriptor 46, behind 46 waiters of a held page.
+  task automatic deferred_blocks_stream();
+    int          fillers          = 46;
+    int          filler_ports [3] = '{0, 1, 3};
+    logic [35:0] base             = 36'h3_d300_0000;
+    longint      sent;
+    bit          done;
+
+    fault_begin("deferred_blocks_stream");
+    host_delay = 20;
+    set_cfg(36, 1, 0, 8, 0, 1);
+    hold_page[page_key(38, base + 36'h80)] = 1'b1;
+    for (int i = 0; i < fillers; i++) push_page(filler_ports[i % 3], 38, i / 3, base + 36'h80, i % 2);
+    wait_clocks(150);
+    push_page(2, 36, 5, base, 1'b0);
+    wait_clocks(60);
+
+    sent = ats_sent_of[37];
+    for (int i = 0; i < 4; i++) begin
+      push_page(2, 37, 5, base + 36'h100 + 36'(i), i % 2);
+      wait_clocks(9 + 4 * i);
+    end
+    wait_clocks(200);
+    if (ats_sent_of[37] != sent) begin
+      fail_fault("deferred_blocks_stream", $sformatf("f37 sends %0d requests for misses behind a deferred miss of f36 on port 2 stream 5, they must be deferred with it",
+                                                     ats_sent_of[37] - sent));
+    end else begin
+      $display("%0d: fault deferred_blocks_stream: no request of f37 behind deferred f36", cycle);
+    end
+    reg_write(A_CFG + 12'(36 * 4), CFG_RESET);
+    void'(release_page(38, base + 36'h80, 0));
+    wait_unanswered(2, 37, PROGRESS_BOUND, done);
+    if (!done) fail_fault("deferred_blocks_stream", "misses of f37 not answered after f36 was written back");
+    fault_settle("deferred_blocks_stream");
+  endtask
+
+  // f18 with burst 1 and interval 4095 after its one request: a second
+  // miss has no token for about 4000 clocks and may hold no entry
+  task automatic paced_entries();
+    logic [31:0] data;
+    int          worst = 0;
+    bit          done;
+
+    fault_begin("paced_entries");
+    host_delay = 20;
+    set_cfg(18, 1, 0, 63, 1, 4095);
+    push_page(1, 18, 3, 36'h3_d400_0000, 1'b0);
+    wait_unanswered(1, 18, PROGRESS_BOUND, done);
+    push_page(1, 18, 4, 36'h3_d400_0001, 1'b0);
+    for (int i = 0; i < 12; i++) begin
+      reg_read(A_STAT + 12'(18 * 4), data);
+      if (int'(data[13:8]) > worst) worst = int'(data[13:8]);
+    end
+    if (worst != 0) begin
+      fail_fault("paced_entries", $sformatf("FUNC_STAT[18] shows up to %0d entries waiting in 12 reads, with no token due for 4000 clocks where none may be held",
+                                            worst));
+    end else begin
+      $display("%0d: fault paced_entries: f18 holds no entry without a token in 12 reads", cycle);
+    end
+    reg_write(A_CFG + 12'(18 * 4), CFG_RESET);
+    fault_settle("paced_entries");
+  endtask
+
+  // A FUNC_CFG write held by a request that waits for ats_req_ready, and a
+  // read of ID presented in the same clock, after a write
+  task automatic read_beside_held_write();
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_cancelled;
+    bit          write_cancelled;
+    bit          seen;
+    bit          written = 1'b0;
+    longint      read_issued;
+    longint      read_answered;
+    longint      write_issued;
+    longint      write_answered;
+    longint      released = -1;
+
+    fault_begin("read_beside_held_write");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    push_page(0, 21, 0, 36'h3_d700_0000, 1'b0);
+    wait_offer(21, 200, seen);
+    if (!seen) fail_fault("read_beside_held_write", "no ATS request presented");
+
+    // The access before the pair is a write, and the host lets the request
+    // go after 150 clocks
+    reg_write(A_MASK + 12'(15 * 4), 32'h0000_FFFF);
+    fork
+      begin
+        axi_write(A_CFG + 12'(21 * 4), CFG_RESET, write_resp, write_cancelled, write_issued,
+                  write_answered);
+        written = 1'b1;
+      end
+      axi_read(A_ID, data, read_resp, read_cancelled, read_issued, read_answered);
+      begin
+        longint start = cycle;
+        while (!written && cycle - start < HELD_WRITE_BOUND) @(posedge clk);
+        released  = cycle;
+        ats_stall = 1'b0;
+      end
+    join
+    if (!read_cancelled) check_read(A_ID, data, read_resp, read_issued, read_answered);
+    if (!write_cancelled) check_write(A_CFG + 12'(21 * 4), write_resp, write_issued, write_answered);
+    if (read_answered >= released) begin
+      fail_fault("read_beside_held_write", $sformatf("read of ID answered %0d clocks after it was taken, %0d clocks after ats_req_ready rose, it must not wait for the FUNC_CFG write held with it",
+                                                     read_answered - read_issued,
+                                                     read_answered - released));
+    end else begin
+      $display("%0d: fault read_beside_held_write: ID read answered in %0d clocks, the write %0d clocks after ats_req_ready rose",
+               cycle, read_answered - read_issued, write_answered - released);
+    end
+    fault_settle("read_beside_held_write");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4099,6 +4326,11 @@ module iotlb_tb;
     if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
     if (only == "" || only == "rate_every_function") rate_every_function();
     if (only == "" || only == "starved_merge") starved_merge();
+    if (only == "" || only == "withdrawn_waiters") withdrawn_waiters();
+    if (only == "" || only == "disabled_every_entry") disabled_every_entry();
+    if (only == "" || only == "deferred_blocks_stream") deferred_blocks_stream();
+    if (only == "" || only == "paced_entries") paced_entries();
+    if (only == "" || only == "read_beside_held_write") read_beside_held_write();
   endtask
 
   // --------------------------------------------------------------------------
