@@ -808,6 +808,11 @@ The points below are known and deliberate.
   until a clock without one. The bench does not check latency in that case.
 * A ``FUNC_CFG`` write response waits for the function's committed request to
   transfer, so a host that holds ``ats_req_ready`` low also holds that write.
+* The AXI slave takes one access at a time, so a read that arrives after a
+  held ``FUNC_CFG`` write has been taken waits for that write, and so for
+  ``ats_req_ready``. This breaks the bounded answer time of interface section
+  5.4 for such a read and is open. A read that arrives in the same clock as
+  the write is answered first.
 * A miss of a function whose ``enable`` bit is clear is answered ``DISABLED``
   even when an entry for its page exists, and entries of such a function that
   have not yet sent their request answer ``DISABLED``.
