@@ -3554,6 +3554,8 @@ module iotlb_tb;
   localparam int PAIR_BOUND      = 500;
   localparam int STARVED_BOUND   = 300;
   localparam int RATE_INTERVAL   = 8;
+  localparam int HELD_SPAN       = 90;
+  localparam int HELD_PAGES      = 8;
   localparam int RATE_SPAN       = 88;
 
   // Misses of one function on one port, accepted or still offered
@@ -4075,6 +4077,79 @@ module iotlb_tb;
     fault_settle("rate_every_function");
   endtask
 
+  // Waiters of port 0 hold its entries in DONE behind eight hits that fill
+  // its output FIFO, while ports 1 and 2 hold the other entries and a miss
+  // of port 3 waits for one. The stall
+  // ends before a whole age period has passed. The case is run twice, half
+  // an age period apart, so that one run starts the hold just before a
+  // period begins.
+  task automatic held_period();
+    int          half = tracker_entries / 2;
+    logic [35:0] base = 36'h3_cd00_0000;
+    logic [35:0] warm = 36'h3_cd10_0000;
+    logic [35:0] vpn;
+    int          repeated;
+    bit          seen;
+    bit          done;
+    longint      released;
+
+    for (int run = 0; run < 2; run++) begin
+      fault_begin("held_period");
+      wait_clocks(64 * run);
+      host_delay = 20;
+      for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+      push_page(0, 0, 0, warm, 1'b0);
+      wait_ports(4'b0001, PROGRESS_BOUND, done);
+
+      // Ports 1 and 2 take all entries but eight, completions held
+      for (int i = 0; i < tracker_entries - HELD_PAGES; i++) begin
+        vpn = base + 36'h100 + 36'(i);
+        hold_page[page_key(2, vpn)] = 1'b1;
+        push_page(1 + i / half, 2, i % STREAMS, vpn, 1'b0);
+      end
+      wait_sent(1 + tracker_entries - HELD_PAGES, PROGRESS_BOUND, seen);
+
+      // Port 0 stalls and takes the last eight with two misses on each
+      // page, then eight hits fill its output FIFO
+      rsp_stall[0] = 1'b1;
+      for (int i = 0; i < HELD_PAGES; i++) begin
+        vpn = base + 36'(i);
+        hold_page[page_key(1, vpn)] = 1'b1;
+        push_page(0, 1, i, vpn, 1'b0);
+        push_page(0, 1, 16 + i, vpn, 1'b0);
+      end
+      wait_sent(1 + tracker_entries, PROGRESS_BOUND, seen);
+      if (!seen) begin
+        fail_fault("held_period", $sformatf("%0d of %0d requests of ports 0 to 2 sent",
+                                            ats_total - 1, tracker_entries));
+      end
+      for (int i = 0; i < 8; i++) push_page(0, 0, 24 + i, warm, 1'b0);
+      wait_clocks(30);
+
+      // Port 0's entries complete and hold their waiters, and port 3 misses
+      released = cycle;
+      for (int i = 0; i < HELD_PAGES; i++) void'(release_page(1, base + 36'(i), 0));
+      wait_clocks(10);
+      push_page(3, 3, 0, base + 36'h300, 1'b0);
+      while (cycle - released < HELD_SPAN) @(posedge clk);
+      rsp_stall[0] = 1'b0;
+      wait_ports(4'b0001, PROGRESS_BOUND, done);
+
+      repeated = 0;
+      for (int i = 0; i < HELD_PAGES; i++) begin
+        if (ats_count_of(1, base + 36'(i)) != 1) repeated++;
+      end
+      if (repeated != 0) begin
+        fail_fault("held_period", $sformatf("run %0d: %0d of %0d pages of stalled port 0 requested again after their entries held waiters for %0d clocks, less than an age period of 128",
+                                            run, repeated, HELD_PAGES, HELD_SPAN));
+      end else begin
+        $display("%0d: fault held_period: run %0d, %0d pages of port 0 kept their entries for %0d clocks",
+                 cycle, run, HELD_PAGES, HELD_SPAN);
+      end
+      fault_settle("held_period");
+    end
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4099,6 +4174,7 @@ module iotlb_tb;
     if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
     if (only == "" || only == "rate_every_function") rate_every_function();
     if (only == "" || only == "starved_merge") starved_merge();
+    if (only == "" || only == "held_period") held_period();
   endtask
 
   // --------------------------------------------------------------------------
