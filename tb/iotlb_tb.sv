@@ -4150,6 +4150,65 @@ module iotlb_tb;
     end
   endtask
 
+  // Ports 0 and 1 hold every tracker entry but two. A miss of port 2 takes
+  // one and keeps it, then four misses of port 2 find one entry left, one
+  // clock later each time. Each must send its request as early as the first.
+  task automatic last_entry();
+    int          half = tracker_entries / 2;
+    logic [35:0] base = 36'h3_ce80_0000;
+    logic [35:0] vpn;
+    longint      start;
+    longint      first;
+    longint      latency [$];
+    int          func;
+    string       seen_latency;
+    bit          wrong;
+    bit          seen;
+    bit          done;
+
+    fault_begin("last_entry");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half - 2 * p; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(p, vpn)] = 1'b1;
+        push_page(p, p, i % STREAMS, vpn, 1'b0);
+      end
+    end
+    wait_sent(2 * half - 2, PROGRESS_BOUND, seen);
+    if (!seen) begin
+      fail_fault("last_entry", $sformatf("%0d of %0d requests of ports 0 and 1 sent", ats_total,
+                                         2 * half - 2));
+    end
+
+    for (int round = 0; round < 5; round++) begin
+      wait_clocks(40 + round);
+      vpn = base + 36'h200 + 36'(round);
+      func = round == 0 ? 3 : 2;
+      if (round == 0) hold_page[page_key(func, vpn)] = 1'b1;
+      start = cycle;
+      push_page(2, func, round, vpn, 1'b0);
+      while (ats_count_of(func, vpn) == 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+      latency.push_back(cycle - start);
+      if (round != 0) wait_unanswered(2, func, PROGRESS_BOUND, done);
+    end
+
+    seen_latency = "";
+    wrong = 1'b0;
+    foreach (latency[i]) begin
+      seen_latency = {seen_latency, $sformatf(" %0d", latency[i])};
+      if (latency[i] != latency[0]) wrong = 1'b1;
+    end
+    $display("%0d: fault last_entry: request clocks after each miss of port 2%s", cycle,
+             seen_latency);
+    if (wrong) begin
+      fail_fault("last_entry", $sformatf("misses of port 2 send their requests after%s clocks, the first with two entries free and the others with one, all must take the first's time",
+                                         seen_latency));
+    end
+    fault_settle("last_entry");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4175,6 +4234,7 @@ module iotlb_tb;
     if (only == "" || only == "rate_every_function") rate_every_function();
     if (only == "" || only == "starved_merge") starved_merge();
     if (only == "" || only == "held_period") held_period();
+    if (only == "" || only == "last_entry") last_entry();
   endtask
 
   // --------------------------------------------------------------------------
