@@ -3556,6 +3556,8 @@ module iotlb_tb;
   localparam int RATE_INTERVAL   = 8;
   localparam int HELD_SPAN       = 90;
   localparam int HELD_PAGES      = 8;
+  localparam int SLOW_INTERVAL   = 1000;
+  localparam int SLOW_WINDOW     = 400;
   localparam int RATE_SPAN       = 88;
 
   // Misses of one function on one port, accepted or still offered
@@ -4209,6 +4211,44 @@ module iotlb_tb;
     fault_settle("last_entry");
   endtask
 
+  // Function 44 with burst 1 and an interval of 1000 sends one request and
+  // then misses again. Until its next token is due it may hold no entry.
+  task automatic refused_token();
+    int          func = 44;
+    logic [31:0] data;
+    int          reads = 0;
+    int          held = 0;
+    bit          seen;
+    bit          done;
+    longint      sent;
+
+    fault_begin("refused_token");
+    host_delay = 2;
+    set_cfg(func, 1, 0, 63, 1, SLOW_INTERVAL);
+    push_page(0, func, 0, 36'h3_cf00_0000, 1'b0);
+    wait_offer(func, PROGRESS_BOUND, seen);
+    sent = cycle;
+    wait_unanswered(0, func, PROGRESS_BOUND, done);
+
+    push_page(1, func, 0, 36'h3_cf00_0001, 1'b0);
+    while (cycle - sent < SLOW_WINDOW) begin
+      reg_read(A_STAT + 12'(func * 4), data);
+      reads++;
+      if (data[13:8] != 0) begin
+        held++;
+        if (held == 1) begin
+          fail_fault("refused_token", $sformatf("FUNC_STAT[%0d] reads %08x %0d clocks after its request, a waiting count of %0d with burst 1, interval %0d, where no token is due for %0d clocks",
+                                                func, data, cycle - sent, data[13:8],
+                                                SLOW_INTERVAL, SLOW_INTERVAL - (cycle - sent)));
+        end
+      end
+    end
+    $display("%0d: fault refused_token: %0d of %0d FUNC_STAT reads show an entry held without a token",
+             cycle, held, reads);
+    reg_write(A_CFG + 12'(func * 4), CFG_RESET);
+    fault_settle("refused_token");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4235,6 +4275,7 @@ module iotlb_tb;
     if (only == "" || only == "starved_merge") starved_merge();
     if (only == "" || only == "held_period") held_period();
     if (only == "" || only == "last_entry") last_entry();
+    if (only == "" || only == "refused_token") refused_token();
   endtask
 
   // --------------------------------------------------------------------------
