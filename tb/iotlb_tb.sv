@@ -3558,6 +3558,8 @@ module iotlb_tb;
   localparam int HELD_PAGES      = 8;
   localparam int SLOW_INTERVAL   = 1000;
   localparam int SLOW_WINDOW     = 400;
+  localparam int AHEAD_INTERVAL  = 30;
+  localparam int AHEAD_SLACK     = 4;
   localparam int RATE_SPAN       = 88;
 
   // Misses of one function on one port, accepted or still offered
@@ -4249,6 +4251,88 @@ module iotlb_tb;
     fault_settle("refused_token");
   endtask
 
+  // Ports 0 and 1 hold all tracker entries but two. Function 45 (burst 1,
+  // interval 30) takes one with a request whose completion is held, and
+  // misses again at once, with no token due for 30 clocks. A miss of port 3
+  // that follows must take the last entry at once, as a lone miss does.
+  task automatic token_lookahead();
+    int          half = tracker_entries / 2;
+    int          offsets [3] = '{9, 11, 13};
+    logic [35:0] base = 36'h3_d000_0000;
+    logic [35:0] vpn;
+    logic [35:0] first;
+    logic [35:0] other;
+    longint      start;
+    longint      lone;
+    longint      latency [$];
+    string       seen_latency;
+    bit          wrong;
+    bit          seen;
+    bit          done;
+
+    fault_begin("token_lookahead");
+    host_delay = 2;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    set_cfg(45, 1, 0, 63, 1, AHEAD_INTERVAL);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half - 2 * p; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(p, vpn)] = 1'b1;
+        push_page(p, p, i % STREAMS, vpn, 1'b0);
+      end
+    end
+    wait_sent(2 * half - 2, PROGRESS_BOUND, seen);
+
+    // A lone miss of port 3
+    wait_clocks(40);
+    other = base + 36'h300;
+    start = cycle;
+    push_page(3, 2, 0, other, 1'b0);
+    while (ats_count_of(2, other) == 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+    lone = cycle - start;
+    wait_unanswered(3, 2, PROGRESS_BOUND, done);
+
+    foreach (offsets[k]) begin
+      wait_clocks(2 * AHEAD_INTERVAL);
+      first = base + 36'h200 + 36'(2 * k);
+      other = base + 36'h301 + 36'(k);
+      hold_page[page_key(45, first)] = 1'b1;
+      fork
+        begin
+          push_page(2, 45, 0, first, 1'b0);
+          @(posedge clk);
+          push_page(2, 45, 1, first + 36'd1, 1'b0);
+        end
+        begin
+          wait_clocks(offsets[k]);
+          start = cycle;
+          push_page(3, 2, 0, other, 1'b0);
+          while (ats_count_of(2, other) == 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+          latency.push_back(cycle - start);
+        end
+      join
+      void'(release_page(45, first, 0));
+      wait_unanswered(2, 45, PROGRESS_BOUND, done);
+      wait_unanswered(3, 2, PROGRESS_BOUND, done);
+    end
+
+    seen_latency = "";
+    wrong = 1'b0;
+    foreach (latency[k]) begin
+      seen_latency = {seen_latency, $sformatf(" %0d", latency[k])};
+      if (latency[k] > lone + AHEAD_SLACK) wrong = 1'b1;
+    end
+    $display("%0d: fault token_lookahead: port 3 sends after %0d clocks alone, after%s beside f45",
+             cycle, lone, seen_latency);
+    if (wrong) begin
+      fail_fault("token_lookahead", $sformatf("misses of port 3 offered %0d to %0d clocks after f45's, whose next token is %0d clocks after its request, send after%s clocks, at most %0d expected with one entry free",
+                                              offsets[0], offsets[2], AHEAD_INTERVAL, seen_latency,
+                                              lone + AHEAD_SLACK));
+    end
+    reg_write(A_CFG + 12'(45 * 4), CFG_RESET);
+    fault_settle("token_lookahead");
+  endtask
+
   task automatic test_faults();
     string only = "";
     void'($value$plusargs("fault=%s", only));
@@ -4276,6 +4360,7 @@ module iotlb_tb;
     if (only == "" || only == "held_period") held_period();
     if (only == "" || only == "last_entry") last_entry();
     if (only == "" || only == "refused_token") refused_token();
+    if (only == "" || only == "token_lookahead") token_lookahead();
   endtask
 
   // --------------------------------------------------------------------------
