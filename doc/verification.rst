@@ -419,10 +419,11 @@ Run                  Content                                                    
                      2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
                      ``row_tokens``, ``stale_tokens``, ``token_rate``,
                      ``two_ports``, ``starved_merge``), a port reserve case
-                     and the mutant cases ``rate_every_function`` and
-                     ``reserve_beside_starved``, each from a core reset with
-                     its own time limit;
-                     ``+fault=NAME`` runs one
+                     and the mutant cases ``rate_every_function``,
+                     ``reserve_beside_starved``, ``held_period``,
+                     ``last_entry``, ``refused_token`` and
+                     ``token_lookahead``, each from a core reset with its own
+                     time limit; ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
 
 The workload run is also the activity for power. Its figure counts the
@@ -740,11 +741,13 @@ control logic  17 of 20      17 of 20      15 of 20      17 of 20      16 of 20 
 On the RTL that mends R34 to R42 (122b910) the check draws new mutants in the
 changed logic. Run mutcov4 (section 6) caught 21 of the 30 drawn over all
 modules and 10 of the 20 drawn in control logic, below the 26 and 14 that
-it needs. The shortfall stands in ``signoff/pending``. Two cases were then
-added to the ``faults`` run, and each was seen to fail on its mutated
-netlist (``+signoff_mutant=N``) and to pass on the RTL at 16 and 48 tracker
-entries. The check itself has not been run again since, so the figures of
-mutcov4 stand.
+it needs. The shortfall stands in ``signoff/pending``. Run mutcov5, on the
+RTL of c657ef0, caught 23 of 30 and 11 of 20. Cases were then added to the
+``faults`` run for survivors of both, and each was seen to fail on its
+mutated netlist (``+signoff_mutant=N``) and to pass on the unmutated netlist
+and on the RTL at 16 and 48 tracker entries. The first three rows below
+come from mutcov4 and the last four from mutcov5. The check itself has not
+been run again since the cases were added.
 
 ==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section
@@ -756,6 +759,21 @@ the token floor of function 50 never        the same for function 50 (114 clocks
 raised (number 101)                                                                           (faults run)
 bit 5 of port 2's used count inverted in    port 2, holding no entry, is refused while port   ``reserve_beside_starved``  specification
 the reserve compare (number 32)             3 is starved, although 8 entries are free         (faults run)                4.4
+the age tick always taken for               a held DONE entry is dropped at the first age     ``held_period``             specification
+``preempt_want`` (number 29)                tick after its hold under pressure, so a page of  (faults run)                4.4
+                                            stalled port 0 is requested again 90 clocks
+                                            after its completion
+``next_candidate_valid`` stuck at 1         with one entry left the offer alternates with     ``last_entry``              microarchitecture
+(number 2)                                  entry 0, so one of four misses is deferred and    (faults run)                6.3
+                                            sends its request 23 clocks after the miss
+                                            instead of 16
+bit 13 of the refresh limit product         a refusal raises the floor of function 44 (burst  ``refused_token``           5.1
+inverted (number 27)                        1, interval 1000), so it holds an entry 58        (faults run)
+                                            clocks after its request with no token due
+bit 4 of the commit limit product stuck at  the floor after an issue counts a token due in    ``token_lookahead``         5.1,
+1 outside a row commit (number 23)          32 clocks, so function 45 (interval 30) takes     (faults run)                specification
+                                            the last entry and a miss of port 3 waits 23                                  4.4
+                                            to 58 clocks instead of 16
 ==========================================  ================================================  ==========================  ================
 
 The survivors are listed below with what was found of them.
@@ -767,14 +785,40 @@ The survivors are listed below with what was found of them.
   dropped before it, so only the last entry of a run keeps stranded
   waiters. A case with eight waiters of one withdrawn entry on every port
   passed on the RTL but did not catch them, and why was not traced.
-* 103 (the deferred-stream rule of specification 4.3 lost) and 29 (a held
-  entry preempted after one or two clocks). Cases for each rule pass on
-  the RTL and on the mutant, and were not traced further. They are not in
-  the bench.
-* 2, 3, 10, 19, 23, 27, 102, 104, 105, 108 and 109 were not examined on
-  this RTL. The earlier finding that 3 equals the design came from a probe
-  whose mutant bench compiled the RTL top beside the mutated netlist, so
-  that the RTL's copy was simulated; it has to be repeated.
+* 103 (the deferred-stream rule of specification 4.3 lost). A case for
+  the rule passes on the RTL and on the mutant, and was not traced
+  further. It is not in the bench.
+* 102, 104, 105, 108 and 109 were not examined on this RTL.
+
+Mutant 29 sets ``preempt_want`` one clock after the first age tick that
+follows the hold, so it drops a held entry 1 to 129 clocks into its hold.
+A case whose hold begins just after a tick sees the drop about as late as
+on the RTL, so ``held_period`` is run twice, 64 clocks apart.
+
+The three survivors below change no behaviour that the specifications fix.
+Each was examined on the mutated netlist of mutcov5, with a bench that
+leaves out the RTL top.
+
+==========================================  ======================================================================
+Mutant                                      Reason
+==========================================  ======================================================================
+the posted entries ahead of a result        Results reach the result queue in issue order, so an entry older than
+ignored when port 3 picks after a resolve   one with a result has its own. A held entry stays the candidate until
+(``iotlb_port.sv``, number 3)               it resolves, because every other entry then waiting is a posted entry
+                                            of its stream behind it. Any later entry comes with a lookup, which
+                                            clears the held mark. Every posted entry ahead of a ready entry is
+                                            therefore eligible and older, and the pick of the oldest eligible
+                                            entry is unchanged. Random posted traffic on port 3 alone, with
+                                            response backpressure, gave no order error on the mutant in 25 runs
+                                            of 3,000 to 5,000 clocks.
+bit 4 of the reset value of the replay      The first grant after reset loads the mask, so only that grant can
+choice's group mask inverted                differ, and only when group 4 and a higher group both have a ready
+(``iotlb_round_robin.sv``, number 10)       list head. The order in which list heads of different streams are
+                                            replayed is free.
+read enable of the upper descriptor half    The retry intake and R1 take the read data only in the clock after a
+stuck at 1 (``iotlb_rf_128x64.sv``,         read of their own. The mutant adds reads only in clocks without one,
+number 19)                                  so only power changes.
+==========================================  ======================================================================
 
 8 Not covered
 =============
