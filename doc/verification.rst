@@ -812,9 +812,9 @@ ignored when port 3 picks after a resolve   one with a result has its own. A hel
                                             response backpressure, gave no order error on the mutant in 25 runs
                                             of 3,000 to 5,000 clocks.
 bit 4 of the reset value of the replay      The first grant after reset loads the mask, so only that grant can
-choice's group mask inverted                differ, and only when group 4 and a higher group both have a ready
-(``iotlb_round_robin.sv``, number 10)       list head. The order in which list heads of different streams are
-                                            replayed is free.
+choice's group mask inverted                differ, and only when group 4 and a higher group have a ready list
+(``iotlb_round_robin.sv``, number 10)       head and no lower group has one. Two ready heads belong to two lists,
+                                            and the order in which different lists are replayed is free.
 read enable of the upper descriptor half    The retry intake and R1 take the read data only in the clock after a
 stuck at 1 (``iotlb_rf_128x64.sv``,         read of their own. The mutant adds reads only in clocks without one,
 number 19)                                  so only power changes.
