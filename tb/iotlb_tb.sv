@@ -3559,6 +3559,9 @@ module iotlb_tb;
   localparam int SLOW_INTERVAL   = 1000;
   localparam int SLOW_WINDOW     = 400;
   localparam int AHEAD_INTERVAL  = 30;
+
+  // Clocks that a miss of port 3 can lose to the parks and the request of
+  // f45 beside it in token_lookahead
   localparam int AHEAD_SLACK     = 4;
   localparam int RATE_SPAN       = 88;
 
@@ -4083,10 +4086,9 @@ module iotlb_tb;
 
   // Waiters of port 0 hold its entries in DONE behind eight hits that fill
   // its output FIFO, while ports 1 and 2 hold the other entries and a miss
-  // of port 3 waits for one. The stall
-  // ends before a whole age period has passed. The case is run twice, half
-  // an age period apart, so that one run starts the hold just before a
-  // period begins.
+  // of port 3 waits for one. The stall ends before a whole age period has
+  // passed. The case is run twice, half an age period apart, so that one
+  // run starts the hold just before a period begins.
   task automatic held_period();
     int          half = tracker_entries / 2;
     logic [35:0] base = 36'h3_cd00_0000;
@@ -4162,7 +4164,6 @@ module iotlb_tb;
     logic [35:0] base = 36'h3_ce80_0000;
     logic [35:0] vpn;
     longint      start;
-    longint      first;
     longint      latency [$];
     int          func;
     string       seen_latency;
