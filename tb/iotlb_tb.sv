@@ -3556,6 +3556,15 @@ module iotlb_tb;
   localparam int PAIR_BOUND      = 500;
   localparam int STARVED_BOUND   = 300;
   localparam int RATE_INTERVAL   = 8;
+  localparam int HELD_SPAN       = 90;
+  localparam int HELD_PAGES      = 8;
+  localparam int SLOW_INTERVAL   = 1000;
+  localparam int SLOW_WINDOW     = 400;
+  localparam int AHEAD_INTERVAL  = 30;
+
+  // Clocks that a miss of port 3 can lose to the parks and the request of
+  // f45 beside it in token_lookahead
+  localparam int AHEAD_SLACK     = 4;
   localparam int RATE_SPAN       = 88;
   localparam int HELD_WRITE_BOUND = 150;
 
@@ -4300,6 +4309,254 @@ module iotlb_tb;
                cycle, read_answered - read_issued, write_answered - released);
     end
     fault_settle("read_beside_held_write");
+  // Waiters of port 0 hold its entries in DONE behind eight hits that fill
+  // its output FIFO, while ports 1 and 2 hold the other entries and a miss
+  // of port 3 waits for one. The stall ends before a whole age period has
+  // passed. The case is run twice, half an age period apart, so that one
+  // run starts the hold just before a period begins.
+  task automatic held_period();
+    int          half = tracker_entries / 2;
+    logic [35:0] base = 36'h3_cd00_0000;
+    logic [35:0] warm = 36'h3_cd10_0000;
+    logic [35:0] vpn;
+    int          repeated;
+    bit          seen;
+    bit          done;
+    longint      released;
+
+    for (int run = 0; run < 2; run++) begin
+      fault_begin("held_period");
+      wait_clocks(64 * run);
+      host_delay = 20;
+      for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+      push_page(0, 0, 0, warm, 1'b0);
+      wait_ports(4'b0001, PROGRESS_BOUND, done);
+
+      // Ports 1 and 2 take all entries but eight, completions held
+      for (int i = 0; i < tracker_entries - HELD_PAGES; i++) begin
+        vpn = base + 36'h100 + 36'(i);
+        hold_page[page_key(2, vpn)] = 1'b1;
+        push_page(1 + i / half, 2, i % STREAMS, vpn, 1'b0);
+      end
+      wait_sent(1 + tracker_entries - HELD_PAGES, PROGRESS_BOUND, seen);
+
+      // Port 0 stalls and takes the last eight with two misses on each
+      // page, then eight hits fill its output FIFO
+      rsp_stall[0] = 1'b1;
+      for (int i = 0; i < HELD_PAGES; i++) begin
+        vpn = base + 36'(i);
+        hold_page[page_key(1, vpn)] = 1'b1;
+        push_page(0, 1, i, vpn, 1'b0);
+        push_page(0, 1, 16 + i, vpn, 1'b0);
+      end
+      wait_sent(1 + tracker_entries, PROGRESS_BOUND, seen);
+      if (!seen) begin
+        fail_fault("held_period", $sformatf("%0d of %0d requests of ports 0 to 2 sent",
+                                            ats_total - 1, tracker_entries));
+      end
+      for (int i = 0; i < 8; i++) push_page(0, 0, 24 + i, warm, 1'b0);
+      wait_clocks(30);
+
+      // Port 0's entries complete and hold their waiters, and port 3 misses
+      released = cycle;
+      for (int i = 0; i < HELD_PAGES; i++) void'(release_page(1, base + 36'(i), 0));
+      wait_clocks(10);
+      push_page(3, 3, 0, base + 36'h300, 1'b0);
+      while (cycle - released < HELD_SPAN) @(posedge clk);
+      rsp_stall[0] = 1'b0;
+      wait_ports(4'b0001, PROGRESS_BOUND, done);
+
+      repeated = 0;
+      for (int i = 0; i < HELD_PAGES; i++) begin
+        if (ats_count_of(1, base + 36'(i)) != 1) repeated++;
+      end
+      if (repeated != 0) begin
+        fail_fault("held_period", $sformatf("run %0d: %0d of %0d pages of stalled port 0 requested again after their entries held waiters for %0d clocks, less than an age period of 128",
+                                            run, repeated, HELD_PAGES, HELD_SPAN));
+      end else begin
+        $display("%0d: fault held_period: run %0d, %0d pages of port 0 kept their entries for %0d clocks",
+                 cycle, run, HELD_PAGES, HELD_SPAN);
+      end
+      fault_settle("held_period");
+    end
+  endtask
+
+  // Ports 0 and 1 hold every tracker entry but two. A miss of port 2 takes
+  // one and keeps it, then four misses of port 2 find one entry left, one
+  // clock later each time. Each must send its request as early as the first.
+  task automatic last_entry();
+    int          half = tracker_entries / 2;
+    logic [35:0] base = 36'h3_ce80_0000;
+    logic [35:0] vpn;
+    longint      start;
+    longint      latency [$];
+    int          func;
+    string       seen_latency;
+    bit          wrong;
+    bit          seen;
+    bit          done;
+
+    fault_begin("last_entry");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half - 2 * p; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(p, vpn)] = 1'b1;
+        push_page(p, p, i % STREAMS, vpn, 1'b0);
+      end
+    end
+    wait_sent(2 * half - 2, PROGRESS_BOUND, seen);
+    if (!seen) begin
+      fail_fault("last_entry", $sformatf("%0d of %0d requests of ports 0 and 1 sent", ats_total,
+                                         2 * half - 2));
+    end
+
+    for (int round = 0; round < 5; round++) begin
+      wait_clocks(40 + round);
+      vpn = base + 36'h200 + 36'(round);
+      func = round == 0 ? 3 : 2;
+      if (round == 0) hold_page[page_key(func, vpn)] = 1'b1;
+      start = cycle;
+      push_page(2, func, round, vpn, 1'b0);
+      while (ats_count_of(func, vpn) == 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+      latency.push_back(cycle - start);
+      if (round != 0) wait_unanswered(2, func, PROGRESS_BOUND, done);
+    end
+
+    seen_latency = "";
+    wrong = 1'b0;
+    foreach (latency[i]) begin
+      seen_latency = {seen_latency, $sformatf(" %0d", latency[i])};
+      if (latency[i] != latency[0]) wrong = 1'b1;
+    end
+    $display("%0d: fault last_entry: request clocks after each miss of port 2%s", cycle,
+             seen_latency);
+    if (wrong) begin
+      fail_fault("last_entry", $sformatf("misses of port 2 send their requests after%s clocks, the first with two entries free and the others with one, all must take the first's time",
+                                         seen_latency));
+    end
+    fault_settle("last_entry");
+  endtask
+
+  // Function 44 with burst 1 and an interval of 1000 sends one request and
+  // then misses again. Until its next token is due it may hold no entry.
+  task automatic refused_token();
+    int          func = 44;
+    logic [31:0] data;
+    int          reads = 0;
+    int          held = 0;
+    bit          seen;
+    bit          done;
+    longint      sent;
+
+    fault_begin("refused_token");
+    host_delay = 2;
+    set_cfg(func, 1, 0, 63, 1, SLOW_INTERVAL);
+    push_page(0, func, 0, 36'h3_cf00_0000, 1'b0);
+    wait_offer(func, PROGRESS_BOUND, seen);
+    sent = cycle;
+    wait_unanswered(0, func, PROGRESS_BOUND, done);
+
+    push_page(1, func, 0, 36'h3_cf00_0001, 1'b0);
+    while (cycle - sent < SLOW_WINDOW) begin
+      reg_read(A_STAT + 12'(func * 4), data);
+      reads++;
+      if (data[13:8] != 0) begin
+        held++;
+        if (held == 1) begin
+          fail_fault("refused_token", $sformatf("FUNC_STAT[%0d] reads %08x %0d clocks after its request, a waiting count of %0d with burst 1, interval %0d, where no token is due for %0d clocks",
+                                                func, data, cycle - sent, data[13:8],
+                                                SLOW_INTERVAL, SLOW_INTERVAL - (cycle - sent)));
+        end
+      end
+    end
+    $display("%0d: fault refused_token: %0d of %0d FUNC_STAT reads show an entry held without a token",
+             cycle, held, reads);
+    reg_write(A_CFG + 12'(func * 4), CFG_RESET);
+    fault_settle("refused_token");
+  endtask
+
+  // Ports 0 and 1 hold all tracker entries but two. Function 45 (burst 1,
+  // interval 30) takes one with a request whose completion is held, and
+  // misses again at once, with no token due for 30 clocks. A miss of port 3
+  // that follows must take the last entry at once, as a lone miss does.
+  task automatic token_lookahead();
+    int          half = tracker_entries / 2;
+    int          offsets [3] = '{9, 11, 13};
+    logic [35:0] base = 36'h3_d000_0000;
+    logic [35:0] vpn;
+    logic [35:0] first;
+    logic [35:0] other;
+    longint      start;
+    longint      lone;
+    longint      latency [$];
+    string       seen_latency;
+    bit          wrong;
+    bit          seen;
+    bit          done;
+
+    fault_begin("token_lookahead");
+    host_delay = 2;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+    set_cfg(45, 1, 0, 63, 1, AHEAD_INTERVAL);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < half - 2 * p; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(p, vpn)] = 1'b1;
+        push_page(p, p, i % STREAMS, vpn, 1'b0);
+      end
+    end
+    wait_sent(2 * half - 2, PROGRESS_BOUND, seen);
+
+    // A lone miss of port 3
+    wait_clocks(40);
+    other = base + 36'h300;
+    start = cycle;
+    push_page(3, 2, 0, other, 1'b0);
+    while (ats_count_of(2, other) == 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+    lone = cycle - start;
+    wait_unanswered(3, 2, PROGRESS_BOUND, done);
+
+    foreach (offsets[k]) begin
+      wait_clocks(2 * AHEAD_INTERVAL);
+      first = base + 36'h200 + 36'(2 * k);
+      other = base + 36'h301 + 36'(k);
+      hold_page[page_key(45, first)] = 1'b1;
+      fork
+        begin
+          push_page(2, 45, 0, first, 1'b0);
+          @(posedge clk);
+          push_page(2, 45, 1, first + 36'd1, 1'b0);
+        end
+        begin
+          wait_clocks(offsets[k]);
+          start = cycle;
+          push_page(3, 2, 0, other, 1'b0);
+          while (ats_count_of(2, other) == 0 && cycle - start < PROGRESS_BOUND) @(posedge clk);
+          latency.push_back(cycle - start);
+        end
+      join
+      void'(release_page(45, first, 0));
+      wait_unanswered(2, 45, PROGRESS_BOUND, done);
+      wait_unanswered(3, 2, PROGRESS_BOUND, done);
+    end
+
+    seen_latency = "";
+    wrong = 1'b0;
+    foreach (latency[k]) begin
+      seen_latency = {seen_latency, $sformatf(" %0d", latency[k])};
+      if (latency[k] > lone + AHEAD_SLACK) wrong = 1'b1;
+    end
+    $display("%0d: fault token_lookahead: port 3 sends after %0d clocks alone, after%s beside f45",
+             cycle, lone, seen_latency);
+    if (wrong) begin
+      fail_fault("token_lookahead", $sformatf("misses of port 3 offered %0d to %0d clocks after f45's, whose next token is %0d clocks after its request, send after%s clocks, at most %0d expected with one entry free",
+                                              offsets[0], offsets[2], AHEAD_INTERVAL, seen_latency,
+                                              lone + AHEAD_SLACK));
+    end
+    reg_write(A_CFG + 12'(45 * 4), CFG_RESET);
+    fault_settle("token_lookahead");
   endtask
 
   task automatic test_faults();
@@ -4331,6 +4588,10 @@ module iotlb_tb;
     if (only == "" || only == "deferred_blocks_stream") deferred_blocks_stream();
     if (only == "" || only == "paced_entries") paced_entries();
     if (only == "" || only == "read_beside_held_write") read_beside_held_write();
+    if (only == "" || only == "held_period") held_period();
+    if (only == "" || only == "last_entry") last_entry();
+    if (only == "" || only == "refused_token") refused_token();
+    if (only == "" || only == "token_lookahead") token_lookahead();
   endtask
 
   // --------------------------------------------------------------------------
