@@ -4309,6 +4309,8 @@ module iotlb_tb;
                cycle, read_answered - read_issued, write_answered - released);
     end
     fault_settle("read_beside_held_write");
+  endtask
+
   // Waiters of port 0 hold its entries in DONE behind eight hits that fill
   // its output FIFO, while ports 1 and 2 hold the other entries and a miss
   // of port 3 waits for one. The stall ends before a whole age period has
