@@ -754,7 +754,7 @@ mutants act on one descriptor, entry or function of the netlist, which the
 table names, and each case drives that one into the rule. With these cases,
 run mutcov6 (``signoff run --only design,bench,coverage,mutants`` at
 bfec42f) caught 27 of 30 over all modules and 17 of 20 in control logic,
-which meets the check. Its survivors are 3, 10, 19, 102 and 104, each
+which meets the check. Its survivors are 3, 10, 19, 102, 104 and 108, each
 explained below.
 
 ==========================================  ================================================  ==========================  ================
