@@ -22,9 +22,9 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The RTL on main mends nine faults at the DMA, ATS and register ports, each
+The RTL on main mends ten faults at the DMA, ATS and register ports, each
 of which broke a rule of the interface specification on legal input (design
-review R34 to R42):
+review R34 to R43):
 
 - an ATS request counted as sent when it entered the request queue, before
   its transfer on `ats_req` (R34);
@@ -40,40 +40,39 @@ review R34 to R42):
 - an entry whose tokens a row write took away, or that had to request again
   after an invalidation, kept its entry without a token (R40);
 - a function sent at about half its configured rate (R41);
-- two ports reached only three quarters of the tracker (R42).
+- two ports reached only three quarters of the tracker (R42);
+- a port's starved mark outlived the miss that set it, so two ports then
+  reached a quarter of the tracker for up to 2,048 clocks (R43).
 
-The mended RTL has not been laid out yet. The layout, its sign-off and every
-implementation figure in the first table below are of release 1.0 (run
-signoff-07 at 73991e7), whose RTL still has the faults of R34 to R37. Main
-is therefore not signed off: `make signoff` has not completed on its RTL.
-Its state is as follows.
+The RTL of R43 (c657ef0) is being laid out in run signoff-10
+(`runs/signoff-10.rst`), which has not reached sign-off. The layout, its
+sign-off and every implementation figure in the first table below are
+therefore still of release 1.0 (run signoff-07 at 73991e7), whose RTL has
+the faults of R34 to R37. Main is not signed off: `make signoff` has not
+completed on its RTL. Its state is as follows.
 
 | Item | Result | Run |
 |---|---|---|
-| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs); the runs took 46 s, over the 40 s that the tool notes as slowing gatesim and mutants | bench-09 (`signoff run --only design,bench` at 176878f); mutcov4 (`--only design,bench,coverage,mutants` at 122b910) gave the same with 40 s |
-| Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov4 |
-| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov4 |
-| Coverage | pass (at least 90%) | mutcov4 |
-| Mutants | miss: 21 of 30 caught over all modules (26 needed) and 10 of 20 in control logic (14 needed), listed in `signoff/pending` | mutcov4 |
-| Cells after synthesis | 126,540 | `make -f flow/Makefile floorplan` at 122b910 |
-| Starting utilization | miss: 49.3% against 47%, listed in `signoff/pending` | same |
-| Setup at SS after placement (ideal clocks) | -15.8 ps, TNS -41.3 ps | signoff-09 (`runs/signoff-09.rst`) |
-| Setup at SS at global route, routing | -7.9 ps, hold +0.3 ps, 0 detailed route violations | signoff-09 |
-| ECO rounds, sign-off, project's own netlist checks, views | not run: signoff-09 was stopped in its first ECO round | signoff-09 |
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov6 (`signoff run --only design,bench,coverage,mutants` at bfec42f) |
+| Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov6 |
+| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov6 |
+| Coverage | pass (at least 90%) | mutcov6 |
+| Mutants | pass: 27 of 30 caught over all modules (26 needed) and 17 of 20 in control logic (14 needed) | mutcov6 |
+| Cells after synthesis | 128,406 | signoff-10 (`make signoff` at c657ef0) |
+| Starting utilization | miss: 49.6% against 47%, listed in `signoff/pending` | signoff-10 |
+| Setup at SS after placement (ideal clocks) | +0.1 ps, hold +11.7 ps, utilization 53.6% | signoff-10 |
+| Clock tree, routing, ECO rounds, sign-off, project's own netlist checks, views | running or not run, see `runs/signoff-10.rst` | signoff-10 |
 
-The tracker's fill offer, which missed setup by 60.7 ps after placement in
-place-09, now registers the fill's class and bank in a stage of their own
-before the class mask lookup, and no longer fails. The cases of R38 to R42
-were run at 16 and 48 tracker entries in Verilator builds of the bench
-outside the sign-off command. Two cases for mutants 25, 101 and 32 were
-added after mutcov4, and the mutant check has not been run again since.
-Run signoff-09 (`make signoff` at 3a2bbdb) placed, built the tree and
-routed the mended RTL with no detailed-route violation, and was stopped in
-its first ECO round. Its stages are kept by content stamp, so the ECO
-rounds through sign-off are the next work, and the clock tree of release
-1.1 waits for them. The CI step `floorplan_check` reports the
-starting utilization as open, and `make mutants` reports the mutant check as
-open, because both misses stand in `signoff/pending` with their figures.
+The cases of R38 to R43 were run at 16 and 48 tracker entries in Verilator
+builds of the bench outside the sign-off command (verification section 6).
+The mutant cases added for mutcov4 and mutcov5 are listed in verification
+section 7.1, and one of them showed a further weakness, which is open: a
+register read that arrives after a held `FUNC_CFG` write has been taken
+waits for `ats_req_ready` (microarchitecture section 14). The CI step
+`floorplan_check` reports the starting utilization as open, because that
+miss stands in `signoff/pending` with its figure. No ECO or metal-change
+script of an earlier layout became unneeded, since every ECO stage is a
+flow stage that runs on any layout.
 
 ## Targets and measured results
 
