@@ -380,6 +380,13 @@ R43   A starved mark outlives the miss that     serious   A port is starved only
       keeps the other ports to their reserve              lists, whatever ends the wait.
       for 1,024 to 2,048 clocks, so two ports             Preemption pressure holds only while
       reach a quarter of the tracker.                     such a miss waits.
+R44   A register read that arrives after a      serious   The governor answers the held write     ``+test=faults``        passes
+      ``FUNC_CFG`` write has been taken waits             once its hold ends and marks it held
+      for the write, which waits for a                    until no request of the function is
+      request of its function presented on                queued; the AXI slave keeps only the
+      ``ats_req``, so the read is not                     write response and write channel
+      answered while ``ats_req_ready`` stays              back, and takes reads meanwhile.
+      low (interface 5.4).
 ====  ========================================  ========  ======================================  ======================  =======
 
 R31 to R33 come from a second review of the changed plan (implementation
@@ -389,7 +396,7 @@ named the tap in one place and not in another, and the arrivals of
 ``scripts/clock_tree_stages.tcl`` carry the 5% clock derate that the
 implementation report leaves out.
 
-R34 to R43 are faults of the RTL against the interface specification,
+R34 to R44 are faults of the RTL against the interface specification,
 found with cases worked cycle by cycle on the bench. R38, R41 and R42 came
 with the fixes of R34 to R37. Each has a test of its own in
 ``+test=faults`` that failed on the RTL before its fix.

@@ -384,6 +384,8 @@ of a ``FUNC_CFG`` or ``CLASS_MASK`` write is sent after the new value is in
 force. A ``FUNC_CFG`` write response also waits until no request of the
 function that was committed before the write waits on ``ats_req``, so it is
 not sent while such a request is presented and ``ats_req_ready`` stays low.
+While it waits, the write channel takes no further write, and reads are
+taken and answered within the bounded time.
 
 6 Resets and initialization
 ===========================

@@ -627,7 +627,16 @@ wait for a free SRAM clock. A ``FUNC_CFG`` write waits for a free clock,
 writes the row, then in the next clock updates the copies in every tracker
 entry of the function. It answers at least 6 clocks later, after any check
 already in the issue pipeline has passed and after the function's bucket has
-been reset. ``FUNC_STAT`` reads the row
+been reset. If a request of the function is then still in the request queue
+(``row_queued``), the governor answers the access and goes on with the next
+one, but sets ``reg_write_held`` until the queue holds no request of the
+function. ``write_function`` keeps the written function from the start of
+the write for that compare. ``iotlb_axi_regs`` samples ``reg_write_held`` at
+the same ``clk_axi`` edges as the reply (``held_reply``) and, for a write
+reply that comes with the hold, keeps the write response back
+(``write_release_wait``) until the hold ends, or answers SLVERR if the core
+goes down first. Meanwhile its write channel stays closed and its read
+channel and the core side take other accesses. ``FUNC_STAT`` reads the row
 for burst and interval and takes up to 32 clocks to compute the tokens.
 ``CLASS_MASK`` writes take effect in the clock of the write. The hit, miss
 and ATS counters register their events first and add them in two 16-bit
@@ -807,12 +816,8 @@ The points below are known and deliberate.
   row with a replay waiting, the next direct answers leave one clock late
   until a clock without one. The bench does not check latency in that case.
 * A ``FUNC_CFG`` write response waits for the function's committed request to
-  transfer, so a host that holds ``ats_req_ready`` low also holds that write.
-* The AXI slave takes one access at a time, so a read that arrives after a
-  held ``FUNC_CFG`` write has been taken waits for that write, and so for
-  ``ats_req_ready``. This breaks the bounded answer time of interface section
-  5.4 for such a read and is open. A read that arrives in the same clock as
-  the write is answered first.
+  transfer, so a host that holds ``ats_req_ready`` low also holds that write
+  and every write after it. Reads are taken and answered meanwhile.
 * A miss of a function whose ``enable`` bit is clear is answered ``DISABLED``
   even when an entry for its page exists, and entries of such a function that
   have not yet sent their request answer ``DISABLED``.

@@ -39,7 +39,8 @@ module iotlb_axi_regs (
   output logic [31:0] reg_req_wdata,
   input  logic        reg_rsp_valid,
   input  logic [31:0] reg_rsp_rdata,
-  input  logic        reg_rsp_error
+  input  logic        reg_rsp_error,
+  input  logic        reg_write_held
 );
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -67,6 +68,7 @@ module iotlb_axi_regs (
   logic        request_waiting;
   logic        last_was_write;
 
+  logic        write_release_wait;
   logic        write_response_valid;
   logic [1:0]  write_response;
   logic        read_response_valid;
@@ -87,12 +89,16 @@ module iotlb_axi_regs (
   logic        reply_valid;
   logic [31:0] response_data;
   logic        response_error;
+  logic        held_reply;
 
-  // Accept and issue
+  // Accept and issue. A FUNC_CFG write that the core has answered but whose
+  // response is held (write_release_wait) keeps the write channel closed
+  // and leaves the read channel and the core side to other accesses.
   assign access_active  = request_waiting | write_response_valid | read_response_valid;
   assign accept_open    = ~axi_reset & ~core_down_seen & core_idle_seen & ~access_active;
   assign write_complete = write_addr_held & write_data_held;
-  assign issue_write    = ~access_active & write_complete & (~read_addr_held | ~last_was_write);
+  assign issue_write    = ~access_active & ~write_release_wait & write_complete
+                        & (~read_addr_held | ~last_was_write);
   assign issue_read     = ~access_active & read_addr_held & ~issue_write;
   assign issue_failed   = core_down_seen | (issue_write ? write_failed : read_failed);
   assign write_done     = write_response_valid & axi_bready;
@@ -192,9 +198,12 @@ module iotlb_axi_regs (
     end
   end
 
-  // Write response
+  // Write response. A reply that comes with the core's write hold waits
+  // until the hold ends; a core reset or busy period during the wait ends
+  // it with SLVERR, as for any access not answered before the core went down.
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
+      write_release_wait   <= 1'b0;
       write_response_valid <= 1'b0;
       write_response       <= RESP_OKAY;
     end
@@ -202,9 +211,17 @@ module iotlb_axi_regs (
       write_response_valid <= 1'b1;
       write_response       <= RESP_SLVERR;
     end
+    else if (request_waiting & request_write & reply_valid & held_reply & ~response_error) begin
+      write_release_wait   <= 1'b1;
+    end
     else if (request_waiting & request_write & reply_valid) begin
       write_response_valid <= 1'b1;
       write_response       <= response_error ? RESP_SLVERR : RESP_OKAY;
+    end
+    else if (write_release_wait & (core_down_seen | ~held_reply)) begin
+      write_release_wait   <= 1'b0;
+      write_response_valid <= 1'b1;
+      write_response       <= core_down_seen ? RESP_SLVERR : RESP_OKAY;
     end
     else if (write_done) begin
       write_response_valid <= 1'b0;
@@ -235,8 +252,8 @@ module iotlb_axi_regs (
 
   // Every output is forced low while the AXI reset is asserted, including
   // the cycle before the registers see it.
-  assign axi_awready = accept_open & ~write_addr_held;
-  assign axi_wready  = accept_open & ~write_data_held;
+  assign axi_awready = accept_open & ~write_release_wait & ~write_addr_held;
+  assign axi_wready  = accept_open & ~write_release_wait & ~write_data_held;
   assign axi_arready = accept_open & ~read_addr_held;
   assign axi_bvalid  = write_response_valid & ~axi_reset;
   assign axi_bresp   = axi_reset ? RESP_OKAY : write_response;
@@ -330,12 +347,18 @@ module iotlb_axi_regs (
   end
 
   // Reply to the AXI side, changed only on clk_axi edges so that it is
-  // held for a whole clk_axi cycle
+  // held for a whole clk_axi cycle. The write hold is sampled at the same
+  // edges: the core sets it before its reply and clears it only after, so
+  // a write reply is never seen with a hold that has not yet begun.
   always_ff @(posedge clk) begin
-    if (axi_reset)
+    if (axi_reset) begin
       reply_valid <= 1'b0;
-    else if (phase_enable)
+      held_reply  <= 1'b0;
+    end
+    else if (phase_enable) begin
       reply_valid <= response_ready;
+      held_reply  <= reg_write_held;
+    end
   end
 
 endmodule

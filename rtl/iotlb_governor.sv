@@ -20,6 +20,7 @@ module iotlb_governor
   output logic                     reg_rsp_valid,
   output logic [31:0]              reg_rsp_rdata,
   output logic                     reg_rsp_error,
+  output logic                     reg_write_held,
 
   input  logic                     m1_read,
   input  logic [5:0]               m1_function,
@@ -87,6 +88,9 @@ module iotlb_governor
   logic [31:0]   response_data;
   logic          response_error;
   logic [2:0]    hold_count;
+  logic          write_held;
+  logic          write_starts;
+  logic [5:0]    write_function;
 
   logic          is_id;
   logic          is_status;
@@ -168,7 +172,7 @@ module iotlb_governor
   assign update_valid = access_state == ACCESS_UPDATE;
   assign m2_config    = row;
 
-  assign update_function        = access_function;
+  assign update_function        = write_function;
   assign update_config.cap      = written.cap;
   assign update_config.burst    = written.burst;
   assign update_config.interval = written.interval;
@@ -694,6 +698,7 @@ module iotlb_governor
       assert (row_busy == (row_write && access_state != ACCESS_IDLE));
       assert (!refresh_read || (refresh_valid && !row_busy && access_state != ACCESS_ROW));
       assert (!consume_valid || consume_function == commit_function_seen);
+      assert (!row_busy || write_function == access_function);
     end
   end
 
@@ -805,6 +810,35 @@ module iotlb_governor
   assign row_starts    = start_access & (queued_valid ? queued_write & (queued_address[11:8] == 4'h1)
                                                       : reg_req_write & (reg_req_addr[11:8] == 4'h1));
 
+  // The response of a FUNC_CFG write waits until the request queue holds
+  // no request of its function. The access sequencer answers the core side
+  // once the hold has ended and goes on with other accesses, while
+  // reg_write_held keeps the AXI write response back. write_function holds
+  // the written function from the start of the write until the next one,
+  // which the AXI slave does not issue while the response is held. A write
+  // that starts all the same follows an AXI reset, which cancelled the held
+  // write, so it ends the hold.
+  assign reg_write_held = write_held;
+  assign write_starts   = start_access & (queued_valid ? queued_write : reg_req_write);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_held     <= 1'b0;
+      write_function <= '0;
+    end else begin
+      if (row_starts) begin
+        write_function <= queued_valid ? queued_address[7:2] : reg_req_addr[7:2];
+      end
+      if (write_starts) begin
+        write_held <= 1'b0;
+      end else if (access_state == ACCESS_HOLD && hold_count == 3'd0 && !token_reset_pending) begin
+        write_held <= row_queued;
+      end else if (!row_queued) begin
+        write_held <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       access_state   <= ACCESS_IDLE;
@@ -915,8 +949,9 @@ module iotlb_governor
         end
 
         // Tracker copies and tokens are set in this clock. The hold covers
-        // the checks already in the issue pipeline, and the response then
-        // waits until the request queue holds no request of the function.
+        // the checks already in the issue pipeline and the bucket reset.
+        // A request of the function still in the request queue then holds
+        // back only the AXI write response (write_held).
         ACCESS_UPDATE: begin
           hold_count   <= 3'd5;
           access_state <= ACCESS_HOLD;
@@ -926,7 +961,7 @@ module iotlb_governor
           if (hold_count != 3'd0) begin
             hold_count <= hold_count - 3'd1;
           end
-          if (hold_count == 3'd0 && !token_reset_pending && !row_queued) begin
+          if (hold_count == 3'd0 && !token_reset_pending) begin
             access_state <= ACCESS_RESPOND;
           end
         end

@@ -556,6 +556,7 @@ module johnstone_iotlb
   logic                            reg_rsp_valid;
   logic [31:0]                     reg_rsp_rdata;
   logic                            reg_rsp_error;
+  logic                            reg_write_held;
 
   iotlb_governor #(
     .ENTRIES (TRACKER_ENTRIES)
@@ -572,6 +573,7 @@ module johnstone_iotlb
     .reg_rsp_valid    (reg_rsp_valid),
     .reg_rsp_rdata    (reg_rsp_rdata),
     .reg_rsp_error    (reg_rsp_error),
+    .reg_write_held   (reg_write_held),
     .m1_read          (m1_valid),
     .m1_function      (m1_function),
     .m2_config        (m2_config),
@@ -669,7 +671,8 @@ module johnstone_iotlb
     .reg_req_wdata (reg_req_wdata),
     .reg_rsp_valid (reg_rsp_valid),
     .reg_rsp_rdata (reg_rsp_rdata),
-    .reg_rsp_error (reg_rsp_error)
+    .reg_rsp_error (reg_rsp_error),
+    .reg_write_held (reg_write_held)
   );
 
 endmodule
