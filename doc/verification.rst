@@ -415,10 +415,11 @@ Run                  Content                                                    
 ``latency``          one hit at a time on every bank from every port, posted and  R10 (latency)   ``FIGURE hit_latency_bank0`` to
                      not; fails unless each takes 7 clocks                                        ``bank7``, ``FIGURE hit_latency_max``
 ``review``           cases of ``tests/cases/review.lst``                          R1, R2, R7
-``faults``           one test for each case of faults R34 to R43 (1a to 1e, 2a,   R34 to R43
+``faults``           one test for each case of faults R34 to R44 (1a to 1e, 2a,   R34 to R44
                      2b, 3a to 3c, 4, ``register_load``, ``merged_stall``,
                      ``row_tokens``, ``stale_tokens``, ``token_rate``,
-                     ``two_ports``, ``starved_merge``), a port reserve case
+                     ``two_ports``, ``starved_merge``,
+                     ``read_behind_held_write``), a port reserve case
                      and the mutant cases of section 7.1
                      (``rate_every_function``, ``reserve_beside_starved``,
                      ``withdrawn_waiters``, ``disabled_every_entry``,
@@ -520,7 +521,14 @@ other runs at 48 entries (``faults``, both ``random`` seeds, ``governor``,
 ``starved_merge``, failed on 2f22aca at 16 and at 48 entries (4 of 16 and
 12 of 48 requests outstanding 500 clocks after ports 0 and 1 missed) and
 passes on c657ef0 (16 of 16 in 44 clocks, 48 of 48 in 108), in builds of
-the same kind. On c657ef0 every bench run passes at 16 entries in those
+the same kind. The case of R44, ``read_behind_held_write``, starts a read of
+``ID`` 24 clocks after a ``FUNC_CFG`` write of function 21 has been taken
+while that function's request waits on ``ats_req`` with ``ats_req_ready``
+low, and holds ``ats_req_ready`` low until the read is answered or 2,000
+clocks have passed. On 8c1b5c5 the read was answered only 26 clocks after
+``ats_req_ready`` rose, 1,998 clocks after it started, at 16 and at 48
+entries; on e7c7732 it is answered 16 clocks after it started and the write
+8 clocks after ``ats_req_ready`` rose, at both sizes. On c657ef0 every bench run passes at 16 entries in those
 builds, and at 48 entries every run but ``directed`` and ``backpressure``,
 whose generated cases give the entry counts of 16 entries and fail the
 same way on 2f22aca. Coverage in run
@@ -832,12 +840,8 @@ entries, all waiting to commit with 16 entries in all.
 deferred miss.
 
 The case for 109 needs the read and the write to arrive together after a
-write. A read that arrives after a held ``FUNC_CFG`` write has been issued
-waits for that write on the RTL as well, because the slave takes no access
-while one is active. In a throw-away copy of the case whose read starts 8
-clocks after the write, the RTL at 16 entries took the read only once the
-host had taken the request, 150 clocks later, so the bounded answer time of
-interface section 5.4 is not met in that order. 102 and 108 change no
+write. A read that arrives after a held ``FUNC_CFG`` write has been taken
+is the case of R44 (``read_behind_held_write``). 102 and 108 change no
 transfer at any port. The same fill arbiter mutant of an earlier draw is
 explained in section 7.
 

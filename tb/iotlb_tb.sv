@@ -4311,6 +4311,71 @@ module iotlb_tb;
     fault_settle("read_beside_held_write");
   endtask
 
+  // Interface 5.4: a register read that arrives after a FUNC_CFG write has
+  // been taken is answered in the bounded time of any register access, while
+  // the write response waits for the request of its function that is
+  // presented on ats_req with ats_req_ready low. Every register is at its
+  // reset value; the host holds ats_req_ready low until the read is answered
+  // or READ_BEHIND_LIMIT clocks have passed.
+  localparam int READ_BEHIND_DELAY = 24;
+  localparam int READ_BEHIND_LIMIT = 2000;
+
+  task automatic read_behind_held_write();
+    logic [31:0] data;
+    logic [1:0]  read_resp;
+    logic [1:0]  write_resp;
+    bit          read_cancelled;
+    bit          write_cancelled;
+    bit          seen;
+    bit          read_done = 1'b0;
+    longint      read_start = -1;
+    longint      read_issued;
+    longint      read_answered;
+    longint      write_issued;
+    longint      write_answered;
+    longint      released = -1;
+
+    fault_begin("read_behind_held_write");
+    host_delay = 20;
+    ats_stall  = 1'b1;
+    push_page(1, 21, 0, 36'h3_d710_0000, 1'b0);
+    wait_offer(21, 200, seen);
+    if (!seen) fail_fault("read_behind_held_write", "no ATS request presented");
+
+    fork
+      axi_write(A_CFG + 12'(21 * 4), 32'h0001_2101, write_resp, write_cancelled, write_issued,
+                write_answered);
+      begin
+        // The read starts once the write's address and data are both taken
+        while (!(axi_expect_b && !axi_awvalid && !axi_wvalid)) @(posedge clk);
+        wait_clocks(READ_BEHIND_DELAY);
+        read_start = cycle;
+        axi_read(A_ID, data, read_resp, read_cancelled, read_issued, read_answered);
+        read_done = 1'b1;
+      end
+      begin
+        longint start = cycle;
+        while (!read_done && cycle - start < READ_BEHIND_LIMIT) @(posedge clk);
+        released  = cycle;
+        ats_stall = 1'b0;
+      end
+    join
+    if (!read_cancelled) check_read(A_ID, data, read_resp, read_issued, read_answered);
+    if (!write_cancelled) check_write(A_CFG + 12'(21 * 4), write_resp, write_issued, write_answered);
+    if (read_answered >= released || read_answered - read_start > REGISTER_BOUND) begin
+      fail_fault("read_behind_held_write", $sformatf("read of ID started %0d clocks after the FUNC_CFG write was taken and answered %0d clocks after it started, %0d clocks after ats_req_ready rose; a bounded time of %0d clocks is asked",
+                                                     read_start - write_issued, read_answered - read_start,
+                                                     read_answered - released, REGISTER_BOUND));
+    end else if (write_answered < released) begin
+      fail_fault("read_behind_held_write", $sformatf("FUNC_CFG write answered %0d clocks before ats_req_ready rose, while a request of its function was presented",
+                                                     released - write_answered));
+    end else begin
+      $display("%0d: fault read_behind_held_write: ID read answered %0d clocks after it started, the write %0d clocks after ats_req_ready rose",
+               cycle, read_answered - read_start, write_answered - released);
+    end
+    fault_settle("read_behind_held_write");
+  endtask
+
   // Waiters of port 0 hold its entries in DONE behind eight hits that fill
   // its output FIFO, while ports 1 and 2 hold the other entries and a miss
   // of port 3 waits for one. The stall ends before a whole age period has
@@ -4590,6 +4655,7 @@ module iotlb_tb;
     if (only == "" || only == "deferred_blocks_stream") deferred_blocks_stream();
     if (only == "" || only == "paced_entries") paced_entries();
     if (only == "" || only == "read_beside_held_write") read_beside_held_write();
+    if (only == "" || only == "read_behind_held_write") read_behind_held_write();
     if (only == "" || only == "held_period") held_period();
     if (only == "" || only == "last_entry") last_entry();
     if (only == "" || only == "refused_token") refused_token();
