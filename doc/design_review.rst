@@ -398,7 +398,7 @@ implementation report leaves out.
 
 R34 to R44 are faults of the RTL against the interface specification,
 found with cases worked cycle by cycle on the bench. R38, R41 and R42 came
-with the fixes of R34 to R37. Each has a test of its own in
+with the fixes of R34 to R37, and R44 with the write hold of R34. Each has a test of its own in
 ``+test=faults`` that failed on the RTL before its fix.
 
 3 Checked and within budget

@@ -19,10 +19,10 @@ section 10.1.4). Three trees were judged at the tree stage first (runs
 cts-05, cts-06 and cts-07), and the flow on main builds this tree.
 
 The closure run signoff-08 at 1bfe246 was stopped in detailed routing when
-the release was deferred behind the mends of design review R34 to R43,
+the release was deferred behind the mends of design review R34 to R44,
 which change the RTL. The next layout is of the mended RTL with this tree.
 Release 1.0 (section 2) stays the layout for hand-off, and its commit
-73991e7 rebuilds it. It has the faults of R34 to R37, and R38 to R43 were
+73991e7 rebuilds it. It has the faults of R34 to R37, and R38 to R44 were
 found in the mends of those.
 
 2 Release 1.0
