@@ -894,6 +894,9 @@ The following are not checked by the bench.
   page, and token windows longer than the last 64 requests of a function.
 * Unaligned AXI addresses, whose answer the interface specification does not
   state, and more than one read and one write in flight on the AXI port.
+* A core reset while a ``FUNC_CFG`` write response is held for a queued
+  request, which the AXI slave answers with SLVERR. Run mutcov7 lists that
+  branch of ``iotlb_axi_regs`` as not reached.
 * ``TRACKER_ENTRIES`` other than 16. The bench takes the size from ``ID``, but
   the directed cases are generated for 16 entries.
 
