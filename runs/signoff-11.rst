@@ -47,3 +47,21 @@ reports as open.
 The early sign-off check on this placement (``signoff run --early
 build/flow/place.odb``, 5 minutes at two jobs, run early11) passed its
 lock, placement, exceptions, constrained and sdc items.
+
+3 Clock tree
+============
+
+The tree stage (2,005 s) added 3,222 instances. On the placement estimate
+the leaves lie within -23.4 to +27.3 ps of the clock's mean at SS, against
+-22.4 to +51.2 ps in signoff-10, and 11 of 31,476 clock pins read over
+60 ps at SS (82 in signoff-10), the worst 92.5 ps at the clock gate of
+miss-queue descriptor 25, for the ECO rounds' driver sizing to mend on the
+extracted wires.
+
+.. code-block:: text
+
+    clock    corner  sinks      min     mean      max     skew
+    clk      slow    27498    423.1    446.5    473.9     50.8
+    clk      fast    27498    289.6    302.2    330.1     40.5
+    clk_axi  slow       98    440.2    446.4    454.8     14.6
+    clk_axi  fast       98    297.9    302.0    307.3      9.4
