@@ -422,10 +422,10 @@ Run                  Content                                                    
                      ``read_behind_held_write``), a port reserve case
                      and the mutant cases of section 7.1
                      (``rate_every_function``, ``reserve_beside_starved``,
-                     ``withdrawn_waiters``, ``disabled_every_entry``,
-                     ``deferred_blocks_stream``, ``paced_entries``,
-                     ``read_beside_held_write``, ``held_period``,
-                     ``last_entry``, ``refused_token``,
+                     ``freed_to_starved``, ``withdrawn_waiters``,
+                     ``disabled_every_entry``, ``deferred_blocks_stream``,
+                     ``paced_entries``, ``read_beside_held_write``,
+                     ``held_period``, ``last_entry``, ``refused_token``,
                      ``token_lookahead``), each from a core reset with its
                      own time limit; ``+fault=NAME`` runs one
 ===================  ===========================================================  ==============  =====================================
@@ -773,8 +773,9 @@ the token floor of function 1 never raised  with burst 2 and interval 8 the func
                                             requests take 117 clocks, not about 70
 the token floor of function 50 never        the same for function 50 (114 clocks)             ``rate_every_function``     5.1
 raised (number 101)                                                                           (faults run)
-bit 5 of port 2's used count inverted in    port 2, holding no entry, is refused while port   ``reserve_beside_starved``  specification
-the reserve compare (number 32)             3 is starved, although 8 entries are free         (faults run)                4.4
+bit 5 of port 2's used count inverted in    port 2, holding no entry with 2 misses waiting    ``freed_to_starved``        specification
+the reserve compare (number 32)             for one, is not starved, so port 3 takes one of   (faults run)                4.4
+                                            the 2 entries it frees although it holds 6
 the drop compare of descriptor 31 inverted  the waiter on descriptor 31 stays on its          ``withdrawn_waiters``       specification
 (number 90)                                 withdrawn entry, and when another page takes the  (faults run)                4.3, 4.4
                                             entry it is answered with that page's address
@@ -838,6 +839,13 @@ functions take every free entry before the host answers.
 entries, all waiting to commit with 16 entries in all.
 ``deferred_blocks_stream`` parks 46 waiters of a held page before the
 deferred miss.
+
+Mutant 32 acts on one port's count, and a draw can take the same bit of any
+port, so ``freed_to_starved`` makes each port starved in turn. Two other
+ports fill the tracker, the one that frees entries keeps 8 misses of its own
+waiting, and the starved port must take every freed entry. The same mutant
+drawn by run mutcov7 passes ``reserve_beside_starved``, where port 2 is
+answered in 50 clocks.
 
 The case for 109 needs the read and the write to arrive together after a
 write. A read that arrives after a held ``FUNC_CFG`` write has been taken

@@ -3969,6 +3969,92 @@ module iotlb_tb;
     fault_settle("reserve_beside_starved");
   endtask
 
+  // Each port in turn misses on a full tracker below its reserve. The
+  // entries that a port above its reserve frees must go to the starved
+  // port, even with that port's own misses waiting for an entry.
+  task automatic freed_to_starved();
+    int          half    = tracker_entries / 2;
+    int          reserve = tracker_entries / 8;
+    int          extra   = 8;
+    logic [35:0] base;
+    logic [35:0] vpn;
+    int          owner;
+    int          other;
+    int          given;
+    int          taken;
+    bit          seen;
+    longint      sent;
+    longint      start;
+    longint      elapsed;
+
+    fault_begin("freed_to_starved");
+    host_delay = 20;
+    for (int f = 0; f < 4; f++) set_cfg(f, 1, 0, 63, 31, 1);
+
+    for (int p = 0; p < PORTS; p++) begin
+      base  = 36'h3_d700_0000 + 36'(p << 12);
+      owner = (p + 1) % PORTS;
+      other = (p + 2) % PORTS;
+
+      // Two other ports fill the tracker, completions held
+      sent = ats_total;
+      for (int n = 1; n < 3; n++) begin
+        int q;
+        q = (p + n) % PORTS;
+        for (int i = 0; i < half; i++) begin
+          vpn = base + 36'(q << 8) + 36'(i);
+          hold_page[page_key(q, vpn)] = 1'b1;
+          push_page(q, q, i, vpn, 1'b0);
+        end
+      end
+      wait_sent(sent + 2 * half, PROGRESS_BOUND, seen);
+      if (!seen) begin
+        fail_fault("freed_to_starved", $sformatf("ports %0d and %0d sent %0d of %0d requests",
+                                                 owner, other, ats_total - sent, 2 * half));
+      end
+
+      // The owner misses beyond its quota, and port p misses up to its
+      // reserve and starves
+      for (int i = 0; i < extra; i++) begin
+        vpn = base + 36'(owner << 8) + 36'h80 + 36'(i);
+        hold_page[page_key(owner, vpn)] = 1'b1;
+        push_page(owner, owner, STREAMS - extra + i, vpn, 1'b0);
+      end
+      for (int i = 0; i < reserve; i++) begin
+        vpn = base + 36'(p << 8) + 36'(i);
+        hold_page[page_key(p, vpn)] = 1'b1;
+        push_page(p, p, i, vpn, 1'b0);
+      end
+      wait_clocks(60);
+
+      // The owner's completions free as many entries as the reserve
+      for (int i = 0; i < reserve; i++) begin
+        void'(release_page(owner, base + 36'(owner << 8) + 36'(i), 0));
+      end
+      start = cycle;
+      do begin
+        @(posedge clk);
+        elapsed = cycle - start;
+        given   = 0;
+        taken   = 0;
+        for (int i = 0; i < reserve; i++) given += ats_count_of(p, base + 36'(p << 8) + 36'(i));
+        for (int i = 0; i < extra; i++) begin
+          taken += ats_count_of(owner, base + 36'(owner << 8) + 36'h80 + 36'(i));
+        end
+      end while ((given + taken < reserve && elapsed < PROGRESS_BOUND) || elapsed < 20);
+
+      if (given != reserve || taken != 0) begin
+        fail_fault("freed_to_starved", $sformatf("port %0d, starved with no entry and %0d misses waiting, got %0d of the %0d entries freed by port %0d in %0d clocks, and port %0d took %0d of them at %0d entries, while a port is starved the others must allocate only below their reserve of %0d",
+                                                 p, reserve, given, reserve, owner, elapsed,
+                                                 owner, taken, half - reserve, reserve));
+      end else begin
+        $display("%0d: fault freed_to_starved: port %0d took the %0d entries freed by port %0d",
+                 cycle, p, reserve, owner);
+      end
+      fault_settle("freed_to_starved");
+    end
+  endtask
+
   // Two ports refused for want of an entry miss on one page: one allocates
   // the entry that frees, the other merges onto it. With every miss
   // answered, ports 0 and 1 must then fill the tracker between them.
@@ -4648,6 +4734,7 @@ module iotlb_tb;
     if (only == "" || only == "token_rate") token_rate();
     if (only == "" || only == "two_ports") two_ports();
     if (only == "" || only == "reserve_beside_starved") reserve_beside_starved();
+    if (only == "" || only == "freed_to_starved") freed_to_starved();
     if (only == "" || only == "rate_every_function") rate_every_function();
     if (only == "" || only == "starved_merge") starved_merge();
     if (only == "" || only == "withdrawn_waiters") withdrawn_waiters();
