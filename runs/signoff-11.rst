@@ -65,3 +65,25 @@ extracted wires.
     clk      fast    27498    289.6    302.2    330.1     40.5
     clk_axi  slow       98    440.2    446.4    454.8     14.6
     clk_axi  fast       98    297.9    302.0    307.3      9.4
+
+4 Repair after the tree
+=======================
+
+Before repair the tree's propagated clocks gave -161.9 ps of setup and
+-55.7 ps of hold. After repair (2,182 hold buffers):
+
+.. code-block:: text
+
+    timing (func, placement parasitics, propagated clocks)
+      worst setup slack, slow             -60.7 ps
+      worst hold slack, slow               17.7 ps
+      worst setup slack, fast             148.9 ps
+      worst hold slack, fast                3.9 ps
+      total negative slack, setup       -7206.7 ps
+
+The ten worst paths are those of signoff-10, 16 to 38 ps worse: they start
+at the configuration SRAM, whose clock pin hangs on a late leaf (460 ps
+at SS), and end at the clock gates of tracker entries 2, 5, 6 and 12, whose
+clock arrives at 365 ps. The path is 575 ps of logic after the macro's
+240 ps clock-to-output, so the 95 ps by which the gate's clock leads the
+macro's decides it. Repair at global route, with wires routed, comes next.
