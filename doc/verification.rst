@@ -757,7 +757,8 @@ RTL of c657ef0, caught 23 of 30 and 11 of 20. Cases were then added to the
 ``faults`` run for survivors of both draws, and each was seen to fail on its
 mutated netlist (``+signoff_mutant=N``) and to pass on the unmutated netlist
 and on the RTL at 16 and 48 tracker entries. The first three rows below come
-from mutcov4 and the others from mutcov5, whose numbers they give. Several
+from mutcov4 and the others from mutcov5, and each gives the mutant's number
+in its run. A row that names a later run comes from that run. Several
 mutants act on one descriptor, entry or function of the netlist, which the
 table names, and each case drives that one into the rule. With these cases,
 run mutcov6 (``signoff run --only design,bench,coverage,mutants`` at
@@ -790,9 +791,15 @@ the deferred check of descriptor 46 stuck   misses behind a deferred miss on des
 at 0 (number 103)                           allocate and send 3 requests while the deferred   (faults run)                4.3
                                             miss waits for a token
 the token floor of function 18 loaded in    after its one request with burst 1 and interval   ``paced_entries``           5.1
-every clock (number 105)                    4095, function 18 takes an entry for a second     (faults run)
+every clock (mutcov5, number 105)           4095, function 18 takes an entry for a second     (faults run)
                                             miss and withdraws it at the commit, over and
                                             over, so ``FUNC_STAT`` shows an entry waiting
+``raise`` of function 20's token floor      function 20's floor takes the floor stage's       ``paced_entries``           5.1,
+stuck at 1 (mutcov8, number 105)            value in every clock, whichever function it       (faults run)                specification
+                                            belongs to, so after its one request with burst                               4.4
+                                            1 and interval 4095 it takes an entry for a
+                                            second miss, and 2 of 4 ``FUNC_STAT`` reads
+                                            show it waiting
 a held write always issued ahead of a       a read of ``ID`` taken with a ``FUNC_CFG`` write  ``read_beside_held_write``  5.4
 held read (number 109)                      that waits for ``ats_req_ready``, after a write,  (faults run)
                                             is answered only once the host takes the request
@@ -846,6 +853,16 @@ ports fill the tracker, the one that frees entries keeps 8 misses of its own
 waiting, and the starved port must take every freed entry. The same mutant
 drawn by run mutcov7 passes ``reserve_beside_starved``, where port 2 is
 answered in 50 clocks.
+
+A token floor mutant acts on one function, and a draw can take any of them,
+so ``paced_entries`` takes every function in turn, eight at a time. Each
+sends its one request with burst 1 and interval 4095 and then misses again,
+and four ``FUNC_STAT`` reads must show no entry waiting. The function 32
+numbers away misses on port 2 every 8 clocks with a full bucket, so the
+floor stage carries a floor of 3 from another function around each read.
+The case takes about 9,500 clocks. It was run on the mutated netlist of
+mutcov8 but not again on that of mutcov5, which read function 18 alone 12
+times.
 
 The case for 109 needs the read and the write to arrive together after a
 write. A read that arrives after a held ``FUNC_CFG`` write has been taken

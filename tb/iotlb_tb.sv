@@ -4317,30 +4317,83 @@ module iotlb_tb;
     fault_settle("deferred_blocks_stream");
   endtask
 
-  // f18 with burst 1 and interval 4095 after its one request: a second
-  // miss has no token for about 4000 clocks and may hold no entry
+  // Every function in turn with burst 1 and interval 4095, after its one
+  // request: a second miss has no token due for about 4000 clocks and may
+  // hold no entry. The function half the table away misses on port 2 all
+  // the while with a full bucket, so the floor stage carries a floor of 3
+  // that belongs to another function.
+  localparam int PACED_INTERVAL = 4095;
+  localparam int PACED_GROUP    = 8;
+  localparam int PACED_READS    = 4;
+
   task automatic paced_entries();
     logic [31:0] data;
-    int          worst = 0;
+    logic [35:0] base = 36'h3_d400_0000;
+    logic [35:0] vpn  = 36'h3_d480_0000;
+    int          func;
+    int          port;
+    int          donor = FUNCTIONS / 2;
+    int          worst;
+    int          shown;
+    int          held = 0;
+    longint      answered;
     bit          done;
+    bit          feeding = 1'b1;
 
     fault_begin("paced_entries");
     host_delay = 20;
-    set_cfg(18, 1, 0, 63, 1, 4095);
-    push_page(1, 18, 3, 36'h3_d400_0000, 1'b0);
-    wait_unanswered(1, 18, PROGRESS_BOUND, done);
-    push_page(1, 18, 4, 36'h3_d400_0001, 1'b0);
-    for (int i = 0; i < 12; i++) begin
-      reg_read(A_STAT + 12'(18 * 4), data);
-      if (int'(data[13:8]) > worst) worst = int'(data[13:8]);
-    end
-    if (worst != 0) begin
-      fail_fault("paced_entries", $sformatf("FUNC_STAT[18] shows up to %0d entries waiting in 12 reads, with no token due for 4000 clocks where none may be held",
-                                            worst));
-    end else begin
-      $display("%0d: fault paced_entries: f18 holds no entry without a token in 12 reads", cycle);
-    end
-    reg_write(A_CFG + 12'(18 * 4), CFG_RESET);
+    fork
+      for (int t = 0; feeding; t++) begin
+        push_page(2, donor, t % STREAMS, vpn, 1'b0);
+        vpn++;
+        wait_clocks(8);
+      end
+
+      begin
+        for (int group = 0; group < FUNCTIONS / PACED_GROUP; group++) begin
+          // One request of each, answered
+          for (int k = 0; k < PACED_GROUP; k++) begin
+            func = group * PACED_GROUP + k;
+            set_cfg(func, 1, 0, 63, 1, PACED_INTERVAL);
+            push_page(k % 2, func, func % STREAMS, base + 36'(2 * func), 1'b0);
+          end
+          for (int k = 0; k < PACED_GROUP; k++) begin
+            func = group * PACED_GROUP + k;
+            wait_unanswered(k % 2, func, PROGRESS_BOUND, done);
+            if (!done) begin
+              fail_fault("paced_entries", $sformatf("the first miss of f%0d, with a full bucket of 1 token, not answered within %0d clocks",
+                                                    func, PROGRESS_BOUND));
+            end
+          end
+          answered = cycle;
+
+          // Second miss, then FUNC_STAT reads while the donor issues
+          for (int k = 0; k < PACED_GROUP; k++) begin
+            func  = group * PACED_GROUP + k;
+            port  = k % 2;
+            donor = (func + FUNCTIONS / 2) % FUNCTIONS;
+            push_page(port, func, func % STREAMS, base + 36'(2 * func + 1), 1'b0);
+            worst = 0;
+            shown = 0;
+            for (int i = 0; i < PACED_READS; i++) begin
+              reg_read(A_STAT + 12'(func * 4), data);
+              if (data[13:8] != 0) shown++;
+              if (int'(data[13:8]) > worst) worst = int'(data[13:8]);
+            end
+            if (worst != 0) begin
+              held++;
+              fail_fault("paced_entries", $sformatf("FUNC_STAT[%0d] shows a waiting count of up to %0d in %0d of %0d reads, up to %0d clocks after its one request was answered, with burst 1 and interval %0d, and an entry may be held only for a token held or due within %0d clocks",
+                                                    func, worst, shown, PACED_READS, cycle - answered,
+                                                    PACED_INTERVAL, TOKEN_LEAD));
+            end
+            reg_write(A_CFG + 12'(func * 4), CFG_RESET);
+          end
+        end
+        feeding = 1'b0;
+      end
+    join
+    $display("%0d: fault paced_entries: %0d of %0d functions hold an entry without a token in %0d reads each",
+             cycle, held, FUNCTIONS, PACED_READS);
     fault_settle("paced_entries");
   endtask
 
