@@ -87,3 +87,41 @@ at SS), and end at the clock gates of tracker entries 2, 5, 6 and 12, whose
 clock arrives at 365 ps. The path is 575 ps of logic after the macro's
 240 ps clock-to-output, so the 95 ps by which the gate's clock leads the
 macro's decides it. Repair at global route, with wires routed, comes next.
+
+5 Global route and repair
+=========================
+
+Global routing ended with no overflow on any layer (1,997,048 um, M2 at
+44.9% and M3 at 46.1% of their tracks). Setup repair on the routed
+estimate went from -149.5 ps to -25.3 ps at SS and hold repair from
+-12.1 ps to the margin with 34 buffers, in 4,726 s:
+
+.. code-block:: text
+
+    setup slack, global route -26.7
+    hold slack, global route 7.7
+
+Every failing path of the report is of the family of section 4: the
+configuration SRAM, clocked at 493.5 ps at SS on the routed estimate, to
+the enables of the clock gates of tracker entries 0, 2, 4 and 5, clocked
+at 372.5 ps (-22.2 to -26.7 ps). Setup at this stage read -7.9 ps in
+signoff-09 and +17.6 ps in signoff-10, whose repair ended on the same
+paths.
+
+6 Where the run stopped
+=======================
+
+Detailed routing started at 03:46 and was stopped at 03:50, because it
+takes about 2 hours 10 minutes on this design and the session had to land
+before it could end. The content stamps of every stage through ``route``
+(``build/flow/stamps``) let ``make signoff`` at a later commit with the
+same flow inputs go on from ``groute.odb``. Not run: detailed routing, the
+ECO rounds, finish, GDS, sign-off, the project's netlist checks (the hit
+latency on the routed netlist among them) and the views.
+
+The ECO rounds repair on extracted wires, where setup read 20 to 45 ps
+better than at global route in earlier runs. Should the clock gate paths
+stay short there, their cause is the 121 ps by which the gates' clock leads
+the SRAM's: the SRAM's clock pin can move to an earlier leaf, or the copy
+registers can load a free entry's row without the allocation verdict in
+their enable. Neither was tried.
