@@ -764,7 +764,12 @@ table names, and each case drives that one into the rule. With these cases,
 run mutcov6 (``signoff run --only design,bench,coverage,mutants`` at
 bfec42f) caught 27 of 30 over all modules and 17 of 20 in control logic,
 which meets the check. Its survivors are 3, 10, 19, 102, 104 and 108, each
-explained below.
+explained below. On the RTL of R44 the same draw left two more. Run mutcov7
+(at 9e83a36) caught 26 of 30 and 16 of 20, with 32 alive, which
+``freed_to_starved`` now catches. Run mutcov8 (at 7461871) caught 27 of 30
+and 16 of 20, with 105 alive, which ``paced_entries`` now catches for every
+function. Run mutcov9 (at cb305ce) caught 27 of 30 and 17 of 20, and its
+survivors are those of mutcov6.
 
 ==========================================  ================================================  ==========================  ================
 Mutant                                      Behaviour at the ports                            Case                        Section

@@ -22,9 +22,9 @@ them (orange), and the signal wires on M5 to M7 (grey).
 
 ## Status
 
-The RTL on main mends ten faults at the DMA, ATS and register ports, each
+The RTL on main mends eleven faults at the DMA, ATS and register ports, each
 of which broke a rule of the interface specification on legal input (design
-review R34 to R43):
+review R34 to R44):
 
 - an ATS request counted as sent when it entered the request queue, before
   its transfer on `ats_req` (R34);
@@ -42,37 +42,40 @@ review R34 to R43):
 - a function sent at about half its configured rate (R41);
 - two ports reached only three quarters of the tracker (R42);
 - a port's starved mark outlived the miss that set it, so two ports then
-  reached a quarter of the tracker for up to 2,048 clocks (R43).
+  reached a quarter of the tracker for up to 2,048 clocks (R43);
+- a register read that arrived after a held `FUNC_CFG` write waited for
+  `ats_req_ready` (R44).
 
-The RTL of R43 (c657ef0) is being laid out in run signoff-10
-(`runs/signoff-10.rst`), which has not reached sign-off. The layout, its
-sign-off and every implementation figure in the first table below are
-therefore still of release 1.0 (run signoff-07 at 73991e7), whose RTL has
-the faults of R34 to R37. Main is not signed off: `make signoff` has not
-completed on its RTL. Its state is as follows.
+None of these mends is in a finished layout. The RTL of R44 (e7c7732) is
+being laid out in run signoff-11 (`runs/signoff-11.rst`), which has not
+reached sign-off. The last finished layout is that of release 1.0 (run
+signoff-07 at 73991e7), whose RTL has the faults of R34 to R37, and every
+implementation figure in the second table below is of it. Main is not
+signed off: `make signoff` has not completed on its RTL. Its state is as
+follows.
 
 | Item | Result | Run |
 |---|---|---|
-| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov6 (`signoff run --only design,bench,coverage,mutants` at bfec42f) |
-| Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov6 |
-| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov6 |
-| Coverage | pass (at least 90%) | mutcov6 |
-| Mutants | pass: 27 of 30 caught over all modules (26 needed) and 17 of 20 in control logic (14 needed) | mutcov6 |
-| Cells after synthesis | 128,406 | signoff-10 (`make signoff` at c657ef0) |
-| Starting utilization | miss: 49.6% against 47%, listed in `signoff/pending` | signoff-10 |
-| Setup at SS after placement (ideal clocks) | +0.1 ps, hold +11.7 ps, utilization 53.6% | signoff-10 |
-| Clock tree, routing, ECO rounds, sign-off, project's own netlist checks, views | running or not run, see `runs/signoff-10.rst` | signoff-10 |
+| Bench, 12 runs with `+test=faults` | pass, 16 of 16 items (design rules and 12 runs) | mutcov9 (`signoff run --only design,bench,coverage,mutants` at cb305ce) |
+| Sustained hits | 3,265 per 1,000 clocks (at least 3,000) | mutcov9 |
+| Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov9 |
+| Coverage | pass (at least 90%) | mutcov9 |
+| Mutants | pass: 27 of 30 caught over all modules (26 needed) and 17 of 20 in control logic (14 needed) | mutcov9 |
+| Cells after synthesis | 128,049 | signoff-11 (`make signoff` at e7c7732) |
+| Starting utilization | miss: 49.5% against 47%, listed in `signoff/pending` | signoff-11 |
+| Setup at SS after placement (ideal clocks) | 0.0 ps, hold +11.7 ps, utilization 53.6% | signoff-11 |
+| Setup at SS after the tree and its repair | -60.7 ps (TNS -7,206.7 ps), hold +3.9 ps at FF | signoff-11 |
+| Global route and its repair | no overflow; setup -26.7 ps at SS, hold +7.7 ps, on the configuration SRAM to tracker clock gate paths | signoff-11 |
+| Detailed routing, ECO rounds, finish, GDS, sign-off, project's own netlist checks (hit latency on the routed netlist among them), views | not run on any RTL with these mends: signoff-11 was stopped at the start of detailed routing, which takes about 2 hours 10 minutes | signoff-11 |
 
-The cases of R38 to R43 were run at 16 and 48 tracker entries in Verilator
+The cases of R38 to R44 were run at 16 and 48 tracker entries in Verilator
 builds of the bench outside the sign-off command (verification section 6).
-The mutant cases added for mutcov4 and mutcov5 are listed in verification
-section 7.1, and one of them showed a further weakness, which is open: a
-register read that arrives after a held `FUNC_CFG` write has been taken
-waits for `ats_req_ready` (microarchitecture section 14). The CI step
+The clock insertion and skew targets of the implementation report stay
+misses of release 1.0's layout in `signoff/pending`, and the CI step
 `floorplan_check` reports the starting utilization as open, because that
-miss stands in `signoff/pending` with its figure. No ECO or metal-change
-script of an earlier layout became unneeded, since every ECO stage is a
-flow stage that runs on any layout.
+miss stands there with its figure. No ECO or metal-change script of an
+earlier layout became unneeded, since every ECO stage is a flow stage that
+runs on any layout.
 
 ## Targets and measured results
 
