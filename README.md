@@ -256,6 +256,6 @@ place step on the same clone ended with `place: done`, and `early`,
 databases of `.ci/expect_fail.sh` then gave the required verdicts. On a
 clean clone of 56a4dd4, with an empty `HOME`, `make mutants` (mutants open,
 587 s), `make coverage`, `make outline-def-bad` and `make eco-route-bad`
-exited 0. A whole `.ci/run` on the landing commit was not repeated. The last line of its output counts the
+exited 0. A rehearsal of `.ci/run` with an empty `HOME` on a clean clone of cb305ce, whose CI inputs are those of the landing commit, ended `ci: 10 passed, 0 failed` in 29 minutes (placement 1,543 s, mutants 543 s). The last line of its output counts the
 passed and failed steps. Above it, each step's log is printed in step order
 with its wall time and processor time.
