@@ -124,4 +124,17 @@ better than at global route in earlier runs. Should the clock gate paths
 stay short there, their cause is the 121 ps by which the gates' clock leads
 the SRAM's: the SRAM's clock pin can move to an earlier leaf, or the copy
 registers can load a free entry's row without the allocation verdict in
-their enable. Neither was tried.
+their enable. The first was probed on ``groute.odb`` with placement
+parasitics (``flow/probe_sram_clock.tcl``, not a flow stage), which read
+these paths about 36 ps worse than the global route estimate:
+
+.. code-block:: text
+
+    SRAM clock on                     to copy gates   into SRAM, setup SS   into SRAM, hold FF
+    clock_leaf_660 (as built)            -62.6 ps          +81.9 ps             +35.3 ps
+    clkbuf_leaf_19_clock_tap_8           -39.6 ps          +61.7 ps             +46.8 ps
+    clkbuf_2_3_0_clock_tap_8             -22.8 ps          +49.5 ps             +49.5 ps
+
+Hanging the SRAM two levels higher in its tap tree gains about 40 ps on the
+failing paths and leaves the SRAM's own inputs over 49 ps at SS and FF. It
+changes the tree stage, so every stage from the tree on would run again.
