@@ -633,24 +633,25 @@ the slow one from the run-time Liberty copies and the fast one from the
 kit's FF Liberty, with the macros' typical views at both. The stages are
 given below.
 
-==============  ======================  ==============================  ============================================
-Target          Script                  Output                          Reports
-==============  ======================  ==============================  ============================================
-``tree``        ``flow/tree.tcl``       ``tree.odb``                    ``tree_summary.txt``
-``restitch``    ``flow/restitch.py``    ``restitched.odb``              ``scan_restitch.txt``, ``scan_chains.txt``
-``cts``         ``flow/cts.tcl``        ``cts.odb``                     ``cts_summary.txt``, ``cts_clocks.txt``,
-                                                                        ``cts_paths.rpt``, ``cts_hold.rpt`` and the
-                                                                        same before repair
-``route``       ``flow/route.tcl``      ``groute.odb``                  ``route_global.txt``, ``congestion.rpt``,
-                                                                        ``antenna_global.rpt``
-``droute``      ``flow/droute.tcl``     ``route.odb``                   ``route_summary.txt``, ``route_drc.rpt``,
-                                                                        ``antenna_detailed.rpt``
-``finish``      ``flow/finish.tcl``     ``final.odb``, ``final.def``,   ``final_summary.txt``, ``final_clocks.txt``,
-                                        ``final.v``, ``final_slow``     ``final_paths.rpt``, ``final_hold.rpt``,
-                                        and ``final_fast.spef``         ``final_electrical.rpt``
-``gds``         ``flow/gds.py``         ``final.gds``                   ``gds.log``
-``views``       ``flow/views.tcl``      ``views/``                      ``views.log``
-==============  ======================  ==============================  ============================================
+================  =========================  ==============================  ============================================
+Target            Script                     Output                          Reports
+================  =========================  ==============================  ============================================
+``tree``          ``flow/tree.tcl``          ``tree.odb``                    ``tree_summary.txt``
+``macro_clocks``  ``flow/macro_clocks.tcl``  ``macro_clocks.odb``            ``macro_clocks_summary.txt``
+``restitch``      ``flow/restitch.py``       ``restitched.odb``              ``scan_restitch.txt``, ``scan_chains.txt``
+``cts``           ``flow/cts.tcl``           ``cts.odb``                     ``cts_summary.txt``, ``cts_clocks.txt``,
+                                                                             ``cts_paths.rpt``, ``cts_hold.rpt`` and the
+                                                                             same before repair
+``route``         ``flow/route.tcl``         ``groute.odb``                  ``route_global.txt``, ``congestion.rpt``,
+                                                                             ``antenna_global.rpt``
+``droute``        ``flow/droute.tcl``        ``route.odb``                   ``route_summary.txt``, ``route_drc.rpt``,
+                                                                             ``antenna_detailed.rpt``
+``finish``        ``flow/finish.tcl``        ``final.odb``, ``final.def``,   ``final_summary.txt``, ``final_clocks.txt``,
+                                             ``final.v``, ``final_slow``     ``final_paths.rpt``, ``final_hold.rpt``,
+                                             and ``final_fast.spef``         ``final_electrical.rpt``
+``gds``           ``flow/gds.py``            ``final.gds``                   ``gds.log``
+``views``         ``flow/views.tcl``         ``views/``                      ``views.log``
+================  =========================  ==============================  ============================================
 
 ``make -f flow/Makefile signoff-flow`` builds everything through the GDS and
 the views. Each stage keeps its stamp as the earlier ones do, and its log
@@ -668,7 +669,8 @@ fourth, so seven BUFx16f stages stand ahead of every tap and the tap is the
 eighth, one fewer than in release 1.0 (section 10.1.4). Every
 register hangs below exactly one leaf driver: its split clock gate, or a
 leaf buffer for up to 24 ungated registers. The port head registers have
-leaves of their own, and each SRAM has a BUFx6f leaf.
+leaves of their own, and each SRAM gets a BUFx6f leaf, which the
+``macro_clocks`` stage may then remove (below).
 ``clock_tree_synthesis -clk_nets`` then builds a tree from each tap to its
 leaf drivers. Delay stages ahead of the earlier taps, measured once against
 a fixed target, and the sizes of the leaf drivers take up the rest, both
@@ -690,9 +692,19 @@ every gate (``split_clock_gates`` in ``flow/clocks.tcl``) into groups of at
 most 24 registers within 25 um, each with a copy of the gate at its centre.
 The SRAM clock pins are taken off ``clk`` before the tree and hung on their
 leaf buffers after it, since the tool would give the macros a tree of their
-own. ``clk_axi`` runs through a replica of the ``clk`` path from its pin to
-a tap, eight BUFx16f cells over the same 526 um, then BUFx2 stages, so that
-its insertion follows that of ``clk`` at both corners.
+own. A macro so hung is clocked as late as the registers, and later than the
+clock gates that its outputs enable. The ``macro_clocks`` stage
+(``flow/macro_clocks.tcl``) therefore moves a macro's clock pins up its leaf
+chain, one net at a time and no higher than its tap's output, while its
+worst setup slack at SS from its outputs is below that into its inputs. A
+move stands only if the inputs keep twice the setup margin of the repair at
+global route (40 ps) at SS, the clock pins stay within the 48 ps slew
+target, and the smaller of the two slacks rises; a leaf buffer left without
+loads is removed. The stage's summary lists each macro with its net, its
+slacks before and after, and why it stopped. ``clk_axi`` runs through a
+replica of the ``clk`` path from its pin to a tap, eight BUFx16f cells over
+the same 526 um, then BUFx2 stages, so that its insertion follows that of
+``clk`` at both corners.
 
 Every cell of the clock network is SLVT, which makes a BUFx16f stage about
 18% faster at SS than in LVT and brings the block to 4.4% SLVT cells against

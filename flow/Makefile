@@ -131,7 +131,7 @@ clean:
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: tree restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 eco_fix eco_route_fix finish gds outline_def picture views signoff-flow
+.PHONY: tree macro_clocks restitch cts route droute eco eco_route eco2 eco_route2 eco3 eco_route3 eco_fix eco_route_fix finish gds outline_def picture views signoff-flow
 
 TIMED     = /usr/bin/time -f "stage time %e s, peak memory %M kB"
 LATE_TCL  = flow/kit.tcl flow/checks.tcl flow/corners.tcl flow/clocks.tcl $(SDC_FILES)
@@ -143,10 +143,16 @@ tree: place
 	    --outputs $(BUILD_DIR)/tree.odb -- $(TIMED) $(OPENROAD) flow/tree.tcl
 	@sed -n '/^clock structure/,$$p' $(REPORTS)/tree_summary.txt
 
-restitch: tree
-	@$(STAGE) --inputs $(BUILD_DIR)/tree.odb flow/restitch.py $(wildcard $(KIT_DIR)/asap7sc7p5t_*.lib) \
+macro_clocks: tree
+	@$(STAGE) --inputs $(BUILD_DIR)/tree.odb flow/macro_clocks.tcl $(LATE_TCL) \
+	    --settings "$(FLOW_VTS) $(ROUTE_SETUP_MARGIN)" \
+	    --outputs $(BUILD_DIR)/macro_clocks.odb -- $(TIMED) $(OPENROAD) flow/macro_clocks.tcl
+	@sed -n '/^macro clocks/,/^$$/p' $(REPORTS)/macro_clocks_summary.txt
+
+restitch: macro_clocks
+	@$(STAGE) --inputs $(BUILD_DIR)/macro_clocks.odb flow/restitch.py $(wildcard $(KIT_DIR)/asap7sc7p5t_*.lib) \
 	    --outputs $(BUILD_DIR)/restitched.odb -- \
-	    $(ODB_PYTHON) flow/restitch.py $(BUILD_DIR)/tree.odb $(BUILD_DIR)/restitched.odb
+	    $(ODB_PYTHON) flow/restitch.py $(BUILD_DIR)/macro_clocks.odb $(BUILD_DIR)/restitched.odb
 	@cat $(REPORTS)/scan_restitch.txt
 
 cts: restitch

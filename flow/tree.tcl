@@ -419,119 +419,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Macro clocks moved earlier where their outputs are short
-# ----------------------------------------------------------------------------
-# Each macro hangs on a leaf buffer of its own, at the end of its column's
-# tap tree, and so is clocked later than the clock gates of the registers
-# that its outputs enable. In signoff-09 to signoff-11 every setup miss
-# after global route ran from the configuration SRAM (clock at 493.5 ps at
-# SS) to the enables of the tracker copy registers' clock gates (clock at
-# 372.5 ps): 575 ps of logic after the macro's 240 ps clock-to-output
-# (runs/signoff-11.rst, sections 4 and 5). A macro whose worst setup slack
-# from its outputs is below that into its inputs moves its clock pins one
-# net up its leaf chain at a time, toward its tap net, while the slack into
-# its inputs stays at least macro_input_margin at SS and the macro's clock
-# pins stay within the slew target at SS. Its leaf buffer, left without
-# loads, is removed. The move is kept only where it raises the smaller of
-# the two slacks. The margin is twice the setup margin of the repair at
-# global route (ROUTE_SETUP_MARGIN, 20 ps), since the paths into the macro
-# are judged here before any repair. On signoff-11's global-route database
-# the configuration SRAM two nets up its chain read -22.8 ps from its
-# outputs and +49.5 ps into its inputs, against -62.6 and +81.9 where built
-# (flow/probe_sram_clock.tcl).
-set macro_input_margin 40.0
-proc macro_slacks {inst clock_iterms} {
-    set name [$inst getName]
-    set cell [get_cells $name]
-    set clock_names [lmap iterm $clock_iterms {[$iterm getMTerm] getName}]
-    set ins {}
-    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-        if {[get_property $pin lib_pin_name] ni $clock_names} {
-            lappend ins $pin
-        }
-    }
-    set slacks {}
-    foreach {from to} [list {} $ins $cell {}] {
-        if {$from eq ""} {
-            set paths [find_timing_paths -to $to -path_delay max -corner slow -group_path_count 1]
-        } else {
-            set paths [find_timing_paths -from $from -path_delay max -corner slow -group_path_count 1]
-        }
-        lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
-    }
-    return $slacks
-}
-proc macro_clock_slew {iterms} {
-    set worst 0.0
-    foreach iterm $iterms {
-        set worst [expr {max($worst, [pin_slew [get_pins [plain_name $iterm]] [sta::find_scene slow]])}]
-    }
-    return $worst
-}
-proc move_macro_pins {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    estimate_parasitics -placement
-    sta::find_delays
-}
-set macro_moves {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set iterms {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-            lappend iterms $iterm
-        }
-    }
-    if {![llength $iterms]} {
-        continue
-    }
-    set own [[lindex $iterms 0] getNet]
-    lassign [macro_slacks $inst $iterms] in_slack out_slack
-    set first [list $in_slack $out_slack]
-    set net $own
-    set levels 0
-    while {$out_slack < $in_slack} {
-        set driver [[$net get1stSignalDriver] getInst]
-        if {[regexp {^clock_tap_[0-9]+$} [$driver getName]]} {
-            break
-        }
-        set up [[leaf_input $driver] getNet]
-        move_macro_pins $iterms $up
-        lassign [macro_slacks $inst $iterms] up_in up_out
-        set up_slew [macro_clock_slew $iterms]
-        if {$up_in < $macro_input_margin || $up_slew > $slew_target
-                || min($up_in, $up_out) <= min($in_slack, $out_slack)} {
-            move_macro_pins $iterms $net
-            break
-        }
-        set net $up
-        set in_slack $up_in
-        set out_slack $up_out
-        incr levels
-    }
-    if {$levels} {
-        # The leaf buffer and any delay stage that fed only it go.
-        set dead $own
-        while {[llength [$dead getITerms]] == 1 && [llength [$dead getBTerms]] == 0} {
-            set driver [[$dead get1stSignalDriver] getInst]
-            set input [[leaf_input $driver] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $dead
-            set dead $input
-        }
-        lappend macro_moves [list [$inst getName] $levels [$net getName] {*}$first $in_slack $out_slack]
-    }
-}
-estimate_parasitics -placement
-puts "tree: [llength $macro_moves] macros clocked earlier"
-
-# ----------------------------------------------------------------------------
 # Tree summary
 # ----------------------------------------------------------------------------
 set added [dict create]
@@ -567,15 +454,6 @@ puts $summary [format "  %-30s %10d" "clk_axi delay stages" $axi_stages]
 puts $summary [format "  %-30s %10d" "clock instances added" [expr {$gates_added + [tcl::mathop::+ {*}[dict values $added]]}]]
 puts $summary [format "  %-30s %10d" "instances added by the stage" [expr {[llength [$block getInsts]] - $placed_count}]]
 puts $summary [format "  %-30s %10d" "drivers over the slew target" [llength $slew_left]]
-puts $summary ""
-puts $summary "macro clocks moved earlier (slow setup slack on the placement estimate, ps: into the inputs and from the outputs, before and after)"
-foreach move $macro_moves {
-    lassign $move name levels net in0 out0 in1 out1
-    puts $summary [format "  %-30s %d levels up, on %s: in %+.1f out %+.1f, then in %+.1f out %+.1f" $name $levels $net $in0 $out0 $in1 $out1]
-}
-if {![llength $macro_moves]} {
-    puts $summary "  none"
-}
 puts $summary ""
 puts $summary "leaf offsets from the clock's mean (clk, placement parasitics)"
 set leaf_offsets [leaf_driver_offsets clk]
