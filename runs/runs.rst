@@ -52,6 +52,7 @@ place-09    2004a79  placement   -60.7     -163.4      +11.7      n/a       n/a 
 signoff-09  3a2bbdb  route       -7.9 GR   n/a         +0.3 GR    0         0 DR        126,540        53.3%
 signoff-10  c657ef0  clock tree  -22.0     -2,258.2    -0.8 FF    n/a       n/a         128,406        53.6%
 signoff-11  e7c7732  route       -26.7 GR  n/a         +7.7 GR    0         n/a         128,049        53.6%
+signoff-12  e7c7732  route       -6.8 GR   n/a         +7.8 GR    0         n/a         128,049        53.6%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32
@@ -109,7 +110,8 @@ router's round 0, whose database was not kept. The RTL of 571870d,
 5be6880 and 106e6fc differs only in the reset fixes of 5be6880, and that
 of 5be6880 and 106e6fc is the same.
 ``signoff-09.rst``, ``signoff-10.rst`` and ``signoff-11.rst`` lay out the
-RTL that mends R34 to R42, R43 and R44 in turn. signoff-09 and signoff-10
-were stopped when their sessions ended, and signoff-11 began again from an
-empty build on a new build machine. Each row gives the last stage that its
-record holds.
+RTL that mends R34 to R42, R43 and R44 in turn, and ``signoff-12.rst`` the
+RTL of signoff-11 with the ``macro_clocks`` stage after the tree.
+signoff-09 and signoff-10 were stopped when their sessions ended;
+signoff-11 and signoff-12 each began again from an empty build. Each row
+gives the last stage that its record holds.

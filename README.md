@@ -47,12 +47,12 @@ review R34 to R44):
   `ats_req_ready` (R44).
 
 None of these mends is in a finished layout. The RTL of R44 (e7c7732) is
-being laid out in run signoff-11 (`runs/signoff-11.rst`), which has not
-reached sign-off. The last finished layout is that of release 1.0 (run
-signoff-07 at 73991e7), whose RTL has the faults of R34 to R37, and every
-implementation figure in the second table below is of it. Main is not
-signed off: `make signoff` has not completed on its RTL. Its state is as
-follows.
+being laid out in run signoff-12 (`runs/signoff-12.rst`), whose flow
+inputs are those of 619decf, and which has not reached sign-off. The last
+finished layout is that of release 1.0 (run signoff-07 at 73991e7), whose
+RTL has the faults of R34 to R37, and every implementation figure in the
+second table below is of it. Main is not signed off: `make signoff` has not
+completed on its RTL. Its state is as follows.
 
 | Item | Result | Run |
 |---|---|---|
@@ -61,12 +61,13 @@ follows.
 | Hit latency, RTL | 7 clocks on banks 0 to 7 | mutcov9 |
 | Coverage | pass (at least 90%) | mutcov9 |
 | Mutants | pass: 27 of 30 caught over all modules (26 needed) and 17 of 20 in control logic (14 needed) | mutcov9 |
-| Cells after synthesis | 128,049 | signoff-11 (`make signoff` at e7c7732) |
-| Starting utilization | miss: 49.5% against 47%, listed in `signoff/pending` | signoff-11 |
-| Setup at SS after placement (ideal clocks) | 0.0 ps, hold +11.7 ps, utilization 53.6% | signoff-11 |
-| Setup at SS after the tree and its repair | -60.7 ps (TNS -7,206.7 ps), hold +3.9 ps at FF | signoff-11 |
-| Global route and its repair | no overflow; setup -26.7 ps at SS, hold +7.7 ps, on the configuration SRAM to tracker clock gate paths | signoff-11 |
-| Detailed routing, ECO rounds, finish, GDS, sign-off, project's own netlist checks (hit latency on the routed netlist among them), views | not run on any RTL with these mends: signoff-11 was stopped at the start of detailed routing, which takes about 2 hours 10 minutes | signoff-11 |
+| Cells after synthesis | 128,049 | signoff-12 |
+| Starting utilization | miss: 49.5% against 47%, listed in `signoff/pending` | signoff-12 |
+| Setup at SS after placement (ideal clocks) | 0.0 ps, hold +11.7 ps, utilization 53.6% | signoff-12 |
+| Macro clocks | the configuration SRAM's clock one net up its leaf chain (`macro_clocks` stage), the other 18 macros on their leaves | signoff-12 |
+| Setup at SS after the tree and its repair | -35.9 ps (TNS -1,564.3 ps), hold +3.9 ps at FF | signoff-12 |
+| Global route and its repair | no overflow; setup -6.8 ps at SS, hold +7.8 ps | signoff-12 |
+| Detailed routing, ECO rounds, finish, GDS, sign-off, project's own netlist checks (hit latency on the routed netlist among them), views | not run to an end on any RTL with these mends | signoff-12 |
 
 The cases of R38 to R44 were run at 16 and 48 tracker entries in Verilator
 builds of the bench outside the sign-off command (verification section 6).
