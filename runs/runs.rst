@@ -52,7 +52,7 @@ place-09    2004a79  placement   -60.7     -163.4      +11.7      n/a       n/a 
 signoff-09  3a2bbdb  route       -7.9 GR   n/a         +0.3 GR    0         0 DR        126,540        53.3%
 signoff-10  c657ef0  clock tree  -22.0     -2,258.2    -0.8 FF    n/a       n/a         128,406        53.6%
 signoff-11  e7c7732  route       -26.7 GR  n/a         +7.7 GR    0         n/a         128,049        53.6%
-signoff-12  e7c7732  route       -6.8 GR   n/a         +7.8 GR    0         n/a         128,049        53.6%
+signoff-12  e7c7732  droute      -6.8 GR   n/a         +7.8 GR    0         0 DR        128,049        53.6%
 ==========  =======  ==========  ========  ==========  =========  ========  ==========  =============  ============
 
 The run records are ``place-01.rst`` (first synthesis and placement, 32

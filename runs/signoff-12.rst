@@ -144,14 +144,26 @@ the configuration SRAM:
 With no overflow and setup within 7 ps, detailed routing was started on
 ``groute.odb`` at 09:56.
 
-7 Where the run stands
+7 Detailed routing
+==================
+
+Detailed routing (``make -f flow/Makefile droute``, 12 router threads,
+7,133 s, 37.9 GB at its peak) ended with every net routed and no violation
+after 8 rounds (78,025 markers after round 0, 13,184 after round 1, 492
+after round 3, 17 after round 4, 7 after rounds 5 and 6, none after round
+7), and no antenna violation (``route_summary.txt``).
+
+8 Where the run stands
 ======================
 
-Detailed routing (``make -f flow/Makefile droute``, 12 router threads)
-started at 09:56; it took about 2 hours 10 minutes in earlier runs of this
-design, and the session had to land by 12:34. Not run: the ECO rounds,
-finish, GDS, sign-off, the project's netlist checks (the hit latency on
-the routed netlist among them) and the views. The content stamps of every
-stage through ``route`` (``build/flow/stamps``) let ``make signoff`` at a
-later commit with the same flow inputs go on from ``groute.odb``, if the
-build folder survives.
+The ECO rounds were started on ``route.odb`` at 12:01, too late to end
+before the session had to land at 12:34. Not run to an end: the ECO
+rounds, finish, GDS, sign-off, the project's netlist checks (the hit
+latency on the routed netlist among them) and the views. The content
+stamps of every stage through ``droute`` (``build/flow/stamps``) let
+``make signoff`` at a later commit with the same flow inputs go on from
+``route.odb``, if the build folder survives. From an empty folder the
+stages through detailed routing took 5 hours 27 minutes here (06:34 to
+12:01). In signoff-07 the third ECO round took 57 minutes and ``eco_fix``
+with its routing 43, and the sign-off run 7,139 s, so a whole layout does
+not fit in one session.

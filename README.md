@@ -48,7 +48,8 @@ review R34 to R44):
 
 None of these mends is in a finished layout. The RTL of R44 (e7c7732) is
 being laid out in run signoff-12 (`runs/signoff-12.rst`), whose flow
-inputs are those of 619decf, and which has not reached sign-off. The last
+inputs are those of 619decf, and which has reached detailed routing, not
+sign-off. The last
 finished layout is that of release 1.0 (run signoff-07 at 73991e7), whose
 RTL has the faults of R34 to R37, and every implementation figure in the
 second table below is of it. Main is not signed off: `make signoff` has not
@@ -67,7 +68,8 @@ completed on its RTL. Its state is as follows.
 | Macro clocks | the configuration SRAM's clock one net up its leaf chain (`macro_clocks` stage), the other 18 macros on their leaves | signoff-12 |
 | Setup at SS after the tree and its repair | -35.9 ps (TNS -1,564.3 ps), hold +3.9 ps at FF | signoff-12 |
 | Global route and its repair | no overflow; setup -6.8 ps at SS, hold +7.8 ps | signoff-12 |
-| Detailed routing, ECO rounds, finish, GDS, sign-off, project's own netlist checks (hit latency on the routed netlist among them), views | not run to an end on any RTL with these mends | signoff-12 |
+| Detailed routing | every net routed, 0 violations after 8 rounds, 0 antenna violations (7,133 s) | signoff-12 |
+| ECO rounds, finish, GDS, sign-off, project's own netlist checks (hit latency on the routed netlist among them), views | not run to an end on any RTL with these mends | signoff-12 |
 
 The cases of R38 to R44 were run at 16 and 48 tracker entries in Verilator
 builds of the bench outside the sign-off command (verification section 6).
