@@ -153,11 +153,37 @@ after 8 rounds (78,025 markers after round 0, 13,184 after round 1, 492
 after round 3, 17 after round 4, 7 after rounds 5 and 6, none after round
 7), and no antenna violation (``route_summary.txt``).
 
-8 Where the run stands
+8 Extracted wires before the first ECO round
+=============================================
+
+The first ECO round (``make -f flow/Makefile eco``) was started on
+``route.odb`` at 12:01. Its extraction of the routed database and its
+reports before repair (``eco_paths_before.rpt``, ``eco_hold_before.rpt``,
+``eco_electrical_before.rpt``) were written by 12:17; the repair itself
+had not ended when the session had to land, and the stage was stopped.
+On the extracted wires, before any ECO repair:
+
+.. code-block:: text
+
+    setup at SS   -58.9 ps  miss_queue.chosen_onehot[98] -> miss_queue.is_head[1]
+                  -40.4 ps  epoch -> miss_queue.old_epoch_present
+                  -39.2 ps  miss_queue.park_arbiter.upper_mask[0] -> m1_vpn[29]
+                  -37.5 ps  inval.state[0] -> tracker.joinable[13]
+    hold at FF     +1.3 ps  g_bank[7].bank.fill_new_way[33] -> g_bank[7].bank.data_sram.ram
+    slew          837 pins over their limit with scan_en free, the worst
+                  476.5 ps of 320 ps at the SE pins of the miss-queue
+                  op2_register clock gate copies
+
+Setup on the extraction is 52.1 ps worse than on the global-route
+estimate, and the slew list is far longer than the 5 pins before
+signoff-07's third round. Neither has been traced yet; both are for the ECO rounds, whose
+repair of slew, setup and hold on the extraction has not run to an end on
+this layout.
+
+9 Where the run stands
 ======================
 
-The ECO rounds were started on ``route.odb`` at 12:01, too late to end
-before the session had to land at 12:34. Not run to an end: the ECO
+Not run to an end: the ECO
 rounds, finish, GDS, sign-off, the project's netlist checks (the hit
 latency on the routed netlist among them) and the views. The content
 stamps of every stage through ``droute`` (``build/flow/stamps``) let

@@ -69,6 +69,7 @@ completed on its RTL. Its state is as follows.
 | Setup at SS after the tree and its repair | -35.9 ps (TNS -1,564.3 ps), hold +3.9 ps at FF | signoff-12 |
 | Global route and its repair | no overflow; setup -6.8 ps at SS, hold +7.8 ps | signoff-12 |
 | Detailed routing | every net routed, 0 violations after 8 rounds, 0 antenna violations (7,133 s) | signoff-12 |
+| Extracted routed wires, before the ECO rounds | setup -58.9 ps at SS (miss queue), hold +1.3 ps at FF, 837 pins over their slew limit with scan_en free (worst 476.5 ps of 320 ps, scan enables of clock gate copies); not yet traced or repaired | signoff-12 |
 | ECO rounds, finish, GDS, sign-off, project's own netlist checks (hit latency on the routed netlist among them), views | not run to an end on any RTL with these mends | signoff-12 |
 
 The cases of R38 to R44 were run at 16 and 48 tracker entries in Verilator
